@@ -18,7 +18,7 @@ Every signal that passes between two clock domains goes through one of the cells
    * - ``async_fifo``
      - a word stream with valid and ready on both sides
      - feed FIFOs, burst buffers, management frames
-   * - ``count_crossing``
+   * - ``counter_bank``
      - event pulses, counted on the control side
      - line and unit counters
    * - ``config_crossing``
@@ -33,7 +33,7 @@ A cell that has a reset on each side treats the two resets in the same way. Its 
 Timing of the crossing paths
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Every crossing path starts at a flop and ends at a flop that carries the ``async_reg`` attribute (``*_meta``, ``*_sync``, ``stages``) or at the asynchronous reset of a flop. A multi-bit value that crosses as a gray code (the FIFO pointers and the counter tally) must arrive with a skew under one period of its source clock between its bits, which is 8 ns for a 125 MHz source. The value carried by ``config_crossing`` is held for several reader cycles before it is used, so it only needs a delay below two reader periods. The routed delays of these paths are checked against these bounds, not against the clock constraints.
+Every crossing path starts at a flop and ends at a flop that carries the ``async_reg`` attribute (``*_meta``, ``*_sync``, ``stages``) or at the asynchronous reset of a flop. A multi-bit value that crosses as a gray code (the FIFO pointers and the counter tallies) must arrive with a skew under one period of its source clock between its bits, which is 8 ns for a 125 MHz source. The value carried by ``config_crossing`` is held for several reader cycles before it is used, so it only needs a delay below two reader periods. The routed delays of these paths are checked against these bounds, not against the clock constraints.
 
 Synchronizer and reset synchronizer
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -107,10 +107,10 @@ Reset handshake:
 
 A writer that was in the middle of a frame when its port closed must restart at a frame boundary when the port reopens, and a reader must do the same.
 
-Counter crossing
-~~~~~~~~~~~~~~~~
+Counter bank
+~~~~~~~~~~~~
 
-``count_crossing`` counts ``increment`` pulses from a source domain into a 32-bit ``count`` in the control domain. The source keeps a free-running tally of ``TALLY_BITS`` bits (default 6) that crosses as a gray code, and the control side adds the difference between successive synchronized values to ``count``.
+Each unit keeps its counters in one ``counter_bank``. Every counter has a free-running tally of ``TALLY_BITS`` bits (6) in its own source domain, which crosses to the control domain as a gray code through two ``async_reg`` stages, exactly as a FIFO pointer does. On the control side the 32-bit counts are held in a LUT RAM of ``COUNTERS`` words, and one adder serves the whole bank. A scanner visits one counter per control cycle in a fixed round. At each visit it adds the difference between the counter's synchronized tally and the tally seen at its last visit to the RAM word, and keeps the new tally. A register read takes the RAM word through a second read port, so a read never waits for the scanner.
 
 .. list-table::
    :header-rows: 1
@@ -118,23 +118,27 @@ Counter crossing
    * - Port
      - Direction
      - Meaning
-   * - ``source_clock``, ``source_reset``
+   * - ``source_clock[COUNTERS-1:0]``, ``source_reset[COUNTERS-1:0]``
      - in
-     - source domain clock and reset
-   * - ``increment``
+     - each counter's source clock and reset
+   * - ``increment[COUNTERS-1:0]``
      - in
      - one count per source cycle in which it is high
    * - ``control_clock``, ``control_reset``
      - in
-     - control clock and the reset that clears the count
-   * - ``count[31:0]``
+     - control clock and the reset that clears every count
+   * - ``read_index``
+     - in
+     - counter to read, control domain
+   * - ``read_count[31:0]``
      - out
-     - events counted, wraps at 2^32
+     - the word of ``read_index`` in the same cycle, wraps at 2^32
 
-- ``increment`` may be high in every source cycle, for a source clock up to 32 times the control clock (the tally must not wrap between two control samples, and 2^6 - 1 = 63).
-- An increment shows in ``count`` after four or five control clock edges.
+The scanner's service rate bounds the bank. A counter is visited once every ``COUNTERS`` control cycles, and its synchronized tally is sampled up to one control cycle early or late at each visit. Between two visits its tally can therefore advance by at most (``COUNTERS`` + 1) x f_source / f_control + 1 counts, and this must stay below 2^``TALLY_BITS`` = 64. The fastest source clock is the receive clock at 125 MHz plus 100 ppm and the slowest control clock is 50 MHz less 100 ppm, a ratio of 2.5005. A bank of 16 counters gives 17 x 2.5005 + 1 = 43.5 counts, and the largest bank that fits is 23 counters (24 x 2.5005 + 1 = 61.0). Every bank of the design has 16 counters or fewer, so an increment can be high in every source cycle of every counter at once and none is lost. The testbench of ``counter_bank`` asserts that no tally difference reaches 2^``TALLY_BITS`` - 1 at a visit.
+
+- An increment shows in ``read_count`` after at most ``COUNTERS`` + 4 control clock edges.
 - The source tally has no reset, so ``source_reset`` loses only the increments offered while it is high and never doubles a count.
-- ``control_reset`` sets ``count`` to zero. Increments offered up to the release of ``control_reset`` may be lost, and every increment offered three control cycles after the release or later is counted.
+- ``control_reset`` sets every count to zero. Each counter keeps a loaded flag, cleared by ``control_reset``, and a word whose flag is clear reads as zero and is written from zero at its next visit. The tallies seen are taken from the synchronizers while ``control_reset`` is high, so increments offered up to the release of ``control_reset`` may be lost, and every increment offered three control cycles after the release or later is counted.
 
 Configuration crossing
 ~~~~~~~~~~~~~~~~~~~~~~
