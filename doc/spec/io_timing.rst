@@ -213,7 +213,7 @@ The edge clock at 240 MHz is well inside the 400 MHz of the technical note's exa
 MDIO and MDC
 ~~~~~~~~~~~~
 
-Each master runs MDC at 2.5 MHz (20 control cycles, 200 ns high and 200 ns low), changes MDIO at the falling edge of MDC and takes read data at the rising edge from a two-flop synchronizer. The bit taken was on the pin 40 to 60 ns before that edge, which is 340 to 360 ns after the previous rising edge. The feed PHYs share one MDC and one MDIO in bank 4, and the management PHY has its own pair in bank 7.
+Each master runs MDC at 2.27 MHz (22 control cycles, 220 ns high and 220 ns low), changes MDIO at the falling edge of MDC and takes read data at the rising edge from a two-flop synchronizer. The bit taken was on the pin 40 to 60 ns before that edge, which is 380 to 400 ns after the previous rising edge. The feed PHYs share one MDC and one MDIO in bank 4, and the management PHY has its own pair in bank 7.
 
 .. list-table::
    :header-rows: 1
@@ -226,30 +226,30 @@ Each master runs MDC at 2.5 MHz (20 control cycles, 200 ns high and 200 ns low),
    * - MDC period
      - 400 min
      - IEEE 802.3, 22.2.2.13
-     - 400, or 399.98 with the oscillator 50 ppm fast
-     - **0, or -0.02**
+     - 440, or 439.98 with the oscillator 50 ppm fast
+     - 39.98
    * - MDC high and low
      - 160 min
      - IEEE 802.3, 22.2.2.13
-     - 200
-     - 40
+     - 220
+     - 60
    * - MDIO set-up and hold at the PHY, master driving
      - 10 min
      - IEEE 802.3, 22.3.4
-     - 200 less 5 of pad and board skew (**assumed**)
-     - 185
+     - 220 less 5 of pad and board skew (**assumed**)
+     - 205
    * - MDIO from the PHY, set-up at our sample
      - valid 300 after MDC rises
      - IEEE 802.3, 22.3.4
-     - sample at 340 or later, less 5 of MDC and MDIO pad and flight delay (**assumed**)
-     - 35
+     - sample at 380 or later, less 5 of MDC and MDIO pad and flight delay (**assumed**)
+     - 75
    * - MDIO from the PHY, hold at our sample
      - held until MDC rises again (0 min output delay)
      - IEEE 802.3, 22.3.4
-     - sample at 360 or earlier, 40 before the next rise
+     - sample at 400 or earlier, 40 before the next rise
      - 40
 
-The MDC period sits exactly on the minimum of clause 22, so an oscillator running fast puts it just below. A divider of 22 (2.27 MHz) would restore a margin of 40 ns. The idle level of MDIO and the 0xFFFF of an absent PHY rely on a pull-up. We did not find the current of the internal pull-up, so we assume the board fits an external pull-up strong enough to lift the shared line within one bit time.
+The divider is chosen against the minimum period of clause 22 at the fast end of the oscillator's tolerance. With the control clock 50 ppm fast a cycle lasts 19.999 ns, so a period of N cycles needs N of at least 400 / 19.999 = 20.001, and 20 cycles (399.98 ns) fall short. The master splits the period into two equal halves, so the divider is even, and 22 is the smallest that fits. Its 440 ns period keeps 40 ns of margin even at 100 ppm (439.96 ns). A transaction takes 65 bit times, 28.6 us. The idle level of MDIO and the 0xFFFF of an absent PHY rely on a pull-up. We did not find the current of the internal pull-up, so we assume the board fits an external pull-up strong enough to lift the shared line within one bit time.
 
 Board oscillator
 ~~~~~~~~~~~~~~~~
@@ -310,5 +310,4 @@ What is left open
 * The 43 steps rest on the derived clock delay D, not on the data sheet's pin-level figures, which must replace the derivation before the board is brought up.
 * Line 3 fails its budget at every DELAYG value until its clock takes the dedicated route.
 * The PHYs must be strapped or programmed with the receive delay on and the transmit delay off. Nothing in the design sets this today.
-* The MDC period is at the clause 22 minimum with no margin.
 * No figure here was measured on a board, and nextpnr checks none of them.

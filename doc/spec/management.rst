@@ -301,10 +301,10 @@ A write of 1 to a bit of the domain reset register asserts ``reset_request`` of 
 MDIO masters
 ~~~~~~~~~~~~
 
-Each master sends clause 22 frames on MDC at 2.5 MHz (20 control cycles, 200 ns low and 200 ns high) and lets MDC rest low between frames. A frame is 32 bits of preamble, start, operation, PHY address, register address, turnaround and 16 data bits, followed by one bit time with MDIO released, so a transaction keeps the master busy for 65 bit times (26 us).
+Each master sends clause 22 frames on MDC at 2.27 MHz (22 control cycles, 220 ns low and 220 ns high) and lets MDC rest low between frames. A frame is 32 bits of preamble, start, operation, PHY address, register address, turnaround and 16 data bits, followed by one bit time with MDIO released, so a transaction keeps the master busy for 65 bit times (28.6 us).
 
-- MDIO changes with the falling edge of MDC, which leaves 200 ns of setup and hold at the PHY.
-- On a read the master releases MDIO for both turnaround bits and takes each input bit at the rising edge of MDC, from a two-flop synchronizer. The value taken was on the pin 40 to 60 ns before that edge, which is at least 340 ns after the previous rising edge and so after the PHY's 300 ns output delay.
+- MDIO changes with the falling edge of MDC, which leaves 220 ns of setup and hold at the PHY.
+- On a read the master releases MDIO for both turnaround bits and takes each input bit at the rising edge of MDC, from a two-flop synchronizer. The value taken was on the pin 40 to 60 ns before that edge, which is at least 380 ns after the previous rising edge and so after the PHY's 300 ns output delay.
 - The top level drives the pin from ``mdio_out`` when ``mdio_output_enable`` is high and returns the pin level on ``mdio_in``. The pins have pull-ups, so an absent PHY reads 0xFFFF with the no-response bit set.
 
 Ports of the control block

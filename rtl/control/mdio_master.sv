@@ -1,6 +1,8 @@
 // Clause 22 MDIO master driven by one command at a time.
 module mdio_master #(
-  parameter int DIVIDER = 20   // control cycles per MDC period, 20 gives 2.5 MHz from 50 MHz
+  // Control cycles per MDC period. 20 would sit exactly on the 400 ns minimum of clause 22, which an
+  // oscillator running fast undercuts, so 22 (440 ns, 2.27 MHz) is used.
+  parameter int DIVIDER = 22
 ) (
   input  logic        clock,
   input  logic        reset,

@@ -153,8 +153,10 @@ module tb_mdio_phy #(
 
   `include "tb_check.svh"
 
-  localparam real HALF_BIT  = 200.0;
+  localparam real HALF_BIT  = 220.0;
   localparam real TOLERANCE = 1.0;
+  localparam real MIN_PERIOD = 400.0;   // clause 22
+  localparam real FAST_PPM   = 100.0;   // control clock tolerance
 
   // Plants that corrupt what this model sees, so that each of its checks can be shown to fail.
   localparam int PLANT_SKEW          = 1;    // master MDIO seen 250 ns late
@@ -167,6 +169,7 @@ module tb_mdio_phy #(
   localparam int PLANT_EXTRA_PULSE   = 9;    // an MDC pulse seen 350 ns after the first frame
   localparam int PLANT_TURNAROUND    = 11;   // master seen driving the first turnaround bit of a read
   localparam int PLANT_RELEASE       = 12;   // master seen released in bit 20 of the first frame
+  localparam int PLANT_EARLY_RISE    = 13;   // one MDC rise seen 40 ns early
 
   int plant = 0;
   int flip_bit = -1;          // bit of the first frame seen inverted
@@ -214,6 +217,10 @@ module tb_mdio_phy #(
     end else if (plant == PLANT_MDC_LATE_RISE && mdc && bit_index == 10 && late_rise_done == 0) begin
       late_rise_done = 1;
       fork begin #20; mdc_seen = 1'b1; end join_none
+    end else if (plant == PLANT_EARLY_RISE && !mdc && bit_index == 12 && late_rise_done == 0) begin
+      late_rise_done = 1;
+      mdc_seen = 1'b0;
+      fork begin #(HALF_BIT - 40.0); mdc_seen = 1'b1; end join_none
     end else if (!(plant == PLANT_LOST_EDGE && mdc && frames == 0 && bit_index == 63)) begin
       mdc_seen = mdc;
     end
@@ -294,9 +301,14 @@ module tb_mdio_phy #(
     now = $realtime;
 
     if (bit_index > 0 && bit_index < 64 && now - last_fall <= 1.5 * HALF_BIT) begin
-      if (armed)
+      if (armed) begin
         tb_check(now - last_fall >= HALF_BIT - TOLERANCE && now - last_fall <= HALF_BIT + TOLERANCE,
                  $sformatf("line %0d: MDC low for %0.1f ns in bit %0d", LINE, now - last_fall, bit_index));
+        // The control clock may run 100 ppm fast, which shortens every period by as much.
+        tb_check((now - last_rise) * (1.0 - FAST_PPM * 1.0e-6) >= MIN_PERIOD,
+                 $sformatf("line %0d: MDC period %0.1f ns in bit %0d, below %0.1f ns with the clock %0.0f ppm fast",
+                           LINE, now - last_rise, bit_index, MIN_PERIOD, FAST_PPM));
+      end
     end else begin
       if (bit_index != 0)
         tb_check(now - last_fall >= 3.0 * HALF_BIT - TOLERANCE,
@@ -356,9 +368,9 @@ module tb_mdio_phy #(
   // Seen-signal plants that follow the bit count.
   always @(negedge mdc_seen) begin
     if (plant == PLANT_TURNAROUND && reading && bit_index == 46)
-      fork begin force_enable = 1'b1; #210; force_enable = 1'b0; end join_none
+      fork begin force_enable = 1'b1; #(HALF_BIT + 10.0); force_enable = 1'b0; end join_none
     if (plant == PLANT_RELEASE && frames == 0 && bit_index == 20)
-      fork begin force_release = 1'b1; #210; force_release = 1'b0; end join_none
+      fork begin force_release = 1'b1; #(HALF_BIT + 10.0); force_release = 1'b0; end join_none
   end
 
   task automatic decode();

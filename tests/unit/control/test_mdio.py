@@ -15,10 +15,10 @@ STATUS = {FEED: 0x044, MANAGEMENT: 0x04C}
 BUSY, NO_RESPONSE = 1 << 31, 1 << 16
 COMMAND_BITS = (1 << 27) - 1
 
-BIT_NS = 400.0
+BIT_NS = 440.0
 BUSY_NS = 65 * BIT_NS
 CYCLE_NS = 20.0
-FRAME_CYCLES = 1400         # a pause that outlasts one transaction
+FRAME_CYCLES = 1600         # a pause that outlasts one transaction
 PRESENT = {FEED: {1, 2, 3, 4}, MANAGEMENT: {1}}   # PHY addresses that answer
 
 
@@ -200,7 +200,7 @@ def test_reads_return_the_phy_value(phy_delay):
     check_reads(simulate(f"reads_{phy_delay}", read_script(), f"phy_delay={phy_delay}"))
 
 
-def busy_script(line, polls=40):
+def busy_script(line, polls=48):
     script = Script()
     script.write(COMMAND[line], [command(3, 12, write=False)])
     first = script.count
@@ -211,7 +211,7 @@ def busy_script(line, polls=40):
     return script, first
 
 
-def check_busy(seen, line, first, polls=40):
+def check_busy(seen, line, first, polls=48):
     """Every status read made inside the transaction shows busy and every one made after it does not. A read is
     made between the acceptance of its request and the start of its reply."""
     frame = seen.frames[line][0]
@@ -235,7 +235,7 @@ def check_busy(seen, line, first, polls=40):
 
 @pytest.mark.parametrize("line", [FEED, MANAGEMENT])
 def test_busy_while_a_command_runs(line):
-    """Status reads sent back to back from the command onwards see busy for 65 bit times (26 us) from the
+    """Status reads sent back to back from the command onwards see busy for 65 bit times (28.6 us) from the
     start of the frame and clear after it."""
     script, first = busy_script(line)
     seen = simulate(f"busy_{line}", script, present={FEED: {3}, MANAGEMENT: {3}})
@@ -324,7 +324,8 @@ PLANTS = [
     ("plant=1", "after the rising edge of MDC"),
     ("plant=6", "set up"),
     ("plant=2", "MDC high"),
-    ("plant=3", "MDC low for 220.0 ns in bit 10"),
+    ("plant=3", "MDC low for 240.0 ns in bit 10"),
+    ("plant=13", "MDC period 400.0 ns in bit 12"),
     ("plant=4", "both drive"),
     ("plant=5", "frame of 63 bits"),
     ("plant=8", "idle bit"),
@@ -350,13 +351,13 @@ def test_planted_timing_faults_are_caught(plusarg, message):
 
 
 def test_planted_bad_expectations_are_caught():
-    """A frame seen with a corrupt address or data fails the write checks, a PHY slower than 300 ns is misread
+    """A frame seen with a corrupt address or data fails the write checks, a PHY that drives 420 ns after the MDC rise is misread
     and fails the read checks, and a wrong expected value fails a correct run."""
     for flip in (38, 43, 52):
         with pytest.raises(AssertionError):
             check_writes(simulate(f"bad_write_{flip}", write_script(), f"flip_bit={flip}"))
     with pytest.raises(AssertionError):
-        check_reads(simulate("bad_read", read_script(), "phy_delay=380"))
+        check_reads(simulate("bad_read", read_script(), "phy_delay=420"))
     seen = simulate("bad_status", read_script())
     with pytest.raises(AssertionError):
         expect_status(seen, 1, initial_value(FEED, 3, 3))
