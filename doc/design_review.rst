@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by readers who had only the requirements and the plan. Each reading worked concrete cases through the plan and recomputed its budgets. A second reading added the cases S1 to S4. Every row below held for the plan as reviewed, and the fix is now part of the specification. The last column names the test or run that must show the fix, and its status is kept in the README's known issues until that test passes.
+The plan was reviewed before design work by readers who had only the requirements and the plan. Each reading worked concrete cases through the plan and recomputed its budgets. A second reading added the cases S1 to S4, and a reading of the counter bank plan (specification, clock domain crossings, Counter bank) before its RTL added C1 to C6. Every row below held for the plan as reviewed, and the fix is now part of the specification. The last column names the test or run that must show the fix, and its status is kept in the README's known issues until that test passes.
 
 .. list-table::
    :header-rows: 1
@@ -87,3 +87,33 @@ The plan was reviewed before design work by readers who had only the requirement
      - major
      - Each reader keeps an active copy in its own domain, loaded by handshake at its frame or packet boundary. A control reset does not change the copy.
      - ``test_config_crossing[control_reset]`` in tests/unit/common, top-level case ``resets``
+   * - C1
+     - A register read and the scanner both need the counter RAM. A second asynchronous read port doubles every TRELLIS_DPR16X4, 208 cells in all.
+     - minor
+     - One RAM copy. A register read takes the read port for one cycle and the scanner waits, so the bound between visits becomes (2N + 1) x 2.5005 + 2 counts, 59.5 for the largest bank of 11.
+     - ``test_counter_bank``, elaboration check on ``COUNTERS`` against ``TALLY_BITS``
+   * - C2
+     - An asynchronous source reset gates the enable of a binary tally. A partial carry update corrupts the tally, and its gray code jumps by up to 63 counts.
+     - major
+     - The source keeps only a gray counter, registered, so an enable cut by the reset changes at most one bit. The same change applies to ``count_crossing``.
+     - ``test_counter_bank`` source reset cases, ``test_count_crossing[source_reset]``
+   * - C3
+     - At the design's bank sizes the largest tally difference at a visit is about 31, so the assertion that it stays below 2^6 - 1 can never fire.
+     - minor
+     - The bank's testbench also runs with 4-bit tallies just inside and just outside the bound, so the assertion is seen to fail.
+     - ``test_counter_bank``
+   * - C4
+     - The packer's register 0x010 adds two counters read in one cycle, which one read port cannot give.
+     - minor
+     - The two words are read in successive cycles and the access is acknowledged a cycle later. The sum is of values the bank held.
+     - packer register cases in tests/unit/packer
+   * - C5
+     - The interface document says an increment shows four or five control edges later and that the packer's 0x000 equals 0x004 + 0x008 in one cycle. Neither holds with a scanner.
+     - minor
+     - Both statements are rewritten by the bank's figures (N + 4 control edges plus read waits).
+     - document rendering in CI, ``test_counter_bank`` latency case
+   * - C6
+     - A register read of a word written in the previous cycle has no timing arc, because nextpnr gives LUT RAM no write-clock-to-output delay.
+     - minor
+     - The 20 ns control period covers it, and the scanner's pipeline is shallower than the smallest bank.
+     - routed timing of the control clock in runs/full
