@@ -21,6 +21,9 @@ Every signal that passes between two clock domains goes through one of the cells
    * - ``counter_bank``
      - event pulses, counted on the control side
      - line and unit counters
+   * - ``count_crossing``
+     - event pulses of one counter, counted on the control side
+     - egress link counters
    * - ``config_crossing``
      - a quasi-static value, loaded at the reader's idle points
      - filter entries and other configuration, the egress high-water snapshot
@@ -110,7 +113,7 @@ A writer that was in the middle of a frame when its port closed must restart at 
 Counter bank
 ~~~~~~~~~~~~
 
-Each unit keeps its counters in one ``counter_bank``. Every counter has a free-running tally of ``TALLY_BITS`` bits (6) in its own source domain, which crosses to the control domain as a gray code through two ``async_reg`` stages, exactly as a FIFO pointer does. On the control side the 32-bit counts are held in a LUT RAM of ``COUNTERS`` words, and one adder serves the whole bank. A scanner visits one counter per control cycle in a fixed round. At each visit it adds the difference between the counter's synchronized tally and the tally seen at its last visit to the RAM word, and keeps the new tally. A register read takes the RAM word through a second read port, so a read never waits for the scanner.
+Each unit keeps its event counters in one ``counter_bank``. Every counter has a gray-coded tally of ``TALLY_BITS`` bits (6) in its own source domain, which crosses to the control domain through two ``async_reg`` stages, as a FIFO pointer does. On the control side the 32-bit counts are held in one LUT RAM of ``COUNTERS`` words with a single read port, and one adder serves the whole bank. A scanner visits one counter per control cycle in a fixed round. A visit reads the counter's word and converts its synchronized tally to binary. In the next cycle the word is written back plus the difference between that tally and the tally seen at the counter's previous visit, which the bank keeps in flops. A register read takes the read port for one cycle, and the scanner waits in that cycle.
 
 .. list-table::
    :header-rows: 1
@@ -120,25 +123,152 @@ Each unit keeps its counters in one ``counter_bank``. Every counter has a free-r
      - Meaning
    * - ``source_clock[COUNTERS-1:0]``, ``source_reset[COUNTERS-1:0]``
      - in
-     - each counter's source clock and reset
+     - each counter's source clock and the reset of its source domain
    * - ``increment[COUNTERS-1:0]``
      - in
-     - one count per source cycle in which it is high
+     - one count per source cycle in which it is high and ``source_reset`` is low
    * - ``control_clock``, ``control_reset``
      - in
-     - control clock and the reset that clears every count
-   * - ``read_index``
+     - control clock, and the reset that clears every count
+   * - ``read_enable``
      - in
-     - counter to read, control domain
+     - a register read takes the read port in this cycle
+   * - ``read_index[$clog2(COUNTERS)-1:0]``
+     - in
+     - counter to read, with ``read_enable``
    * - ``read_count[31:0]``
      - out
-     - the word of ``read_index`` in the same cycle, wraps at 2^32
+     - the word of ``read_index`` in a cycle in which ``read_enable`` is high, wraps at 2^32
 
-The scanner's service rate bounds the bank. A counter is visited once every ``COUNTERS`` control cycles, and its synchronized tally is sampled up to one control cycle early or late at each visit. Between two visits its tally can therefore advance by at most (``COUNTERS`` + 1) x f_source / f_control + 1 counts, and this must stay below 2^``TALLY_BITS`` = 64. The fastest source clock is the receive clock at 125 MHz plus 100 ppm and the slowest control clock is 50 MHz less 100 ppm, a ratio of 2.5005. A bank of 16 counters gives 17 x 2.5005 + 1 = 43.5 counts, and the largest bank that fits is 23 counters (24 x 2.5005 + 1 = 61.0). Every bank of the design has 16 counters or fewer, so an increment can be high in every source cycle of every counter at once and none is lost. The testbench of ``counter_bank`` asserts that no tally difference reaches 2^``TALLY_BITS`` - 1 at a visit.
+.. list-table::
+   :header-rows: 1
 
-- An increment shows in ``read_count`` after at most ``COUNTERS`` + 4 control clock edges.
-- The source tally has no reset, so ``source_reset`` loses only the increments offered while it is high and never doubles a count.
-- ``control_reset`` sets every count to zero. Each counter keeps a loaded flag, cleared by ``control_reset``, and a word whose flag is clear reads as zero and is written from zero at its next visit. The tallies seen are taken from the synchronizers while ``control_reset`` is high, so increments offered up to the release of ``control_reset`` may be lost, and every increment offered three control cycles after the release or later is counted.
+   * - Parameter
+     - Default
+     - Meaning
+   * - ``COUNTERS``
+     -
+     - counters in the bank, at least 3
+   * - ``TALLY_BITS``
+     - 6
+     - width of the source tallies
+   * - ``SOURCE_RATIO``
+     - 2.5005
+     - highest source clock frequency of the bank over the lowest control clock frequency
+   * - ``READ_CYCLES``
+     - 1
+     - most successive cycles in which ``read_enable`` can be high
+
+The source tally is kept only as a gray code. Its next value is computed from the current code and registered, so an increment whose enable is cut by the asynchronous assertion of ``source_reset`` changes at most one bit and leaves either the old or the new code. Each counter has a generate block of its own (``counter[i]``) in which the source register drives the first synchronizer stage directly. Nothing is multiplexed or shared in front of the second stage, and the ``async_reg`` attributes stay on the stages of every counter.
+
+The banks of the design are listed below. The egress link's three counters (two on the link clock, one on core) stay ``count_crossing`` cells, because a bank that small costs about what it saves. Every unit connects the bank's ``control_reset`` to ``ctrl_config_reset``, which follows only the board reset and loss of lock, as the counters did before, so a control domain reset alone never clears a count.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Banks
+     - ``COUNTERS``
+     - Source clocks
+     - ``READ_CYCLES``
+   * - feed line
+     - 4
+     - 9
+     - rx0 to rx3
+     - 1
+   * - management port
+     - 1
+     - 7
+     - rx4 for six, tx for frames sent
+     - 1
+   * - arbiter
+     - 2
+     - 11
+     - core
+     - 1
+   * - decoder
+     - 2
+     - 7
+     - core
+     - 1
+   * - packer
+     - 2
+     - 6
+     - core
+     - 2
+
+Service rate
+^^^^^^^^^^^^
+
+The scanner's service rate bounds the bank. Between two visits of a counter the scanner visits the other ``COUNTERS`` - 1 counters and waits for every register read in between. A counter read is acknowledged in the cycle after its request, and the bus master makes its next request at the earliest in the cycle after an acknowledge (Register bus timing), so reads of one bank are at least two control cycles apart. A management request of 64 reads keeps exactly that spacing. The packer's 0x010 reads two words in successive cycles and is acknowledged in the cycle after, so its reads hold the port for at most two cycles in every three. With runs of at most ``READ_CYCLES`` read cycles and a free cycle after each run, two visits of one counter are at most ``COUNTERS`` x (``READ_CYCLES`` + 1) control cycles apart.
+
+The synchronizer adds up to one control period of uncertainty to the tally that a visit samples. Between two visits the difference can therefore reach (``COUNTERS`` x (``READ_CYCLES`` + 1) + 1) x r + 2 counts, where r is ``SOURCE_RATIO``, one count being the source edge at the start of the interval and one the gray skew between the bits. This difference must be at most 2^``TALLY_BITS`` - 2, which is 62 for 6-bit tallies. We use r = 2.5005 for every bank, the ratio of the receive clock at 125 MHz plus 100 ppm to the control clock at 50 MHz less 100 ppm. The core-clocked banks have 1.5003 and more margin than the table shows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bank
+     - Visits apart, control cycles
+     - Largest difference, counts
+   * - feed line, 9 counters
+     - 18
+     - 19 x 2.5005 + 2 = 49.5
+   * - management port, 7 counters
+     - 14
+     - 15 x 2.5005 + 2 = 39.5
+   * - arbiter, 11 counters
+     - 22
+     - 23 x 2.5005 + 2 = 59.5
+   * - decoder, 7 counters
+     - 14
+     - 15 x 2.5005 + 2 = 39.5
+   * - packer, 6 counters, pair reads
+     - 18
+     - 19 x 2.5005 + 2 = 49.5
+
+With 6-bit tallies and single reads the largest bank that fits has 11 counters, since 12 give 25 x 2.5005 + 2 = 64.5. A bank of 16 counters fits with 7-bit tallies (33 x 2.5005 + 2 = 84.5 against 126). Sixteen words fill one TRELLIS_DPR16X4 depth, and a seventeenth would double the RAM and add a read multiplexer, so 16 is the practical cap of a bank. The bank checks the rule at elaboration from its four parameters and stops with an error when it fails or when ``COUNTERS`` is below 3. The check trusts ``SOURCE_RATIO`` and ``READ_CYCLES``. A testbench can therefore run a bank past its bound, for instance with 4-bit tallies whose limit is 14, by driving faster sources or longer reads than the parameters state.
+
+Every visit passes through the registers ``visit_valid``, ``visit_index`` and ``visit_difference`` of the bank, which hold it in the cycle that ends with the write of its word. The testbench of ``counter_bank`` watches them and asserts that no difference reaches 2^``TALLY_BITS`` - 1.
+
+Behaviour
+^^^^^^^^^
+
+- An increment shows in ``read_count`` after at most ``COUNTERS`` + 4 control edges, plus one edge for every cycle in the meantime in which ``read_enable`` was high. With reads at their fastest that is 2 x ``COUNTERS`` + 4 edges, and 3 x ``COUNTERS`` + 4 for the packer. A read in the cycle after the edge at which the word changed returns the new word.
+- At most one word changes at each control edge. Two words read in successive cycles are therefore a pair of values that the bank held together, in the first or in the second of the two cycles.
+- The source tally has no reset. ``source_reset`` only gates the increment, so it loses only the increments offered while it is high and never doubles a count.
+- Each counter has a loaded flag, which ``control_reset`` clears. A word whose flag is clear reads as zero. Its next visit writes it as zero plus the difference and sets the flag, and the word and the flag change at the same edge.
+- While ``control_reset`` is high, every seen tally is loaded from its synchronizer in parallel (``COUNTERS`` x ``TALLY_BITS`` flops), the scanner is held at counter 0 and no word is written. Increments offered before the release of ``control_reset`` may be lost, and every increment offered after it is counted.
+
+The RAM is written at the end of a visit's second cycle, and nextpnr has no arc from the write clock of a LUT RAM to its output. A register read of a word written at the edge before it is therefore an untimed path, which the 20 ns control period covers. The scanner's own read of a word comes at least ``COUNTERS`` - 2 cycles after its write, because the scanner's two stages are fewer than the counters of the smallest bank. That is why ``COUNTERS`` must be at least 3.
+
+Counter crossing
+~~~~~~~~~~~~~~~~
+
+``count_crossing`` is one counter, for a unit with too few counters to pay for a bank. Its source keeps a gray tally of ``TALLY_BITS`` bits (6), computed and registered as in the bank, which crosses through two ``async_reg`` stages. The control side turns the synchronized code to binary in a third register and adds the difference between successive values to ``count`` with an adder of its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Meaning
+   * - ``source_clock``, ``source_reset``
+     - in
+     - source domain clock and reset
+   * - ``increment``
+     - in
+     - one count per source cycle in which it is high and ``source_reset`` is low
+   * - ``control_clock``, ``control_reset``
+     - in
+     - control clock and the reset that clears the count
+   * - ``count[31:0]``
+     - out
+     - events counted, wraps at 2^32
+
+- ``increment`` may be high in every source cycle, for a source clock up to 30 times the control clock (2 x 30 + 2 = 62 counts between two samples).
+- An increment shows in ``count`` after four or five control clock edges.
+- The source tally has no reset, so ``source_reset`` loses only the increments offered while it is high and never doubles a count. An increment cut by the assertion of ``source_reset`` changes at most one bit of the gray code.
+- ``control_reset`` sets ``count`` to zero. Increments offered up to the release of ``control_reset`` may be lost, and every increment offered three control cycles after the release or later is counted.
 
 Configuration crossing
 ~~~~~~~~~~~~~~~~~~~~~~
