@@ -26,6 +26,9 @@ Ports
    * - ``line_up[1:0]``
      - in
      - core-domain level from the clock monitor, low while the line's receive domain is held in reset
+   * - ``line_stopped[1:0]``
+     - in
+     - core-domain level from the clock monitor, high while the line's receive clock is seen stopped
    * - ``out_valid``, ``out_ready``, ``out_beat[71:0]``
      - out, in, out
      - packet stream to the flattener as in the Packet stream table
@@ -174,7 +177,7 @@ Sending times must never decrease from one packet of a channel to the next, acro
 Line events
 ~~~~~~~~~~~
 
-A falling ``line_up`` queues a line-down beat (bit 0 the line, bit 1 set). Bit 1 is always set, because ``line_up`` does not tell a stopped clock from a reset of the receive domain alone. When the line is reported down and ``line_up`` is high again, a line-up beat follows. A line that goes down and up again before the events are sent gives both beats. The events are sent only when the arbiter is idle, so they never fall inside a packet.
+A falling ``line_up`` queues a line-down beat. Bit 0 is the line, and bit 1 is set when ``line_stopped`` was high as ``line_up`` fell, which tells a stopped clock from a reset of the receive domain alone. The clock monitor raises ``line_stopped`` a core cycle before it lowers ``line_up``, and both flags are registers of the core domain, so they are sampled without a synchronizer. When the line is reported down and ``line_up`` is high again, a line-up beat follows. A line that goes down and up again before the events are sent gives both beats. The events are sent only when the arbiter is idle, so they never fall inside a packet.
 
 Enable and resets
 ~~~~~~~~~~~~~~~~~
@@ -275,11 +278,10 @@ Each finding below was a counterexample to an earlier version of the rules, and 
    * - A new session reaches the old expected number while the old session's last packet is still on the lagging line.
      - Not handled. A new session is assumed not to reach the old expected number within one skew (100 us, 149 packets at most). The models restart far enough back.
 
-The directed cases also cover the binding cases: an exchange restart inside the window, a corrupted duplicate, a restart carried by one line while the other is clocked but silent, a loss on one line with 20 us of skew, a gap on both lines, a replacement, a clock stop in mid-packet with the partner 30 us behind, a wrap through 2^32 - 1, a start-up with a silent partner, and a gap declared by a full ring. Further cases cover short and oversized payloads, the enable bit, a core reset between packets and one in the middle of a forwarded packet, each with a start word offered in the first cycle after it, and a control reset in mid-traffic followed by a register read.
+The directed cases also cover the binding cases: an exchange restart inside the window, a corrupted duplicate, a restart carried by one line while the other is clocked but silent, a loss on one line with 20 us of skew, a gap on both lines, a replacement, a clock stop in mid-packet with the partner 30 us behind, a wrap through 2^32 - 1, a start-up with a silent partner, and a gap declared by a full ring. Further cases cover a reset of one receive domain alone (the line-down beat must leave bit 1 clear), short and oversized payloads, the enable bit, a core reset between packets and one in the middle of a forwarded packet, each with a start word offered in the first cycle after it, and a control reset in mid-traffic followed by a register read.
 
 Departures from other sections
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - The Feed FIFO word table gives the verdict as values with 0 for a good frame, while the receive MAC section and the filter use bit 0 for a good frame and bits 1 to 3 for the causes. The arbiter follows the MAC section and the filter.
 - A payload shorter than the packet header never reaches the decoder, so message check code 8 cannot occur behind the arbiter.
-- The resets section reports a receive domain reset as a line going down, and the line-down event's bit 1 then says "receive clock stopped" although the clock runs.

@@ -406,7 +406,7 @@ The arbiter sends the flattener one stream of 72-bit beats on the core clock wit
      - 31:0 new expected, 63:32 previous expected, 64 accepted on one line only
    * - 5
      - line down
-     - bit 0 line, bit 1 receive clock stopped (set for every line-down beat, because the arbiter cannot tell a stopped clock from a reset of the receive domain)
+     - bit 0 line, bit 1 receive clock stopped (clear for a reset of the receive domain alone)
    * - 6
      - line up
      - 0 line

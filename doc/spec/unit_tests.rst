@@ -111,7 +111,7 @@ Results
      - pass on the decoder RTL of the working tree, except the counters after a control reset (finding 8). That RTL has not been committed, so the tests carry ``needs_rtl`` and fail in a clean checkout
    * - A/B arbiter
      - ``test_arbiter`` (10 cases)
-     - feed FIFO words of both lines at line rate with B behind: every packet once and in order, loss on one line covered by the other, loss on both lines as one gap, a bad forwarded copy followed by the kept copy marked as a replacement, line down in mid-packet and up again, numbers wrapping through 2^32 - 1, an exchange restart from 8,000,003 to 1 on both lines with one sequence reset, a gap declared by the timeout while the partner is up but silent, a start with the partner silent. The forwarded, duplicate, gap, missing, replacement and sequence reset counters read over the register bus
+     - feed FIFO words of both lines at line rate with B behind: every packet once and in order, loss on one line covered by the other, loss on both lines as one gap, a bad forwarded copy followed by the kept copy marked as a replacement, line down in mid-packet and up again, by a stopped clock and by a receive domain reset, with bit 1 of the line-down beat telling them apart, numbers wrapping through 2^32 - 1, an exchange restart from 8,000,003 to 1 on both lines with one sequence reset, a gap declared by the timeout while the partner is up but silent, a start with the partner silent. The forwarded, duplicate, gap, missing, replacement and sequence reset counters read over the register bus
      - fail on the committed arbiter, no beat comes out (finding 10). All ten pass on the arbiter in the working tree
    * - packer
      - ``test_packer`` (10 cases)

@@ -13,6 +13,7 @@ module line_arbiter
   input  logic [35:0] feed_word_a,
   input  logic [35:0] feed_word_b,
   input  logic [1:0]  line_up,
+  input  logic [1:0]  line_stopped,
 
   output logic        out_valid,
   input  logic        out_ready,
@@ -48,6 +49,7 @@ module line_arbiter
 
   // LINES
   logic [1:0]          up;
+  logic [1:0]          stopped;
   logic [1:0][31:0]    head_sequence;
   logic [1:0][63:0]    head_time;
   logic [1:0][15:0]    head_length;
@@ -76,10 +78,13 @@ module line_arbiter
   logic        times_change;
 
   always_ff @(posedge core_clock or posedge core_reset)
-    if (core_reset)
-      up <= 2'b11;
-    else
-      up <= line_up;
+    if (core_reset) begin
+      up      <= 2'b11;
+      stopped <= '0;
+    end else begin
+      up      <= line_up;
+      stopped <= line_stopped;
+    end
 
   for (genvar l = 0; l < 2; l++) begin : line
     arbiter_line ring (
@@ -262,6 +267,7 @@ module line_arbiter
   // LINE EVENTS
   logic [1:0] up_last;
   logic [1:0] down_pending;
+  logic [1:0] down_stopped;       // reason of the pending line-down event
   logic [1:0] reported_up;
   logic [1:0] event_due;
   logic       event_line;
@@ -311,6 +317,7 @@ module line_arbiter
   action_t     pending;             // action decided in the previous cycle
   logic        pending_line;        // line of a start or an event, pick of a gap or reset
   logic        pending_down;
+  logic        pending_stopped;
   logic        pending_one_line;
 
   assign other      = !owner;
@@ -387,7 +394,7 @@ module line_arbiter
         push             = 1'b1;
         push_beat[71:69] = pending_down ? BEAT_LINE_DOWN : BEAT_LINE_UP;
         push_beat[0]     = pending_line;
-        push_beat[1]     = pending_down;
+        push_beat[1]     = pending_down && pending_stopped;
       end
       ACTION_START: begin
         push                       = 1'b1;
@@ -468,10 +475,12 @@ module line_arbiter
       after_reset      <= 1'b0;
       up_last          <= 2'b11;
       down_pending     <= '0;
+      down_stopped     <= '0;
       reported_up      <= 2'b11;
       pending          <= ACTION_NONE;
       pending_line     <= 1'b0;
       pending_down     <= 1'b0;
+      pending_stopped  <= 1'b0;
       pending_one_line <= 1'b0;
     end else begin
       read_stage       <= read_stage_next;
@@ -479,11 +488,16 @@ module line_arbiter
       pending          <= action;
       pending_line     <= action_line;
       pending_down     <= event_down;
+      pending_stopped  <= down_stopped[event_line];
       pending_one_line <= eligible != 2'b11;
 
+      // The monitor raises its stopped flag a cycle before it lowers line_up,
+      // so the flag is already registered when the fall is seen.
       for (int l = 0; l < 2; l++)
-        if (up_last[l] && !up[l])
+        if (up_last[l] && !up[l]) begin
           down_pending[l] <= 1'b1;
+          down_stopped[l] <= stopped[l];
+        end
 
       if (!enable) begin
         state       <= CENTRAL_IDLE;

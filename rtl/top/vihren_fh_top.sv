@@ -71,6 +71,9 @@ module vihren_fh_top
   logic [1:0]         link_reset;
   logic               ctrl_config_reset;
   logic [4:0]         line_up;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [4:0]         rx_clock_stopped;   // bit 4, the management line, is not reported
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [DOMAINS-1:0] software_reset;
 
   assign rx_clock = {mgmt_rxc, feed_rxc};
@@ -91,7 +94,7 @@ module vihren_fh_top
     .ctrl_reset        (ctrl_reset),
     .link_reset        (link_reset),
     .ctrl_config_reset (ctrl_config_reset),
-    .rx_clock_stopped  (),
+    .rx_clock_stopped  (rx_clock_stopped),
     .line_up           (line_up)
   );
 
@@ -210,6 +213,7 @@ module vihren_fh_top
       .feed_word_a    (feed_data[2*channel]),
       .feed_word_b    (feed_data[2*channel + 1]),
       .line_up        (line_up[2*channel +: 2]),
+      .line_stopped   (rx_clock_stopped[2*channel +: 2]),
       .out_valid      (stream_valid),
       .out_ready      (stream_ready),
       .out_beat       (stream_beat),

@@ -14,6 +14,7 @@ module tb_arbiter;
   logic [1:0]  feed_valid = '0, feed_ready;
   logic [35:0] feed_word_a = '0, feed_word_b = '0;
   logic [1:0]  line_up = 2'b11;
+  logic [1:0]  line_stopped = '0;
   logic        out_valid, out_ready = 1'b1;
   logic [71:0] out_beat;
   logic        reg_request = 1'b0, reg_write = 1'b0, reg_ack;
@@ -28,6 +29,7 @@ module tb_arbiter;
   int count_a = 0, count_b = 0, next_a = 0, next_b = 0;
   int cycle = 0;
   int down_at = -1, up_at = -1, down_line = 0;
+  bit down_by_reset = 1'b0;
   int output_busy = 0;
   bit trace = 1'b0;
   int start_delay = 0;
@@ -43,7 +45,10 @@ module tb_arbiter;
     feed_word_b = feed_valid[1] ? line_b[next_b][35:0] : '0;
     if (trace && cycle < 200)
       $display("TRACE %0d valid %b ready %b next %0d %0d out %b", cycle, feed_valid, feed_ready, next_a, next_b, out_valid);
+    // The clock monitor raises its stopped flag a cycle before line_up falls.
+    if (cycle == down_at - 1 && !down_by_reset) line_stopped[down_line] = 1'b1;
     if (cycle == down_at) line_up[down_line] = 1'b0;
+    if (cycle == up_at - 1) line_stopped[down_line] = 1'b0;
     if (cycle == up_at) line_up[down_line] = 1'b1;
   end
 
@@ -91,6 +96,7 @@ module tb_arbiter;
     void'($value$plusargs("down_at=%d", down_at));
     void'($value$plusargs("up_at=%d", up_at));
     void'($value$plusargs("down_line=%d", down_line));
+    down_by_reset = $test$plusargs("down_by_reset");
     void'($value$plusargs("output_busy=%d", output_busy));
     void'($value$plusargs("tail=%d", tail));
     trace = $test$plusargs("trace");

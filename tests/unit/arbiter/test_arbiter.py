@@ -93,8 +93,10 @@ def parse(beats):
             items.append(("gap", value & 0xFFFFFFFF, value >> 32 & 0xFFFFFFFF))
         elif kind == RESET:
             items.append(("reset", value & 0xFFFFFFFF, value >> 32 & 0xFFFFFFFF, value >> 64 & 1))
-        elif kind in (DOWN, UP):
-            items.append(("down" if kind == DOWN else "up", value & 1))
+        elif kind == DOWN:
+            items.append(("down", value & 1, value >> 1 & 1))
+        elif kind == UP:
+            items.append(("up", value & 1))
         else:
             raise AssertionError(f"beat kind {kind}")
     assert current is None, "stream ends inside a packet"
@@ -184,8 +186,10 @@ def test_bad_copy_is_replaced_by_the_kept_copy():
     assert (COUNTERS[REPLACEMENTS], COUNTERS[FORWARDED_A], COUNTERS[FORWARDED_B]) == (1, 9, 1), f"counters {COUNTERS}"
 
 
-def test_line_down_and_up():
-    """Line A stops mid-packet: its packet in flight fails over to B, with line-down and line-up beats."""
+@pytest.mark.parametrize("cause", ["clock_stop", "receive_reset"])
+def test_line_down_and_up(cause):
+    """Line A goes down mid-packet: its packet in flight fails over to B, with line-down and line-up beats.
+    Bit 1 of the line-down beat is set only when the receive clock stopped."""
     rng = random.Random(75)
     payloads = [payload_of(rng, 5000 + k, 600) for k in range(16)]
     line_a, line_b = Line(), Line()
@@ -195,11 +199,15 @@ def test_line_down_and_up():
     for payload in payloads:
         line_b.send(feed_words(payload))
     down_at = int(sum(len(feed_words(p)) for p in payloads[:6]) / WORDS_PER_CYCLE) + 40
-    items = run("line_down", line_a, line_b, f"down_at={down_at}", f"up_at={down_at + 3000}", "down_line=0")
+    extra = ["down_by_reset"] if cause == "receive_reset" else []
+    items = run(f"line_down_{cause}", line_a, line_b, f"down_at={down_at}", f"up_at={down_at + 3000}",
+                "down_line=0", *extra)
     packets = delivered(items)
     good = [p for p in packets if p["end"] & 1]
     assert [p["sequence"] for p in good] == [5000 + k for k in range(16)]
-    assert ("down", 0) in items and ("up", 0) in [i for i in items if i[0] == "up" and items.index(i) > items.index(("down", 0))]
+    down = ("down", 0, 1 if cause == "clock_stop" else 0)
+    assert [i for i in items if i[0] == "down"] == [down], f"line events {[i for i in items if i[0] != 'packet']}"
+    assert ("up", 0) in items[items.index(down):]
     assert not [i for i in items if i[0] == "gap"]
 
 

@@ -22,6 +22,7 @@ module tb_arbiter_cases;
   logic [35:0] feed_word_a = '0;
   logic [35:0] feed_word_b = '0;
   logic [1:0]  line_up = 2'b11;
+  logic [1:0]  line_stopped = '0;
   logic        out_valid;
   logic        out_ready = 1'b1;
   logic [71:0] out_beat;
@@ -34,7 +35,7 @@ module tb_arbiter_cases;
 
   line_arbiter dut (
     .core_clock, .core_reset,
-    .feed_valid, .feed_ready, .feed_word_a, .feed_word_b, .line_up,
+    .feed_valid, .feed_ready, .feed_word_a, .feed_word_b, .line_up, .line_stopped,
     .out_valid, .out_ready, .out_beat,
     .control_clock, .control_reset, .config_reset,
     .reg_request, .reg_write, .reg_address, .reg_write_data, .reg_ack, .reg_read_data
@@ -134,10 +135,22 @@ module tb_arbiter_cases;
     core_reset = 1'b0;
   endtask
 
-  task automatic stop_clock(input int line);
+  // The clock monitor raises its stopped flag a core cycle before line_up
+  // falls, and a receive domain reset alone lowers line_up with the flag clear.
+  task automatic line_down(input int line, input bit clock_stops);
+    @(negedge core_clock);
+    line_stopped[line] = clock_stops;
+    if (clock_stops) @(negedge core_clock);
     line_up[line] = 1'b0;
     if (line == 0) begin wire_a.delete(); fifo_a.delete(); end
     else           begin wire_b.delete(); fifo_b.delete(); end
+  endtask
+
+  task automatic line_rejoins(input int line);
+    @(negedge core_clock);
+    line_stopped[line] = 1'b0;
+    @(negedge core_clock);
+    line_up[line] = 1'b1;
   endtask
 
   // OUTPUT MONITOR
@@ -204,7 +217,7 @@ module tb_arbiter_cases;
           for (logic [31:0] k = out_beat[31:0]; k != out_beat[63:32] + 1; k++) missed.push_back(k);
         end
         3'd4: summary.push_back($sformatf("R %0d %0d %0d", out_beat[31:0], out_beat[63:32], out_beat[64]));
-        3'd5: summary.push_back({"D ", line_name(out_beat[0])});
+        3'd5: summary.push_back({"D ", line_name(out_beat[0]), out_beat[1] ? " stopped" : " reset"});
         3'd6: summary.push_back({"U ", line_name(out_beat[0])});
         default: summary.push_back("?");
       endcase
@@ -369,14 +382,31 @@ module tb_arbiter_cases;
         send(0, 20, 20, 100); send(1, 20, 20, 100);
         send(0, 21, 21, 1400); send(0, 22, 22, 100);
         #6us;
-        stop_clock(0);
+        line_down(0, 1'b1);
         #30us;
         send(1, 21, 21, 1400); send(1, 22, 22, 100);
         #40us;
-        line_up[0] = 1'b1;
+        line_rejoins(0);
         #20us;
-        expected = '{"R 20 0 0", "S 20 A first", "E good", "S 21 A", "E none", "D A", "S 21 B", "E good",
+        expected = '{"R 20 0 0", "S 20 A first", "E good", "S 21 A", "E none", "D A stopped", "S 21 B", "E good",
                      "S 22 B", "E good", "U A"};
+      end
+
+      // A's receive domain is reset alone in the middle of 21 while its clock
+      // runs. The line-down beat must not report a stopped clock.
+      "receive_reset": begin
+        send(0, 20, 20, 100); send(1, 20, 20, 100);
+        send(0, 21, 21, 1400); send(0, 22, 22, 100);
+        #6us;
+        line_down(0, 1'b0);
+        #3us;
+        line_rejoins(0);
+        #27us;
+        send(1, 21, 21, 1400); send(1, 22, 22, 100);
+        #40us;
+        expected = '{"R 20 0 0", "S 20 A first", "E good", "S 21 A", "E none", "D A reset", "U A", "S 21 B",
+                     "E good", "S 22 B", "E good"};
+        if ($test$plusargs("plant")) expected[5] = "D A stopped";
       end
 
       // Numbers wrap from 2^32 - 1 to 0 by ordinary serial arithmetic.

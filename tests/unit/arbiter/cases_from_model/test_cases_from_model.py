@@ -16,6 +16,7 @@ SCENARIOS = [
     "silent_partner_restart",
     "replacement",
     "clock_stop",
+    "receive_reset",
     "wrap",
     "startup_two_sessions",
     "unproven_claim",
@@ -50,3 +51,8 @@ def test_arbiter_random(seed):
     plusargs = ["scenario=random", f"seed={seed}"] + (["stall"] if seed % 2 == 0 else [])
     result = sim.run(binary(), plusargs, log_name=f"random_{seed}")
     assert result.passed, str(result)
+
+
+def test_planted_line_down_reason_is_caught():
+    result = sim.run(binary(), ["scenario=receive_reset", "plant"], log_name="receive_reset_plant")
+    assert not result.passed and any("D A stopped" in line for line in result.failures), str(result)
