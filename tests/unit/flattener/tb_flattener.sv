@@ -63,16 +63,32 @@ module tb_flattener;
   end
 
   // LOOKUP
+  // The answer comes lookup_delay + 1 cycles after the request. At most one lookup may be outstanding,
+  // and a reset drops the one in progress.
   int lookups = 0;
+  int lookup_delay = 2;
+  int lookup_countdown = 0;
+  bit lookup_outstanding = 1'b0;
+  logic [15:0] template_id, schema_id;
+
   always @(posedge clock) begin
-    if (lookup_request && !reset) begin
-      logic [31:0] directory, header0, header1;
-      logic [15:0] template_id, schema_id;
+    if (reset) begin
+      lookup_outstanding = 1'b0;
+    end else if (lookup_request) begin
+      tb_check(!lookup_outstanding, "lookup requested while one is outstanding");
       template_id = lookup_template;
       schema_id = lookup_schema;
       lookups++;
-      repeat (2) @(posedge clock);
-      #0.2;
+      lookup_outstanding = 1'b1;
+      lookup_countdown = lookup_delay;
+    end else if (lookup_countdown > 0) begin
+      lookup_countdown--;
+    end
+    #0.2;
+    lookup_done = 1'b0;
+    if (lookup_outstanding && lookup_countdown == 0) begin
+      logic [31:0] directory, header0, header1;
+      lookup_outstanding = 1'b0;
       directory = template_id < 256 ? read_bank(active, 11'(template_id[7:0])) : '0;
       header0 = read_bank(active, directory[10:0]);
       header1 = read_bank(active, directory[10:0] + 11'd1);
@@ -84,7 +100,6 @@ module tb_flattener;
       lookup_root_field_count = header1[30:27];
       lookup_bank = active;
       lookup_done = 1'b1;
-      @(posedge clock) #0.2 lookup_done = 1'b0;
     end
   end
 
@@ -202,6 +217,7 @@ module tb_flattener;
     void'($value$plusargs("swap_again_at_beat=%d", swap_again_at_beat));
     void'($value$plusargs("reset_at_beat=%d", reset_at_beat));
     void'($value$plusargs("resume_beat=%d", resume_beat));
+    void'($value$plusargs("lookup_delay=%d", lookup_delay));
     $readmemh(stimulus, beats, 0, beat_count - 1);
     $readmemh(bank_files[0], bank0);
     $readmemh(bank_files[1], bank1);
