@@ -37,15 +37,17 @@ module egress_framer (
   logic [11:0][31:0] copy_words;
   logic [15:0]       copy_crc;
   logic [2:0]        copy_position;
-  logic              copied;        // six words taken, reading stops
+  logic              copying;       // reading, until six words are taken
   logic              copy_ready;    // and all six stored
   logic              take;
   logic              keep;
   logic [63:0]       staged_word;
   logic [5:0]        staged_enable;
 
-  assign read_ready = !copied;
-  assign take = read_valid && !copied;
+  // The ready flag is a flop of its own, because it goes straight into the
+  // crossing FIFO's read pointer and LUT RAM address.
+  assign read_ready = copying;
+  assign take = read_valid && copying;
 
   // A word that is not an event start at position 0 is dropped, so the copy
   // always begins on an event boundary.
@@ -54,13 +56,13 @@ module egress_framer (
   always_ff @(posedge clock or posedge reset)
     if (reset) begin
       copy_position <= '0;
-      copied <= 1'b0;
+      copying <= 1'b1;
       copy_ready <= 1'b0;
       copy_crc <= '0;
       staged_enable <= '0;
     end else begin
       staged_enable <= keep ? 6'(1 << copy_position) : 6'd0;
-      copy_ready <= copied && !sending_starts;
+      copy_ready <= !copying && !sending_starts;
       if (drop_copy) begin
         copy_position <= '0;
       end else if (keep) begin
@@ -69,13 +71,13 @@ module egress_framer (
         if (copy_position == 3'd5) begin
           copy_crc[15:8] <= read_data[71:64];
           copy_position <= '0;
-          copied <= 1'b1;
+          copying <= 1'b0;
         end else begin
           copy_position <= copy_position + 3'd1;
         end
       end
       if (sending_starts)
-        copied <= 1'b0;
+        copying <= 1'b1;
     end
 
   always_ff @(posedge clock)

@@ -37,15 +37,33 @@ module tb_egress;
   int core_reset_at = -1, resume_word = -1;
   int link_reset_at = -1;
   bit resetting = 1'b0;
+  int event_gap = 0;
+  int gap_left = 0;
+  int times = 0;
+  int refused_words = 0;
+  int last_refused = -1;
 
+  // An event's last word is logged with the time of the edge that takes it.
   always @(posedge core_clock) begin
     if (event_valid && event_ready && !core_reset) begin
+      if (next_word % 6 == 5) begin
+        gap_left = event_gap;
+        if (times != 0) $fdisplay(times, "A %0d %0.3f", next_word / 6, $realtime);
+      end
       next_word++;
       accepted++;
+    end else if (gap_left > 0) begin
+      gap_left--;
+    end
+    // Each word that waits once the port has opened is counted once, as the overflow counter does.
+    if (event_valid && !event_ready && accepted > 0 && next_word != last_refused) begin
+      refused_words++;
+      last_refused = next_word;
     end
     #0.2;
     if (core_reset) tb_check(!event_ready, "event_ready during core reset");
-    event_valid = next_word < word_count && !resetting && (event_valid || $urandom_range(99) >= input_busy);
+    event_valid = next_word < word_count && !resetting && gap_left == 0
+                  && (event_valid || $urandom_range(99) >= input_busy);
     event_word = event_valid ? words[next_word] : '0;
   end
 
@@ -78,6 +96,7 @@ module tb_egress;
     if (phase >= 0 && bit_index % 4 == phase) begin
       for (int k = 0; k < 8; k++) link_word[4*k +: 4] = history[k];
       $fdisplay(dump, "%08h", link_word);
+      if (times != 0) $fdisplay(times, "W %0.3f", $realtime);
     end
   end
 
@@ -149,7 +168,7 @@ module tb_egress;
       bus_access(1'b1, 16'h0000, 32'h1, ignored);
     end
 
-  string stimulus, dump_file;
+  string stimulus, dump_file, times_file;
   int tail_cycles = 4000;
   logic [31:0] value;
   initial begin
@@ -164,6 +183,8 @@ module tb_egress;
     void'($value$plusargs("train_at_word=%d", train_at_word));
     $readmemh(stimulus, words, 0, word_count - 1);
     dump = $fopen(dump_file, "w");
+    void'($value$plusargs("event_gap=%d", event_gap));
+    if ($value$plusargs("times=%s", times_file)) times = $fopen(times_file, "w");
     fork tb_watchdog(20ms); join_none
 
     #1 core_reset = 1'b1;
@@ -190,9 +211,20 @@ module tb_egress;
     $display("INFO events_sent %0d", value);
     bus_access(1'b0, 16'h0014, '0, value);
     $display("INFO trainings %0d", value);
+    bus_access(1'b0, 16'h0010, '0, value);
+    $display("INFO overflow_attempts %0d", value);
+    bus_access(1'b0, 16'h000C, '0, value);
+    $display("INFO high_water_events %0d", value[8:0]);
+    $display("INFO high_water_words %0d", value[27:16]);
+    // A write of any value clears the mark, and nothing has been written since.
+    bus_access(1'b1, 16'h000C, 32'h5A5A_5A5A, value);
+    bus_access(1'b0, 16'h000C, '0, value);
+    $display("INFO high_water_after_clear %0d", value);
     $display("INFO accepted %0d", accepted);
+    $display("INFO refused_words %0d", refused_words);
     tb_check(accepted > 0, "no word accepted");
     $fclose(dump);
+    if (times != 0) $fclose(times);
     tb_finish();
   end
 

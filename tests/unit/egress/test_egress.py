@@ -9,6 +9,10 @@ from util.spec import TRAINING_LENGTH, TRAINING_WORD, burst_words, crc16
 
 HERE = Path(__file__).resolve().parent
 
+# Words in the burst buffer's store, and the bound on a lone event's latency from the specification
+STORE_WORDS = 2048
+LONE_EVENT_LATENCY_NS = 250
+
 
 def binary():
     return sim.build("egress", "tb_egress", HERE / "tb_egress.sv", rtl_folders=["rtl/common", "rtl/egress", "sim/ecp5"],
@@ -31,6 +35,11 @@ def run(name, events, *extra):
     result = sim.run(binary(), [f"words={stimulus}", f"word_count={len(words)}", f"dump={dump}"] + list(extra),
                      log_name=name)
     return result, dump.read_text().splitlines() if dump.exists() else []
+
+
+def counters(result):
+    return {line.split()[1]: int(line.split()[2]) for line in result.log.splitlines()
+            if line.startswith("INFO ") and len(line.split()) == 3}
 
 
 def decode(lines):
@@ -101,6 +110,8 @@ def test_events_framed_at_the_pins():
     assert result.passed, str(result)
     seen, _ = parse_link(decode(lines))
     assert [payload for _, payload in seen] == events
+    values = counters(result)
+    assert values["overflow_attempts"] == values["refused_words"] == 0
 
 
 def test_full_rate_back_to_back_and_burst_buffer():
@@ -157,9 +168,52 @@ def test_training_on_register_command():
     seen, cut = parse_link(decode(lines), trainings=2)
     assert not cut, f"training cut {len(cut)} events"
     assert [payload for _, payload in seen] == events
-    counters = {line.split()[1]: int(line.split()[2]) for line in result.log.splitlines()
-                if line.startswith("INFO ") and len(line.split()) == 3}
-    assert counters["events_sent"] == len(events) and counters["trainings"] == 2, f"counters {counters}"
+    values = counters(result)
+    assert values["events_sent"] == len(events) and values["trainings"] == 2, f"counters {values}"
+
+
+def test_full_buffer_holds_the_packer_off():
+    """1,500 events offered at the core rate fill the buffer. None is lost, the high-water mark reaches
+    the whole store, each refused word is counted, and a write clears the mark."""
+    rng = random.Random(67)
+    events = random_events(rng, 1500)
+    result, lines = run("overflow", events, "input_busy=0")
+    assert result.passed, str(result)
+    seen, _ = parse_link(decode(lines))
+    assert [payload for _, payload in seen] == events
+    values = counters(result)
+    print(f"counters {values}")
+    assert values["high_water_words"] == STORE_WORDS
+    assert values["high_water_events"] == -(-STORE_WORDS // 6)
+    assert values["overflow_attempts"] == values["refused_words"] > 0
+    assert values["high_water_after_clear"] == 0
+
+
+def test_latency_of_a_lone_event():
+    """Events spaced so that each finds the link idle: the time from the core edge that takes an event's
+    last word to the end of its last word at the pins stays within the specified bound."""
+    rng = random.Random(68)
+    events = random_events(rng, 40)
+    times_file = sim.case_folder("egress", "latency") / "times.txt"
+    result, lines = run("latency", events, "input_busy=0", "event_gap=60", f"times={times_file}")
+    assert result.passed, str(result)
+    seen, _ = parse_link(decode(lines))
+    assert [payload for _, payload in seen] == events
+    accepted, word_times = {}, []
+    for line in times_file.read_text().splitlines():
+        fields = line.split()
+        if fields[0] == "A":
+            accepted[int(fields[1])] = float(fields[2])
+        else:
+            word_times.append(float(fields[1]))
+    # Events taken during the training after reset wait for its end, so they are left out.
+    words = [value for kind, value in decode(lines) if kind == "word"]
+    training_end = word_times[max(i for i, word in enumerate(words) if word == TRAINING_WORD)]
+    latencies = [word_times[position + 12] - accepted[index] for index, (position, _) in enumerate(seen)
+                 if accepted[index] > training_end]
+    assert len(latencies) >= 30
+    print(f"latency {min(latencies):.1f} to {max(latencies):.1f} ns over {len(latencies)} events")
+    assert max(latencies) <= LONE_EVENT_LATENCY_NS
 
 
 def test_planted_bad_expectation_is_caught():
