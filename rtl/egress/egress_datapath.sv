@@ -20,6 +20,25 @@ module egress_datapath (
   output logic        overflow
 );
 
+  // LINK RESET COPIES
+  // The buffer and the framer each take the link reset through a synchronizer
+  // of their own, placed beside the flops it resets.
+  logic buffer_reset;
+  logic framer_reset;
+
+  reset_sync buffer_reset_copy (
+    .clock     (link_clock),
+    .reset_in  (link_reset),
+    .reset_out (buffer_reset)
+  );
+
+  reset_sync framer_reset_copy (
+    .clock     (link_clock),
+    .reset_in  (link_reset),
+    .reset_out (framer_reset)
+  );
+
+  // BUFFER AND FRAMER
   logic        read_valid;
   logic        read_ready;
   logic [71:0] read_data;
@@ -32,7 +51,7 @@ module egress_datapath (
     .event_ready       (event_ready),
     .event_word        (event_word),
     .link_clock        (link_clock),
-    .link_reset        (link_reset),
+    .link_reset        (buffer_reset),
     .read_valid        (read_valid),
     .read_ready        (read_ready),
     .read_data         (read_data),
@@ -45,7 +64,7 @@ module egress_datapath (
 
   egress_framer framer (
     .clock            (link_clock),
-    .reset            (link_reset),
+    .reset            (framer_reset),
     .drop_copy        (drop_copy),
     .read_valid       (read_valid),
     .read_ready       (read_ready),

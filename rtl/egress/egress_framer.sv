@@ -95,6 +95,7 @@ module egress_framer (
   logic [7:0]        link_sequence;
   logic [11:0][31:0] send_words;  // shifts down one word per cycle
   logic              next_is_start;
+  logic              first_cycle;
 
   assign sending_starts = in_start;
   assign training = in_train;
@@ -115,10 +116,15 @@ module egress_framer (
       train_pending <= 1'b0;
       link_word <= IDLE_WORD;
       event_sent <= 1'b0;
-      training_started <= 1'b1;
-    end else begin
-      event_sent <= 1'b0;
       training_started <= 1'b0;
+      first_cycle <= 1'b1;
+    end else begin
+      // The training after a reset is reported in the first cycle out of it,
+      // not during the reset, so a counter whose own reset copy releases a
+      // cycle apart from this one still counts it exactly once.
+      event_sent <= 1'b0;
+      training_started <= first_cycle;
+      first_cycle <= 1'b0;
       if (train_request)
         train_pending <= 1'b1;
 

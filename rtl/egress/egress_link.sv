@@ -25,6 +25,16 @@ module egress_link (
   output logic [31:0] reg_read_data
 );
 
+  // LINK RESET COPY
+  // The activity counter and the link side of the registers
+  logic register_link_reset;
+
+  reset_sync register_reset_copy (
+    .clock     (link_clock),
+    .reset_in  (link_reset),
+    .reset_out (register_link_reset)
+  );
+
   // DATAPATH
   logic [31:0] link_word;
   logic        event_sent;
@@ -86,8 +96,8 @@ module egress_link (
   // The LED stays on for 2^23 link cycles (70 ms) after each event.
   logic [22:0] activity;
 
-  always_ff @(posedge link_clock or posedge link_reset)
-    if (link_reset)
+  always_ff @(posedge link_clock or posedge register_link_reset)
+    if (register_link_reset)
       activity <= '0;
     else if (event_sent)
       activity <= '1;
@@ -114,7 +124,7 @@ module egress_link (
     .high_water_clear  (high_water_clear),
     .overflow          (overflow),
     .link_clock        (link_clock),
-    .link_reset        (link_reset),
+    .link_reset        (register_link_reset),
     .event_sent        (event_sent),
     .training_started  (training_started),
     .training          (training),

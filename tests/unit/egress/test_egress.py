@@ -9,6 +9,9 @@ from util.spec import TRAINING_LENGTH, TRAINING_WORD, burst_words, crc16
 
 HERE = Path(__file__).resolve().parent
 
+# Most idle words between a cut event and the training after a link reset
+RESET_IDLE_WORDS = 32
+
 # Words in the burst buffer's store, and the bound on a lone event's latency from the specification
 STORE_WORDS = 2048
 LONE_EVENT_LATENCY_NS = 250
@@ -87,12 +90,19 @@ def parse_link(stream, trainings=1):
         body = words[position + 1:position + 13]
         if len(body) < 12:
             break
-        if TRAINING_WORD in body and runs < trainings:
-            # A link reset stops the framer inside an event, and training follows at once.
-            cut.append(position)
-            position += 1 + body.index(TRAINING_WORD)
-            continue
         payload = b"".join(w.to_bytes(4, "little") for w in body)
+        if word & 0xFFFF != crc16(payload) and runs < trainings:
+            # A link reset stops the framer inside an event. Idle words follow while the
+            # framer is in reset, then training.
+            following = words[position + 1:position + 1 + 12 + RESET_IDLE_WORDS]
+            if TRAINING_WORD in following:
+                before_training = following[:following.index(TRAINING_WORD)]
+                while before_training and before_training[-1] == 0:
+                    before_training.pop()
+                if len(before_training) < 12:
+                    cut.append(position)
+                    position += 1 + following.index(TRAINING_WORD)
+                    continue
         assert word & 0xFFFF == crc16(payload), f"CRC of the event at word {position}"
         sequence = word >> 16 & 0xFF
         assert sequence == expected_sequence, f"link sequence {sequence}, expected {expected_sequence}"
