@@ -241,7 +241,7 @@ Each unit adds its own crossings to this list.
    * - core
      - link0, link1
      - burst buffer
-     - egress_fifo, gray pointers, reset handshake
+     - async_fifo of 16 words behind a core-side store, gray pointers, reset handshake
 
 Verification
 ~~~~~~~~~~~~

@@ -1,7 +1,7 @@
 Egress link
 -----------
 
-Each channel has one egress link (egress_link), link 0 in bank 6 and link 1 in bank 3. The packer writes each event as six 72-bit words (the Burst buffer word section) into a burst buffer, a dual-clock FIFO from the core clock to the link clock. The framer in the link domain copies one whole event at a time out of the buffer and sends it as a start word and twelve event words, with idle words between events and training after each link reset and on command. Nine ODDRX2F cells serialize each 32-bit link word onto eight data pairs and the forwarded clock, exactly as the Egress link framing section gives.
+Each channel has one egress link (egress_link), link 0 in bank 6 and link 1 in bank 3. The packer writes each event as six 72-bit words (the Burst buffer word section) into a burst buffer, which holds them on the core clock and passes them to the link clock. The framer in the link domain copies one whole event at a time out of the buffer and sends it as a start word and twelve event words, with idle words between events and training after each link reset and on command. Nine ODDRX2F cells serialize each 32-bit link word onto eight data pairs and the forwarded clock, exactly as the Egress link framing section gives.
 
 Ports
 ~~~~~
@@ -24,7 +24,7 @@ Ports
    * - link_reset, link_io_reset
      - in
      - link
-     - link domain reset, ODDRX2F reset from the edge clock start-up
+     - link domain reset, taken through three local copies (Link reset copies), and the ODDRX2F reset from the edge clock start-up
    * - link_data[7:0], link_forwarded_clock
      - out
      - pins
@@ -45,11 +45,15 @@ Ports
 Burst buffer
 ~~~~~~~~~~~~
 
-The buffer (egress_fifo) holds 2,048 words of 72 bits in eight DP16KD blocks, which is 341 whole events (2,046 words). The write side takes one word per core cycle and the read side gives one per link cycle. The plan had a 36-bit read side. A symmetric 72-bit FIFO uses the same eight blocks, and reading a whole buffer word per cycle lets the framer finish its copy of an event in 6 of the 13 cycles that the previous event takes on the link.
+The buffer (egress_buffer) keeps its depth on the core clock. A store of 2,048 words of 72 bits in eight DP16KD blocks holds 341 whole events (2,046 words). Words leave the store in order, one per core cycle, through a register after the block RAM output, and enter an ``async_fifo`` of 16 words in LUT RAM, which the framer reads on the link clock. The plan had a 36-bit read side. A 72-bit word per link cycle lets the framer finish its copy of an event in 6 of the 13 cycles that the previous event takes on the link.
 
-egress_fifo has the same ports and reset handshake as async_fifo, with three changes for the link clock. The far pointer is converted from gray code in its own register stage, the full and empty flags are registered, and the block RAM output goes only into an output register that the framer reads. The block RAM's clock-to-output time is about 5 ns in nextpnr's model, so any logic after it would not reach 160 MHz. A word therefore reaches the framer 5 to 6 link cycles after it is written, and write_level lags by one core cycle.
+We hold the depth on the core side because the link clock has less time. An ``async_fifo`` of 2,048 words compares 12-bit pointers on the link clock, and out of context that path reached only 140 MHz against the 160 MHz target. The crossing FIFO of 16 words compares 5-bit pointers, and the core side has time for the block RAM output (about 5 ns after the clock in nextpnr's model) and the store's 12-bit count.
 
-While the link domain is in reset, the buffer's write side refuses words, as its reset handshake does. A link reset flushes the words of an event that the packer is part way through. The buffer counts the words of each event, and after it reopens it accepts and drops the rest of that event, so only whole events ever enter. A core reset flushes the buffer the same way, and the framer drops a partly copied event when it sees the core reset, because the packer restarts on an event boundary.
+The 16 words cover the crossing's round trip. A word written into the crossing FIFO reaches the framer after 3 or 4 link edges, its place is seen free on the core side 4 or 5 core edges after the framer takes it, and the store refills it 2 core cycles later, about 130 ns in all. In any 130 ns (16 link cycles) the framer takes the words of at most two events, 12 words, so the crossing FIFO does not run dry while the store holds words, and queued events leave back to back.
+
+A word reaches the framer 3 core cycles and then 3 or 4 link cycles after the core edge that takes it (65 to 73 ns). The store's count (words written and not yet fetched) is registered, and the packer's ready flag comes from flops and the reset views only.
+
+While either domain is in reset, the store and the crossing FIFO are cleared and the buffer refuses words. The store follows the crossing FIFO's write side, so it is closed from the moment either reset is asserted until two core cycles after the link reset ends. A link reset flushes the words of an event that the packer is part way through. The buffer counts the words of each event, and after it reopens it accepts and drops the rest of that event, so only whole events ever enter. A core reset flushes the buffer the same way, and the framer drops a partly copied event when it sees the core reset, because the packer restarts on an event boundary.
 
 Framer
 ~~~~~~
@@ -67,7 +71,21 @@ A training command waits for the end of the event being sent, so training is nev
 
 A link reset stops the framer at once. An event that is on the pins at that moment is cut short and the receiver drops it by its CRC. The events still in the buffer are discarded by the reset handshake.
 
-The latency from the packer's last word of an event to the event's last word at the pins is about 24 link cycles (0.2 us): 5 to 6 cycles through the buffer, 2 to store the last word and reach the start state, one idle word if the link was idle, 13 on the link, and about one cycle in the ODDRX2F.
+An event that finds the link idle reaches the pins about 26 link cycles after the core edge that takes its last word: 8 to 9 cycles through the buffer, 2 to store the last word and reach the start state, one idle word, 13 on the link, and about one cycle in the ODDRX2F. The unit testbench measures 214 to 222 ns from that edge to the end of the event's last word at the pins, and fails above 250 ns (30 link cycles).
+
+Link reset copies
+~~~~~~~~~~~~~~~~~
+
+The link reset enters the egress link as one net and is taken through three ``reset_sync`` copies on the link clock, each placed beside the flops that it resets:
+
+* ``buffer_reset_copy`` for the crossing FIFO's read side and the core side's view of the link reset,
+* ``framer_reset_copy`` for the framer,
+* ``register_reset_copy`` for the activity counter and the link side of the registers.
+
+Each copy releases two link cycles after ``link_reset``, and two copies may release a cycle apart. Nothing depends on their releasing together:
+
+* The framer reports the training after a reset (``training_started``) in its first cycle out of reset, not during the reset, so the trainings counter counts it once whichever copy releases first.
+* The burst buffer offers no word until well after its read side opens, because its write side opens two core cycles later and a word then takes 3 core cycles and 3 or 4 link edges to cross. A framer that leaves reset a cycle after the buffer misses nothing.
 
 Registers
 ~~~~~~~~~
@@ -96,11 +114,11 @@ Offsets are within the link's window. Counters are 32 bits, count up and wrap, a
    * - 0x00C
      - high-water mark
      - R, W
-     - bits 8:0: most events the buffer has held since the last clear, rounded up (0 to 342). Bits 27:16: the same in words (0 to 2,048). A write of any value clears the mark.
+     - bits 8:0: most events the store has held since the last clear, rounded up (0 to 342). Bits 27:16: the same in words (0 to 2,048). Up to 18 more words can be on their way from the store to the framer and are not counted. A write of any value clears the mark.
    * - 0x010
      - overflow attempts
      - R
-     - words the packer offered while the buffer was full, each counted once however long it waited
+     - words the packer offered while the store was full, each counted once however long it waited
    * - 0x014
      - trainings
      - R
@@ -121,7 +139,7 @@ Crossings
    * - core
      - link
      - burst buffer words
-     - egress_fifo, gray pointers, reset handshake
+     - ``async_fifo`` of 16 words, gray pointers, reset handshake
    * - core
      - link
      - core reset, to drop a partial copy

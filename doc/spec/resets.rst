@@ -23,6 +23,11 @@ While a domain is in reset, every port into it refuses transfers. An asynchronou
    * - link0, link1
      - The framer restarts and sends training. Events in the burst buffer are discarded by its reset handshake, and the packer is held off until the handshake completes. The event on the pins when the reset is asserted is cut short, and the receiver drops it because its CRC fails. A core reset never cuts an event on the link, because the framer copies a whole event before it sends its start word. The link sequence restarts at 0.
 
+Local reset copies
+~~~~~~~~~~~~~~~~~~
+
+A domain reset reaches each large unit through a ``reset_sync`` copy of its own, placed beside the flops that it resets, so that no reset net crosses the die inside one clock period. In the core domain every feed line's core side and each unit of a channel (arbiter, decoder, flattener, packer and egress link) has a copy. In each link domain the egress link takes three copies of the link reset, one for the burst buffer's read side, one for the framer, and one for the activity counter and the link side of the registers. Before, one link reset net from ``reset_control`` reached all of them, and in the whole design it ran across the die into the burst buffer's block RAM enables. A copy releases two cycles after the domain reset, and two copies of one reset may release a cycle apart, so a unit must not rely on another unit's copy releasing in the same cycle. The egress link's Link reset copies section shows this for its three copies.
+
 Line loss and rejoin
 ~~~~~~~~~~~~~~~~~~~~
 

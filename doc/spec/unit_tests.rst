@@ -102,8 +102,8 @@ Results
      - a truncated copy with an intact prefix re-sends nothing, a differing leaf field voids from its own entry (ordinal 9), a differing group count voids from ordinal 0, no good copy voids what was sent before the end of packet
      - pass
    * - egress link
-     - ``test_egress`` (6 cases)
-     - decoded at the pins after the ODDRX2F models, with the receiver aligned from training: 256 training words, start word, link sequence from 0, CRC and the twelve words of every event, idle words. 600 events pushed at full rate leave back to back through the burst buffer. A core reset in mid-traffic with a word offered and taken in the first cycle after it, a link reset with training again and the sequence restarted, training on a register command between events with the events-sent and trainings counters, read after a control reset. Data pins change only on forwarded clock edges
+     - ``test_egress`` (8 cases)
+     - decoded at the pins after the ODDRX2F models, with the receiver aligned from training: 256 training words, start word, link sequence from 0, CRC and the twelve words of every event, idle words. 600 events pushed at full rate leave back to back through the burst buffer. 1,500 events fill the buffer without loss, with the high-water mark at 2,048 words and 342 events, each refused word counted once as an overflow attempt, and the mark cleared by a write. A lone event reaches the pins within 250 ns. A core reset in mid-traffic with a word offered and taken in the first cycle after it, a link reset with training again and the sequence restarted, training on a register command between events with the events-sent and trainings counters, read after a control reset. Data pins change only on forwarded clock edges
      - pass
    * - template decoder
      - ``test_decoder`` (4 scenarios)
