@@ -8,6 +8,7 @@ rtl/common/async_fifo.sv
 rtl/common/async_frame_fifo.sv
 rtl/common/config_crossing.sv
 rtl/common/count_crossing.sv
+rtl/common/counter_bank.sv
 rtl/common/pulse_crossing.sv
 rtl/common/reset_sync.sv
 rtl/common/sync_bit.sv

@@ -226,7 +226,7 @@ The synchronizer adds up to one control period of uncertainty to the tally that 
      - 18
      - 19 x 2.5005 + 2 = 49.5
 
-With 6-bit tallies and single reads the largest bank that fits has 11 counters, since 12 give 25 x 2.5005 + 2 = 64.5. A bank of 16 counters fits with 7-bit tallies (33 x 2.5005 + 2 = 84.5 against 126). Sixteen words fill one TRELLIS_DPR16X4 depth, and a seventeenth would double the RAM and add a read multiplexer, so 16 is the practical cap of a bank. The bank checks the rule at elaboration from its four parameters and stops with an error when it fails or when ``COUNTERS`` is below 3. The check trusts ``SOURCE_RATIO`` and ``READ_CYCLES``. A testbench can therefore run a bank past its bound, for instance with 4-bit tallies whose limit is 14, by driving faster sources or longer reads than the parameters state.
+With 6-bit tallies and single reads the largest bank that fits has 11 counters, since 12 give 25 x 2.5005 + 2 = 64.5. A bank of 16 counters fits with 7-bit tallies (33 x 2.5005 + 2 = 84.5 against 126). Sixteen words fill one TRELLIS_DPR16X4 depth, and a seventeenth would double the RAM and add a read multiplexer, so 16 is the practical cap of a bank. The bank checks the rule at elaboration from its four parameters with ``$fatal``, which stops synthesis and lint when the rule fails or when ``COUNTERS`` is below 3. A Verilator build with ``-Wno-fatal`` prints the message as a warning and goes on. The check trusts ``SOURCE_RATIO`` and ``READ_CYCLES``. A testbench can therefore run a bank past its bound, for instance with 4-bit tallies whose limit is 14, by driving faster sources or longer reads than the parameters state.
 
 Every visit passes through the registers ``visit_valid``, ``visit_index`` and ``visit_difference`` of the bank, which hold it in the cycle that ends with the write of its word. The testbench of ``counter_bank`` watches them and asserts that no difference reaches 2^``TALLY_BITS`` - 1.
 
