@@ -21,24 +21,39 @@ module count_crossing #(
     return binary;
   endfunction
 
+  // Bit 0 flips on even parity, otherwise the bit above the lowest set bit
+  // flips, and the top bit also flips from the last code back to zero.
+  function automatic tally_t next_gray(tally_t gray);
+    tally_t                next;
+    logic                  odd;
+    logic [TALLY_BITS-1:0] clear_below;   // bit j: every bit below j is clear
+
+    odd = ^gray;
+    clear_below[0] = 1'b1;
+    for (int bit_index = 1; bit_index < TALLY_BITS; bit_index++)
+      clear_below[bit_index] = clear_below[bit_index-1] && !gray[bit_index-1];
+
+    next[0] = gray[0] ^ !odd;
+    for (int bit_index = 1; bit_index < TALLY_BITS - 1; bit_index++)
+      next[bit_index] = gray[bit_index] ^ (odd && gray[bit_index-1] && clear_below[bit_index-1]);
+    next[TALLY_BITS-1] = gray[TALLY_BITS-1]
+                         ^ (odd && (gray[TALLY_BITS-2] && clear_below[TALLY_BITS-2]
+                                    || gray[TALLY_BITS-1] && clear_below[TALLY_BITS-1]));
+    return next;
+  endfunction
+
   // SOURCE TALLY
-  // The tally has no reset on purpose. Clearing it with the source reset would
-  // be a multi-bit jump that the control side would read as a burst of counts.
-  tally_t source_tally;
+  // Only the gray code is kept, so an increment cut by the asynchronous
+  // assertion of the source reset changes one bit at most. The code has no
+  // reset, because a clear would be a jump that reads as a burst of counts.
   tally_t source_gray;
 
-  initial begin
-    source_tally = '0;
-    source_gray  = '0;
-  end
+  initial source_gray = '0;
 
-  // The source reset only gates the increment here, which is intended.
   /* verilator lint_off SYNCASYNCNET */
   always_ff @(posedge source_clock)
-    if (increment && !source_reset) begin
-      source_tally <= source_tally + 1'b1;
-      source_gray  <= (source_tally + 1'b1) ^ ((source_tally + 1'b1) >> 1);
-    end
+    if (increment && !source_reset)
+      source_gray <= next_gray(source_gray);
   /* verilator lint_on SYNCASYNCNET */
 
   // CONTROL SIDE
