@@ -4,54 +4,68 @@ module tb_counter_bank;
 
   `include "tb_check.svh"
 
-  localparam int COUNTERS      = `COUNTERS;
-  localparam int TALLY_BITS    = 6;
-  localparam int INDEX_BITS    = $clog2(COUNTERS);
-  localparam int LATENCY_EDGES = COUNTERS + 4;
-  localparam int TALLY_LIMIT   = 2 ** TALLY_BITS - 1;
+  localparam int  COUNTERS     = `COUNTERS;
+  localparam int  TALLY_BITS   = `TALLY_BITS;
+  localparam int  READ_CYCLES  = `READ_CYCLES;
+  localparam real SOURCE_RATIO = `SOURCE_RATIO;
+  localparam int  INDEX_BITS   = $clog2(COUNTERS);
+  localparam int  TALLY_LIMIT  = 2 ** TALLY_BITS - 1;
 
   // CLOCKS
-  // The control clock is 50 MHz less 100 ppm and every receive clock 125 MHz plus 100 ppm, the worst ratio
-  // of the bank's bound. Each source is a little slower than the one before it and starts at its own phase,
-  // so no two stay aligned. The mixed set puts every third counter on the core clock and every third on
-  // the link clock, both 100 ppm fast.
+  // The control clock is 50 MHz less 100 ppm. In the worst set every source runs at 125 MHz plus 100 ppm, the
+  // ratio of the bank's bound. Each source is a little slower than the one before it and starts at its own
+  // phase, so no two stay aligned. The mixed set puts every third counter on the core clock and every third
+  // on the link clock, both 100 ppm fast. The narrow sets run at 80 MHz and at 110 MHz, for a bank of 4-bit
+  // tallies whose parameters state a ratio of 1.6.
   localparam real CONTROL_PERIOD = 20.002;
 
   function automatic real source_period(int k);
-    if (`MIXED && k % 3 == 1) return 13.3320 + 0.0003 * k;
-    if (`MIXED && k % 3 == 2) return 8.3325 + 0.0003 * k;
+    case (`CLOCKS)
+      1: if (k % 3 == 1) return 13.3320 + 0.0003 * k;
+         else if (k % 3 == 2) return 8.3325 + 0.0003 * k;
+      2: return 12.4988 + 0.0003 * k;
+      3: return 9.0900 + 0.0003 * k;
+      default: ;
+    endcase
     return 7.9992 + 0.0003 * k;
   endfunction
 
-  logic [COUNTERS-1:0] source_clock;
-  logic [COUNTERS-1:0] source_reset = '0;
-  logic [COUNTERS-1:0] increment = '0;
-  logic                control_clock;
-  logic                control_reset = 1'b0;
+  logic [COUNTERS-1:0]   source_clock;
+  logic [COUNTERS-1:0]   source_reset = '0;
+  logic [COUNTERS-1:0]   increment = '0;
+  logic                  control_clock;
+  logic                  control_reset = 1'b0;
+  logic                  read_enable = 1'b0;
   logic [INDEX_BITS-1:0] read_index = '0;
-  logic [31:0]         read_count;
+  logic [31:0]           read_count;
 
   for (genvar k = 0; k < COUNTERS; k++) begin : source
     tb_clock #(.PERIOD_NS(source_period(k)), .PHASE_NS(0.37 * k)) clock_gen (.enable(1'b1), .clock(source_clock[k]));
   end
   tb_clock #(.PERIOD_NS(CONTROL_PERIOD), .PHASE_NS(3.1)) control_clock_gen (.enable(1'b1), .clock(control_clock));
 
-  counter_bank #(.COUNTERS(COUNTERS), .TALLY_BITS(TALLY_BITS)) dut (.*);
+  counter_bank #(
+    .COUNTERS(COUNTERS), .TALLY_BITS(TALLY_BITS), .SOURCE_RATIO(SOURCE_RATIO), .READ_CYCLES(READ_CYCLES)
+  ) dut (.*);
 
   int plant = 0;
   int busy_percent = 50;
   bit running = 1'b0;
   int control_edges = 0;
+  int read_edges = 0;   // control edges that ended a cycle with read_enable high
 
   // INCREMENT HISTORY
-  // Every increment taken is stamped with the first control edge after it. The stamps give the latency
-  // bound and the tally advance that the scanner can meet at a visit.
+  // Every increment taken is stamped with the first control edge after it and with the read cycles counted
+  // by then, because each read cycle in between adds an edge to the latency bound.
+  typedef struct {
+    int edge_stamp;
+    int reads;
+  } stamp_t;
+
   int unsigned total [COUNTERS];
-  bit          source_hold [COUNTERS];   // increment set by a reset task, not by the random draw
-  int          stamps [COUNTERS][$];   // increments not yet older than the latency bound
-  int          window [COUNTERS][$];   // increments of the last COUNTERS + 1 control periods
+  stamp_t      stamps [COUNTERS][$];   // increments not yet older than the latency bound
   int unsigned shown [COUNTERS];       // increments older than the latency bound
-  int          largest_advance = 0;
+  bit          source_hold [COUNTERS];  // increment set by a reset task, not by the random draw
 
   for (genvar k = 0; k < COUNTERS; k++) begin : history
     initial begin
@@ -63,16 +77,32 @@ module tb_counter_bank;
     always @(posedge source_clock[k]) begin
       if (increment[k] && !source_reset[k]) begin
         total[k]++;
-        stamps[k].push_back(control_edges + 1);
-        window[k].push_back(control_edges + 1);
+        stamps[k].push_back('{control_edges + 1, read_edges});
       end
       #0.2 if (!source_hold[k]) increment[k] = running && $urandom_range(99) < busy_percent;
     end
   end
 
+  // VISITS
+  // The bank holds each visit in visit_valid, visit_index and visit_difference in the cycle that ends with
+  // the write of its word. No difference may reach 2^TALLY_BITS - 1.
+  int largest_difference = 0;
+  int visits = 0;
+
+  always @(posedge control_clock)
+    if (!control_reset && dut.visit_valid === 1'b1) begin
+      int difference;
+      difference = int'(dut.visit_difference);
+      visits++;
+      if (difference > largest_difference) largest_difference = difference;
+      tb_check(difference < TALLY_LIMIT - (plant == 2 ? 8 : 0),
+               $sformatf("counter %0d: tally difference %0d at a visit, the limit is %0d", dut.visit_index,
+                         difference, TALLY_LIMIT));
+    end
+
   // CONTROL RESET LOSSES
   // A control reset clears every count. Increments taken six control edges before it or earlier are surely
-  // lost, and those from the third control edge after its release on must all be counted.
+  // lost, and every one taken after its release must be counted.
   int unsigned lost_floor [COUNTERS];
   int unsigned lost_ceiling [COUNTERS];
   int unsigned total_ring [6][COUNTERS];   // totals at the last six control edges
@@ -86,14 +116,17 @@ module tb_counter_bank;
       lost_ceiling[k] = 0;
     end
 
-  // CONTROL SIDE
-  // read_index changes just after a control edge and read_count is taken at the next edge, before the
-  // scanner's write of that edge lands, as a register slave would take it. A read of the word that the
-  // scanner writes at that edge therefore sees the old word, and the read one edge later the new one.
+  // READS
+  // read_enable and read_index change just after a control edge, and read_count is taken at the next edge, as
+  // the register slave takes it. Reads come in runs of read_run cycles with a free cycle after each run. They go
+  // round the bank, now and then stay on one word for three rounds of the scanner, and now and then thin out.
   logic [31:0] previous [COUNTERS];
   int  reads = 0;
   int  first_cycle_reads = 0;
+  int  read_run = READ_CYCLES;
+  int  run_left = 0;
   int  dwell_left = 0;
+  int  sparse_left = 0;
   int  scan_index = 0;
   logic [INDEX_BITS-1:0] forced_index;
   bit  force_next = 1'b0;
@@ -105,63 +138,74 @@ module tb_counter_bank;
   always @(posedge control_clock) begin
     int k;
     control_edges++;
+    if (read_enable) read_edges++;
     for (int c = 0; c < COUNTERS; c++) total_ring[control_edges % 6][c] = total[c];
 
-    // tally advance between two visits
-    for (int c = 0; c < COUNTERS; c++) begin
-      int advance;
-      while (window[c].size() > 0 && window[c][0] < control_edges - COUNTERS) void'(window[c].pop_front());
-      advance = window[c].size() + 1;
-      if (advance > largest_advance) largest_advance = advance;
-      tb_check(advance < TALLY_LIMIT - (plant == 2 ? 20 : 0),
-               $sformatf("counter %0d: tally can advance by %0d between visits, the limit is %0d", c, advance,
-                         TALLY_LIMIT));
-      while (stamps[c].size() > 0 && control_edges >= stamps[c][0] + LATENCY_EDGES) begin
+    for (int c = 0; c < COUNTERS; c++)
+      while (stamps[c].size() > 0
+             && control_edges >= stamps[c][0].edge_stamp + COUNTERS + 4 + (read_edges - stamps[c][0].reads)) begin
         void'(stamps[c].pop_front());
         shown[c]++;
       end
-    end
 
     edges_in_reset = control_reset ? edges_in_reset + 1 : 0;
 
     k = int'(read_index);
-    if (control_reset) begin
-      if (edges_in_reset >= 2)
-        tb_check_equal(read_count, 32'd0, $sformatf("counter %0d read during a control reset", k));
-    end else if (control_edges == first_read_edge) begin
-      first_cycle_reads++;
-      tb_check_equal(read_count, plant == 3 ? 32'd1 : 32'd0,
-                     $sformatf("counter %0d read in the first cycle after a control reset", k));
-      previous[k] = read_count;
-    end else begin
-      logic [31:0] floor;
-      reads++;
-      floor = shown[k] + (plant == 1 ? 1 : 0);
-      tb_check(read_count >= previous[k],
-               $sformatf("counter %0d fell from %0d to %0d", k, previous[k], read_count));
-      tb_check(read_count <= total[k] - lost_floor[k],
-               $sformatf("counter %0d reads %0d, above the %0d increments made", k, read_count, total[k] - lost_floor[k]));
-      tb_check(reset_window || int'(floor) - int'(lost_ceiling[k]) <= 0 || read_count >= floor - lost_ceiling[k],
-               $sformatf("counter %0d reads %0d, behind %0d increments older than %0d control edges", k, read_count,
-                         floor - lost_ceiling[k], LATENCY_EDGES));
-      previous[k] = read_count;
+    if (read_enable) begin
+      if (control_reset) begin
+        if (edges_in_reset >= 2)
+          tb_check_equal(read_count, 32'd0, $sformatf("counter %0d read during a control reset", k));
+      end else if (control_edges == first_read_edge) begin
+        first_cycle_reads++;
+        tb_check_equal(read_count, plant == 3 ? 32'd1 : 32'd0,
+                       $sformatf("counter %0d read in the first cycle after a control reset", k));
+        previous[k] = read_count;
+      end else begin
+        logic [31:0] floor;
+        reads++;
+        floor = shown[k] + (plant == 1 ? 1 : 0);
+        tb_check(read_count >= previous[k],
+                 $sformatf("counter %0d fell from %0d to %0d", k, previous[k], read_count));
+        tb_check(read_count <= total[k] - lost_floor[k],
+                 $sformatf("counter %0d reads %0d, above the %0d increments made", k, read_count,
+                           total[k] - lost_floor[k]));
+        tb_check(reset_window || int'(floor) - int'(lost_ceiling[k]) <= 0 || read_count >= floor - lost_ceiling[k],
+                 $sformatf("counter %0d reads %0d, behind %0d increments older than the latency bound", k,
+                           read_count, floor - lost_ceiling[k]));
+        previous[k] = read_count;
+      end
     end
 
-    // Reads go round the bank, and now and then stay on one word for three rounds of the scanner, so
-    // that some of them meet the scanner's write of that word.
     #0.1;
     if (hold_index) begin
+    end else if (read_enable && run_left == 0) begin
+      read_enable = 1'b0;
+    end else if (read_enable) begin
+      run_left--;
+      next_index();
     end else if (force_next) begin
+      read_enable = 1'b1;
       read_index = forced_index;
       force_next = 1'b0;
-    end else if (dwell_left > 0) begin
+      run_left = read_run - 1;
+    end else if (sparse_left == 0 || $urandom_range(99) < 30) begin
+      read_enable = 1'b1;
+      run_left = read_run - 1;
+      next_index();
+    end
+    if (sparse_left > 0) sparse_left--;
+    else if ($urandom_range(999) < 5) sparse_left = 20 * COUNTERS;
+  end
+
+  task automatic next_index();
+    if (dwell_left > 0) begin
       dwell_left--;
     end else begin
       scan_index = (scan_index + 1) % COUNTERS;
       read_index = INDEX_BITS'(scan_index);
       if ($urandom_range(99) < 2) dwell_left = 3 * COUNTERS;
     end
-  end
+  endtask
 
   task automatic control_reset_pulse(input int cycles);
     #($urandom_range(999) / 100.0);
@@ -173,15 +217,15 @@ module tb_counter_bank;
     end
     repeat (cycles) @(posedge control_clock);
     #0.1 control_reset = 1'b0;
+    for (int k = 0; k < COUNTERS; k++) lost_ceiling[k] = total[k];
     first_read_edge = control_edges + 1;
     repeat (3) @(posedge control_clock);
-    for (int k = 0; k < COUNTERS; k++) lost_ceiling[k] = total[k];
     reset_window = 1'b0;
   endtask
 
   // SOURCE RESET
-  // The counter is read in the first control cycle after the release, and it takes an increment in the
-  // first source cycle after it.
+  // The counter is read in the first free read cycle after the release, and it takes an increment in the first
+  // source cycle after it.
   bit sources_released = 1'b0;
   int source_reset_cycles [COUNTERS];   // length of a requested reset, 0 when none
   int source_resets_done = 0;
@@ -224,6 +268,7 @@ module tb_counter_bank;
     void'($value$plusargs("scenario=%s", scenario));
     void'($value$plusargs("plant=%d", plant));
     void'($value$plusargs("busy=%d", busy_percent));
+    void'($value$plusargs("read_run=%d", read_run));
     fork tb_watchdog(5ms); join_none
     #1 source_reset = '1;
     control_reset = 1'b1;
@@ -259,22 +304,27 @@ module tb_counter_bank;
 
     #(2us);
     running = 1'b0;
-    repeat (2 * LATENCY_EDGES) @(posedge control_clock);
+    repeat (4 * COUNTERS + 8) @(posedge control_clock);
 
     // FINAL COUNTS
-    hold_index = 1'b1;
+    @(posedge control_clock) #0.1 hold_index = 1'b1;
+    read_enable = 1'b0;
     for (int k = 0; k < COUNTERS; k++) begin
-      @(posedge control_clock) #0.2 read_index = INDEX_BITS'(k);
-      @(posedge control_clock) #0.2;
-      tb_check(read_count >= total[k] - lost_ceiling[k] && read_count <= total[k] - lost_floor[k],
+      logic [31:0] count;
+      @(posedge control_clock) #0.1;
+      read_enable = 1'b1;
+      read_index = INDEX_BITS'(k);
+      @(posedge control_clock) count = read_count;
+      #0.1 read_enable = 1'b0;
+      tb_check(count >= total[k] - lost_ceiling[k] && count <= total[k] - lost_floor[k],
                $sformatf("counter %0d: final count %0d, increments %0d, %0d to %0d of them before a control reset",
-                         k, read_count, total[k], lost_floor[k], lost_ceiling[k]));
+                         k, count, total[k], lost_floor[k], lost_ceiling[k]));
       if (scenario != "control_reset")
-        tb_check_equal(read_count, total[k] + (plant == 4 ? 1 : 0), $sformatf("counter %0d: final count", k));
-      $display("INFO counter %0d increments %0d count %0d", k, total[k], read_count);
+        tb_check_equal(count, total[k] + (plant == 4 ? 1 : 0), $sformatf("counter %0d: final count", k));
+      $display("INFO counter %0d increments %0d count %0d", k, total[k], count);
     end
-    $display("INFO scenario %s reads %0d first-cycle reads %0d largest tally advance %0d", scenario, reads,
-             first_cycle_reads, largest_advance);
+    $display("INFO scenario %s reads %0d first-cycle reads %0d visits %0d largest difference %0d of %0d", scenario,
+             reads, first_cycle_reads, visits, largest_difference, TALLY_LIMIT - 1);
     tb_check(reads > 1000, $sformatf("only %0d reads checked", reads));
     tb_finish();
   end
