@@ -118,6 +118,9 @@ module tb_control;
     #0.2 transmit_ready = $urandom_range(99) >= transmit_busy;
   end
 
+  // PHY RESET AND LED PINS
+  always @(phy_reset or led) $display("INFO PINS %0d %h %h", cycle, phy_reset, led);
+
   // DOMAIN RESET PULSES
   int cycle = 0;
   logic [DOMAINS-1:0] reset_request_before = '0;
