@@ -4,6 +4,7 @@ rtl/flattener/flattener_pkg.sv
 rtl/arbiter/arbiter_line.sv
 rtl/arbiter/arbiter_registers.sv
 rtl/arbiter/line_arbiter.sv
+rtl/common/block_ram.sv
 rtl/common/async_fifo.sv
 rtl/common/async_frame_fifo.sv
 rtl/common/config_crossing.sv
