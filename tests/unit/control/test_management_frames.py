@@ -176,6 +176,21 @@ def test_phy_control_and_leds():
     assert (0x15, 0x00) in pins and (0x15, 0xA5) in pins and pins[-1] == (0x0A, 0xA5), f"pins {pins}"
 
 
+def test_clock_loss_clear_and_time():
+    """A write of ones to the clock loss register clears it and leaves it clear while no clock falls. The time
+    counter's low word runs on, and a read of the low word latches the high word, which is zero this early."""
+    frames = [m.udp_frame(m.request(30, WRITE, 0x000018, 1, [0x7FF])),
+              m.udp_frame(m.request(31, READ, 0x000014, 2)),
+              m.udp_frame(m.request(32, READ, 0x000030, 2)),
+              m.udp_frame(m.request(33, READ, 0x000030, 1)),
+              m.udp_frame(m.request(34, READ, 0x000034, 1))]
+    replies, _ = run("clock_loss_and_time", frames)
+    words = {reply_fields(f)[0]: reply_fields(f)[4] for f in replies}
+    assert words[31] == [0x715, 0], f"clock status and loss {words[31]}"
+    low, high = words[32]
+    assert high == 0 and words[34] == [0] and words[33][0] > low, f"time {words[32]} {words[33]} {words[34]}"
+
+
 def test_planted_bad_expectation_is_caught():
     """An echo reply checked against a request of another sequence number must fail."""
     requests = [echo_request(100, sequence=3)]

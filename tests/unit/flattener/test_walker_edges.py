@@ -120,6 +120,19 @@ def test_leaf_entries_past_the_packet_end():
     assert [e.area[0] for e in expected if e.type == MESSAGE_ERROR] == [6]
 
 
+def test_leaf_run_past_its_message_before_a_sibling():
+    """A leaf run that overruns its message while the walk has a sibling group to go on to: the walk stops, the
+    entries that fit are sent with code 6 after them, and the next message is walked."""
+    rng = random.Random(122)
+    two_leaves = Template(14, schema=7, root_bound=16,
+                          groups=[Group(fields=[Field(1, 0, 4, 2, place=0)]), Group(fields=[Field(1, 0, 2, 1, place=0)])])
+    message = bytearray(encode_message(two_leaves, bytes(8), [[Entry(schemas.random_bytes(rng, 8))] * 2, []]))
+    message[20:22] = (30).to_bytes(2, "little")
+    packets = [Packet(524, encode_packet(524, [bytes(message), good_message(rng, 0), good_message(rng)]))]
+    seen, expected = check_case("leaf_past_before_sibling", packets, schemas.templates() + [two_leaves])
+    assert [e.area[0] for e in expected if e.type == MESSAGE_ERROR] == [6]
+
+
 # SIBLING GROUPS BELOW LEVEL 1
 def sibling_template():
     """Level 1: a non-leaf group and its sibling, then a leaf. Below the first, a leaf, a non-leaf group with two
