@@ -44,10 +44,13 @@ def request_payload(tag, operation, address, count, words=()):
     return struct.pack(ORDER + "HBBI", tag, operation, count, address) + b"".join(struct.pack(ORDER + "I", w) for w in words)
 
 
-def request(tag, operation, address, count, words=(), card_mac=CARD_MAC, card_ip=CARD_IP, identification=0):
+def request(tag, operation, address, count, words=(), card_mac=CARD_MAC, card_ip=CARD_IP, identification=0,
+            padding=0):
+    """Request frame at the pins. Padding adds Ethernet bytes after the IP datagram, which every
+    check ignores, so a request can be made as long as a frame may be."""
     payload = request_payload(tag, operation, address, count, words)
     return wire(udp_frame(mac_bytes(card_mac), mac_bytes(HOST_MAC), ip_bytes(HOST_IP), ip_bytes(card_ip),
-                          HOST_PORT, CARD_PORT, payload, identification))
+                          HOST_PORT, CARD_PORT, payload, identification) + bytes(padding))
 
 
 def reply(tag, operation, address, status=DONE, words=(), word_mask=None, card_mac=CARD_MAC, card_ip=CARD_IP):

@@ -32,6 +32,12 @@ class LineStimulus:
         self.commands.append(f"W {int(time)}")
         self.time = max(self.time, int(time))
 
+    def await_reset(self, domain, estimate):
+        """Idle until the named domain leaves reset, then go on at once. The nominal time takes the
+        latest release the case allows."""
+        self.commands.append(f"A {domain}")
+        self.time = max(self.time, int(estimate))
+
     def idle(self, count):
         self.commands.append(f"I {count}")
         self.time += count * BYTE_PS

@@ -1,13 +1,27 @@
 import random
 from pathlib import Path
 
+from refmodel import events as ev
 from refmodel import registers as rg
+from refmodel.scenario import Reset
 from refmodel.schema import load_schema
 from refmodel.wire import FixedBuilder, MessageBuilder, fill, group_header, packet, raw_message
 
 SCHEMAS = Path(__file__).resolve().parent / "schemas"
 US = 1_000_000
 FRAME_TIME = 8000          # ps per byte
+
+# PLANTED EXPECTATIONS
+# A run names one of these to check that the testbench fails when the model is wrong.
+PLANTS = {
+    "no_core_loss": "core_reset: the model expects no loss at the core reset",
+    "no_link_loss": "link_reset: the model expects no loss at the link resets",
+    "no_line_loss": "resets: the model takes line 0's copy during its reset as good",
+    "reply_to_cut": "management_reset: the model expects a reply to the frame cut by the reset",
+    "early_window": "core_reset: the model states a reset window that ends before the assertion",
+    "plain_bounds": "ab_loss: the model holds every entry to 2 us",
+}
+PLANT = None
 
 
 def market():
@@ -241,7 +255,7 @@ def ab_skew(size):
 def ab_loss(size):
     # Losses are spaced further apart than the skew, so a packet held in the leading line's ring always
     # has a later copy on the lagging line to be measured from. The held packets still leave as a burst
-    # that delays the next fresh packet by 108 ns an event, so latency is reported here, not enforced.
+    # that delays the next fresh packets by 108 ns an event, and their bounds add that burst.
     case = new_case("ab_loss", 71)
     schema = market()
     rng = random.Random(71)
@@ -251,7 +265,7 @@ def ab_loss(size):
     lost_both = {12}
     for index, skew in ((0, 50 * US), (1, -20 * US)):
         channel = case.channels[index]
-        channel.enforce_latency = False
+        channel.hold_bounds = PLANT != "plain_bounds"
         lead = 0 if skew > 0 else 1
         begin = warm_up(channel, 3999, skew)
         for k in range(count):
@@ -271,7 +285,6 @@ def ab_fcs(size):
     count = 12 if size == "short" else 30
     for index in (0, 1):
         channel = case.channels[index]
-        channel.enforce_latency = False
         # Channel 0's partner copy lags by 20 us, so it arrives after the failure. Channel 1's leads the
         # forwarded copy's end, so the kept copy is compared and resumed from.
         skew = 20 * US if index == 0 else -3 * US
@@ -346,7 +359,6 @@ def ab_restart(size):
 
     channel = case.channels[0]
     # line A's packets after the restart wait in its ring for B's copy, so they leave as a burst
-    channel.enforce_latency = False
     numbers = [8_000_001 + k for k in range(count)] + [1 + k for k in range(count)]
     start = warm_up(channel, numbers[0] - 1, 10 * US)
     for k, sequence in enumerate(numbers):
@@ -361,7 +373,6 @@ def ab_restart(size):
         channel.send(item, 0, at=silent + spacing * k)
 
     channel = case.channels[1]
-    channel.enforce_latency = False
     wrap = [(0xFFFFFFFF - count + 1 + k) & 0xFFFFFFFF for k in range(2 * count)]
     start = warm_up(channel, wrap[0] - 1, 10 * US)
     for k, sequence in enumerate(wrap):
@@ -385,11 +396,30 @@ def ab_restart(size):
     return finish(case)
 
 
+# DOMAIN RESETS ALONE
+# A reset pulsed through the register has asserted 1.09 us after the request was sent in every run so
+# far, and the window leaves room on both sides. The domain with every crossing into it is open again
+# within RESET_LENGTH of the assertion.
+RESET_WINDOW = (600_000, 1_800_000)
+RESET_LENGTH = 2 * US
+DELAYED_PULSE = 4096 * 20_000    # tx and ctrl pulses start 4,096 control cycles after the write
+
+
+def frames_sent(case):
+    """Good frames each feed line sent, for the counters that no domain reset may clear."""
+    counts = [0, 0, 0, 0]
+    for channel in case.channels:
+        for item in channel.data_packets():
+            for side, copy in item.copies.items():
+                counts[2 * channel.index + side] += copy.good
+    return [(rg.line(line, rg.FRAMES_GOOD), [count], None) for line, count in enumerate(counts)]
+
+
 def resets(size):
     # Line 0 (channel 0 A, leading by 3 us) is reset in mid-traffic, then the control and transmit
     # domains. Data must flow through all of it, the scratch register and line 1's counter must keep
-    # their values, and a request sent as each management reset ends is answered on a retry.
-    from refmodel import events as ev
+    # their values, and a request that starts at the pins in the first receive cycle after each
+    # management reset ends must be answered.
     case = new_case("resets", 111)
     schema = market()
     rng = random.Random(111)
@@ -402,21 +432,137 @@ def resets(size):
             item = channel.add(mixed_packet(rng, schema, 7000 + k, ["book_refresh", "incremental"], limit=1100))
             send_both(channel, item, start + spacing * k, skew)
     rx_time = start + 60 * US
-    case.channels[0].relax(rx_time - 40 * US, rx_time + 40 * US)
-    # the partner copy's bytes that came before the failure wait for it, like any failover
-    case.channels[0].enforce_latency = False
+    # the copy on line 0's pins during the reset fails, and its packet fails over to line B
+    line_reset = case.reset("rx0", rx_time, RESET_WINDOW, RESET_LENGTH)
+    if PLANT == "no_line_loss":
+        case.resets.remove(line_reset)
     down = ev.line_down(0, 0, False)
     down.mask[4] = 0
     case.channels[0].floating += [(down, 2), (ev.line_up(0, 0), 2)]
 
     mgmt = case.management
-    mgmt.reset(["rx0"], at=rx_time)
     for domain, time in (("ctrl", start + 100 * US), ("tx", start + 200 * US)):
-        mgmt.reset([domain], at=time)
-        mgmt.delay(81_000_000)
-        mgmt.read_retrying(rg.SCRATCH, [0x5A5AA5A5])
+        case.reset(domain, time, (RESET_WINDOW[0] + DELAYED_PULSE, RESET_WINDOW[1] + DELAYED_PULSE), RESET_LENGTH)
+        mgmt.await_reset(domain)
+        mgmt.read(rg.SCRATCH, [0x5A5AA5A5])
     frames = count + 1
     return finish(case, [(rg.line(1, rg.FRAMES_GOOD), [frames], None), (rg.SCRATCH, [0x5A5AA5A5], None)])
+
+
+def core_reset(size):
+    # The core domain is reset while channel 0 forwards packet k from line A, its copy on line B 3 us
+    # behind, so both copies are cut and k is lost. Channel 1 is idle then, and its line A starts a frame
+    # in the first cycle after the reset ends. Each channel starts again with a sequence reset.
+    case = new_case("core_reset", 131)
+    schema = market()
+    rng = random.Random(131)
+    count = 10 if size == "short" else 40
+    spacing = 12 * US
+    names = ["book_refresh", "incremental"]
+    cut = count // 2
+
+    channel = case.channels[0]
+    start = warm_up(channel, 12_999, 3 * US)
+    at = start + spacing * cut + 5 * US - (RESET_WINDOW[0] + RESET_WINDOW[1]) // 2
+    window = (RESET_WINDOW[0] - 1 * US, RESET_WINDOW[0] - 500_000) if PLANT == "early_window" else RESET_WINDOW
+    reset = case.reset("core", at, window, RESET_LENGTH)
+    for k in range(count):
+        item = channel.add(mixed_packet(rng, schema, 13_000 + k, names, limit=1100))
+        send_both(channel, item, start + spacing * k, 3 * US)
+
+    channel = case.channels[1]
+    start = warm_up(channel, 22_999, 3 * US)
+    first = (reset.earliest - start - 14 * US) // spacing
+    for k in range(count):
+        item = channel.add(mixed_packet(rng, schema, 23_000 + k, names, limit=1100))
+        if k < first:
+            send_both(channel, item, start + spacing * k, 3 * US)
+        elif k == first:
+            channel.send(item, 0, after_reset=reset)
+            channel.send(item, 1, at=reset.release + 3 * US)
+        else:
+            send_both(channel, item, reset.release + 10 * US + spacing * (k - first), 3 * US)
+
+    # the core reset restarts both arbiters, and each line may report itself down and up again
+    for channel in case.channels:
+        for side in (0, 1):
+            down = ev.line_down(channel.index, side)
+            down.mask[4] = 0
+            channel.floating += [(down, 2), (ev.line_up(channel.index, side), 2)]
+
+    # a frame that the feed FIFO refuses while the core is in reset counts as an overflow
+    cut_frames = [0, 0, 0, 0]
+    for channel in case.channels:
+        for item in channel.data_packets():
+            for side, copy in item.copies.items():
+                cut_frames[2 * channel.index + side] += copy.start < reset.earliest and copy.end > reset.release
+    overflows = [(rg.line(line, rg.FIFO_OVERFLOWS), [count], None) for line, count in enumerate(cut_frames)]
+    if PLANT == "no_core_loss":
+        case.resets.remove(reset)
+    return finish(case, frames_sent(case) + overflows)
+
+
+def link_reset(size):
+    # Each link is reset while its channel carries dense packets at line rate, link 0 first and link 1
+    # later, so that the packer has events waiting when the burst buffer opens again. The other channel
+    # carries the same traffic throughout and must see nothing of it.
+    case = new_case("link_reset", 141)
+    schema = market()
+    rng = random.Random(141)
+    dense = FixedBuilder(schema.template("dense_levels"), rng, [90])
+    count = 8 if size == "short" else 30
+    spacing = 14 * US
+    starts = [warm_up(channel, 14_999 + 10_000 * channel.index, 3 * US) for channel in case.channels]
+    for index in (0, 1):
+        channel = case.channels[index]
+        at = starts[index] + spacing * (count // 2 - 1 + index) + 6 * US - (RESET_WINDOW[0] + RESET_WINDOW[1]) // 2
+        case.reset(f"link{index}", at, RESET_WINDOW, RESET_LENGTH)
+        for k in range(count):
+            item = channel.add(packet(15_000 + 10_000 * index + k, [dense.message()]))
+            send_both(channel, item, starts[index] + spacing * k, 3 * US)
+    if PLANT == "no_link_loss":
+        case.resets.clear()
+    return finish(case)
+
+
+def management_reset(size):
+    # The management receive domain is reset twice while both channels carry traffic. The first reset
+    # falls inside a long request frame, which must get no reply. The second is followed by a request
+    # that starts at the pins in the first cycle after the reset ends, and it must be answered.
+    case = new_case("management_reset", 151)
+    schema = market()
+    rng = random.Random(151)
+    count = 12 if size == "short" else 40
+    spacing = 12 * US
+    for index, skew in ((0, 3 * US), (1, -3 * US)):
+        channel = case.channels[index]
+        start = warm_up(channel, 16_999 + 10_000 * index, skew)
+        for k in range(count):
+            item = channel.add(mixed_packet(rng, schema, 17_000 + 10_000 * index + k, ["book_refresh", "incremental"],
+                                            limit=1100))
+            send_both(channel, item, start + spacing * k, skew)
+
+    mgmt = case.management
+    request = rg.RESET_BITS["rx4"]
+    for number, at in enumerate((start + 30 * US, start + 80 * US)):
+        mgmt.wait(at)
+        write, written, written_mask = mgmt.write_frames(rg.DOMAIN_RESET, [1 << request])
+        mgmt.send_only(write)
+        case.resets.append(Reset("rx4", at + RESET_WINDOW[0], at + RESET_WINDOW[1], RESET_LENGTH))
+        if number == 0:
+            # a read padded to a long frame, cut by the reset
+            cut, cut_answer, cut_mask = mgmt.read_frames(rg.SCRATCH, [0x5A5AA5A5], padding=1000)
+            mgmt.send_only(cut)
+            mgmt.expect_reply(written, written_mask)
+            if PLANT == "reply_to_cut":
+                mgmt.expect_reply(cut_answer, cut_mask, timeout=20 * US)
+        else:
+            read, answer, answer_mask = mgmt.read_frames(rg.SCRATCH, [0x5A5AA5A5])
+            mgmt.await_reset("rx4")
+            mgmt.send_only(read)
+            mgmt.expect_reply(written, written_mask)
+            mgmt.expect_reply(answer, answer_mask)
+    return finish(case, [(rg.SCRATCH, [0x5A5AA5A5], None)])
 
 
 def swap(size):
@@ -473,7 +619,10 @@ CASES = {
     "ab_clock_stop": ab_clock_stop,
     "ab_restart": ab_restart,
     "resets": resets,
+    "core_reset": core_reset,
+    "link_reset": link_reset,
+    "management_reset": management_reset,
     "swap": swap,
 }
 
-SHORT = ["smoke", "malformed", "ab_clock_stop"]
+SHORT = ["smoke", "malformed", "ab_clock_stop", "core_reset"]

@@ -23,16 +23,16 @@ VERILATOR_FLAGS = ["--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-styl
                    "--top-module", "tb_top"]
 
 
-def design_sources():
-    listing = REPO / "rtl" / "files.f"
+def design_sources(root=REPO):
+    listing = root / "rtl" / "files.f"
     if not listing.exists():
         raise SystemExit("rtl/files.f is missing, so the design cannot be built")
     files = []
     for line in listing.read_text().splitlines():
         line = line.split("#")[0].strip()
         if line:
-            files.append(REPO / line)
-    models = sorted((REPO / "sim" / "ecp5").glob("*.v")) + sorted((REPO / "sim" / "ecp5").glob("*.sv"))
+            files.append(root / line)
+    models = sorted((root / "sim" / "ecp5").glob("*.v")) + sorted((root / "sim" / "ecp5").glob("*.sv"))
     text = "\n".join(p.read_text(errors="replace") for p in files if p.exists())
     if not re.search(r"^\s*module\s+vihren_fh_top\b", text, re.M):
         raise SystemExit("no module vihren_fh_top in the files of rtl/files.f")
@@ -64,8 +64,20 @@ def gate_sources(netlist_json, folder):
     return [cells, tristate] + models + [netlist], [share]
 
 
-def build(folder, sources, coverage=False, jobs=2, includes=()):
+def committed_tree(commit, folder):
+    """rtl/ and sim/ of a commit, so that a run does not take edits in the working tree."""
+    tree = folder / f"tree_{commit}"
+    if not (tree / "rtl" / "files.f").exists():
+        tree.mkdir(parents=True, exist_ok=True)
+        archive = subprocess.run(["git", "-C", str(REPO), "archive", commit, "rtl", "sim"], capture_output=True,
+                                 check=True).stdout
+        subprocess.run(["tar", "-x", "-C", str(tree)], input=archive, check=True)
+    return tree
+
+
+def build(folder, sources, coverage=False, jobs=2, includes=(), defines=()):
     flags = list(VERILATOR_FLAGS) + [f"-I{TOP_DIR}", f"-I{REPO / 'sim' / 'ecp5'}"] + [f"-I{i}" for i in includes]
+    flags += [f"+define+{name}" for name in defines]
     if coverage:
         flags.append("--coverage-line")
     digest = hashlib.sha256(" ".join(flags).encode())
@@ -99,7 +111,9 @@ def run_case(binary, name, size, out, timeout, seed=7):
     plusargs = {f"line{i}": folder / f"line{i}.txt" for i in range(4)}
     plusargs.update(management=folder / "management.txt", management_log=folder / "management.log",
                     expect0=folder / "expect0.txt", expect1=folder / "expect1.txt",
-                    events0=folder / "events0.log", events1=folder / "events1.log", limit_ps=limit)
+                    events0=folder / "events0.log", events1=folder / "events1.log", latency0=folder / "latency0.log",
+                    latency1=folder / "latency1.log", resets=folder / "resets.txt",
+                    limit_ps=limit)
     plusargs.update(case.plusargs)
     command = [str(binary)] + [f"+{key}={value}" for key, value in plusargs.items()]
     command += ["+verilator+rand+reset+2", f"+verilator+seed+{seed}"]
@@ -116,7 +130,8 @@ def run_case(binary, name, size, out, timeout, seed=7):
         shutil.move(str(folder / "coverage.dat"), str(folder / f"coverage_{name}.dat"))
     result = re.search(r"^TB_RESULT (PASS|FAIL) checks=(\d+) errors=(\d+)", log, re.M)
     passed = code == 0 and result is not None and result.group(1) == "PASS" and int(result.group(2)) > 0
-    summary = [line for line in log.splitlines() if line.startswith(("LATENCY", "LINK", "FAIL"))][:12]
+    summary = [line for line in log.splitlines() if line.startswith(("LATENCY", "LINK", "FAIL"))][:16]
+    summary += [line for line in log.splitlines() if line.startswith(("RESET", "ACCESS"))][:24]
     summary += counter_lines(folder / "management.log")
     verdict = "PASS" if passed else "FAIL"
     checks = f"checks={result.group(2)} errors={result.group(3)}" if result else "no result line"
@@ -207,6 +222,8 @@ def main():
     parser.add_argument("--gate", type=Path, help="run the smoke case on this synthesized netlist (Yosys JSON)")
     parser.add_argument("--icarus", action="store_true", help="four-state run of the smoke case in Icarus")
     parser.add_argument("--dut", type=Path, action="append", help="design sources instead of rtl/files.f")
+    parser.add_argument("--commit", help="take rtl/ and sim/ from this commit instead of the working tree")
+    parser.add_argument("--plant", choices=sorted(top_cases.PLANTS), help="run with a planted bad expectation")
     parser.add_argument("--extra", type=Path, action="append", help="sources added to the design's, for a unit not yet in rtl/files.f")
     parser.add_argument("--jobs", type=int, default=2)
     parser.add_argument("--timeout", type=int, default=3600, help="wall-clock seconds per case")
@@ -218,6 +235,9 @@ def main():
         for name in top_cases.CASES:
             print(name + (" (short)" if name in top_cases.SHORT else ""))
         return 0
+    if args.plant:
+        top_cases.PLANT = args.plant
+        print(f"planted: {top_cases.PLANTS[args.plant]}")
     if args.icarus:
         return four_state(args.out.resolve(), args.dut, args.extra)
 
@@ -234,15 +254,23 @@ def main():
     out = args.out.resolve()
     out.mkdir(parents=True, exist_ok=True)
     includes = []
+    defines = []
     if args.gate:
         sources, includes = gate_sources(args.gate.resolve(), out)
         names, size = ["smoke"], "short"
+        defines.append("GATE_LEVEL")
     elif args.dut:
         sources = [p.resolve() for p in args.dut]
+    elif args.commit:
+        commit = subprocess.run(["git", "-C", str(REPO), "rev-parse", "--short", args.commit], capture_output=True,
+                                text=True, check=True).stdout.strip()
+        sources = design_sources(committed_tree(commit, out))
+        print(f"design sources from commit {commit}")
     else:
         sources = design_sources()
     sources += [p.resolve() for p in args.extra or []]
-    binary = build(out / ("coverage_build" if args.coverage else "build"), sources, args.coverage, args.jobs, includes)
+    binary = build(out / ("coverage_build" if args.coverage else "build"), sources, args.coverage, args.jobs, includes,
+                   defines)
 
     passed = failed = 0
     for name in names:

@@ -27,6 +27,7 @@ module tb_link_monitor #(
     bit [31:0]   packet_sequence;   // B: packet sequence
     int unsigned restart_a;         // K: end mark on line A of a restart
     int unsigned restart_b;
+    longint unsigned bound;         // K: latency bound of the packet in ps, 0 for the file's
   } item_t;
 
   typedef struct {
@@ -54,6 +55,23 @@ module tb_link_monitor #(
   bit        in_restart = 0;          // the packet waited for every live line at a start or restart
   real       restart_max = -1.0e30;
   int        restart_count = 0;
+  real       packet_bound = 2.0e6;    // bound of the packet being measured
+  int        held_count = 0;          // events held to a bound derived for a hold
+  real       held_max = -1.0e30;
+  real       held_bound_max = 0.0;
+  real       held_margin = 1.0e30;    // least room left under a derived bound
+  int        plain_count = 0;
+  real       plain_max = -1.0e30;
+
+  // LINK RESET
+  bit        reset_armed = 0;         // an R item was passed, so one link reset may come
+  bit        reset_trained = 0;       // training seen since
+  bit        hole_closed = 0;         // the first event after the training has been taken
+  real       reset_training_time = 0.0;
+  int        reset_hole_limit = 0;
+  int        reset_link_errors = 0;
+  int        reset_lost = 0;
+  int        cut_lost = 0;            // events of packets cut by a core reset that never came
 
   // COUNTS
   int        received_events = 0;
@@ -64,6 +82,7 @@ module tb_link_monitor #(
   bit [383:0] last_matched = '0;
   bit        have_last = 0;
   int        log_file = 0;
+  int        latency_file = 0;
 
   // WINDOW OF A PACKET WHOSE FORWARDED COPY FAILS
   bit        window_open = 0;
@@ -104,7 +123,7 @@ module tb_link_monitor #(
           bound = value;
           enforce = flag != 0;
         end
-        "D", "C", "O": begin
+        "D", "C", "O", "Y": begin
           bit [31:0] word;
           for (int i = 0; i < 12; i++) begin void'($fscanf(file, "%h", word)); item.words[32*i +: 32] = word; end
           for (int i = 0; i < 12; i++) begin void'($fscanf(file, "%h", word)); item.mask[32*i +: 32] = word; end
@@ -117,7 +136,13 @@ module tb_link_monitor #(
             items.push_back(item);
         end
         "K": begin
-          void'($fscanf(file, "%d %d %d %d", item.first, item.second, item.restart_a, item.restart_b));
+          int unsigned limit;
+          void'($fscanf(file, "%d %d %d %d %d", item.first, item.second, item.restart_a, item.restart_b, limit));
+          item.bound = limit;
+          items.push_back(item);
+        end
+        "R": begin
+          void'($fscanf(file, "%d", item.first));
           items.push_back(item);
         end
         "B": begin
@@ -157,9 +182,15 @@ module tb_link_monitor #(
   // A restart is accepted only when every live line has delivered its number, so the packet is not in
   // sequence before the last of those copies has ended.
   function automatic void take_marks(item_t item, real arrival);
+    if (item.kind == "R") begin
+      reset_armed = 1;
+      reset_hole_limit = item.first;
+      return;
+    end
     fold_packet_end();
     pending_a = item.first;
     pending_b = item.second;
+    packet_bound = item.bound != 0 ? real'(item.bound) : bound;
     in_restart = item.restart_a != 0 || item.restart_b != 0;
     if (in_restart) begin
       real seen_a = item.restart_a != 0 ? tb_pkg::get_mark(LINE_A, item.restart_a) : 0.0;
@@ -171,8 +202,12 @@ module tb_link_monitor #(
     end
   endfunction
 
+  function automatic bit is_mark(int index);
+    return items[index].kind == "K" || items[index].kind == "R";
+  endfunction
+
   function automatic void skip_marks(real arrival);
-    while (position < items.size() && items[position].kind == "K") begin
+    while (position < items.size() && is_mark(position)) begin
       take_marks(items[position], arrival);
       position++;
     end
@@ -200,22 +235,34 @@ module tb_link_monitor #(
     end
     if (reference < 0) reference = available;
     latency = arrival - reference;
+    if (latency_file != 0)
+      $fdisplay(latency_file, "%0.0f %0.0f %0.0f %0.0f %08x %08x %08x", arrival, reference, latency, packet_bound,
+                word_of(item.words, 1), word_of(item.words, 2), word_of(item.words, 3));
 
     // A packet accepted at a start or restart leaves as one burst once every live line has delivered
-    // it, so its events are reported apart and not held to the bound.
+    // it, so its events are reported apart.
     if (in_restart) begin
       restart_count++;
       if (latency > restart_max) restart_max = latency;
-      return;
+    end else begin
+      latency_count++;
+      latency_sum += latency;
+      if (latency > latency_max) latency_max = latency;
     end
-    latency_count++;
-    latency_sum += latency;
-    if (latency > latency_max) latency_max = latency;
-    if (latency > bound) begin
+    if (packet_bound != bound) begin
+      held_count++;
+      if (latency > held_max) held_max = latency;
+      if (packet_bound > held_bound_max) held_bound_max = packet_bound;
+      if (packet_bound - latency < held_margin) held_margin = packet_bound - latency;
+    end else begin
+      plain_count++;
+      if (latency > plain_max) plain_max = latency;
+    end
+    if (latency > packet_bound) begin
       latency_over++;
       if (enforce)
-        tb_pkg::fail($sformatf("channel %0d: latency %0.1f ns over the bound for %s", CHANNEL, latency / 1000.0,
-                               show(item.words)));
+        tb_pkg::fail($sformatf("channel %0d: latency %0.1f ns over the bound of %0.1f ns for %s", CHANNEL,
+                               latency / 1000.0, packet_bound / 1000.0, show(item.words)));
     end
   endfunction
 
@@ -230,8 +277,65 @@ module tb_link_monitor #(
 
   function automatic int next_ordered(int from);
     for (int i = from; i < items.size(); i++)
-      if (items[i].kind != "K") return i;
+      if (!is_mark(i)) return i;
     return items.size();
+  endfunction
+
+  // An R item just ahead means a link reset may cut the event on the pins now.
+  function automatic bit link_reset_due();
+    if (reset_armed) return 1;
+    for (int i = position; i < items.size() && is_mark(i); i++)
+      if (items[i].kind == "R") begin
+        reset_armed = 1;
+        reset_hole_limit = items[i].first;
+        return 1;
+      end
+    return 0;
+  endfunction
+
+  // EVENTS LOST TO A RESET
+  // Events of a packet cut by a core reset arrive as a prefix, so the rest of them is skipped once one
+  // fails to come.
+  function automatic void skip_cut_packet(real arrival);
+    while (position < items.size() && items[position].kind == "Y") begin
+      cut_lost++;
+      position++;
+    end
+    skip_marks(arrival);
+  endfunction
+
+  // After the training that follows a link reset, the first event may skip one run of expected events:
+  // those that were in the burst buffer, on the pins or half written by the packer. Each of them must
+  // have had its entry at the pins before the training began.
+  function automatic bit take_hole(bit [383:0] words, real arrival);
+    int lost = 0;
+    int found = -1;
+    hole_closed = 1;
+    for (int i = position; i < items.size() && lost <= reset_hole_limit; i++) begin
+      if (items[i].kind == "B" || items[i].kind == "Z") break;
+      if (is_mark(i)) continue;
+      if (item_matches(items[i], words)) begin
+        found = i;
+        break;
+      end
+      lost++;
+    end
+    if (found < 0) return 0;
+    for (int i = position; i < found; i++) begin
+      if (is_mark(i)) begin
+        take_marks(items[i], arrival);
+        continue;
+      end
+      reset_lost++;
+      if (items[i].kind == "D") begin
+        real entry = earliest(items[i].first, items[i].second);
+        if (entry < 0 || entry >= reset_training_time)
+          tb_pkg::fail($sformatf("channel %0d: event lost at the link reset whose entry came after the training began: %s",
+                                 CHANNEL, show(items[i].words)));
+      end
+    end
+    position = found;
+    return 1;
   endfunction
 
   // Floating events are required (1), optional before the first data event (0) or optional at any
@@ -387,6 +491,13 @@ module tb_link_monitor #(
     end
 
     if (words[7:0] == DATA) data_seen++;
+    if (reset_trained && !hole_closed && !take_hole(words, arrival))
+      tb_pkg::fail($sformatf("channel %0d: first event after the link reset matches none of the next %0d expected",
+                             CHANNEL, reset_hole_limit));
+    if (position < items.size() && items[position].kind == "Y" && !item_matches(items[position], words)) begin
+      if (match_floating(words)) return;
+      skip_cut_packet(arrival);
+    end
     if (position < items.size() && item_matches(items[position], words)) begin
       consume(position, words, arrival);
       position++;
@@ -404,8 +515,10 @@ module tb_link_monitor #(
     for (int looked = 0; looked < 16 && following < items.size() && items[following].kind != "B"; looked++) begin
       if (item_matches(items[following], words)) begin
         for (int i = position; i < following; i++)
-          if (items[i].kind == "K")
+          if (is_mark(i))
             take_marks(items[i], arrival);
+          else if (items[i].kind == "Y")
+            cut_lost++;
           else
             tb_pkg::fail($sformatf("channel %0d: missing event %s", CHANNEL, show(items[i].words)));
         consume(following, words, arrival);
@@ -454,16 +567,29 @@ module tb_link_monitor #(
     foreach (floating[i])
       if (floating[i].first == 1 && !floating_used[i])
         tb_pkg::fail($sformatf("channel %0d: floating event never arrived: %s", CHANNEL, show(floating[i].words)));
+    if (reset_armed && !reset_trained)
+      tb_pkg::fail($sformatf("link %0d: a link reset was expected but no training followed", CHANNEL));
     $display("LINK %0d: %0d events received, %0d matched, %0d link errors, %0d unexpected message errors in failed copies, %0d training runs after alignment",
              CHANNEL, received_events, matched, link_errors, spurious_errors, training_runs);
+    if (reset_trained)
+      $display("LINK %0d: link reset, training from %0.3f us, %0d events lost, %0d link errors before the training",
+               CHANNEL, reset_training_time / 1.0e6, reset_lost, reset_link_errors);
+    if (cut_lost != 0)
+      $display("LINK %0d: %0d events of packets cut by a core reset never sent", CHANNEL, cut_lost);
     if (latency_count != 0)
-      $display("LATENCY %0d: %0d data events, max %0.1f ns, mean %0.1f ns, %0d over %0.1f ns%s", CHANNEL,
+      $display("LATENCY %0d: %0d data events, max %0.1f ns, mean %0.1f ns, %0d over their bounds%s", CHANNEL,
                latency_count, latency_max / 1000.0, latency_sum / latency_count / 1000.0, latency_over,
-               bound / 1000.0, enforce ? "" : " (reported, not enforced)");
+               enforce ? "" : " (reported, not enforced)");
     else
       $display("LATENCY %0d: no data events", CHANNEL);
+    if (plain_count != 0)
+      $display("LATENCY %0d: %0d data events held to %0.1f ns, max %0.1f ns", CHANNEL, plain_count, bound / 1000.0,
+               plain_max / 1000.0);
+    if (held_count != 0)
+      $display("LATENCY %0d: %0d data events held to derived bounds up to %0.1f ns, max %0.1f ns, least margin %0.1f ns",
+               CHANNEL, held_count, held_bound_max / 1000.0, held_max / 1000.0, held_margin / 1000.0);
     if (restart_count != 0)
-      $display("LATENCY %0d: %0d data events of packets accepted at a start or restart, max %0.1f ns (reported)",
+      $display("LATENCY %0d: %0d data events of packets accepted at a start or restart, max %0.1f ns",
                CHANNEL, restart_count, restart_max / 1000.0);
   endfunction
 
@@ -494,9 +620,22 @@ module tb_link_monitor #(
     return crc;
   endfunction
 
+  // Between an R item and the training after it, the cut event and any word that the reset left
+  // misaligned are expected.
   function automatic void link_error(string message);
+    if (!reset_trained && link_reset_due()) begin
+      reset_link_errors++;
+      $display("NOTE %0.3f us: link %0d at its reset: %s", $realtime / 1.0e6, CHANNEL, message);
+      return;
+    end
     link_errors++;
     tb_pkg::fail($sformatf("link %0d: %s", CHANNEL, message));
+  endfunction
+
+  function automatic void training_seen(real arrival);
+    if (reset_trained || !link_reset_due()) return;
+    reset_trained = 1;
+    reset_training_time = arrival;
   endfunction
 
   function automatic void deliver(bit [31:0] start, bit [383:0] body, real arrival);
@@ -524,6 +663,7 @@ module tb_link_monitor #(
       in_training = 0;
     end else if (word == TRAINING) begin
       if (!in_training) training_runs++;
+      training_seen(arrival);
       in_training = 1;
       sequence_known = 1;
       expected_sequence = 0;
@@ -550,6 +690,7 @@ module tb_link_monitor #(
     end
     if (bit_count < 52) return;
     if (word == TRAINING && history[(bit_count - 5) % 64] == TRAINING && history[(bit_count - 9) % 64] == TRAINING) begin
+      training_seen(arrival);
       locked = 1;
       phase = bit_count % 4;
       sequence_known = 1;
@@ -576,6 +717,7 @@ module tb_link_monitor #(
   initial begin
     string path;
     if ($value$plusargs($sformatf("events%0d=%%s", CHANNEL), path)) log_file = $fopen(path, "w");
+    if ($value$plusargs($sformatf("latency%0d=%%s", CHANNEL), path)) latency_file = $fopen(path, "w");
     if ($value$plusargs($sformatf("expect%0d=%%s", CHANNEL), path)) load(path);
     else tb_pkg::fail($sformatf("channel %0d: no expectation given", CHANNEL));
     void'($value$plusargs($sformatf("link%0d_start=%%f", CHANNEL), start_time));

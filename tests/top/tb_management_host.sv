@@ -161,6 +161,32 @@ module tb_management_host #(
             if (!answered)
               tb_pkg::fail($sformatf("management transaction %0d: no reply after %0d attempts", number, retries + 1));
           end
+          "S": begin
+            void'($fscanf(file, "%s", request_text));
+            tb_pkg::hex_to_bytes(request_text, request);
+            send_frame(request);
+          end
+          "R": begin
+            void'($fscanf(file, "%f %s %s", timeout, expected_text, mask_text));
+            tb_pkg::hex_to_bytes(expected_text, expected);
+            tb_pkg::hex_to_bytes(mask_text, mask);
+            number++;
+            answered = 0;
+            deadline = $realtime + timeout;
+            while (replies.size() == 0 && $realtime < deadline) #(10000.0);
+            if (replies.size() != 0) begin
+              reply = replies.pop_front();
+              tx_error = reply_errors.pop_front();
+              if (log_file != 0) $fdisplay(log_file, "%0t %0d %s", $realtime, number, bytes_text(reply));
+              answered = 1;
+              if (strip_frame(reply, tx_error, 1'b0, body)) compare_reply(body, expected, mask, number);
+            end
+            if (!answered) tb_pkg::fail($sformatf("management transaction %0d: no reply", number));
+          end
+          "A": begin
+            void'($fscanf(file, "%s", command));
+            source.await_release(command);
+          end
           "G": begin
             tb_pkg::go_time = $realtime;
             tb_pkg::go = 1;

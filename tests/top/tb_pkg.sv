@@ -48,6 +48,37 @@ package tb_pkg;
   realtime go_time = 0;
   bit channel_done[2] = '{0, 0};
 
+  // DOMAIN RESETS
+  // Order of the domain reset register: rx0 to rx4, tx, core, ctrl, link0, link1.
+  localparam int DOMAINS = 10;
+  int unsigned reset_releases[DOMAINS];
+  realtime     reset_released_at[DOMAINS];
+
+  function automatic int domain_index(string name);
+    case (name)
+      "rx0": return 0;
+      "rx1": return 1;
+      "rx2": return 2;
+      "rx3": return 3;
+      "rx4": return 4;
+      "tx": return 5;
+      "core": return 6;
+      "ctrl": return 7;
+      "link0": return 8;
+      "link1": return 9;
+      default: return -1;
+    endcase
+  endfunction
+
+  function automatic realtime domain_period(int index);
+    case (index)
+      6: return 1.0e6 / 75.0;
+      7: return 1.0e6 / 50.0;
+      8, 9: return 1.0e6 / 120.0;
+      default: return 8000.0;
+    endcase
+  endfunction
+
   // CRC
   function automatic logic [15:0] crc16_word(logic [15:0] crc, logic [31:0] word);
     for (int b = 0; b < 4; b++) begin

@@ -22,6 +22,34 @@ module tb_rgmii_source #(
     return 8000.0 * (1.0 + ppm * 1.0e-6);
   endfunction
 
+  // FIRST ACCESS AFTER A RESET
+  // The first frame byte after an awaited reset must reach the pins in the first cycle of that domain.
+  int  awaited = -1;
+  real awaited_release = 0.0;
+
+  task automatic await_release(input string domain);
+    int          index = tb_pkg::domain_index(domain);
+    int unsigned count;
+    if (index < 0) begin
+      tb_pkg::fail($sformatf("line %0d: unknown domain %s", LINE, domain));
+      return;
+    end
+    count = tb_pkg::reset_releases[index];
+    wait (tb_pkg::reset_releases[index] != count);
+    awaited = index;
+    awaited_release = tb_pkg::reset_released_at[index];
+  endtask
+
+  function automatic void first_edge();
+    real delay = $realtime - awaited_release;
+    tb_pkg::check(delay <= tb_pkg::domain_period(awaited) + 100.0,
+                  $sformatf("line %0d: first byte %0.1f ns after the reset ended, later than the first cycle", LINE,
+                            delay / 1000.0));
+    $display("ACCESS line %0d: first byte at the pins %0.1f ns after the reset of domain %0d ended", LINE,
+             delay / 1000.0, awaited);
+    awaited = -1;
+  endfunction
+
   // One receive clock cycle carrying a byte. Data changes a quarter period before each edge, as from a
   // PHY that delays RXC internally.
   task automatic drive_byte(input byte unsigned data, input bit valid, input bit error_flag,
@@ -31,6 +59,7 @@ module tb_rgmii_source #(
     rx_ctl = valid;
     #(quarter);
     rxc = 1'b1;
+    if (valid && awaited >= 0) first_edge();
     #(quarter);
     rxd = data[7:4];
     rx_ctl = valid ^ error_flag;
@@ -119,6 +148,13 @@ module tb_rgmii_source #(
         "I": begin
           void'($fscanf(file, "%d", count));
           repeat (count) drive_idle();
+        end
+        "A": begin
+          void'($fscanf(file, "%s", text));
+          fork
+            await_release(text);
+          join_none
+          while (awaited < 0) drive_idle();
         end
         "S": begin
           void'($fscanf(file, "%f", value));

@@ -26,3 +26,24 @@ def test_short():
 def test_full(name):
     code, output = run(["--case", name, "--size", "full", "--out", str(REPO / "build" / "top" / "full")])
     assert code == 0 and "0 failed" in output.splitlines()[-1], output[-6000:]
+
+
+# Each planted expectation is wrong about one reset or hold rule, and the case must fail on it with the
+# message that rule's check gives.
+PLANTED = [
+    ("core_reset", "no_core_loss", "unexpected event"),
+    ("link_reset", "no_link_loss", "link 0: CRC"),
+    ("resets", "no_line_loss", "event mismatch"),
+    ("management_reset", "reply_to_cut", "no reply"),
+    ("core_reset", "early_window", "outside every window the case assumed"),
+    ("ab_loss", "plain_bounds", "over the bound of 2000.0 ns"),
+]
+
+
+@pytest.mark.parametrize("name, plant, message", PLANTED)
+def test_full_planted_expectation_fails(name, plant, message):
+    code, output = run(["--case", name, "--size", "short", "--plant", plant,
+                        "--out", str(REPO / "build" / "top" / "planted")])
+    assert code != 0 and "1 failed" in output.splitlines()[-1], output[-6000:]
+    assert message in output, output[-6000:]
+

@@ -56,11 +56,11 @@ class Stream:
         self.words += [f"w {w:08x}" for w in framed]
         self.link_sequence = (self.link_sequence + 1) & 0xFF
 
-    def packet(self, sequence, start, count=4, spacing=2 * US, delay=600_000, send=True):
+    def packet(self, sequence, start, count=4, spacing=2 * US, delay=600_000, send=True, bound=0):
         """Entries reach the pins at start + k spacing and their events leave delay later."""
         events, end = packet_events(sequence, count, self.rng)
         end_mark = self.mark(start + count * spacing)
-        self.items.append(("K", [end_mark, 0]))
+        self.items.append(("K", [end_mark, 0], [0, 0], bound))
         for k, event in enumerate(events):
             time = start + k * spacing
             self.items.append(("D", event, [self.mark(time), 0]))
@@ -262,3 +262,126 @@ def test_good_end_of_a_failed_copy_fails(binary):
     result = check(binary, stream, "good_failed_end", enforce=False)
     assert not result.passed
     assert "end of a failed copy" in result.log, result
+
+
+# DERIVED BOUNDS
+def test_held_packet_within_its_derived_bound_passes(binary):
+    stream = Stream()
+    stream.packet(100, 10 * US)
+    stream.packet(101, 30 * US, delay=3_500_000, bound=4_000_000)
+    result = check(binary, stream, "held_within")
+    assert result.passed, result
+
+
+def test_held_packet_over_its_derived_bound_fails(binary):
+    stream = Stream()
+    stream.packet(100, 10 * US)
+    stream.packet(101, 30 * US, delay=3_500_000, bound=3_000_000)
+    result = check(binary, stream, "held_over")
+    assert not result.passed
+    assert "over the bound of 3000.0 ns" in result.log, result
+
+
+# PACKETS CUT BY A CORE RESET
+def cut_stream(sent):
+    """Packet 100 whole, packet 101 cut by a core reset with the given events of it sent, then a
+    sequence reset and packet 102."""
+    stream = Stream()
+    stream.packet(100, 10 * US)
+    events, end = packet_events(101, 4, stream.rng)
+    stream.items += [("Y", event) for event in events + [end]]
+    for k, index in enumerate(sent):
+        stream.send(events[index], at=20 * US + k * 2 * US)
+    restart = ev.sequence_reset(0, 102, 0)
+    stream.items.append(("C", restart, 0))
+    stream.send(restart, at=40 * US)
+    stream.packet(102, 42 * US)
+    return stream, events
+
+
+def test_cut_packet_prefix_passes(binary):
+    stream, _ = cut_stream([0, 1])
+    result = check(binary, stream, "cut_prefix")
+    assert result.passed, result
+    assert "3 events of packets cut by a core reset never sent" in result.log, result
+
+
+def test_cut_packet_with_a_hole_fails(binary):
+    stream, _ = cut_stream([0, 2])
+    result = check(binary, stream, "cut_hole")
+    assert not result.passed
+    assert "unexpected event" in result.log, result
+
+
+def test_cut_packet_event_after_the_restart_fails(binary):
+    stream, events = cut_stream([0])
+    stream.send(events[1], at=60 * US)
+    result = check(binary, stream, "cut_late")
+    assert not result.passed
+    assert "event after the last expected one" in result.log, result
+
+
+# LINK RESETS
+def link_reset_stream(lost=(2, 3), training=True, second_hole=False, late_entry=False):
+    """Packet 100 whole, then packet 101 of six events across a link reset: two events leave, one is
+    cut on the pins, training follows, and the events left after the lost ones leave with the link
+    sequence from 0."""
+    stream = Stream()
+    stream.packet(100, 10 * US)
+    stream.items.append(("R", 343))
+    events, end = packet_events(101, 6, stream.rng)
+    entry = [20 * US + k * 1_000_000 for k in range(6)]
+    if late_entry:
+        entry[3] = 45 * US
+    stream.items.append(("K", [stream.mark(37 * US), 0]))
+    stream.items += [("D", event, [stream.mark(entry[k]), 0]) for k, event in enumerate(events)]
+    stream.items.append(("C", end, 0))
+    stream.send(events[0], at=31 * US)
+    stream.send(events[1])
+    if not training:
+        for event in events[2:] + [end]:
+            stream.send(event, at=40 * US)
+        return stream
+    cut = frame_event(events[2].words(), stream.link_sequence)
+    stream.words += [f"w {w:08x}" for w in cut[:6]] + [f"T {TRAINING_WORDS}"]
+    stream.link_sequence = 0
+    kept = [k for k in range(2, 6) if k not in lost]
+    if second_hole:
+        kept.remove(5)
+    for k in kept:
+        stream.send(events[k], at=40 * US if k == kept[0] else None)
+    stream.send(end)
+    return stream
+
+
+def test_link_reset_with_one_hole_passes(binary):
+    result = check(binary, link_reset_stream(), "link_reset", enforce=False)
+    assert result.passed, result
+    assert "2 events lost, 1 link errors before the training" in result.log, result
+
+
+def test_link_reset_without_training_fails(binary):
+    result = check(binary, link_reset_stream(training=False), "link_reset_untrained", enforce=False)
+    assert not result.passed
+    assert "no training followed" in result.log, result
+
+
+def test_link_reset_with_two_holes_fails(binary):
+    result = check(binary, link_reset_stream(second_hole=True), "link_reset_two_holes", enforce=False)
+    assert not result.passed
+    assert "missing event" in result.log, result
+
+
+def test_link_reset_losing_a_later_entry_fails(binary):
+    result = check(binary, link_reset_stream(late_entry=True), "link_reset_late_entry", enforce=False)
+    assert not result.passed
+    assert "entry came after the training began" in result.log, result
+
+
+def test_link_error_without_a_link_reset_fails(binary):
+    stream = link_reset_stream()
+    stream.items.remove(("R", 343))
+    result = check(binary, stream, "link_error_unexpected", enforce=False)
+    assert not result.passed
+    assert "link 0: CRC" in result.log, result
+
