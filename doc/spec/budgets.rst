@@ -47,7 +47,66 @@ The bound is 2 us from an entry's last byte at the RGMII pins of the first line 
    * - total
      - 0.91
 
-That leaves 1.09 us for queueing behind control events and for the I/O delays. When a forwarded copy fails and its events from some entry on are sent again, every re-sent event delays the events behind it by 108 ns, so the bound holds for a re-send of up to 1.09 / 0.108 = 10 events and is missed for a larger one until the queue drains at the spare 9.23 - 7.81 = 1.42 M events/s. A re-send of 90 events (a whole 1,500-byte packet of 16-byte entries) therefore delays the next events by up to 9.7 us. The external 2 us bound is kept as the target, and this residual stands in the known issues.
+That leaves 1.09 us for queueing behind control events and for the I/O delays. The external 2 us bound is kept as the target. It holds for an entry that finds the link queue empty, and the cases below, where packets wait in a ring or behind a link outage, miss it by a residual that stands in the known issues.
+
+Residuals of held packets
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A packet that waits in a ring leaves at its release, behind every event released with it. Each event takes T = 108.3 ns of the link, so an entry of a held packet may take
+
+   L = 2 us + W + n x T
+
+where W is how long its bytes waited past the moment the packet became next in sequence, and n is the number of events that leave with it, its own included. The link carries C = 9.23 M events/s while the lines keep offering R events/s, so a backlog of Q events drains in Q / (C - R). A fresh entry that arrives while it drains waits for what is left, which is never more than Q x T.
+
+We use these symbols:
+
+- S, the skew between the lines' copies,
+- R, the events per second that the traffic offers (7.81 M/s at the densest, 3 to 4 M/s in the mixed cases),
+- G, the gap timeout of 115 us,
+- n_P, the events of one packet, its end-of-packet event included.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Hold
+     - Wait W
+     - Events released together
+     - Worst latency
+   * - loss on the leading line, skew S
+     - 0, because the held packets are measured from their later copies on the lagging line
+     - Q = S x R, every packet the leading line brought during the skew
+     - 2 us + S x R x T, met by the first fresh packet
+   * - restart or first packet, both lines live, skew S
+     - 0, the packet is in sequence only once its last copy has ended
+     - Q = n_P + S x R, the packet and those held behind it on the leading line
+     - 2 us + Q x T
+   * - restart with a silent partner
+     - G, counted from the end of the only copy
+     - n_P for the restart packet, then Q = n_P + G x R
+     - 2 us + G + n_P x T
+   * - failed forwarded copy, kept copy leading the failure
+     - t_fail - t_K, from the kept copy's first byte that differs to the verdict
+     - the re-sent events whose kept bytes had arrived, plus the void and the failed copy's end
+     - 2 us + W + n x T
+   * - failed forwarded copy, kept copy lagging by S
+     - 0
+     - Q = S x R on the failed copy's line, as for a loss on the leading line
+     - 2 us + S x R x T
+   * - link reset
+     - D + the reset's timing window, where D = 0.32 us pulse + 256 training words (2.13 us) + 0.1 us release and handshake = 2.55 us
+     - Q = D x R, arriving one by one during the outage
+     - 2 us + max(W, Q x T) = 2 us + W, because R x T < 1
+
+The worst case of each kind at the densest traffic (R = 7.81 M/s, C - R = 1.42 M/s) is:
+
+- a loss on the leading line with the full 100 us of skew holds Q = 781 events, which gives 2 + 84.6 = 86.6 us, and the backlog lasts 781 / 1.42 M = 550 us,
+- a restart with a silent partner holds the restart packet for 115 us, and with n_P = 91 the worst is 2 + 115 + 9.9 = 126.9 us, while the backlog of 91 + 898 events lasts 697 us,
+- a failed copy of a whole 1,500-byte packet of 16-byte entries, with its kept copy arrived, re-sends 90 events at once and gives 2 us + 12.2 us wait + 92 x T = 24.2 us, while with the kept copy 3 us behind the wait is 9.2 us and the worst 21.2 us,
+- a link reset gives 2 + 2.55 = 4.55 us, and its backlog of 20 events lasts 14 us.
+
+A packet cut by a line reset or a stopped clock fails at the cut with its prefix intact, so nothing is sent again. The kept copy's bytes wait only when that copy leads, and then for at most the time the failure takes to be seen (1 us for a stopped clock, none for a line reset).
+
+The reference model replays this arithmetic on every packet of a case. It marks the packets that a hold releases with their W and n, carries the backlog through the packets that follow at the link's rate, and gives each packet the bound L. Every other packet, and every packet after the backlog has drained, is held to 2 us.
 
 A/B skew, rings and gap timeout
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -39,15 +39,15 @@ Testbench
    * - Part
      - Function
    * - ``tb_rgmii_source``
-     - one per feed line, each on its own receive clock of 125 MHz that drifts within +-100 ppm. Data changes a quarter period before each RXC edge, as from a PHY with its internal delay. It records the pin time of every byte the model marks
+     - one per feed line, each on its own receive clock of 125 MHz that drifts within +-100 ppm. Data changes a quarter period before each RXC edge, as from a PHY with its internal delay. It records the pin time of every byte the model marks, and it can idle until a domain's reset ends and start its next frame at once
    * - ``tb_management_host``
-     - sends the scripted requests on the management receive pins (fifth drifting clock), takes reply frames at the TX pins, checks preamble, FCS and IP header checksum, and compares each reply byte for byte
+     - sends the scripted requests on the management receive pins (fifth drifting clock), takes reply frames at the TX pins, checks preamble, FCS and IP header checksum, and compares each reply byte for byte. A frame can also be sent without waiting for its reply, and a request can wait for a domain's reset to end
    * - ``tb_link_monitor``
      - one per link. Samples the eight pairs 1 ns after each forwarded clock edge, aligns from training or from any start word whose CRC checks, checks CRC and link sequence, and compares events with the model
    * - ``tb_top``
-     - 25 MHz oscillator, board reset, PHY sideband, run control and the final report
+     - 25 MHz oscillator, board reset, PHY sideband, run control and the final report. It follows the outputs of ``reset_control`` (not in the gate-level run), so that a stimulus can start in the first cycle after a reset, and it checks every pulsed reset against the window that the case states
 
-The checker takes events in the order the model gives them. An event that matches neither the next expected event nor a floating one is reported as missing (it matches one of the next sixteen), duplicate (it repeats the last matched event), a mismatch (same type and packet as the next one) or an extra event. Line-down and line-up events, whose place among the others depends on timing, are floating. A line-down and a line-up event per line and a sequence-reset event are accepted once at start-up without being required, and the line-down and line-up events of a line reset may come or not. A packet whose forwarded copy fails is checked as a whole. The data events left after its void events must equal the good copy's events, and its last end-of-packet event must carry the good copy's counts. Each failed copy may end with an end-of-packet event of its own with bit 0 clear. Message errors from a failed copy are counted but allowed.
+The checker takes events in the order the model gives them. An event that matches neither the next expected event nor a floating one is reported as missing (it matches one of the next sixteen), duplicate (it repeats the last matched event), a mismatch (same type and packet as the next one) or an extra event. Line-down and line-up events, whose place among the others depends on timing, are floating. A line-down and a line-up event per line and a sequence-reset event are accepted once at start-up without being required, and the line-down and line-up events of a line reset may come or not. A packet whose forwarded copy fails is checked as a whole. The data events left after its void events must equal the good copy's events, and its last end-of-packet event must carry the good copy's counts. Each failed copy may end with an end-of-packet event of its own with bit 0 clear. Message errors from a failed copy are counted but allowed. The losses that a reset may cause are accepted only where the reset rules below place them.
 
 Every case opens each channel with a one-entry packet on both lines and starts its own traffic once that packet has been delivered. The first packet, like a restart, is accepted only when every live line has delivered it, so it leaves as a burst, and a full packet there would delay the traffic under test.
 
@@ -56,14 +56,14 @@ Latency
 
 Every data event's latency is measured from the pin time of its entry's last byte to the time the last bit of its last word leaves the LVDS pins. The entry's last byte is the last byte of its block, and for a template without groups the last byte of the root block. Only good copies deliver an entry, because a copy that fails its FCS, is cut short or loses its clock has delivered nothing that can be trusted. We measure from the earliest good copy of that byte that reached the pins after the packet before it was complete in sequence, because a copy that came earlier waits in its ring. When every copy came earlier, the reference is the moment the packet became next in sequence: the end of the previous packet's earliest good copy, or the arrival of the gap event that skipped it.
 
-A packet accepted at a start or a restart is in sequence only once the last live line has delivered it whole, and its events are reported apart from the others without being held to the bound.
+A packet accepted at a start or a restart is in sequence only once the last live line has delivered it whole, and its events are reported apart from the others.
 
-Each link reports the maximum against the bound. Cases with a failed forwarded copy, a loss on the leading line or a restart report latency without failing on it, because the specification's budgets already give the re-send residual, and a burst of packets released from a ring delays the next packets in the same way. A ring that holds the leading line's packets for a skew of S releases about S x 7.8 M events/s at once, and they drain at the spare 1.4 M events/s of the link, so the bound is missed for a time after every loss on the leading line. The packets held behind a restart, until every live line has delivered it, leave the same way. The budgets do not list this residual yet.
+Each packet carries its own bound. It is 2 us, except for a packet that a ring or a link outage holds and for the packets that meet the backlog behind it, whose bound is the residual that the budgets derive for that hold. The model computes it from the case's own packets and their nominal times, and the checker fails the run on any data event over its packet's bound, in every case. Each link reports the events held to 2 us and those held to a derived bound apart, with the maximum and the least margin of each.
 
 Cases
 ~~~~~
 
-``run_top.py --short`` runs the CI cases (smoke, malformed and ab_clock_stop, which bring errors and a stopped clock) at their short size. ``--full`` runs every case at full size, and ``--case`` runs one. The line-rate cases send frames back to back with the 12-byte gap on both lines, B 3 us behind A.
+``run_top.py --short`` runs the CI cases (smoke, malformed, ab_clock_stop and core_reset, which bring errors, a stopped clock and a reset that loses packets) at their short size. ``--full`` runs every case at full size, and ``--case`` runs one. The line-rate cases send frames back to back with the 12-byte gap on both lines, B 3 us behind A.
 
 .. list-table::
    :header-rows: 1
@@ -98,11 +98,11 @@ Cases
      - R3
    * - ab_loss
      - losses on the leading line, on the lagging line and on both, spaced further apart than the skew
-     - gap event only for the packet lost on both, every other packet once, latency reported
+     - gap event only for the packet lost on both, every other packet once, latency of the held packets against their derived bounds
      - R3
    * - ab_fcs
      - forwarded copy with a bit error in a leaf field, in a group header, in the FCS alone, RX_ER on one byte, a frame that ends early, a dropped header, and a packet bad on both lines. The partner lags by 20 us on channel 0 and leads the failure by 3 us on channel 1. Last, a late copy of packet N whose number reads N + 1 arrives while N + 1 is expected
-     - net events after voids, end-of-packet flags, gap for the packet with no good copy, the real N + 1 delivered after the false one fails, latency reported
+     - net events after voids, end-of-packet flags, gap for the packet with no good copy, the real N + 1 delivered after the false one fails, latency against the derived bounds of each failover
      - R5, S2
    * - ab_clock_stop
      - the leading line's clock stops for 40 us in mid-frame (channel 0) and for 25 us between frames (channel 1), then runs again
@@ -113,13 +113,106 @@ Cases
      - swap event with bank 0 and count 2 between the bursts, bank bit and fields of every later event, swap count register
      - none
    * - resets
-     - line 0 (channel 0 A, 3 us ahead) reset through the domain reset register in mid-traffic, then the ctrl and tx domains, with a request sent as each of those pulses ends
-     - no loss or duplicate across the resets, scratch and line 1 counter kept, the late request answered on a retry
+     - line 0 (channel 0 A, 3 us ahead) reset through the domain reset register in mid-traffic, then the ctrl and tx domains, each followed by a read that starts at the pins in the first cycle after the pulse ends
+     - line 0's copy on the pins fails over to line B with every entry within 2 us, no loss or duplicate, scratch and line 1 counter kept, both reads answered
      - R4, R9, S4
+   * - core_reset
+     - the core domain reset while channel 0 forwards a packet whose copies are on both lines, channel 1 idle with its next frame starting in the first cycle after the reset
+     - the cut packet's events only as a prefix, a sequence reset on each channel, everything from the next start word on exact, the restart's latency against its derived bound, frame counters kept, one overflow on each line whose frame the reset cut
+     - R4
+   * - link_reset
+     - link 0 and later link 1 reset while their channel carries packets of 90 16-byte entries, B 3 us behind
+     - one run of lost events per link and training, link sequence from 0, an event offered in the first cycle that the burst buffer takes words again, the other link untouched, latency against the outage's derived bound
+     - R4, R10
+   * - management_reset
+     - the management receive domain reset twice in mid-traffic, first inside a padded 1,000-byte read request, then with a read that starts in the first receive cycle after the reset
+     - no reply to the cut request, the write that caused each reset answered, the late read answered, every event exact within 2 us
+     - R4
    * - ab_restart
      - channel 0 restarts from 8,000,001 to 1 on both lines, then at 900,000 on line A while line B is clocked but silent. Channel 1 wraps through 2^32-1 on both lines, restarts at 500,000 while line B is stopped, and then starts a new session three numbers back with later sending times
-     - one sequence-reset event per restart with the previous expected number and the one-line flag, none at the wrap, the silent-partner restart taken after the gap timeout, latency reported because the packets held behind a restart leave as a burst
+     - one sequence-reset event per restart with the previous expected number and the one-line flag, none at the wrap, the silent-partner restart taken after the gap timeout, the packets held behind each restart against their derived bounds
      - R1, S1, S3
+
+Resets
+~~~~~~
+
+A case pulses a domain's reset through the domain reset register and states a window for its assertion. The assertion has come 1.09 us after the request was sent in every run, so the window runs from 0.6 to 1.8 us after it, and 81.92 us later for tx and ctrl, whose pulses are delayed by 4,096 control cycles. The testbench fails the run when an assertion falls outside its window or a window sees none. The domain and every crossing into it count as open again 2 us after the assertion, and the model refuses a case in which a copy starts or ends inside that time, because the reset could take it either way.
+
+The model turns the reset table into these rules:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - What the checker accepts
+   * - rx0 to rx3
+     - the copy on the line's pins during the reset fails and its packet fails over as for a stopped clock. The line-down and line-up events may come or not. Every other event is exact
+   * - rx4
+     - no event changes. A request frame on the pins during the reset gets no reply, and a reply to it fails the run
+   * - tx, ctrl
+     - no event changes. A request that starts after the pulse ends is answered
+   * - core
+     - packets whose forwarded copy ended 3 us before the earliest assertion are exact. A packet whose forwarding began before the reset may show any prefix of its events, its end-of-packet event included, and nothing after it. Then comes a sequence reset with the first number offered after the reset on either line, 0 as the previous number, and the one-line flag set only if one line offered a copy. From that packet on every event is exact, the first one as a restart. Line events of any line may come or not
+   * - link0, link1
+     - from the first packet whose forwarded copy ends within 3 us of the earliest assertion, one run of up to 343 consecutive events may be missing (the burst buffer, the event on the pins and the one the packer was writing). Each missing data event's entry must have reached the pins before the training began. Link errors are accepted only from that point to the training, a training must follow, and the link sequence restarts at 0. Every other event is exact
+
+Each reset is followed by an access in the first cycle after it ends. The testbench checks where it can see it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Access
+     - Check
+   * - rx4
+     - a read request whose first byte is at the management pins at the first RXC edge after the receive domain leaves reset
+     - first byte within one receive cycle, the read answered
+   * - tx, ctrl
+     - the same read, at the first receive edge after the pulse ends
+     - first byte within one receive cycle, the read answered
+   * - core
+     - a frame on line 2 whose first byte is at the pins in the first core cycle after the core reset ends
+     - first byte within one core cycle, the packet kept and delivered
+   * - link0, link1
+     - the event that the packer has waiting when the burst buffer opens again
+     - an event offered in the first core cycle in which the buffer takes words
+
+Planted expectations
+~~~~~~~~~~~~~~~~~~~~
+
+``run_top.py --plant`` runs a case with the model wrong about one rule, and ``make top-full`` checks that each fails with its message.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Plant
+     - Case
+     - Wrong expectation
+     - Failure seen
+   * - no_core_loss
+     - core_reset
+     - no loss at the core reset
+     - unexpected event (the sequence reset)
+   * - no_link_loss
+     - link_reset
+     - no loss at the link resets
+     - link CRC error, missing events
+   * - no_line_loss
+     - resets
+     - line 0's copy during its reset taken as good
+     - event mismatch
+   * - reply_to_cut
+     - management_reset
+     - a reply to the request cut by the reset
+     - no reply
+   * - early_window
+     - core_reset
+     - a reset window that ends before the assertion
+     - reset outside every window
+   * - plain_bounds
+     - ab_loss
+     - every entry held to 2 us
+     - latency over the bound of 2000.0 ns
 
 Checker self-tests
 ~~~~~~~~~~~~~~~~~~
@@ -174,6 +267,21 @@ Checker self-tests
    * - good_failed_end
      - an end-of-packet event claiming a good FCS before the replacement
      - fail: end of a failed copy
+   * - held_within, held_over
+     - a packet 3.5 us late against a derived bound of 4 us, then of 3 us
+     - pass, then fail: over the bound of 3000.0 ns
+   * - cut_prefix
+     - two of the events of a packet cut by a core reset, then the sequence reset
+     - pass, three events never sent
+   * - cut_hole, cut_late
+     - the first and third events of the cut packet, or one of its events after the restart
+     - fail: unexpected event, event after the last expected one
+   * - link_reset
+     - an event cut on the pins, training, two events lost, the rest from link sequence 0
+     - pass, two events lost
+   * - link_reset_untrained, link_reset_two_holes, link_reset_late_entry, link_error_unexpected
+     - no training after the reset point, a second run of lost events, a lost event whose entry came after the training, the cut event without a reset point
+     - fail: no training followed, missing event, entry came after the training began, CRC
    * - management correct
      - ARP, write and read answered as the protocol requires
      - pass
@@ -200,6 +308,8 @@ The model takes the points below where the formats leave a choice. Each is check
 - The end-of-packet message count includes unknown templates and the message that ended the packet. Its data event count is the number of data events left after voids.
 - A data event of a template without groups has leaf group index 0.
 - The line bit is left unchecked when both copies of a packet start within 2 us of each other, for the first packet, for a restart, for the packet after a gap and for a packet whose forwarded copy fails.
+- After a core reset the sequence reset carries 0 as the previous number, because the arbiter has forgotten E.
+- A frame that the feed FIFO refuses while the core is in reset counts once as an overflow, also when it began before the reset.
 - A restart is accepted once every live line has delivered a whole copy with the new number.
 - Whether the partner copy counts as kept (end-of-packet bit 1) depends on whether it had arrived when the forwarded copy failed, so that bit is checked only for packets without a failed copy.
 - An event sent again after a void from ordinal 0 may or may not carry the first-event bit, so that bit is checked only for packets without a failed copy.
@@ -207,5 +317,7 @@ The model takes the points below where the formats leave a choice. Each is check
 What is not covered
 ~~~~~~~~~~~~~~~~~~~
 
-- No case resets the core, link or rx4 domain. Which packets and events such a reset loses depends on timing that the model does not predict.
+- Only line 0 is reset alone among the feed lines. Lines 1 to 3 have the same logic and are reset only by the clock stops of ab_clock_stop and ab_restart.
+- The model refuses a core reset in a case with a swap or with a fault on a packet that the reset cuts, so no case combines them.
+- How many events a link reset loses is bounded and placed, not predicted.
 - The event testbench needs Verilator. The four-state run in Icarus uses a small bench of its own (``tb_four_state``) that drives idle inputs and checks only that every output pin is known after reset.
