@@ -26,7 +26,7 @@ type
   Status: enum { S_EXPECTED, S_BLOCKED, S_BUSY, S_SILENT, S_ABSENT };
   Fault: enum { F_NONE, F_LOST, F_CORRUPT, F_CORRUPT_SEQ, F_CORRUPT_FAR };
   Restart: enum { R_BEHIND, R_OUTSIDE };
-  HeadState: enum { H_EMPTY, H_FETCH0, H_FETCH1, H_LOADED };
+  HeadState: enum { H_EMPTY, H_FETCH0, H_FETCH1, H_FETCH2, H_LOADED };
   Central: enum { C_IDLE, C_STREAM, C_REPLACE };
   Action: enum { A_NONE, A_START, A_GAP, A_RESET, A_END_GOOD, A_END_REPLACE, A_END_NONE,
                  A_REPLACE_START };
@@ -90,8 +90,10 @@ var
   queue: array [Line] of array [0..QUEUE-1] of Entry;
   queue_count: array [Line] of QueueCount;
   queue_ready: array [Line] of QueueCount;   -- entries old enough to read
-  entry_valid: array [Line] of boolean;      -- oldest entry copied into flops
+  entry_valid: array [Line] of boolean;      -- oldest entry in the output register
+  entry_settled: array [Line] of boolean;    -- and valid in the cycle before as well
   popped_last: array [Line] of boolean;      -- a packet left the queue last cycle
+  start_ok: array [Line] of boolean;         -- registered start wait
 
   -- HEADS
   head_ptr: array [Line] of RingIndex;
@@ -101,6 +103,7 @@ var
   class_reg: array [Line] of Class;
   class_valid: array [Line] of boolean;
   quiet: array [Line] of boolean;
+  silent_wait: array [Line] of boolean;      -- silent while waiting, a cycle late
 
   -- CENTRAL
   synced: boolean;
@@ -109,9 +112,9 @@ var
   central: Central;
   owner: Line;
   stream_ptr: RingIndex;
-  read_pending: boolean;            -- ring read issued last cycle
+  read_pending: boolean;            -- ring address taken last cycle
   read_word: RingWord;
-  copy_pending: boolean;            -- its flop copy, pushed this cycle
+  copy_pending: boolean;            -- its output register, pushed this cycle
   copy_word: RingWord;
   after_reset: boolean;
   action: Action;                   -- decided last cycle, carried out this cycle
@@ -213,7 +216,7 @@ begin
   return waiting()
          & forall l: Line do
              (status(l) = S_BLOCKED & verdict(l) = GOOD)
-             | status(l) = S_ABSENT | (quiet[l] & status(l) = S_SILENT)
+             | status(l) = S_ABSENT | (quiet[l] & silent_wait[l] & status(l) = S_SILENT)
            endforall;
 end;
 
@@ -384,6 +387,8 @@ var
   pushed: array [Line] of boolean;
   popped: array [Line] of boolean;
   old_queue_ready: array [Line] of QueueCount;
+  old_queue_count: array [Line] of QueueCount;
+  old_entry_valid: array [Line] of boolean;
   old_outq_count: 0..OUTQ;
   w: Position;
   c: Copy;
@@ -410,6 +415,8 @@ begin
     drop[l] := drop_head(l);
     head_changes[l] := drop[l];
     old_queue_ready[l] := queue_ready[l];
+    old_queue_count[l] := queue_count[l];
+    old_entry_valid[l] := entry_valid[l];
   endfor;
   old_waiting := waiting();
   old_synced := synced;
@@ -464,13 +471,18 @@ begin
     read_pending := false;
     undefine read_word;
 
-    -- next read, bounded by the writer or by the packet's end
-    issue := old_verdict[old_owner] != BAD
-             & old_stream_ptr != write_ptr[old_owner]
-             & !(entry_valid[old_owner] & old_stream_ptr = queue[old_owner][0].finish)
-             & space >= 1;
+    -- Next read, bounded by the packet's end once its entry has been valid
+    -- for two cycles, and by the writer before that.
+    if entry_settled[old_owner] then
+      issue := old_verdict[old_owner] != BAD
+               & old_stream_ptr != queue[old_owner][0].finish & space >= 1;
+    else
+      issue := old_verdict[old_owner] != BAD
+               & old_stream_ptr != write_ptr[old_owner] & space >= 1;
+    endif;
     finish := old_verdict[old_owner] != OPEN & !old_read_pending & !old_copy_pending
-              & (old_verdict[old_owner] = BAD | old_stream_ptr = queue[old_owner][0].finish);
+              & (old_verdict[old_owner] = BAD
+                 | (entry_settled[old_owner] & old_stream_ptr = queue[old_owner][0].finish));
     if issue then
       read_pending := true;
       read_word := ring[old_owner][old_stream_ptr];
@@ -591,6 +603,9 @@ begin
   endif;
 
   -- HEADS
+  -- A head word leaves the ring's output register two cycles after its
+  -- address, so the number is taken in the second fetch cycle and the time
+  -- in the third.
   for l: Line do
     popped[l] := (pop_owner & l = old_owner) | drop[l];
     if popped[l] then
@@ -607,9 +622,11 @@ begin
           head_state[l] := H_FETCH0;
         endif;
       case H_FETCH0:
-        head_seq[l] := ring[l][head_ptr[l]].value;
         head_state[l] := H_FETCH1;
       case H_FETCH1:
+        head_seq[l] := ring[l][head_ptr[l]].value;
+        head_state[l] := H_FETCH2;
+      case H_FETCH2:
         head_time[l] := ring[l][(head_ptr[l] + 1) % RING].value;
         head_state[l] := H_LOADED;
         head_changes[l] := true;
@@ -653,9 +670,9 @@ begin
       c := wire[l][0];
       if w = 0 then
         -- A start waits until the last packet's entry can be read, so that the
-        -- stream never runs into the next packet's words.
-        accept[l] := queue_ready[l] = queue_count[l] & (queue_count[l] = 0 | entry_valid[l])
-                     & queue_count[l] < QUEUE;
+        -- stream never runs into the next packet's words. The flag is a cycle
+        -- late.
+        accept[l] := start_ok[l];
         if accept[l] then
           in_packet[l] := true;
           seen_last[l] := false;
@@ -696,12 +713,16 @@ begin
   for l: Line do
     queue_ready[l] := queue_count[l] - (pushed[l] ? 1 : 0);
     entry_valid[l] := !popped[l] & !popped_last[l] & old_queue_ready[l] > 0;
+    entry_settled[l] := old_entry_valid[l] & entry_valid[l];
     popped_last[l] := popped[l];
+    start_ok[l] := !pushed[l] & !popped[l] & old_queue_ready[l] = old_queue_count[l]
+                   & (old_queue_count[l] = 0 | old_entry_valid[l]) & old_queue_count[l] < QUEUE;
   endfor;
 
   -- GAP TIMERS
   for l: Line do
-    if !(old_waiting & old_status[l] = S_SILENT) then quiet[l] := false; endif;
+    if !silent_wait[l] then quiet[l] := false; endif;
+    silent_wait[l] := old_waiting & old_status[l] = S_SILENT;
   endfor;
 
   beat_pushed := false;
@@ -776,7 +797,7 @@ ruleset l: Line do
   end;
 
   rule "gap timeout expires"
-    waiting() & status(l) = S_SILENT & !quiet[l]
+    waiting() & status(l) = S_SILENT & silent_wait[l] & !quiet[l]
     -- the timeout is longer than the skew, so nothing is left in the FIFO
     & wire_count[l] = 0
   ==>
@@ -843,7 +864,9 @@ begin
     queue_count[l] := 0;
     queue_ready[l] := 0;
     entry_valid[l] := false;
+    entry_settled[l] := false;
     popped_last[l] := false;
+    start_ok[l] := false;
     head_ptr[l] := 0;
     head_state[l] := H_EMPTY;
     undefine head_seq[l];
@@ -851,6 +874,7 @@ begin
     undefine class_reg[l];
     class_valid[l] := false;
     quiet[l] := false;
+    silent_wait[l] := false;
   endfor;
   synced := false;
   undefine expected;

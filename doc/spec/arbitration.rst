@@ -19,7 +19,7 @@ Ports
      - core clock and reset
    * - ``feed_valid[1:0]``, ``feed_ready[1:0]``
      - in, out
-     - read handshake of the feed FIFOs of line A (bit 0) and line B (bit 1), first-word-fall-through
+     - read handshake of the feed FIFOs of line A (bit 0) and line B (bit 1), first-word-fall-through, ``feed_ready`` straight from a flop
    * - ``feed_word_a[35:0]``, ``feed_word_b[35:0]``
      - in
      - feed FIFO words as in the Feed FIFO word table
@@ -45,7 +45,7 @@ Ports
 Rings and packet queues
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-Each line has a ring of 2,048 words of 72 bits (eight DP16KD) and a packet queue of 512 entries (one DP16KD). A packet starts on a fresh ring word, so payload byte 8k is always in bits 7:0 of the packet's ring word k, and the stream can read the ring at 8 bytes a core cycle.
+Each line has a ring of 2,048 words of 67 bits (eight DP16KD, 9 bits wide) and a packet queue of 512 entries (one DP16KD). Both are ``block_ram`` with the DP16KD output register, so a read address from registers gives its word two cycles later, and no block RAM output feeds logic directly. A packet starts on a fresh ring word, so payload byte 8k is always in bits 7:0 of the packet's ring word k, and the stream can read the ring at 8 bytes a core cycle.
 
 .. list-table::
    :header-rows: 1
@@ -56,19 +56,15 @@ Each line has a ring of 2,048 words of 72 bits (eight DP16KD) and a packet queue
      - eight payload bytes, first byte in 7:0
    * - 66:64
      - valid bytes minus one (7 except in the last word)
-   * - 67
-     - last word of the packet
-   * - 71:68
-     - zero
 
-The writer takes one feed word per core cycle. Two data words make a ring word, and the last data word is written at once with whatever bytes it completes. When the verdict word arrives, the writer pushes a queue entry with the ring word after the packet, a good flag and the payload length from the start word. A packet is good when its verdict has bit 0 set and bits 1 to 3 clear, its last data word arrived, it fits in 1,024 ring words (8 KB) and it carries at least the 12 bytes of the packet header. A good verdict on a shorter payload drops the packet and counts it as short, because it has no sequence number to arbitrate on.
+Each line takes the feed FIFO's word and valid flag into a register, with a second register for the word that arrives while the first waits, and ``feed_ready`` is a flop that is set while the second register is free. No path runs from the FIFO's block RAM through the writer and back to the FIFO. The writer takes one word per core cycle from the first register. Two data words make a ring word, and the last data word is written at once with whatever bytes it completes. When the verdict word arrives, the writer pushes a queue entry with the ring word after the packet, a good flag and the payload length from the start word. A packet is good when its verdict has bit 0 set and bits 1 to 3 clear, its last data word arrived, it fits in 1,024 ring words (8 KB) and it carries at least the 12 bytes of the packet header. A good verdict on a shorter payload drops the packet and counts it as short, because it has no sequence number to arbitrate on.
 
 The writer follows these rules:
 
 - While ``line_up`` is low, every word is taken and discarded. A packet that was open when ``line_up`` fell is closed as failed, with the ring words written so far.
 - A start word that arrives while a packet is open closes that packet as failed, as the filter does when its port closed in mid-packet.
 - Data and verdict words outside a packet are taken and discarded.
-- A start word waits until the previous packet's queue entry can be read, which is two cycles after its verdict word is taken. A stream bounded by the write pointer therefore never reads into the next packet. The pipeline model shows that the present latencies already prevent this, so the wait is a margin.
+- A start word waits until the previous packet's queue entry has been readable for a cycle, which is four cycles after its verdict word is taken. The wait comes from a flag registered from the queue state, which a push or a pop clears for a cycle. The stream is bounded by the write pointer until the entry has been valid for two cycles, so the wait keeps it from reading into the next packet. The pipeline model finds a word read past the packet's end when the push does not clear the flag.
 - A data word waits unless at least four ring words were free in the previous cycle. At least one ring word always stays free, so equal pointers mean an empty ring.
 - A start word waits while the queue holds 511 entries, which keeps a place for every open packet's entry.
 
@@ -77,7 +73,7 @@ The rings hold the skew. Copies up to 100 us apart need the leading line's ring 
 Sequence classes
 ~~~~~~~~~~~~~~~~
 
-The head of a line is the oldest packet in its ring. Its sequence number (payload bytes 0 to 3) and sending time (bytes 4 to 11) are read from ring words 0 and 1 once both are written, which is after 16 payload bytes, or at the verdict for a 12 to 15 byte payload. The head is then classified against the expected number E and the sending time T of the last confirmed packet.
+The head of a line is the oldest packet in its ring. Its sequence number (payload bytes 0 to 3) and sending time (bytes 4 to 11) are read from ring words 0 and 1 once both are written, which is after 16 payload bytes, or at the verdict for a 12 to 15 byte payload. The fetch takes four cycles, because each word leaves the ring's output register two cycles after its address. The head is then classified against the expected number E and the sending time T of the last confirmed packet.
 
 With d = (sequence - E) mod 2^32, the number is ahead for 1 <= d <= 65,535, behind for d >= 2^32 - 65,536, and outside the window otherwise. Times are compared as unsigned 64-bit numbers.
 
@@ -125,7 +121,9 @@ A forwarded packet starts with a start beat (sequence, payload length from the s
 
 After a failed copy with no replacement, either a later copy of the same number is forwarded as an ordinary packet or the number becomes part of a gap by the rules below. The Packet stream table says "void and gap follow" for bit 2, and the gap is not necessarily next.
 
-The output buffer holds four beats. A ring read takes two cycles (the block RAM read and a flop copy), and a read is issued only when the buffer has room for it, counting the reads still in flight, so a stalled flattener stops the stream without losing a beat. The packet's end beat waits until no read is in flight.
+The output buffer holds four beats. A ring read takes two cycles (the address and the output register), and a read is issued only when the buffer has room for it, counting the reads still in flight, so a stalled flattener stops the stream without losing a beat. The packet's end beat waits until no read is in flight.
+
+The ring's read address is the stream pointer once the head is loaded and the head pointer before, so it comes from registers. The stream is bounded by the write pointer until the packet's entry has been valid for two cycles in a row, and by the packet's end from then on. Both compares are made a cycle ahead for every value the stream pointer can take next, and the pointer's move picks one. A write in the last cycle always leaves a word to read, because the write pointer only moves away from the stream.
 
 Gaps
 ~~~~
@@ -156,7 +154,7 @@ The arbiter resolves a wait only when no line is expected, at least one line is 
 
 A waiting head only counts once its verdict is good, because a corrupted copy can carry any number. If any waiting head is ahead, the arbiter sends a gap beat from E to the smallest waiting ahead number minus one (serial order), sets E to that number, and adds the gap's size to the missing packets. That packet is then expected and is forwarded from its ring. Otherwise it accepts a restart, as described next.
 
-Each line has its own gap timer, which counts core cycles while the arbiter waits and that line is silent, and restarts from zero whenever either stops being true. The timeout is a register, 8,625 cycles (115 us) by default, and the expiry is seen one cycle after the count reaches it. A gap is therefore declared at once when the partner line is down or shows a later number with a good FCS, and otherwise 115 us after the partner last had anything in its ring.
+Each line has its own gap timer, which counts core cycles while the arbiter waits and that line is silent, and restarts from zero whenever either stops being true. The timer follows the silence a cycle late. The timeout is a register, 8,625 cycles (115 us) by default, and the expiry is seen two cycles after the count reaches it. It only counts while the line was also silent in the cycle before, so an expiry left over from an earlier silence never counts. A gap is therefore declared at once when the partner line is down or shows a later number with a good FCS, and otherwise 115 us after the partner last had anything in its ring.
 
 Restarts
 ~~~~~~~~
@@ -182,7 +180,7 @@ A falling ``line_up`` queues a line-down beat. Bit 0 is the line, and bit 1 is s
 Enable and resets
 ~~~~~~~~~~~~~~~~~
 
-While the enable bit is clear, both writers take and discard every word, both rings and queues are emptied, and the arbiter forgets E and T. The enable and the gap timeout reach the core domain through ``config_crossing`` and are loaded only when the arbiter is idle. After a core reset the arbiter takes no word until the first copy has loaded (a few control and core cycles), so a packet offered in the first cycle after the reset is kept. Each writer then waits for a start word.
+While the enable bit is clear, both writers take and discard every word, both rings and queues are emptied, and the arbiter forgets E and T. The enable and the gap timeout reach the core domain through ``config_crossing`` and are loaded only when the arbiter is idle. The lines follow a change of the enable a cycle after the central logic. After a core reset the input registers take the first two words, and the writers take none until the first copy has loaded (a few control and core cycles), so a packet offered in the first cycle after the reset is kept. Each writer then waits for a start word.
 
 The counters live in the control domain and are cleared only by ``config_reset``.
 
@@ -240,7 +238,7 @@ Offsets are within the arbiter's window (0x002000 + 0x800 x channel). Counters a
 Latency
 ~~~~~~~
 
-Measured in the directed cases with the flattener always ready, a cut-through packet's start beat is taken 90 ns (seven core cycles) after the ring word holding payload bytes 8 to 15 is written. Each later ring word is taken about 50 ns (four cycles) after it is written, because the ring read and its flop copy take two cycles. A ring word is written when its eighth byte arrives, so a byte can also wait 56 ns for the rest of its word. The arbiter's share of the 2 us budget is therefore about 0.11 us, against the 0.05 us estimate in the budgets.
+Measured in a directed case with the flattener always ready, a cut-through packet's start beat is taken 107 ns (eight core cycles) after the ring word holding payload bytes 8 to 15 is written, one cycle more than with the block RAM read straight into the head registers. Each later ring word is taken 53 ns (four cycles) after it is written, because the ring read takes two cycles. The input registers add one cycle (13 ns) between the feed FIFO and the writer, and a ring word is written when its eighth byte arrives, so a byte can also wait 56 ns for the rest of its word. The arbiter's share of the 2 us budget is therefore about 0.12 us.
 
 Model checking
 ~~~~~~~~~~~~~~
@@ -249,7 +247,7 @@ Two Murphi models in ``model/`` are run by ``make model``.
 
 ``line_messages.m`` models the messages between two lines and the arbiter. The exchange sends four packets numbered from 2^32 - 1 in small (the numbers wrap), and it may restart once inside or outside the window. Each line may lose, corrupt (number kept, number plus one, number plus two) or cut a copy, and a line's clock may stop and the line rejoin, with at most three such faults in a run. Lines deliver headers and verdicts at their own pace, and a gap timeout may expire for a silent line only when nothing for it is still on its wire, which stands for the timeout being longer than the skew. The model checks that every start, end, gap and reset beat comes when the flattener expects it, that a replacement comes from the other line with the same number, that every confirmed packet is an intact copy, that packets are confirmed once and in order, that a good copy is never dropped before its packet is confirmed (no loss while one line delivers every packet), and that no run deadlocks.
 
-``arbiter_pipeline.m`` models the RTL cycle by cycle with three packets and one fault: the feed FIFOs, the writers, rings of five words with one kept free, queues of two entries with their read latency, flop copy and the start stall, the head fetch, the class registers, the stream with its two read stages, an output buffer of two beats, the decision and action cycles of every control beat, and the replacement. The writer's room check is immediate in the model and a cycle late with one more word of margin in the RTL, and the gap timer is a nondeterministic expiry. It adds data checks on every beat (one copy per packet, words in order, no word past the packet's end, one beat per cycle) to the checks above.
+``arbiter_pipeline.m`` models the RTL cycle by cycle with three packets and one fault: the feed FIFOs, the writers, rings of five words with one kept free, queues of two entries with their read latency through the output register and the registered start stall, the head fetch with its four cycles, the class registers, the stream with its two read stages and its bound by the packet's end from the second valid cycle of the entry, an output buffer of two beats, the decision and action cycles of every control beat, and the replacement. The writer's room check is immediate in the model and a cycle late with one more word of margin in the RTL. The gap timer is a nondeterministic expiry that needs the silence of the cycle before. The input registers are left out, because the model offers each feed word in any cycle. It adds data checks on every beat (one copy per packet, words in order, no word past the packet's end, one beat per cycle) to the checks above.
 
 Both models leave out the enable bit, the registers and counters, line events, payloads longer than two ring words, the 8 KB packet limit and the short-packet rule. The pipeline model runs with one fault, because two faults took 616 s on an earlier version of it (17.4 million states, no error found), past the five minutes allowed for a model. Ring full is not a separate path in either model, since at line rate it comes after the gap timeout.
 

@@ -23,7 +23,7 @@ A group header is at least 3 bytes, which a line delivers in 24 ns, or 1.8 core 
 Latency
 ~~~~~~~
 
-The bound is 2 us from an entry's last byte at the RGMII pins of the first line to deliver it in sequence to its event's last word at the LVDS pins. The estimates below are the plan's, and the testbench measures the real figure per entry.
+The bound is 2 us from an entry's last byte at the RGMII pins of the first line to deliver it in sequence to its event's last word at the LVDS pins. The estimates below are the plan's, except the arbiter's, which is derived from its measured cycles in the arbitration section. The testbench measures the real figure per entry.
 
 .. list-table::
    :header-rows: 1
@@ -33,7 +33,7 @@ The bound is 2 us from an entry's last byte at the RGMII pins of the first line 
    * - receive, MAC, filter and feed FIFO
      - 0.10
    * - arbiter
-     - 0.05
+     - 0.12
    * - decoder and flattener
      - 0.30
    * - packer
@@ -45,9 +45,9 @@ The bound is 2 us from an entry's last byte at the RGMII pins of the first line 
    * - one queued event ahead
      - 0.11
    * - total
-     - 0.91
+     - 0.98
 
-That leaves 1.09 us for queueing behind control events and for the I/O delays. The external 2 us bound is kept as the target. It holds for an entry that finds the link queue empty, and the cases below, where packets wait in a ring or behind a link outage, miss it by a residual that stands in the known issues.
+That leaves 1.02 us for queueing behind control events and for the I/O delays. The external 2 us bound is kept as the target. It holds for an entry that finds the link queue empty, and the cases below, where packets wait in a ring or behind a link outage, miss it by a residual that stands in the known issues.
 
 Residuals of held packets
 ~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -131,7 +131,7 @@ Feed FIFO
 
 The feed FIFO is an ``async_fifo`` of 36 bits and 512 words, which is one DP16KD. A 1,500-byte IP datagram carries 1,472 payload bytes, which is 368 data words plus a start and a verdict word, so the FIFO holds a whole maximum frame and the reader may stall for one frame time (12.3 us) without loss. The densest word rate is reached with maximum frames, 370 words in 1,538 byte times, or 30.1 M words/s. The core reads up to 75 M words/s, so the FIFO only fills while the reader is stalled.
 
-A byte at the pins reaches the FIFO write port about ten receive cycles later (two in the capture, five held back for the FCS, one in the filter's input stage and two on the write port), and the read side shows the word three or four core cycles after it is written. The last data word of a packet and its verdict take one receive cycle more, because the final byte is packed into its lane before the word is copied out. That is the only cycle that the timing work added to the data path. The header checks run in registered steps beside it and finish by the decision at byte 41, so they add none. From the pins to a word readable in the core domain the path is therefore at most 11 receive cycles and 4 core cycles (0.14 us). The latency budget estimates 0.10 us for this stage, and the difference comes out of the 1.09 us that the budget leaves free.
+A byte at the pins reaches the FIFO write port about ten receive cycles later (two in the capture, five held back for the FCS, one in the filter's input stage and two on the write port), and the read side shows the word three or four core cycles after it is written. The last data word of a packet and its verdict take one receive cycle more, because the final byte is packed into its lane before the word is copied out. That is the only cycle that the timing work added to the data path. The header checks run in registered steps beside it and finish by the decision at byte 41, so they add none. From the pins to a word readable in the core domain the path is therefore at most 11 receive cycles and 4 core cycles (0.14 us). The latency budget estimates 0.10 us for this stage, and the difference comes out of the 1.02 us that the budget leaves free.
 
 Feed line
 ~~~~~~~~~

@@ -25,7 +25,7 @@ module arbiter_line
   output logic [15:0]   head_length,
   output logic          class_valid,
   output packet_class_t head_class,
-  output logic [31:0]   head_distance,      // head number minus the expected one
+  output logic [15:0]   head_distance,      // head number minus the expected one, valid when ahead
   output logic [31:0]   head_previous,      // head number minus one
   output logic          verdict_known,
   output logic          verdict_good,
@@ -38,7 +38,7 @@ module arbiter_line
   input  logic          stream_issue,
   output logic          stream_available,
   output logic          stream_at_end,
-  output logic [71:0]   stream_word,        // two cycles after stream_issue
+  output logic [66:0]   stream_word,        // two cycles after stream_issue
 
   output logic          count_duplicate,
   output logic          count_stale,
@@ -52,16 +52,18 @@ module arbiter_line
   typedef logic [QUEUE_LOG2-1:0] queue_index_t;
   typedef logic [QUEUE_LOG2:0]   queue_count_t;
 
-  typedef enum logic [1:0] {
+  typedef enum logic [2:0] {
     HEAD_EMPTY,
     HEAD_FETCH_FIRST,
     HEAD_FETCH_SECOND,
+    HEAD_FETCH_THIRD,
     HEAD_LOADED
   } head_state_t;
 
   // STATE
   ring_index_t  write_pointer;
   ring_index_t  head_pointer;
+  ring_index_t  head_following;       // head_pointer plus one
   ring_index_t  stream_pointer;
   ring_index_t  used;
   logic         in_packet;
@@ -70,14 +72,13 @@ module arbiter_line
   logic         low_valid;
   logic [31:0]  low_half;
   logic [10:0]  open_words;
-  logic [15:0]  open_bytes;
+  logic [3:0]   open_bytes;           // saturates at 12, the packet header
   logic [15:0]  open_length;
 
   queue_index_t queue_write_index;
   queue_index_t queue_read_index;
   queue_count_t queue_count;
   queue_count_t queue_ready;
-  logic [27:0]  entry_read;
   logic [27:0]  entry;                // end, good, length of the oldest packet
   logic         entry_valid;
 
@@ -94,57 +95,89 @@ module arbiter_line
 
   assign used = write_pointer - head_pointer;
 
+  // INPUT REGISTERS
+  // The FIFO's word reaches the writer from flops and feed_ready is a flop,
+  // so no path runs from the FIFO's block RAM through the writer and back.
+  // The spare register catches the word that arrives while the first waits.
+  logic        word_valid;
+  logic [35:0] word;
+  logic        spare_valid;
+  logic [35:0] spare_word;
+  logic        word_ready;
+  logic        arrive;
+  logic        advance;
+
+  assign arrive  = feed_valid && feed_ready;
+  assign advance = !word_valid || word_ready;
+
+  always_ff @(posedge clock or posedge reset)
+    if (reset) begin
+      word_valid  <= 1'b0;
+      spare_valid <= 1'b0;
+      feed_ready  <= 1'b0;
+    end else begin
+      if (advance) begin
+        word_valid  <= spare_valid || arrive;
+        spare_valid <= 1'b0;
+      end else if (arrive)
+        spare_valid <= 1'b1;
+      feed_ready <= advance || !(spare_valid || arrive);
+    end
+
+  always_ff @(posedge clock) begin
+    if (advance)
+      word <= spare_valid ? spare_word : feed_word;
+    if (!spare_valid)
+      spare_word <= feed_word;
+  end
+
   // FEED WORDS
   feed_kind_t  kind;
   logic        take;
   logic        ring_room;
-  logic        queue_settled;
+  logic        start_allowed;
 
-  assign kind          = feed_kind_t'(feed_word[35:34]);
-  assign queue_settled = queue_ready == queue_count && (queue_count == '0 || entry_valid);
+  assign kind = feed_kind_t'(word[35:34]);
 
-  // A start waits until the previous packet's entry can be read, so that a
-  // stream bounded by the write pointer cannot run into the next packet. The
-  // present latencies already ensure this, and the wait is kept as a margin.
   always_comb begin
     if (hold)
-      feed_ready = 1'b0;
+      word_ready = 1'b0;
     else if (flush || !line_up)
-      feed_ready = 1'b1;
+      word_ready = 1'b1;
     else
       case (kind)
-        WORD_START:           feed_ready = queue_settled && queue_count < queue_count_t'(QUEUE_DEPTH - 1);
-        WORD_DATA, WORD_LAST: feed_ready = !in_packet || ring_room;
-        default:              feed_ready = 1'b1;
+        WORD_START:           word_ready = start_allowed;
+        WORD_DATA, WORD_LAST: word_ready = !in_packet || ring_room;
+        default:              word_ready = 1'b1;
       endcase
   end
 
-  assign take = feed_valid && feed_ready && line_up && !flush;
+  assign take = word_valid && word_ready && line_up && !flush;
 
   // RING WRITE
   logic        write_enable;
-  logic [71:0] write_data;
+  logic [66:0] write_data;
   logic        word_complete;
   logic [2:0]  last_bytes;
 
   assign word_complete = take && in_packet && !seen_last &&
                          ((kind == WORD_DATA && low_valid) || kind == WORD_LAST);
   assign write_enable  = word_complete && open_words != 11'(MAX_PACKET_WORDS);
-  assign last_bytes    = low_valid ? 3'd4 + {1'b0, feed_word[33:32]} : {1'b0, feed_word[33:32]};
+  assign last_bytes    = low_valid ? 3'd4 + {1'b0, word[33:32]} : {1'b0, word[33:32]};
 
   always_comb begin
     write_data = '0;
     if (low_valid)
-      write_data[63:0] = {feed_word[31:0], low_half};
+      write_data[63:0] = {word[31:0], low_half};
     else
-      write_data[31:0] = feed_word[31:0];
+      write_data[31:0] = word[31:0];
     write_data[66:64] = kind == WORD_LAST ? last_bytes : 3'd7;
-    write_data[67]    = kind == WORD_LAST;
   end
 
   // PACKET CLOSE
   // The verdict is a set of bits, and bit 0 alone marks a good frame.
   logic        verdict_good_word;
+  logic        header_complete;
   logic        close;
   logic        close_good;
   logic [27:0] close_entry;
@@ -159,15 +192,16 @@ module arbiter_line
         close = 1'b1;
       else if (take && kind == WORD_VERDICT) begin
         close      = 1'b1;
-        close_good = verdict_good_word && seen_last && !oversize && open_bytes >= 16'd12;
+        close_good = verdict_good_word && seen_last && !oversize && header_complete;
       end
     end
   end
 
-  assign verdict_good_word = feed_word[3:0] == 4'b0001;
+  assign verdict_good_word = word[3:0] == 4'b0001;
+  assign header_complete   = open_bytes >= 4'd12;
   assign close_entry       = {open_length, close_good, ring_index_t'(write_pointer)};
   assign count_short = close && take && kind == WORD_VERDICT && verdict_good_word &&
-                       seen_last && !oversize && open_bytes < 16'd12;
+                       seen_last && !oversize && !header_complete;
 
   // WRITER
   always_ff @(posedge clock or posedge reset)
@@ -196,16 +230,17 @@ module arbiter_line
         low_valid   <= 1'b0;
         open_words  <= '0;
         open_bytes  <= '0;
-        open_length <= feed_word[15:0];
+        open_length <= word[15:0];
       end
 
       if (take && in_packet && !seen_last && (kind == WORD_DATA || kind == WORD_LAST)) begin
-        open_bytes <= open_bytes + (kind == WORD_LAST ? 16'(feed_word[33:32]) + 16'd1 : 16'd4);
+        if (!header_complete)
+          open_bytes <= open_bytes + (kind == WORD_LAST ? 4'(word[33:32]) + 4'd1 : 4'd4);
         if (kind == WORD_LAST) begin
           seen_last <= 1'b1;
           low_valid <= 1'b0;
         end else if (!low_valid) begin
-          low_half  <= feed_word[31:0];
+          low_half  <= word[31:0];
           low_valid <= 1'b1;
         end else
           low_valid <= 1'b0;
@@ -219,43 +254,62 @@ module arbiter_line
     end
 
   // RING MEMORY
-  logic [71:0] ring_memory [RING_WORDS];
+  // The read address comes from registers alone. A line reads its head words
+  // until the head is loaded, and from then on the stream pointer.
   ring_index_t read_address;
-  logic [71:0] ring_read;
 
-  always_ff @(posedge clock) begin
-    if (write_enable)
-      ring_memory[write_pointer] <= write_data;
-    ring_read <= ring_memory[read_address];
-  end
+  always_comb
+    case (head_state)
+      HEAD_EMPTY:  read_address = head_pointer;
+      HEAD_LOADED: read_address = stream_pointer;
+      default:     read_address = head_following;
+    endcase
 
-  // The block RAM's output is slow, so the stream takes a flop copy.
-  always_ff @(posedge clock)
-    stream_word <= ring_read;
+  block_ram #(
+    .WIDTH (67),
+    .DEPTH (RING_WORDS)
+  ) ring (
+    .write_clock   (clock),
+    .write_enable  (write_enable),
+    .write_address (write_pointer),
+    .write_data    (write_data),
+    .read_clock    (clock),
+    .read_enable   (1'b1),
+    .read_address  (read_address),
+    .output_enable (1'b1),
+    .output_reset  (1'b0),
+    .read_data     (stream_word)
+  );
 
   // PACKET QUEUE
   logic         queue_push;
   logic         queue_pop;
   logic         drop;
-  queue_index_t queue_read_next;
-  logic [27:0]  queue_memory [QUEUE_DEPTH];
 
-  assign queue_push      = close;
-  assign queue_pop       = pop || drop;
-  assign queue_read_next = queue_read_index + queue_index_t'(queue_pop);
+  assign queue_push = close;
+  assign queue_pop  = pop || drop;
 
-  always_ff @(posedge clock) begin
-    if (queue_push)
-      queue_memory[queue_write_index] <= close_entry;
-    entry_read <= queue_memory[queue_read_index];
-    entry      <= entry_read;
-  end
+  block_ram #(
+    .WIDTH (28),
+    .DEPTH (QUEUE_DEPTH)
+  ) queue (
+    .write_clock   (clock),
+    .write_enable  (queue_push),
+    .write_address (queue_write_index),
+    .write_data    (close_entry),
+    .read_clock    (clock),
+    .read_enable   (1'b1),
+    .read_address  (queue_read_index),
+    .output_enable (1'b1),
+    .output_reset  (1'b0),
+    .read_data     (entry)
+  );
 
-  // An entry is read from the block RAM one cycle after it is written and
-  // copied into fabric flops in the next, so it is trusted from the third
-  // cycle after its push. The read address is the registered index, which
-  // keeps the pop off the block RAM's address, so after a pop the next entry
-  // is trusted from the third cycle as well.
+  // An entry is written at the edge after its push, its address is taken at
+  // the next edge and the output register loads at the one after, so it is
+  // trusted from the third cycle after its push. The read address is the
+  // registered index, so after a pop the next entry is trusted from the
+  // third cycle as well. No read that meets a write at one address is used.
   always_ff @(posedge clock or posedge reset)
     if (reset) begin
       queue_write_index <= '0;
@@ -269,12 +323,15 @@ module arbiter_line
       queue_ready       <= '0;
     end else begin
       queue_write_index <= queue_write_index + queue_index_t'(queue_push);
-      queue_read_index  <= queue_read_next;
+      queue_read_index  <= queue_read_index + queue_index_t'(queue_pop);
       queue_count       <= queue_count + queue_count_t'(queue_push) - queue_count_t'(queue_pop);
       queue_ready       <= queue_count - queue_count_t'(queue_pop);
     end
 
   logic popped;
+  logic entry_valid_next;
+
+  assign entry_valid_next = !flush && !queue_pop && !popped && queue_ready != '0;
 
   always_ff @(posedge clock or posedge reset)
     if (reset) begin
@@ -282,34 +339,42 @@ module arbiter_line
       entry_valid <= 1'b0;
     end else begin
       popped      <= queue_pop;
-      entry_valid <= !flush && !queue_pop && !popped && queue_ready != '0;
+      entry_valid <= entry_valid_next;
     end
 
   assign verdict_known = entry_valid;
   assign verdict_good  = entry_good;
 
+  // START WAIT
+  // A start waits until the previous packet's entry can be read, so that a
+  // stream bounded by the write pointer cannot run into the next packet, and
+  // while the queue has no place for another entry. The flag is a cycle late,
+  // so a push or a pop clears it for a cycle.
+  always_ff @(posedge clock or posedge reset)
+    if (reset)
+      start_allowed <= 1'b0;
+    else
+      start_allowed <= !queue_push && !queue_pop &&
+                       queue_ready == queue_count && (queue_count == '0 || entry_valid) &&
+                       queue_count < queue_count_t'(QUEUE_DEPTH - 1);
+
   // HEAD
+  // Each head word leaves the ring's output register two cycles after its
+  // address, so the sequence number arrives in the second fetch cycle and
+  // the upper half of the sending time in the third.
   logic head_fetch;
   logic head_changes;
 
   assign head_fetch   = verdict_known ||
                         (queue_count == '0 && in_packet && open_words >= 11'd2);
-  assign head_changes = queue_pop || head_state == HEAD_FETCH_SECOND;
+  assign head_changes = queue_pop || head_state == HEAD_FETCH_THIRD;
   assign head_loaded  = head_state == HEAD_LOADED;
-
-  always_comb begin
-    if (stream_issue)
-      read_address = stream_pointer;
-    else if (head_state == HEAD_EMPTY)
-      read_address = head_pointer;
-    else
-      read_address = head_pointer + 1'b1;
-  end
 
   always_ff @(posedge clock or posedge reset)
     if (reset) begin
       head_state     <= HEAD_EMPTY;
       head_pointer   <= '0;
+      head_following <= ring_index_t'(1);
       head_sequence  <= '0;
       head_time      <= '0;
       head_length    <= '0;
@@ -317,10 +382,12 @@ module arbiter_line
     end else if (flush) begin
       head_state     <= HEAD_EMPTY;
       head_pointer   <= '0;
+      head_following <= ring_index_t'(1);
     end else begin
       if (queue_pop) begin
-        head_pointer <= entry_end;
-        head_state   <= HEAD_EMPTY;
+        head_pointer   <= entry_end;
+        head_following <= entry_end + 1'b1;
+        head_state     <= HEAD_EMPTY;
       end else
         case (head_state)
           HEAD_EMPTY:
@@ -328,13 +395,15 @@ module arbiter_line
               head_state  <= HEAD_FETCH_FIRST;
               head_length <= verdict_known ? entry_length : open_length;
             end
-          HEAD_FETCH_FIRST: begin
-            head_sequence   <= ring_read[31:0];
-            head_time[31:0] <= ring_read[63:32];
-            head_state      <= HEAD_FETCH_SECOND;
-          end
+          HEAD_FETCH_FIRST:
+            head_state <= HEAD_FETCH_SECOND;
           HEAD_FETCH_SECOND: begin
-            head_time[63:32] <= ring_read[31:0];
+            head_sequence   <= stream_word[31:0];
+            head_time[31:0] <= stream_word[63:32];
+            head_state      <= HEAD_FETCH_THIRD;
+          end
+          HEAD_FETCH_THIRD: begin
+            head_time[63:32] <= stream_word[31:0];
             head_state       <= HEAD_LOADED;
           end
           default: ;
@@ -346,9 +415,49 @@ module arbiter_line
         stream_pointer <= stream_pointer + 1'b1;
     end
 
-  assign stream_available = stream_pointer != write_pointer &&
-                            !(verdict_known && stream_pointer == entry_end);
-  assign stream_at_end    = verdict_known && stream_pointer == entry_end;
+  // STREAM BOUNDS
+  // The stream pointer moves by one word a cycle at most, so its compares
+  // are made a cycle ahead for each value it can take, and the move picks
+  // one. A write in the last cycle always leaves a word to read, because the
+  // write pointer only moves away from the stream. The packet's end is used
+  // once the entry has been valid for two cycles in a row, which proves that
+  // the compare was made against the same entry.
+  ring_index_t stream_following;
+  logic        moved_begin;
+  logic        moved_issue;
+  logic        wrote;
+  logic        entry_settled;
+  logic [2:0]  unread;             // stream, next and head pointer differ from the write pointer
+  logic [2:0]  at_end;             // the same pointers equal the packet's end
+  logic        words_left;
+  logic        end_reached;
+
+  assign stream_following = stream_pointer + 1'b1;
+
+  always_ff @(posedge clock or posedge reset)
+    if (reset) begin
+      moved_begin   <= 1'b0;
+      moved_issue   <= 1'b0;
+      wrote         <= 1'b0;
+      entry_settled <= 1'b0;
+      unread        <= '0;
+      at_end        <= '0;
+    end else begin
+      moved_begin   <= stream_begin;
+      moved_issue   <= stream_issue;
+      wrote         <= write_enable;
+      entry_settled <= entry_valid && entry_valid_next;
+      unread        <= {head_pointer != write_pointer, stream_following != write_pointer,
+                        stream_pointer != write_pointer};
+      at_end        <= {head_pointer == entry_end, stream_following == entry_end,
+                        stream_pointer == entry_end};
+    end
+
+  assign words_left  = wrote || (moved_begin ? unread[2] : moved_issue ? unread[1] : unread[0]);
+  assign end_reached = moved_begin ? at_end[2] : moved_issue ? at_end[1] : at_end[0];
+
+  assign stream_available = entry_settled ? !end_reached : words_left;
+  assign stream_at_end    = entry_settled && end_reached;
 
   // CLASS REGISTER
   // The class is trusted only when nothing it was computed from changed at
@@ -362,7 +471,7 @@ module arbiter_line
     end else begin
       class_valid   <= !flush && head_state == HEAD_LOADED && !head_changes && !times_change;
       head_class    <= classify(synced, head_sequence, head_time, expected, last_time);
-      head_distance <= head_sequence - expected;
+      head_distance <= 16'(head_sequence - expected);
       head_previous <= head_sequence - 1'b1;
     end
 

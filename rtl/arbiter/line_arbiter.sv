@@ -55,7 +55,7 @@ module line_arbiter
   logic [1:0][15:0]    head_length;
   logic [1:0]          class_valid;
   packet_class_t [1:0] head_class;
-  logic [1:0][31:0]    head_distance;
+  logic [1:0][15:0]    head_distance;
   logic [1:0][31:0]    head_previous;
   logic [1:0]          verdict_known;
   logic [1:0]          verdict_good;
@@ -67,7 +67,7 @@ module line_arbiter
   logic [1:0]          stream_issue;
   logic [1:0]          stream_available;
   logic [1:0]          stream_at_end;
-  logic [1:0][71:0]    stream_word;
+  logic [1:0][66:0]    stream_word;
   logic [1:0]          count_duplicate;
   logic [1:0]          count_stale;
   logic [1:0]          count_short;
@@ -77,21 +77,30 @@ module line_arbiter
   logic [63:0] last_time;
   logic        times_change;
 
+  // The rings follow the configuration a cycle late. The central logic
+  // already stops with the enable, so the lag changes no beat.
+  logic hold;
+  logic flush;
+
   always_ff @(posedge core_clock or posedge core_reset)
     if (core_reset) begin
       up      <= 2'b11;
       stopped <= '0;
+      hold    <= 1'b1;
+      flush   <= 1'b0;
     end else begin
       up      <= line_up;
       stopped <= line_stopped;
+      hold    <= !config_loaded;
+      flush   <= config_loaded && !config_enable;
     end
 
   for (genvar l = 0; l < 2; l++) begin : line
     arbiter_line ring (
       .clock            (core_clock),
       .reset            (core_reset),
-      .hold             (!config_loaded),
-      .flush            (config_loaded && !config_enable),
+      .hold             (hold),
+      .flush            (flush),
       .line_up          (up[l]),
       .feed_valid       (feed_valid[l]),
       .feed_ready       (feed_ready[l]),
@@ -132,6 +141,7 @@ module line_arbiter
   logic [1:0] line_absent;
   logic [1:0] line_ahead;
   logic [1:0] quiet;
+  logic [1:0] silent_wait;        // line silent while the arbiter waited, a cycle late
   logic       waiting;
   logic       resolvable;
 
@@ -150,22 +160,25 @@ module line_arbiter
   assign waiting    = state == CENTRAL_IDLE && line_expected == '0 && line_blocked != '0;
   assign resolvable = waiting &&
                       (line_blocked[0] && verdict_known[0] && verdict_good[0] ||
-                       line_absent[0] || line_silent[0] && (quiet[0] || |ring_full)) &&
+                       line_absent[0] || line_silent[0] && (quiet[0] && silent_wait[0] || |ring_full)) &&
                       (line_blocked[1] && verdict_known[1] && verdict_good[1] ||
-                       line_absent[1] || line_silent[1] && (quiet[1] || |ring_full));
+                       line_absent[1] || line_silent[1] && (quiet[1] && silent_wait[1] || |ring_full));
 
   // GAP TIMERS
-  // The expiry is a cycle late. It is only used while its line is still
-  // silent and the arbiter still waits, so a stale flag never counts.
+  // The timer follows the silence a cycle late and its expiry is a cycle
+  // later again. The expiry counts only together with the silence of the
+  // last two cycles, so a flag that is still set after a break never counts.
   logic [1:0][23:0] silence;
 
   always_ff @(posedge core_clock or posedge core_reset)
     if (core_reset) begin
-      silence <= '0;
-      quiet   <= '0;
+      silent_wait <= '0;
+      silence     <= '0;
+      quiet       <= '0;
     end else
-      for (int l = 0; l < 2; l++)
-        if (!(waiting && line_silent[l])) begin
+      for (int l = 0; l < 2; l++) begin
+        silent_wait[l] <= waiting && line_silent[l];
+        if (!silent_wait[l]) begin
           silence[l] <= '0;
           quiet[l]   <= 1'b0;
         end else begin
@@ -173,6 +186,7 @@ module line_arbiter
             silence[l] <= silence[l] + 1'b1;
           quiet[l] <= silence[l] >= config_timeout;
         end
+      end
 
   // PICK FOR A GAP OR A RESTART
   // Numbers ahead of the expected one go first. Among restart candidates the
@@ -284,9 +298,9 @@ module line_arbiter
   // Each control beat takes two cycles. The first decides from the line
   // states and registers the action, and the second pushes the beat and
   // updates the state. This keeps the wide beat multiplexer and the register
-  // enables off the decision logic.
-  typedef enum logic [3:0] {
-    ACTION_NONE,
+  // enables off the decision logic. The action is held one-hot, so the
+  // second cycle decodes nothing.
+  typedef enum int {
     ACTION_EVENT,
     ACTION_START,
     ACTION_GAP,
@@ -294,7 +308,8 @@ module line_arbiter
     ACTION_END_GOOD,
     ACTION_END_REPLACE,
     ACTION_END_NONE,
-    ACTION_REPLACE_START
+    ACTION_REPLACE_START,
+    ACTIONS
   } action_t;
 
   logic        owner;
@@ -312,19 +327,21 @@ module line_arbiter
   logic [2:0][1:0] pair_total;
   logic [2:0]      pair_event;
 
-  action_t     action;
-  logic        action_line;
-  action_t     pending;             // action decided in the previous cycle
-  logic        pending_line;        // line of a start or an event, pick of a gap or reset
-  logic        pending_down;
-  logic        pending_stopped;
-  logic        pending_one_line;
+  logic [ACTIONS-1:0] action;
+  logic               action_line;
+  logic [ACTIONS-1:0] pending;             // action decided in the previous cycle
+  logic               pending_line;        // line of a start or an event, pick of a gap or reset
+  logic               pending_down;
+  logic               pending_stopped;
+  logic               pending_one_line;
+  logic               pending_end;
 
-  assign other      = !owner;
-  assign start      = |line_expected;
-  assign start_line = !line_expected[0];
-  assign issue      = state == CENTRAL_STREAM && !failed[owner] && stream_available[owner] &&
-                      space >= (OUTPUT_LOG2+1)'(1);
+  assign other       = !owner;
+  assign start       = |line_expected;
+  assign start_line  = !line_expected[0];
+  assign pending_end = pending[ACTION_END_GOOD] || pending[ACTION_END_REPLACE] || pending[ACTION_END_NONE];
+  assign issue       = state == CENTRAL_STREAM && !failed[owner] && stream_available[owner] &&
+                       space >= (OUTPUT_LOG2+1)'(1);
   assign finish     = state == CENTRAL_STREAM && verdict_known[owner] && read_stage == '0 &&
                       (!verdict_good[owner] || stream_at_end[owner]);
 
@@ -333,133 +350,103 @@ module line_arbiter
   always_comb begin
     owned        = '0;
     owned[owner] = state != CENTRAL_IDLE;
-    if (pending == ACTION_START)
+    if (pending[ACTION_START])
       owned[pending_line] = 1'b1;
-    if (pending == ACTION_END_REPLACE)
+    if (pending[ACTION_END_REPLACE])
       owned[other] = 1'b1;
   end
 
   // DECISION
+  // A replacement starts on the line that is already the owner.
   always_comb begin
-    action      = ACTION_NONE;
-    action_line = 1'b0;
-    if (enable && pending == ACTION_NONE && space != '0)
+    action      = '0;
+    action_line = owner;
+    if (enable && pending == '0 && space != '0)
       case (state)
         CENTRAL_IDLE:
           if (event_due != '0) begin
-            action      = ACTION_EVENT;
-            action_line = event_line;
+            action[ACTION_EVENT] = 1'b1;
+            action_line          = event_line;
           end else if (start) begin
-            action      = ACTION_START;
-            action_line = start_line;
+            action[ACTION_START] = 1'b1;
+            action_line          = start_line;
           end else if (resolvable) begin
-            action      = pick_ahead ? ACTION_GAP : ACTION_RESET;
-            action_line = pick;
+            action[ACTION_GAP]   = pick_ahead;
+            action[ACTION_RESET] = !pick_ahead;
+            action_line          = pick;
           end
         CENTRAL_STREAM:
-          if (!issue && finish) begin
-            if (verdict_good[owner])
-              action = ACTION_END_GOOD;
-            else if (line_expected[other])
-              action = ACTION_END_REPLACE;
-            else
-              action = ACTION_END_NONE;
+          if (finish) begin
+            action[ACTION_END_GOOD]    = verdict_good[owner];
+            action[ACTION_END_REPLACE] = !verdict_good[owner] && line_expected[other];
+            action[ACTION_END_NONE]    = !verdict_good[owner] && !line_expected[other];
           end
         CENTRAL_REPLACE:
-          action = ACTION_REPLACE_START;
+          action[ACTION_REPLACE_START] = 1'b1;
         default: ;
       endcase
   end
 
   // ACTION
+  logic start_now;
+
+  assign start_now = pending[ACTION_START] || pending[ACTION_REPLACE_START];
+
   always_comb begin
-    push         = 1'b0;
-    push_beat    = '0;
-    pop          = '0;
-    stream_begin = '0;
-    stream_issue = '0;
-    times_change = 1'b0;
-    count_event  = '0;
-
+    push_beat = '0;
     if (read_stage[1]) begin
-      push             = 1'b1;
       push_beat[71:69] = BEAT_DATA;
-      push_beat[66:0]  = stream_word[owner][66:0];
+      push_beat[66:0]  = stream_word[owner];
     end
-    if (issue)
-      stream_issue[owner] = 1'b1;
+    if (pending[ACTION_EVENT]) begin
+      push_beat[71:69] = pending_down ? BEAT_LINE_DOWN : BEAT_LINE_UP;
+      push_beat[0]     = pending_line;
+      push_beat[1]     = pending_down && pending_stopped;
+    end
+    if (start_now) begin
+      push_beat[71:69] = BEAT_START;
+      push_beat[31:0]  = head_sequence[pending_line];
+      push_beat[47:32] = head_length[pending_line];
+      push_beat[48]    = pending_line;
+      push_beat[49]    = pending[ACTION_REPLACE_START];
+      push_beat[50]    = pending[ACTION_START] && after_reset;
+    end
+    if (pending[ACTION_GAP]) begin
+      push_beat[71:69] = BEAT_GAP;
+      push_beat[31:0]  = expected;
+      push_beat[63:32] = head_previous[pending_line];
+    end
+    if (pending[ACTION_RESET]) begin
+      push_beat[71:69] = BEAT_RESET;
+      push_beat[31:0]  = head_sequence[pending_line];
+      push_beat[63:32] = synced ? expected : '0;
+      push_beat[64]    = pending_one_line;
+    end
+    if (pending_end) begin
+      push_beat[71:69] = BEAT_END;
+      push_beat[0]     = pending[ACTION_END_GOOD];
+      push_beat[1]     = pending[ACTION_END_REPLACE];
+      push_beat[2]     = pending[ACTION_END_NONE];
+    end
+  end
 
-    case (pending)
-      ACTION_EVENT: begin
-        push             = 1'b1;
-        push_beat[71:69] = pending_down ? BEAT_LINE_DOWN : BEAT_LINE_UP;
-        push_beat[0]     = pending_line;
-        push_beat[1]     = pending_down && pending_stopped;
-      end
-      ACTION_START: begin
-        push                       = 1'b1;
-        push_beat[71:69]           = BEAT_START;
-        push_beat[31:0]            = head_sequence[pending_line];
-        push_beat[47:32]           = head_length[pending_line];
-        push_beat[48]              = pending_line;
-        push_beat[50]              = after_reset;
-        stream_begin[pending_line] = 1'b1;
-      end
-      ACTION_GAP: begin
-        push             = 1'b1;
-        push_beat[71:69] = BEAT_GAP;
-        push_beat[31:0]  = expected;
-        push_beat[63:32] = head_previous[pending_line];
-        times_change     = 1'b1;
-        count_event[4]   = 1'b1;
-      end
-      ACTION_RESET: begin
-        push             = 1'b1;
-        push_beat[71:69] = BEAT_RESET;
-        push_beat[31:0]  = head_sequence[pending_line];
-        push_beat[63:32] = synced ? expected : '0;
-        push_beat[64]    = pending_one_line;
-        times_change     = 1'b1;
-        count_event[8]   = 1'b1;
-      end
-      ACTION_END_GOOD: begin
-        push             = 1'b1;
-        push_beat[71:69] = BEAT_END;
-        push_beat[0]     = 1'b1;
-        pop[owner]       = 1'b1;
-        times_change     = 1'b1;
-        count_event[0]   = !owner;
-        count_event[1]   = owner;
-      end
-      ACTION_END_REPLACE: begin
-        push             = 1'b1;
-        push_beat[71:69] = BEAT_END;
-        push_beat[1]     = 1'b1;
-        pop[owner]       = 1'b1;
-        count_event[6]   = 1'b1;
-      end
-      ACTION_END_NONE: begin
-        push             = 1'b1;
-        push_beat[71:69] = BEAT_END;
-        push_beat[2]     = 1'b1;
-        pop[owner]       = 1'b1;
-        count_event[7]   = 1'b1;
-      end
-      ACTION_REPLACE_START: begin
-        push                = 1'b1;
-        push_beat[71:69]    = BEAT_START;
-        push_beat[31:0]     = head_sequence[owner];
-        push_beat[47:32]    = head_length[owner];
-        push_beat[48]       = owner;
-        push_beat[49]       = 1'b1;
-        stream_begin[owner] = 1'b1;
-      end
-      default: ;
-    endcase
+  assign push         = read_stage[1] || pending != '0;
+  assign pop          = {pending_end && owner, pending_end && !owner};
+  assign stream_begin = {start_now && pending_line, start_now && !pending_line};
+  assign stream_issue = {issue && owner, issue && !owner};
+  assign times_change = pending[ACTION_GAP] || pending[ACTION_RESET] || pending[ACTION_END_GOOD];
 
+  always_comb begin
+    count_event     = '0;
+    count_event[0]  = pending[ACTION_END_GOOD] && !owner;
+    count_event[1]  = pending[ACTION_END_GOOD] && owner;
     count_event[2]  = pair_event[0];
     count_event[3]  = pair_event[1];
+    count_event[4]  = pending[ACTION_GAP];
     count_event[5]  = missing_pending != '0;
+    count_event[6]  = pending[ACTION_END_REPLACE];
+    count_event[7]  = pending[ACTION_END_NONE];
+    count_event[8]  = pending[ACTION_RESET];
     count_event[9]  = |ring_full && !full_last;
     count_event[10] = pair_event[2];
   end
@@ -477,7 +464,7 @@ module line_arbiter
       down_pending     <= '0;
       down_stopped     <= '0;
       reported_up      <= 2'b11;
-      pending          <= ACTION_NONE;
+      pending          <= '0;
       pending_line     <= 1'b0;
       pending_down     <= 1'b0;
       pending_stopped  <= 1'b0;
@@ -499,48 +486,48 @@ module line_arbiter
           down_stopped[l] <= stopped[l];
         end
 
+      if (pending[ACTION_EVENT]) begin
+        if (pending_down) begin
+          down_pending[pending_line] <= 1'b0;
+          reported_up[pending_line]  <= 1'b0;
+        end else
+          reported_up[pending_line]  <= 1'b1;
+      end
+
       if (!enable) begin
         state       <= CENTRAL_IDLE;
         synced      <= 1'b0;
         expected    <= '0;
         last_time   <= '0;
         after_reset <= 1'b0;
-      end else
-        case (pending)
-          ACTION_EVENT:
-            if (pending_down) begin
-              down_pending[pending_line] <= 1'b0;
-              reported_up[pending_line]  <= 1'b0;
-            end else
-              reported_up[pending_line]  <= 1'b1;
-          ACTION_START: begin
-            state       <= CENTRAL_STREAM;
-            owner       <= pending_line;
-            after_reset <= 1'b0;
-          end
-          ACTION_GAP:
-            expected <= head_sequence[pending_line];
-          ACTION_RESET: begin
-            expected    <= head_sequence[pending_line];
-            synced      <= 1'b1;
-            last_time   <= head_time[pending_line];
-            after_reset <= 1'b1;
-          end
-          ACTION_END_GOOD: begin
-            state     <= CENTRAL_IDLE;
-            expected  <= expected + 1'b1;
-            last_time <= head_time[owner];
-          end
-          ACTION_END_REPLACE: begin
-            state <= CENTRAL_REPLACE;
-            owner <= other;
-          end
-          ACTION_END_NONE:
-            state <= CENTRAL_IDLE;
-          ACTION_REPLACE_START:
-            state <= CENTRAL_STREAM;
-          default: ;
-        endcase
+      end else begin
+        if (pending[ACTION_START]) begin
+          state       <= CENTRAL_STREAM;
+          owner       <= pending_line;
+          after_reset <= 1'b0;
+        end
+        if (pending[ACTION_GAP])
+          expected <= head_sequence[pending_line];
+        if (pending[ACTION_RESET]) begin
+          expected    <= head_sequence[pending_line];
+          synced      <= 1'b1;
+          last_time   <= head_time[pending_line];
+          after_reset <= 1'b1;
+        end
+        if (pending[ACTION_END_GOOD]) begin
+          state     <= CENTRAL_IDLE;
+          expected  <= expected + 1'b1;
+          last_time <= head_time[owner];
+        end
+        if (pending[ACTION_END_REPLACE]) begin
+          state <= CENTRAL_REPLACE;
+          owner <= other;
+        end
+        if (pending[ACTION_END_NONE])
+          state <= CENTRAL_IDLE;
+        if (pending[ACTION_REPLACE_START])
+          state <= CENTRAL_STREAM;
+      end
     end
 
   // EVENTS OF BOTH LINES
@@ -571,7 +558,7 @@ module line_arbiter
       missing_add     <= '0;
       missing_pending <= '0;
     end else begin
-      missing_add     <= pending == ACTION_GAP ? head_distance[pending_line] : '0;
+      missing_add     <= pending[ACTION_GAP] ? 32'(head_distance[pending_line]) : '0;
       missing_pending <= missing_pending - 32'(missing_pending != '0) + missing_add;
     end
 
@@ -598,7 +585,7 @@ module line_arbiter
   ) registers (
     .core_clock,
     .core_reset,
-    .core_idle      (state == CENTRAL_IDLE && pending == ACTION_NONE),
+    .core_idle      (state == CENTRAL_IDLE && pending == '0),
     .count_event    (count_pulse),
     .enable         (config_enable),
     .timeout        (config_timeout),

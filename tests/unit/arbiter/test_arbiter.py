@@ -14,7 +14,7 @@ WORDS_PER_CYCLE = 4 / 8 * 13.333 / 8   # feed words per core cycle at line rate,
 
 def binary():
     return sim.build("arbiter", "tb_arbiter", HERE / "tb_arbiter.sv", rtl_folders=["rtl/common", "rtl/arbiter"],
-                     modules=["line_arbiter"], extra_sources=[sim.UTIL / "tb_clock.sv"])
+                     modules=["line_arbiter"], extra_sources=[sim.UTIL / "tb_clock.sv", sim.REPO / "sim/ecp5/DP16KD.v"])
 
 
 SENDING_TIME = [1000]

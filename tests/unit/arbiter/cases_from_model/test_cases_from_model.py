@@ -6,6 +6,7 @@ from util import sim
 
 HERE = Path(__file__).resolve().parent
 CLOCK = sim.UTIL / "tb_clock.sv"
+BLOCK_RAM = sim.REPO / "sim/ecp5/DP16KD.v"
 
 SCENARIOS = [
     "normal",
@@ -35,7 +36,7 @@ SCENARIOS = [
 def binary():
     return sim.build("arbiter_cases", "tb_arbiter_cases", HERE / "tb_arbiter_cases.sv",
                      rtl_folders=["rtl/common", "rtl/arbiter"], modules=["line_arbiter"],
-                     extra_sources=[CLOCK])
+                     extra_sources=[CLOCK, BLOCK_RAM])
 
 
 @pytest.mark.parametrize("stall", [False, True])
