@@ -18,6 +18,7 @@ class Timing:
     events: int                   # events the packet puts on the link
     release: int = None           # held in a ring or a link outage until this time
     spread: bool = False          # its held events arrived one by one during the wait
+    extra: int = 0                # its reference copy may be refused and replaced by a later one
 
 
 def derive(timings):
@@ -43,4 +44,5 @@ def derive(timings):
         else:
             free = None
             bounds[timing.item] = BOUND_PS
+        bounds[timing.item] += timing.extra
     return {item: int(bound) for item, bound in bounds.items()}

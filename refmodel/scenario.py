@@ -31,6 +31,8 @@ class Copy:
     stopped: bool = False         # cut by its line's clock stopping
     after_reset: bool = False     # sent in the first receive cycle after a reset ends
     fault: int = None             # payload offset of the first byte that differs or is missing
+    refusable: bool = False       # first frame after its own line's reset, which the filter may refuse
+    earliest: int = None          # earliest start of a copy that waits for a reset, its start otherwise
 
     def byte_time(self, offset):
         """Nominal time of a payload byte at the pins."""
@@ -152,9 +154,13 @@ class Channel:
         start, end = line.send(bytes(data), frame_marks, errors=errors, hold=hold, gap=0 if hold else gap)
         if stop is not None:
             self.stop(side, stop[1])
+        # After a reset of its own receive domain the filter takes no frame until its entries have been
+        # loaded again, which may or may not be done by the time a frame that starts at once needs them.
+        refusable = after_reset is not None and after_reset.domain == f"rx{2 * self.index + side}"
         if header_flip is None:
             copy = Copy(side, start, end, good, received, marks, stopped=stop is not None,
-                        after_reset=after_reset is not None, fault=fault)
+                        after_reset=after_reset is not None, fault=fault, refusable=refusable,
+                        earliest=after_reset.earliest if after_reset is not None else start)
             copy.end_mark = marks.get(len(packet.payload) - 1, 0) if good else 0
             packet.copies[side] = copy
         return packet
@@ -282,7 +288,7 @@ class Channel:
             side = int(reset.domain[2:]) % 2
             for packet in self.data_packets():
                 copy = packet.copies.get(side)
-                if copy is None or copy.end < reset.earliest or copy.start > reset.release:
+                if copy is None or copy.after_reset or copy.end < reset.earliest or copy.start > reset.release:
                     continue
                 if copy.start >= reset.earliest or copy.end <= reset.release:
                     raise ValueError(f"copy of packet {packet.sequence} on side {side} starts or ends during the "
@@ -341,6 +347,9 @@ class Channel:
                 items.append(("C", ev.sequence_reset(self.index, packet.sequence, expected, one_line), 0))
             expected = (packet.sequence + 1) & 0xFFFFFFFF
             copy, certain = self.forwarded(packet, copies)
+            refusable = [c for c in copies.values() if c.refusable]
+            if refusable:
+                certain = False
             if lost:
                 # a packet after a gap waits until both lines are past the gap, and either copy may go
                 certain = False
@@ -381,7 +390,7 @@ class Channel:
             eop = ev.end_of_packet(self.index, packet.sequence, result.data_events, result.messages,
                                    fcs_good=True, took_over=not copy.good)
             relaxed = any(a <= c.start <= b for c in copies.values() for a, b in self.relaxed)
-            if relaxed or not copy.good:
+            if relaxed or not copy.good or refusable:
                 # whether the other copy counts as kept depends on whether it had arrived at the failure
                 eop.mask[4] &= ~2
             failover = relaxed or not copy.good
@@ -427,7 +436,12 @@ class Channel:
                 available = max(available, min(c.end for c in good))
             else:
                 held = done is not None and copy.start < done
-                self.timings.append(latency.Timing(first, reference, copy.end, count, done if held else None))
+                timing = latency.Timing(first, reference, copy.end, count, done if held else None)
+                partners = [c.start for c in good if not c.refusable]
+                if copy.refusable and partners:
+                    # a refused copy is replaced by its partner, which comes that much later
+                    timing.extra = max(0, min(partners) - copy.earliest)
+                self.timings.append(timing)
                 done = max(done, copy.end) if held else copy.end
                 available = max(available, min(c.end for c in good))
         flush_gap()

@@ -113,8 +113,8 @@ Cases
      - swap event with bank 0 and count 2 between the bursts, bank bit and fields of every later event, swap count register
      - none
    * - resets
-     - line 0 (channel 0 A, 3 us ahead) reset through the domain reset register in mid-traffic, then the ctrl and tx domains, each followed by a read that starts at the pins in the first cycle after the pulse ends
-     - line 0's copy on the pins fails over to line B with every entry within 2 us, no loss or duplicate, scratch and line 1 counter kept, both reads answered
+     - line 0 (channel 0 A, 3 us ahead) reset through the domain reset register in mid-traffic, then line 3 (channel 1 B, 3 us ahead) between two packets with its next frame in the first cycle after the reset, then the ctrl and tx domains, each followed by a read that starts at the pins in the first cycle after the pulse ends
+     - line 0's copy on the pins fails over to line B with every entry within 2 us, line 3's first frame delivered by either line, no loss or duplicate, scratch and line 1 counter kept, both reads answered
      - R4, R9, S4
    * - core_reset
      - the core domain reset while channel 0 forwards a packet whose copies are on both lines, channel 1 idle with its next frame starting in the first cycle after the reset
@@ -146,7 +146,7 @@ The model turns the reset table into these rules:
    * - Reset
      - What the checker accepts
    * - rx0 to rx3
-     - the copy on the line's pins during the reset fails and its packet fails over as for a stopped clock. The line-down and line-up events may come or not. Every other event is exact
+     - the copy on the line's pins during the reset fails and its packet fails over as for a stopped clock. A frame that starts in the first cycle after the reset may be refused, because the filter takes no frame until its entries are loaded again, so its packet may come from either line and its bound adds the partner copy's lag. The line-down and line-up events may come or not. Every other event is exact
    * - rx4
      - no event changes. A request frame on the pins during the reset gets no reply, and a reply to it fails the run
    * - tx, ctrl
@@ -164,6 +164,9 @@ Each reset is followed by an access in the first cycle after it ends. The testbe
    * - Reset
      - Access
      - Check
+   * - rx0 to rx3
+     - a frame whose first byte is at the line's pins at the first RXC edge after the receive domain leaves reset (line 3)
+     - first byte within one receive cycle, the packet delivered once
    * - rx4
      - a read request whose first byte is at the management pins at the first RXC edge after the receive domain leaves reset
      - first byte within one receive cycle, the read answered
@@ -317,7 +320,7 @@ The model takes the points below where the formats leave a choice. Each is check
 What is not covered
 ~~~~~~~~~~~~~~~~~~~
 
-- Only line 0 is reset alone among the feed lines. Lines 1 to 3 have the same logic and are reset only by the clock stops of ab_clock_stop and ab_restart.
+- Lines 1 and 2 are never reset, by register or by a stopped clock. They have the same logic as lines 0 and 3, which are.
 - The model refuses a core reset in a case with a swap or with a fault on a packet that the reset cuts, so no case combines them.
 - How many events a link reset loses is bounded and placed, not predicted.
 - The event testbench needs Verilator. The four-state run in Icarus uses a small bench of its own (``tb_four_state``) that drives idle inputs and checks only that every output pin is known after reset.

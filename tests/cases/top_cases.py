@@ -416,29 +416,38 @@ def frames_sent(case):
 
 
 def resets(size):
-    # Line 0 (channel 0 A, leading by 3 us) is reset in mid-traffic, then the control and transmit
-    # domains. Data must flow through all of it, the scratch register and line 1's counter must keep
-    # their values, and a request that starts at the pins in the first receive cycle after each
-    # management reset ends must be answered.
+    # Line 0 (channel 0 A, leading by 3 us) is reset in mid-traffic, then line 3, the control and the
+    # transmit domains. Data must flow through all of it, the scratch register and line 1's counter
+    # must keep their values, and a request that starts at the pins in the first receive cycle after
+    # each management reset ends must be answered.
     case = new_case("resets", 111)
     schema = market()
     rng = random.Random(111)
     count = 24 if size == "short" else 60
     spacing = 12 * US
-    for index, skew in ((0, 3 * US), (1, -3 * US)):
-        channel = case.channels[index]
-        start = warm_up(channel, 6999, skew)
-        for k in range(count):
-            item = channel.add(mixed_packet(rng, schema, 7000 + k, ["book_refresh", "incremental"], limit=1100))
-            send_both(channel, item, start + spacing * k, skew)
-    rx_time = start + 60 * US
-    # the copy on line 0's pins during the reset fails, and its packet fails over to line B
-    line_reset = case.reset("rx0", rx_time, RESET_WINDOW, RESET_LENGTH)
+    skews = (3 * US, -3 * US)
+    start = max(warm_up(channel, 6999, skew) for channel, skew in zip(case.channels, skews))
+
+    # The copy on line 0's pins during its reset fails, and its packet fails over to line B. Line 3
+    # (channel 1 B, leading) is reset between packets 6 and 7 and starts 7 in its first cycle after the
+    # reset, which the filter refuses because its entries are not loaded again yet.
+    line_reset = case.reset("rx0", start + 60 * US, RESET_WINDOW, RESET_LENGTH)
     if PLANT == "no_line_loss":
         case.resets.remove(line_reset)
-    down = ev.line_down(0, 0, False)
-    down.mask[4] = 0
-    case.channels[0].floating += [(down, 2), (ev.line_up(0, 0), 2)]
+    refusing = case.reset("rx3", start + spacing * 6 + 9_500_000, RESET_WINDOW, RESET_LENGTH)
+    for index, skew in zip((0, 1), skews):
+        channel = case.channels[index]
+        for k in range(count):
+            item = channel.add(mixed_packet(rng, schema, 7000 + k, ["book_refresh", "incremental"], limit=1100))
+            if index == 1 and k == 7:
+                channel.send(item, 1, after_reset=refusing)
+                channel.send(item, 0, at=start + spacing * k + 3 * US)
+            else:
+                send_both(channel, item, start + spacing * k, skew)
+    for channel, side in ((0, 0), (1, 1)):
+        down = ev.line_down(channel, side, False)
+        down.mask[4] = 0
+        case.channels[channel].floating += [(down, 2), (ev.line_up(channel, side), 2)]
 
     mgmt = case.management
     for domain, time in (("ctrl", start + 100 * US), ("tx", start + 200 * US)):

@@ -136,3 +136,19 @@ def test_plain_traffic_keeps_the_external_bound():
     # the first packet leaves once both lines have delivered it, two data events and its end together
     assert bounds[heads[0]] == int(latency.BOUND_PS + 3 * T_E)
     assert [bounds[i] for i in heads[1:]] == [latency.BOUND_PS] * 3
+
+
+def test_first_frame_after_its_line_reset_may_be_refused():
+    case, channel, builder = tiny_case()
+    send_packets(channel, builder, 1)
+    reset = Reset("rx1", 5 * US, 6 * US, 1 * US)
+    case.resets.append(reset)
+    item = channel.add(packet(11, [builder.message()]))
+    channel.send(item, 1, after_reset=reset)
+    channel.send(item, 0, at=12 * US)
+    assert "A rx1" in case.lines[1].commands
+    items = channel.expectation()
+    heads = [i for i, item in enumerate(items) if item[0] == "K"]
+    assert all(not item[1].mask[0] & ev.LINE_BIT for item in items[heads[1]:] if item[0] == "D")
+    # line A's copy follows the earliest start of B's by 7 us
+    assert channel.bounds()[heads[1]] == int(latency.BOUND_PS + 7 * US)
