@@ -26,7 +26,6 @@ module arbiter_line
   output logic          class_valid,
   output packet_class_t head_class,
   output logic [15:0]   head_distance,      // head number minus the expected one, valid when ahead
-  output logic [31:0]   head_previous,      // head number minus one
   output logic          verdict_known,
   output logic          verdict_good,
   output logic          busy,
@@ -467,12 +466,10 @@ module arbiter_line
       class_valid   <= 1'b0;
       head_class    <= CLASS_DUPLICATE;
       head_distance <= '0;
-      head_previous <= '0;
     end else begin
       class_valid   <= !flush && head_state == HEAD_LOADED && !head_changes && !times_change;
       head_class    <= classify(synced, head_sequence, head_time, expected, last_time);
       head_distance <= 16'(head_sequence - expected);
-      head_previous <= head_sequence - 1'b1;
     end
 
   // DROPS

@@ -56,7 +56,6 @@ module line_arbiter
   logic [1:0]          class_valid;
   packet_class_t [1:0] head_class;
   logic [1:0][15:0]    head_distance;
-  logic [1:0][31:0]    head_previous;
   logic [1:0]          verdict_known;
   logic [1:0]          verdict_good;
   logic [1:0]          busy;
@@ -115,7 +114,6 @@ module line_arbiter
       .class_valid      (class_valid[l]),
       .head_class       (head_class[l]),
       .head_distance    (head_distance[l]),
-      .head_previous    (head_previous[l]),
       .verdict_known    (verdict_known[l]),
       .verdict_good     (verdict_good[l]),
       .busy             (busy[l]),
@@ -165,26 +163,27 @@ module line_arbiter
                        line_absent[1] || line_silent[1] && (quiet[1] && silent_wait[1] || |ring_full));
 
   // GAP TIMERS
-  // The timer follows the silence a cycle late and its expiry is a cycle
-  // later again. The expiry counts only together with the silence of the
-  // last two cycles, so a flag that is still set after a break never counts.
-  logic [1:0][23:0] silence;
+  // Each timer counts down from the timeout while its line is silent, a
+  // cycle late, and its expiry is a cycle later again. The expiry counts only
+  // together with the silence of the last two cycles, so a flag that is
+  // still set after a break never counts.
+  logic [1:0][23:0] silence_left;
 
   always_ff @(posedge core_clock or posedge core_reset)
     if (core_reset) begin
-      silent_wait <= '0;
-      silence     <= '0;
-      quiet       <= '0;
+      silent_wait  <= '0;
+      silence_left <= '0;
+      quiet        <= '0;
     end else
       for (int l = 0; l < 2; l++) begin
         silent_wait[l] <= waiting && line_silent[l];
         if (!silent_wait[l]) begin
-          silence[l] <= '0;
-          quiet[l]   <= 1'b0;
+          silence_left[l] <= config_timeout;
+          quiet[l]        <= 1'b0;
         end else begin
-          if (!quiet[l])
-            silence[l] <= silence[l] + 1'b1;
-          quiet[l] <= silence[l] >= config_timeout;
+          if (silence_left[l] != '0)
+            silence_left[l] <= silence_left[l] - 1'b1;
+          quiet[l] <= silence_left[l] == '0;
         end
       end
 
@@ -414,7 +413,7 @@ module line_arbiter
     if (pending[ACTION_GAP]) begin
       push_beat[71:69] = BEAT_GAP;
       push_beat[31:0]  = expected;
-      push_beat[63:32] = head_previous[pending_line];
+      push_beat[63:32] = head_sequence[pending_line] - 1'b1;
     end
     if (pending[ACTION_RESET]) begin
       push_beat[71:69] = BEAT_RESET;
