@@ -46,50 +46,59 @@ module event_packer (
     logic       valid;
     logic [3:0] index;
     logic       null_flag;
-    logic [3:0] exponent;
+    logic [1:0] shift;      // 0 none, 1 six bits, 2 eight bits
     logic [1:0] width;      // output width code, 1 << width bytes
     logic [4:0] place;
   } slot_t;
 
   typedef struct packed {
     logic         last;
+    logic         data;       // event type 0x01
     logic [127:0] header;
     logic [63:0]  control;
   } beat_t;
 
-  // 5^e, split at bit 18 below so that the low part fits a multiplier port.
-  // Exponents above 9 are taken as 9.
-  function automatic logic [20:0] five_power(input logic [3:0] exponent);
+  // 10^e as a factor times 2^shift, with shifts of 0, 6 and 8 only. The
+  // factor's low 18 bits go to a multiplier port, and its part above them (0,
+  // 1 or 14) is added as shifted copies of the value. Exponents above 9 are
+  // taken as 9.
+  typedef struct packed {
+    logic [1:0]  high;      // 0 none, 1 one, 2 fourteen
+    logic [17:0] low;
+    logic [1:0]  shift;
+  } scale_t;
+
+  function automatic scale_t scale(input logic [3:0] exponent);
     case (exponent)
-      4'd0:    return 21'd1;
-      4'd1:    return 21'd5;
-      4'd2:    return 21'd25;
-      4'd3:    return 21'd125;
-      4'd4:    return 21'd625;
-      4'd5:    return 21'd3125;
-      4'd6:    return 21'd15625;
-      4'd7:    return 21'd78125;
-      4'd8:    return 21'd390625;
-      default: return 21'd1953125;
+      4'd0:    return '{2'd0, 18'd1, 2'd0};
+      4'd1:    return '{2'd0, 18'd10, 2'd0};
+      4'd2:    return '{2'd0, 18'd100, 2'd0};
+      4'd3:    return '{2'd0, 18'd1000, 2'd0};
+      4'd4:    return '{2'd0, 18'd10000, 2'd0};
+      4'd5:    return '{2'd0, 18'd100000, 2'd0};
+      4'd6:    return '{2'd0, 18'd15625, 2'd1};
+      4'd7:    return '{2'd0, 18'd156250, 2'd1};
+      4'd8:    return '{2'd1, 18'd128481, 2'd2};
+      default: return '{2'd2, 18'd236234, 2'd2};
     endcase
   endfunction
 
-  // CRC-16 (polynomial 0x1021, no reflection) over 16 bytes, byte 0 first.
+  // CRC-16 (polynomial 0x1021, no reflection) over 8 bytes, byte 0 first.
   // Each result bit is the parity of a fixed set of state and data bits. The
   // sets come from running the serial CRC on bit masks at elaboration, which
-  // gives balanced XOR trees instead of a 128-step chain.
-  typedef logic [15:0][143:0] crc_masks_t;
+  // gives balanced XOR trees instead of a 64-step chain.
+  typedef logic [15:0][79:0] crc_masks_t;
 
   localparam logic [15:0] CRC_POLYNOMIAL = 16'h1021;
 
   function automatic crc_masks_t crc_masks();
     crc_masks_t   state;
-    logic [143:0] feedback;
+    logic [79:0]  feedback;
     for (int k = 0; k < 16; k++)
-      state[k] = 144'd1 << (128 + k);
-    for (int b = 0; b < 16; b++)
+      state[k] = 80'd1 << (64 + k);
+    for (int b = 0; b < 8; b++)
       for (int i = 7; i >= 0; i--) begin
-        feedback = state[15] ^ (144'd1 << (8 * b + i));
+        feedback = state[15] ^ (80'd1 << (8 * b + i));
         for (int k = 15; k > 0; k--)
           state[k] = state[k-1] ^ (CRC_POLYNOMIAL[k] ? feedback : '0);
         state[0] = feedback;
@@ -99,7 +108,7 @@ module event_packer (
 
   localparam crc_masks_t CRC_MASKS = crc_masks();
 
-  function automatic logic [15:0] crc_step(input logic [15:0] crc, input logic [127:0] data);
+  function automatic logic [15:0] crc_step(input logic [15:0] crc, input logic [63:0] data);
     logic [15:0] next;
     for (int k = 0; k < 16; k++)
       next[k] = ^({crc, data} & CRC_MASKS[k]);
@@ -108,7 +117,7 @@ module event_packer (
 
   // PIPELINE CONTROL
   // All stages move together. They stop only when a finished event finds the
-  // pending register full. The enable is a register, worked out a cycle ahead
+  // pending register full or the CRC busy. The enable is a register, worked out a cycle ahead
   // from the next values of the registers it depends on, because it fans out
   // to some 2,000 flip-flops. out_ready reaches only its input.
   logic advance;
@@ -122,7 +131,7 @@ module event_packer (
   logic        valid_1;
   slot_t       slot_1  [SLOTS];
   logic [63:0] value_1 [SLOTS];
-  logic [20:0] power_1 [SLOTS];
+  scale_t      scale_1 [SLOTS];
 
   for (genvar s = 0; s < SLOTS; s++) begin : front
     // Source block and offset (bits 12:0) and the instrument mark (bit 31)
@@ -185,7 +194,7 @@ module event_packer (
         slot_1[s].valid     <= accept && in_field_valid[s];
         slot_1[s].index     <= in_field_index[4*s +: 4];
         slot_1[s].null_flag <= in_field_absent[s] || matches_null;
-        slot_1[s].exponent  <= spec[23:20] > 4'd9 ? 4'd9 : spec[23:20];
+        slot_1[s].shift     <= scale(spec[23:20]).shift;
         slot_1[s].width     <= spec[17:16];
         slot_1[s].place     <= spec[30:26];
       end
@@ -193,7 +202,7 @@ module event_packer (
     always_ff @(posedge clock)
       if (advance) begin
         value_1[s] <= extended;
-        power_1[s] <= five_power(spec[23:20]);
+        scale_1[s] <= scale(spec[23:20]);
       end
   end
 
@@ -205,12 +214,12 @@ module event_packer (
 
   always_ff @(posedge clock)
     if (advance)
-      beat_1 <= '{last: in_last, header: in_header, control: in_control};
+      beat_1 <= '{last: in_last, data: in_header[7:0] == 8'h01, header: in_header, control: in_control};
 
   // STAGE 2: PARTIAL PRODUCTS
-  // Only the low 64 bits of value x 5^e are kept, so the two upper products
-  // need only their low 28 and 10 bits. The part of 5^e above bit 17 is 0, 1
-  // or 7 and is added as a shifted copy of the value.
+  // Only the low 64 bits of the product are kept, so the two upper partial
+  // products need only their low 28 and 10 bits. The factor's part above bit
+  // 17 enters as the value or as 16 x value - 2 x value.
   beat_t       beat_2;
   logic        valid_2;
   slot_t       slot_2      [SLOTS];
@@ -224,7 +233,7 @@ module event_packer (
     logic [17:0] power_low;
     logic [63:0] value;
 
-    assign power_low = power_1[s][17:0];
+    assign power_low = scale_1[s].low;
     assign value     = value_1[s];
 
     always_ff @(posedge clock or posedge reset)
@@ -239,9 +248,9 @@ module event_packer (
         product_1[s] <= value[35:18] * power_low;
         product_2[s] <= 28'(value[53:36] * power_low);
         product_3[s] <= 10'(value[63:54] * power_low);
-        case (power_1[s][20:18])
-          3'd1:    high_factor[s] <= value[45:0];
-          3'd7:    high_factor[s] <= {value[42:0], 3'b000} - value[45:0];
+        case (scale_1[s].high)
+          2'd1:    high_factor[s] <= value[45:0];
+          2'd2:    high_factor[s] <= {value[41:0], 4'b0000} - {value[44:0], 1'b0};
           default: high_factor[s] <= '0;
         endcase
       end
@@ -302,136 +311,107 @@ module event_packer (
     if (advance)
       beat_3 <= beat_2;
 
-  // STAGE 4: POWER OF TWO, PLACEMENT
+  // STAGE 4: POWER OF TWO, PLACEMENT, ASSEMBLY
   // The value is repeated across eight bytes at its output width, so byte j
   // of the field area takes byte j mod 8 of it. A field is written at its
   // place rounded down to a multiple of its output width, so it always lies
-  // inside the 32-byte area.
-  beat_t       beat_4;
-  logic        valid_4;
-  logic        data_4;
-  logic [63:0] repeated_4 [SLOTS];
-  logic [31:0] enable_4   [SLOTS];
-  logic [11:0] null_4     [SLOTS];
-  logic [1:0]  null_count_4;
+  // inside one 8-byte lane of the 32-byte area.
+  logic [63:0] repeated [SLOTS];
+  logic [31:0] enable   [SLOTS];
+  logic [11:0] null_bit [SLOTS];
 
   for (genvar s = 0; s < SLOTS; s++) begin : placement
     logic [63:0] scaled;
-    logic [63:0] repeated;
-    logic [31:0] enable;
-    logic [11:0] null_bit;
     logic        write;
+    logic [3:0]  lane_hit;
+    logic [7:0]  byte_hit;
 
-    assign write  = slot_3[s].valid && beat_3.header[7:0] == 8'h01;
-    assign scaled = value_3[s] << slot_3[s].exponent;
+    assign write = slot_3[s].valid && beat_3.data;
+
+    always_comb
+      case (slot_3[s].shift)
+        2'd1:    scaled = value_3[s] << 6;
+        2'd2:    scaled = value_3[s] << 8;
+        default: scaled = value_3[s];
+      endcase
 
     for (genvar k = 0; k < 8; k++) begin : replicate
-      assign repeated[8*k +: 8] = scaled[8*(k % (1 << slot_3[s].width)) +: 8];
+      assign repeated[s][8*k +: 8] = scaled[8*(k % (1 << slot_3[s].width)) +: 8];
+      assign byte_hit[k]           = (3'(k) >> slot_3[s].width) == (slot_3[s].place[2:0] >> slot_3[s].width);
+    end
+
+    for (genvar l = 0; l < 4; l++) begin : lanes
+      assign lane_hit[l] = write && slot_3[s].place[4:3] == 2'(l);
     end
 
     for (genvar j = 0; j < 32; j++) begin : bytes
-      assign enable[j] = write && (5'(j) >> slot_3[s].width) == (slot_3[s].place >> slot_3[s].width);
+      assign enable[s][j] = lane_hit[j / 8] && byte_hit[j % 8];
     end
 
-    assign null_bit = write && slot_3[s].null_flag && slot_3[s].index < 4'd12 ? 12'd1 << slot_3[s].index : '0;
+    assign null_bit[s] = write && slot_3[s].null_flag && slot_3[s].index < 4'd12 ? 12'd1 << slot_3[s].index : '0;
+  end
 
+  // Slot 1 wins where two fields of one beat overlap, and a later beat wins
+  // over an earlier one. The area holds an event up to its latest beat. A
+  // finished event is handed over in the cycle that the next beat is written,
+  // and the bytes which that beat leaves alone are cleared then.
+  beat_t        beat_4;
+  logic         valid_4;
+  logic [1:0]   null_count_4;
+  logic [255:0] area;
+  logic [11:0]  nulls;
+  logic [383:0] event_next;
+  logic [127:0] header_next;
+  logic         handover;
+  logic         pending_valid;
+
+  assign handover = valid_4 && beat_4.last && advance;
+
+  for (genvar j = 0; j < 32; j++) begin : assembly
     always_ff @(posedge clock or posedge reset)
-      if (reset) begin
-        enable_4[s] <= '0;
-        null_4[s]   <= '0;
-      end else if (advance) begin
-        enable_4[s] <= valid_3 ? enable : '0;
-        null_4[s]   <= valid_3 ? null_bit : '0;
-      end
-
-    always_ff @(posedge clock)
-      if (advance)
-        repeated_4[s] <= repeated;
+      if (reset)
+        area[8*j +: 8] <= '0;
+      else if (advance && (handover || enable[0][j] || enable[1][j]))
+        area[8*j +: 8] <= enable[1][j] ? repeated[1][8*(j % 8) +: 8]
+                        : enable[0][j] ? repeated[0][8*(j % 8) +: 8] : '0;
   end
 
   always_ff @(posedge clock or posedge reset)
     if (reset) begin
       valid_4      <= 1'b0;
       null_count_4 <= '0;
+      nulls        <= '0;
     end else if (advance) begin
       valid_4      <= valid_3;
-      null_count_4 <= valid_3 ? 2'(slot_3[0].valid && slot_3[0].null_flag && beat_3.header[7:0] == 8'h01)
-                              + 2'(slot_3[1].valid && slot_3[1].null_flag && beat_3.header[7:0] == 8'h01)
+      null_count_4 <= valid_3 ? 2'(slot_3[0].valid && slot_3[0].null_flag && beat_3.data)
+                              + 2'(slot_3[1].valid && slot_3[1].null_flag && beat_3.data)
                               : '0;
+      nulls        <= (handover ? '0 : nulls) | null_bit[0] | null_bit[1];
     end
 
   always_ff @(posedge clock)
-    if (advance) begin
+    if (advance)
       beat_4 <= beat_3;
-      data_4 <= beat_3.header[7:0] == 8'h01;
-    end
 
-  // ASSEMBLY
-  // Slot 1 wins where two fields of one beat overlap, and a later beat wins
-  // over an earlier one. A control event writes no field, so its area is
-  // still zero when its control words are laid over bytes 0 to 7.
-  logic [255:0] area;
-  logic [255:0] area_next;
-  logic [11:0]  nulls;
-  logic [11:0]  nulls_next;
-  logic [383:0] event_next;
-  logic [127:0] header_next;
-  logic         handover;
-  logic         pending_valid;
-
-  always_comb
-    for (int j = 0; j < 32; j++)
-      if (enable_4[1][j])
-        area_next[8*j +: 8] = repeated_4[1][8*(j % 8) +: 8];
-      else if (enable_4[0][j])
-        area_next[8*j +: 8] = repeated_4[0][8*(j % 8) +: 8];
-      else
-        area_next[8*j +: 8] = area[8*j +: 8];
-
-  assign nulls_next  = nulls | null_4[0] | null_4[1];
-  assign header_next = data_4 ? {beat_4.header[127:84], nulls_next, beat_4.header[71:0]} : beat_4.header;
-  assign event_next  = {area_next[255:64], area_next[63:0] | (data_4 ? 64'd0 : beat_4.control), header_next};
-
-  assign handover = valid_4 && beat_4.last && advance;
-
-  always_ff @(posedge clock or posedge reset)
-    if (reset) begin
-      area  <= '0;
-      nulls <= '0;
-    end else if (valid_4 && advance) begin
-      if (beat_4.last) begin
-        area  <= '0;
-        nulls <= '0;
-      end else begin
-        area  <= area_next;
-        nulls <= nulls_next;
-      end
-    end
+  // A control event writes no field, so its area is zero when its control
+  // words are laid over bytes 0 to 7.
+  assign header_next = beat_4.data ? {beat_4.header[127:84], nulls, beat_4.header[71:0]} : beat_4.header;
+  assign event_next  = {area[255:64], area[63:0] | (beat_4.data ? 64'd0 : beat_4.control), header_next};
 
   // PENDING EVENT AND OUTPUT
   // Word 0 of an event is sent straight from the pending register while the
-  // output register copies it, so the output register and the CRC are loaded
-  // under registered enables and out_ready only reaches the word counter. The
-  // CRC takes 16 bytes a cycle, each chunk staged in a register first, and is
-  // ready before word 4, the first word that carries it.
+  // output register copies it, so the output register is loaded under a
+  // registered enable and out_ready only reaches the word counter.
   logic [383:0] pending;
   logic         pending_data;
   logic [383:0] buffered;
   logic         buffered_data;
   logic         busy;
   logic [2:0]   word;
-  logic [15:0]  crc;
-  logic [2:0]   crc_stage;
-  logic [127:0] crc_input;
-  logic         crc_ready;
   logic         push;
   logic         take;
   logic [7:0]   tag;
   logic [63:0]  word_data;
-
-  assign crc_ready = crc_stage == 3'd4;
-  assign push      = busy && out_ready && (word < 3'd4 || crc_ready);
-  assign take      = pending_valid && (!busy || (push && word == 3'd5));
 
   always_ff @(posedge clock or posedge reset)
     if (reset)
@@ -444,51 +424,89 @@ module event_packer (
   always_ff @(posedge clock)
     if (handover) begin
       pending      <= event_next;
-      pending_data <= data_4;
+      pending_data <= beat_4.data;
     end
+
+  // EVENT CRC
+  // The CRC takes 8 bytes a cycle, word 0 from the header in the hand-over
+  // cycle and words 1 to 5 from a register loaded a cycle ahead, so it is
+  // final five cycles after the hand-over, in time for word 4. The next
+  // hand-over waits for it, which keeps hand-overs at least six cycles apart,
+  // the output's own rate. Once the next event has taken the CRC over, the
+  // output reads its own event's CRC from the held copy.
+  logic [15:0] crc;
+  logic [63:0] crc_input;
+  logic [2:0]  crc_word;      // next word of the pending event, 6 when final
+  logic [15:0] crc_held;
+  logic        crc_follows;   // the output's event is the one the CRC is for
+  logic        crc_busy;
+  logic        crc_ready;
+  logic [15:0] crc_out;
+
+  assign crc_busy  = crc_word != 3'd6;
+  assign crc_ready = !crc_follows || !crc_busy;
+  assign crc_out   = crc_follows ? crc : crc_held;
 
   always_ff @(posedge clock or posedge reset)
     if (reset) begin
-      busy      <= 1'b0;
-      word      <= '0;
-      crc_stage <= '0;
-    end else if (take) begin
-      busy      <= 1'b1;
-      word      <= '0;
-      crc_stage <= '0;
+      crc_word    <= 3'd6;
+      crc_follows <= 1'b0;
     end else begin
-      if (push) begin
-        word <= word + 3'd1;
-        if (word == 3'd5)
-          busy <= 1'b0;
-      end
-      if (busy && !crc_ready)
-        crc_stage <= crc_stage + 3'd1;
+      if (handover)
+        crc_word <= 3'd1;
+      else if (crc_busy)
+        crc_word <= crc_word + 3'd1;
+
+      if (handover)
+        crc_follows <= 1'b0;
+      else if (take)
+        crc_follows <= 1'b1;
     end
 
   always_ff @(posedge clock) begin
+    if (handover || crc_busy)
+      crc <= crc_busy ? crc_step(crc, crc_input) : crc_step('1, beat_4.header[63:0]);
+
+    if (handover) begin
+      crc_held  <= crc;
+      crc_input <= event_next[127:64];
+    end else
+      case (crc_word)
+        3'd1:    crc_input <= pending[191:128];
+        3'd2:    crc_input <= pending[255:192];
+        3'd3:    crc_input <= pending[319:256];
+        default: crc_input <= pending[383:320];
+      endcase
+  end
+
+  // OUTPUT WORDS
+  assign push = busy && out_ready && (word < 3'd4 || crc_ready);
+  assign take = pending_valid && (!busy || (push && word == 3'd5));
+
+  always_ff @(posedge clock or posedge reset)
+    if (reset) begin
+      busy <= 1'b0;
+      word <= '0;
+    end else if (take) begin
+      busy <= 1'b1;
+      word <= '0;
+    end else if (push) begin
+      word <= word + 3'd1;
+      if (word == 3'd5)
+        busy <= 1'b0;
+    end
+
+  always_ff @(posedge clock)
     if (busy && word == 3'd0) begin
       buffered      <= pending;
       buffered_data <= pending_data;
     end
 
-    case (crc_stage)
-      3'd0:    crc_input <= pending[127:0];
-      3'd1:    crc_input <= buffered[255:128];
-      default: crc_input <= buffered[383:256];
-    endcase
-
-    if (crc_stage == 3'd0)
-      crc <= '1;
-    else if (!crc_ready)
-      crc <= crc_step(crc, crc_input);
-  end
-
   always_comb begin
     case (word)
       3'd0:    tag = 8'h01;
-      3'd4:    tag = crc[7:0];
-      3'd5:    tag = crc[15:8];
+      3'd4:    tag = crc_out[7:0];
+      3'd5:    tag = crc_out[15:8];
       default: tag = 8'h00;
     endcase
     word_data = word == 3'd0 ? pending[63:0] : buffered[64*word +: 64];
@@ -503,7 +521,7 @@ module event_packer (
       advance <= 1'b1;
     else
       advance <= !((advance ? valid_3 && beat_3.last : valid_4 && beat_4.last)
-                   && (handover || (pending_valid && !(push && word == 3'd0))));
+                   && (handover || (pending_valid && !(push && word == 3'd0)) || crc_word < 3'd5));
 
   // COUNTERS
   localparam int COUNTS = 6;

@@ -104,6 +104,40 @@ def test_reset_in_mid_traffic():
     assert result.passed, str(result)
 
 
+def test_every_scale_exponent():
+    """Exponents 0 to 15 at every output width, where 10 to 15 are taken as 9."""
+    rng = random.Random(19)
+    events = []
+    for exponent in range(16):
+        for _ in range(24):
+            count = rng.randint(1, 12)
+            fields = vectors.random_fields(rng, count)
+            event = Event(**vectors.random_header(rng, DATA))
+            for k, item in enumerate(fields):
+                item.scale = min(exponent, 9)
+                event.fields[k] = (vectors.random_raw(rng, item), False, item.word())
+            pack_data_event(event)
+            for k, item in enumerate(fields):
+                item.scale = exponent
+                event.fields[k] = (event.fields[k][0], False, item.word())
+            events.append((event, [{0: k, 1: k + 1} if k + 1 < count else {0: k} for k in range(0, count, 2)]))
+    result, _, _ = run_case("exponents", events)
+    assert result.passed, str(result)
+
+
+def test_instrument_mark_passes_fields_unchanged():
+    """Every field entry carries the instrument ID mark (bit 31), and the events are those of the unmarked fields."""
+    rng = random.Random(20)
+    events = []
+    for _ in range(200):
+        event, beats = vectors.data_event(rng, absent_rate=0.05)
+        for k, (raw, absent, spec_word) in event.fields.items():
+            event.fields[k] = (raw, absent, spec_word | 1 << 31)
+        events.append((event, beats))
+    result, _, _ = run_case("instrument_mark", events)
+    assert result.passed, str(result)
+
+
 def test_crc_matches_the_standard_check_value():
     assert crc16(b"123456789") == 0x29B1
     event = control_event(2, 1, 2)
