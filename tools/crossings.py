@@ -64,8 +64,9 @@ KNOWN_COMBINATIONAL = {"LUT4", "LUT2", "CCU2C", "PFUMX", "L6MUX21", "TRELLIS_COM
 
 # SANCTIONED CELLS
 SANCTIONED = ["sync_bit", "reset_sync", "async_fifo", "async_frame_fifo",
-              "config_crossing", "pulse_crossing", "count_crossing"]
+              "config_crossing", "pulse_crossing", "count_crossing", "counter_bank"]
 FIFOS = {"async_fifo", "async_frame_fifo"}
+GRAY_CELLS = FIFOS | {"count_crossing", "counter_bank"}
 CLOCK_MODULE = "clocks"
 
 # Bounds in clock periods
@@ -773,6 +774,17 @@ class Crossing:
         return self.source.cell.name if self.source.cell else self.source.outputs[0]
 
 
+def bank_counter(netlist, cell, bank):
+    # A bank's tallies cross side by side, and skew only matters between the
+    # bits of one tally, so each counter's generate block gets a row of its own.
+    for name in (netlist.net_label(cell.bit("Q")), cell.name):
+        rest = name[len(bank) + 1:] if name.startswith(bank + ".") else name
+        match = re.match(r"(counter\[\d+\])\.", rest)
+        if match:
+            return f"{bank}.{match.group(1)}"
+    return bank
+
+
 def classify(design, source, source_bit, sink, port, depth):
     netlist = design.netlist
     cell = sink.cell
@@ -792,7 +804,9 @@ def classify(design, source, source_bit, sink, port, depth):
         return result(outer[1] or "none", outer[0] or cell.scope, "reset", False,
                       "asynchronous reset from another domain without a reset_sync")
     if synchronizer and inner[1] is not None:
-        if inner[1] in FIFOS or inner[1] == "count_crossing":
+        if inner[1] == "counter_bank":
+            return result(inner[1], bank_counter(netlist, cell, inner[0]), "gray", True)
+        if inner[1] in GRAY_CELLS:
             role = "gray"
         elif inner[1] in ("config_crossing", "pulse_crossing"):
             role = "toggle"

@@ -214,7 +214,7 @@ Crossings
      - ``config_crossing``, 32 bits, copied whenever the handshake allows because the count only changes at a swap
    * - flattener counts
      - core to ctrl
-     - ``count_crossing``, one per counter
+     - ``counter_bank`` of seven counters
 
 The ``config_crossing`` carries the count from the core to the control domain, so its ``control_clock`` and ``control_reset`` ports take the core clock and reset and its reader ports the control clock and ``control_reset``.
 
@@ -269,7 +269,7 @@ Offsets are within the decoder window. Counters are 32 bits, count up and wrap. 
      - read
      - kept copies walked (``count_replacement``)
 
-An increment shows in its counter four or five control edges after the pulse.
+The flattener counters share one counter bank of seven. An increment shows in its counter within 11 control edges after the pulse, plus one edge for every cycle in which a read of these counters held the bank's scanner, so within 18 edges with reads at their fastest.
 
 Measured figures
 ~~~~~~~~~~~~~~~~

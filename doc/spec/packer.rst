@@ -29,7 +29,7 @@ Ports
      - control clock, and the reset of the register slave and the counters (the top level connects ``ctrl_config_reset``)
    * - ``reg_request``, ``reg_write``, ``reg_address[15:0]``, ``reg_write_data[31:0]``, ``reg_ack``, ``reg_read_data[31:0]``
      - in, out
-     - register bus slave, ``reg_ack`` one control cycle after ``reg_request``
+     - register bus slave, ``reg_ack`` one control cycle after ``reg_request``, two for a read of 0x010
 
 Pipeline
 ~~~~~~~~
@@ -145,7 +145,7 @@ Offsets are within the packer's window (0x004000 + 0x800 x channel). Counters ar
      - read
      - null fields of data events, absent fields included, counted as their beat enters the assembly
 
-0x010 is the sum of two counters, one per field slot, read in the same cycle.
+0x010 is the sum of two counters, one per field slot. The counter bank gives them in successive control cycles, and the read is acknowledged two cycles after its request. At most one word of the bank changes at each edge, so the two values are a pair that the bank held in the same cycle.
 
 Measured figures
 ~~~~~~~~~~~~~~~~

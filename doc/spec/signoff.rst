@@ -41,7 +41,7 @@ A crossing path starts at a register output, an input port or a PLL lock and end
      - Cells
    * - gray
      - the first synchronizer stage (a register with the ``async_reg`` attribute) of a FIFO pointer or a counter tally
-     - ``async_fifo``, ``async_frame_fifo``, ``count_crossing``
+     - ``async_fifo``, ``async_frame_fifo``, ``counter_bank``, ``count_crossing``
    * - toggle
      - the first synchronizer stage of a request, acknowledge or pulse toggle
      - ``config_crossing``, ``pulse_crossing``
@@ -64,6 +64,8 @@ A crossing path starts at a register output, an input port or a PLL lock and end
 A block RAM whose two ports run on unrelated clocks is a crossing inside the RAM. It is sanctioned inside a FIFO cell and an error anywhere else. Every other crossing path is an error, and so is an asynchronous reset from another domain that does not go through a ``reset_sync``. A path from an input port into logic other than a synchronizer is an error too, but a path into the pad side of an input DDR register is interface timing and is left to the interface budgets.
 
 When the logic in front of a synchronizer combines more than one register of the source domain, the tool warns, because that logic can glitch and the synchronizer may catch the glitch.
+
+The tallies of a ``counter_bank`` cross side by side, and only the bits of one tally need to arrive close together. The tool therefore reports each counter on a row of its own, named after its generate block (``<bank>.counter[i]``), so the skew column of a row is the skew within one tally.
 
 Bounds of the crossing paths
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -306,8 +308,8 @@ The list below is the crossing tool's table for the whole design, condensed so t
      - sanctioned
    * - core
      - ctrl
-     - count_crossing
-     - ``channels[*].arbiter.registers.counter[*].crossing``
+     - counter_bank
+     - ``channels[*].arbiter.registers.counters.counter[*]``
      - gray
      - 132
      - 13.33
@@ -338,8 +340,8 @@ The list below is the crossing tool's table for the whole design, condensed so t
      - sanctioned
    * - core
      - ctrl
-     - count_crossing
-     - ``channels[*].decoder.flattener_counters[*].counter``
+     - counter_bank
+     - ``channels[*].decoder.flattener_counters.counter[*]``
      - gray
      - 84
      - 13.33
@@ -690,8 +692,8 @@ The list below is the crossing tool's table for the whole design, condensed so t
      - sanctioned
    * - rx0, rx1, rx2, rx3
      - ctrl
-     - count_crossing
-     - ``feed[*].receive.counter[*].crossing``
+     - counter_bank
+     - ``feed[*].receive.counters.counter[*]``
      - gray
      - 216
      - 8.00
@@ -738,8 +740,8 @@ The list below is the crossing tool's table for the whole design, condensed so t
      - sanctioned
    * - rx4
      - ctrl
-     - count_crossing
-     - ``management.counter[*].crossing``
+     - counter_bank
+     - ``management.counters.counter[*]``
      - gray
      - 36
      - 8.00
@@ -770,8 +772,8 @@ The list below is the crossing tool's table for the whole design, condensed so t
      - sanctioned
    * - tx
      - ctrl
-     - count_crossing
-     - ``management.counter[*].crossing``
+     - counter_bank
+     - ``management.counters.counter[*]``
      - gray
      - 6
      - 8.00

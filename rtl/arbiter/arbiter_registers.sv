@@ -61,24 +61,29 @@ module arbiter_registers #(
   );
 
   // COUNTERS
-  logic [COUNTERS-1:0][31:0] count;
+  logic [13:0] counter_index;
+  logic        counter_read;
+  logic [31:0] counter_value;
 
-  for (genvar i = 0; i < COUNTERS; i++) begin : counter
-    count_crossing crossing (
-      .source_clock  (core_clock),
-      .source_reset  (core_reset),
-      .increment     (count_event[i]),
-      .control_clock (control_clock),
-      .control_reset (config_reset),
-      .count         (count[i])
-    );
-  end
+  assign counter_index = reg_address[15:2] - REG_COUNTERS[15:2];
+  assign counter_read  = reg_request && !reg_write && reg_address >= REG_COUNTERS
+                         && counter_index < 14'(COUNTERS);
+
+  counter_bank #(
+    .COUNTERS (COUNTERS)
+  ) counters (
+    .source_clock  ({COUNTERS{core_clock}}),
+    .source_reset  ({COUNTERS{core_reset}}),
+    .increment     (count_event),
+    .control_clock,
+    .control_reset (config_reset),
+    .read_enable   (counter_read),
+    .read_index    ($clog2(COUNTERS)'(counter_index)),
+    .read_count    (counter_value)
+  );
 
   // READS
   logic [31:0] read_value;
-  logic [13:0] counter_index;
-
-  assign counter_index = reg_address[15:2] - REG_COUNTERS[15:2];
 
   always_comb begin
     read_value = '0;
@@ -87,7 +92,7 @@ module arbiter_registers #(
     else if (reg_address == REG_TIMEOUT)
       read_value = {8'd0, control_timeout};
     else if (reg_address >= REG_COUNTERS && counter_index < 14'(COUNTERS))
-      read_value = count[counter_index];
+      read_value = counter_value;
   end
 
   always_ff @(posedge control_clock or posedge control_reset)

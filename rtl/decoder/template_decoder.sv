@@ -3,7 +3,7 @@ module template_decoder #(
   parameter int DESCRIPTOR_READ_LATENCY = 2
 ) (
   input  logic        clock,
-  // count_crossing uses the core reset as a synchronous hold on its tally.
+  // The counter bank uses the core reset as a synchronous hold on its tallies.
   /* verilator lint_off SYNCASYNCNET */
   input  logic        reset,
   /* verilator lint_on SYNCASYNCNET */
@@ -629,24 +629,30 @@ module template_decoder #(
   );
 
   // FLATTENER COUNTERS
+  // They sit at 0x020 to 0x038 of the window.
   localparam int FLATTENER_COUNTS = 7;
 
   logic [FLATTENER_COUNTS-1:0] flattener_increment;
-  logic [31:0]                 flattener_count [FLATTENER_COUNTS];
+  logic                        flattener_read;
+  logic [31:0]                 flattener_count;
 
   assign flattener_increment = {count_replacement, count_void, count_control_event, count_data_event,
                                 count_message_error, count_unknown_template, count_message};
+  assign flattener_read      = reg_request && !reg_write && reg_address[15:5] == 11'd1
+                               && reg_address[4:2] != 3'd7;
 
-  for (genvar i = 0; i < FLATTENER_COUNTS; i++) begin : flattener_counters
-    count_crossing counter (
-      .source_clock  (clock),
-      .source_reset  (reset),
-      .increment     (flattener_increment[i]),
-      .control_clock (control_clock),
-      .control_reset (control_reset),
-      .count         (flattener_count[i])
-    );
-  end
+  counter_bank #(
+    .COUNTERS (FLATTENER_COUNTS)
+  ) flattener_counters (
+    .source_clock  ({FLATTENER_COUNTS{clock}}),
+    .source_reset  ({FLATTENER_COUNTS{reset}}),
+    .increment     (flattener_increment),
+    .control_clock,
+    .control_reset,
+    .read_enable   (flattener_read),
+    .read_index    (reg_address[4:2]),
+    .read_count    (flattener_count)
+  );
 
   // DECODER REGISTERS
   logic [31:0] readable [16];
@@ -660,7 +666,7 @@ module template_decoder #(
     readable[4]  = refused_writes;
     readable[5]  = repeated_requests;
     for (int i = 0; i < FLATTENER_COUNTS; i++)
-      readable[8+i] = flattener_count[i];
+      readable[8+i] = flattener_count;
   end
 
   always_ff @(posedge control_clock or posedge control_reset)

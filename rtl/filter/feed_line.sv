@@ -152,18 +152,27 @@ module feed_line #(
   );
 
   // COUNTERS
-  logic [COUNTERS-1:0][31:0] count;
+  // Counters sit at 0x40 to 0x60 of the window.
+  logic [5:0]  counter_index;
+  logic        counter_read;
+  logic [31:0] counter_value;
 
-  for (genvar i = 0; i < COUNTERS; i++) begin : counter
-    count_crossing crossing (
-      .source_clock  (rx_clock),
-      .source_reset  (rx_reset),
-      .increment     (count_event[i]),
-      .control_clock (control_clock),
-      .control_reset (config_reset),
-      .count         (count[i])
-    );
-  end
+  assign counter_index = reg_address[7:2] - 6'h10;
+  assign counter_read  = reg_request && !reg_write && reg_address[15:8] == 8'd0
+                         && counter_index < 6'(COUNTERS);
+
+  counter_bank #(
+    .COUNTERS (COUNTERS)
+  ) counters (
+    .source_clock  ({COUNTERS{rx_clock}}),
+    .source_reset  ({COUNTERS{rx_reset}}),
+    .increment     (count_event),
+    .control_clock,
+    .control_reset (config_reset),
+    .read_enable   (counter_read),
+    .read_index    ($clog2(COUNTERS)'(counter_index)),
+    .read_count    (counter_value)
+  );
 
   logic loaded_seen;
 
@@ -212,9 +221,8 @@ module feed_line #(
         read_value = {28'd0, entry_enable};
       if (offset == 8'h24)
         read_value = {31'd0, loaded_seen};
-      for (int counter_index = 0; counter_index < COUNTERS; counter_index++)
-        if (offset == 8'(8'h40 + 4 * counter_index))
-          read_value = count[counter_index];
+      if (counter_index < 6'(COUNTERS))
+        read_value = counter_value;
     end
   end
 

@@ -228,53 +228,50 @@ module mgmt_port #(
   );
 
   // COUNTERS
-  logic [COUNTERS-1:0][31:0] count;
+  // Frames sent is the last counter and the only one on the transmit clock.
+  logic [2:0]  counter_index;
+  logic        counter_hit;
+  logic        counter_read;
+  logic [31:0] counter_value;
 
-  for (genvar i = 0; i < COUNTERS - 1; i++) begin : counter
-    count_crossing crossing (
-      .source_clock  (rx_clock),
-      .source_reset  (rx_reset),
-      .increment     (count_event[i]),
-      .control_clock (control_clock),
-      .control_reset (config_reset),
-      .count         (count[i])
-    );
+  always_comb begin
+    counter_hit   = reg_address[15:8] == 8'd0;
+    counter_index = '0;
+    case (reg_address[7:0])
+      8'h40: counter_index = 3'd0;
+      8'h44: counter_index = 3'd1;
+      8'h48: counter_index = 3'd2;
+      8'h4C: counter_index = 3'd3;
+      8'h50: counter_index = 3'd4;
+      8'h60: counter_index = 3'd5;
+      8'h68: counter_index = 3'd6;
+      default: counter_hit = 1'b0;
+    endcase
   end
 
-  count_crossing sent_counter (
-    .source_clock  (tx_clock),
-    .source_reset  (tx_reset),
-    .increment     (count_event[COUNTERS-1]),
-    .control_clock (control_clock),
+  assign counter_read = reg_request && !reg_write && counter_hit;
+
+  counter_bank #(
+    .COUNTERS (COUNTERS)
+  ) counters (
+    .source_clock  ({tx_clock, {(COUNTERS - 1){rx_clock}}}),
+    .source_reset  ({tx_reset, {(COUNTERS - 1){rx_reset}}}),
+    .increment     (count_event),
+    .control_clock,
     .control_reset (config_reset),
-    .count         (count[COUNTERS-1])
+    .read_enable   (counter_read),
+    .read_index    (counter_index),
+    .read_count    (counter_value)
   );
 
   // REGISTER READS
-  logic [31:0] read_value;
-
-  always_comb begin
-    read_value = '0;
-    if (reg_address[15:8] == 8'd0)
-      case (reg_address[7:0])
-        8'h40: read_value = count[0];
-        8'h44: read_value = count[1];
-        8'h48: read_value = count[2];
-        8'h4C: read_value = count[3];
-        8'h50: read_value = count[4];
-        8'h60: read_value = count[5];
-        8'h68: read_value = count[6];
-        default: ;
-      endcase
-  end
-
   always_ff @(posedge control_clock or posedge control_reset)
     if (control_reset) begin
       reg_ack       <= 1'b0;
       reg_read_data <= '0;
     end else begin
       reg_ack       <= reg_request;
-      reg_read_data <= reg_request && !reg_write ? read_value : '0;
+      reg_read_data <= counter_read ? counter_value : '0;
     end
 
 endmodule

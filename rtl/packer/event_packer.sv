@@ -1,7 +1,7 @@
 // Field normalizer and event packer of one channel.
 module event_packer (
   input  logic         clock,
-  // count_crossing uses the core reset as a synchronous hold on its tally.
+  // The counter bank uses the core reset as a synchronous hold on its tallies.
   /* verilator lint_off SYNCASYNCNET */
   input  logic         reset,
   /* verilator lint_on SYNCASYNCNET */
@@ -527,7 +527,6 @@ module event_packer (
   localparam int COUNTS = 6;
 
   logic [COUNTS-1:0] increment;
-  logic [31:0]       count [COUNTS];
   logic              sent;
 
   assign sent      = push && word == 3'd5;
@@ -538,37 +537,50 @@ module event_packer (
                       sent && buffered_data,
                       sent};
 
-  for (genvar i = 0; i < COUNTS; i++) begin : counters
-    count_crossing counter (
-      .source_clock  (clock),
-      .source_reset  (reset),
-      .increment     (increment[i]),
-      .control_clock (control_clock),
-      .control_reset (control_reset),
-      .count         (count[i])
-    );
-  end
-
   // PACKER REGISTERS
-  logic [31:0] readable [8];
+  // 0x010 adds two counters, which the single read port gives in successive
+  // cycles, so its read is acknowledged a cycle later than the others.
+  logic        count_read;
+  logic        pair_read;
+  logic        pair_second;
+  logic [2:0]  count_index;
+  logic [31:0] count_value;
+  logic [31:0] pair_first;
 
-  always_comb begin
-    for (int i = 0; i < 8; i++)
-      readable[i] = '0;
-    for (int i = 0; i < 4; i++)
-      readable[i] = count[i];
-    readable[4] = count[4] + count[5];
-  end
+  assign count_read  = reg_request && !reg_write && reg_address[15:4] == '0;
+  assign pair_read   = reg_request && !reg_write && reg_address == 16'h010;
+  assign count_index = pair_second ? 3'd5 : pair_read ? 3'd4 : {1'b0, reg_address[3:2]};
+
+  counter_bank #(
+    .COUNTERS    (COUNTS),
+    .READ_CYCLES (2)
+  ) counters (
+    .source_clock  ({COUNTS{clock}}),
+    .source_reset  ({COUNTS{reset}}),
+    .increment,
+    .control_clock,
+    .control_reset,
+    .read_enable   (count_read || pair_read || pair_second),
+    .read_index    (count_index),
+    .read_count    (count_value)
+  );
 
   always_ff @(posedge control_clock or posedge control_reset)
     if (control_reset) begin
       reg_ack       <= 1'b0;
       reg_read_data <= '0;
+      pair_second   <= 1'b0;
+      pair_first    <= '0;
     end else begin
-      reg_ack       <= reg_request;
+      pair_second   <= pair_read;
+      reg_ack       <= reg_request && !pair_read || pair_second;
       reg_read_data <= '0;
-      if (reg_request && !reg_write && reg_address[15:5] == '0)
-        reg_read_data <= readable[reg_address[4:2]];
+      if (count_read)
+        reg_read_data <= count_value;
+      if (pair_read)
+        pair_first <= count_value;
+      if (pair_second)
+        reg_read_data <= pair_first + count_value;
     end
 
 endmodule

@@ -216,12 +216,31 @@ module crossing_case (
   // DOMAIN C
   logic [7:0] total_c;
 
+  // A AND B TO C, COUNTER BANK
+  logic        bank_read;
+  logic [31:0] bank_count;
+
+  counter_bank #(.COUNTERS(3)) event_bank (
+    .source_clock  ({clock_b, clock_a, clock_a}),
+    .source_reset  ({reset_b, reset_a, reset_a}),
+    .increment     ({pulse_b, count_a[4], rising[0]}),
+    .control_clock (clock_c),
+    .control_reset (reset_c),
+    .read_enable   (bank_read),
+    .read_index    (total_c[1:0]),
+    .read_count    (bank_count)
+  );
+
   always_ff @(posedge clock_c or posedge reset_c)
-    if (reset_c)
+    if (reset_c) begin
       total_c <= '0;
-    else if (fifo_c_valid)
-      total_c <= total_c ^ fifo_c_data[7:0] ^ fifo_c_data[35:28] ^ pulse_count[7:0] ^ {alarm_c, 7'd0}
-                 ^ (frame_valid ? frame_data : 8'd0);
+      bank_read <= 1'b0;
+    end else begin
+      bank_read <= !bank_read && total_c[7];
+      if (fifo_c_valid)
+        total_c <= total_c ^ fifo_c_data[7:0] ^ fifo_c_data[35:28] ^ pulse_count[7:0] ^ {alarm_c, 7'd0}
+                   ^ (frame_valid ? frame_data : 8'd0) ^ (bank_read ? bank_count[7:0] : 8'd0);
+    end
 
   // OUTPUTS
   // Bit 0 leaves through an output DDR cell in domain b.

@@ -8,7 +8,7 @@ import pytest
 
 ROOT = Path(__file__).resolve().parents[3]
 CASE = ROOT / "tests/cases/signoff"
-CELLS = ["async_fifo", "async_frame_fifo", "config_crossing", "count_crossing", "pulse_crossing",
+CELLS = ["async_fifo", "async_frame_fifo", "config_crossing", "count_crossing", "counter_bank", "pulse_crossing",
          "reset_sync", "sync_bit"]
 
 
@@ -94,6 +94,9 @@ def test_every_cell_of_the_clean_design_is_found_and_sanctioned(clean):
         ("config_crossing", "setting_crossing", "held data"),
         ("pulse_crossing", "alarm_crossing", "toggle"),
         ("count_crossing", "pulse_counter", "gray"),
+        ("counter_bank", "event_bank.counter[0]", "gray"),
+        ("counter_bank", "event_bank.counter[1]", "gray"),
+        ("counter_bank", "event_bank.counter[2]", "gray"),
     }
     assert expected <= found, expected - found
     assert all(path["sanctioned"] for path in paths)
@@ -185,6 +188,38 @@ def test_slow_gray_pointer_bit_fails_its_bound(clean):
     result = crossings(clean / "flat.json", "--sdf", str(sdf), "--routed", str(clean / "routed.json"))
     assert result.returncode == 1, result.stdout
     assert re.search(rf"-> {re.escape(sink)}\.DI: 1\d\.\d\d ns, bound 10\.00 ns \(gray\)", result.stdout), result.stdout
+
+
+def test_bank_rows_are_kept_per_counter(clean):
+    # Six gray bits per counter, two counters from clock_a and one from clock_b,
+    # each counter on a row of its own with the skew between its bits.
+    result = crossings(clean / "flat.json", "--sdf", str(clean / "routed.sdf"), "--routed", str(clean / "routed.json"),
+                       "--json", str(clean / "bank_paths.json"))
+    assert result.returncode == 0, result.stdout
+    paths = [path for path in json.loads((clean / "bank_paths.json").read_text()) if path["kind"] == "counter_bank"]
+    per_counter = {}
+    for path in paths:
+        per_counter.setdefault((path["instance"], path["source_domain"]), []).append(path)
+    assert sorted(per_counter) == [("event_bank.counter[0]", "clock_a"), ("event_bank.counter[1]", "clock_a"),
+                                   ("event_bank.counter[2]", "clock_b")]
+    assert all(len(group) == 6 and all(path["role"] == "gray" for path in group) for group in per_counter.values())
+    table = rows(result.stdout)
+    for counter in range(3):
+        line = next(line for key, line in table.items() if key[3] == f"event_bank.counter[{counter}]")
+        assert re.search(r"\s6\s+\d+\.\d\d\s+\d+\.\d\d\s+10\.00\s+ok$", line), line
+
+
+def test_slow_bank_tally_bit_fails_on_its_counter_row(clean):
+    # One bit of counter 1 made 10.5 ns, over the 10 ns bound. Only that
+    # counter's row may show it.
+    sink = crossing_sinks(clean, "event_bank.counter[1]", "gray")[0]
+    sdf = slow_route(clean, "slow_bank.sdf", re.sub(r"([\[\]])", r"\\\1", sink), 10500)   # SDF escapes brackets
+    result = crossings(clean / "flat.json", "--sdf", str(sdf), "--routed", str(clean / "routed.json"))
+    assert result.returncode == 1, result.stdout
+    assert re.search(rf"-> {re.escape(sink)}\.DI: 1\d\.\d\d ns, bound 10\.00 ns \(gray\)", result.stdout), result.stdout
+    table = rows(result.stdout)
+    over = sorted(key[3] for key, line in table.items() if line.rstrip().endswith("OVER BOUND"))
+    assert over == ["event_bank.counter[1]"], over
 
 
 def test_crossing_without_a_routed_delay_fails(clean):
