@@ -42,28 +42,28 @@ A beat carries up to two fields, and the packer converts them side by side in tw
    * - Stage
      - Work
    * - 1
-     - value order, null test, sign or zero extension to 64 bits, 5^e from a table
+     - value order, null test, sign or zero extension to 64 bits, the factor and shift of 10^e from a table
    * - 2
-     - four partial products per slot on MULT18X18D, and the part of 5^e above bit 17 as a shifted copy of the value
+     - four partial products per slot on MULT18X18D, and the factor's part above bit 17 as shifted copies of the value
    * - 3
      - the three terms summed through a carry-save layer and one carry chain, a null field set to zero
    * - 4
-     - shift left by e, the value repeated across eight bytes at its output width, byte enables for the field area, null flag bits
-   * - assembly
-     - fields merged into the assembly register, and on the last beat the finished event handed to the pending register
+     - shift left by 0, 6 or 8 bits, the value repeated across eight bytes at its output width, byte enables, and the fields and null flags written into the assembly register
+   * - hand-over
+     - the finished event moved to the pending register, with the null flags in word 2
    * - output
      - six burst buffer words, one a cycle, and the CRC beside them
 
-A beat that is not the last of its event only merges its fields into the assembly register. The last beat merges its fields with those of the earlier beats, the null flags are put into word 2, and the finished event goes into the pending register. The output sends word 0 straight from the pending register while the output register copies the event, and words 1 to 5 from the output register. The pending register is free again once word 0 has been taken.
+Every beat writes its fields into the assembly register in stage 4 under byte enables, so the register holds the event up to its latest beat. A finished event is handed to the pending register in the next cycle in which the stages advance, and in that cycle the next beat is written and every byte that it does not write is cleared. The output sends word 0 straight from the pending register while the output register copies the event, and words 1 to 5 from the output register. The pending register is free again once word 0 has been taken.
 
-The CRC takes 16 bytes a cycle from a register that is loaded with the next chunk in the cycle before, chunk 0 from the pending register and chunks 1 and 2 from the output register. It is ready four cycles after the event enters the output, in time for word 4, the first word that carries it.
+The CRC takes 8 bytes a cycle. Word 0 comes from the header in the hand-over cycle, and words 1 to 5 from a register that is loaded in the cycle before, word 1 from the event being handed over and words 2 to 5 from the pending register. The CRC is final five cycles after the hand-over, in time for word 4, the first word that carries it. A hand-over waits until the CRC of the event before is final. If the output is still sending that event when the next one is handed over, it takes the CRC from a held copy.
 
 With the burst buffer ready, the burst buffer takes the first word of an event 6 core cycles after the event's last beat is accepted, and the last word 11 cycles after (147 ns). We measured this in a short simulation outside the unit tests. The latency budget gives the packer 0.15 us.
 
 Rate
 ~~~~
 
-The output takes six cycles for an event, and it starts the next event in the cycle after the last word of the previous one if the next event is waiting in the pending register. The last beat of an event can hand it over as soon as the pending register is free, which is in the cycle after word 0 of the previous event has been taken. With the burst buffer ready the output therefore starts an event every six cycles for as long as events arrive at that rate.
+The output takes six cycles for an event, and it starts the next event in the cycle after the last word of the previous one if the next event is waiting in the pending register. A finished event can be handed over once the pending register is free, which is in the cycle after word 0 of the previous event has been taken, and the previous event's CRC is final, which is six cycles after that event's hand-over. With the burst buffer ready the output therefore starts an event every six cycles for as long as events arrive at that rate.
 
 - The packer takes an event every 6 cycles whatever its number of beats (1 to 6). At 75 MHz this is the 12.5 M events/s that the Event rate budget asks of the packer. Every field may be scaled at no cost in rate.
 - An event of twelve fields is six beats, so the input side needs six cycles for the largest event and never sets the rate.
@@ -87,7 +87,37 @@ An event whose type is not 0x01 is a control event. It keeps the whole header of
 Multipliers
 ~~~~~~~~~~~
 
-10^e is taken as 5^e x 2^e, and the factor 2^e is a shift in stage 4. The largest factor left, 5^9 = 1,953,125, has 21 bits. Its low 18 bits go to one port of four MULT18X18D per slot, unsigned, and the value is cut into chunks of 18, 18, 18 and 10 bits for the other port. The bits of 5^e above bit 17 are 0 for e up to 7, 1 for e = 8 and 7 for e = 9, so their term is the value or 8 x value - value, formed in logic and added at bit 18. Only the low 64 bits are kept, so the products of chunks 2 and 3 keep 28 and 10 bits.
+10^e is taken as a factor times 2^s, and the factor 2^s is a shift in stage 4.
+
+.. list-table::
+   :header-rows: 1
+
+   * - e
+     - factor
+     - s
+     - factor above bit 17
+   * - 0 to 5
+     - 10^e
+     - 0
+     - 0
+   * - 6
+     - 15,625
+     - 6
+     - 0
+   * - 7
+     - 156,250
+     - 6
+     - 0
+   * - 8
+     - 390,625
+     - 8
+     - 1
+   * - 9
+     - 3,906,250
+     - 8
+     - 14
+
+The low 18 bits of the factor go to one port of four MULT18X18D per slot, unsigned, and the value is cut into chunks of 18, 18, 18 and 10 bits for the other port. The factor's part above bit 17 gives the term 0, the value, or 16 x value - 2 x value, which is formed in logic and added at bit 18. Only the low 64 bits are kept, so the products of chunks 2 and 3 keep 28 and 10 bits. With three shift amounts the shift is a three-way choice for each bit, where a shift by e would be a ten-way one.
 
 Two slots convert the two fields of a beat in one cycle, so the packer has 8 multipliers, as the requirements estimated.
 
@@ -95,10 +125,10 @@ Back-pressure
 ~~~~~~~~~~~~~
 
 - While ``out_ready`` is low the offered word is held.
-- The pipeline stalls only when the last beat of an event reaches the assembly while the pending register is full. ``in_ready`` is then low. Beats that are not the last of their event keep moving into the assembly register until then.
-- The stage enable drives about 2,000 flip-flops, so it is a register of its own, loaded a cycle ahead from the next values of the stage 4 valid and last bits and of the pending register.
+- The pipeline stalls only when a finished event in the assembly register cannot be handed over, because the pending register is full or the previous event's CRC is not yet final. ``in_ready`` is then low. Beats keep moving into the assembly register until a finished event waits there.
+- The stage enable drives about 1,500 flip-flops, so it is a register of its own, loaded a cycle ahead from the next values of the stage 4 valid and last bits, of the pending register and of the CRC's word count.
 - ``in_ready`` depends on registers and ``reset`` only, never on ``in_valid`` or ``out_ready``.
-- With the burst buffer full, the packer holds one event in the output, one in the pending register, one in the assembly and the beats in stages 1 to 4.
+- With the burst buffer full, the packer holds one event in the output, one in the pending register, one in the assembly register and the beats in stages 1 to 3.
 
 Resets
 ~~~~~~
@@ -113,10 +143,10 @@ Second release
 
 The subscription filter of the second release keys on the field whose field entry has bit 31 set. The packer already receives that bit with every field and does not use it. The filter may grow the packer by a tenth in LUTs, RAMs and multipliers, measured per unit in synthesis against the figures of the packer's out-of-context run record.
 
-- LUTs. A tenth is about 450 LUTs, for the lookup address, the decision and its hold over the beats of an event.
+- LUTs. A tenth is about 350 LUTs, for the lookup address, the decision and its hold over the beats of an event.
 - Multipliers. A lookup needs none.
-- Block RAM. The packer as built has none, because its staging is in flip-flops and its powers of ten are a small table in LUTs. The 16 Kb table is left free as one DP16KD of the device's spare blocks, with one port on the control clock for table writes and one on the core clock for lookups. One block is not a tenth of none, so the RAM limit can be met only if it is counted against the plan's six blocks. How the limit is counted must be settled before the second release.
-- Pipeline. The instrument field's value is known at stage 4. A block RAM read started there returns before the event is handed over if the field is not in the last beat, and a field in the last beat delays the hand-over by one cycle. The decision can be held with the null flags and the event dropped instead of entering the pending register, so the filter needs no new stage.
+- Block RAM. The packer as built has none, because its staging is in flip-flops and its powers of ten are a small table in LUTs. A table of one bit for each of 16,384 instruments is one DP16KD in its 16K x 1 form, with one port on the control clock for table writes and one on the core clock for lookups. It must come from the device's spare blocks, and one block is neither a tenth of none nor within a tenth of the plan's six blocks (0.6). The RAM limit is therefore not met as the design stands, and the review table keeps the arithmetic.
+- Pipeline. The instrument field's value is known in stage 4. A table read started there with the block's output register returns two cycles later, before the hand-over if the field is not in the last beat, and a field in the last beat delays the hand-over by one cycle. The decision can be held with the null flags and the event dropped instead of entering the pending register, so the filter needs no new stage.
 
 Registers
 ~~~~~~~~~
