@@ -132,3 +132,35 @@ FAIL: 3111 crossing paths, 64 errors
 The configuration written by this run packs into a bitstream with `ecppack --compress` (run 2's seed 1 also packed, in 5.6 s). Neither is a release, because neither meets timing.
 
 What follows: local reset copies in the link domain, the burst buffer on the shared `async_fifo`, a placement region per flattener inside its channel, and a smaller design (a counter RAM per unit in place of 97 separate counter adders).
+
+## Run 5: commit ab45ada, the retimed management port
+
+This run placed and routed the netlist of commit `ab45ada` on seeds 1 and 3, to see the management port retiming of commit `549a2b8` in the whole design before the changes that follow run 4. The floorplan and flow are those of run 4. The netlist fills slightly more than run 4's.
+
+```
+TRELLIS_COMB     68933 /   83640   82.4%
+TRELLIS_FF       42080 /   83640   50.3%
+DP16KD             108 /     208   51.9%
+```
+
+| Clock | Target (MHz) | Run 4, seed 1 | Run 4, seed 2 | Run 5, seed 1 | Run 5, seed 3 (placer estimate) |
+|---|---|---|---|---|---|
+| core | 75 | 60.6 | 60.8 | 65.6 | 60.5 |
+| ctrl | 50 | 58.9 | 58.5 | 60.6 | 65.1 |
+| tx | 125 | 98.4 | 105.7 | 147.9 | 142.2 |
+| rx0 to rx3 | 125 | 139.6 to 162.5 | 131.0 to 154.7 | 121.9 to 145.1 | 128.7 to 181.2 |
+| rx4 | 125 | 113.3 | 110.3 | 161.6 | 125.9 |
+| link0, link1 | 120 | 111.0, 106.8 | 104.6, 94.8 | 110.4, 102.6 | 77.7, 90.0 |
+
+The retimed management port meets tx and rx4 on seed 1 with room to spare, so its block RAM outputs no longer limit those clocks. Seed 1 routed in 9.7 minutes of router time. Seed 3 did not route. Router2 brought the overused wires down to 3 by iteration 161, held there for about a hundred iterations, and then diverged (2,775 overused wires at iteration 361). We stopped it at iteration 371. Run 3 failed the same way with narrower regions, and run 4's seed 1 spent its last 20 iterations on one wire, so at 82% of the logic cells the routing succeeds or fails by seed.
+
+```
+Info:     iter=161 wires=1227829 overused=3 overuse=3 archfail=NA
+Info:     iter=281 wires=1229514 overused=78 overuse=78 archfail=NA
+Info:     iter=361 wires=1246090 overused=2775 overuse=2806 archfail=NA
+```
+
+On seed 1 the core clock is again limited inside the walker, 15.24 ns with 13.06 ns of routing between cells placed from (6, 27) to (27, 51). The links are limited by the link reset synchronizer reaching the burst buffer and the framer (9.75 ns, 8.46 ns of routing, one net of 3.96 ns), which the egress changes after this commit fix. Line 2's receive clock misses by one net of 5.75 ns inside the UDP filter's port compare, a placement of congestion rather than logic depth.
+
+What follows is unchanged from run 4, and the seed 3 failure adds weight to the area work: a smaller design before another full run.
+
