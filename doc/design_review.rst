@@ -50,8 +50,8 @@ The plan was reviewed before design work by readers who had only the requirement
    * - R8
      - A tenth of a packer (260 LUTs, 0.6 block RAM) cannot hold a subscription table for thousands of instruments.
      - major
-     - The packer's RAMs keep 16 Kb free and the descriptor marks the instrument field from the first release.
-     - per-unit synthesis figures in runs/units/packer.md
+     - Done in part. The field entry marks the instrument ID field (bit 31) from the first release, and the packer takes the mark with every field and leaves the field unchanged. We kept this half because the descriptor format had the bit to spare. The RAM half is open. The packer was built without block RAM (staging in flip-flops, powers of ten in a small table), and a block kept in it now would hold nothing. A table of one bit for each of 16,384 instruments is one DP16KD in its 16K x 1 form per packer, two in all, taken from the 100 blocks that the design leaves free (108 of 208 used in run 4), so the design would use 110. One block is more than a tenth of the plan's six blocks (0.6) and of the packer's none, so the second release's RAM limit is not met.
+     - flattener unit cases, which compare every field entry at the packer port with the mark set on a leaf field, packer case ``test_instrument_mark_passes_fields_unchanged``, per-unit synthesis figures in runs/units/packer.md
    * - R9
      - Line counters kept in the receive domain clear when a stopped clock holds that domain in reset.
      - minor

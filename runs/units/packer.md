@@ -3,43 +3,75 @@
 We timed `event_packer` alone, with the core clock constrained to 100 MHz and the control clock to 67 MHz, a third above their 75 and 50 MHz.
 
 ```
-yosys -p "read_slang rtl/common/count_crossing.sv rtl/packer/event_packer.sv --top event_packer; \
+yosys -p "read_slang rtl/common/counter_bank.sv rtl/packer/event_packer.sv --top event_packer; \
   synth_ecp5 -top event_packer -abc9 -json event_packer.json; stat"
 nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --json event_packer.json \
   --pre-pack clocks.py --placer static --router router2 --seed 1 --report report.json
 ```
 
-clocks.py holds `ctx.addClock("clock", 100)` and `ctx.addClock("control_clock", 67)`.
+clocks.py holds `ctx.addClock("clock", 100)` and `ctx.addClock("control_clock", 67)`. Up to commit 8d931f2 the counters were count_crossing instances, and the first line read rtl/common/count_crossing.sv in place of counter_bank.sv.
 
 ## Result
 
-| Seed | clock (target 100) | control_clock (target 67) |
-|---|---|---|
-| 1 | 112.4 MHz | 184.3 MHz |
-| 2 | 108.7 MHz | 186.3 MHz |
-| 3 | 121.7 MHz | 167.9 MHz |
+The packer was rebuilt for area in 8d931f2, and 16428e8 replaced its counters by a counter bank. Every row below is the flow above with the static placer.
 
-With nextpnr's default placer and router and `--freq 100` on both clocks, seed 1 gave 125.3 MHz and 192.0 MHz.
+| Commit | Counters | Seed | clock (target 100) | control_clock (target 67) |
+|---|---|---|---|---|
+| c253dfd | count_crossing | 1 | 112.4 MHz | 184.3 MHz |
+| c253dfd | count_crossing | 2 | 108.7 MHz | 186.3 MHz |
+| 8d931f2 | count_crossing | 1 | 118.2 MHz | 179.7 MHz |
+| 8d931f2 | count_crossing | 2 | 122.0 MHz | 184.4 MHz |
+| 16428e8 | counter_bank | 1 | 128.3 MHz | 113.5 MHz |
+| 16428e8 | counter_bank | 2 | 117.5 MHz | 120.0 MHz |
+
+The first runs of c253dfd also gave 121.7 MHz and 167.9 MHz on seed 3. With nextpnr's default placer and router and `--freq 100` on both clocks, seed 1 of c253dfd gave 125.3 MHz and 192.0 MHz.
+
+| Resource | c253dfd | 8d931f2 | 16428e8 |
+|---|---|---|---|
+| LUT4 | 3,969 | 3,088 | 3,034 |
+| CCU2C (two LUTs each) | 246 | 228 | 133 |
+| LUTs in all | 4,461 | 3,544 | 3,300 |
+| TRELLIS_FF | 3,256 | 2,964 | 2,821 |
+| TRELLIS_DPR16X4 | 0 | 0 | 8 |
+| MULT18X18D | 8 | 8 | 8 |
+| DP16KD | 0 | 0 | 0 |
+
+The requirements estimate 2,600 LUTs, 6 RAMs and 8 multipliers per packer. No block RAM is used (see the packer section's Second release).
+
+On both seeds of 8d931f2 and on seed 2 of 16428e8 the limiting path is the stage 2 multiplier, from the value or factor register through a MULT18X18D to a product register. On seed 1 of 16428e8 it runs from the stage 3 slot registers through a byte enable to the clock enable of the assembly register.
 
 ```
-Info:   clk-to-q  0.46  0.46 Source take_LUT4_Z_C_LUT4_B_Z_TRELLIS_FF_CE_Q_TRELLIS_FF_Q_1.Q
-Info:      logic  0.21  4.16 Source crc_ready_LUT4_Z.F
-Info:      logic  0.21  5.35 Source out_ready_LUT4_B_1.F
-Info:    routing  1.76  7.12 Net out_ready_LUT4_B_1_Z[2] (46,44) -> (65,42)
-Info:      setup  0.00  9.20 Source counters[2].counter.source_tally_TRELLIS_FF_Q_4.CE
+Info:   clk-to-q  0.46  0.46 Source scale_1[0]_TRELLIS_FF_Q_15.Q
+Info:      setup  0.00  8.51 Source product_1[0]_TRELLIS_FF_Q_29.M
+Info: 3.96 ns logic, 4.55 ns routing
 ```
 
-On seed 2 the limiting path runs from the CRC stage counter through `out_valid` and the word handshake to the enable of a counter tally. On seed 1 it is the carry-save sum of stage 3.
+On c253dfd the limit was the CRC stage counter through `out_valid` and the word handshake to the enable of a counter tally (seed 2), and the carry-save sum of stage 3 (seed 1).
 
-| Resource | event_packer |
-|---|---|
-| LUT4 | 3,969 |
-| CCU2C (two LUTs each) | 246 |
-| TRELLIS_FF | 3,256 |
-| MULT18X18D | 8 |
-| DP16KD | 0 |
+## Area
 
-The requirements estimate 2,600 LUTs, 6 RAMs and 8 multipliers per packer. The packer needs about 4,460 LUTs. The largest parts are the two value-order and extension networks, the 128-bit CRC step, the placement of two fields into the 32-byte area, and the two shifts by e. No block RAM is used (see the packer section's Second release).
+In the whole design's synthesis of run 4 the packer took 4,476 LUTs per instance against the plan's 2,600, while the design filled 81% of the logic cells. We looked for the LUTs by taking one part out at a time in copies of c253dfd, and by following every LUT of the netlist forward to the registers it feeds. The copies gave about 610 LUT4 for the 16-byte CRC step with its chunk multiplexer, 500 for the two shifts by e, 500 for merging the two slots' bytes into the assembly register (a choice between slot 1, slot 0 and the old byte, then the clear on the last beat, about two LUTs per bit), 250 for the byte order of big-endian sources and 120 for repeating the value across a lane. The byte placement itself was already a repeat and a mask, not a multiplexer over every source byte. ABC maps for delay, so removing a part can move the rest by a few hundred LUT4 (one copy without the null test came out 500 LUT4 larger than with it), and these figures are rough.
+
+8d931f2 changed four things, with the function, the 6-cycle rate and the 11-cycle latency kept.
+
+- Every beat writes its fields straight into the assembly register in stage 4, under byte enables. Each bit takes slot 1's byte, slot 0's byte or zero, one LUT4, and the hold is the flip-flop's enable. The finished event moves to the pending register in the next advancing cycle as a plain copy, while the next beat is written and the bytes it leaves alone are cleared. The stage 4 registers of repeated values, enables and null bits (216 flip-flops) went, so the hand-over comes as many cycles after the beat is accepted as before.
+- 10^e is a factor times 2^0, 2^6 or 2^8 instead of 5^e times 2^e. The factor's part above bit 17 is 0, 1 or 14, so its term stays one subtraction, and the shift is a choice of three per bit instead of ten.
+- The CRC takes 8 bytes a cycle from the hand-over, word 0 from the header and words 1 to 5 through a staging register from the pending register. It is final five cycles after the hand-over, in time for word 4. Hand-overs wait for it, which keeps them six cycles apart like the output. An output that is still sending its event when the next hand-over comes reads a held copy of the CRC.
+- Byte enables come from a lane decode and a byte decode, and the event type is decoded once at the input and carried with the beat.
+
+| Copy | LUT4 | CCU2C | TRELLIS_FF |
+|---|---|---|---|
+| c253dfd | 3,969 | 246 | 3,256 |
+| fields written a beat at a time, 10^e with shifts of 0, 6 and 8 | 3,325 | 246 | 3,038 |
+| 8-byte CRC read straight from the pending register | 3,368 | 228 | 2,897 |
+| the same with its input word staged a cycle ahead | 3,211 | 228 | 2,961 |
+| staging multiplexer written as a case on the word count | 3,193 | 228 | 2,961 |
+| byte enables from a lane decode and a byte decode | 3,053 | 228 | 2,961 |
+| event type decoded at the input (8d931f2) | 3,088 | 228 | 2,964 |
+
+The last row costs 35 LUT4 in synthesis but raised both seeds of the core clock, from 114.9 and 112.9 MHz to 118.2 and 122.0 MHz. Three copies that did not pay were dropped: the shift moved into stage 3 beside the null zeroing (3,389 against 3,211), the value order written as one choice per byte over its possible source bytes (3,267 against 3,144 without it), and the null test made from bits 6:0 and bit 7 of each byte (3,402 against 3,193).
+
+Traced on 8d931f2, the largest parts are now the two value-order and null-test fronts (about 780 LUTs), stage 4 with the assembly register (about 780), the CRC step with its staging (about 550), the output word multiplexer with the tag (about 280) and the sums of stage 3 (about 270).
 
 ## What failed and was fixed
 
@@ -67,6 +99,19 @@ The packer was first built with 16 multipliers (10^e as two 15-bit halves times 
 
 ## Simulation
 
-The packer unit tests pass 11 of 11 on this RTL, and three faults planted in copies of it (no sign extension, a wrong 5^8, the CRC bytes swapped in word 4) each failed 7 or 8 of them. A testbench outside the unit tests checks what they leave out, the registers, the latency and the rate. It passes 1,929 checks: every word start tag, 20 isolated events with the last word taken 11 core cycles after the last beat, 100 twelve-field events back to back in 611 cycles (one every 6 cycles plus the latency), and 300 data and control events with 40% output stalls whose counts of events, data events, control events, stall cycles and null fields match the registers. Two planted faults in the registers (one null slot left out of 0x010, every offered word counted as a stall) each failed it.
+The packer unit tests pass 13 of 13 on 8d931f2 and on 16428e8. Two cases are new. One sends every scale exponent from 0 to 15 at every output width (384 events, exponents above 9 expected as 9), because the other cases drive no exponent of 6, 7 or above 9. The other marks every field entry as the instrument ID field (bit 31) and expects the events of the same fields unmarked. Faults planted in copies of 8d931f2's RTL:
 
-Not checked: the packer on the routed netlist, and exponents above 9, which no test drives.
+| Fault | Cases failed |
+|---|---|
+| factor of e = 7 one too large | 1, the exponent case only |
+| exponents above 9 taken as 0 | 1, the exponent case only |
+| a marked field with place bit 0 set taken as null | 9, the mark case among them |
+| held CRC never loaded | 10 |
+
+In a copy of the testbench with a probe, the output read the held CRC for 598 of the 600 CRC words of the stall case and for 399 of 800 in the case of 400 events without stalls, and the running CRC for the rest.
+
+On the same stimulus in the unit testbench, c253dfd and 8d931f2 write the same words in the same cycles: a lone six-beat event at cycles 21 to 26, a lone one-beat data or control event at 16 to 21, and 100 twelve-field events back to back at 21 to 620, one word a cycle. The short top-level cases pass (4 of 4) on a working copy whose packer is that of 16428e8.
+
+For the RTL of round 10 the unit tests passed 11 of 11, and three faults planted in copies of it (no sign extension, a wrong 5^8, the CRC bytes swapped in word 4) each failed 7 or 8 of them. A testbench outside the unit tests checked what they leave out, the registers, the latency and the rate. It passed 1,929 checks: every word start tag, 20 isolated events with the last word taken 11 core cycles after the last beat, 100 twelve-field events back to back in 611 cycles (one every 6 cycles plus the latency), and 300 data and control events with 40% output stalls whose counts of events, data events, control events, stall cycles and null fields match the registers. Two planted faults in the registers (one null slot left out of 0x010, every offered word counted as a stall) each failed it. That testbench was not run on 8d931f2.
+
+Not checked: the packer on the routed netlist of the whole design.
