@@ -51,16 +51,17 @@ package arbiter_pkg;
     later    = sending_time > last_time;
     same     = sending_time == last_time;
 
+    // The choices are cast because Icarus gives an enum ternary its base type.
     if (!synced)
       return CLASS_CANDIDATE;
     else if (distance == '0)
-      return (later || same) ? CLASS_EXPECTED : CLASS_STALE;
+      return packet_class_t'((later || same) ? CLASS_EXPECTED : CLASS_STALE);
     else if (ahead)
-      return (later || same) ? CLASS_AHEAD : CLASS_STALE;
+      return packet_class_t'((later || same) ? CLASS_AHEAD : CLASS_STALE);
     else if (behind)
-      return later ? CLASS_CANDIDATE : CLASS_DUPLICATE;
+      return packet_class_t'(later ? CLASS_CANDIDATE : CLASS_DUPLICATE);
     else
-      return (later || same) ? CLASS_CANDIDATE : CLASS_STALE;
+      return packet_class_t'((later || same) ? CLASS_CANDIDATE : CLASS_STALE);
   endfunction
 
 endpackage

@@ -50,6 +50,7 @@ module line_arbiter
   // LINES
   logic [1:0]          up;
   logic [1:0]          stopped;
+  logic [1:0][35:0]    feed_word;
   logic [1:0][31:0]    head_sequence;
   logic [1:0][63:0]    head_time;
   logic [1:0][15:0]    head_length;
@@ -94,6 +95,9 @@ module line_arbiter
       flush   <= config_loaded && !config_enable;
     end
 
+  // A ternary in the port list would stop Icarus resolving the genvar in the ports after it.
+  assign feed_word = {feed_word_b, feed_word_a};
+
   for (genvar l = 0; l < 2; l++) begin : line
     arbiter_line ring (
       .clock            (core_clock),
@@ -103,7 +107,7 @@ module line_arbiter
       .line_up          (up[l]),
       .feed_valid       (feed_valid[l]),
       .feed_ready       (feed_ready[l]),
-      .feed_word        (l == 0 ? feed_word_a : feed_word_b),
+      .feed_word        (feed_word[l]),
       .synced,
       .expected,
       .last_time,
@@ -534,9 +538,10 @@ module line_arbiter
   // event per cycle, so the second one is counted in a later cycle.
   assign pair_input = {count_short, count_stale, count_duplicate};
 
+  // The pair is added as {AND, XOR} because Icarus cannot select a bit after a variable index.
   always_comb
     for (int k = 0; k < 3; k++) begin
-      pair_total[k] = pair_pending[k] + 2'(pair_input[k][0]) + 2'(pair_input[k][1]);
+      pair_total[k] = pair_pending[k] + {&pair_input[k], ^pair_input[k]};
       pair_event[k] = pair_total[k] != '0;
     end
 
