@@ -199,9 +199,6 @@ module udp_filter #(
       take_port_high  <= 1'b0;
       take_port_low   <= 1'b0;
       group_low       <= '0;
-      group_equal     <= '0;
-      port_high_equal <= '0;
-      port_low_equal  <= '0;
     end else begin
       if (byte_valid)
         byte_lag <= byte_data;
@@ -212,7 +209,16 @@ module udp_filter #(
       take_port_low   <= byte_valid && at_port_low;
       if (take_group)
         group_low <= {group_low[14:0], byte_lag};
-      for (int entry = 0; entry < 4; entry++) begin
+    end
+
+  // One block per entry, so that Icarus indexes the packed entry arrays with a constant.
+  for (genvar entry = 0; entry < 4; entry++) begin : compare
+    always_ff @(posedge clock or posedge reset)
+      if (reset) begin
+        group_equal[entry]     <= '0;
+        port_high_equal[entry] <= 1'b0;
+        port_low_equal[entry]  <= 1'b0;
+      end else begin
         for (int octet = 0; octet < 4; octet++)
           if (take_octet[octet])
             group_equal[entry][octet] <= entry_lag == entry_address[entry][8 * (3 - octet) +: 8];
@@ -221,7 +227,7 @@ module udp_filter #(
         if (take_port_low)
           port_low_equal[entry] <= entry_lag == entry_port[entry][7:0];
       end
-    end
+  end
 
   always_ff @(posedge clock or posedge reset)
     if (reset) begin
