@@ -486,7 +486,7 @@ module flattener_extractor
                   state <= LOAD;
                 end
               ITEM_ERROR:
-                state <= item_aborted ? IDLE : SINGLE;
+                state <= state_t'(item_aborted ? IDLE : SINGLE);
               ITEM_COPY_END: begin
                 forwarded_sent <= ordinal;
                 ordinal <= '0;

@@ -1318,7 +1318,7 @@ module flattener_walker
               queue_item.body.control.event_type <= EVENT_MESSAGE_ERROR;
               queue_item.body.control.words <= {32'd0, 4'd0, message_start, 8'd0, error_code};
             end
-            state <= error_packet ? PACKET_END : NEXT_MESSAGE;
+            state <= state_t'(error_packet ? PACKET_END : NEXT_MESSAGE);
           end
 
         PACKET_END:
