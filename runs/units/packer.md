@@ -71,6 +71,8 @@ In the whole design's synthesis of run 4 the packer took 4,476 LUTs per instance
 
 The last row costs 35 LUT4 in synthesis but raised both seeds of the core clock, from 114.9 and 112.9 MHz to 118.2 and 122.0 MHz. Three copies that did not pay were dropped: the shift moved into stage 3 beside the null zeroing (3,389 against 3,211), the value order written as one choice per byte over its possible source bytes (3,267 against 3,144 without it), and the null test made from bits 6:0 and bit 7 of each byte (3,402 against 3,193).
 
+In a whole-design synthesis (`make synth`) of a working copy whose packer is that of 16428e8, the two packer instances take 3,400 and 3,406 LUTs (LUT4 plus two per CCU2C), 2,821 flip-flops, 8 TRELLIS_DPR16X4, 8 multipliers and no block RAM each, against 4,476 LUTs each in run 4. The design there uses 108 DP16KD.
+
 Traced on 8d931f2, the largest parts are now the two value-order and null-test fronts (about 780 LUTs), stage 4 with the assembly register (about 780), the CRC step with its staging (about 550), the output word multiplexer with the tag (about 280) and the sums of stage 3 (about 270).
 
 ## What failed and was fixed
