@@ -180,4 +180,4 @@ Offsets are within the packer's window (0x004000 + 0x800 x channel). Counters ar
 Measured figures
 ~~~~~~~~~~~~~~~~
 
-The packer's out-of-context run record gives its LUTs, flip-flops, multipliers and block RAMs and the clock it reached on three seeds.
+The packer's out-of-context run record gives its LUTs, flip-flops, multipliers and block RAMs and the clock it reached on each seed that was run.
