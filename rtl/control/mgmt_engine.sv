@@ -576,6 +576,7 @@ module mgmt_engine
 
   logic [6:0] last_word;
   logic [1:0] last_bytes;
+  logic [8:0] reply_end;    // first byte of the padding
 
   wire transmit_advance = transmit_state == TRANSMIT_SEND && transmit_ready;
   wire [6:0] next_word  = transmit_advance ? word_number + 7'd1 : word_number;
@@ -624,6 +625,13 @@ module mgmt_engine
                           (reply.register_request || reply.echo ? reply.address[31:16] : 16'd0) : data_hold;
       frame_word[31:16] = data_index < reply_words ? reply_word[15:0] : 16'd0;
     end
+
+    // Bytes past the reply are cleared, because an echo takes bytes 42 to 49 from
+    // header registers and its last word from the slot, and past a short message
+    // these still hold an earlier frame's bytes or the request's padding.
+    for (int k = 0; k < 4; k++)
+      if ({word_number, 2'(k)} >= reply_end)
+        frame_word[8*k +: 8] = 8'd0;
   end
 
   assign transmit_valid = transmit_state == TRANSMIT_SEND;
@@ -643,10 +651,13 @@ module mgmt_engine
       ip_checksum    <= '0;
       last_word      <= 7'd14;
       last_bytes     <= 2'd3;
+      reply_end      <= 9'd60;
     end else begin
-      // the frame is at least 15 words long, so these settle before they are used
+      // Every reply is at least 42 bytes and its frame 15 words long, so these
+      // settle before they are used.
       last_word    <= padded_end[8:2];
       last_bytes   <= padded_end[1:0];
+      reply_end    <= reply_length[8:0];
       checksum_sum <= (reply.echo ? 20'h0C501 : 20'h0C511) + 20'(ip_total) +
                       20'(reply.local_ip[31:16]) + 20'(reply.local_ip[15:0]) +
                       20'(reply.peer_ip[31:16]) + 20'(reply.peer_ip[15:0]);
