@@ -183,7 +183,7 @@ Each reset is followed by an access in the first cycle after it ends. The testbe
 Planted expectations
 ~~~~~~~~~~~~~~~~~~~~
 
-``run_top.py --plant`` runs a case with the model wrong about one rule, and ``make top-full`` checks that each fails with its message.
+``run_top.py --plant`` runs a case with the model wrong about one rule, or with a stimulus that one check must reject, and ``make top-full`` checks that each fails with its message.
 
 .. list-table::
    :header-rows: 1
@@ -216,6 +216,10 @@ Planted expectations
      - ab_loss
      - every entry held to 2 us
      - latency over the bound of 2000.0 ns
+   * - idle_link_reset
+     - link_reset
+     - link 0 reset while its channel is idle, a bad stimulus rather than a bad model
+     - no event offered in the first cycle
 
 Checker self-tests
 ~~~~~~~~~~~~~~~~~~

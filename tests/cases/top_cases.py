@@ -20,6 +20,7 @@ PLANTS = {
     "reply_to_cut": "management_reset: the model expects a reply to the frame cut by the reset",
     "early_window": "core_reset: the model states a reset window that ends before the assertion",
     "plain_bounds": "ab_loss: the model holds every entry to 2 us",
+    "idle_link_reset": "link_reset: link 0 is reset while its channel is idle, so no event waits for the first cycle",
 }
 PLANT = None
 
@@ -525,6 +526,8 @@ def link_reset(size):
     for index in (0, 1):
         channel = case.channels[index]
         at = starts[index] + spacing * (count // 2 - 1 + index) + 6 * US - (RESET_WINDOW[0] + RESET_WINDOW[1]) // 2
+        if PLANT == "idle_link_reset" and index == 0:
+            at = starts[index] - 20 * US
         case.reset(f"link{index}", at, RESET_WINDOW, RESET_LENGTH)
         for k in range(count):
             item = channel.add(packet(15_000 + 10_000 * index + k, [dense.message()]))

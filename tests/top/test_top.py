@@ -37,6 +37,7 @@ PLANTED = [
     ("management_reset", "reply_to_cut", "no reply"),
     ("core_reset", "early_window", "outside every window the case assumed"),
     ("ab_loss", "plain_bounds", "over the bound of 2000.0 ns"),
+    ("link_reset", "idle_link_reset", "no event offered in the first cycle"),
 ]
 
 
