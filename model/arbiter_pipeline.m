@@ -102,7 +102,9 @@ var
   head_time: array [Line] of Time;
   class_reg: array [Line] of Class;
   class_valid: array [Line] of boolean;
+  changed_last: array [Line] of boolean;     -- head or times changed at the last edge
   quiet: array [Line] of boolean;
+  drop_due: array [Line] of boolean;         -- drop decided last cycle
   silent_wait: array [Line] of boolean;      -- silent while waiting, a cycle late
 
   -- CENTRAL
@@ -198,7 +200,7 @@ end;
 
 function drop_head(l: Line): boolean;
 begin
-  return !owned(l) & entry_valid[l]
+  return !owned(l) & entry_valid[l] & !drop_due[l]
          & (!queue[l][0].good
             | (head_state[l] = H_LOADED & class_valid[l]
                & (class_reg[l] = DUPLICATE | class_reg[l] = STALE)));
@@ -373,6 +375,7 @@ var
   beat: Beat;
   space: -2..OUTQ;
   drop: array [Line] of boolean;
+  drop_next: array [Line] of boolean;
   head_changes: array [Line] of boolean;
   pop_owner: boolean;
   times_change: boolean;
@@ -412,7 +415,9 @@ begin
   for l: Line do
     old_status[l] := status(l);
     old_verdict[l] := verdict(l);
-    drop[l] := drop_head(l);
+    -- a drop is decided from this cycle's head and carried out in the next
+    drop[l] := drop_due[l];
+    drop_next[l] := drop_head(l);
     head_changes[l] := drop[l];
     old_queue_ready[l] := queue_ready[l];
     old_queue_count[l] := queue_count[l];
@@ -636,8 +641,10 @@ begin
   endfor;
 
   -- CLASS REGISTERS
+  -- The comparisons are registered a cycle before the class, so the class
+  -- needs no change at this edge or the one before.
   for l: Line do
-    if head_state[l] = H_LOADED & !head_changes[l] & !times_change then
+    if head_state[l] = H_LOADED & !head_changes[l] & !times_change & !changed_last[l] then
       -- computed from the expected number and time as they were before this edge
       if old_synced then
         class_reg[l] := classify_against(l, old_expected, old_last_time);
@@ -649,6 +656,9 @@ begin
       class_valid[l] := false;
       undefine class_reg[l];
     endif;
+    -- only read while the head is loaded, and a head that has just loaded
+    -- always changed at the last edge
+    changed_last[l] := head_changes[l] | times_change | head_state[l] != H_LOADED;
   endfor;
 
   -- WRITERS
@@ -717,6 +727,10 @@ begin
     popped_last[l] := popped[l];
     start_ok[l] := !pushed[l] & !popped[l] & old_queue_ready[l] = old_queue_count[l]
                    & (old_queue_count[l] = 0 | old_entry_valid[l]) & old_queue_count[l] < QUEUE;
+  endfor;
+
+  for l: Line do
+    drop_due[l] := drop_next[l];
   endfor;
 
   -- GAP TIMERS
@@ -873,8 +887,10 @@ begin
     undefine head_time[l];
     undefine class_reg[l];
     class_valid[l] := false;
+    changed_last[l] := true;
     quiet[l] := false;
     silent_wait[l] := false;
+    drop_due[l] := false;
   endfor;
   synced := false;
   undefine expected;

@@ -73,7 +73,7 @@ The rings hold the skew. Copies up to 100 us apart need the leading line's ring 
 Sequence classes
 ~~~~~~~~~~~~~~~~
 
-The head of a line is the oldest packet in its ring. Its sequence number (payload bytes 0 to 3) and sending time (bytes 4 to 11) are read from ring words 0 and 1 once both are written, which is after 16 payload bytes, or at the verdict for a 12 to 15 byte payload. The fetch takes four cycles, because each word leaves the ring's output register two cycles after its address. The head is then classified against the expected number E and the sending time T of the last confirmed packet.
+The head of a line is the oldest packet in its ring. Its sequence number (payload bytes 0 to 3) and sending time (bytes 4 to 11) are read from ring words 0 and 1 once both are written, which is after 16 payload bytes, or at the verdict for a 12 to 15 byte payload. The fetch takes four cycles, because each word leaves the ring's output register two cycles after its address. The head is then classified against the expected number E and the sending time T of the last confirmed packet. The comparisons are registered a cycle before the class, so a class is trusted only when neither the head nor E and T changed at its edge or at the one before.
 
 With d = (sequence - E) mod 2^32, the number is ahead for 1 <= d <= 65,535, behind for d >= 2^32 - 65,536, and outside the window otherwise. Times are compared as unsigned 64-bit numbers.
 
@@ -103,7 +103,7 @@ With d = (sequence - E) mod 2^32, the number is ahead for 1 <= d <= 65,535, behi
 
 Before the first sequence reset after a core reset or an enable, every head is a candidate.
 
-A duplicate or stale head is dropped once its verdict is known, unless it is being forwarded. A failed head (verdict known and not good) is dropped at once, unless it is being forwarded. Duplicates and stale packets have their own counters. A copy dropped by its header is either a true duplicate or a corrupted copy, and neither is needed.
+A duplicate or stale head is dropped once its verdict is known, unless it is being forwarded. A failed head (verdict known and not good) is dropped at once, unless it is being forwarded. A drop is decided in one cycle and carried out in the next. Meanwhile the line is busy and neither expected nor waiting, and a line becomes owned only by a decision on an expected head, so nothing acts on the head in between. Duplicates and stale packets have their own counters. A copy dropped by its header is either a true duplicate or a corrupted copy, and neither is needed.
 
 Forwarding
 ~~~~~~~~~~
@@ -238,7 +238,7 @@ Offsets are within the arbiter's window (0x002000 + 0x800 x channel). Counters a
 Latency
 ~~~~~~~
 
-Measured in a directed case with the flattener always ready, a cut-through packet's start beat is taken 107 ns (eight core cycles) after the ring word holding payload bytes 8 to 15 is written, one cycle more than with the block RAM read straight into the head registers. Each later ring word is taken 53 ns (four cycles) after it is written, because the ring read takes two cycles. The input registers add one cycle (13 ns) between the feed FIFO and the writer, and a ring word is written when its eighth byte arrives, so a byte can also wait 56 ns for the rest of its word. The arbiter's share of the 2 us budget is therefore about 0.12 us.
+Measured in a directed case with the flattener always ready, a cut-through packet's start beat is taken 120 ns (nine core cycles) after the ring word holding payload bytes 8 to 15 is written, two cycles more than with the block RAM read straight into the head registers and the class computed in one cycle. Each later ring word is taken 53 ns (four cycles) after it is written, because the ring read takes two cycles. The start beat delays no entry. The packet header and the message header take 22 bytes, so the first entry ends in ring word 3 or later. At line rate that word is written 9.6 cycles after ring word 1 and taken four cycles after the start beat, 3.4 cycles after its write. The input registers add one cycle (13 ns) between the feed FIFO and the writer, and a ring word is written when its eighth byte arrives, so a byte can also wait 56 ns for the rest of its word. The arbiter's share of the 2 us budget is therefore about 0.12 us.
 
 Model checking
 ~~~~~~~~~~~~~~
@@ -247,7 +247,7 @@ Two Murphi models in ``model/`` are run by ``make model``.
 
 ``line_messages.m`` models the messages between two lines and the arbiter. The exchange sends four packets numbered from 2^32 - 1 in small (the numbers wrap), and it may restart once inside or outside the window. Each line may lose, corrupt (number kept, number plus one, number plus two) or cut a copy, and a line's clock may stop and the line rejoin, with at most three such faults in a run. Lines deliver headers and verdicts at their own pace, and a gap timeout may expire for a silent line only when nothing for it is still on its wire, which stands for the timeout being longer than the skew. The model checks that every start, end, gap and reset beat comes when the flattener expects it, that a replacement comes from the other line with the same number, that every confirmed packet is an intact copy, that packets are confirmed once and in order, that a good copy is never dropped before its packet is confirmed (no loss while one line delivers every packet), and that no run deadlocks.
 
-``arbiter_pipeline.m`` models the RTL cycle by cycle with three packets and one fault: the feed FIFOs, the writers, rings of five words with one kept free, queues of two entries with their read latency through the output register and the registered start stall, the head fetch with its four cycles, the class registers, the stream with its two read stages and its bound by the packet's end from the second valid cycle of the entry, an output buffer of two beats, the decision and action cycles of every control beat, and the replacement. The writer's room check is immediate in the model and a cycle late with one more word of margin in the RTL. The gap timer is a nondeterministic expiry that needs the silence of the cycle before. The input registers are left out, because the model offers each feed word in any cycle. It adds data checks on every beat (one copy per packet, words in order, no word past the packet's end, one beat per cycle) to the checks above.
+``arbiter_pipeline.m`` models the RTL cycle by cycle with three packets and one fault: the feed FIFOs, the writers, rings of five words with one kept free, queues of two entries with their read latency through the output register and the registered start stall, the head fetch with its four cycles, the class registers with their two stages, the drop a cycle after its decision, the stream with its two read stages and its bound by the packet's end from the second valid cycle of the entry, an output buffer of two beats, the decision and action cycles of every control beat, and the replacement. The writer's room check is immediate in the model and a cycle late with one more word of margin in the RTL. The gap timer is a nondeterministic expiry that needs the silence of the cycle before. The input registers are left out, because the model offers each feed word in any cycle. It adds data checks on every beat (one copy per packet, words in order, no word past the packet's end, one beat per cycle) to the checks above.
 
 Both models leave out the enable bit, the registers and counters, line events, payloads longer than two ring words, the 8 KB packet limit and the short-packet rule. The pipeline model runs with one fault, because two faults took 616 s on an earlier version of it (17.4 million states, no error found), past the five minutes allowed for a model. Ring full is not a separate path in either model, since at line rate it comes after the gap timeout.
 

@@ -390,23 +390,25 @@ module arbiter_line
       end else
         case (head_state)
           HEAD_EMPTY:
-            if (head_fetch) begin
-              head_state  <= HEAD_FETCH_FIRST;
-              head_length <= verdict_known ? entry_length : open_length;
-            end
-          HEAD_FETCH_FIRST:
-            head_state <= HEAD_FETCH_SECOND;
-          HEAD_FETCH_SECOND: begin
-            head_sequence   <= stream_word[31:0];
-            head_time[31:0] <= stream_word[63:32];
-            head_state      <= HEAD_FETCH_THIRD;
-          end
-          HEAD_FETCH_THIRD: begin
-            head_time[63:32] <= stream_word[31:0];
-            head_state       <= HEAD_LOADED;
-          end
+            if (head_fetch)
+              head_state <= HEAD_FETCH_FIRST;
+          HEAD_FETCH_FIRST:  head_state <= HEAD_FETCH_SECOND;
+          HEAD_FETCH_SECOND: head_state <= HEAD_FETCH_THIRD;
+          HEAD_FETCH_THIRD:  head_state <= HEAD_LOADED;
           default: ;
         endcase
+
+      // The head registers load by state alone, which keeps the pop off
+      // their enables. A load in the cycle of a pop is never used, because
+      // the head is fetched again.
+      if (head_state == HEAD_EMPTY && head_fetch)
+        head_length <= verdict_known ? entry_length : open_length;
+      if (head_state == HEAD_FETCH_SECOND) begin
+        head_sequence   <= stream_word[31:0];
+        head_time[31:0] <= stream_word[63:32];
+      end
+      if (head_state == HEAD_FETCH_THIRD)
+        head_time[63:32] <= stream_word[31:0];
 
       if (stream_begin)
         stream_pointer <= head_pointer;
@@ -459,26 +461,50 @@ module arbiter_line
   assign stream_at_end    = entry_settled && end_reached;
 
   // CLASS REGISTER
-  // The class is trusted only when nothing it was computed from changed at
-  // the same edge.
+  // The comparisons are registered a cycle before the class, so the class is
+  // trusted only when nothing it was computed from changed at this edge or
+  // at the one before.
+  head_compare_t head_compare;
+  logic          changed_last;
+
   always_ff @(posedge clock or posedge reset)
     if (reset) begin
+      head_compare  <= '0;
+      head_distance <= '0;
+      changed_last  <= 1'b1;
       class_valid   <= 1'b0;
       head_class    <= CLASS_DUPLICATE;
-      head_distance <= '0;
     end else begin
-      class_valid   <= !flush && head_state == HEAD_LOADED && !head_changes && !times_change;
-      head_class    <= classify(synced, head_sequence, head_time, expected, last_time);
+      head_compare  <= compare_head(head_sequence, head_time, expected, last_time);
       head_distance <= 16'(head_sequence - expected);
+      changed_last  <= head_changes || times_change;
+      class_valid   <= !flush && head_state == HEAD_LOADED && !head_changes && !times_change &&
+                       !changed_last;
+      head_class    <= classify(synced, head_compare);
     end
 
   // DROPS
-  assign drop = !owned && verdict_known &&
-                (!entry_good || (head_loaded && class_valid &&
-                                 (head_class == CLASS_DUPLICATE || head_class == CLASS_STALE)));
+  // A drop is decided from this cycle's head and carried out in the next,
+  // which keeps the class and the ownership off the queue's pop. Meanwhile
+  // the line is busy and neither expected nor waiting, and a line is owned
+  // only after a decision on an expected head, so nothing acts on the head
+  // in between.
+  logic drop_due;
 
-  assign count_duplicate = drop && entry_good && head_class == CLASS_DUPLICATE;
-  assign count_stale     = drop && entry_good && head_class == CLASS_STALE;
+  assign drop_due = !owned && verdict_known && !drop &&
+                    (!entry_good || (head_loaded && class_valid &&
+                                     (head_class == CLASS_DUPLICATE || head_class == CLASS_STALE)));
+
+  always_ff @(posedge clock or posedge reset)
+    if (reset) begin
+      drop            <= 1'b0;
+      count_duplicate <= 1'b0;
+      count_stale     <= 1'b0;
+    end else begin
+      drop            <= !flush && drop_due;
+      count_duplicate <= !flush && drop_due && entry_good && head_class == CLASS_DUPLICATE;
+      count_stale     <= !flush && drop_due && entry_good && head_class == CLASS_STALE;
+    end
 
   assign busy = queue_count != '0 || in_packet || head_state != HEAD_EMPTY;
 

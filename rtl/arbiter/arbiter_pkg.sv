@@ -30,38 +30,51 @@ package arbiter_pkg;
     WORD_START   = 2'd3
   } feed_kind_t;
 
-  // Serial comparison in a 2^16 window, then the sending time decides
-  // between a duplicate, an older session and a new one.
-  function automatic packet_class_t classify(
-    input logic        synced,
+  typedef struct packed {
+    logic current;      // number equals the expected one
+    logic ahead;
+    logic behind;
+    logic later;        // sending time later than the last confirmed one
+    logic same_time;
+  } head_compare_t;
+
+  // Serial comparison in a 2^16 window, and the sending times.
+  function automatic head_compare_t compare_head(
     input logic [31:0] sequence_number,
     input logic [63:0] sending_time,
     input logic [31:0] expected,
     input logic [63:0] last_time
   );
-    logic [31:0] distance;
-    logic        ahead;
-    logic        behind;
-    logic        later;
-    logic        same;
+    logic [31:0]   distance;
+    head_compare_t compare;
 
-    distance = sequence_number - expected;
-    ahead    = distance != '0 && distance[31:WINDOW_LOG2] == '0;
-    behind   = &distance[31:WINDOW_LOG2];
-    later    = sending_time > last_time;
-    same     = sending_time == last_time;
+    distance          = sequence_number - expected;
+    compare.current   = distance == '0;
+    compare.ahead     = distance != '0 && distance[31:WINDOW_LOG2] == '0;
+    compare.behind    = &distance[31:WINDOW_LOG2];
+    compare.later     = sending_time > last_time;
+    compare.same_time = sending_time == last_time;
+    return compare;
+  endfunction
+
+  // The number's place in the window, then the sending time decides between
+  // a duplicate, an older session and a new one.
+  function automatic packet_class_t classify(input logic synced, input head_compare_t compare);
+    logic not_earlier;
+
+    not_earlier = compare.later || compare.same_time;
 
     // The choices are cast because Icarus gives an enum ternary its base type.
     if (!synced)
       return CLASS_CANDIDATE;
-    else if (distance == '0)
-      return packet_class_t'((later || same) ? CLASS_EXPECTED : CLASS_STALE);
-    else if (ahead)
-      return packet_class_t'((later || same) ? CLASS_AHEAD : CLASS_STALE);
-    else if (behind)
-      return packet_class_t'(later ? CLASS_CANDIDATE : CLASS_DUPLICATE);
+    else if (compare.current)
+      return packet_class_t'(not_earlier ? CLASS_EXPECTED : CLASS_STALE);
+    else if (compare.ahead)
+      return packet_class_t'(not_earlier ? CLASS_AHEAD : CLASS_STALE);
+    else if (compare.behind)
+      return packet_class_t'(compare.later ? CLASS_CANDIDATE : CLASS_DUPLICATE);
     else
-      return packet_class_t'((later || same) ? CLASS_CANDIDATE : CLASS_STALE);
+      return packet_class_t'(not_earlier ? CLASS_CANDIDATE : CLASS_STALE);
   endfunction
 
 endpackage
