@@ -105,3 +105,113 @@ We planted faults in copies of the final RTL, and each was caught by its case:
 - Only out-of-context runs were made. The arbiter has not been placed with the rest of the design.
 - The arbiter's share of the latency budget is about 0.11 us against the 0.05 us estimate. It is derived in the specification's arbitration section and was measured only in the directed cases.
 - The model's shared-timer counterexample has no directed case, because it needs two expiries in a row.
+
+# Block RAM output registers, read-ready from flops, static placer at 100 MHz
+
+The arbiter alone had reached 81.5 to 88.0 MHz with the static placer of the top-level flow, and in run 4 of the whole design the core clock's worst path ran from a feed FIFO's block RAM output through the arbiter's read-ready logic. We reran the old netlist (commit `c253dfd`) as the base, then changed the arbiter in the steps below. Each step was synthesized and placed on seeds 1 and 2, and four of them on seeds 3 and 4 as well.
+
+```
+yosys: read_slang -v cells_bb.v -v <DP16KD black box cut from cells_sim.v> --empty-blackboxes
+       rtl/arbiter/arbiter_pkg.sv rtl/common/{sync_bit,reset_sync,config_crossing,count_crossing,
+       counter_bank,block_ram}.sv rtl/arbiter/{arbiter_line,arbiter_registers,line_arbiter}.sv --top line_arbiter
+       synth_ecp5 -top line_arbiter -noflatten -abc9; flatten
+nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --placer static --router router2
+             --freq 100 --seed N --threads 1
+```
+
+nextpnr prints one path per clock, so after each run we listed every endpoint within 1.5 ns of failing from the routed SDF.
+
+## Causes and fixes
+
+The base netlist failed on a loop in the stream. The stream pointer went through the end-of-packet compare, the issue decision and back into the ring's read address, whose last hop to the DP16KD took 3.6 ns. Yosys had also kept a read-first bypass on every ring and queue read (72 and 28 data flops with an address compare per line), because a read and a write of one inferred memory meet on one clock.
+
+- The rings and queues are now `block_ram` with the DP16KD output register (0.83 ns clock to output against 4.83 ns in the Trellis timing data for speed grade 7). The stream's flop copy and the entry's flop copy became the output register, so only the head fetch takes a cycle more. The read-first bypass went with the inferred memories.
+- Each line takes the feed FIFO's word and valid flag into an input register with a spare, and `feed_ready` is a flop. The read-ready path of run 4 therefore ends at the arbiter's input flops.
+- The ring's read address is picked from registers by the head state. The start wait, the configuration flags seen by the lines and the gap timer's enable are registered, and the end decision no longer waits on the issue decision, which cannot be true at the same time.
+- The stream pointer's compares against the write pointer and the packet's end are made a cycle ahead for each value the pointer can take, and its move picks one. The control action is held one-hot. Together these took seeds 1 and 2 from 88.8 and 97.6 to 111.1 and 102.3 MHz.
+- The head comparisons are registered a cycle before the class, which took the 64-bit time compare off the class register (the worst path of seed 4 after the area step, 10.57 ns, 8.84 ns of it routing). The worst paths then ran from the pending action through the drop decision into the queue's counters.
+- A drop is carried out in the cycle after its decision, and the head registers load by state alone.
+
+```
+Info: Max frequency for clock    'core_clock': 118.78 MHz (PASS at 100.00 MHz)   seed 1, commit 2b762b1
+Info: Max frequency for clock    'core_clock': 119.83 MHz (PASS at 100.00 MHz)   seed 2
+Info: Max frequency for clock    'core_clock': 115.31 MHz (PASS at 100.00 MHz)   seed 3
+Info: Max frequency for clock    'core_clock': 115.63 MHz (PASS at 100.00 MHz)   seed 4
+```
+
+| Step | Commit | Seed 1 (MHz) | Seed 2 (MHz) | Seeds 3, 4 (MHz) | LUTs | Flip-flops |
+|---|---|---|---|---|---|---|
+| base | `c253dfd` | 88.9 | 91.4 | | 3,827 | 2,409 |
+| block_ram, input registers, address and flags from registers | | 88.8 | 97.6 | | 3,682 | 1,920 |
+| stream compares a cycle ahead, one-hot action | `deff7fb` | 111.1 | 102.3 | 108.3, 100.6 | 3,724 | 1,939 |
+| area step (below) | `fac209c` | 105.9 | 102.5 | 108.1, 94.6 | 3,616 | 1,875 |
+| head comparisons registered | | 97.5 | 98.9 | | 3,590 | 1,887 |
+| drop a cycle after its decision | | 117.8 | 113.4 | 117.2, 118.3 | 3,608 | 1,893 |
+| the same with the counter bank of `16428e8` | `2b762b1` | 118.8 | 119.8 | 115.3, 115.6 | 2,943 | 1,472 |
+
+LUTs count LUT4 plus two per CCU2C, as in the README, and LUT RAM is left out (18 TRELLIS_DPR16X4 for the output buffer, 26 with the counter bank). Every step keeps 18 DP16KD. The worst paths of commit `2b762b1` are 8.67 ns on seed 3, from the pending action through a pop into the queue's counters, and 8.65 ns on seed 4, from a head's sending time into the central 64-bit time compare.
+
+## Area
+
+We looked for logic that did no work and removed it without cutting a function. Per arbiter, in yosys:
+
+| Part | `c253dfd` LUTs | `c253dfd` flip-flops | `2b762b1` LUTs | `2b762b1` flip-flops |
+|---|---|---|---|---|
+| line A | 809 | 637 | 729 | 383 |
+| line B | 816 | 637 | 726 | 383 |
+| central logic | 1,000 | 268 | 929 | 260 |
+| registers and counters | 1,202 | 867 | 559 | 446 |
+| arbiter | 3,827 | 2,409 | 2,943 | 1,472 |
+
+- The read-first bypass of the inferred memories and the two flop copies behind the block RAMs are gone.
+- The packet-header check counts the payload to 12 with a 4-bit saturating count in place of a 16-bit byte count and compare.
+- The gap's last number is taken from the head register in the beat's own cycle, in place of a 32-bit decrement and register per line, and the gap size is 16 bits, the width of the window.
+- Each gap timer counts down from the timeout in place of a 24-bit count and compare.
+- The ring word's unused last-word flag is dropped.
+- The input registers (72 flip-flops and a 36-bit multiplexer per line) and the stream compares were added.
+
+The registers fell from 1,202 to 559 LUTs with the counter bank, which is another change (`16428e8`). Without it our changes took the arbiter from 3,827 to 3,608 LUTs. The rest of the gap to the 2,400 estimate is the two lines' 64-bit time compares, the serial arithmetic and the ring and queue pointers, all of which the function needs.
+
+## Latency
+
+A probe in the directed testbench measured a cut-through packet with the flattener always ready. The start beat is taken 120 ns (nine cycles) after ring word 1 is written, against 93 ns (seven cycles) on `c253dfd`. The extra cycles are the head fetch through the output register and the class stage. Data beats are taken 53 ns (four cycles) after their ring word is written, as before, and the input registers add one cycle (13 ns) ahead of the writer. The arbiter's share of the budget is therefore 0.12 us, and the budget's arbiter line now holds it.
+
+## Line-down reason
+
+The clock monitor's `clock_stopped` is a register of the core domain, set a cycle before `line_up` falls, so it reaches the arbiter as `line_stopped` without a synchronizer. Bit 1 of a line-down beat is now set only when the flag was high as `line_up` fell. The directed case `receive_reset` and the `receive_reset` variant of `test_line_down_and_up` expect bit 1 clear for a receive domain reset. Both failed on a copy of the RTL that sets the bit for every line-down beat.
+
+```
+FAIL 78174000: beat 5: got "D A stopped" expected "D A reset"
+```
+
+## Tests and models
+
+The arbiter tests pass on every committed step (58 with the new cases). We planted faults in copies of the RTL:
+
+| Planted fault | Failure seen |
+|---|---|
+| head number taken a cycle early from the ring's output register | `got "(nothing)" expected "G 101 101"` |
+| `feed_ready` set while the spare register fills | `confirmed packet length: got 60 expected 64` (hex) |
+| packet's end used from the entry's first valid cycle | `confirmed packet 1000 carries 2217 wrong bytes` |
+| class trusted one cycle after a change | `got "G 100 99" expected "S 100 A first"` |
+| a drop carried out twice | `duplicates dropped: got 1c expected 5` (hex) |
+| line-down bit 1 always set | `got "D A stopped" expected "D A reset"` |
+
+`make model` runs the pipeline model of `2b762b1` in 268 s (5,679,855 states, 31,909,583 rules, no error), against 137 s before these changes. A run before the change-flag was cleared for unloaded heads took 457 s for 5,680,167 states while two place-and-route runs shared the machine. Plants in copies of the model:
+
+| Planted fault | Model | Result |
+|---|---|---|
+| stream bounded by the write pointer only | `deff7fb` | `data beyond the end of the packet` |
+| start flag not cleared by a push or a pop | `deff7fb` | `data beyond the end of the packet` |
+| no start wait beyond the queue's capacity, flag cleared by a push | `deff7fb` | no error |
+| gap timer expiry used without the silence of the cycle before | `deff7fb` | no error, 4,046,512 states |
+| a drop decided again while it is carried out | `2b762b1` | `read of undefined value in queue[l][0].good` |
+
+The start wait therefore matters now. The stream takes the packet's end only from the entry's second valid cycle, and a start word taken in the cycle after a verdict lets the next packet's first word be written while the stream is still bounded by the write pointer. The gap in the silence that the timer's gate covers does not occur at the model's size, so that gate is unproven.
+
+## Not done
+
+- Only out-of-context runs were made. The whole design was not placed with these changes.
+- The pipeline model takes 268 s of the five minutes allowed.
+- The top-level `resets` case masks the line-down event's reason word, so bit 1 is checked only by the unit tests.
+- The latency figures come from one directed case.
