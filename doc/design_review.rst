@@ -106,7 +106,7 @@ The plan was reviewed before design work by readers who had only the requirement
      - The packer's register 0x010 adds two counters read in one cycle, which one read port cannot give.
      - minor
      - The two words are read in successive cycles and the access is acknowledged a cycle later. The sum is of values the bank held.
-     - packer register cases in tests/unit/packer
+     - ``test_packer_registers``: ``test_null_sum_from_each_field_slot``, ``test_back_to_back_reads``, ``test_reads_while_counters_increment_every_core_cycle``, ``test_read_in_first_cycle_after_control_reset``
    * - C5
      - The interface document says an increment shows four or five control edges later and that the packer's 0x000 equals 0x004 + 0x008 in one cycle. Neither holds with a scanner.
      - minor
