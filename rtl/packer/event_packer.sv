@@ -106,12 +106,13 @@ module event_packer (
     return state;
   endfunction
 
-  localparam crc_masks_t CRC_MASKS = crc_masks();
+  // Flat because Icarus takes no packed array parameter.
+  localparam logic [16*80-1:0] CRC_MASKS = crc_masks();
 
   function automatic logic [15:0] crc_step(input logic [15:0] crc, input logic [63:0] data);
     logic [15:0] next;
     for (int k = 0; k < 16; k++)
-      next[k] = ^({crc, data} & CRC_MASKS[k]);
+      next[k] = ^({crc, data} & CRC_MASKS[80*k +: 80]);
     return next;
   endfunction
 
@@ -129,9 +130,9 @@ module event_packer (
   // STAGE 1: VALUE ORDER, NULL TEST, EXTENSION
   beat_t       beat_1;
   logic        valid_1;
-  slot_t       slot_1  [SLOTS];
+  slot_t [SLOTS-1:0] slot_1;
   logic [63:0] value_1 [SLOTS];
-  scale_t      scale_1 [SLOTS];
+  scale_t [SLOTS-1:0] scale_1;
 
   for (genvar s = 0; s < SLOTS; s++) begin : front
     // Source block and offset (bits 12:0) and the instrument mark (bit 31)
@@ -153,6 +154,7 @@ module event_packer (
     logic        matches_null;
     logic        negative;
     logic [63:0] extended;
+    scale_t      factor;
 
     assign spec       = in_field_spec[32*s +: 32];
     assign raw        = in_field_raw[64*s +: 64];
@@ -182,6 +184,7 @@ module event_packer (
       endcase
 
     assign negative = spec[19] && top_byte[7];
+    assign factor   = scale(spec[23:20]);
 
     for (genvar k = 0; k < 8; k++) begin : extension
       assign extended[8*k +: 8] = k > int'(top) ? {8{negative}} : ordered[8*k +: 8];
@@ -194,7 +197,7 @@ module event_packer (
         slot_1[s].valid     <= accept && in_field_valid[s];
         slot_1[s].index     <= in_field_index[4*s +: 4];
         slot_1[s].null_flag <= in_field_absent[s] || matches_null;
-        slot_1[s].shift     <= scale(spec[23:20]).shift;
+        slot_1[s].shift     <= factor.shift;
         slot_1[s].width     <= spec[17:16];
         slot_1[s].place     <= spec[30:26];
       end
@@ -202,7 +205,7 @@ module event_packer (
     always_ff @(posedge clock)
       if (advance) begin
         value_1[s] <= extended;
-        scale_1[s] <= scale(spec[23:20]);
+        scale_1[s] <= factor;
       end
   end
 
@@ -213,8 +216,12 @@ module event_packer (
       valid_1 <= accept;
 
   always_ff @(posedge clock)
-    if (advance)
-      beat_1 <= '{last: in_last, data: in_header[7:0] == 8'h01, header: in_header, control: in_control};
+    if (advance) begin
+      beat_1.last    <= in_last;
+      beat_1.data    <= in_header[7:0] == 8'h01;
+      beat_1.header  <= in_header;
+      beat_1.control <= in_control;
+    end
 
   // STAGE 2: PARTIAL PRODUCTS
   // Only the low 64 bits of the product are kept, so the two upper partial
@@ -222,7 +229,7 @@ module event_packer (
   // 17 enters as the value or as 16 x value - 2 x value.
   beat_t       beat_2;
   logic        valid_2;
-  slot_t       slot_2      [SLOTS];
+  slot_t [SLOTS-1:0] slot_2;
   logic [35:0] product_0   [SLOTS];
   logic [35:0] product_1   [SLOTS];
   logic [27:0] product_2   [SLOTS];
@@ -269,7 +276,7 @@ module event_packer (
   // STAGE 3: SUM, NULL
   beat_t       beat_3;
   logic        valid_3;
-  slot_t       slot_3  [SLOTS];
+  slot_t [SLOTS-1:0] slot_3;
   logic [63:0] value_3 [SLOTS];
 
   // The three terms above bit 17 go through a carry-save layer, so only one
