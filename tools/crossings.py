@@ -487,9 +487,12 @@ def sequential_groups(cell):
     if groups is None:
         return None
     if cell.type == "DP16KD" and 36 in (width_param(cell, "DATA_WIDTH_A"), width_param(cell, "DATA_WIDTH_B")):
-        # In the 36-bit mode port A writes all 36 data bits and port B reads them.
-        groups = [("CLKA", DP16KD_A + [port for port in DP16KD_B if port.startswith("DIB")], []),
-                  ("CLKB", [port for port in DP16KD_B if not port.startswith("DIB")],
+        # In the 36-bit mode port A writes all 36 data bits and port B reads them. Both
+        # halves of the output register load on CLKB, so OCEA and RSTA are read-side pins.
+        read_pins = ["OCEA", "RSTA"]
+        groups = [("CLKA", [port for port in DP16KD_A if port not in read_pins]
+                   + [port for port in DP16KD_B if port.startswith("DIB")], []),
+                  ("CLKB", read_pins + [port for port in DP16KD_B if not port.startswith("DIB")],
                    [f"DOA{i}" for i in range(18)] + [f"DOB{i}" for i in range(18)])]
     expanded = []
     for clock, inputs, outputs in groups:

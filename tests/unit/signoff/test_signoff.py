@@ -8,8 +8,8 @@ import pytest
 
 ROOT = Path(__file__).resolve().parents[3]
 CASE = ROOT / "tests/cases/signoff"
-CELLS = ["async_fifo", "async_frame_fifo", "config_crossing", "count_crossing", "counter_bank", "pulse_crossing",
-         "reset_sync", "sync_bit"]
+CELLS = ["async_fifo", "async_frame_fifo", "block_ram", "config_crossing", "count_crossing", "counter_bank",
+         "pulse_crossing", "reset_sync", "sync_bit"]
 
 
 def run(command, cwd=ROOT):
@@ -19,7 +19,10 @@ def run(command, cwd=ROOT):
 def synthesize(out, defines=()):
     datdir = run(["yosys-config", "--datdir"]).stdout.strip()
     sources = " ".join(f"rtl/common/{cell}.sv" for cell in CELLS)
-    script = (f"read_slang -v {datdir}/ecp5/cells_bb.v --empty-blackboxes --keep-hierarchy "
+    # DP16KD is declared only in cells_sim.v, whose other cells clash with cells_bb.v.
+    cells = Path(datdir, "ecp5", "cells_sim.v").read_text()
+    (out / "dp16kd.v").write_text(re.search(r"\(\* blackbox \*\)\s*module DP16KD\(.*?endmodule", cells, re.S).group(0))
+    script = (f"read_slang -v {datdir}/ecp5/cells_bb.v -v {out / 'dp16kd.v'} --empty-blackboxes --keep-hierarchy "
               f"{' '.join('-D ' + name for name in defines)} {sources} {CASE / 'crossing_case.sv'} "
               f"--top crossing_case; synth_ecp5 -top crossing_case -noflatten; write_json {out / 'hier.json'}; "
               f"flatten; opt_clean -purge; write_json {out / 'flat.json'}")
