@@ -68,6 +68,58 @@ module bram_harness #(
 endmodule
 
 
+// One 512 x 36 block RAM with both output registers, written on its own clock and read on another.
+// OCEA and RSTA stay low, so the read port's controls alone must drive both halves.
+module pseudo_harness (
+  input  logic        write_clock,
+  input  logic [3:0]  byte_enables,
+  input  logic [8:0]  write_address,
+  input  logic [35:0] write_data,
+  input  logic        read_clock,
+  input  logic        read_enable,
+  input  logic        output_enable,
+  input  logic        reset,
+  input  logic [8:0]  read_address,
+  output logic [35:0] read_data
+);
+  DP16KD #(
+    .DATA_WIDTH_A(36), .DATA_WIDTH_B(36), .REGMODE_A("OUTREG"), .REGMODE_B("OUTREG"), .RESETMODE("SYNC")
+  ) memory (
+    .DIA17(write_data[17]), .DIA16(write_data[16]), .DIA15(write_data[15]), .DIA14(write_data[14]),
+    .DIA13(write_data[13]), .DIA12(write_data[12]), .DIA11(write_data[11]), .DIA10(write_data[10]),
+    .DIA9(write_data[9]), .DIA8(write_data[8]), .DIA7(write_data[7]), .DIA6(write_data[6]),
+    .DIA5(write_data[5]), .DIA4(write_data[4]), .DIA3(write_data[3]), .DIA2(write_data[2]),
+    .DIA1(write_data[1]), .DIA0(write_data[0]),
+    .ADA13(write_address[8]), .ADA12(write_address[7]), .ADA11(write_address[6]), .ADA10(write_address[5]),
+    .ADA9(write_address[4]), .ADA8(write_address[3]), .ADA7(write_address[2]), .ADA6(write_address[1]),
+    .ADA5(write_address[0]), .ADA4(1'b0), .ADA3(byte_enables[3]), .ADA2(byte_enables[2]),
+    .ADA1(byte_enables[1]), .ADA0(byte_enables[0]),
+    .CEA(1'b1), .OCEA(1'b0), .CLKA(write_clock), .WEA(1'b1), .RSTA(1'b0),
+    .CSA2(1'b0), .CSA1(1'b0), .CSA0(1'b0),
+    .DOA17(read_data[17]), .DOA16(read_data[16]), .DOA15(read_data[15]), .DOA14(read_data[14]),
+    .DOA13(read_data[13]), .DOA12(read_data[12]), .DOA11(read_data[11]), .DOA10(read_data[10]),
+    .DOA9(read_data[9]), .DOA8(read_data[8]), .DOA7(read_data[7]), .DOA6(read_data[6]),
+    .DOA5(read_data[5]), .DOA4(read_data[4]), .DOA3(read_data[3]), .DOA2(read_data[2]),
+    .DOA1(read_data[1]), .DOA0(read_data[0]),
+    .DIB17(write_data[35]), .DIB16(write_data[34]), .DIB15(write_data[33]), .DIB14(write_data[32]),
+    .DIB13(write_data[31]), .DIB12(write_data[30]), .DIB11(write_data[29]), .DIB10(write_data[28]),
+    .DIB9(write_data[27]), .DIB8(write_data[26]), .DIB7(write_data[25]), .DIB6(write_data[24]),
+    .DIB5(write_data[23]), .DIB4(write_data[22]), .DIB3(write_data[21]), .DIB2(write_data[20]),
+    .DIB1(write_data[19]), .DIB0(write_data[18]),
+    .ADB13(read_address[8]), .ADB12(read_address[7]), .ADB11(read_address[6]), .ADB10(read_address[5]),
+    .ADB9(read_address[4]), .ADB8(read_address[3]), .ADB7(read_address[2]), .ADB6(read_address[1]),
+    .ADB5(read_address[0]), .ADB4(1'b0), .ADB3(1'b0), .ADB2(1'b0), .ADB1(1'b0), .ADB0(1'b0),
+    .CEB(read_enable), .OCEB(output_enable), .CLKB(read_clock), .WEB(1'b0), .RSTB(reset),
+    .CSB2(1'b0), .CSB1(1'b0), .CSB0(1'b0),
+    .DOB17(read_data[35]), .DOB16(read_data[34]), .DOB15(read_data[33]), .DOB14(read_data[32]),
+    .DOB13(read_data[31]), .DOB12(read_data[30]), .DOB11(read_data[29]), .DOB10(read_data[28]),
+    .DOB9(read_data[27]), .DOB8(read_data[26]), .DOB7(read_data[25]), .DOB6(read_data[24]),
+    .DOB5(read_data[23]), .DOB4(read_data[22]), .DOB3(read_data[21]), .DOB2(read_data[20]),
+    .DOB1(read_data[19]), .DOB0(read_data[18])
+  );
+endmodule
+
+
 module tb_dp16kd;
 
   integer passed = 0;
@@ -89,7 +141,8 @@ module tb_dp16kd;
   // at a pitch of 20 bits, as synth_ecp5 writes them.
 
   logic clock = 1'b0;
-  always #5000 clock = ~clock;
+  logic clock_running = 1'b1;
+  always #5000 clock = clock_running ? ~clock : clock;
 
   // STIMULUS
   // Every harness shares the same controls, and each test drives only the one it reads.
@@ -140,6 +193,49 @@ module tb_dp16kd;
   bram_harness #(.FIRST_INIT(FIRST), .LAST_INIT(LAST)) `HARNESS(loaded, loaded_a, loaded_b);
   bram_harness #(.WIDTH_A(9), .WIDTH_B(9), .FIRST_INIT(FIRST)) `HARNESS(loaded_bytes, loaded_byte_a, loaded_byte_b);
   bram_harness #(.WIDTH_A(1), .WIDTH_B(1), .FIRST_INIT(FIRST)) `HARNESS(loaded_bits, loaded_bit_a, loaded_bit_b);
+
+  // PSEUDO DUAL PORT WITH OUTPUT REGISTERS
+  // The read clock is unrelated to the write clock and can be stopped.
+  logic        read_clock = 1'b0;
+  logic [3:0]  pseudo_enables = 4'b0000;
+  logic [8:0]  pseudo_write_address = '0;
+  logic [35:0] pseudo_write_data = '0;
+  logic        pseudo_read_enable = 1'b1;
+  logic        pseudo_output_enable = 1'b1;
+  logic        pseudo_reset = 1'b0;
+  logic [8:0]  pseudo_read_address = '0;
+  logic [35:0] pseudo_data;
+
+  always #3550 read_clock = ~read_clock;
+
+  pseudo_harness pseudo (
+    .write_clock(clock), .byte_enables(pseudo_enables), .write_address(pseudo_write_address),
+    .write_data(pseudo_write_data), .read_clock(read_clock), .read_enable(pseudo_read_enable),
+    .output_enable(pseudo_output_enable), .reset(pseudo_reset), .read_address(pseudo_read_address),
+    .read_data(pseudo_data)
+  );
+
+  task automatic pseudo_write(input logic [8:0] address, input logic [35:0] data);
+    @(negedge clock);
+    pseudo_enables = 4'b1111;
+    pseudo_write_address = address;
+    pseudo_write_data = data;
+    @(posedge clock);
+    #1;
+    pseudo_enables = 4'b0000;
+  endtask
+
+  // Sets the read controls between edges and returns just after the next read edge.
+  task automatic pseudo_step(input logic read_enable, input logic output_enable, input logic reset,
+                             input logic [8:0] address);
+    @(negedge read_clock);
+    pseudo_read_enable = read_enable;
+    pseudo_output_enable = output_enable;
+    pseudo_reset = reset;
+    pseudo_read_address = address;
+    @(posedge read_clock);
+    #1;
+  endtask
 
   task automatic idle();
     @(negedge clock);
@@ -333,6 +429,34 @@ module tb_dp16kd;
     @(negedge clock) reset_b = 1'b0;
     port_b(14'd40 << 4);
     check(normal_b == 18'h1_ABCD && async_b == 18'h1_ABCD, "reset leaves the contents");
+
+    // PSEUDO DUAL PORT OUTPUT REGISTERS
+    // Both halves of a 36-bit word follow CLKB, OCEB and RSTB, as in the PDPW16KD cell, whose
+    // single output enable and reset serve the whole word.
+    for (int index = 0; index < 8; index++)
+      pseudo_write(9'(index), {4'(index), 32'hA5C3_0F00 | 32'(index)});
+    pseudo_step(1'b1, 1'b1, 1'b0, 9'd1);
+    pseudo_step(1'b1, 1'b1, 1'b0, 9'd2);
+    check(pseudo_data == {4'd1, 32'hA5C3_0F01}, "36-bit word on the output register one read edge after its address");
+    pseudo_step(1'b1, 1'b0, 1'b0, 9'd3);
+    check(pseudo_data == {4'd1, 32'hA5C3_0F01}, "OCEB low holds the output register while the address stage moves on");
+    pseudo_step(1'b0, 1'b0, 1'b0, 9'd5);
+    check(pseudo_data == {4'd1, 32'hA5C3_0F01}, "OCEB low holds both halves");
+    pseudo_step(1'b0, 1'b1, 1'b0, 9'd6);
+    check(pseudo_data == {4'd3, 32'hA5C3_0F03}, "CEB low with OCEB high moves the held address-stage word out");
+    pseudo_step(1'b1, 1'b1, 1'b0, 9'd6);
+    pseudo_step(1'b1, 1'b1, 1'b0, 9'd7);
+    check(pseudo_data == {4'd6, 32'hA5C3_0F06}, "the address stage advances again with CEB high");
+    pseudo_step(1'b1, 1'b1, 1'b1, 9'd7);
+    check(pseudo_data == 36'h0, "RSTB clears both halves of the output register at the edge");
+    pseudo_step(1'b0, 1'b1, 1'b0, 9'd7);
+    check(pseudo_data == 36'h0, "RSTB also clears the address stage");
+    @(negedge clock);
+    clock_running = 1'b0;
+    pseudo_step(1'b1, 1'b1, 1'b0, 9'd4);
+    pseudo_step(1'b1, 1'b1, 1'b0, 9'd0);
+    check(pseudo_data == {4'd4, 32'hA5C3_0F04}, "with the write clock stopped the read clock alone moves both halves");
+    clock_running = 1'b1;
 
     $display("RESULT %0d passed, %0d failed", passed, failed);
     $finish;

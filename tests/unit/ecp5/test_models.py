@@ -23,7 +23,7 @@ BENCHES = {
     "tb_io": (["IDDRX1F.v", "ODDRX1F.v", "ODDRX2F.v", "ECLKSYNCB.v", "CLKDIVF.v", "DCCA.v",
                "DELAYG.v", "DELAYF.v"], [], 12),
     "tb_mult": (["MULT18X18D.v"], [], 9),
-    "tb_dp16kd": (["DP16KD.v"], [], 27),
+    "tb_dp16kd": (["DP16KD.v"], [], 35),
     "tb_clocks": (ALL_MODELS, RTL_CLOCKS, 20),
 }
 
@@ -107,6 +107,18 @@ BROKEN = {
                                      "read_b", "tb_dp16kd"),
     "bram_reset_always_asynchronous": ("DP16KD.v", "wire async_reset_b = RESETMODE == \"ASYNC\" && RSTB;",
                                        "wire async_reset_b = RSTB;", "tb_dp16kd"),
+    "bram_wide_output_register_ignored": ("DP16KD.v",
+                                          "wire registered_a = PSEUDO ? REGMODE_B == \"OUTREG\" : REGMODE_A == \"OUTREG\";",
+                                          "wire registered_a = !PSEUDO && REGMODE_A == \"OUTREG\";", "tb_dp16kd"),
+    "bram_wide_low_half_on_port_a_enable": ("DP16KD.v", "wire register_enable_a = PSEUDO ? OCEB : OCEA;",
+                                            "wire register_enable_a = OCEA;", "tb_dp16kd"),
+    "bram_wide_low_half_on_port_a_clock": ("DP16KD.v", "wire register_clock_a = PSEUDO ? clock_b : clock_a;",
+                                           "wire register_clock_a = clock_a;", "tb_dp16kd"),
+    "bram_reset_spares_output_register": ("DP16KD.v", "    else if (sync_reset_b)\n      register_b <= 18'h0;",
+                                          "    else if (1'b0)\n      register_b <= 18'h0;", "tb_dp16kd"),
+    "bram_output_register_needs_clock_enable": ("DP16KD.v", "else if (OCEB)\n      register_b <= read_b;",
+                                                "else if (OCEB && enable_b)\n      register_b <= read_b;",
+                                                "tb_dp16kd"),
 }
 
 
