@@ -57,10 +57,79 @@ Synchronizer and reset synchronizer
      - ``clock``, ``reset_in``, ``reset_out``
      - ``reset_out`` rises with ``reset_in`` without a clock, and falls on the ``RELEASE_CYCLES``-th rising edge at which ``reset_in`` is low (one edge later if ``reset_in`` fell within the recovery time of that edge).
 
+Block RAM
+~~~~~~~~~
+
+``block_ram`` is a memory with one write port and one read port, each on its own clock, built directly from DP16KD cells with the read port's output register in use (``REGMODE_B = "OUTREG"``). Yosys maps an inferred memory without that register, and the cell's output then arrives 5.05 ns after the clock at speed 7. From the output register it arrives after 0.86 ns (runs/units/ram.md). We therefore instantiate the cells, and every FIFO of 64 words or more takes its storage from this cell.
+
+The cell shape follows ``DEPTH``, so that one cell covers the whole depth and no depth cascade or output multiplexer is needed. Cells are placed side by side until they cover ``WIDTH``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``DEPTH``
+     - Cell shape
+     - Cells
+   * - 2 to 512
+     - 512 x 36, pseudo dual-port
+     - ``WIDTH`` / 36, rounded up
+   * - 513 to 1,024
+     - 1,024 x 18
+     - ``WIDTH`` / 18, rounded up
+   * - 1,025 to 2,048
+     - 2,048 x 9
+     - ``WIDTH`` / 9, rounded up
+   * - 2,049 to 4,096
+     - 4,096 x 4
+     - ``WIDTH`` / 4, rounded up
+   * - 4,097 to 8,192
+     - 8,192 x 2
+     - ``WIDTH`` / 2, rounded up
+   * - 8,193 to 16,384
+     - 16,384 x 1
+     - ``WIDTH``
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Meaning
+   * - ``write_clock``
+     - in
+     - write port clock
+   * - ``write_enable``, ``write_address``, ``write_data[WIDTH-1:0]``
+     - in
+     - the word is written at a write clock edge at which ``write_enable`` is high
+   * - ``read_clock``
+     - in
+     - read port clock
+   * - ``read_enable``, ``read_address``
+     - in
+     - the address is taken at a read clock edge at which ``read_enable`` is high
+   * - ``output_enable``
+     - in
+     - the output register loads at a read clock edge at which it is high
+   * - ``output_reset``
+     - in
+     - clears the output register at a read clock edge at which it is high
+   * - ``read_data[WIDTH-1:0]``
+     - out
+     - the output register
+
+The read port is a pipeline of two stages that stall independently. The address stage (the cell's read latch) takes the word at ``read_address`` at an edge with ``read_enable`` high and holds it otherwise. The output register takes the word of the address stage at an edge with ``output_enable`` high and holds it otherwise. A word whose address is taken at edge t is therefore on ``read_data`` after edge t + 1 if ``output_enable`` is high at t + 1.
+
+- ``output_reset`` takes precedence over ``output_enable``. It also clears the address stage, so a word waiting there is lost. Users hold ``output_enable`` high with the reset to avoid depending on the cell's order of the two.
+- A read that takes an address in the same write and read cycle in which that address is written returns undefined data, because the two ports have unrelated clocks. The word written is stored correctly. The FIFOs read a word only after its write pointer has passed two synchronizer flops on the read side, which is more than two read clock periods after the write.
+- The contents are zero after configuration, and no reset clears them. No user relies on the output register before its first load.
+- In the 36-bit form nextpnr times ``RSTA``, ``RSTB`` and ``OCEA`` against the write clock, so the path into ``output_reset`` is reported as a crossing and is not checked against the read clock. Users drive ``output_reset`` from flops through at most one gate.
+
 Dual-clock FIFO
 ~~~~~~~~~~~~~~~
 
-``async_fifo`` has a write port and a read port, each with its own clock and reset. Pointers are ``DEPTH_LOG2 + 1`` bits wide and cross as gray codes through two flops. The write side turns the read pointer back to binary in a third flop, and both sides register their level and their full or empty flag.
+``async_fifo`` has a write port and a read port, each with its own clock and reset. Pointers are ``DEPTH_LOG2 + 1`` bits wide and cross as gray codes through two flops. The write side turns the read pointer back to binary in a third flop, and both sides register their level and their full flag or read flag.
+
+A FIFO of 64 words or more (``DEPTH_LOG2`` 6 and above) keeps its words in a ``block_ram`` and reads them through two show-ahead stages, the cell's address stage and its output register, each with a valid flag of its own. A fetch pointer runs ahead of the read pointer by the words in those stages, at most two, and ``read_data`` is the DP16KD output register. The pointer sent to the writer is the read pointer, so a word keeps its place in the memory until the reader has taken it. A smaller FIFO keeps its words in LUT RAM (nine TRELLIS_DPR16X4 for 16 words of 36 bits) with one register behind it.
 
 .. list-table::
    :header-rows: 1
@@ -96,9 +165,10 @@ Dual-clock FIFO
 Normal operation:
 
 - ``write_ready`` is low exactly when the port is closed or ``write_level`` equals the depth. It does not depend on ``write_valid``, and ``read_valid`` does not depend on ``read_ready``.
-- A word written at a write clock edge makes ``read_valid`` rise after the third or fourth read clock edge that follows. A word read frees its place in ``write_level`` after the fourth or fifth write clock edge, because the read pointer passes a third register on the write side. Both levels are therefore conservative. ``write_level`` is never below the true count and ``read_level`` never above it.
+- A word written at a write clock edge into an empty FIFO makes ``read_valid`` rise after the fourth or fifth read clock edge that follows with block RAM storage, and after the third or fourth with LUT RAM. A word read frees its place in ``write_level`` after the fourth or fifth write clock edge, because the read pointer passes a third register on the write side. Both levels are therefore conservative. ``write_level`` is never below the true count and ``read_level`` never above it.
+- ``read_level`` counts every word that the reader has not taken, including those in the show-ahead stages, and with block RAM storage it can rise one read edge before ``read_valid``.
+- The reader can take a word in every read cycle. With block RAM storage a word that becomes visible in the cycle in which the reader takes the only word shown leaves one cycle with ``read_valid`` low.
 - A word written with ``write_ready`` low is not taken, and the writer must hold it (or drop it by its own rule).
-- The memory is inferred. With ``WIDTH`` 36, Yosys maps ``DEPTH_LOG2`` 9 onto one DP16KD and ``DEPTH_LOG2`` 4 onto nine TRELLIS_DPR16X4 LUT RAMs.
 
 Reset handshake:
 
@@ -358,7 +428,7 @@ Frame FIFO
      - out
      - with ``read_valid`` and ``read_last``: the frame was cut by a reset of the write side, ``read_data`` is zero
 
-- The reader sees a frame only after its last word has been written, so once the first word of a frame is valid, every word of it follows without a gap. The committed pointer passes a third register on the read side, so a frame shows after the fourth or fifth read edge that follows its last word.
-- The read data register is the memory's own read register, which is the output of the DP16KD when the memory is a block RAM. The abort word's zero data comes from that register's synchronous reset, so no logic sits between the RAM and ``read_data``. ``read_last`` and ``read_valid`` are gates of flops.
+- The reader sees a frame only after its last word has been written. The committed pointer passes a third register on the read side, so a frame shows after the fifth or sixth read edge that follows its last word with block RAM storage, and after the fourth or fifth with LUT RAM. Once the first word of a frame is valid, every word of it follows without a gap with LUT RAM, and with block RAM storage a gap of one cycle can follow a word that the reader takes in the cycle it is shown.
+- The storage is chosen by size as in ``async_fifo``, with the same two show-ahead stages for a block RAM, so ``read_data`` is the DP16KD output register and no logic sits between the RAM and the reader. The abort word's zero data comes from that register's synchronous reset. With block RAM storage the reset is held from the read edge at which the flushed write side is seen until the abort word is taken, and both stages hold still meanwhile. They are empty at that point, because the flush closed the read port at least one read edge earlier, so no word is lost, and a frame written after the write port reopens follows the abort word. ``read_last`` and ``read_valid`` are gates of flops.
 - A write-side reset that empties the FIFO while the reader has taken part of a frame adds one word with ``read_last`` and ``read_abort`` set, so the reader always sees the frame end. A last flag that the writer carries among the data bits reads as zero in that word.
 - A read-side reset that empties the FIFO while the writer has written part of a frame makes the write port take and drop the rest of that frame, up to and including its last word, once the port opens again. The tail never becomes a frame of its own.

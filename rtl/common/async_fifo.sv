@@ -61,7 +61,9 @@ module async_fifo #(
   assign read_closed  = read_reset | write_reset_seen;
 
   // STORAGE
-  logic [WIDTH-1:0] memory [DEPTH];
+  // A memory of 64 words or more is a block RAM read through its output
+  // register, and a smaller one stays in LUT RAM with a register behind it.
+  localparam bit BLOCK_STORAGE = DEPTH_LOG2 >= 6;
 
   // WRITE SIDE
   pointer_t write_pointer;
@@ -115,12 +117,7 @@ module async_fifo #(
       full                <= write_take ? distance_after_write[DEPTH_LOG2] : distance[DEPTH_LOG2];
     end
 
-  always_ff @(posedge write_clock)
-    if (write_take)
-      memory[write_pointer[DEPTH_LOG2-1:0]] <= write_data;
-
   // READ SIDE
-  // The empty flag is set by the reset, so read_valid needs no reset term.
   pointer_t read_pointer;
   pointer_t read_pointer_ahead;    // read_pointer + 1
   pointer_t read_pointer_next;
@@ -131,10 +128,8 @@ module async_fifo #(
   pointer_t backlog;
   pointer_t backlog_after_read;
   logic     read_accept;
-  logic     empty;
 
-  assign read_valid              = !empty;
-  assign read_accept             = !empty && read_ready;
+  assign read_accept             = read_valid && read_ready;
   assign read_pointer_next       = read_accept ? read_pointer_ahead : read_pointer;
   assign write_pointer_seen_next = to_binary(write_gray_sync);
   assign backlog                 = write_pointer_seen_next - read_pointer;
@@ -148,7 +143,6 @@ module async_fifo #(
       write_gray_meta    <= '0;
       write_gray_sync    <= '0;
       read_level         <= '0;
-      empty              <= 1'b1;
     end else begin
       write_gray_meta    <= write_gray;
       write_gray_sync    <= write_gray_meta;
@@ -157,13 +151,82 @@ module async_fifo #(
         read_pointer_ahead <= read_pointer_ahead + 1'b1;
       read_gray          <= to_gray(read_pointer_next);
       read_level         <= read_accept ? backlog_after_read : backlog;
-      empty              <= read_accept ? write_pointer_seen_next == read_pointer_ahead
-                                        : write_pointer_seen_next == read_pointer;
     end
 
-  // The word at the read pointer is fetched every cycle, so the output is
-  // fresh by the time the synchronized write pointer reports it.
-  always_ff @(posedge read_clock)
-    read_data <= memory[read_pointer_next[DEPTH_LOG2-1:0]];
+  if (BLOCK_STORAGE) begin : block_storage
+    // SHOW-AHEAD STAGES
+    // The RAM's read latch and output register are two stages of a pipeline,
+    // each with its own valid flag and enable, so read_data is the DP16KD
+    // output register itself. A fetch runs ahead of the reader by at most
+    // two words, and the read pointer sent to the writer counts only the
+    // words taken, so a fetched word keeps its place until it is read.
+    pointer_t fetch_pointer;
+    pointer_t fetch_pointer_ahead;   // fetch_pointer + 1
+    logic     latch_valid;
+    logic     output_valid;
+    logic     latch_load;
+    logic     output_load;
+    logic     fetch;
+
+    assign output_load = !output_valid || read_ready;
+    assign latch_load  = !latch_valid || output_load;
+    assign fetch       = latch_load && write_pointer_seen_next != fetch_pointer;
+    assign read_valid  = output_valid;
+
+    always_ff @(posedge read_clock or posedge read_closed)
+      if (read_closed) begin
+        fetch_pointer       <= '0;
+        fetch_pointer_ahead <= pointer_t'(1);
+        latch_valid         <= 1'b0;
+        output_valid        <= 1'b0;
+      end else begin
+        if (fetch) begin
+          fetch_pointer       <= fetch_pointer_ahead;
+          fetch_pointer_ahead <= fetch_pointer_ahead + 1'b1;
+        end
+        if (latch_load)
+          latch_valid <= fetch;
+        if (output_load)
+          output_valid <= latch_valid;
+      end
+
+    block_ram #(
+      .WIDTH (WIDTH),
+      .DEPTH (DEPTH)
+    ) storage (
+      .write_clock   (write_clock),
+      .write_enable  (write_take),
+      .write_address (write_pointer[DEPTH_LOG2-1:0]),
+      .write_data    (write_data),
+      .read_clock    (read_clock),
+      .read_enable   (latch_load),
+      .read_address  (fetch_pointer[DEPTH_LOG2-1:0]),
+      .output_enable (output_load),
+      .output_reset  (1'b0),
+      .read_data     (read_data)
+    );
+  end else begin : lut_storage
+    // The empty flag is set by the reset, so read_valid needs no reset term.
+    logic [WIDTH-1:0] memory [DEPTH];
+    logic             empty;
+
+    assign read_valid = !empty;
+
+    always_ff @(posedge write_clock)
+      if (write_take)
+        memory[write_pointer[DEPTH_LOG2-1:0]] <= write_data;
+
+    always_ff @(posedge read_clock or posedge read_closed)
+      if (read_closed)
+        empty <= 1'b1;
+      else
+        empty <= read_accept ? write_pointer_seen_next == read_pointer_ahead
+                             : write_pointer_seen_next == read_pointer;
+
+    // The word at the read pointer is fetched every cycle, so the output is
+    // fresh by the time the synchronized write pointer reports it.
+    always_ff @(posedge read_clock)
+      read_data <= memory[read_pointer_next[DEPTH_LOG2-1:0]];
+  end
 
 endmodule

@@ -64,7 +64,13 @@ module async_frame_fifo #(
   assign read_closed  = read_reset | write_reset_seen;
 
   // STORAGE
-  logic [WIDTH:0] memory [DEPTH];
+  // A memory of 64 words or more is a block RAM read through its output
+  // register, and a smaller one stays in LUT RAM with a register behind it.
+  // Each word carries its last flag above the data.
+  localparam bit BLOCK_STORAGE = DEPTH_LOG2 >= 6;
+
+  logic           store;
+  logic [WIDTH:0] word;
 
   // WRITE SIDE
   // Words go in at the working pointer, and only the commit pointer, moved
@@ -137,9 +143,7 @@ module async_frame_fifo #(
       end
     end
 
-  always_ff @(posedge write_clock)
-    if (write_accept && !write_discard)
-      memory[write_pointer[DEPTH_LOG2-1:0]] <= {write_last, write_data};
+  assign store = write_accept && !write_discard;
 
   // A reset of the read side flushes a frame that the writer has only partly
   // written. The rest of that frame is taken and dropped, so its tail never
@@ -168,7 +172,7 @@ module async_frame_fifo #(
   // READ SIDE
   // The committed pointer gets a third register after its synchronizer, as
   // the read pointer does on the write side, so a frame shows one read edge
-  // later and the word flag comes from a short compare.
+  // later and the word flags come from a short compare.
   pointer_t read_pointer;
   pointer_t read_pointer_ahead;    // read_pointer + 1
   pointer_t read_pointer_next;
@@ -177,21 +181,12 @@ module async_frame_fifo #(
   (* async_reg = "true" *) pointer_t commit_gray_sync;
   logic           word_valid;
   logic           read_accept;
-  logic [WIDTH:0] word;
   logic           abort_pending;
   logic           abort_next;
+  logic           flush_seen;
 
-  // The word flag is registered from both candidates, like the full flag,
-  // and is cleared by the reset.
   assign read_accept       = word_valid && !abort_pending && read_ready;
   assign read_pointer_next = read_accept ? read_pointer_ahead : read_pointer;
-
-  always_ff @(posedge read_clock or posedge read_closed)
-    if (read_closed)
-      word_valid <= 1'b0;
-    else
-      word_valid <= read_accept ? commit_pointer_seen != read_pointer_ahead
-                                : commit_pointer_seen != read_pointer;
 
   always_ff @(posedge read_clock or posedge read_closed)
     if (read_closed) begin
@@ -211,20 +206,90 @@ module async_frame_fifo #(
       read_gray           <= to_gray(read_pointer_next);
     end
 
-  // The word register is the block RAM's own output, cleared by its
-  // synchronous reset while the abort word is shown, so that no logic sits
-  // between the RAM and the reader's data.
-  always_ff @(posedge read_clock)
-    if (abort_next)
-      word <= '0;
-    else
-      word <= memory[read_pointer_next[DEPTH_LOG2-1:0]];
+  if (BLOCK_STORAGE) begin : block_storage
+    // SHOW-AHEAD STAGES
+    // The RAM's read latch and output register are two stages of a pipeline
+    // with a valid flag each, so the word register is the DP16KD output
+    // register itself. The abort word's zero data comes from that register's
+    // synchronous reset, which is held from the moment the flush is seen
+    // until the abort word is taken. Both stages stand still meanwhile, and
+    // both are empty when the reset begins, because the flush has closed the
+    // port two read edges earlier.
+    pointer_t fetch_pointer;
+    pointer_t fetch_pointer_ahead;   // fetch_pointer + 1
+    logic     latch_valid;
+    logic     latch_load;
+    logic     output_load;
+    logic     clearing;
+    logic     fetch;
+
+    assign clearing    = flush_seen || abort_pending;
+    assign output_load = !clearing && (!word_valid || read_ready);
+    assign latch_load  = !clearing && (!latch_valid || output_load);
+    assign fetch       = latch_load && commit_pointer_seen != fetch_pointer;
+
+    always_ff @(posedge read_clock or posedge read_closed)
+      if (read_closed) begin
+        fetch_pointer       <= '0;
+        fetch_pointer_ahead <= pointer_t'(1);
+        latch_valid         <= 1'b0;
+        word_valid          <= 1'b0;
+      end else begin
+        if (fetch) begin
+          fetch_pointer       <= fetch_pointer_ahead;
+          fetch_pointer_ahead <= fetch_pointer_ahead + 1'b1;
+        end
+        if (latch_load)
+          latch_valid <= fetch;
+        if (output_load)
+          word_valid <= latch_valid;
+      end
+
+    // The output enable stays high during the reset, so the clear does not
+    // depend on how the cell orders the two.
+    block_ram #(
+      .WIDTH (WIDTH + 1),
+      .DEPTH (DEPTH)
+    ) storage (
+      .write_clock   (write_clock),
+      .write_enable  (store),
+      .write_address (write_pointer[DEPTH_LOG2-1:0]),
+      .write_data    ({write_last, write_data}),
+      .read_clock    (read_clock),
+      .read_enable   (latch_load),
+      .read_address  (fetch_pointer[DEPTH_LOG2-1:0]),
+      .output_enable (output_load || clearing),
+      .output_reset  (clearing),
+      .read_data     (word)
+    );
+  end else begin : lut_storage
+    // The word flag is registered from both candidates, like the full flag,
+    // and is cleared by the reset. The word register is cleared while the
+    // abort word is shown.
+    logic [WIDTH:0] memory [DEPTH];
+
+    always_ff @(posedge write_clock)
+      if (store)
+        memory[write_pointer[DEPTH_LOG2-1:0]] <= {write_last, write_data};
+
+    always_ff @(posedge read_clock or posedge read_closed)
+      if (read_closed)
+        word_valid <= 1'b0;
+      else
+        word_valid <= read_accept ? commit_pointer_seen != read_pointer_ahead
+                                  : commit_pointer_seen != read_pointer;
+
+    always_ff @(posedge read_clock)
+      if (abort_next)
+        word <= '0;
+      else
+        word <= memory[read_pointer_next[DEPTH_LOG2-1:0]];
+  end
 
   // CUT FRAMES
   // A reset of the write side flushes the FIFO under a reader that may be in
   // the middle of a frame. That frame is closed with one extra word marked
   // last and abort, so the reader always sees frame boundaries.
-  logic flush_seen;
   logic in_frame;
 
   sync_bit flush_sync (

@@ -6,6 +6,7 @@ module tb_async_fifo;
 
   localparam int WIDTH = 36;
   localparam int DEPTH_LOG2 = `DEPTH_LOG2;
+  localparam int READABLE_EDGES = DEPTH_LOG2 >= 6 ? 5 : 4;   // block RAM storage adds a stage
 
   // CLOCKS
   logic write_clock, read_clock;
@@ -138,8 +139,8 @@ module tb_async_fifo;
                $sformatf("read port open (level %0d) with resets %b%b, %0d edges after the write reset",
                          read_level, write_reset, read_reset, read_edges_after_write_reset));
     if (scenario == "traffic") begin
-      tb_check(read_valid || write_stamps.size() == 0 || read_edges < write_stamps[0] + 5,
-               "word not readable after the fourth read edge");
+      tb_check(read_valid || write_stamps.size() == 0 || read_edges < write_stamps[0] + READABLE_EDGES + 1,
+               $sformatf("word not readable after read edge %0d", READABLE_EDGES));
     end
   end
 

@@ -52,6 +52,10 @@ def require_modules(modules, files):
 def build(name, top, testbench, rtl_folders=(), modules=(), defines=None, extra_sources=()):
     """Build a Verilator binary once per source set and return its path."""
     sources = rtl_files(*rtl_folders)
+    # block_ram instantiates DP16KD, so every build of the shared cells needs its model, once.
+    model = REPO / "sim" / "ecp5" / "DP16KD.v"
+    if "rtl/common" in rtl_folders and all(Path(s).name != model.name for s in [*sources, *extra_sources]):
+        sources.append(model)
     require_modules(modules, sources)
     sources = sources + [Path(s) for s in extra_sources] + [Path(testbench)]
     args = VERILATOR_FLAGS + ["--top-module", top, f"-I{UTIL}", f"-I{Path(testbench).parent}"]
