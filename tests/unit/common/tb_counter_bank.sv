@@ -62,22 +62,34 @@ module tb_counter_bank;
     int reads;
   } stamp_t;
 
+  // Increments not yet older than the bound wait in a ring per counter. An array of queues kept only about one
+  // increment in thirty under Verilator 5.046, which left the latency check almost empty.
+  localparam int RING = 1024;
+
   int unsigned total [COUNTERS];
-  stamp_t      stamps [COUNTERS][$];   // increments not yet older than the latency bound
-  int unsigned shown [COUNTERS];       // increments older than the latency bound
+  int unsigned shown [COUNTERS];        // increments older than the latency bound
   bit          source_hold [COUNTERS];  // increment set by a reset task, not by the random draw
+  stamp_t      ring [COUNTERS][RING];
+  int          ring_head [COUNTERS];
+  int          ring_tail [COUNTERS];
 
   for (genvar k = 0; k < COUNTERS; k++) begin : history
     initial begin
       total[k] = 0;
       shown[k] = 0;
       source_hold[k] = 1'b0;
+      ring_head[k] = 0;
+      ring_tail[k] = 0;
     end
 
     always @(posedge source_clock[k]) begin
       if (increment[k] && !source_reset[k]) begin
         total[k]++;
-        stamps[k].push_back('{control_edges + 1, read_edges});
+        tb_check(ring_tail[k] - ring_head[k] < RING, $sformatf("counter %0d: stamp ring full", k));
+        if (plant != 6 || total[k] % 30 != 0) begin
+          ring[k][ring_tail[k] % RING] = '{control_edges + 1, read_edges};
+          ring_tail[k]++;
+        end
       end
       #0.2 if (!source_hold[k]) increment[k] = running && $urandom_range(99) < busy_percent;
     end
@@ -122,6 +134,7 @@ module tb_counter_bank;
   // round the bank, now and then stay on one word for three rounds of the scanner, and now and then thin out.
   logic [31:0] previous [COUNTERS];
   int  reads = 0;
+  int  least_slack = 1000;   // fewest edges left to the bound of an increment that a read missed
   int  first_cycle_reads = 0;
   int  read_run = READ_CYCLES;
   int  run_left = 0;
@@ -138,14 +151,16 @@ module tb_counter_bank;
   always @(posedge control_clock) begin
     int k;
     control_edges++;
-    if (read_enable) read_edges++;
     for (int c = 0; c < COUNTERS; c++) total_ring[control_edges % 6][c] = total[c];
 
     for (int c = 0; c < COUNTERS; c++)
-      while (stamps[c].size() > 0
-             && control_edges >= stamps[c][0].edge_stamp + COUNTERS + 4 + (read_edges - stamps[c][0].reads)) begin
-        void'(stamps[c].pop_front());
+      while (ring_head[c] != ring_tail[c]) begin
+        stamp_t oldest;
+        oldest = ring[c][ring_head[c] % RING];
+        if (control_edges < oldest.edge_stamp + COUNTERS + 4 - (plant == 5 ? 2 : 0) + (read_edges - oldest.reads))
+          break;
         shown[c]++;
+        ring_head[c]++;
       end
 
     edges_in_reset = control_reset ? edges_in_reset + 1 : 0;
@@ -172,9 +187,20 @@ module tb_counter_bank;
         tb_check(reset_window || int'(floor) - int'(lost_ceiling[k]) <= 0 || read_count >= floor - lost_ceiling[k],
                  $sformatf("counter %0d reads %0d, behind %0d increments older than the latency bound", k,
                            read_count, floor - lost_ceiling[k]));
+        if (lost_ceiling[k] == 0 && read_count >= shown[k] && read_count < ring_tail[k]) begin
+          stamp_t missed;
+          int     slack;
+          missed = ring[k][read_count % RING];
+          slack = missed.edge_stamp + COUNTERS + 4 + (read_edges - missed.reads) - control_edges;
+          if (slack < least_slack) least_slack = slack;
+        end
         previous[k] = read_count;
       end
     end
+
+    // The read ending at this edge is not in the meantime of the increments it is checked against, so it
+    // joins read_edges only after they have been judged.
+    if (read_enable) read_edges++;
 
     #0.1;
     if (hold_index) begin
@@ -321,10 +347,13 @@ module tb_counter_bank;
                          k, count, total[k], lost_floor[k], lost_ceiling[k]));
       if (scenario != "control_reset")
         tb_check_equal(count, total[k] + (plant == 4 ? 1 : 0), $sformatf("counter %0d: final count", k));
-      $display("INFO counter %0d increments %0d count %0d", k, total[k], count);
+      tb_check(shown[k] == total[k] && ring_head[k] == ring_tail[k],
+               $sformatf("counter %0d: %0d of %0d increments passed the latency bound", k, shown[k], total[k]));
+      $display("INFO counter %0d increments %0d count %0d tracked %0d", k, total[k], count, shown[k]);
     end
     $display("INFO scenario %s reads %0d first-cycle reads %0d visits %0d largest difference %0d of %0d", scenario,
              reads, first_cycle_reads, visits, largest_difference, TALLY_LIMIT - 1);
+    $display("INFO least slack %0d edges", least_slack);
     tb_check(reads > 1000, $sformatf("only %0d reads checked", reads));
     tb_finish();
   end

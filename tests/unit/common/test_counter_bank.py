@@ -70,11 +70,15 @@ def test_bank_inside_its_bound_elaborates(counters, tally_bits):
     assert not elaboration_errors(counters, tally_bits)
 
 
+# Plant 5 shortens the latency bound by two edges. The bank meets the bound less one edge in simulation, because
+# the edge kept for a late synchronizer capture is never used there. Plant 6 drops every thirtieth stamp.
 PLANTS = [
     (1, "traffic", "increments older than"),
     (2, "full_rate", "tally difference"),
     (3, "control_reset", "first cycle after a control reset"),
     (4, "traffic", "final count"),
+    (5, "traffic", "increments older than"),
+    (6, "traffic", "passed the latency bound"),
 ]
 
 
