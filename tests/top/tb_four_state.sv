@@ -51,15 +51,20 @@ module tb_four_state;
     .link0_data (link0_data), .link0_clock (link0_clock), .link1_data (link1_data), .link1_clock (link1_clock)
   );
 
-  wire [69:0] outputs = {led, feed_txc, feed_txd, feed_tx_ctl, feed_mdc, feed_phy_reset_n, mgmt_txc, mgmt_txd,
+  wire [64:0] outputs = {led, feed_txc, feed_txd, feed_tx_ctl, feed_mdc, feed_phy_reset_n, mgmt_txc, mgmt_txd,
                          mgmt_tx_ctl, mgmt_mdc, mgmt_phy_reset_n, link0_data, link0_clock, link1_data, link1_clock,
                          feed_mdio, mgmt_mdio};
 
   // CHECK
-  integer samples = 0;
-  integer unknown = 0;
-  real    settle = 100.0e6;
-  real    window = 20.0e6;
+  integer  samples = 0;
+  integer  unknown = 0;
+  real     settle = 100.0e6;
+  real     window = 20.0e6;
+  realtime last_unknown = 0.0;
+
+  always #1000
+    if (board_reset_n && ^outputs === 1'bx)
+      last_unknown = $realtime;
 
   initial begin
     if ($value$plusargs("settle_ps=%f", settle)) ;
@@ -74,6 +79,8 @@ module tb_four_state;
         if (unknown <= 10) $display("FAIL %0.3f us: unknown output bits %b", $realtime / 1.0e6, outputs);
       end
     end
+    $display("KNOWN %0d output bits, last unknown at %0.3f us, board reset released at 2.000 us", $bits(outputs),
+             last_unknown / 1.0e6);
     if (unknown == 0) $display("TB_RESULT PASS checks=%0d errors=0", samples);
     else $display("TB_RESULT FAIL checks=%0d errors=%0d", samples, unknown);
     $finish;
