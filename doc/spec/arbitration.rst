@@ -154,7 +154,7 @@ The arbiter resolves a wait only when no line is expected, at least one line is 
 
 A waiting head only counts once its verdict is good, because a corrupted copy can carry any number. If any waiting head is ahead, the arbiter sends a gap beat from E to the smallest waiting ahead number minus one (serial order), sets E to that number, and adds the gap's size to the missing packets. That packet is then expected and is forwarded from its ring. Otherwise it accepts a restart, as described next.
 
-Each line has its own gap timer, which counts core cycles while the arbiter waits and that line is silent, and restarts whenever either stops being true. The timer follows the silence a cycle late and counts down from the timeout, which is a register, 8,625 cycles (115 us) by default, loaded when the silence starts, so a new timeout applies from the next silence. The expiry is seen two cycles after the count reaches the timeout, and it only counts while the line was also silent in the cycle before, so an expiry left over from an earlier silence never counts. A gap is therefore declared at once when the partner line is down or shows a later number with a good FCS, and otherwise 115 us after the partner last had anything in its ring.
+Each line has its own gap timer, which counts core cycles while the arbiter waits and that line is silent, and restarts from zero whenever either stops being true. The timer follows the silence a cycle late. The timeout is a register, 8,625 cycles (115 us) by default, and the expiry is seen two cycles after the count reaches it. It only counts while the line was also silent in the cycle before, so an expiry left over from an earlier silence never counts. A gap is therefore declared at once when the partner line is down or shows a later number with a good FCS, and otherwise 115 us after the partner last had anything in its ring.
 
 Restarts
 ~~~~~~~~
@@ -180,7 +180,7 @@ A falling ``line_up`` queues a line-down beat. Bit 0 is the line, and bit 1 is s
 Enable and resets
 ~~~~~~~~~~~~~~~~~
 
-While the enable bit is clear, both writers take and discard every word, both rings and queues are emptied, and the arbiter forgets E and T. The enable and the gap timeout reach the core domain through ``config_crossing`` and are loaded only when the arbiter is idle. The lines follow a change of the enable a cycle after the central logic. After a core reset the input registers take the first two words, and the writers take none until the first copy has loaded (a few control and core cycles), so a packet offered in the first cycle after the reset is kept. Each writer then waits for a start word.
+While the enable bit is clear, both writers take and discard every word, both rings and queues are emptied, and the arbiter forgets E and T. The enable and the gap timeout reach the core domain through ``config_crossing`` and are loaded only when the arbiter is idle. The rings, E and T follow a change of the enable a cycle after the decisions stop. After a core reset the input registers take the first two words, and the writers take none until the first copy has loaded (a few control and core cycles), so a packet offered in the first cycle after the reset is kept. Each writer then waits for a start word.
 
 The counters live in the control domain and are cleared only by ``config_reset``.
 

@@ -167,27 +167,26 @@ module line_arbiter
                        line_absent[1] || line_silent[1] && (quiet[1] && silent_wait[1] || |ring_full));
 
   // GAP TIMERS
-  // Each timer counts down from the timeout while its line is silent, a
-  // cycle late, and its expiry is a cycle later again. The expiry counts only
-  // together with the silence of the last two cycles, so a flag that is
-  // still set after a break never counts.
-  logic [1:0][23:0] silence_left;
+  // The timer follows the silence a cycle late and its expiry is a cycle
+  // later again. The expiry counts only together with the silence of the
+  // last two cycles, so a flag that is still set after a break never counts.
+  logic [1:0][23:0] silence;
 
   always_ff @(posedge core_clock or posedge core_reset)
     if (core_reset) begin
-      silent_wait  <= '0;
-      silence_left <= '0;
-      quiet        <= '0;
+      silent_wait <= '0;
+      silence     <= '0;
+      quiet       <= '0;
     end else
       for (int l = 0; l < 2; l++) begin
         silent_wait[l] <= waiting && line_silent[l];
         if (!silent_wait[l]) begin
-          silence_left[l] <= config_timeout;
-          quiet[l]        <= 1'b0;
+          silence[l] <= '0;
+          quiet[l]   <= 1'b0;
         end else begin
-          if (silence_left[l] != '0)
-            silence_left[l] <= silence_left[l] - 1'b1;
-          quiet[l] <= silence_left[l] == '0;
+          if (!quiet[l])
+            silence[l] <= silence[l] + 1'b1;
+          quiet[l] <= silence[l] >= config_timeout;
         end
       end
 
@@ -497,18 +496,34 @@ module line_arbiter
           reported_up[pending_line]  <= 1'b1;
       end
 
-      if (!enable) begin
-        state       <= CENTRAL_IDLE;
+      if (!enable)
+        state <= CENTRAL_IDLE;
+      else begin
+        if (pending[ACTION_START]) begin
+          state <= CENTRAL_STREAM;
+          owner <= pending_line;
+        end
+        if (pending[ACTION_END_GOOD] || pending[ACTION_END_NONE])
+          state <= CENTRAL_IDLE;
+        if (pending[ACTION_END_REPLACE]) begin
+          state <= CENTRAL_REPLACE;
+          owner <= other;
+        end
+        if (pending[ACTION_REPLACE_START])
+          state <= CENTRAL_STREAM;
+      end
+
+      // The sequence state is cleared with the rings, a cycle after the
+      // enable falls, which keeps the enable off its wide register enables.
+      // No decision is made meanwhile.
+      if (flush) begin
         synced      <= 1'b0;
         expected    <= '0;
         last_time   <= '0;
         after_reset <= 1'b0;
       end else begin
-        if (pending[ACTION_START]) begin
-          state       <= CENTRAL_STREAM;
-          owner       <= pending_line;
+        if (pending[ACTION_START])
           after_reset <= 1'b0;
-        end
         if (pending[ACTION_GAP])
           expected <= head_sequence[pending_line];
         if (pending[ACTION_RESET]) begin
@@ -518,18 +533,9 @@ module line_arbiter
           after_reset <= 1'b1;
         end
         if (pending[ACTION_END_GOOD]) begin
-          state     <= CENTRAL_IDLE;
           expected  <= expected + 1'b1;
           last_time <= head_time[owner];
         end
-        if (pending[ACTION_END_REPLACE]) begin
-          state <= CENTRAL_REPLACE;
-          owner <= other;
-        end
-        if (pending[ACTION_END_NONE])
-          state <= CENTRAL_IDLE;
-        if (pending[ACTION_REPLACE_START])
-          state <= CENTRAL_STREAM;
       end
     end
 

@@ -131,12 +131,13 @@ The base netlist failed on a loop in the stream. The stream pointer went through
 - The stream pointer's compares against the write pointer and the packet's end are made a cycle ahead for each value the pointer can take, and its move picks one. The control action is held one-hot. Together these took seeds 1 and 2 from 88.8 and 97.6 to 111.1 and 102.3 MHz.
 - The head comparisons are registered a cycle before the class, which took the 64-bit time compare off the class register (the worst path of seed 4 after the area step, 10.57 ns, 8.84 ns of it routing). The worst paths then ran from the pending action through the drop decision into the queue's counters.
 - A drop is carried out in the cycle after its decision, and the head registers load by state alone.
+- The gap timers count up again (see Area), and seed 4 then ran at 98.7 MHz from the configuration's enable through the wide enables of E and T. E and T are now cleared with the rings, a cycle after the enable falls, when no decision is made.
 
 ```
-Info: Max frequency for clock    'core_clock': 118.78 MHz (PASS at 100.00 MHz)   seed 1, commit 2b762b1
-Info: Max frequency for clock    'core_clock': 119.83 MHz (PASS at 100.00 MHz)   seed 2
-Info: Max frequency for clock    'core_clock': 115.31 MHz (PASS at 100.00 MHz)   seed 3
-Info: Max frequency for clock    'core_clock': 115.63 MHz (PASS at 100.00 MHz)   seed 4
+Info: Max frequency for clock    'core_clock': 109.71 MHz (PASS at 100.00 MHz)   seed 1, final netlist
+Info: Max frequency for clock    'core_clock': 117.87 MHz (PASS at 100.00 MHz)   seed 2
+Info: Max frequency for clock    'core_clock': 114.84 MHz (PASS at 100.00 MHz)   seed 3
+Info: Max frequency for clock    'core_clock': 112.64 MHz (PASS at 100.00 MHz)   seed 4
 ```
 
 | Step | Commit | Seed 1 (MHz) | Seed 2 (MHz) | Seeds 3, 4 (MHz) | LUTs | Flip-flops |
@@ -148,29 +149,31 @@ Info: Max frequency for clock    'core_clock': 115.63 MHz (PASS at 100.00 MHz)  
 | head comparisons registered | | 97.5 | 98.9 | | 3,590 | 1,887 |
 | drop a cycle after its decision | | 117.8 | 113.4 | 117.2, 118.3 | 3,608 | 1,893 |
 | the same with the counter bank of `16428e8` | `2b762b1` | 118.8 | 119.8 | 115.3, 115.6 | 2,943 | 1,472 |
+| gap timers count up again | | 120.7 | 119.7 | 113.9, 98.7 | 2,987 | 1,472 |
+| E and T cleared with the rings | final | 109.7 | 117.9 | 114.8, 112.6 | 2,979 | 1,472 |
 
-LUTs count LUT4 plus two per CCU2C, as in the README, and LUT RAM is left out (18 TRELLIS_DPR16X4 for the output buffer, 26 with the counter bank). Every step keeps 18 DP16KD. The worst paths of commit `2b762b1` are 8.67 ns on seed 3, from the pending action through a pop into the queue's counters, and 8.65 ns on seed 4, from a head's sending time into the central 64-bit time compare.
+LUTs count LUT4 plus two per CCU2C, as in the README, and LUT RAM is left out (18 TRELLIS_DPR16X4 for the output buffer, 26 with the counter bank). Every step keeps 18 DP16KD. On commit `2b762b1` the worst paths were 8.67 ns on seed 3, from the pending action through a pop into the queue's counters, and 8.65 ns on seed 4, from a head's sending time into the central 64-bit time compare.
 
 ## Area
 
 We looked for logic that did no work and removed it without cutting a function. Per arbiter, in yosys:
 
-| Part | `c253dfd` LUTs | `c253dfd` flip-flops | `2b762b1` LUTs | `2b762b1` flip-flops |
+| Part | `c253dfd` LUTs | `c253dfd` flip-flops | final LUTs | final flip-flops |
 |---|---|---|---|---|
 | line A | 809 | 637 | 729 | 383 |
 | line B | 816 | 637 | 726 | 383 |
-| central logic | 1,000 | 268 | 929 | 260 |
+| central logic | 1,000 | 268 | 965 | 260 |
 | registers and counters | 1,202 | 867 | 559 | 446 |
-| arbiter | 3,827 | 2,409 | 2,943 | 1,472 |
+| arbiter | 3,827 | 2,409 | 2,979 | 1,472 |
 
 - The read-first bypass of the inferred memories and the two flop copies behind the block RAMs are gone.
 - The packet-header check counts the payload to 12 with a 4-bit saturating count in place of a 16-bit byte count and compare.
 - The gap's last number is taken from the head register in the beat's own cycle, in place of a 32-bit decrement and register per line, and the gap size is 16 bits, the width of the window.
-- Each gap timer counts down from the timeout in place of a 24-bit count and compare.
+- Each gap timer counted down from the timeout in place of a 24-bit count and compare in `fac209c` (44 LUTs). That loaded a new timeout only at the next silence, while the interface notes say that a lowered timeout ends a wait already past it, so the timers count up again.
 - The ring word's unused last-word flag is dropped.
 - The input registers (72 flip-flops and a 36-bit multiplexer per line) and the stream compares were added.
 
-The registers fell from 1,202 to 559 LUTs with the counter bank, which is another change (`16428e8`). Without it our changes took the arbiter from 3,827 to 3,608 LUTs. The rest of the gap to the 2,400 estimate is the two lines' 64-bit time compares, the serial arithmetic and the ring and queue pointers, all of which the function needs.
+The registers fell from 1,202 to 559 LUTs with the counter bank, which is another change (`16428e8`). Without it our changes took the arbiter from 3,827 to 3,608 LUTs on the way, with the counting-down timers. The rest of the gap to the 2,400 estimate is the two lines' 64-bit time compares, the serial arithmetic and the ring and queue pointers, all of which the function needs.
 
 ## Latency
 
@@ -212,6 +215,7 @@ The start wait therefore matters now. The stream takes the packet's end only fro
 ## Not done
 
 - Only out-of-context runs were made. The whole design was not placed with these changes.
-- The pipeline model takes 268 s of the five minutes allowed.
+- The pipeline model takes 268 s of the five minutes allowed. It leaves out the enable, so the clearing of E and T a cycle after the enable falls is checked only by the `enable` case, which failed with the clearing removed (`got "G 81 89" expected "R 90 0 0"`).
+- A decision made in the cycle in which the configuration loads still pushes its beat after the enable has fallen, so a start beat can be left without its end beat when the enable is cleared in traffic. This was so before these changes and is not tested.
 - The top-level `resets` case masks the line-down event's reason word, so bit 1 is checked only by the unit tests.
 - The latency figures come from one directed case.
