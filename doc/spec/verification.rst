@@ -327,4 +327,5 @@ What is not covered
 - Lines 1 and 2 are never reset, by register or by a stopped clock. They have the same logic as lines 0 and 3, which are.
 - The model refuses a core reset in a case with a swap or with a fault on a packet that the reset cuts, so no case combines them.
 - How many events a link reset loses is bounded and placed, not predicted.
-- The event testbench needs Verilator. The four-state run in Icarus uses a small bench of its own (``tb_four_state``) that drives idle inputs and checks only that every output pin is known after reset.
+- The event testbench needs Verilator. The four-state run in Icarus uses a small bench of its own (``tb_four_state``) that drives idle inputs and checks only that the 65 output bits (every output pin and both MDIO pins) are known in every nanosecond from 100 to 120 us after the board reset is released. ``tests/top/test_four_state.py`` also runs it on two copies of the design that leave an output unknown, and each must fail.
+- Icarus takes an unknown ``if`` condition in the RTL as false. An unknown flop that only steers branches therefore does not reach the pins in the four-state run, and only unknowns carried as data are found.

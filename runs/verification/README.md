@@ -194,3 +194,56 @@ smoke: PASS (checks=268 errors=0, 99 s wall)
 | latency max, link 0 (ns) | none | 1,116.5 | 1,124.9 |
 
 On `f95a9b7` the gate run matches the RTL run of the full-length table above to the event and to 0.1 ns. Only the smoke case was run on the netlist, at seed 7. The narrow-port bit order and the INITVAL layout at widths 1, 2 and 4 follow our reading of the INITVAL layout that synth_ecp5 writes and are not checked against the device, because no block of this design uses them.
+
+## Four-state run on the RTL
+
+The four-state run now compiles and passes on the RTL itself. We ran `make four-state BUILD=<folder>` in a `git archive` export of `fbd0f90`, with Icarus Verilog 13.0. It took 124 s of wall time, almost all of it simulation.
+
+```
+four_state: PASS
+    TB_RESULT PASS checks=20000 errors=0
+KNOWN 65 output bits, last unknown at 2.763 us, board reset released at 2.000 us
+```
+
+The bench samples all 65 output bits every nanosecond from 100 to 120 us after the board reset is released. Before this change its vector was declared 70 bits wide, so five of the bits it checked were zero padding. Every pin is known from 2.763 us on, which is 0.76 us after the board reset releases and before the link resets release at 3.072 us. The link resets themselves are unknown until the link clocks start at 2.747 us, because the board reset is asserted from time zero and so gives the asynchronous set of the synchronizers no edge. Each domain still clocks its reset in before it releases. The compile still prints 270 notes that Icarus makes an `always_*` block sensitive to the whole of a vector of which it reads only a part. They change no value.
+
+### Cause and fix
+
+Icarus 13 rejected the constructs below, which Verilator and Yosys (`read_slang`) accept. Each was rewritten to an equivalent form that all three accept. We checked every changed module against its previous RTL with Yosys (`equiv_make`, `equiv_simple -seq 2`, `equiv_induct`, `equiv_status -assert`). A copy of the UDP filter with the low port byte compared against the high one gave 4 unproven cells, so the check can fail. Lint stayed clean and each unit's tests passed (arbiter 58, MAC and filter 18, flattener 45 with the one listed failure, packer 31).
+
+| Commit | File, line before | Rejected construct | Change |
+|---|---|---|---|
+| `c2e0fff` | `arbiter_pkg.sv` 57 to 63 | ternary of two enum values returned as the enum ("requires an explicit cast") | cast to `packet_class_t` |
+| `c2e0fff` | `line_arbiter.sv` 106 | ternary `l == 0 ? feed_word_a : feed_word_b` in a port list, after which every port using the genvar failed | packed pair `feed_word` indexed by `l` |
+| `c2e0fff` | `line_arbiter.sv` 539 | bit select after a variable index (`pair_input[k][0]`) | `{&pair_input[k], ^pair_input[k]}` |
+| `eb9a709` | `udp_filter.sv` 215 to 224 | packed entry arrays indexed by a loop variable, then selected | one `always_ff` per entry in a generate loop |
+| `46990bd` | `flattener_extractor.sv` 489, `flattener_walker.sv` 1321 | enum ternary assigned to the state | cast to `state_t` |
+| `2d9766a` | `event_packer.sv` 109, 114 | packed array parameter (`CRC_MASKS`), an assertion failure in Icarus | flat parameter read with `[80*k +: 80]` |
+| `2d9766a` | `event_packer.sv` 132, 134, 225, 272 | member select on an element of an unpacked array of structs | `slot_1`, `slot_2`, `slot_3` and `scale_1` as packed arrays |
+| `2d9766a` | `event_packer.sv` 197, 205 | member select on a function result (`scale(...).shift`) | local `factor` per slot |
+| `2d9766a` | `event_packer.sv` 216 | named assignment pattern (`'{last: ...}`) | one assignment per member |
+
+In the packer, the parameter, factor and beat changes were proven on a copy without the packed arrays. The packed arrays only change the layout of registers that are read slot by slot, and a full proof with them did not finish in 26 min. One Icarus fault does not show as an error. `$countones` of a packed array element under a variable index gave wrong counts in a small test, so the pair sum in the arbiter avoids it.
+
+| | before (`8e2509a`) | after (`fbd0f90`) |
+|---|---|---|
+| Icarus compile | syntax errors at `event_packer.sv` 197 and 217, and with those two fixed in a copy, 212 error lines in six files and an assertion failure | passes |
+| output bits checked | 65 of a 70-bit vector | 65 |
+| four-state verdict | no result on the RTL | pass, 20,000 samples |
+| last unknown output | unknown | 2.763 us |
+
+### Planted faults
+
+`tests/top/test_four_state.py` passed its three tests on `fbd0f90` in 4 min 16 s with two workers. The design passes, and each planted copy fails in all 20,000 samples with exactly the pins it breaks unknown:
+
+- The PHY reset register without its reset value leaves `feed_phy_reset_n` and `mgmt_phy_reset_n` unknown.
+- MDC driven with x leaves `mgmt_mdc` unknown.
+
+### What the run does not find
+
+The RTL run is optimistic where the gate form is not, because Icarus takes an unknown `if` condition as false. Two faults that the check should ideally catch pass on `fbd0f90`:
+
+- Without the initial value of `train_pulse` in `egress_registers`, the toggle in `pulse_crossing` does not take the unknown, because its enable is an `if`. The Yosys conversion of the earlier round showed this as unknown link pins.
+- Without the reset of the LED register, every LED bit is ORed with a status bit that is 1 in this run, so the pins are known.
+
+At the end of the run we dumped every signal of the design and found 525 of 20,224 unknown. All of them are data words, addresses, RAM contents, unused multiplier inputs or registers loaded before their first use, such as the decoder's bank selects of a read. None is a state register, valid flag or handshake. Only idle inputs were run.
