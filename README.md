@@ -71,7 +71,7 @@ The whole design also has 42,618 flip-flops. After packing and placement in run 
 - **The 2 us latency bound is missed after a loss or a failover.** When the leading line loses a packet, the packets held in its ring leave as a burst that drains at the link's spare 1.4 M events/s: 23.3 us worst with 50 us of skew, 10.4 us with 20 us. A failed forwarded copy re-sends from the first differing entry, 9.8 us worst. A restart with a silent partner waits for the gap timeout (110 us). The budgets derive only the re-send residual. These cases report their latency without failing on it (runs/verification).
 - **Hold is checked by our own tool** (tools/hold_check.py) from nextpnr's SDF, with an assumed 100 ps clock uncertainty, because nextpnr gives zero delay on the global clock network and reports no hold analysis. On run 4, seed 2, the worst hold slack is 128 ps over 105,038 path ends. Only one seed was checked.
 - **64 clock-crossing paths are unsanctioned**: the gray-coded pointers of the egress burst buffer's own FIFO, which is not one of the shared crossing cells. That FIFO is a near copy of `async_fifo`, kept when `async_fifo` timed at only 107 MHz in this configuration; `async_fifo` has since been retimed and should replace it. Every other crossing path of run 4 (3,047) goes through a sanctioned cell and is within its bound.
-- **The four-state run in Icarus fails**, because Icarus 13 cannot compile the RTL (named assignment patterns and casts in several units). The same check on a Yosys conversion of the RTL to plain Verilog showed the egress links unknown after reset, which the training pulse's initial value has since fixed.
+- **The four-state run in Icarus is optimistic.** It passes on the RTL of `fbd0f90`, with all 65 output bits known from 2.763 us (runs/verification), but Icarus takes an unknown `if` condition as false, so an unreset flop that only steers branches does not reach the pins. The training pulse without its initial value passes there, although a Yosys conversion of the RTL showed it as unknown link pins.
 - **Feed transmit ports only idle.** No IGMP membership report is sent, so the switch must join the groups statically.
 - **No room was kept in the packer for the second release's subscription table.** The packer uses no block RAM, so the table needs a DP16KD of its own, and the tenth-of-the-packer rule can only be met for RAM against the plan's six blocks.
 - **Walker cost per message**: about 8 core cycles for a template without groups and 13 with one leaf group with the real decoder's 5-cycle lookup (derived, not measured at the top level), so messages that average under about 13 bytes (22 with a group) fall behind at line rate. A non-leaf header costs two cycles, not one as the plan's budget states; the line-rate argument still holds for the densest traffic.
