@@ -15,9 +15,9 @@ Every test is a pytest case under ``tests/unit/<unit>/``. It builds a SystemVeri
 - Resets are asserted at a random point between edges and released just after an edge of their own clock, as ``reset_sync`` releases them.
 - Simulations start with random register contents (``--x-initial unique``), so state that depends on an unreset flop shows up.
 
-Each testbench has at least one case that feeds it a planted fault (a testbench parameter that corrupts an expected value or a seen word) and asserts that the testbench reports the failure. A unit whose RTL has not landed carries the ``needs_rtl`` marker. Its tests fail in the build with "RTL has not landed", and they are never skipped. A test that fails on an RTL fault from the findings below carries the ``rtl_finding`` marker, so that a run can report those faults apart from new failures (``-m "not needs_rtl and not rtl_finding"`` runs the rest).
+Each testbench has at least one case that feeds it a planted fault (a testbench parameter that corrupts an expected value or a seen word) and asserts that the testbench reports the failure. A unit whose RTL has not landed carries the ``needs_rtl`` marker. Its tests fail in the build with "RTL has not landed", and they are never skipped. A test that fails on an RTL fault from the findings below carries the ``rtl_finding`` marker, so that a run can report those faults apart from new failures (``-m "not needs_rtl and not rtl_finding"`` runs the rest). A test that fails on the design as it stands is listed in ``tests/known_failures.txt`` with its reason. It runs as a strict expected failure, so the run fails once it passes.
 
-Run the suite with ``python3 -m pytest -n 4 tests/unit`` (pytest-xdist). On four cores it takes about two minutes, most of it in the Verilator builds.
+Run the suite with ``python3 -m pytest -n 2 tests/unit`` (pytest-xdist). At fbd0f90 it ran 461 cases in 11.5 minutes on two workers, with the Verilator builds of ten of its test files already made.
 
 Results
 ~~~~~~~
@@ -53,6 +53,18 @@ Results
      - ``test_pulse_crossing_first_cycle_after_source_reset``
      - a pulse in the first source cycle after a source reset is delivered within four destination edges
      - pass (failed before the fix of finding 2)
+   * - counter_bank
+     - ``test_counter_bank`` (20 cases)
+     - five banks (11 counters of 6 bits, 16 of 7 bits, 6 read in pairs, 9 on mixed receive, core and link clocks, 3 of 4 bits at 80 MHz) with random traffic, increments in every source cycle, 60 source resets and 30 control resets. Reads sweep the bank, dwell on one word and thin out. Every increment is stamped with its control edge, and a read must hold every increment older than ``COUNTERS`` + 4 edges plus the read cycles in between. Counts never fall or run ahead and end exact, no visit difference reaches 2^TALLY_BITS - 1, and a read in the first cycle after a control reset returns zero
+     - pass. Every increment is held to the bound (138,598 in the 11-counter traffic case), and the latest read that missed an increment came 2 edges before its bound. A copy of the bank that pauses two cycles in every round of its scanner fails the latency check. One that pauses a single cycle passes, because the bound keeps an edge for a late synchronizer capture
+   * - counter_bank
+     - ``test_tally_difference_past_the_bound_is_caught`` (2 cases), ``test_bank_outside_its_bound_stops_elaboration`` (3 cases), ``test_bank_inside_its_bound_elaborates`` (3 cases)
+     - a 4-bit bank driven by faster sources or by longer read runs than its parameters state trips the visit check. Banks of 12 counters of 6 bits, 25 of 7 bits and 2 counters stop elaboration, and banks of 11 of 6 bits, 16 of 7 bits and 3 counters do not
+     - pass
+   * - block_ram
+     - ``test_block_ram`` (8 cases), ``test_block_ram_without_resets``
+     - eight shapes from 16 x 35 to 16384 x 1, among them words spread over two or more DP16KD cells and a depth of 300, on unrelated drifting clocks, with random stalls of each read stage and output resets. 16,611 to 26,535 outputs per shape are compared against a model of the two read stages
+     - pass
    * - MAC and filter
      - ``test_mixed_traffic``, ``test_back_to_back_minimum_gap``
      - payloads of 0 to 1,472 bytes, every acceptance rule of the filter broken once, disabled entry, preamble of 0 and 15 bytes, FCS error, RX_ER, truncated frames, padding. Feed FIFO words and the nine counters against frames built in the test
@@ -73,9 +85,21 @@ Results
      - ``test_feed_line_at_the_pins``, ``test_feed_line_receive_reset_first_cycle``
      - the mixed traffic driven on the RGMII pins through the DDR input models, entries written and read back over the register bus, the loaded bit, counters read over the bus and kept across receive and control resets, cleared by the configuration reset
      - pass
+   * - management port
+     - ``test_mgmt_port`` (6 cases)
+     - from the RGMII pins to the frame ports. Good frames among frames with a bad FCS, RX_ER, runts and oversize frames are received whole and in order with every counter, and frames of 14 to 1,514 bytes leave padded, with their FCS and the gap. Whole-frame drops at a full receive FIFO, a sweep that refuses the word before a one-byte last word while a place frees near that cycle, control resets at every byte lane of a word on the wire, a transmit reset while a frame is written and a receive reset while one is read
+     - pass
    * - control block
      - ``test_control`` (13 cases)
      - ARP for the card only, reads and writes reaching the right slave at the right offset, every status code, the bus timeout, frames for other ports and addresses, sixty requests answered in order, a full reply queue dropping requests, identity and scratch, a card address change with replies still from the old address, reply header fields and padding, requests that look like replies, an access outside every window, a write that runs into the next window, domain reset pulse widths and the tx delay of 4,096 cycles, scratch and engine counters kept across a control reset
+     - pass
+   * - control block
+     - ``test_management_frames`` (8 cases)
+     - echo requests of total length 28 to 292 among register requests, with odd data lengths and a bad ICMP checksum, echo replies under 60 bytes padded with zeros, frames that each land under exactly one engine counter row with replies only where due, the PHY control and LED registers at their pins, the clock loss clear and the latched high word of the time counter
+     - pass (the padding cases of total length 28 to 30 failed before the fix of finding 14)
+   * - MDIO masters
+     - ``test_mdio`` (10 cases)
+     - a clause 22 PHY model on both lines checks the MDC period against 400 ns, set-up, hold, turnaround and the idle bit. Writes reach the PHY with address, register and data, reads return the PHY's value with the PHY driving 0, 150 and 300 ns after the MDC rise, and an absent PHY reads 0xFFFF with the no-response bit. Busy for 65 bit times, independent masters, commands while busy ignored, a control reset that cuts a frame and keeps the status. Fifteen faults planted in what the PHY model sees each fail their own check
      - pass
    * - flattener
      - ``test_messages_of_one_to_three_levels``, ``test_unknown_templates_are_skipped``
@@ -101,21 +125,33 @@ Results
      - compare and resume (4 cases)
      - a truncated copy with an intact prefix re-sends nothing, a differing leaf field voids from its own entry (ordinal 9), a differing group count voids from ordinal 0, no good copy voids what was sent before the end of packet
      - pass
+   * - flattener
+     - ``test_walker_hazards`` (5 cases)
+     - lookups answered 3, 7 and 13 cycles after the request behind a message that failed check 1 or 2, with the testbench failing a second request while one is outstanding. A count-zero last header that fails its length bound keeps its message index. Parent blocks just over a multiple of 64 bytes put the next entry's header past the words fetched into the byte window
+     - pass
+   * - flattener
+     - ``test_walker_edges`` (13 cases)
+     - message headers cut at the packet end with 1 to 9 bytes left, root blocks past their message with and without groups, next parent entries past the message inside and past the packet, leaf entries past the message and the packet, a leaf run past its message with a sibling group still to walk, sibling groups at levels 2 and 3, a promised kept copy that never arrives
+     - pass, except the next parent entry whose header lies past the packet end (finding 13)
    * - egress link
-     - ``test_egress`` (8 cases)
+     - ``test_egress`` (7 cases)
      - decoded at the pins after the ODDRX2F models, with the receiver aligned from training: 256 training words, start word, link sequence from 0, CRC and the twelve words of every event, idle words. 600 events pushed at full rate leave back to back through the burst buffer. 1,500 events fill the buffer without loss, with the high-water mark at 2,048 words and 342 events, each refused word counted once as an overflow attempt, and the mark cleared by a write. A lone event reaches the pins within 250 ns. A core reset in mid-traffic with a word offered and taken in the first cycle after it, a link reset with training again and the sequence restarted, training on a register command between events with the events-sent and trainings counters, read after a control reset. Data pins change only on forwarded clock edges
      - pass
    * - template decoder
      - ``test_decoder`` (4 scenarios)
-     - a descriptor image written through the shadow window and read back, lookups of 66 template and schema pairs (known, no directory entry, foreign schema, IDs 255 to 65,535) against the directory and template header words, both read ports over all 1,024 pairs at once, two swaps in a row with the bank bit and swap count, a swap requested while the core domain is in reset and one left pending across a core reset, shadow writes while a swap is pending kept out of the bank that becomes active, and a control reset that keeps the active bank, the shadow contents and the counters
-     - pass on the decoder RTL of the working tree, except the counters after a control reset (finding 8). That RTL has not been committed, so the tests carry ``needs_rtl`` and fail in a clean checkout
+     - a descriptor image written through the shadow window and read back, lookups of 66 template and schema pairs (known, no directory entry, foreign schema, IDs 255 to 65,535) against the directory and template header words, both read ports over all 1,024 pairs at once, two swaps in a row with the bank bit and swap count, a swap requested while the core domain is in reset and one left pending across a core reset, shadow writes while a swap is pending kept out of the bank that becomes active, and a configuration reset that keeps the active bank and the shadow contents and clears the counters
+     - pass
    * - A/B arbiter
      - ``test_arbiter`` (10 cases)
      - feed FIFO words of both lines at line rate with B behind: every packet once and in order, loss on one line covered by the other, loss on both lines as one gap, a bad forwarded copy followed by the kept copy marked as a replacement, line down in mid-packet and up again, by a stopped clock and by a receive domain reset, with bit 1 of the line-down beat telling them apart, numbers wrapping through 2^32 - 1, an exchange restart from 8,000,003 to 1 on both lines with one sequence reset, a gap declared by the timeout while the partner is up but silent, a start with the partner silent. The forwarded, duplicate, gap, missing, replacement and sequence reset counters read over the register bus
-     - fail on the committed arbiter, no beat comes out (finding 10). All ten pass on the arbiter in the working tree
+     - pass (no beat came out before the fix of finding 10)
    * - packer
-     - ``test_packer`` (10 cases)
-     - 400 random data events and a sweep of every source width, output width, byte order, sign, scale and null kind on its boundary values (1,536 events, 9,216 words), absent fields and sparse beats, every control event type, CRC tags, stalls on both sides, the six-cycle rate at 12 and at 1 field per event (200 events in 1,200 cycles of output in both cases), a reset in mid-event
+     - ``test_packer`` (11 cases)
+     - 400 random data events and a sweep of every source width, output width, byte order, sign, scale and null kind on its boundary values (1,536 events, 9,216 words), every scale exponent, fields that carry the instrument mark, absent fields and sparse beats, every control event type, CRC tags, stalls on both sides, the six-cycle rate at 12 and at 1 field per event (200 events in 1,200 cycles of output in both cases), a reset in mid-event
+     - pass
+   * - packer
+     - ``test_packer_registers`` (7 cases)
+     - every counter exact after segments of known traffic with stalls on both sides, 0x000 the sum of 0x004 and 0x008, unused offsets zero and writes ignored. 0x010 exact with nulls in slot 0 only, in slot 1 only and in both, acknowledged at the second edge. Reads back to back in traffic within the bank's bound of N + 4 edges plus scanner holds, a read or write in the first control cycle after each of eight control resets, reads while 0x00C and both null counters count in every core cycle, counts kept across core resets
      - pass
 
 Findings
@@ -127,20 +163,22 @@ Each finding gives the failing case. None of them is fixed in a testbench.
 2. ``pulse_crossing``: a pulse offered in the first source cycle after ``source_reset`` fell was delivered, but only after the fifth destination edge, not within four, because the destination side was still held by its ``reset_sync`` copy of the source reset for two edges. Case: ``test_pulse_crossing_first_cycle_after_source_reset`` (17 of 40 pulses late, seed 1). Fixed: the toggle is no longer reset, the crossings section says so, and the test passes.
 3. ``mac_rx``: a frame whose first preamble byte reached the MAC in the first cycle after the receive reset ended was dropped as the tail of a cut frame. Case: ``test_receive_reset[first_cycle]`` (four packets instead of five). The receive MAC section then said a frame starts when ``rx_valid`` rises, which the RTL followed, but the requirements ask for an access in the first cycle after each reset to work. Fixed: the MAC now takes a frame that starts in the first cycle after its reset, the receive MAC section says so, and the test passes.
 4. The management protocol section gives no byte order for the tag, address and data words. The management engine section settles it as little-endian, which the tests use.
-5. The group entry gives the header length H (3 to 8) a 3-bit field, so 8 cannot be written. The flattener RTL and the reference model both write 8 as 0, and the tests do the same, but the descriptor table should say so.
+5. The group entry gives the header length H (3 to 8) a 3-bit field, so 8 cannot be written. The flattener RTL and the reference model both write 8 as 0, and the tests do the same. The descriptor table now says so.
 6. The formats leave three event fields open, and the tests follow the flattener section, which settles them as the RTL does: a message that fails a packet-level check (codes 1 and 2) counts in the end-of-packet message count, the first-event bit is set on the first data event sent for the packet, and a control event leaves the first-event, line and bank bits clear except where its row lists them. The tests check these bits exactly. The formats should say the same.
 7. A link reset inside an event cuts that event on the wire (its start word and a few words, then training). The resets section says an event is never sent in part. The receiver drops the cut event by its CRC, so nothing wrong is delivered. The egress section now describes the cut, and the sentence in the resets section should be limited to the framer's own underflow.
-8. ``template_decoder`` clears its seven flattener counters (its counter bank takes ``control_reset``) and its three write counters on a control domain reset. The management and resets sections say counters are cleared only by the board reset. Case: ``test_decoder[control_reset]``, 37 messages counted, 0 read after a control reset of five cycles. The decoder has no ``config_reset`` port to use instead.
+8. ``template_decoder`` clears its seven flattener counters (its counter bank takes ``control_reset``) and its three write counters on a control domain reset. The management and resets sections say counters are cleared only by the board reset. Case: ``test_decoder[control_reset]``, 37 messages counted, 0 read after a control reset of five cycles. The decoder has no ``config_reset`` port to use instead. Resolved: the top level drives the decoder's ``control_reset`` from the configuration reset, which follows only the board reset and loss of lock, and the case now expects the clear.
 9. A shadow bank write made while the core domain is in reset, or while a swap is pending, is acknowledged and dropped, and the management reply reports it done. Only a counter shows the loss. The swap test confirms that the dropped writes never reach the bank that becomes active, which is the safe half, but a host that loads a schema during a core reset loses words without an error status.
-10. The filter and the committed arbiter read the feed FIFO verdict word differently. The receive MAC section gives it as bits (bit 0 set for a good frame), the formats say a cut frame ends "with bit 0 clear", and ``udp_filter`` writes 1 for a good frame, which the MAC and filter tests confirm. ``arbiter_line`` as committed takes a frame as good only when the verdict is 0, following the Feed FIFO word table read as values, so it takes every word and sends no beat in any arbiter case. The arbitration section now says bit 0 set and bits 1 to 3 clear, and the arbiter in the working tree follows it and passes the ten cases, but that change is not committed yet. The Feed FIFO word table should also say "bit 0".
-11. A start-up with line B up but silent loses line A's first packet. The arbitration section says the start then takes one gap timeout and line A's packet is accepted with bit 64 set. An earlier arbiter in the working tree sent the sequence reset with bit 64 set but to the second number, and never forwarded the first. Case: ``test_start_with_a_silent_partner`` (reset to 9,501, packet 9,500 lost). The current one in the working tree passes it.
-12. The decoder window offsets (swap request at 0x000, status at 0x004, swap count at 0x008, flattener counters from 0x020) are not in the specification, so the decoder tests take them from the RTL.
+10. The filter and the committed arbiter read the feed FIFO verdict word differently. The receive MAC section gives it as bits (bit 0 set for a good frame), the formats say a cut frame ends "with bit 0 clear", and ``udp_filter`` writes 1 for a good frame, which the MAC and filter tests confirm. ``arbiter_line`` as committed takes a frame as good only when the verdict is 0, following the Feed FIFO word table read as values, so it takes every word and sends no beat in any arbiter case. The arbitration section now says bit 0 set and bits 1 to 3 clear, the Feed FIFO word table gives the verdict as bits, and the arbiter follows them and passes the ten cases.
+11. A start-up with line B up but silent loses line A's first packet. The arbitration section says the start then takes one gap timeout and line A's packet is accepted with bit 64 set. An earlier arbiter in the working tree sent the sequence reset with bit 64 set but to the second number, and never forwarded the first. Case: ``test_start_with_a_silent_partner`` (reset to 9,501, packet 9,500 lost). The committed arbiter passes it.
+12. The decoder window offsets (swap request at 0x000, status at 0x004, swap count at 0x008, flattener counters from 0x020) were not in the specification, so the decoder tests took them from the RTL. The decoder section now gives them.
+13. ``flattener_walker`` drops the code 6 error of a group header that lies past the packet end, and the rest of the packet with it, because the error waits for the bytes up to the header position, which never arrive. Case: ``test_next_parent_entry_past_its_message[past_the_packet_end]``, listed in ``tests/known_failures.txt``.
+14. ``mgmt_engine`` left the reply bytes past the reply length as they were, so echo replies shorter than 60 bytes took bytes 42 to 49 from the previous frame's header fields and the last data word from the request's padding. Cases: ``test_short_echo_reply_is_padded_with_zeros`` for total lengths 28, 29 and 30. Fixed: the engine clears those bytes, and the cases pass.
 
 What is not covered
 ~~~~~~~~~~~~~~~~~~~
 
-- The packer testbench was first shaken out against a throwaway behavioural model (not committed) and then run on the packer RTL when it landed. The packer registers are not tested.
-- The flattener and packer registers are not tested, because their offsets are not specified yet. The arbiter's enable and gap timeout registers are not written by the tests, only its counters are read.
+- The packer testbench was first shaken out against a throwaway behavioural model (not committed) and then run on the packer RTL when it landed.
+- The flattener registers are not tested, because their offsets are not specified yet. The arbiter's enable and gap timeout registers are not written by the tests, only its counters are read.
 - The flattener is tested with a descriptor store modelled in its testbench (lookup answered two cycles after the request, read data two cycles after the address), so the real decoder and flattener meet only in the top-level testbench.
 - The feed line is tested with ``DELAY_VALUE`` 0 and data centred on the clock edges, so the input delay setting is not exercised.
 - The only clock stop tested at unit level is the FIFO's write clock. The arbiter's line-down case drops ``line_up`` and flushes the line in the testbench, as the clock monitor would.
