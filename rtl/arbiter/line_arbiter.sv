@@ -390,9 +390,14 @@ module line_arbiter
   end
 
   // ACTION
+  // The configuration loads in any idle cycle, so the enable can fall at the
+  // edge that registers a start. That start is dropped without a beat, because
+  // the rings are emptied in the next cycle and its packet could not follow.
+  logic start_dropped;
   logic start_now;
 
-  assign start_now = pending[ACTION_START] || pending[ACTION_REPLACE_START];
+  assign start_dropped = pending[ACTION_START] && !enable;
+  assign start_now     = pending[ACTION_START] && enable || pending[ACTION_REPLACE_START];
 
   always_comb begin
     push_beat = '0;
@@ -432,7 +437,7 @@ module line_arbiter
     end
   end
 
-  assign push         = read_stage[1] || pending != '0;
+  assign push         = read_stage[1] || pending != '0 && !start_dropped;
   assign pop          = {pending_end && owner, pending_end && !owner};
   assign stream_begin = {start_now && pending_line, start_now && !pending_line};
   assign stream_issue = {issue && owner, issue && !owner};

@@ -85,6 +85,31 @@ module tb_arbiter;
     value = reg_read_data;
   endtask
 
+  task automatic bus_write(input logic [15:0] address, input logic [31:0] value);
+    @(posedge control_clock) #0.2;
+    reg_request = 1'b1;
+    reg_write = 1'b1;
+    reg_address = address;
+    reg_write_data = value;
+    @(posedge control_clock) #0.2;
+    reg_request = 1'b0;
+    reg_write = 1'b0;
+  endtask
+
+  // ENABLE WRITES
+  int disable_at = -1, enable_at = -1;
+
+  task automatic enable_writes();
+    if (disable_at >= 0) begin
+      wait (cycle >= disable_at);
+      bus_write(16'h0000, 32'd0);
+    end
+    if (enable_at >= 0) begin
+      wait (cycle >= enable_at);
+      bus_write(16'h0000, 32'd1);
+    end
+  endtask
+
   string files [3];
   int tail = 3000;
   initial begin
@@ -101,6 +126,8 @@ module tb_arbiter;
     void'($value$plusargs("tail=%d", tail));
     trace = $test$plusargs("trace");
     void'($value$plusargs("start_delay=%d", start_delay));
+    void'($value$plusargs("disable_at=%d", disable_at));
+    void'($value$plusargs("enable_at=%d", enable_at));
     if (count_a > 0) $readmemh(files[0], line_a, 0, count_a - 1);
     if (count_b > 0) $readmemh(files[1], line_b, 0, count_b - 1);
     dump = $fopen(files[2], "w");
@@ -114,6 +141,7 @@ module tb_arbiter;
     @(posedge core_clock) #0.1 core_reset = 1'b0;
     repeat (start_delay) @(posedge core_clock);
     cycle = 0;
+    fork enable_writes(); join_none
 
     wait (next_a >= count_a && next_b >= count_b);
     while (cycle - last_beat_cycle < tail) @(posedge core_clock);

@@ -286,3 +286,114 @@ def test_start_with_a_silent_partner():
     items = run("start_silent", line_a, line_b, "tail=12000")
     order = [i if i[0] == "reset" else i[1]["sequence"] for i in items if i[0] in ("reset", "packet")]
     assert order == [("reset", 9500, 0, 1)] + [9500 + k for k in range(5)], f"stream {order}"
+
+
+# ENABLE CLEARED AROUND A PACKET START
+DISABLE_AT = 2000                           # core cycle of the register write that clears the enable
+ENABLE_AT = 4000
+START_OFFSETS = range(-40, 21)              # start word of 101 on line A, in core cycles from DISABLE_AT
+
+
+def enable_case(offset):
+    """100 on both lines, 101 on line A around the write that clears the enable, and 200 on both lines
+    after the enable is set again. Returns the beats, the items, the bench's failure and the payloads."""
+    rng = random.Random(81)
+    payloads = {number: payload_of(rng, number, 200) for number in (100, 101, 200)}
+    line_a, line_b = Line(), Line()
+    line_a.send(feed_words(payloads[100]), at=50)
+    line_b.send(feed_words(payloads[100]), at=70)
+    line_a.send(feed_words(payloads[101]), at=DISABLE_AT + offset)
+    line_a.send(feed_words(payloads[200]), at=ENABLE_AT + 300)
+    line_b.send(feed_words(payloads[200]), at=ENABLE_AT + 320)
+    name = f"enable_offset_{offset}"
+    items, problem = None, None
+    try:
+        items = run(name, line_a, line_b, f"disable_at={DISABLE_AT}", f"enable_at={ENABLE_AT}", "tail=6000")
+    except AssertionError as error:
+        problem = str(error).splitlines()[0]
+    dump = sim.case_folder("arbiter", name) / "beats.hex"
+    return [int(line, 16) for line in dump.read_text().split()], items, problem, payloads
+
+
+def enable_problems(beats, items, payloads):
+    """The enable is loaded only while the arbiter is idle, so 101 is either forwarded whole with a good
+    end beat or not started at all, and every start beat has its end beat."""
+    problems = []
+    open_packet = False
+    for index, beat in enumerate(beats):
+        kind = beat >> 69
+        if open_packet and kind not in (DATA, END):
+            problems.append(f"beat {index}: kind {kind} inside a packet")
+        elif not open_packet and kind in (DATA, END):
+            problems.append(f"beat {index}: kind {kind} outside a packet")
+        open_packet = kind in (START, DATA)
+    if open_packet:
+        problems.append("stream ends inside a packet")
+    if items is None:
+        return problems or ["stream not parsed"]
+
+    def describe(item):
+        if item[0] != "packet":
+            return " ".join(map(str, item))
+        packet = item[1]
+        intact = (bytes(packet["payload"]) == payloads.get(packet["sequence"])
+                  and packet["length"] == len(packet["payload"]))
+        return f"packet {packet['sequence']} line {packet['line']} end {packet['end']}" + ("" if intact else " damaged")
+
+    stream = [describe(item) for item in items]
+    before = ["reset 100 0 0", "packet 100 line 0 end 1"]
+    after = ["reset 200 0 0", "packet 200 line 0 end 1"]
+    if stream not in (before + ["packet 101 line 0 end 1"] + after, before + after):
+        problems.append("stream " + ", ".join(stream))
+    return problems
+
+
+def boundary_problems(outcomes):
+    """101 is forwarded from the first offset up to one boundary inside the sweep, and dropped after it."""
+    forwarded = [offset for offset in sorted(outcomes) if outcomes[offset]]
+    if not forwarded or len(forwarded) == len(outcomes):
+        return [f"boundary outside the sweep, 101 forwarded at offsets {forwarded}"]
+    if forwarded != sorted(outcomes)[:len(forwarded)]:
+        return [f"101 forwarded at offsets {forwarded}"]
+    return []
+
+
+def test_enable_cleared_around_a_packet_start():
+    """The enable is cleared at every core cycle offset around the decision to start 101."""
+    outcomes, failures = {}, []
+    for offset in START_OFFSETS:
+        beats, items, problem, payloads = enable_case(offset)
+        problems = ([problem] if problem else []) + enable_problems(beats, items, payloads)
+        if problems:
+            failures.append(f"offset {offset}: " + "; ".join(problems))
+        else:
+            outcomes[offset] = any(i[0] == "packet" and i[1]["sequence"] == 101 for i in items)
+    assert not failures, "\n".join(failures)
+    assert not boundary_problems(outcomes), boundary_problems(outcomes)
+
+
+def test_planted_enable_stream_faults_are_caught():
+    """The checks of the enable case fail on streams cut from a good run of it and on bad sweeps."""
+    beats, items, problem, payloads = enable_case(START_OFFSETS[0])
+    assert problem is None and not enable_problems(beats, items, payloads)
+    start = next(i for i, beat in enumerate(beats) if beat >> 69 == START and beat & 0xFFFFFFFF == 101)
+    end = next(i for i in range(start, len(beats)) if beats[i] >> 69 == END)
+    reset = next(i for i, beat in enumerate(beats) if beat >> 69 == RESET and beat & 0xFFFFFFFF == 200)
+    plants = {
+        "101 cut after its start beat": beats[:start + 1] + beats[end + 1:],
+        "end beat of 101 removed": beats[:end] + beats[end + 1:],
+        "data beat of 101 removed": beats[:start + 2] + beats[start + 3:],
+        "101 ended as failed": beats[:end] + [END << 69 | 4] + beats[end + 1:],
+        "sequence reset to 200 removed": beats[:reset] + beats[reset + 1:],
+    }
+    for name, planted in plants.items():
+        try:
+            planted_items = parse(planted)
+        except AssertionError:
+            planted_items = None
+        assert enable_problems(planted, planted_items, payloads), f"{name} not caught"
+
+    offsets = list(START_OFFSETS)
+    for outcomes in ({offset: True for offset in offsets}, {offset: False for offset in offsets},
+                     {offset: offset in (offsets[0], offsets[2]) for offset in offsets}):
+        assert boundary_problems(outcomes), f"boundary check passed on {outcomes}"
