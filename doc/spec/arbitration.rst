@@ -180,7 +180,7 @@ A falling ``line_up`` queues a line-down beat. Bit 0 is the line, and bit 1 is s
 Enable and resets
 ~~~~~~~~~~~~~~~~~
 
-While the enable bit is clear, both writers take and discard every word, both rings and queues are emptied, and the arbiter forgets E and T. The enable and the gap timeout reach the core domain through ``config_crossing`` and are loaded only when the arbiter is idle. The rings, E and T follow a change of the enable a cycle after the decisions stop. After a core reset the input registers take the first two words, and the writers take none until the first copy has loaded (a few control and core cycles), so a packet offered in the first cycle after the reset is kept. Each writer then waits for a start word.
+While the enable bit is clear, both writers take and discard every word, both rings and queues are emptied, and the arbiter forgets E and T. The enable and the gap timeout reach the core domain through ``config_crossing`` and are loaded only when the arbiter is idle. A start decided in the cycle in which a cleared enable is loaded is dropped before its start beat, and its packet is emptied with the rings. The rings, E and T follow a change of the enable a cycle after the decisions stop. After a core reset the input registers take the first two words, and the writers take none until the first copy has loaded (a few control and core cycles), so a packet offered in the first cycle after the reset is kept. Each writer then waits for a start word.
 
 The counters live in the control domain and are cleared only by ``config_reset``.
 

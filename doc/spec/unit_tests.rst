@@ -142,7 +142,7 @@ Results
      - a descriptor image written through the shadow window and read back, lookups of 66 template and schema pairs (known, no directory entry, foreign schema, IDs 255 to 65,535) against the directory and template header words, both read ports over all 1,024 pairs at once, two swaps in a row with the bank bit and swap count, a swap requested while the core domain is in reset and one left pending across a core reset, shadow writes while a swap is pending kept out of the bank that becomes active, and a configuration reset that keeps the active bank and the shadow contents and clears the counters
      - pass
    * - A/B arbiter
-     - ``test_arbiter`` (10 cases)
+     - ``test_arbiter`` (12 cases)
      - feed FIFO words of both lines at line rate with B behind: every packet once and in order, loss on one line covered by the other, loss on both lines as one gap, a bad forwarded copy followed by the kept copy marked as a replacement, line down in mid-packet and up again, by a stopped clock and by a receive domain reset, with bit 1 of the line-down beat telling them apart, numbers wrapping through 2^32 - 1, an exchange restart from 8,000,003 to 1 on both lines with one sequence reset, a gap declared by the timeout while the partner is up but silent, a start with the partner silent. The forwarded, duplicate, gap, missing, replacement and sequence reset counters read over the register bus
      - pass (no beat came out before the fix of finding 10)
    * - packer

@@ -216,6 +216,28 @@ The start wait therefore matters now. The stream takes the packet's end only fro
 
 - Only out-of-context runs were made. The whole design was not placed with these changes.
 - The pipeline model takes 268 s of the five minutes allowed. It leaves out the enable, so the clearing of E and T a cycle after the enable falls is checked only by the `enable` case, which failed with the clearing removed (`got "G 81 89" expected "R 90 0 0"`).
-- A decision made in the cycle in which the configuration loads still pushes its beat after the enable has fallen, so a start beat can be left without its end beat when the enable is cleared in traffic. This was so before these changes and is not tested.
+- A decision made in the cycle in which the configuration loads still pushes its beat after the enable has fallen, so a start beat can be left without its end beat when the enable is cleared in traffic. This was so before these changes and was fixed later (next section).
 - The top-level `resets` case masks the line-down event's reason word, so bit 1 is checked only by the unit tests.
 - The latency figures come from one directed case.
+
+# Enable cleared at a packet start
+
+The configuration crossing loads the enable in any cycle in which the arbiter is idle with nothing pending, and the arbiter decides in that same cycle. When the load that clears the enable fell on the edge that registered a start, the next cycle pushed the start beat, while the state, which follows the enable, stayed idle and the rings were emptied a cycle later. The start beat never got its end beat, and the channel's next beat fell inside the open packet.
+
+`test_enable_cleared_around_a_packet_start` clears the enable by a register write at a fixed core cycle and moves packet 101's start word on line A over 61 offsets, from 40 cycles before the write to 20 after. At every offset each start beat must have its end beat, 101 must come whole with a good end beat or not at all, and the sequence reset and packet 200 must follow once the enable is set again. On `44955fd` one offset failed:
+
+```
+E       AssertionError: offset -6: start beat inside a packet; beat 29: kind 4 inside a packet
+```
+
+A start whose enable has fallen in its action cycle is now dropped without a beat, and its packet goes with the rings (`b7882c8`). 101 is forwarded at offsets up to -7 and dropped from -6 on. We first tried loading the configuration only in a cycle that decides nothing. That also passed the case, but it put the decision logic in front of the configuration's load enable, and seed 2 fell to 94.6 MHz. On seed 3 the worst path ran from a line's busy flag through the idle flag into the configuration register (9.80 ns).
+
+| Netlist | LUTs | Seed 1 (MHz) | Seed 2 (MHz) | Seed 3 (MHz) | Seed 4 (MHz) |
+|---|---|---|---|---|---|
+| `44955fd` | 2,979 | 109.7 | 117.9 | 114.8 | 112.6 |
+| load only in a cycle without a decision (not committed) | 2,990 | 112.9 | 94.6 | 102.1 | 110.2 |
+| start dropped after the enable falls, `b7882c8` | 2,991 | 108.0 | 114.0 | 110.0 | 117.1 |
+
+The same command as above was used, with the static placer. Seeds 1 and 2 of `44955fd` were rerun and gave the recorded 109.71 and 117.87 MHz again, and seeds 3 and 4 are those of the earlier run. Flip-flops stay at 1,472. The worst path of `b7882c8` on seed 1 is the one of `44955fd`, from a line's busy flag to the pending action's line (9.26 ns against 9.11 ns).
+
+On `b7882c8` the 60 arbiter tests pass, `make lint` is clean and the short top-level case passes. The planted case `test_planted_enable_stream_faults_are_caught` gives the checks five streams cut from a good run (101 cut after its start beat, its end beat or a data beat removed, 101 ended as failed, the sequence reset to 200 removed) and three bad sweeps, and each is caught. The pipeline model was not rerun, because it leaves out the enable and no pipeline stage changed.
