@@ -176,12 +176,12 @@ module udp_filter #(
 
   // The group address and port are compared with the entries, which can be
   // placed far from the filter's control logic. Their bytes are compared as
-  // they pass, a cycle late, from a copy of the byte that the placer can put
-  // next to the entries and with enables that are flops, so that no logic
+  // they pass, a cycle late, from a copy of the byte per entry that the placer
+  // can put next to that entry and with enables that are flops, so that no logic
   // sits in front of the long enable nets. The group is also shifted into a
   // register of its own for the MAC address check.
   logic [7:0]  byte_lag;
-  logic [7:0]  entry_lag;
+  logic [3:0][7:0] entry_lag;     // one copy per entry
   logic        take_group;
   logic [3:0]  take_octet;
   logic        take_port_high;
@@ -193,7 +193,6 @@ module udp_filter #(
   always_ff @(posedge clock or posedge reset)
     if (reset) begin
       byte_lag        <= '0;
-      entry_lag       <= '0;
       take_group      <= 1'b0;
       take_octet      <= '0;
       take_port_high  <= 1'b0;
@@ -202,7 +201,6 @@ module udp_filter #(
     end else begin
       if (byte_valid)
         byte_lag <= byte_data;
-      entry_lag       <= byte_data;
       take_group      <= byte_valid && in_group;
       take_octet      <= {4{byte_valid}} & at_group;
       take_port_high  <= byte_valid && at_port_high;
@@ -213,6 +211,15 @@ module udp_filter #(
 
   // One block per entry, so that Icarus indexes the packed entry arrays with a constant.
   for (genvar entry = 0; entry < 4; entry++) begin : compare
+    // The four copies of the byte are kept apart on purpose, because one copy
+    // for all entries cost a routing hop of 3 ns on the receive clock.
+    (* keep *)
+    always_ff @(posedge clock or posedge reset)
+      if (reset)
+        entry_lag[entry] <= '0;
+      else
+        entry_lag[entry] <= byte_data;
+
     always_ff @(posedge clock or posedge reset)
       if (reset) begin
         group_equal[entry]     <= '0;
@@ -221,11 +228,11 @@ module udp_filter #(
       end else begin
         for (int octet = 0; octet < 4; octet++)
           if (take_octet[octet])
-            group_equal[entry][octet] <= entry_lag == entry_address[entry][8 * (3 - octet) +: 8];
+            group_equal[entry][octet] <= entry_lag[entry] == entry_address[entry][8 * (3 - octet) +: 8];
         if (take_port_high)
-          port_high_equal[entry] <= entry_lag == entry_port[entry][15:8];
+          port_high_equal[entry] <= entry_lag[entry] == entry_port[entry][15:8];
         if (take_port_low)
-          port_low_equal[entry] <= entry_lag == entry_port[entry][7:0];
+          port_low_equal[entry] <= entry_lag[entry] == entry_port[entry][7:0];
       end
   end
 
