@@ -164,3 +164,38 @@ On seed 1 the core clock is again limited inside the walker, 15.24 ns with 13.06
 
 What follows is unchanged from run 4, and the seed 3 failure adds weight to the area work: a smaller design before another full run.
 
+## Run 6: commit 44955fd, counter banks, block RAM output registers, burst buffer on async_fifo
+
+This netlist carried the counter banks (one LUT RAM and one adder per unit in place of 91 separate 32-bit counters), the block RAMs of the arbiter and of both dual-clock FIFOs read through their DP16KD output registers, the burst buffer as a core-side store ahead of a 16-word `async_fifo`, local link reset copies, the smaller packer and the arbiter's registered feed inputs. Synthesis gives 56,373 LUT equivalents (run 4: 63,199). It was synthesized and placed from a clean export of commit `44955fd` on seeds 1 and 2, with the floorplan of run 4. The flattener is unchanged from run 4.
+
+```
+TRELLIS_COMB     60992 /   83640   72.9%
+TRELLIS_FF       37730 /   83640   45.1%
+DP16KD             108 /     208   51.9%
+```
+
+| Clock | Target (MHz) | Run 5, seed 1 | Run 6, seed 1 | Run 6, seed 2 |
+|---|---|---|---|---|
+| core | 75 | 65.6 | 71.6 | 69.0 |
+| ctrl | 50 | 60.6 | 57.6 | 56.6 |
+| tx | 125 | 147.9 | 168.1 | 143.4 |
+| rx0 to rx3 | 125 | 121.9 to 145.1 | 141.3 to 171.7 | 129.9 to 152.3 |
+| rx4 | 125 | 161.6 | 187.3 | 157.7 |
+| link0, link1 | 120 | 110.4, 102.6 | 163.0, 145.9 | 154.6, 124.0 |
+
+Every clock but the core clock now meets on both seeds. The router needed 258 and 310 seconds (run 5: 584 seconds on seed 1, and no convergence on seed 3). The worst core paths are both inside the flattener, with routing taking most of the delay. On seed 1 the extractor's slot specification feeds the field-end compare (13.97 ns, 12.23 ns of routing, one net of 4.17 ns between neighbouring tiles), and on seed 2 the walker's readiness flag reaches the root field count (14.49 ns, 12.99 ns of routing across (12, 32) to (36, 51)).
+
+```
+seed 1  channels[1].flattening.extractor.i_beat -> extractor.a_field_absent   13.97 ns, 12.23 ns routing
+seed 2  channels[0].flattening.walker.leaf_ready -> walker.lookup_root_field_count   14.49 ns, 12.99 ns routing
+```
+
+The crossing and hold checks ran on both seeds. Each finds 3,211 crossing paths, all through sanctioned cells and within their bounds, so the 64 unsanctioned paths of run 4 are gone. The hold check passes with 128 ps of worst slack on both seeds, set by flop outputs into DP16KD data inputs.
+
+```
+PASS: 3211 crossing paths, all sanctioned, all within their bounds
+PASS: worst hold slack 128 ps, so the design tolerates 228 ps of clock skew
+```
+
+What follows: the flattener's own out-of-context work and its placement region inside the channel, then all four seeds.
+
