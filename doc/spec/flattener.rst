@@ -5,7 +5,7 @@ Each channel has one flattener in the core domain. It takes the arbiter's packet
 
 - The writer accepts the stream, stores payload bytes in the packet buffer, keeps a table of packet slots and compares a kept copy with the copy it replaces.
 - The walker reads the packet header and each message header, asks the decoder for the template, makes the message checks and walks the group tree. It holds the offset recursion and the parent stack, and hands each leaf group to the extractor as one run.
-- The run queue (16 items) carries runs, message errors, control events and packet ends from the walker to the extractor in order.
+- The run queue (16 items and a head register) carries runs, message errors, control events and packet ends from the walker to the extractor in order.
 - The extractor reads each run's field list, pulls every field of every entry through byte rotators and sends the raw event beats.
 
 Ports
@@ -82,7 +82,7 @@ While reset is asserted, in_ready is low and every output pulse and out_valid ar
 Packet buffer
 ~~~~~~~~~~~~~
 
-The buffer is a ring of 1,024 words of 64 bits (8 KB). A packet starts on a word boundary and keeps at most 2,048 payload bytes. The ring is held in four copies that share the write port, so that every reader has a port of its own.
+The buffer is a ring of 1,024 words of 64 bits (8 KB). A packet starts on a word boundary and keeps at most 2,048 payload bytes. The ring is held in four copies that share the write port, so that every reader has a port of its own. Every copy is a ``block_ram`` and gives its words from the DP16KD output register, two cycles after the address.
 
 .. list-table::
    :header-rows: 1
@@ -97,18 +97,22 @@ The buffer is a ring of 1,024 words of 64 bits (8 KB). A packet starts on a word
      - field slot 0 and field slot 1 of a beat, two words a cycle each
      - 8
    * - compare
-     - the forwarded copy, while its kept copy arrives
+     - the forwarded copy, while its kept copy arrives, one word a cycle
      - 4
 
-Each copy keeps even and odd words in separate banks of 512 words, so that any two adjacent words are read in one cycle. The extractor's byte rotators then pick any 8 bytes at any byte address from that 16-byte window. A copy needs four DP16KD whatever its depth up to 512 words a bank, so we use the full 8 KB. The packet buffer therefore takes 16 DP16KD, and the parent stack, the byte window and the field list cache are flip-flops and distributed RAM. The plan's figure of 14 was an estimate.
+The walker and the compare read one word of 1,024 at a time. Each extractor copy keeps even and odd words in separate banks of 512 words, so that any two adjacent words are read in one cycle, and puts them in order after the output registers. The extractor's byte rotators then pick any 8 bytes at any byte address from that 16-byte window. A copy needs four DP16KD whatever its depth up to 512 words a bank, so we use the full 8 KB. The packet buffer therefore takes 16 DP16KD, and the parent stack, the byte window and the field list cache are flip-flops and distributed RAM. The plan's figure of 14 was an estimate.
 
-A packet occupies one slot of eight. A slot holds the packet's first word, its payload length, sequence number and line, whether it is a kept copy, the count of bytes available, and its end-of-packet bits once they arrive. Bytes count as available two cycles after their beat is accepted, once they are written and compared. The walker and the extractor each take a registered copy of their slot's view, so they see the bytes a cycle later still, and they never read a byte that is not available. The copy is consistent, because the writer updates a slot's bytes available and first difference in the same cycle and marks the slot closed only after its last bytes are available.
+The writer writes a data beat's word a cycle after it accepts the beat. No reader uses a word in the cycle it is written, because bytes count as available only later (below), so the RAMs need no order between a read and a write of the same word. A reader may read the neighbour of such a word, and then it uses none of its bytes.
+
+A packet occupies one slot of eight. A slot holds the packet's first word, its payload length, sequence number and line, whether it is a kept copy, the count of bytes available, and its end-of-packet bits once they arrive. Bytes count as available three cycles after their beat is accepted, once they are written and compared and the compare is registered. The walker and the extractor each take a registered copy of their slot's view, so they see the bytes a cycle later still, and they never read a byte that is not available. The copy is consistent, because the writer updates a slot's bytes available and first difference in the same cycle and marks the slot closed only after its last bytes are available.
 
 The writer refuses a beat in these cases:
 
 - a data beat when 1,022 words are in use, counted from registers that lag the buffer by up to two cycles, so the count is high and never low,
-- a start beat when all eight slots are in use or the walker's item queue (16 items) is full,
-- a gap, sequence reset, line down or line up beat when the item queue is full.
+- a start beat when all eight slots are in use or the walker's item queue has fewer than three free places,
+- a gap, sequence reset, line down or line up beat when the item queue has fewer than three free places.
+
+The item queue holds 16 items and a head register. The writer pushes an item a cycle after its beat and tests the free places from a register a cycle old, so it keeps two places for the items that the count does not show yet. The slot test is exact, because it is made for the next cycle from the slots in use after the current cycle's start and release. Both queues offer their head from a register, so an item pushed into an empty queue is offered a cycle later.
 
 An end-of-packet beat is always accepted. Data bytes past the 2,048th of a packet are accepted and dropped. A slot, and the words of its packet, are released when the extractor has sent the packet's end-of-packet event. A forwarded copy that is replaced keeps its slot until the kept copy's packet end, so both are released together and the kept copy can be compared with it.
 
@@ -117,15 +121,19 @@ Walker
 
 The walker takes the writer's items in stream order. A control beat becomes a control event in the run queue. A start beat opens its slot and the walker walks the packet from byte 12.
 
-The walker reads packet bytes through a byte window of eight words in flip-flops, fetched from its buffer copy one word a cycle up to eight words ahead of its position. A step reads its group header from the window with no block RAM and no adder in the loop. Each byte of the block length and count fields is picked from the window by a 6-bit byte address held in a register, and the count is tested for zero, and for one, through flags kept for each window byte. A jump past the fetched words restarts the fetch there and costs three cycles. With a full window that takes a jump of more than 56 bytes.
+The walker reads packet bytes through a byte window of four words in flip-flops, fetched from its buffer copy one word a cycle up to four words ahead of its position. From the lookup to the first step it reads no window byte, so the fetch then runs ahead from the end of the root block, or from the message end if that comes first. A step reads its group header from the window with no block RAM and no adder in the loop. Each byte of the block length and count fields is picked from the window by a 5-bit byte address held in a register, so every pick is a 32-to-1 multiplexer. A jump past the fetched words restarts the fetch there and costs three cycles. With a full window that takes a jump of more than 24 bytes.
+
+Whether the count of the current header is zero is a register. It is made in the cycle before the step, for the header that the walk goes to, from zero flags kept for each window byte, and again on every cycle that a step waits. A step goes ahead only when its header was in the window as the flag was made, because the fast test (below) is made from words that had landed cycles before, and the exact test from the same cycle's fill. After a leaf run the header's window address is the leaf's continuation moved by the low bits of the product, which the walker makes in the fabric from the operands while the multiplier makes the whole product. Every register of the walk that depends on the count is loaded from one of two next values, made for a count of zero and for one that is not, chosen by one of six copies of the flag. The last-entry flags of a group that is entered are made in DESCEND, from its count.
 
 Every step loads the registers of the header that the walk goes to next, from operands that are registers themselves, so that the step decision drives only multiplexers.
 
 - The pick registers (the window addresses of the four field bytes) and the header end.
+- The count's zero flag.
 - The fast test, which says that the header lies 8 bytes or more inside the fast limit (below).
 - The descriptor check (code 7) of the group that the header belongs to.
+- The group's continuation, which says where the walk goes once the group is done (its sibling, the next entry of a parent, the group after a parent's group, or the end of the walk).
 
-For the sibling or the next parent entry after an empty group, these come from the header end and one operand per continuation. The operands of a next parent entry are made a cycle after its stack level is written, which is early enough because DESCEND always stands between the write and the first step below it. DESCEND loads them for the first nested header, and the LEAF cycle for the header after a leaf run (see the offset recursion).
+For the sibling or the next parent entry after an empty group, these come from the header end and one operand per continuation. Each candidate is moved to the header end on its own, and the continuation register only picks one of the sums. The operands of a next parent entry are made a cycle after its stack level is written, which is early enough because DESCEND always stands between the write and the first step below it. The step loads the picks of the first nested header for DESCEND, and the LEAF cycle loads those of the header after a leaf run (see the offset recursion).
 
 A group header must be fully available before its step. The walker never waits for the bytes of an entry, because the extractor waits for them, entry by entry.
 
@@ -136,10 +144,10 @@ A group header must be fully available before its step. The walker never waits f
      - Work
      - Cycles
    * - MESSAGE
-     - wait for the 10-byte message header (or the packet end) and for the answer to an earlier lookup, latch its first 6 bytes, lookup request
+     - wait for the 10-byte message header (or the packet end) and for the answer to an earlier lookup, latch its first 6 bytes, lookup request, bounds of the message at the position
      - 1 once the bytes are available
    * - MESSAGE_CHECK
-     - checks 1 and 2
+     - checks 1 and 2 against the bounds made in MESSAGE
      - 1
    * - LOOKUP
      - wait for lookup_done, start of the group entry load
@@ -185,9 +193,9 @@ The next entry of a non-leaf group with its first nested header costs nothing ex
 
 The fast limit is the least of the bytes available, the fetched words and the message end, less 8. It is made from a registered copy of the slot view and lags the bytes by up to three cycles. That is safe, because the limit only grows during a walk, and a walk starts at least five cycles after the message end is set.
 
-A message costs the walker its header states, the lookup and the group entry load on top of its steps. The lookup is asked for in MESSAGE, beside checks 1 and 2, and the group entries are loaded from the lookup answer on, beside the root checks. With a lookup answer L cycles after the request and g groups, a message costs L + 3 cycles without groups and L + g + DESCRIPTOR_READ_LATENCY + 3 cycles up to its first step. The decoder answers in 5 cycles, so a template without groups costs 8 cycles and one with a leaf group of one entry 13 cycles (STEP and LEAF included), the wire time of 13.3 and 21.7 bytes. The unit testbench answers in 3 cycles, and we measured 6 and 11 cycles there, with 26-byte and 42-byte messages fed back to back. Messages shorter than that on average, back to back for a whole packet, fall behind by the difference, and the buffer holds the backlog until the next gap in the traffic.
+A message costs the walker its header states, the lookup and the group entry load on top of its steps. The lookup is asked for in MESSAGE, beside checks 1 and 2, and the group entries are loaded from the lookup answer on, beside the root checks. With a lookup answer L cycles after the request and g groups, a message costs L + 3 cycles without groups and L + g + DESCRIPTOR_READ_LATENCY + 3 cycles up to its first step. The decoder answers in 5 cycles, so a template without groups costs 8 cycles and one with a leaf group of one entry 13 cycles (STEP and LEAF included), the wire time of 13.3 and 21.7 bytes. The unit testbench answers in 3 cycles, and we measured 6 cycles there for 14-byte and 26-byte messages without groups, and 11 cycles for 22-byte messages of one leaf entry, fed back to back. A 38-byte message of one leaf entry costs 11.75 cycles on average, because the next message header can lie past the four fetched words. Messages shorter than 13.3 and 21.7 bytes on average, back to back for a whole packet, fall behind by the difference, and the buffer holds the backlog until the next gap in the traffic.
 
-The walker loads the template's group entries into two distributed-RAM copies of 16 entries, in walk order, one entry a cycle from the lookup answer on, and starts the walk once all of them are in. A third copy keeps only the header length and field offsets, so that the layout of the next sibling is read a step ahead. A non-leaf group's first child and next sibling are kept with its stack entry, so a step never waits on the descriptor.
+The walker loads the template's group entries into two distributed-RAM copies of 16 entries, in walk order, one entry a cycle from the lookup answer on, and starts the walk once all of them are in. A third copy keeps only the header length and field offsets, so that the layout of the next sibling is read a step ahead, and the layout of the first group is also kept in a register. A non-leaf group's first child and next sibling are kept with its stack entry, so a step never waits on the descriptor. The stack level of the current group is written on every cycle that the walk is at it, and the step that enters the group is the last write before the walk goes below.
 
 A message that fails check 1 or 2 leaves its lookup outstanding, and the walker takes no answer for it. The next message waits in MESSAGE until that answer has come, so at most one lookup is outstanding. The answer is taken from the cycle after the request on, so it must not come in the cycle of the request itself.
 
@@ -221,7 +229,7 @@ A step at a header of group g at level d computes the header end E = position + 
      - E plus block length times N, then as for a count of zero
      - as for a count of zero
 
-The multiply-add of a leaf is the only two-cycle step. The step cycle loads the block length and count into the input registers of one MULT18X18D and prepares the header after the run as if the run were empty: its position, its pick registers and header end, and the room between it and the fast limit. The LEAF cycle adds the low product bits to each of them and tests the product against the room, so one adder or one compare follows the multiplier. Its outputs meet only the last multiplexer in front of their registers. The message end test of the run compares the product with the bytes left in the message, which the step cycle has already computed, so no second adder follows the multiplier.
+The multiply-add of a leaf is the only two-cycle step. The step cycle loads the block length and count into the input registers of one MULT18X18D and prepares the header after the run as if the run were empty: its position, its pick registers and header end, the room between it and the fast limit, and the low five bits of the product, made in the fabric. The LEAF cycle adds the low product bits to each of them and tests the product against the room, so one adder or one compare follows the multiplier. Its outputs meet only the last multiplexer in front of their registers. The count flag of the header after the run is made from the fabric product bits, so it does not wait for the multiplier. The message end test of the run compares the product with the bytes left in the message, which the step cycle has already computed, so no second adder follows the multiplier.
 
 A run carries the first entry's start, the block length, the count, the leaf level and group index, the field list address and count, the template ID, the message index, start and end, the bank, and the start, length and entry index of the root block and of the current entries at levels 1 and 2.
 
@@ -268,7 +276,7 @@ A packet-level error (1, 2, 8) ends the packet. Any other error ends the message
 Extractor
 ~~~~~~~~~
 
-The extractor takes one queue item at a time. For a run it loads the field list into a cache of 12 fields in flip-flops, unless the cache already holds that list, and then makes the entries' events one beat a cycle. For each entry it first checks that the entry's last byte is available, and waits if not.
+The extractor takes one queue item at a time. For a run it loads the field list into a cache of 12 fields in flip-flops, unless the cache already holds that list, and then makes the entries' events one beat a cycle. For each entry it first checks that the entry's last byte is available, and waits if not. The tests of an entry (bytes available, past the message, before the first difference, the last entry, the last beat of an event) are registers. Each is made in the cycle before, for the entry in hand and for the one after it, from the writer's view, which the extractor's own copy of the view holds a cycle later, so the decision to move on only picks a result.
 
 A field is read from the entry itself when its source level equals the run's level, and from the root block or the level-1 or level-2 entry otherwise. A field whose bytes run past its block's length is marked absent, and its raw bytes are zero. Raw bytes past the source width are zero.
 

@@ -66,40 +66,44 @@ module flattener
 
   // PACKET BUFFER
   // Four copies share the write port: the walker, two extractor field slots and the compare of a kept copy.
+  // The walker and the compare read one word a cycle, and each extractor slot a pair of words. Bytes
+  // count as available only cycles after their write, so no reader uses a word in the cycle it is
+  // written, and the RAMs need no read-during-write order.
   logic         buffer_write_enable;
   logic [9:0]   buffer_write_word;
   logic [63:0]  buffer_write_data;
   logic [9:0]   walker_word;
-  /* verilator lint_off UNUSEDSIGNAL */            // the walker fetches one word a cycle
-  logic [127:0] walker_window;
-  /* verilator lint_on UNUSEDSIGNAL */
   logic [63:0]  walker_data;
   logic [9:0]   compare_word;
-  logic [127:0] compare_window;
+  logic [63:0]  compare_data;
   logic         extractor_window_enable;
   logic [9:0]   extractor_word [2];
   logic [127:0] extractor_window [2];
 
-  flattener_window_ram walker_copy (
-    .clock,
+  block_ram #(.WIDTH(64), .DEPTH(1024)) walker_copy (
+    .write_clock(clock),
     .write_enable(buffer_write_enable),
-    .write_word(buffer_write_word),
+    .write_address(buffer_write_word),
     .write_data(buffer_write_data),
+    .read_clock(clock),
     .read_enable(1'b1),
-    .read_word(walker_word),
-    .read_window(walker_window)
+    .read_address(walker_word),
+    .output_enable(1'b1),
+    .output_reset(1'b0),
+    .read_data(walker_data)
   );
 
-  assign walker_data = walker_window[63:0];
-
-  flattener_window_ram compare_copy (
-    .clock,
+  block_ram #(.WIDTH(64), .DEPTH(1024)) compare_copy (
+    .write_clock(clock),
     .write_enable(buffer_write_enable),
-    .write_word(buffer_write_word),
+    .write_address(buffer_write_word),
     .write_data(buffer_write_data),
+    .read_clock(clock),
     .read_enable(1'b1),
-    .read_word(compare_word),
-    .read_window(compare_window)
+    .read_address(compare_word),
+    .output_enable(1'b1),
+    .output_reset(1'b0),
+    .read_data(compare_data)
   );
 
   for (genvar j = 0; j < 2; j++) begin : extractor_copy
@@ -139,7 +143,7 @@ module flattener
     .buffer_write_word,
     .buffer_write_data,
     .compare_read_word(compare_word),
-    .compare_read_window(compare_window),
+    .compare_read_data(compare_data),
     .item_push,
     .item,
     .item_free,
@@ -257,6 +261,7 @@ module flattener
     .idle(extractor_idle)
   );
 
-  assign busy = !(writer_idle && walker_idle && extractor_idle && !item_valid && !queue_valid);
+  assign busy = !(writer_idle && walker_idle && extractor_idle && !item_valid && !queue_valid
+                  && item_free == 5'd16 && queue_free == 5'd16);
 
 endmodule

@@ -88,6 +88,11 @@ module flattener_extractor
   logic [12:0] entry_address;
   logic [2:0]  beat;
   logic [2:0]  beats;
+  logic        beat_zero;                          // beat is 0
+  logic        beat_last;                          // beat is the last of the event
+  logic        entries_done;                       // entry has reached count
+  logic        first_entry;                        // entry is 0
+  logic        slot_ready;                         // view_ready, for a run in progress
 
   // FIELD LIST CACHE
   logic [31:0] field_word [12];
@@ -107,9 +112,17 @@ module flattener_extractor
   assign extractor_read_enable = loading;
   assign extractor_read_pair = field_address[10:1] + 10'(load_pair);
 
+  // beats of each event of the run in item
+  logic [2:0]  run_beats;
+
+  assign run_beats = item.body.run.field_count > 4'd10 ? 3'd6
+                     : item.body.run.field_count == 4'd0 ? 3'd1 : 3'((item.body.run.field_count + 4'd1) >> 1);
+
   // PACKET
   logic [15:0] ordinal;                            // data events numbered so far in the packet
   logic [15:0] forwarded_sent;                     // data events the forwarded copy sent
+  logic        ordinal_below;                      // ordinal below forwarded_sent, kept as a register
+  logic        ordinal_step;
   logic        data_sent;
   logic        keep_copy;                          // walking a kept copy
   logic        void_sent;
@@ -119,6 +132,8 @@ module flattener_extractor
   logic [7:0]  aborted_message;
 
   // ENTRY DECISIONS
+  // The compares of an entry are registers, made in the cycle before from the bounds that the entry
+  // will have and from the writer's view, which is what the local copy holds a cycle later.
   logic        entry_past;
   logic        entry_available;
   logic        copy_dead;
@@ -128,12 +143,27 @@ module flattener_extractor
   logic        list_bad;
   logic [29:0] entry_indexes;
   logic        item_aborted;
+  logic        entry_moves;
+  position_t   entry_end_plus;                     // end of the entry after this one
 
-  assign entry_past = entry_end > item.message_end;
-  assign entry_available = entry_end <= 13'(seen.available);
+  // Each compare is made for the entry in hand and for the one after it, and the decision to move on
+  // only chooses between the two results.
+  always_ff @(posedge clock) begin
+    entry_past <= entry_moves ? entry_end_plus > item.message_end : entry_end > item.message_end;
+    entry_available <= entry_moves ? entry_end_plus <= 13'(view.available) : entry_end <= 13'(view.available);
+    entry_repeats <= keep_copy && !(view.differs && (entry_moves ? 13'(view.difference) < entry_end_plus
+                                                                  : 13'(view.difference) < entry_end));
+    start_repeats <= keep_copy && !(view.differs && (entry_moves ? 13'(view.difference) < entry_end
+                                                                  : 13'(view.difference) < entry_start));
+  end
+
+  always_ff @(posedge clock) begin
+    entries_done <= entry_moves ? entry + 1'b1 == count : entry == count;
+    first_entry <= !entry_moves && entry == 10'd0;
+    slot_ready <= view.slot == item.slot;
+  end
+
   assign copy_dead = seen.closed && !seen.verdict[0] && !(seen.verdict[1] && !seen.replacement);
-  assign entry_repeats = keep_copy && !(seen.differs && 13'(seen.difference) < entry_end);
-  assign start_repeats = keep_copy && !(seen.differs && 13'(seen.difference) < entry_start);
   assign item_aborted = aborted && aborted_message == item.message_index;
 
   always_comb begin
@@ -143,8 +173,10 @@ module flattener_extractor
         sources_ok = 1'b0;
   end
 
-  assign list_bad = field_count == 4'd0 || field_count > 4'd12 || 12'(field_address) + 12'(field_count) > 12'd2048
-                    || !sources_ok;
+  // The field list and the level do not change during a run, and the list is in place a cycle before it.
+  always_ff @(posedge clock)
+    list_bad <= field_count == 4'd0 || field_count > 4'd12 || 12'(field_address) + 12'(field_count) > 12'd2048
+                || !sources_ok;
 
   always_comb
     case (level)
@@ -187,6 +219,8 @@ module flattener_extractor
   logic [7:0]   i_code;
   logic [2:0]   i_beat;
   logic [12:0]  i_entry_address;
+  logic [31:0]  i_spec [2];                        // field words of the beat's two slots
+  logic [11:0]  i_end [2];
 
   always_ff @(posedge clock or posedge reset)
     if (reset)
@@ -205,6 +239,12 @@ module flattener_extractor
       i_code <= error_code;
       i_beat <= beat;
       i_entry_address <= entry_address;
+      for (int j = 0; j < 2; j++) begin
+        logic [3:0] index;
+        index = {beat, 1'(j)} > 4'd11 ? 4'd11 : {beat, 1'(j)};
+        i_spec[j] <= field_word[index];
+        i_end[j] <= field_end[index];
+      end
     end
 
   // header and control words of the beat
@@ -279,7 +319,7 @@ module flattener_extractor
       logic [10:0] length;
       slot_index[j] = {i_beat, 1'(j)};
       slot_valid[j] = slot_index[j] < field_count;
-      slot_spec[j] = field_word[slot_index[j] > 4'd11 ? 4'd11 : slot_index[j]];
+      slot_spec[j] = i_spec[j];
       source = slot_spec[j][1:0];
       offset = slot_spec[j][12:2];
       if (source == level) begin
@@ -290,7 +330,7 @@ module flattener_extractor
         length = parent_length[source];
       end
       slot_address[j] = start + 13'(offset);
-      slot_absent[j] = field_end[slot_index[j] > 4'd11 ? 4'd11 : slot_index[j]] > 12'(length);
+      slot_absent[j] = i_end[j] > 12'(length);
     end
 
   always_ff @(posedge clock or posedge reset)
@@ -329,20 +369,20 @@ module flattener_extractor
     error_code = entry_past ? CODE_PAST_MESSAGE : CODE_MALFORMED;
     case (state)
       RUN:
-        if (view_ready && beat != 3'd0) begin
+        if (slot_ready && !beat_zero) begin
           issue = 1'b1;
           issue_fields = 1'b1;
           issue_kind = BEAT_DATA_EVENT;
-          issue_last = beat == beats - 3'd1;
+          issue_last = beat_last;
           next_entry = issue_last;
-        end else if (view_ready && entry != count) begin
-          if (entry_past || (entry == 10'd0 && list_bad)) begin
+        end else if (slot_ready && !entries_done) begin
+          if (entry_past || (first_entry && list_bad)) begin
             issue = !start_repeats;
             issue_kind = BEAT_RUN_ERROR;
           end else if (entry_available && !copy_dead) begin
             if (entry_repeats)
               next_entry = 1'b1;
-            else if (keep_copy && ordinal < forwarded_sent && !void_sent) begin
+            else if (keep_copy && ordinal_below && !void_sent) begin
               issue = 1'b1;
               issue_kind = BEAT_VOID;
             end else begin
@@ -350,7 +390,7 @@ module flattener_extractor
               issue_fields = 1'b1;
               issue_kind = BEAT_DATA_EVENT;
               issue_first = !data_sent;
-              issue_last = beats == 3'd1;
+              issue_last = beat_last;
               next_entry = issue_last;
             end
           end
@@ -364,7 +404,7 @@ module flattener_extractor
           issue_message = first_message;
           issue_indexes = first_indexes;
           issue_ordinal = '0;
-        end else if (keep_copy && !void_sent && ordinal < forwarded_sent) begin
+        end else if (keep_copy && !void_sent && ordinal_below) begin
           issue = 1'b1;
           issue_message = '0;
           issue_indexes = '0;
@@ -380,6 +420,19 @@ module flattener_extractor
     if (!advance)
       issue = 1'b0;
   end
+
+  assign entry_moves = state == RUN && advance && next_entry;
+  assign ordinal_step = state == RUN && advance && beat_zero && (issue_fields || (next_entry && !issue));
+
+  always_ff @(posedge clock or posedge reset)
+    if (reset)
+      ordinal_below <= 1'b0;
+    else if (state == DISPATCH && item.kind == ITEM_COPY_END && view_ready)
+      ordinal_below <= ordinal != 16'd0;
+    else if (state == END_EVENT && advance)
+      ordinal_below <= 1'b0;
+    else if (ordinal_step)
+      ordinal_below <= ordinal + 1'b1 < forwarded_sent;
 
   always_ff @(posedge clock or posedge reset)
     if (reset) begin
@@ -402,9 +455,12 @@ module flattener_extractor
       entry <= '0;
       entry_start <= '0;
       entry_end <= '0;
+      entry_end_plus <= '0;
       entry_address <= '0;
       beat <= '0;
       beats <= 3'd1;
+      beat_zero <= 1'b1;
+      beat_last <= 1'b1;
       cache_address <= '0;
       cache_pairs <= '0;
       cache_valid <= 1'b0;
@@ -479,10 +535,12 @@ module flattener_extractor
                   entry <= '0;
                   entry_start <= 13'(item.body.run.base);
                   entry_end <= 13'(item.body.run.base) + 13'(item.body.run.block_length);
+                  entry_end_plus <= 13'(item.body.run.base) + {1'b0, item.body.run.block_length, 1'b0};
                   entry_address <= {seen.base_word, 3'b000} + 13'(item.body.run.base);
                   beat <= '0;
-                  beats <= item.body.run.field_count > 4'd10 ? 3'd6
-                           : item.body.run.field_count == 4'd0 ? 3'd1 : 3'((item.body.run.field_count + 4'd1) >> 1);
+                  beats <= run_beats;
+                  beat_zero <= 1'b1;
+                  beat_last <= run_beats == 3'd1;
                   state <= LOAD;
                 end
               ITEM_ERROR:
@@ -513,19 +571,19 @@ module flattener_extractor
           end
 
         RUN:
-          if (advance && view_ready) begin
-            if (beat == 3'd0 && entry == count)
+          if (advance && slot_ready) begin
+            if (beat_zero && entries_done)
               state <= IDLE;
-            else if (beat == 3'd0 && (entry_past || (entry == 10'd0 && list_bad))) begin
+            else if (beat_zero && (entry_past || (first_entry && list_bad))) begin
               aborted <= 1'b1;
               aborted_message <= item.message_index;
               state <= IDLE;
-            end else if (beat == 3'd0 && !entry_available && seen.closed)
+            end else if (beat_zero && !entry_available && seen.closed)
               state <= IDLE;
-            else if (beat == 3'd0 && entry_available && copy_dead)
+            else if (beat_zero && entry_available && copy_dead)
               state <= IDLE;
             else if (issue || next_entry) begin
-              if (beat == 3'd0 && issue_fields) begin
+              if (beat_zero && issue_fields) begin
                 event_first <= issue_first;
                 ordinal <= ordinal + 1'b1;
                 data_sent <= 1'b1;
@@ -534,18 +592,24 @@ module flattener_extractor
                   first_indexes <= entry_indexes;
                 end
               end
-              if (beat == 3'd0 && !issue_fields && issue)
+              if (beat_zero && !issue_fields && issue)
                 void_sent <= 1'b1;
-              if (beat == 3'd0 && entry_repeats && !issue)
+              if (beat_zero && entry_repeats && !issue)
                 ordinal <= ordinal + 1'b1;
               if (next_entry) begin
                 entry <= entry + 1'b1;
                 entry_start <= entry_end;
-                entry_end <= entry_end + 13'(block_length);
+                entry_end <= entry_end_plus;
+                entry_end_plus <= entry_end_plus + 13'(block_length);
                 entry_address <= entry_address + 13'(block_length);
                 beat <= '0;
-              end else if (issue_fields)
+                beat_zero <= 1'b1;
+                beat_last <= beats == 3'd1;
+              end else if (issue_fields) begin
                 beat <= beat + 1'b1;
+                beat_zero <= 1'b0;
+                beat_last <= beat + 3'd2 == beats;
+              end
             end
           end
 

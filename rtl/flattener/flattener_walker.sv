@@ -123,9 +123,7 @@ module flattener_walker
   logic [3:0]  entry_sibling;
   logic        entry_has_sibling;
   logic [3:0]  entry_header_length;
-  logic [2:0]  entry_length_offset;
   logic        entry_length_wide;
-  logic [2:0]  entry_count_offset;
   logic        entry_count_wide;
   logic [3:0]  entry_field_count;
   logic [10:0] entry_field_address;
@@ -137,9 +135,7 @@ module flattener_walker
   assign entry_sibling = entry[10:7];
   assign entry_has_sibling = entry[11];
   assign entry_header_length = header_length(entry[14:12]);
-  assign entry_length_offset = entry[17:15];
   assign entry_length_wide = entry[18];
-  assign entry_count_offset = entry[21:19];
   assign entry_count_wide = entry[22];
   assign entry_field_count = entry[26:23];
   assign entry_field_address = entry[42:32];
@@ -154,6 +150,7 @@ module flattener_walker
   logic [9:0]  stack_count [1:2];
   logic        stack_last [1:2];                   // current entry is the last
   logic [9:0]  stack_next_index [1:2];             // index + 1, kept to avoid an adder
+  logic        stack_next_last [1:2];              // the entry after the current one is the last
   logic [9:0]  stack_index [1:2];
   position_t   stack_start [1:2];
   logic [10:0] stack_length [1:2];
@@ -167,6 +164,7 @@ module flattener_walker
   logic [63:0] cache_child [16];
   logic [63:0] cache_next [16];
   logic [8:0]  cache_layout [16];                  // count and length offsets and header length
+  logic [8:0]  first_layout;                       // of the first group, for the header after the root block
   logic [4:0]  loaded;
   logic [3:0]  load_index;
   logic        loading;
@@ -184,6 +182,8 @@ module flattener_walker
       cache_child[return_index[DESCRIPTOR_READ_LATENCY-1]] <= walker_read_data;
       cache_next[return_index[DESCRIPTOR_READ_LATENCY-1]] <= walker_read_data;
       cache_layout[return_index[DESCRIPTOR_READ_LATENCY-1]] <= {walker_read_data[21:19], walker_read_data[17:12]};
+      if (return_index[DESCRIPTOR_READ_LATENCY-1] == 4'd0)
+        first_layout <= {walker_read_data[21:19], walker_read_data[17:12]};
     end
     return_index[0] <= load_index;
     for (int i = 1; i < DESCRIPTOR_READ_LATENCY; i++)
@@ -191,11 +191,16 @@ module flattener_walker
   end
 
   // BYTE WINDOW
-  // Eight words of the packet around the position, fetched ahead of the walker so that a step reads
-  // its header from registers and not through the block RAM.
-  logic [7:0][63:0] ring;                          // packed, so that it stays in flip-flops
-  logic [63:0] ring_zero;                          // byte of the ring is zero
-  logic [63:0] ring_one;                           // byte of the ring is one
+  // Four words of the packet from the position on, fetched ahead of the walker so that a step reads
+  // its header from registers and not through the block RAM. A header and the one after it fit, and
+  // every byte pick is a 32-to-1 multiplexer.
+  localparam int RING_WORDS = 4;
+  localparam int RING_BITS = $clog2(RING_WORDS * 8);
+
+  typedef logic [RING_BITS-1:0] ring_byte_t;       // byte address in the ring
+
+  logic [RING_WORDS-1:0][63:0] ring;               // packed, so that it stays in flip-flops
+  logic [RING_WORDS*8-1:0] ring_zero;              // byte of the ring is zero
   logic [9:0]  fetch_word;                         // next word to request, packet-relative
   logic [9:0]  fill_word;                          // words below this one are in the ring
   logic        ring_generation;
@@ -204,68 +209,81 @@ module flattener_walker
   logic [1:0]  fetch_generation;
   logic        fetch_now;
   logic [9:0]  position_word;
+  logic [9:0]  fetch_base;                         // first word the walker will read
+  logic [9:0]  prefetch_word;                      // of the root block's end or the message end
   logic [12:0] fetch_end;
 
   assign position_word = position[12:3];
+
+  // From the lookup to the first step the walker reads no ring byte, so the fetch runs ahead from the
+  // root block's end, or from the message end if that comes first, made in MESSAGE_CHECK. The walk
+  // goes on from one of the two, so the base only moves forward and every word below the fill is
+  // still in the ring.
+  assign fetch_base = state == LOOKUP || state == ROOT || state == GROUP ? prefetch_word : position_word;
   assign fetch_end = {fetch_word, 3'b000} + 13'd8;
-  assign fetch_now = view_ready && fetch_word < position_word + 10'd8 && fetch_word < 10'd256
+  assign fetch_now = view_ready && fetch_word < fetch_base + 10'(RING_WORDS) && fetch_word < 10'd256
                      && (fetch_end <= 13'(seen.available) || (seen.closed && {fetch_word, 3'b000} < 13'(seen.available)));
   assign buffer_read_word = seen.base_word + fetch_word;
 
+  // A fetched word is written even when the position has passed it, which leaves the words at or
+  // after the position alone, because words land in the order they were fetched. Only the fill
+  // pointer waits for the compare, so the compare drives no ring enable.
+  logic        ring_write;
   logic        land;
-  assign land = fetch_valid[1] && fetch_generation[1] == ring_generation && fetch_index[1] >= position_word;
+  assign ring_write = fetch_valid[1] && fetch_generation[1] == ring_generation;
+  assign land = ring_write && fetch_index[1] >= fetch_base;
 
   always_ff @(posedge clock)
-    if (land) begin
-      ring[fetch_index[1][2:0]] <= buffer_read_data;
+    if (ring_write) begin
+      ring[fetch_index[1][RING_BITS-4:0]] <= buffer_read_data;
       for (int i = 0; i < 8; i++) begin
-        ring_zero[{fetch_index[1][2:0], 3'(i)}] <= buffer_read_data[8*i +: 8] == 8'd0;
-        ring_one[{fetch_index[1][2:0], 3'(i)}] <= buffer_read_data[8*i +: 8] == 8'd1;
+        ring_zero[{fetch_index[1][RING_BITS-4:0], 3'(i)}] <= buffer_read_data[8*i +: 8] == 8'd0;
       end
     end
 
   // message header at the position
+  // The header multiplexer reads a copy of the position's low bits of its own, loaded through a
+  // different copy of the count test than the position, so that it stays a separate register.
+  ring_byte_t   header_position;
   logic [127:0] pair;
   logic [63:0]  header_bytes;
 
-  assign pair = {ring[position[5:3] + 3'd1], ring[position[5:3]]};
-  assign header_bytes = 64'(pair >> {position[2:0], 3'b000});
+  assign pair = {ring[header_position[RING_BITS-1:3] + 1'b1], ring[header_position[RING_BITS-1:3]]};
+  assign header_bytes = 64'(pair >> {header_position[2:0], 3'b000});
 
   // STEP
   // The ring byte of each header field is addressed by a register that the step before has loaded for
   // this header, so that no adder and no position multiplexer lies between the window and the step
   // decision. The count is tested for zero through flags kept per ring byte.
   typedef struct packed {
-    logic [5:0] zero_low;                          // count bytes, for the zero test alone
-    logic [5:0] zero_high;
-    logic [5:0] count_low;
-    logic [5:0] count_high;
-    logic [5:0] length_low;
-    logic [5:0] length_high;
+    ring_byte_t zero_low;                          // count bytes, for the zero test alone
+    ring_byte_t zero_high;
+    ring_byte_t count_low;
+    ring_byte_t count_high;
+    ring_byte_t length_low;
+    ring_byte_t length_high;
   } picks_t;
 
   picks_t      picks;
-  logic [63:0][7:0] ring_bytes;
+  logic [RING_WORDS*8-1:0][7:0] ring_bytes;
   logic [15:0] block_length;
   logic [15:0] count;
-  logic        count_zero;
-  logic        count_one;
   position_t   header_end;                         // position plus the header length, kept with the picks
 
-  function automatic picks_t picks_at(input logic [5:0] base, input logic [2:0] length_offset,
+  function automatic picks_t picks_at(input ring_byte_t base, input logic [2:0] length_offset,
                                       input logic [2:0] count_offset);
     picks_t result;
     // the byte after a field is made in the same adder, with a carry in
-    result.zero_low = base + 6'(count_offset);
-    result.zero_high = 6'(({base, 1'b1} + {3'd0, count_offset, 1'b1}) >> 1);
+    result.zero_low = base + RING_BITS'(count_offset);
+    result.zero_high = RING_BITS'(({base, 1'b1} + {(RING_BITS-3)'(0), count_offset, 1'b1}) >> 1);
     result.count_low = result.zero_low;
     result.count_high = result.zero_high;
-    result.length_low = base + 6'(length_offset);
-    result.length_high = 6'(({base, 1'b1} + {3'd0, length_offset, 1'b1}) >> 1);
+    result.length_low = base + RING_BITS'(length_offset);
+    result.length_high = RING_BITS'(({base, 1'b1} + {(RING_BITS-3)'(0), length_offset, 1'b1}) >> 1);
     return result;
   endfunction
 
-  function automatic picks_t picks_moved(input picks_t from, input logic [5:0] distance);
+  function automatic picks_t picks_moved(input picks_t from, input ring_byte_t distance);
     picks_t result;
     result.zero_low = from.zero_low + distance;
     result.zero_high = from.zero_high + distance;
@@ -279,8 +297,44 @@ module flattener_walker
   assign ring_bytes = ring;
   assign block_length = {entry_length_wide ? ring_bytes[picks.length_high] : 8'd0, ring_bytes[picks.length_low]};
   assign count = {entry_count_wide ? ring_bytes[picks.count_high] : 8'd0, ring_bytes[picks.count_low]};
-  assign count_zero = ring_zero[picks.zero_low] && (!entry_count_wide || ring_zero[picks.zero_high]);
-  assign count_one = ring_one[picks.count_low] && (!entry_count_wide || ring_zero[picks.count_high]);
+
+  // EMPTY GROUP
+  // Whether the count of the current header is zero is a register, made in the cycle before for the
+  // header that the walk goes to, and again on every cycle that a step waits, from the ring as it is
+  // then. A step goes ahead only with its bytes in the ring when the flag was made, because the fast
+  // test is made from words that had landed cycles before, and the exact test from the same cycle's
+  // fill. Every register of the walk that depends on the count is loaded from one of its two next
+  // values, chosen by a copy of the flag, so that each copy drives a few tens of multiplexers. Each
+  // copy is made with its own copy of the count width, which keeps synthesis from merging the copies.
+  localparam int EMPTY_COPIES = 6;
+
+  logic [EMPTY_COPIES-1:0] wide_copy;
+  logic [EMPTY_COPIES-1:0] empty_pick;
+
+  function automatic logic count_empty(input logic [RING_WORDS*8-1:0] zero, input ring_byte_t low,
+                                       input ring_byte_t high, input logic wide);
+    return zero[low] && (!wide || zero[high]);
+  endfunction
+
+  // Low bits of a product, from AND and XOR terms alone, so that it maps to LUTs and not to a
+  // multiplier or a carry chain.
+  function automatic ring_byte_t low_product(input ring_byte_t a, input ring_byte_t b);
+    ring_byte_t sum;
+    ring_byte_t term;
+    ring_byte_t carry;
+    sum = '0;
+    for (int i = 0; i < RING_BITS; i++) begin
+      term = b[i] ? ring_byte_t'(a << i) : '0;
+      carry = '0;
+      for (int k = 0; k < RING_BITS; k++) begin
+        logic bit_sum;
+        bit_sum = sum[k] ^ term[k] ^ (k > 0 ? carry[k-1] : 1'b0);
+        carry[k] = (sum[k] & term[k]) | ((sum[k] ^ term[k]) & (k > 0 ? carry[k-1] : 1'b0));
+        sum[k] = bit_sum;
+      end
+    end
+    return sum;
+  endfunction
 
   logic [63:0] child_entry;
   logic [63:0] sibling_entry;
@@ -302,11 +356,49 @@ module flattener_walker
   // continuation once the current group is finished
   typedef enum logic [1:0] {CONTINUE_DONE, CONTINUE_SIBLING, CONTINUE_ENTRY} continue_t;
 
+  // The continuation of the current group is a register, loaded when the walk enters the group, so
+  // that the choice between the candidates for the next header comes from flip-flops. None set means
+  // that the walk ends with the group.
+  typedef struct packed {
+    logic sibling;                                 // next group at the same level
+    logic entry3;                                  // next entry of the level 2 parent
+    logic sibling2;                                // next group after the level 2 parent's group
+    logic entry2;                                  // next entry of the level 1 parent
+    logic sibling1;                                // next group after the level 1 parent's group
+  } continuation_t;
+
+  function automatic continuation_t continuation_of(input logic has_sibling, input logic [1:0] depth,
+                                                    input logic last1, input logic last2,
+                                                    input logic has_sibling1, input logic has_sibling2);
+    continuation_t result;
+    result = '0;
+    if (has_sibling)
+      result.sibling = 1'b1;
+    else if (depth == 2'd3 && !last2)
+      result.entry3 = 1'b1;
+    else if (depth == 2'd3 && has_sibling2)
+      result.sibling2 = 1'b1;
+    else if (depth >= 2'd2 && !last1)
+      result.entry2 = 1'b1;
+    else if (depth >= 2'd2 && has_sibling1)
+      result.sibling1 = 1'b1;
+    return result;
+  endfunction
+
+  continuation_t continuation;
+  continuation_t continuation_after;               // of the group that the continuation goes to
+  // Copies of the continuation, one for the entry and one for the header candidates, share out its
+  // fan-out over the two wide multiplexers. Each is loaded through a different copy of the count
+  // test, which keeps synthesis from merging them.
+  /* verilator lint_off UNUSEDSIGNAL */            // the next group after the level 1 parent's is the default
+  continuation_t continuation_entry;
+  continuation_t continuation_header;
+  /* verilator lint_on UNUSEDSIGNAL */
+
   continue_t   continue_kind;
   logic [1:0]  continue_level;                     // level of the group that follows
   logic [3:0]  continue_group;
   logic [10:0] continue_skip;                      // block of the next parent entry
-  logic        last_entry [1:2];
   position_t   continue_position;
 
   // The header that follows is found from the header end and one operand for each kind of
@@ -317,89 +409,125 @@ module flattener_walker
   position_t   entry_end [1:2];
   position_t   entry_limit [1:2];                  // fast limit less the parent block
   logic        entry_limit_valid [1:2];
-  picks_t      continue_picks;
-  position_t   continue_end;
   logic [8:0]  sibling_layout;                     // layout of the current group's sibling
   logic [8:0]  next_sibling_layout;                // and of the sibling of the group that follows
   logic [8:0]  child_sibling_layout;               // and of the sibling of the first child
 
   assign child_sibling_layout = cache_layout[child_entry[10:7]];
   position_t   continue_limit;
-  logic        continue_limit_valid;
 
-  assign last_entry[1] = stack_last[1];
-  assign last_entry[2] = stack_last[2];
+  // The groups that the stack offers, for every continuation but the sibling at the same level. The
+  // sibling's entry comes from the cache, so it is kept out of the terms of the other continuations.
+  logic [63:0] stack_entry;
+  logic [3:0]  stack_group;
 
   always_comb begin
+    stack_entry = stack_sibling_entry[1];
+    stack_group = stack_sibling[1];
     continue_kind = CONTINUE_DONE;
     continue_level = level;
-    continue_group = entry_sibling;
     continue_skip = '0;
-    next_entry = sibling_entry;
-    if (entry_has_sibling)
-      continue_kind = CONTINUE_SIBLING;
-    else if (level == 2'd3 && !last_entry[2]) begin
+    if (continuation_entry.entry3) begin
+      stack_entry = stack_child_entry[2];
+      stack_group = stack_child[2];
       continue_kind = CONTINUE_ENTRY;
       continue_level = 2'd3;
-      continue_group = stack_child[2];
       continue_skip = stack_length[2];
-      next_entry = stack_child_entry[2];
-    end else if (level == 2'd3 && stack_has_sibling[2]) begin
+    end else if (continuation_entry.sibling2) begin
+      stack_entry = stack_sibling_entry[2];
+      stack_group = stack_sibling[2];
       continue_kind = CONTINUE_SIBLING;
       continue_level = 2'd2;
-      continue_group = stack_sibling[2];
-      next_entry = stack_sibling_entry[2];
-    end else if (level >= 2'd2 && !last_entry[1]) begin
+    end else if (continuation_entry.entry2) begin
+      stack_entry = stack_child_entry[1];
+      stack_group = stack_child[1];
       continue_kind = CONTINUE_ENTRY;
       continue_level = 2'd2;
-      continue_group = stack_child[1];
       continue_skip = stack_length[1];
-      next_entry = stack_child_entry[1];
-    end else if (level >= 2'd2 && stack_has_sibling[1]) begin
+    end else if (continuation.sibling1) begin
       continue_kind = CONTINUE_SIBLING;
       continue_level = 2'd1;
-      continue_group = stack_sibling[1];
-      next_entry = stack_sibling_entry[1];
+    end
+    if (continuation.sibling) begin
+      continue_kind = CONTINUE_SIBLING;
+      continue_level = level;
+      continue_skip = '0;
     end
 
     // The sibling at the same level is the usual case, and its layout is a register read a step ahead.
-    continue_picks = picks_at(6'd0, sibling_layout[5:3], sibling_layout[8:6]);
-    continue_end = POSITION_BITS'(header_length(sibling_layout[2:0]));
-    next_sibling_layout = cache_layout[sibling_entry[10:7]];
-    if (!entry_has_sibling) begin
-      continue_picks = picks_at(6'd0, next_entry[17:15], next_entry[21:19]);
-      continue_end = POSITION_BITS'(header_length(next_entry[14:12]));
-      next_sibling_layout = cache_layout[next_entry[10:7]];
-    end
+    next_entry = continuation_entry.sibling ? sibling_entry : stack_entry;
+    continue_group = continuation_entry.sibling ? entry_sibling : stack_group;
+    next_sibling_layout = continuation_entry.sibling ? cache_layout[sibling_entry[10:7]]
+                                                     : cache_layout[stack_entry[10:7]];
     continue_limit = fast_limit;
-    continue_limit_valid = fast_limit_valid;
-    for (int l = 1; l <= 2; l++)
-      if (continue_kind == CONTINUE_ENTRY && continue_level == 2'(l + 1)) begin
-        continue_picks = entry_picks[l];
-        continue_end = entry_end[l];
-        continue_limit = entry_limit[l];
-        continue_limit_valid = entry_limit_valid[l];
-      end
+    if (continuation.entry3)
+      continue_limit = entry_limit[2];
+    else if (continuation.entry2)
+      continue_limit = entry_limit[1];
   end
 
   assign continue_position = header_end + POSITION_BITS'(continue_skip);
+  assign continuation_after = continuation_of(next_entry[11], continue_level,
+                                              continuation.entry2 ? stack_next_last[1] : stack_last[1],
+                                              continuation.entry3 ? stack_next_last[2] : stack_last[2],
+                                              stack_has_sibling[1], stack_has_sibling[2]);
 
   always_ff @(posedge clock)
     for (int l = 1; l <= 2; l++) begin
-      entry_picks[l] <= picks_at(stack_length[l][5:0], stack_child_entry[l][17:15], stack_child_entry[l][21:19]);
+      entry_picks[l] <= picks_at(stack_length[l][RING_BITS-1:0], stack_child_entry[l][17:15], stack_child_entry[l][21:19]);
       entry_end[l] <= POSITION_BITS'(stack_length[l]) + POSITION_BITS'(header_length(stack_child_entry[l][14:12]));
       entry_limit[l] <= fast_limit - POSITION_BITS'(stack_length[l]);
       entry_limit_valid[l] <= fast_limit_valid && POSITION_BITS'(stack_length[l]) <= fast_limit;
     end
 
   // the header that follows an empty group or a leaf run
+  // Each candidate is moved to the header end on its own, and the continuation only picks one of the
+  // sums, so that no adder follows its choice.
   picks_t      next_picks;
   position_t   next_end;
   logic        next_ready;
+  logic [8:0]  parent_sibling_layout;              // of the next group after a parent's group
+  picks_t      sibling_picks;
+  picks_t      parent_sibling_picks;
+  picks_t      parent_entry_picks [1:2];
+  position_t   sibling_end;
+  position_t   parent_sibling_end;
+  position_t   parent_entry_end [1:2];
+  logic        fast_next_ready;
+  logic        parent_entry_ready [1:2];
 
-  assign next_picks = picks_moved(continue_picks, header_end[5:0]);
-  assign next_end = header_end + continue_end;
-  assign next_ready = continue_limit_valid && header_end <= continue_limit;
+  assign parent_sibling_layout = continuation_header.sibling2 ? {stack_sibling_entry[2][21:19], stack_sibling_entry[2][17:12]}
+                                                       : {stack_sibling_entry[1][21:19], stack_sibling_entry[1][17:12]};
+  assign sibling_picks = picks_at(header_end[RING_BITS-1:0], sibling_layout[5:3], sibling_layout[8:6]);
+  assign parent_sibling_picks = picks_at(header_end[RING_BITS-1:0], parent_sibling_layout[5:3],
+                                         parent_sibling_layout[8:6]);
+  assign sibling_end = header_end + POSITION_BITS'(header_length(sibling_layout[2:0]));
+  assign parent_sibling_end = header_end + POSITION_BITS'(header_length(parent_sibling_layout[2:0]));
+  assign fast_next_ready = fast_limit_valid && header_end <= fast_limit;
+
+  for (genvar l = 1; l <= 2; l++) begin : parent_entry
+    assign parent_entry_picks[l] = picks_moved(entry_picks[l], header_end[RING_BITS-1:0]);
+    assign parent_entry_end[l] = header_end + entry_end[l];
+    assign parent_entry_ready[l] = entry_limit_valid[l] && header_end <= entry_limit[l];
+  end
+
+  always_comb begin
+    next_picks = parent_sibling_picks;
+    next_end = parent_sibling_end;
+    next_ready = fast_next_ready;
+    if (continuation_header.sibling) begin
+      next_picks = sibling_picks;
+      next_end = sibling_end;
+    end else if (continuation_header.entry3) begin
+      next_picks = parent_entry_picks[2];
+      next_end = parent_entry_end[2];
+      next_ready = parent_entry_ready[2];
+    end else if (continuation_header.entry2) begin
+      next_picks = parent_entry_picks[1];
+      next_end = parent_entry_end[1];
+      next_ready = parent_entry_ready[1];
+    end
+  end
 
 
   // A header that ends at least 8 bytes before the available bytes, the fetched words and the message
@@ -623,6 +751,25 @@ module flattener_walker
   assign header_ready = view_ready && (header_written || length_written) && (header_fetched || length_fetched);
   assign header_lost = view_ready && seen.closed && !header_written && !length_written;
 
+  // The bounds of a message at the position are made while MESSAGE waits, for the checks of the cycle
+  // after it. The position does not move in either state, and MESSAGE_CHECK is only reached with the
+  // position below the packet length.
+  logic [12:0] packet_left;                        // bytes from the position to the packet end
+  logic        header_cut;                         // fewer than 2 bytes left
+  logic        template_cut;                       // fewer than 6 bytes left
+  position_t   header_need;
+
+  always_ff @(posedge clock) begin
+    if (state == MESSAGE_CHECK)
+      prefetch_word <= 17'(position_after_header) + 17'(message_header[31:16]) < 17'(position) + 17'(message_size)
+                       ? 10'((17'(position_after_header) + 17'(message_header[31:16])) >> 3)
+                       : 10'((17'(position) + 17'(message_size)) >> 3);
+    packet_left <= 13'(packet_length) - position;
+    header_cut <= position + 13'd2 > 13'(packet_length);
+    template_cut <= position + 13'd6 > 13'(packet_length);
+    header_need <= message_need;
+  end
+
   // ERROR
   logic [7:0]  error_code;
   position_t   error_depends;                      // bytes the check depends on
@@ -662,9 +809,6 @@ module flattener_walker
           position_other = root_end[POSITION_BITS-1:0];
         else if (root_length_field <= root_bound && !root_past && queue_room_root && !run_pending)
           position_other = message_end;
-      STEP:
-        if (step_go && count_zero)
-          position_other = continue_kind == CONTINUE_DONE ? message_end : continue_position;
       DESCEND:
         position_other = descend_position;
       LEAF, NEXT_MESSAGE:
@@ -673,16 +817,22 @@ module flattener_walker
     endcase
   end
 
+  (* keep *) position_t position_empty;            // after an empty group
   position_t position_next;
 
+  assign position_empty = step_go ? (continue_kind == CONTINUE_DONE ? message_end : continue_position)
+                                  : position_other;
   assign leaf_take = state == LEAF && continue_kind != CONTINUE_DONE;
-  assign position_next = leaf_take ? leaf_next : position_other;
+  assign position_next = leaf_take ? leaf_next : empty_pick[0] ? position_empty : position_other;
 
   always_ff @(posedge clock or posedge reset)
-    if (reset)
+    if (reset) begin
       position <= '0;
-    else
+      header_position <= '0;
+    end else begin
       position <= position_next;
+      header_position <= RING_BITS'(leaf_take ? leaf_next : empty_pick[4] ? position_empty : position_other);
+    end
 
   // NEXT HEADER
   // The picks, the fast test and the descriptor check are loaded for the header that the walk goes to:
@@ -691,6 +841,8 @@ module flattener_walker
   // in its step, and the LEAF cycle moves the picks by the low product bits and tests the product
   // against the room left below the fast limit, so no adder follows the multiplier.
   picks_t      leaf_picks;
+  picks_t      descend_picks;                      // first nested header, made in the step
+  ring_byte_t  leaf_low_product;                   // the product's low bits, for the count test after the run
   position_t   leaf_header_end;                    // continuation plus the header length that follows
   logic [12:0] leaf_limit;                         // fast limit less the continuation
   logic        leaf_limit_valid;
@@ -702,7 +854,7 @@ module flattener_walker
   (* keep *) logic      leaf_ready;
   (* keep *) position_t leaf_moved_end;
 
-  assign leaf_moved = picks_moved(leaf_picks, leaf_product[5:0]);
+  assign leaf_moved = picks_moved(leaf_picks, leaf_product[RING_BITS-1:0]);
   assign leaf_moved_end = leaf_header_end + leaf_product[POSITION_BITS-1:0];
   assign leaf_ready = leaf_limit_valid && leaf_product[20:13] == 8'd0 && leaf_product[12:0] <= leaf_limit;
 
@@ -710,8 +862,33 @@ module flattener_walker
   (* keep *) picks_t    picks_other;
   (* keep *) position_t header_end_other;
   (* keep *) logic      fast_ready_other;
+  (* keep *) picks_t    picks_empty;
+  (* keep *) position_t header_end_empty;
+  (* keep *) logic      fast_ready_empty;
+  (* keep *) logic      malformed_other;
+  (* keep *) logic      malformed_empty;
 
   assign leaf_select = state == LEAF;
+  assign picks_empty = step_go ? next_picks : picks_other;
+  assign header_end_empty = step_go ? next_end : header_end_other;
+  assign fast_ready_empty = step_go ? next_ready : fast_ready_other;
+
+  always_comb begin
+    malformed_other = malformed;
+    case (state)
+      GROUP:
+        malformed_other = malformed_at(4'd0, 2'd1, child_entry, group_count);
+      STEP:
+        if (step_go && !entry_leaf)
+          malformed_other = malformed_at(entry_child, level + 2'd1, child_entry, group_count);
+      LEAF:
+        malformed_other = malformed_at(continue_group, continue_level, next_entry, group_count);
+      default: ;
+    endcase
+  end
+
+  assign malformed_empty = step_go ? malformed_at(continue_group, continue_level, next_entry, group_count)
+                                   : malformed_other;
 
   always_comb begin
     picks_other = picks;
@@ -719,17 +896,11 @@ module flattener_walker
     fast_ready_other = fast_limit_valid && position <= fast_limit;
     case (state)
       GROUP: begin
-        picks_other = picks_at(position[5:0], child_entry[17:15], child_entry[21:19]);
-        header_end_other = position + POSITION_BITS'(header_length(child_entry[14:12]));
+        picks_other = picks_at(position[RING_BITS-1:0], first_layout[5:3], first_layout[8:6]);
+        header_end_other = position + POSITION_BITS'(header_length(first_layout[2:0]));
       end
-      STEP:
-        if (step_go && count_zero) begin
-          picks_other = next_picks;
-          header_end_other = next_end;
-          fast_ready_other = next_ready;
-        end
       DESCEND: begin
-        picks_other = picks_at(descend_position[5:0], entry_length_offset, entry_count_offset);
+        picks_other = descend_picks;
         header_end_other = descend_position + POSITION_BITS'(entry_header_length);
         fast_ready_other = fast_limit_valid && descend_position <= fast_limit;
       end
@@ -745,6 +916,8 @@ module flattener_walker
       leaf_fast_ready <= 1'b0;
       after_leaf <= 1'b0;
       leaf_picks <= '0;
+      descend_picks <= '0;
+      leaf_low_product <= '0;
       leaf_header_end <= '0;
       leaf_limit <= '0;
       leaf_limit_valid <= 1'b0;
@@ -754,9 +927,10 @@ module flattener_walker
       queue_room_root <= 1'b0;
       queue_drained <= 1'b0;
     end else begin
-      picks <= leaf_select ? leaf_moved : picks_other;
-      header_end <= leaf_select ? leaf_moved_end : header_end_other;
-      fast_ready <= fast_ready_other;
+      picks <= leaf_select ? leaf_moved : empty_pick[1] ? picks_empty : picks_other;
+      header_end <= leaf_select ? leaf_moved_end : empty_pick[0] ? header_end_empty : header_end_other;
+      fast_ready <= empty_pick[0] ? fast_ready_empty : fast_ready_other;
+      malformed <= empty_pick[3] ? malformed_empty : malformed_other;
       leaf_fast_ready <= leaf_ready;
       after_leaf <= leaf_select;
 
@@ -765,46 +939,717 @@ module flattener_walker
       queue_room_root <= queue_free >= 5'd4;
       queue_drained <= queue_free == 5'd16 && !queue_push;
 
-      case (state)
-        GROUP:
-          malformed <= malformed_at(4'd0, 2'd1, child_entry, group_count);
-        STEP: begin
-          if (step_go && count_zero)
-            malformed <= malformed_at(continue_group, continue_level, next_entry, group_count);
-          else if (step_go && !entry_leaf)
-            malformed <= malformed_at(entry_child, level + 2'd1, child_entry, group_count);
-          leaf_picks <= next_picks;
-          leaf_header_end <= next_end;
-          leaf_limit <= continue_limit - header_end;
-          leaf_limit_valid <= next_ready;
-        end
-        LEAF:
-          malformed <= malformed_at(continue_group, continue_level, next_entry, group_count);
-        default: ;
-      endcase
+      // made on every cycle for a step, and read in the LEAF or DESCEND cycle after it
+      leaf_low_product <= low_product(block_length[RING_BITS-1:0], count[RING_BITS-1:0]);
+      descend_picks <= picks_moved(picks_at(header_end[RING_BITS-1:0], child_entry[17:15], child_entry[21:19]),
+                                   block_length[RING_BITS-1:0]);
+      leaf_picks <= next_picks;
+      leaf_header_end <= next_end;
+      leaf_limit <= continue_limit - header_end;
+      leaf_limit_valid <= next_ready;
     end
 
   // ENTRY STARTS OF THE PARENT STACK
   // Written on a push and on the next entry of a parent, the leaf sum again last.
   for (genvar l = 1; l <= 2; l++) begin : start_of
-    logic leaf_entry;
-    logic step_entry;
+    logic next_parent_entry;
+    (* keep *) position_t start_other;
+    (* keep *) position_t start_empty;
 
-    assign leaf_entry = state == LEAF && continue_kind == CONTINUE_ENTRY
-                        && continue_level == 2'(l + 1);
-    assign step_entry = step_go && (level == 2'(l)
-                                    || (count_zero && continue_kind == CONTINUE_ENTRY && continue_level == 2'(l + 1)));
+    assign next_parent_entry = continue_kind == CONTINUE_ENTRY && continue_level == 2'(l + 1);
+    assign start_other = state == LEAF && next_parent_entry ? leaf_end
+                         : step_go && level == 2'(l) ? header_end : stack_start[l];
+    assign start_empty = step_go && next_parent_entry ? header_end : start_other;
 
     always_ff @(posedge clock or posedge reset)
       if (reset)
         stack_start[l] <= '0;
-      else if (leaf_entry)
-        stack_start[l] <= leaf_end;
-      else if (step_entry)
-        stack_start[l] <= header_end;
+      else
+        stack_start[l] <= empty_pick[5] ? start_empty : start_other;
   end
 
+  // RUN ITEM
+  // The run of a leaf, or of a template without groups in ROOT, is built on every cycle. It is read
+  // only in the cycle after LEAF or ROOT, when run_pending pushes it.
+  always_ff @(posedge clock) begin
+    run_item <= '0;
+    run_item.kind <= ITEM_RUN;
+    run_item.slot <= slot;
+    run_item.bank <= bank;
+    run_item.template_id <= template_id;
+    run_item.message_index <= message_index;
+    run_item.message_start <= message_start;
+    run_item.message_end <= message_end;
+    run_item.body.run.root_length <= root_length;
+    if (state == ROOT) begin
+      run_item.body.run.level <= 2'd0;
+      run_item.body.run.field_address <= root_field_address;
+      run_item.body.run.field_count <= root_field_count;
+      run_item.body.run.base <= position_after_header[11:0];
+      run_item.body.run.block_length <= root_length;
+      run_item.body.run.count <= 10'd1;
+      run_item.body.run.root_start <= position_after_header[11:0];
+    end else begin
+      run_item.body.run.level <= level;
+      run_item.body.run.leaf_group <= group;
+      run_item.body.run.field_address <= entry_field_address;
+      run_item.body.run.field_count <= entry_field_count;
+      run_item.body.run.base <= leaf_base[11:0];
+      run_item.body.run.block_length <= leaf_length;
+      run_item.body.run.count <= leaf_count;
+      run_item.body.run.root_start <= root_start;
+      run_item.body.run.level1_start <= stack_start[1][11:0];
+      run_item.body.run.level1_length <= stack_length[1];
+      run_item.body.run.level1_index <= stack_index[1];
+      run_item.body.run.level2_start <= stack_start[2][11:0];
+      run_item.body.run.level2_length <= stack_length[2];
+      run_item.body.run.level2_index <= stack_index[2];
+    end
+  end
+
+  // QUEUE ITEM
+  // The item is built on every cycle from the state and registers, and only the push waits for the
+  // decision, so that no readiness test reaches the item's data. An item is pushed in the cycle after
+  // the one it was built in, so it is the one that the push decision saw.
+  queue_item_t queue_candidate;
+
+  always_comb begin
+    queue_candidate = '0;
+    if (run_pending)
+      queue_candidate = run_item;
+    else
+      case (state)
+        IDLE:
+          if (item.kind == BEAT_START) begin
+            queue_candidate.kind = ITEM_END;
+            queue_candidate.slot = forwarded_slot;
+            queue_candidate.body.control.words = {8'd0, messages, 16'd0, 32'b100};
+          end else begin
+            queue_candidate.kind = ITEM_CONTROL;
+            queue_candidate.body.control.sequence_number = item.payload[31:0];
+            case (item.kind)
+              BEAT_GAP: begin
+                queue_candidate.body.control.event_type = EVENT_GAP;
+                queue_candidate.body.control.words = item.payload[63:0];
+              end
+              BEAT_SEQUENCE_RESET: begin
+                queue_candidate.body.control.event_type = EVENT_SEQUENCE_RESET;
+                queue_candidate.body.control.words = {31'd0, item.payload[64], item.payload[63:32]};
+              end
+              BEAT_LINE_DOWN: begin
+                queue_candidate.body.control.event_type = EVENT_LINE_DOWN;
+                queue_candidate.body.control.sequence_number = '0;
+                queue_candidate.body.control.line = item.payload[0];
+                queue_candidate.body.control.words = {63'd0, item.payload[1]};
+              end
+              default: begin
+                queue_candidate.body.control.event_type = EVENT_LINE_UP;
+                queue_candidate.body.control.sequence_number = '0;
+                queue_candidate.body.control.line = item.payload[0];
+              end
+            endcase
+          end
+        SWAP: begin
+          queue_candidate.kind = ITEM_CONTROL;
+          queue_candidate.body.control.event_type = EVENT_SCHEMA_SWAP;
+          queue_candidate.body.control.bank = swap_bank;
+          queue_candidate.body.control.words = {32'd0, swap_count};
+        end
+        ERROR: begin
+          queue_candidate.kind = ITEM_ERROR;
+          queue_candidate.slot = slot;
+          queue_candidate.template_id = error_template;
+          queue_candidate.message_index = message_index;
+          queue_candidate.message_start = message_start;
+          queue_candidate.body.control.event_type = EVENT_MESSAGE_ERROR;
+          queue_candidate.body.control.words = {32'd0, 4'd0, message_start, 8'd0, error_code};
+        end
+        default: begin
+          queue_candidate.slot = slot;
+          if (!replacement && seen.verdict[1] && !seen.verdict[0])
+            queue_candidate.kind = ITEM_COPY_END;
+          else begin
+            queue_candidate.kind = ITEM_END;
+            queue_candidate.body.control.words = {8'd0, messages, 16'd0, 29'd0, verdict};
+          end
+        end
+      endcase
+  end
+
+  always_ff @(posedge clock)
+    queue_item <= queue_candidate;
+
   // MAIN
+  // The next state of the walk is made twice, for a count that is zero and for one that is not, and
+  // the count's flags choose between them at the register, so that the flags meet only the last
+  // multiplexer. The two cases share every term that does not depend on the count.
+  for (genvar empty_case = 0; empty_case < 2; empty_case++) begin : walk_case
+    localparam logic empty = 1'(empty_case);
+
+    // Only the registers that depend on the count read the case of an empty group.
+    /* verilator lint_off UNUSEDSIGNAL */
+    (* keep *) state_t state_next;
+    logic [11:0] message_start_next;
+    position_t message_end_next;
+    (* keep *) logic [7:0] message_index_next;
+    logic [7:0] messages_next;
+    logic [15:0] template_id_next;
+    logic [10:0] root_length_next;
+    logic [15:0] root_length_field_next;
+    logic [16:0] root_end_next;
+    logic root_past_next;
+    logic [47:0] message_header_next;
+    logic replacement_next;
+    logic awaiting_replacement_next;
+    logic [SLOT_BITS-1:0] forwarded_slot_next;
+    logic [SLOT_BITS-1:0] slot_next;
+    logic [1:0] view_wait_next;
+    logic [9:0] descriptor_pair_next;
+    logic [3:0] group_count_next;
+    logic [15:0] root_bound_next;
+    logic [10:0] root_field_address_next;
+    logic [3:0] root_field_count_next;
+    logic bank_next;
+    (* keep *) logic [3:0] group_next;
+    (* keep *) logic [1:0] level_next;
+    (* keep *) logic [63:0] entry_next;
+    (* keep *) logic [3:0] child_read_next;
+    (* keep *) logic [3:0] sibling_read_next;
+    (* keep *) logic [8:0] sibling_layout_next;
+    (* keep *) continuation_t continuation_next;
+    logic [3:0] stack_child_next [1:2];
+    logic [3:0] stack_sibling_next [1:2];
+    logic stack_has_sibling_next [1:2];
+    logic [9:0] stack_count_next [1:2];
+    (* keep *) logic stack_last_next [1:2];
+    (* keep *) logic stack_next_last_next [1:2];
+    (* keep *) logic [9:0] stack_next_index_next [1:2];
+    (* keep *) logic [9:0] stack_index_next [1:2];
+    logic [10:0] stack_length_next [1:2];
+    logic [11:0] root_start_next;
+    logic [4:0] loaded_next;
+    logic [3:0] load_index_next;
+    logic loading_next;
+    logic load_generation_next;
+    logic [DESCRIPTOR_READ_LATENCY-1:0] return_valid_next;
+    logic [DESCRIPTOR_READ_LATENCY-1:0] return_generation_next;
+    logic [9:0] fetch_word_next;
+    logic [9:0] fill_word_next;
+    logic ring_generation_next;
+    logic [1:0] fetch_valid_next;
+    logic [1:0] fetch_generation_next;
+    logic [9:0] fetch_index_next [2];
+    logic check_valid_next;
+    (* keep *) logic step_finished_next;
+    logic [15:0] check_block_length_next;
+    logic [15:0] check_count_next;
+    logic [10:0] check_length_bound_next;
+    logic [9:0] check_count_bound_next;
+    position_t check_position_next;
+    logic overrun_valid_next;
+    logic overrun_next;
+    logic window_stale_next;
+    logic settled_next;
+    logic [10:0] leaf_length_next;
+    logic [9:0] leaf_count_next;
+    position_t leaf_base_next;
+    logic [12:0] leaf_room_next;
+    position_t leaf_continue_next;
+    logic run_pending_next;
+    logic [7:0] error_code_next;
+    position_t error_depends_next;
+    logic error_packet_next;
+    logic [15:0] error_template_next;
+    logic item_pop_next;
+    logic lookup_request_next;
+    logic lookup_pending_next;
+    logic [15:0] lookup_template_next;
+    logic [15:0] lookup_schema_next;
+    logic queue_push_next;
+    logic swap_grant_next;
+    logic count_message_next;
+    logic count_unknown_template_next;
+    logic count_replacement_next;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    always_comb begin
+      state_next = state;
+      message_start_next = message_start;
+      message_end_next = message_end;
+      message_index_next = message_index;
+      messages_next = messages;
+      template_id_next = template_id;
+      root_length_next = root_length;
+      root_length_field_next = root_length_field;
+      root_end_next = root_end;
+      root_past_next = root_past;
+      message_header_next = message_header;
+      replacement_next = replacement;
+      awaiting_replacement_next = awaiting_replacement;
+      forwarded_slot_next = forwarded_slot;
+      slot_next = slot;
+      view_wait_next = view_wait;
+      descriptor_pair_next = descriptor_pair;
+      group_count_next = group_count;
+      root_bound_next = root_bound;
+      root_field_address_next = root_field_address;
+      root_field_count_next = root_field_count;
+      bank_next = bank;
+      group_next = group;
+      level_next = level;
+      entry_next = entry;
+      child_read_next = child_read;
+      sibling_read_next = sibling_read;
+      sibling_layout_next = sibling_layout;
+      continuation_next = continuation;
+      stack_child_next = stack_child;
+      stack_sibling_next = stack_sibling;
+      stack_has_sibling_next = stack_has_sibling;
+      stack_count_next = stack_count;
+      stack_last_next = stack_last;
+      stack_next_last_next = stack_next_last;
+      stack_next_index_next = stack_next_index;
+      stack_index_next = stack_index;
+      stack_length_next = stack_length;
+      root_start_next = root_start;
+      loaded_next = loaded;
+      load_index_next = load_index;
+      loading_next = loading;
+      load_generation_next = load_generation;
+      return_valid_next = return_valid;
+      return_generation_next = return_generation;
+      fetch_word_next = fetch_word;
+      fill_word_next = fill_word;
+      ring_generation_next = ring_generation;
+      fetch_valid_next = fetch_valid;
+      fetch_generation_next = fetch_generation;
+      fetch_index_next = fetch_index;
+      check_valid_next = check_valid;
+      step_finished_next = step_finished;
+      check_block_length_next = check_block_length;
+      check_count_next = check_count;
+      check_length_bound_next = check_length_bound;
+      check_count_bound_next = check_count_bound;
+      check_position_next = check_position;
+      overrun_valid_next = overrun_valid;
+      overrun_next = overrun;
+      window_stale_next = window_stale;
+      settled_next = settled;
+      leaf_length_next = leaf_length;
+      leaf_count_next = leaf_count;
+      leaf_base_next = leaf_base;
+      leaf_room_next = leaf_room;
+      leaf_continue_next = leaf_continue;
+      run_pending_next = run_pending;
+      error_code_next = error_code;
+      error_depends_next = error_depends;
+      error_packet_next = error_packet;
+      error_template_next = error_template;
+      item_pop_next = item_pop;
+      lookup_request_next = lookup_request;
+      lookup_pending_next = lookup_pending;
+      lookup_template_next = lookup_template;
+      lookup_schema_next = lookup_schema;
+      queue_push_next = queue_push;
+      swap_grant_next = swap_grant;
+      count_message_next = count_message;
+      count_unknown_template_next = count_unknown_template;
+      count_replacement_next = count_replacement;
+
+        item_pop_next = 1'b0;
+        lookup_request_next = 1'b0;
+        queue_push_next = 1'b0;
+        swap_grant_next = 1'b0;
+        count_message_next = 1'b0;
+        count_unknown_template_next = 1'b0;
+        count_replacement_next = 1'b0;
+        check_valid_next = 1'b0;
+        overrun_valid_next = 1'b0;
+        settled_next = state == STEP && !step_go;
+        step_finished_next = step_go && empty && continue_kind == CONTINUE_DONE;
+
+        if (lookup_done)
+          lookup_pending_next = 1'b0;
+
+        if (view_wait != 2'd0)
+          view_wait_next = view_wait - 1'b1;
+
+        // DESCRIPTOR LOADER
+        return_valid_next = DESCRIPTOR_READ_LATENCY'({return_valid, loading});
+        return_generation_next = DESCRIPTOR_READ_LATENCY'({return_generation, load_generation});
+        if (loading) begin
+          load_index_next = load_index + 1'b1;
+          if (load_index + 1'b1 == group_count)
+            loading_next = 1'b0;
+        end
+        if (return_valid[DESCRIPTOR_READ_LATENCY-1]
+            && return_generation[DESCRIPTOR_READ_LATENCY-1] == load_generation) begin
+          loaded_next = 5'(return_index[DESCRIPTOR_READ_LATENCY-1]) + 5'd1;
+        end
+
+        // BYTE WINDOW FILL
+        fetch_valid_next = {fetch_valid[0], fetch_now};
+        fetch_index_next[0] = fetch_word;
+        fetch_index_next[1] = fetch_index[0];
+        fetch_generation_next = {fetch_generation[0], ring_generation};
+        if (fetch_now)
+          fetch_word_next = fetch_word + 1'b1;
+        if (land)
+          fill_word_next = fetch_index[1] + 1'b1;
+        // A position past the fetched words restarts the fetch there.
+        if (fill_word < fetch_base && !land)
+          fill_word_next = fetch_base;
+        if (fetch_word < fetch_base)
+          fetch_word_next = fetch_base;
+
+        // STEP DATA
+        // The header fields of the step are loaded on every cycle, whatever the state, so that no
+        // decoded state enables them. They are read only in the cycle after a step. The stack level of
+        // the current group is free while the walk is at it, and the step that enters the group is the
+        // last to write it before the walk goes below.
+        check_block_length_next = block_length;
+        check_count_next = count;
+        check_length_bound_next = entry_length_bound;
+        check_count_bound_next = entry_count_bound;
+        check_position_next = header_end;
+        if (level != 2'd3) begin
+          stack_child_next[level] = entry_child;
+          stack_sibling_next[level] = entry_sibling;
+          stack_has_sibling_next[level] = entry_has_sibling;
+          stack_count_next[level] = count[9:0];
+          stack_next_index_next[level] = 10'd1;
+          stack_index_next[level] = '0;
+          stack_length_next[level] = block_length[10:0];
+        end
+        leaf_length_next = block_length[10:0];    // also the first entry's block of a non-leaf group
+        leaf_count_next = count[9:0];
+        leaf_base_next = header_end;
+        leaf_room_next = message_end - header_end;
+        leaf_continue_next = continue_position;
+
+        // RUN OUTPUT
+        if (run_pending) begin
+          queue_push_next = 1'b1;
+          run_pending_next = 1'b0;
+        end
+
+        case (state)
+          IDLE: begin
+            // A pending swap holds back the next item until the extractor has drained.
+            if (swap_pending && !awaiting_replacement) begin
+              if (extractor_idle && queue_drained && !run_pending && !queue_push && !lookup_pending) begin
+                swap_grant_next = 1'b1;
+                state_next = SWAP;
+              end
+            end else if (item_valid && !item_pop && !queue_push && !run_pending && queue_room_error) begin
+              if (item.kind == BEAT_START && awaiting_replacement && !item.replacement) begin
+                // The promised kept copy never came, so the forwarded copy ends with no good copy.
+                queue_push_next = 1'b1;
+                awaiting_replacement_next = 1'b0;
+              end else if (item.kind == BEAT_START) begin
+                item_pop_next = 1'b1;
+                slot_next = item.slot;
+                view_wait_next = 2'd2;
+                replacement_next = item.replacement;
+                awaiting_replacement_next = 1'b0;
+                count_replacement_next = item.replacement;
+                message_index_next = '0;
+                messages_next = '0;
+                ring_generation_next = !ring_generation;
+                fetch_word_next = 10'd1;
+                fill_word_next = 10'd1;
+                state_next = PACKET;
+              end else begin
+                item_pop_next = 1'b1;
+                queue_push_next = 1'b1;
+              end
+            end
+          end
+
+          SWAP:
+            if (swap_done) begin
+              queue_push_next = 1'b1;
+              state_next = IDLE;
+            end
+
+          PACKET:
+            if (view_ready) begin
+              if (seen.length < 12'd12) begin
+                error_code_next = CODE_SHORT_PAYLOAD;
+                error_depends_next = '0;
+                error_packet_next = 1'b1;
+                error_template_next = '0;
+                message_start_next = '0;
+                state_next = ERROR;
+              end else
+                state_next = MESSAGE;
+            end
+
+          // The header bytes are latched on every cycle of the state, so that the byte window feeds the
+          // header register without the readiness test on its enable.
+          // The lookup is asked for as soon as the header is in, beside the checks of MESSAGE_CHECK. A
+          // message that fails them leaves its answer to arrive later, and the next lookup waits for it.
+          MESSAGE: begin
+            message_header_next = header_bytes[47:0];
+            if (!lookup_pending) begin
+              lookup_template_next = header_bytes[47:32];
+              lookup_schema_next = header_bytes[63:48];
+            end
+            if (position >= 13'(packet_length) && view_ready)
+              state_next = PACKET_END;
+            else if (header_lost)
+              state_next = PACKET_END;
+            else if (header_ready && !lookup_pending) begin
+              lookup_request_next = 1'b1;
+              lookup_pending_next = 1'b1;
+              state_next = MESSAGE_CHECK;
+            end
+          end
+
+          // The message's own registers are written whatever the checks find, because a failed check
+          // ends the packet, so that only the state and the error wait for the compares.
+          MESSAGE_CHECK: begin
+            messages_next = messages + 1'b1;
+            message_start_next = position[11:0];
+            message_end_next = position + message_size[12:0];
+            template_id_next = message_header[47:32];
+            root_length_next = message_header[26:16];
+            root_length_field_next = message_header[31:16];
+            root_end_next = 17'(position_after_header) + 17'(message_header[31:16]);
+            error_template_next = template_cut ? 16'd0 : message_header[47:32];
+            error_depends_next = header_need;
+            error_packet_next = 1'b1;
+            if (header_cut) begin
+              error_code_next = CODE_PAST_PACKET;
+              error_template_next = '0;
+              state_next = ERROR;
+            end else if (message_size < 16'd10) begin
+              error_code_next = CODE_SIZE_BELOW_HEADER;
+              state_next = ERROR;
+            end else if (message_size > 16'(packet_left)) begin
+              error_code_next = CODE_PAST_PACKET;
+              state_next = ERROR;
+            end else begin
+              count_message_next = message_counted;
+              error_depends_next = position_after_header;
+              error_packet_next = 1'b0;
+              error_template_next = message_header[47:32];
+              state_next = LOOKUP;
+            end
+          end
+
+          LOOKUP: begin
+            root_past_next = root_end > 17'(message_end);
+            if (lookup_done) begin
+              if (!lookup_known) begin
+                count_unknown_template_next = message_counted;
+                message_index_next = message_index + 1'b1;
+                state_next = MESSAGE;
+              end else begin
+                descriptor_pair_next = lookup_address[10:1];
+                group_count_next = lookup_group_count;
+                root_bound_next = lookup_root_bound;
+                root_field_address_next = lookup_root_field_address;
+                root_field_count_next = lookup_root_field_count;
+                bank_next = lookup_bank;
+                // The group entries are loaded from the answer on, beside the root checks.
+                loading_next = lookup_group_count != 4'd0;
+                load_index_next = '0;
+                loaded_next = '0;
+                load_generation_next = !load_generation;
+                state_next = ROOT;
+              end
+            end
+          end
+
+          ROOT:
+            if (root_length_field > root_bound) begin
+              error_code_next = CODE_ROOT_LENGTH;
+              state_next = ERROR;
+            end else if (root_past) begin
+              error_code_next = CODE_PAST_MESSAGE;
+              state_next = ERROR;
+            end else if (group_count == 4'd0) begin
+              if (queue_room_root && !run_pending) begin
+                run_pending_next = 1'b1;
+                message_index_next = message_index + 1'b1;
+                state_next = MESSAGE;
+              end
+            end else begin
+              root_start_next = position_after_header[11:0];
+              child_read_next = '0;
+              group_next = '0;
+              level_next = 2'd1;
+              state_next = GROUP;
+            end
+
+          // Every group entry of the template is loaded before the first step, so that no step waits
+          // for the entry it goes to.
+          GROUP:
+            if (loaded == 5'(group_count)) begin
+              entry_next = child_entry;
+              child_read_next = child_entry[6:3];
+              sibling_read_next = child_entry[10:7];
+              sibling_layout_next = child_sibling_layout;
+              continuation_next = continuation_of(child_entry[11], 2'd1, 1'b1, 1'b1, 1'b0, 1'b0);
+              state_next = STEP;
+            end
+
+          STEP: begin
+            if (malformed) begin
+              error_code_next = CODE_MALFORMED;
+              error_depends_next = position;
+              state_next = ERROR;
+            end else if (past_message) begin
+              error_code_next = CODE_PAST_MESSAGE;
+              error_depends_next = position;
+              state_next = ERROR;
+            end else if (bytes_lost)
+              state_next = PACKET_END;
+            else if (step_go) begin
+              check_valid_next = 1'b1;
+              if (empty) begin
+                // empty group: go on at the header end, or at the next message
+                if (continue_kind == CONTINUE_DONE) begin
+                  message_index_next = message_index + 1'b1;
+                  state_next = MESSAGE;
+                end
+                if (continue_kind == CONTINUE_ENTRY) begin
+                  stack_index_next[continue_level - 2'd1] = stack_next_index[continue_level - 2'd1];
+                  stack_next_index_next[continue_level - 2'd1] = stack_next_index[continue_level - 2'd1] + 1'b1;
+                  stack_last_next[continue_level - 2'd1] = stack_next_last[continue_level - 2'd1];
+                  stack_next_last_next[continue_level - 2'd1] = stack_next_index[continue_level - 2'd1] + 10'd2
+                                                            == stack_count[continue_level - 2'd1];
+                end
+                group_next = continue_group;
+                level_next = continue_level;
+                entry_next = next_entry;
+                child_read_next = next_entry[6:3];
+                sibling_read_next = next_entry[10:7];
+                sibling_layout_next = next_sibling_layout;
+                continuation_next = continuation_after;
+              end else if (!entry_leaf) begin
+                // non-leaf group: its first entry, whose nested header is found next cycle
+                group_next = entry_child;
+                level_next = level + 1'b1;
+                entry_next = child_entry;
+                child_read_next = child_entry[6:3];
+                sibling_read_next = child_entry[10:7];
+                sibling_layout_next = child_sibling_layout;
+                state_next = DESCEND;
+              end else
+                state_next = LEAF;
+            end
+          end
+
+          // The last-entry flags of the group just entered are made here from its count, off the step.
+          DESCEND: begin
+            stack_last_next[level - 2'd1] = stack_count[level - 2'd1] == 10'd1;
+            stack_next_last_next[level - 2'd1] = stack_count[level - 2'd1] == 10'd2;
+            continuation_next = continuation_of(entry_has_sibling, level,
+                                                level == 2'd2 ? stack_count[1] == 10'd1 : stack_last[1],
+                                                level == 2'd3 ? stack_count[2] == 10'd1 : stack_last[2],
+                                                stack_has_sibling[1], stack_has_sibling[2]);
+            state_next = STEP;
+          end
+
+          // A failed check of the leaf's header holds back only the run and the overrun test. The error
+          // then takes the walker, so the rest of the cycle does no harm.
+          LEAF: begin
+            run_pending_next = !bound_error;
+            overrun_valid_next = !bound_error && continue_kind != CONTINUE_DONE;
+            overrun_next = 21'(leaf_product) > 21'(leaf_room);
+            case (continue_kind)
+              CONTINUE_DONE: begin
+                message_index_next = message_index + 1'b1;
+                state_next = MESSAGE;
+              end
+              CONTINUE_SIBLING: begin
+                group_next = continue_group;
+                level_next = continue_level;
+                entry_next = next_entry;
+                child_read_next = next_entry[6:3];
+                sibling_read_next = next_entry[10:7];
+                sibling_layout_next = next_sibling_layout;
+                continuation_next = continuation_after;
+                state_next = STEP;
+              end
+              default: begin
+                stack_index_next[continue_level - 2'd1] = stack_next_index[continue_level - 2'd1];
+                stack_next_index_next[continue_level - 2'd1] = stack_next_index[continue_level - 2'd1] + 1'b1;
+                stack_last_next[continue_level - 2'd1] = stack_next_last[continue_level - 2'd1];
+                stack_next_last_next[continue_level - 2'd1] = stack_next_index[continue_level - 2'd1] + 10'd2
+                                                          == stack_count[continue_level - 2'd1];
+                group_next = continue_group;
+                level_next = continue_level;
+                entry_next = next_entry;
+                child_read_next = next_entry[6:3];
+                sibling_read_next = next_entry[10:7];
+                sibling_layout_next = next_sibling_layout;
+                continuation_next = continuation_after;
+                state_next = STEP;
+              end
+            endcase
+          end
+
+          NEXT_MESSAGE: begin
+            loading_next = 1'b0;
+            message_index_next = message_index + 1'b1;
+            state_next = MESSAGE;
+            window_stale_next = 1'b0;
+            if (window_stale || message_end < position) begin
+              ring_generation_next = !ring_generation;
+              fetch_word_next = message_end[12:3];
+              fill_word_next = message_end[12:3];
+            end
+          end
+
+          ERROR:
+            if (error_lost)
+              state_next = PACKET_END;
+            else if (error_ready) begin
+              if (!error_repeats) begin
+                queue_push_next = 1'b1;
+              end
+              state_next = state_t'(error_packet ? PACKET_END : NEXT_MESSAGE);
+            end
+
+          PACKET_END:
+            if (view_ready && seen.closed && !run_pending && !queue_push && queue_room_error) begin
+              loading_next = 1'b0;
+              queue_push_next = 1'b1;
+              if (!replacement && seen.verdict[1] && !seen.verdict[0]) begin
+                awaiting_replacement_next = 1'b1;
+                forwarded_slot_next = slot;
+              end else begin
+              end
+              state_next = IDLE;
+            end
+
+          default:
+            state_next = IDLE;
+        endcase
+
+        // A failed bound check ends the message, whatever the step after it did.
+        if (bound_error) begin
+          error_code_next = bound_code;
+          error_depends_next = check_position;
+          message_index_next = step_finished ? message_index - 1'b1 : message_index;
+          check_valid_next = 1'b0;
+          window_stale_next = 1'b1;
+          state_next = ERROR;
+        end
+
+        // A leaf run past its message also ends the message, and the extractor reports the entry. A run
+        // that ends the walk goes on at the next message anyway, so only a walk that went on is stopped.
+        if (overrun_valid && overrun) begin
+          check_valid_next = 1'b0;
+          window_stale_next = 1'b1;
+          state_next = NEXT_MESSAGE;
+        end
+    end
+  end
+
   always_ff @(posedge clock or posedge reset)
     if (reset) begin
       state <= IDLE;
@@ -835,14 +1680,14 @@ module flattener_walker
       child_read <= '0;
       sibling_read <= '0;
       sibling_layout <= '0;
+      continuation <= '0;
       for (int l = 1; l <= 2; l++) begin
         stack_child[l] <= '0;
         stack_sibling[l] <= '0;
         stack_has_sibling[l] <= 1'b0;
         stack_count[l] <= '0;
-        stack_child_entry[l] <= '0;
-        stack_sibling_entry[l] <= '0;
         stack_last[l] <= 1'b0;
+        stack_next_last[l] <= 1'b0;
         stack_next_index[l] <= '0;
         stack_index[l] <= '0;
         stack_length[l] <= '0;
@@ -878,7 +1723,6 @@ module flattener_walker
       leaf_room <= '0;
       leaf_continue <= '0;
       run_pending <= 1'b0;
-      run_item <= '0;
       error_code <= '0;
       error_depends <= '0;
       error_packet <= 1'b0;
@@ -889,477 +1733,172 @@ module flattener_walker
       lookup_template <= '0;
       lookup_schema <= '0;
       queue_push <= 1'b0;
-      queue_item <= '0;
       swap_grant <= 1'b0;
       count_message <= 1'b0;
       count_unknown_template <= 1'b0;
       count_replacement <= 1'b0;
     end else begin
-      item_pop <= 1'b0;
-      lookup_request <= 1'b0;
-      queue_push <= 1'b0;
-      swap_grant <= 1'b0;
-      count_message <= 1'b0;
-      count_unknown_template <= 1'b0;
-      count_replacement <= 1'b0;
-      check_valid <= 1'b0;
-      overrun_valid <= 1'b0;
-      settled <= state == STEP && !step_go;
-      step_finished <= step_go && count_zero && continue_kind == CONTINUE_DONE;
-
-      if (lookup_done)
-        lookup_pending <= 1'b0;
-
-      if (view_wait != 2'd0)
-        view_wait <= view_wait - 1'b1;
-
-      // DESCRIPTOR LOADER
-      return_valid <= DESCRIPTOR_READ_LATENCY'({return_valid, loading});
-      return_generation <= DESCRIPTOR_READ_LATENCY'({return_generation, load_generation});
-      if (loading) begin
-        load_index <= load_index + 1'b1;
-        if (load_index + 1'b1 == group_count)
-          loading <= 1'b0;
-      end
-      if (return_valid[DESCRIPTOR_READ_LATENCY-1]
-          && return_generation[DESCRIPTOR_READ_LATENCY-1] == load_generation) begin
-        loaded <= 5'(return_index[DESCRIPTOR_READ_LATENCY-1]) + 5'd1;
-      end
-
-      // BYTE WINDOW FILL
-      fetch_valid <= {fetch_valid[0], fetch_now};
-      fetch_index[0] <= fetch_word;
-      fetch_index[1] <= fetch_index[0];
-      fetch_generation <= {fetch_generation[0], ring_generation};
-      if (fetch_now)
-        fetch_word <= fetch_word + 1'b1;
-      if (land)
-        fill_word <= fetch_index[1] + 1'b1;
-      // A position past the fetched words restarts the fetch there.
-      if (fill_word < position_word && !land)
-        fill_word <= position_word;
-      if (fetch_word < position_word)
-        fetch_word <= position_word;
-
-      // RUN OUTPUT
-      if (run_pending) begin
-        queue_push <= 1'b1;
-        queue_item <= run_item;
-        run_pending <= 1'b0;
-      end
-
-      case (state)
-        IDLE: begin
-          // A pending swap holds back the next item until the extractor has drained.
-          if (swap_pending && !awaiting_replacement) begin
-            if (extractor_idle && queue_drained && !run_pending && !queue_push && !lookup_pending) begin
-              swap_grant <= 1'b1;
-              state <= SWAP;
-            end
-          end else if (item_valid && !item_pop && !queue_push && !run_pending && queue_room_error) begin
-            if (item.kind == BEAT_START && awaiting_replacement && !item.replacement) begin
-              // The promised kept copy never came, so the forwarded copy ends with no good copy.
-              queue_push <= 1'b1;
-              queue_item <= '0;
-              queue_item.kind <= ITEM_END;
-              queue_item.slot <= forwarded_slot;
-              queue_item.body.control.words <= {8'd0, messages, 16'd0, 32'b100};
-              awaiting_replacement <= 1'b0;
-            end else if (item.kind == BEAT_START) begin
-              item_pop <= 1'b1;
-              slot <= item.slot;
-              view_wait <= 2'd2;
-              replacement <= item.replacement;
-              awaiting_replacement <= 1'b0;
-              count_replacement <= item.replacement;
-              message_index <= '0;
-              messages <= '0;
-              ring_generation <= !ring_generation;
-              fetch_word <= 10'd1;
-              fill_word <= 10'd1;
-              state <= PACKET;
-            end else begin
-              item_pop <= 1'b1;
-              queue_push <= 1'b1;
-              queue_item <= '0;
-              queue_item.kind <= ITEM_CONTROL;
-              queue_item.body.control.sequence_number <= item.payload[31:0];
-              case (item.kind)
-                BEAT_GAP: begin
-                  queue_item.body.control.event_type <= EVENT_GAP;
-                  queue_item.body.control.words <= item.payload[63:0];
-                end
-                BEAT_SEQUENCE_RESET: begin
-                  queue_item.body.control.event_type <= EVENT_SEQUENCE_RESET;
-                  queue_item.body.control.words <= {31'd0, item.payload[64], item.payload[63:32]};
-                end
-                BEAT_LINE_DOWN: begin
-                  queue_item.body.control.event_type <= EVENT_LINE_DOWN;
-                  queue_item.body.control.sequence_number <= '0;
-                  queue_item.body.control.line <= item.payload[0];
-                  queue_item.body.control.words <= {63'd0, item.payload[1]};
-                end
-                default: begin
-                  queue_item.body.control.event_type <= EVENT_LINE_UP;
-                  queue_item.body.control.sequence_number <= '0;
-                  queue_item.body.control.line <= item.payload[0];
-                end
-              endcase
-            end
-          end
-        end
-
-        SWAP:
-          if (swap_done) begin
-            queue_push <= 1'b1;
-            queue_item <= '0;
-            queue_item.kind <= ITEM_CONTROL;
-            queue_item.body.control.event_type <= EVENT_SCHEMA_SWAP;
-            queue_item.body.control.bank <= swap_bank;
-            queue_item.body.control.words <= {32'd0, swap_count};
-            state <= IDLE;
-          end
-
-        PACKET:
-          if (view_ready) begin
-            if (seen.length < 12'd12) begin
-              error_code <= CODE_SHORT_PAYLOAD;
-              error_depends <= '0;
-              error_packet <= 1'b1;
-              error_template <= '0;
-              message_start <= '0;
-              state <= ERROR;
-            end else
-              state <= MESSAGE;
-          end
-
-        // The header bytes are latched on every cycle of the state, so that the byte window feeds the
-        // header register without the readiness test on its enable.
-        // The lookup is asked for as soon as the header is in, beside the checks of MESSAGE_CHECK. A
-        // message that fails them leaves its answer to arrive later, and the next lookup waits for it.
-        MESSAGE: begin
-          message_header <= header_bytes[47:0];
-          if (!lookup_pending) begin
-            lookup_template <= header_bytes[47:32];
-            lookup_schema <= header_bytes[63:48];
-          end
-          if (position >= 13'(packet_length) && view_ready)
-            state <= PACKET_END;
-          else if (header_lost)
-            state <= PACKET_END;
-          else if (header_ready && !lookup_pending) begin
-            lookup_request <= 1'b1;
-            lookup_pending <= 1'b1;
-            state <= MESSAGE_CHECK;
-          end
-        end
-
-        // The message's own registers are written whatever the checks find, because a failed check
-        // ends the packet, so that only the state and the error wait for the compares.
-        MESSAGE_CHECK: begin
-          messages <= messages + 1'b1;
-          message_start <= position[11:0];
-          message_end <= position + message_size[12:0];
-          template_id <= message_header[47:32];
-          root_length <= message_header[26:16];
-          root_length_field <= message_header[31:16];
-          root_end <= 17'(position_after_header) + 17'(message_header[31:16]);
-          error_template <= position + 13'd6 <= 13'(packet_length) ? message_header[47:32] : 16'd0;
-          error_depends <= message_need;
-          error_packet <= 1'b1;
-          if (position + 13'd2 > 13'(packet_length)) begin
-            error_code <= CODE_PAST_PACKET;
-            error_template <= '0;
-            state <= ERROR;
-          end else if (message_size < 16'd10) begin
-            error_code <= CODE_SIZE_BELOW_HEADER;
-            state <= ERROR;
-          end else if (17'(position) + 17'(message_size) > 17'(packet_length)) begin
-            error_code <= CODE_PAST_PACKET;
-            state <= ERROR;
-          end else begin
-            count_message <= message_counted;
-            error_depends <= position_after_header;
-            error_packet <= 1'b0;
-            error_template <= message_header[47:32];
-            state <= LOOKUP;
-          end
-        end
-
-        LOOKUP: begin
-          root_past <= root_end > 17'(message_end);
-          if (lookup_done) begin
-            if (!lookup_known) begin
-              count_unknown_template <= message_counted;
-              message_index <= message_index + 1'b1;
-              state <= MESSAGE;
-            end else begin
-              descriptor_pair <= lookup_address[10:1];
-              group_count <= lookup_group_count;
-              root_bound <= lookup_root_bound;
-              root_field_address <= lookup_root_field_address;
-              root_field_count <= lookup_root_field_count;
-              bank <= lookup_bank;
-              // The group entries are loaded from the answer on, beside the root checks.
-              loading <= lookup_group_count != 4'd0;
-              load_index <= '0;
-              loaded <= '0;
-              load_generation <= !load_generation;
-              state <= ROOT;
-            end
-          end
-        end
-
-        ROOT:
-          if (root_length_field > root_bound) begin
-            error_code <= CODE_ROOT_LENGTH;
-            state <= ERROR;
-          end else if (root_past) begin
-            error_code <= CODE_PAST_MESSAGE;
-            state <= ERROR;
-          end else if (group_count == 4'd0) begin
-            if (queue_room_root && !run_pending) begin
-              run_pending <= 1'b1;
-              run_item <= '0;
-              run_item.kind <= ITEM_RUN;
-              run_item.slot <= slot;
-              run_item.bank <= bank;
-              run_item.template_id <= template_id;
-              run_item.message_index <= message_index;
-              run_item.message_start <= message_start;
-              run_item.message_end <= message_end;
-              run_item.body.run.level <= 2'd0;
-              run_item.body.run.field_address <= root_field_address;
-              run_item.body.run.field_count <= root_field_count;
-              run_item.body.run.base <= position_after_header[11:0];
-              run_item.body.run.block_length <= root_length;
-              run_item.body.run.count <= 10'd1;
-              run_item.body.run.root_start <= position_after_header[11:0];
-              run_item.body.run.root_length <= root_length;
-              message_index <= message_index + 1'b1;
-              state <= MESSAGE;
-            end
-          end else begin
-            root_start <= position_after_header[11:0];
-            child_read <= '0;
-            group <= '0;
-            level <= 2'd1;
-            state <= GROUP;
-          end
-
-        // Every group entry of the template is loaded before the first step, so that no step waits
-        // for the entry it goes to.
-        GROUP:
-          if (loaded == 5'(group_count)) begin
-            entry <= child_entry;
-            child_read <= child_entry[6:3];
-            sibling_read <= child_entry[10:7];
-            sibling_layout <= child_sibling_layout;
-            state <= STEP;
-          end
-
-        STEP: begin
-          // The header fields are loaded on every cycle of the step, so that only the registers of
-          // the walk wait for its decision. The stack level of the current group is free until the
-          // group is entered, and only the entry of a non-empty group keeps it.
-          check_block_length <= block_length;
-          check_count <= count;
-          check_length_bound <= entry_length_bound;
-          check_count_bound <= entry_count_bound;
-          check_position <= header_end;
-          if (level != 2'd3) begin
-            stack_child[level] <= entry_child;
-            stack_sibling[level] <= entry_sibling;
-            stack_has_sibling[level] <= entry_has_sibling;
-            stack_count[level] <= count[9:0];
-            stack_child_entry[level] <= child_entry;
-            stack_sibling_entry[level] <= sibling_entry;
-            stack_last[level] <= count_one;
-            stack_next_index[level] <= 10'd1;
-            stack_index[level] <= '0;
-            stack_length[level] <= block_length[10:0];
-          end
-          leaf_length <= block_length[10:0];    // also the first entry's block of a non-leaf group
-          leaf_count <= count[9:0];
-          leaf_base <= header_end;
-          leaf_room <= message_end - header_end;
-          leaf_continue <= continue_position;
-
-          if (malformed) begin
-            error_code <= CODE_MALFORMED;
-            error_depends <= position;
-            state <= ERROR;
-          end else if (past_message) begin
-            error_code <= CODE_PAST_MESSAGE;
-            error_depends <= position;
-            state <= ERROR;
-          end else if (bytes_lost)
-            state <= PACKET_END;
-          else if (step_go) begin
-            check_valid <= 1'b1;
-            if (count_zero) begin
-              // empty group: go on at the header end, or at the next message
-              if (continue_kind == CONTINUE_DONE) begin
-                message_index <= message_index + 1'b1;
-                state <= MESSAGE;
-              end
-              if (continue_kind == CONTINUE_ENTRY) begin
-                stack_index[continue_level - 2'd1] <= stack_next_index[continue_level - 2'd1];
-                stack_next_index[continue_level - 2'd1] <= stack_next_index[continue_level - 2'd1] + 1'b1;
-                stack_last[continue_level - 2'd1] <= stack_next_index[continue_level - 2'd1] + 1'b1
-                                                     == stack_count[continue_level - 2'd1];
-              end
-              group <= continue_group;
-              level <= continue_level;
-              entry <= next_entry;
-              child_read <= next_entry[6:3];
-              sibling_read <= next_entry[10:7];
-              sibling_layout <= next_sibling_layout;
-            end else if (!entry_leaf) begin
-              // non-leaf group: its first entry, whose nested header is found next cycle
-              group <= entry_child;
-              level <= level + 1'b1;
-              entry <= child_entry;
-              child_read <= child_entry[6:3];
-              sibling_read <= child_entry[10:7];
-              sibling_layout <= child_sibling_layout;
-              state <= DESCEND;
-            end else
-              state <= LEAF;
-          end
-        end
-
-        DESCEND:
-          state <= STEP;
-
-        // A failed check of the leaf's header holds back only the run and the overrun test. The error
-        // then takes the walker, so the rest of the cycle does no harm.
-        LEAF: begin
-          run_pending <= !bound_error;
-          run_item <= '0;
-          run_item.kind <= ITEM_RUN;
-          run_item.slot <= slot;
-          run_item.bank <= bank;
-          run_item.template_id <= template_id;
-          run_item.message_index <= message_index;
-          run_item.message_start <= message_start;
-          run_item.message_end <= message_end;
-          run_item.body.run.level <= level;
-          run_item.body.run.leaf_group <= group;
-          run_item.body.run.field_address <= entry_field_address;
-          run_item.body.run.field_count <= entry_field_count;
-          run_item.body.run.base <= leaf_base[11:0];
-          run_item.body.run.block_length <= leaf_length;
-          run_item.body.run.count <= leaf_count;
-          run_item.body.run.root_start <= root_start;
-          run_item.body.run.root_length <= root_length;
-          run_item.body.run.level1_start <= stack_start[1][11:0];
-          run_item.body.run.level1_length <= stack_length[1];
-          run_item.body.run.level1_index <= stack_index[1];
-          run_item.body.run.level2_start <= stack_start[2][11:0];
-          run_item.body.run.level2_length <= stack_length[2];
-          run_item.body.run.level2_index <= stack_index[2];
-          overrun_valid <= !bound_error && continue_kind != CONTINUE_DONE;
-          overrun <= 21'(leaf_product) > 21'(leaf_room);
-          case (continue_kind)
-            CONTINUE_DONE: begin
-              message_index <= message_index + 1'b1;
-              state <= MESSAGE;
-            end
-            CONTINUE_SIBLING: begin
-              group <= continue_group;
-              level <= continue_level;
-              entry <= next_entry;
-              child_read <= next_entry[6:3];
-              sibling_read <= next_entry[10:7];
-              sibling_layout <= next_sibling_layout;
-              state <= STEP;
-            end
-            default: begin
-              stack_index[continue_level - 2'd1] <= stack_next_index[continue_level - 2'd1];
-              stack_next_index[continue_level - 2'd1] <= stack_next_index[continue_level - 2'd1] + 1'b1;
-              stack_last[continue_level - 2'd1] <= stack_next_index[continue_level - 2'd1] + 1'b1
-                                                   == stack_count[continue_level - 2'd1];
-              group <= continue_group;
-              level <= continue_level;
-              entry <= next_entry;
-              child_read <= next_entry[6:3];
-              sibling_read <= next_entry[10:7];
-              sibling_layout <= next_sibling_layout;
-              state <= STEP;
-            end
-          endcase
-        end
-
-        NEXT_MESSAGE: begin
-          loading <= 1'b0;
-          message_index <= message_index + 1'b1;
-          state <= MESSAGE;
-          window_stale <= 1'b0;
-          if (window_stale || message_end < position) begin
-            ring_generation <= !ring_generation;
-            fetch_word <= message_end[12:3];
-            fill_word <= message_end[12:3];
-          end
-        end
-
-        ERROR:
-          if (error_lost)
-            state <= PACKET_END;
-          else if (error_ready) begin
-            if (!error_repeats) begin
-              queue_push <= 1'b1;
-              queue_item <= '0;
-              queue_item.kind <= ITEM_ERROR;
-              queue_item.slot <= slot;
-              queue_item.template_id <= error_template;
-              queue_item.message_index <= message_index;
-              queue_item.message_start <= message_start;
-              queue_item.body.control.event_type <= EVENT_MESSAGE_ERROR;
-              queue_item.body.control.words <= {32'd0, 4'd0, message_start, 8'd0, error_code};
-            end
-            state <= state_t'(error_packet ? PACKET_END : NEXT_MESSAGE);
-          end
-
-        PACKET_END:
-          if (view_ready && seen.closed && !run_pending && !queue_push && queue_room_error) begin
-            loading <= 1'b0;
-            queue_push <= 1'b1;
-            queue_item <= '0;
-            queue_item.slot <= slot;
-            if (!replacement && seen.verdict[1] && !seen.verdict[0]) begin
-              queue_item.kind <= ITEM_COPY_END;
-              awaiting_replacement <= 1'b1;
-              forwarded_slot <= slot;
-            end else begin
-              queue_item.kind <= ITEM_END;
-              queue_item.body.control.words <= {8'd0, messages, 16'd0, 29'd0, verdict};
-            end
-            state <= IDLE;
-          end
-
-        default:
-          state <= IDLE;
-      endcase
-
-      // A failed bound check ends the message, whatever the step after it did.
-      if (bound_error) begin
-        error_code <= bound_code;
-        error_depends <= check_position;
-        message_index <= step_finished ? message_index - 1'b1 : message_index;
-        check_valid <= 1'b0;
-        window_stale <= 1'b1;
-        state <= ERROR;
-      end
-
-      // A leaf run past its message also ends the message, and the extractor reports the entry. A run
-      // that ends the walk goes on at the next message anyway, so only a walk that went on is stopped.
-      if (overrun_valid && overrun) begin
-        check_valid <= 1'b0;
-        window_stale <= 1'b1;
-        state <= NEXT_MESSAGE;
-      end
+      state <= empty_pick[3] ? walk_case[1].state_next : walk_case[0].state_next;
+      message_start <= walk_case[0].message_start_next;
+      message_end <= walk_case[0].message_end_next;
+      message_index <= empty_pick[3] ? walk_case[1].message_index_next : walk_case[0].message_index_next;
+      messages <= walk_case[0].messages_next;
+      template_id <= walk_case[0].template_id_next;
+      root_length <= walk_case[0].root_length_next;
+      root_length_field <= walk_case[0].root_length_field_next;
+      root_end <= walk_case[0].root_end_next;
+      root_past <= walk_case[0].root_past_next;
+      message_header <= walk_case[0].message_header_next;
+      replacement <= walk_case[0].replacement_next;
+      awaiting_replacement <= walk_case[0].awaiting_replacement_next;
+      forwarded_slot <= walk_case[0].forwarded_slot_next;
+      slot <= walk_case[0].slot_next;
+      view_wait <= walk_case[0].view_wait_next;
+      descriptor_pair <= walk_case[0].descriptor_pair_next;
+      group_count <= walk_case[0].group_count_next;
+      root_bound <= walk_case[0].root_bound_next;
+      root_field_address <= walk_case[0].root_field_address_next;
+      root_field_count <= walk_case[0].root_field_count_next;
+      bank <= walk_case[0].bank_next;
+      group <= empty_pick[3] ? walk_case[1].group_next : walk_case[0].group_next;
+      level <= empty_pick[3] ? walk_case[1].level_next : walk_case[0].level_next;
+      entry <= empty_pick[2] ? walk_case[1].entry_next : walk_case[0].entry_next;
+      child_read <= empty_pick[3] ? walk_case[1].child_read_next : walk_case[0].child_read_next;
+      sibling_read <= empty_pick[3] ? walk_case[1].sibling_read_next : walk_case[0].sibling_read_next;
+      sibling_layout <= empty_pick[3] ? walk_case[1].sibling_layout_next : walk_case[0].sibling_layout_next;
+      continuation <= empty_pick[3] ? walk_case[1].continuation_next : walk_case[0].continuation_next;
+      stack_child <= walk_case[0].stack_child_next;
+      stack_sibling <= walk_case[0].stack_sibling_next;
+      stack_has_sibling <= walk_case[0].stack_has_sibling_next;
+      stack_count <= walk_case[0].stack_count_next;
+      stack_last <= empty_pick[5] ? walk_case[1].stack_last_next : walk_case[0].stack_last_next;
+      stack_next_last <= empty_pick[5] ? walk_case[1].stack_next_last_next : walk_case[0].stack_next_last_next;
+      stack_next_index <= empty_pick[4] ? walk_case[1].stack_next_index_next : walk_case[0].stack_next_index_next;
+      stack_index <= empty_pick[4] ? walk_case[1].stack_index_next : walk_case[0].stack_index_next;
+      stack_length <= walk_case[0].stack_length_next;
+      root_start <= walk_case[0].root_start_next;
+      loaded <= walk_case[0].loaded_next;
+      load_index <= walk_case[0].load_index_next;
+      loading <= walk_case[0].loading_next;
+      load_generation <= walk_case[0].load_generation_next;
+      return_valid <= walk_case[0].return_valid_next;
+      return_generation <= walk_case[0].return_generation_next;
+      fetch_word <= walk_case[0].fetch_word_next;
+      fill_word <= walk_case[0].fill_word_next;
+      ring_generation <= walk_case[0].ring_generation_next;
+      fetch_valid <= walk_case[0].fetch_valid_next;
+      fetch_generation <= walk_case[0].fetch_generation_next;
+      fetch_index <= walk_case[0].fetch_index_next;
+      check_valid <= walk_case[0].check_valid_next;
+      step_finished <= empty_pick[3] ? walk_case[1].step_finished_next : walk_case[0].step_finished_next;
+      check_block_length <= walk_case[0].check_block_length_next;
+      check_count <= walk_case[0].check_count_next;
+      check_length_bound <= walk_case[0].check_length_bound_next;
+      check_count_bound <= walk_case[0].check_count_bound_next;
+      check_position <= walk_case[0].check_position_next;
+      overrun_valid <= walk_case[0].overrun_valid_next;
+      overrun <= walk_case[0].overrun_next;
+      window_stale <= walk_case[0].window_stale_next;
+      settled <= walk_case[0].settled_next;
+      leaf_length <= walk_case[0].leaf_length_next;
+      leaf_count <= walk_case[0].leaf_count_next;
+      leaf_base <= walk_case[0].leaf_base_next;
+      leaf_room <= walk_case[0].leaf_room_next;
+      leaf_continue <= walk_case[0].leaf_continue_next;
+      run_pending <= walk_case[0].run_pending_next;
+      error_code <= walk_case[0].error_code_next;
+      error_depends <= walk_case[0].error_depends_next;
+      error_packet <= walk_case[0].error_packet_next;
+      error_template <= walk_case[0].error_template_next;
+      item_pop <= walk_case[0].item_pop_next;
+      lookup_request <= walk_case[0].lookup_request_next;
+      lookup_pending <= walk_case[0].lookup_pending_next;
+      lookup_template <= walk_case[0].lookup_template_next;
+      lookup_schema <= walk_case[0].lookup_schema_next;
+      queue_push <= walk_case[0].queue_push_next;
+      swap_grant <= walk_case[0].swap_grant_next;
+      count_message <= walk_case[0].count_message_next;
+      count_unknown_template <= walk_case[0].count_unknown_template_next;
+      count_replacement <= walk_case[0].count_replacement_next;
     end
+
+  // count test of the header that the walk goes to
+  logic group_empty;                               // first group, or first nested header after DESCEND
+  logic leaf_empty;
+  logic continue_empty;
+
+  assign group_empty = count_empty(ring_zero, picks_other.zero_low, picks_other.zero_high,
+                                   state == GROUP ? child_entry[22] : entry_count_wide);
+  assign leaf_empty = count_empty(ring_zero, leaf_picks.zero_low + leaf_low_product,
+                                  leaf_picks.zero_high + leaf_low_product, next_entry[22]);
+  assign continue_empty = count_empty(ring_zero, next_picks.zero_low, next_picks.zero_high, next_entry[22]);
+
+  always_ff @(posedge clock or posedge reset)
+    if (reset)
+      empty_pick <= '0;
+    else
+      for (int k = 0; k < EMPTY_COPIES; k++)
+        case (state)
+          GROUP, DESCEND:
+            empty_pick[k] <= group_empty;
+          LEAF:
+            empty_pick[k] <= leaf_empty;
+          default:
+            empty_pick[k] <= step_go && empty_pick[k] ? continue_empty
+                                                      : count_empty(ring_zero, picks.zero_low, picks.zero_high,
+                                                                    wide_copy[k]);
+        endcase
+
+  always_ff @(posedge clock or posedge reset)
+    if (reset) begin
+      continuation_entry <= '0;
+      continuation_header <= '0;
+    end else begin
+      continuation_entry <= empty_pick[2] ? walk_case[1].continuation_next : walk_case[0].continuation_next;
+      continuation_header <= empty_pick[1] ? walk_case[1].continuation_next : walk_case[0].continuation_next;
+    end
+
+  // STACK ENTRIES
+  // The entries of the first child and the sibling are written on every cycle at the current level.
+  // A stack level is free while the walk is at it, and the last write before the walk goes below is
+  // the step that enters the group. Their 256 flip-flops take enables that are registers of their own,
+  // one for each 32 bits, made the cycle before from the next level, so that no decoded enable spreads
+  // over all of them.
+  logic [3:0] stack_write [1:2];
+
+  always_ff @(posedge clock or posedge reset)
+    if (reset)
+      for (int l = 1; l <= 2; l++)
+        stack_write[l] <= '0;
+    else
+      for (int l = 1; l <= 2; l++)
+        for (int r = 0; r < 4; r++)
+          stack_write[l][r] <= (empty_pick[r] ? walk_case[1].level_next : walk_case[0].level_next) == 2'(l);
+
+  always_ff @(posedge clock or posedge reset)
+    if (reset)
+      for (int l = 1; l <= 2; l++) begin
+        stack_child_entry[l] <= '0;
+        stack_sibling_entry[l] <= '0;
+      end
+    else
+      for (int l = 1; l <= 2; l++) begin
+        if (stack_write[l][0])
+          stack_child_entry[l][31:0] <= child_entry[31:0];
+        if (stack_write[l][1])
+          stack_child_entry[l][63:32] <= child_entry[63:32];
+        if (stack_write[l][2])
+          stack_sibling_entry[l][31:0] <= sibling_entry[31:0];
+        if (stack_write[l][3])
+          stack_sibling_entry[l][63:32] <= sibling_entry[63:32];
+      end
+
+  always_ff @(posedge clock or posedge reset)
+    if (reset)
+      wide_copy <= '0;
+    else
+      for (int k = 0; k < EMPTY_COPIES; k++)
+        wide_copy[k] <= empty_pick[k] ? walk_case[1].entry_next[22] : walk_case[0].entry_next[22];
 
   assign idle = state == IDLE && !item_valid && !run_pending && !loading && !queue_push;
 

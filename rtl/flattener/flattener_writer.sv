@@ -15,7 +15,7 @@ module flattener_writer
   output logic [9:0]           buffer_write_word,
   output logic [63:0]          buffer_write_data,
   output logic [9:0]           compare_read_word,
-  input  logic [127:0]         compare_read_window,
+  input  logic [63:0]          compare_read_data,
 
   output logic                 item_push,
   output stream_item_t         item,
@@ -73,10 +73,15 @@ module flattener_writer
   logic        previous_live;
   logic        start_replacement;
   logic [11:0] start_length;
+  logic        item_room;
+  logic        slot_room;
+  logic [SLOT_BITS:0] head_next;
+  logic [SLOT_BITS:0] tail_next;
+  logic [SLOT_BITS:0] slots_next;
 
   assign kind = in_beat[71:69];
   assign slots_used = slot_tail - slot_head;
-  assign start_write = in_valid && kind == BEAT_START && !slots_used[SLOT_BITS];
+  assign start_write = in_valid && kind == BEAT_START && slot_room;
   assign used_words = write_pointer - free_base;
 
   // Room is tested from a register, one word short to cover the write of the cycle it lags behind.
@@ -91,16 +96,36 @@ module flattener_writer
       space <= used_words < 10'd1022;
     end
 
+  // An item is pushed a cycle after its beat, and the free count is taken from a register a cycle old,
+  // so a beat that makes an item needs three free places. Room for a packet is made for the next cycle
+  // from the slots in use after this cycle's start and release, so it is exact.
+  assign head_next = release_valid ? slot_head + (SLOT_BITS + 1)'(SLOT_BITS'(release_slot - slot_head[SLOT_BITS-1:0])) + 1'b1
+                                   : slot_head;
+  assign tail_next = slot_tail + (SLOT_BITS + 1)'(accept && kind == BEAT_START);
+  assign slots_next = tail_next - head_next;
+
+  always_ff @(posedge clock or posedge reset)
+    if (reset)
+      slot_room <= 1'b1;
+    else
+      slot_room <= !slots_next[SLOT_BITS];
+
+  always_ff @(posedge clock or posedge reset)
+    if (reset)
+      item_room <= 1'b1;
+    else
+      item_room <= item_free > 5'd2;
+
   always_comb begin
     case (kind)
       BEAT_START:
-        in_ready = slots_used < (SLOT_BITS + 1)'(SLOTS) && item_free != 0;
+        in_ready = slot_room && item_room;
       BEAT_DATA:
         in_ready = !open || word_index >= 9'(LIMIT_WORDS) || space;
       BEAT_END:
         in_ready = 1'b1;
       BEAT_GAP, BEAT_SEQUENCE_RESET, BEAT_LINE_DOWN, BEAT_LINE_UP:
-        in_ready = item_free != 0;
+        in_ready = item_room;
       default:
         in_ready = 1'b1;
     endcase
@@ -118,26 +143,40 @@ module flattener_writer
   assign start_length = in_beat[47:32] > 16'(PACKET_LIMIT) ? 12'(PACKET_LIMIT) : in_beat[43:32];
 
   // ITEMS
-  always_comb begin
-    item_push = accept && kind != BEAT_DATA && kind != BEAT_END && kind != 3'd7;
-    item.kind = kind;
-    item.slot = slot_tail[SLOT_BITS-1:0];
-    item.replacement = start_replacement;
-    item.payload = in_beat[64:0];
+  // The push and the buffer write are registered, so that the accept decision drives no RAM enable.
+  always_ff @(posedge clock or posedge reset)
+    if (reset)
+      item_push <= 1'b0;
+    else
+      item_push <= accept && kind != BEAT_DATA && kind != BEAT_END && kind != 3'd7;
+
+  always_ff @(posedge clock) begin
+    item.kind <= kind;
+    item.slot <= slot_tail[SLOT_BITS-1:0];
+    item.replacement <= start_replacement;
+    item.payload <= in_beat[64:0];
   end
 
   // BUFFER WRITE
   logic write_data_beat;
 
   assign write_data_beat = accept && kind == BEAT_DATA && open && word_index < 9'(LIMIT_WORDS);
-  assign buffer_write_enable = write_data_beat;
-  assign buffer_write_word = write_pointer;
-  assign buffer_write_data = in_beat[63:0];
   assign compare_read_word = old_base_word + 10'(word_index);
 
+  always_ff @(posedge clock or posedge reset)
+    if (reset)
+      buffer_write_enable <= 1'b0;
+    else
+      buffer_write_enable <= write_data_beat;
+
+  always_ff @(posedge clock) begin
+    buffer_write_word <= write_pointer;
+    buffer_write_data <= in_beat[63:0];
+  end
+
   // COMPARE PIPELINE
-  // Data and close operations pass two stages in order, so a slot is never seen closed before its
-  // last bytes count as available.
+  // Data and close operations pass three stages in order, so a slot is never seen closed before its
+  // last bytes count as available. The compare result is registered before it reaches the slot table.
   logic                 stage1_data;
   logic                 stage1_close;
   logic [SLOT_BITS-1:0] stage1_slot;
@@ -158,6 +197,14 @@ module flattener_writer
   logic [7:0]           stage2_beyond;           // byte lies past the forwarded copy
   logic [2:0]           stage2_verdict;
 
+  logic                 stage3_data;
+  logic                 stage3_close;
+  logic [SLOT_BITS-1:0] stage3_slot;
+  logic [11:0]          stage3_available;
+  logic                 stage3_differs;
+  logic [11:0]          stage3_difference;
+  logic [2:0]           stage3_verdict;
+
   logic       forced_close;
   logic       close_now;
   logic [2:0] close_verdict;
@@ -172,11 +219,15 @@ module flattener_writer
       stage1_close <= 1'b0;
       stage2_data <= 1'b0;
       stage2_close <= 1'b0;
+      stage3_data <= 1'b0;
+      stage3_close <= 1'b0;
     end else begin
       stage1_data <= write_data_beat;
       stage1_close <= close_now;
       stage2_data <= stage1_data;
       stage2_close <= stage1_close;
+      stage3_data <= stage2_data;
+      stage3_close <= stage2_close;
     end
 
   always_ff @(posedge clock) begin
@@ -210,11 +261,19 @@ module flattener_writer
     first_difference = 3'd0;
     for (int i = 0; i < 8; i++)
       byte_differs[i] = 3'(i) <= stage2_last_byte
-                        && (stage2_beyond[i] || compare_read_window[8*i +: 8] != stage2_bytes[8*i +: 8]);
+                        && (stage2_beyond[i] || compare_read_data[8*i +: 8] != stage2_bytes[8*i +: 8]);
     for (int i = 7; i >= 0; i--)
       if (byte_differs[i])
         first_difference = 3'(i);
     beat_differs = stage2_compare && byte_differs != 8'd0;
+  end
+
+  always_ff @(posedge clock) begin
+    stage3_slot <= stage2_slot;
+    stage3_available <= beat_position + 12'(stage2_last_byte) + 12'd1;
+    stage3_differs <= beat_differs;
+    stage3_difference <= beat_position + 12'(first_difference);
+    stage3_verdict <= stage2_verdict;
   end
 
   // START ENTRY
@@ -278,8 +337,7 @@ module flattener_writer
         slot_difference[i] <= '0;
       end
     end else begin
-      if (release_valid)
-        slot_head <= slot_head + (SLOT_BITS + 1)'(SLOT_BITS'(release_slot - slot_head[SLOT_BITS-1:0])) + 1'b1;
+      slot_head <= head_next;
 
       if (accept && kind == BEAT_START) begin
         slot <= slot_tail[SLOT_BITS-1:0];
@@ -319,17 +377,17 @@ module flattener_writer
         byte_count <= {word_index, 3'b000} + 12'(in_beat[66:64]) + 12'd1;
       end
 
-      if (stage2_data) begin
-        slot_available[stage2_slot] <= beat_position + 12'(stage2_last_byte) + 12'd1;
-        if (beat_differs && !slot_differs[stage2_slot]) begin
-          slot_differs[stage2_slot] <= 1'b1;
-          slot_difference[stage2_slot] <= beat_position + 12'(first_difference);
+      if (stage3_data) begin
+        slot_available[stage3_slot] <= stage3_available;
+        if (stage3_differs && !slot_differs[stage3_slot]) begin
+          slot_differs[stage3_slot] <= 1'b1;
+          slot_difference[stage3_slot] <= stage3_difference;
         end
       end
 
-      if (stage2_close) begin
-        slot_closed[stage2_slot] <= 1'b1;
-        slot_verdict[stage2_slot] <= stage2_verdict;
+      if (stage3_close) begin
+        slot_closed[stage3_slot] <= 1'b1;
+        slot_verdict[stage3_slot] <= stage3_verdict;
       end
     end
 
@@ -355,6 +413,7 @@ module flattener_writer
     extractor_view <= view_of(extractor_slot);
   end
 
-  assign idle = !open && !stage1_data && !stage1_close && !stage2_data && !stage2_close;
+  assign idle = !open && !item_push && !stage1_data && !stage1_close && !stage2_data && !stage2_close
+                && !stage3_data && !stage3_close;
 
 endmodule
