@@ -81,9 +81,10 @@ module block_ram #(
   assign read_data = data_out[WIDTH-1:0];
 
   // TILES
-  // At width 36 port A writes {DIB, DIA} and port B reads {DOB, DOA}. Both
-  // output register halves get the read port's enable and reset, as nextpnr
-  // does when it lowers a PDPW16KD, whose one reset pin drives RSTA and RSTB.
+  // At width 36 port A writes {DIB, DIA} and port B reads {DOB, DOA}. RSTA
+  // follows RSTB, as when nextpnr lowers a PDPW16KD, whose one reset pin
+  // drives both. OCEA follows OCEB, so the low half loads whichever of the
+  // two enables it obeys.
   for (genvar tile = 0; tile < TILES; tile++) begin : tiles
     logic [35:0] tile_in;
     /* verilator lint_off UNUSEDSIGNAL */

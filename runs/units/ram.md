@@ -16,7 +16,7 @@ Info: Max frequency for clock 'rclk': 416.67 MHz (PASS at 250.00 MHz)
   clk-to-q  0.86  0.86 Source placed.ram.tiles[0].tile_ram.DOA16
 ```
 
-The wiring of the 36-bit form was compared with Yosys's own map of an inferred 512 x 36 memory. Both write `{DIB, DIA}` and read `{DOB, DOA}`, take the address on `ADA13` to `ADA5` and `ADB13` to `ADB5`, hold `CEA` and `WEA` high and gate the write with the byte enables on `ADA3` to `ADA0`. The narrow shapes were compared the same way (address from `ADA4`, `ADA3`, `ADA2`, `ADA1` or `ADA0` up, data on `DIA` and `DOB`). `REGMODE_A` is set with `REGMODE_B` in the 36-bit form, and both output register halves get the read port's enable and reset, because that is how nextpnr lowers a PDPW16KD, whose single `OCER` and `RST` serve all 36 bits.
+The wiring of the 36-bit form was compared with Yosys's own map of an inferred 512 x 36 memory. Both write `{DIB, DIA}` and read `{DOB, DOA}`, take the address on `ADA13` to `ADA5` and `ADB13` to `ADB5`, hold `CEA` and `WEA` high and gate the write with the byte enables on `ADA3` to `ADA0`. The narrow shapes were compared the same way (address from `ADA4`, `ADA3`, `ADA2`, `ADA1` or `ADA0` up, data on `DIA` and `DOB`). `REGMODE_A` is set with `REGMODE_B` in the 36-bit form and `RSTA` is driven with `RSTB`, as nextpnr does when it lowers a PDPW16KD, whose single `RST` serves all 36 bits. `OCEA`, which that lowering leaves open, is driven with `OCEB`, so the cell works whichever of the two its low half obeys.
 
 nextpnr times `RSTA`, `RSTB` and `OCEA` of a 36-bit cell against `CLKA`, so these pins show up as a crossing from the read clock to the write clock and are not checked against the read clock:
 
