@@ -172,3 +172,44 @@ def test_broken_clock_plan_is_caught(name):
     counts = parse(log)
     caught = counts is None or counts[1] > 0
     assert caught, f"{name}: the bench still passes with the broken design\n{log}"
+
+
+# An inverted pin select that Yosys writes for an instantiated DP16KD must stop the model.
+INVERTED_BENCH = """
+module tb_dp16kd_inverted;
+  wire [17:0] a, b;
+  DP16KD #(.{pin}MUX("INV")) ram (.CLKA(1'b0), .CLKB(1'b0), .CEA(1'b0), .CEB(1'b0), .OCEA(1'b1), .OCEB(1'b1),
+    .WEA(1'b0), .WEB(1'b0), .RSTA(1'b0), .RSTB(1'b0), .CSA0(1'b0), .CSA1(1'b0), .CSA2(1'b0), .CSB0(1'b0),
+    .CSB1(1'b0), .CSB2(1'b0), .DOA0(a[0]), .DOB0(b[0]));
+  initial begin
+    #10;
+    $display("RESULT 1 passed, 0 failed");
+    $finish;
+  end
+endmodule
+"""
+
+
+@pytest.mark.parametrize("simulator", ["verilator", "icarus"])
+@pytest.mark.parametrize("pin", ["DIA0", "ADB13", "OCEB"])
+def test_dp16kd_inverted_select_is_refused(pin, simulator):
+    work = BUILD / f"tb_dp16kd_inverted_{pin}_{simulator}"
+    work.mkdir(parents=True, exist_ok=True)
+    (work / "tb_dp16kd_inverted.sv").write_text(INVERTED_BENCH.replace("{pin}", pin))
+    sources = [str(MODELS / "DP16KD.v"), str(work / "tb_dp16kd_inverted.sv")]
+    if simulator == "verilator":
+        build = subprocess.run(
+            ["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style", "--timescale", "1ps/1ps",
+             "--top-module", "tb_dp16kd_inverted", "-Mdir", "obj", "-j", "2"] + sources,
+            cwd=work, capture_output=True, text=True)
+        assert build.returncode == 0, build.stdout + build.stderr
+        command = [str(work / "obj" / "Vtb_dp16kd_inverted")]
+    else:
+        build = subprocess.run(["iverilog", "-g2012", "-o", "bench.vvp"] + sources, cwd=work,
+                               capture_output=True, text=True)
+        assert build.returncode == 0, build.stdout + build.stderr
+        command = ["vvp", "-n", "bench.vvp"]
+    result = subprocess.run(command, cwd=work, capture_output=True, text=True, timeout=120)
+    log = result.stdout + result.stderr
+    assert f"{pin}MUX = INV is not modelled" in log, log
+    assert parse(log) is None, log
