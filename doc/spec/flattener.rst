@@ -398,6 +398,11 @@ Counters
    * - count_replacement
      - kept copy walked
 
+Placement
+~~~~~~~~~
+
+In the whole design each flattener is placed in a rectangle of its own inside its channel's half of the die. ``syn/floorplan.py`` centres the rectangle in the channel's region and grows it a column and a row at a time until the flattener's logic cells fill at most 75% of the logic cells inside and it holds twice the DP16KD that the flattener needs. The rest of the channel stays in the channel's region, which still covers the rectangle.
+
 Limits
 ~~~~~~
 
