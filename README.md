@@ -65,7 +65,7 @@ The whole design also has 42,618 flip-flops. After packing and placement in run 
 
 ### Known issues
 
-- **Core clock (75 MHz) is not met in the whole design.** The best routed figures are 60.6 and 60.8 MHz (run 4, seeds 1 and 2). On seed 2 the worst path lies inside the flattener's walker, 16.45 ns of which 14.94 ns is routing, because the walker's cells spread over its half of the die. On seed 1 it runs from a feed FIFO's block RAM output, whose output register is unused (5.05 ns clock-to-output), through the arbiter's read-ready logic. In run 2 a ready chain across the burst buffer, the packer and the extractor set the limit at 43 to 49 MHz, and the per-unit reset copies and the rebuilt packer removed it. Each unit alone reaches: arbiter 109.7 to 117.9 MHz with the static placer on four seeds (runs/units/arbiter.md), decoder 113.1 to 119.5 MHz, packer 108.7 to 121.7 MHz, flattener 90.6 and 98.5 MHz (runs/units). The flattener misses its own 100 MHz target out of context; its worst paths run from the descriptor cache to the pick registers and from the writer's slot tail to the slot table.
+- **Core clock (75 MHz) is not met in the whole design.** The best routed figures are 60.6 and 60.8 MHz (run 4, seeds 1 and 2). On seed 2 the worst path lies inside the flattener's walker, 16.45 ns of which 14.94 ns is routing, because the walker's cells spread over its half of the die. On seed 1 it runs from a feed FIFO's block RAM output, whose output register is unused (5.05 ns clock-to-output), through the arbiter's read-ready logic. In run 2 a ready chain across the burst buffer, the packer and the extractor set the limit at 43 to 49 MHz, and the per-unit reset copies and the rebuilt packer removed it. Each unit alone reaches: arbiter 109.7 to 117.9 MHz with the static placer on four seeds (runs/units/arbiter.md), decoder 113.1 to 119.5 MHz, packer 108.7 to 121.7 MHz, flattener 82.8, 79.9, 81.3 and 74.0 MHz on four seeds (runs/units/flattener.md, commit `c57d9de`). The flattener misses its own 100 MHz target out of context; its worst paths run through the walker's next-state logic, mostly routing.
 - **tx, rx4, link0 and link1 are not met in the whole design either**: at best 105.7, 113.3, 111.0 and 106.8 MHz against 125, 125, 120 and 120 MHz (run 4, two seeds), while the four feed receive clocks (131.0 to 162.5 MHz) and ctrl (58.5 and 58.9 MHz) meet on both seeds. The link clocks are limited by a reset synchronizer far from the burst buffer's RAMs. No run has met timing on four seeds, so there is no release bitstream, although run 4's configuration packs. Out of context the feed line reaches 168.4 to 174.9 MHz on the receive clock, the management port 156.2 to 163.2 MHz on the transmit clock and the egress link 156.0 MHz on the link clock, against 167 and 160 MHz targets. Both misses are the block RAM's 5.05 ns output delay, because Yosys maps the RAMs without their output registers.
 - **The design is larger than the estimates**: 63,199 LUT equivalents in synthesis (run 4) against 53,200, which fills 80% of the logic cells and makes every full run congested. The 97 counters, each a count_crossing with its own 32-bit adder, take about 5,400 LUTs; a counter RAM per unit with one shared adder would save most of it. The packer (4,460 LUTs against 2,600) spends most of its LUTs on the byte placement of two fields a cycle.
 - **The 2 us latency bound is missed after a loss or a failover.** When the leading line loses a packet, the packets held in its ring leave as a burst that drains at the link's spare 1.4 M events/s: 23.3 us worst with 50 us of skew, 10.4 us with 20 us. A failed forwarded copy re-sends from the first differing entry, 9.8 us worst. A restart with a silent partner waits for the gap timeout (110 us). The budgets derive only the re-send residual. These cases report their latency without failing on it (runs/verification).
@@ -74,7 +74,7 @@ The whole design also has 42,618 flip-flops. After packing and placement in run 
 - **The four-state run in Icarus is optimistic.** It passes on the RTL of `fbd0f90`, with all 65 output bits known from 2.763 us (runs/verification), but Icarus takes an unknown `if` condition as false, so an unreset flop that only steers branches does not reach the pins. The training pulse without its initial value passes there, although a Yosys conversion of the RTL showed it as unknown link pins.
 - **Feed transmit ports only idle.** No IGMP membership report is sent, so the switch must join the groups statically.
 - **No room was kept in the packer for the second release's subscription table.** The packer uses no block RAM, so the table needs a DP16KD of its own, and the tenth-of-the-packer rule can only be met for RAM against the plan's six blocks.
-- **Walker cost per message**: about 8 core cycles for a template without groups and 13 with one leaf group with the real decoder's 5-cycle lookup (derived, not measured at the top level), so messages that average under about 13 bytes (22 with a group) fall behind at line rate. A non-leaf header costs two cycles, not one as the plan's budget states; the line-rate argument still holds for the densest traffic.
+- **Walker cost per message**: about 8 core cycles for a template without groups and 13 with one leaf group with the real decoder's 5-cycle lookup (derived, not measured at the top level), so messages that average under about 13 bytes (22 with a group) fall behind at line rate. Since commit `c57d9de` a message of one leaf entry of 38 bytes costs 0.75 cycles more on average, because the byte window holds four words; shorter messages cost what they did. A non-leaf header costs two cycles, not one as the plan's budget states; the line-rate argument still holds for the densest traffic.
 - **Resets alone in the top-level testbench**: the cases reset the feed lines and stop their clocks in mid-traffic, but the core, link, tx, ctrl and rx4 resets alone are exercised only in the unit testbenches, because the reference model cannot say what events those resets lose.
 - **A new exchange session that reaches the old expected number within one skew is not handled.** The arbiter assumes a restart starts further back.
 - **A shadow write that is dropped while a swap is pending still gets status 0**; only a counter and a status bit show it.

@@ -164,3 +164,106 @@ The unit tests passed after every change. We also ran our own cases, each of whi
 - The seed spread is as large as 14 MHz on one netlist, so the differences in the table above are not significant below several MHz, and the walker timed alone is the steadier measure of the step loop. It reaches 102.5 and 98.4 MHz on seeds 1 and 2 with the final netlist (5,682 LUT4, 2,306 flip-flops), against 89.8 MHz for the first pass.
 - Packets longer than 2,048 bytes end with a code 2 error at the message that crosses byte 2,048, as the specification says. The reference model of the unit tests walks such a message, so it disagrees. Such packets exceed the MTU, and no test sends one.
 - The unit was not timed inside the full device.
+
+## Third pass: every endpoint from the SDF
+
+The final netlist of the second pass (commit `c253dfd`) placed again with the tools installed now gave 79.6, 77.1, 81.4 and 80.3 MHz on seeds 1 to 4. nextpnr reports one critical path per clock, so from this pass on each run also wrote its SDF, and we listed the setup slack of every endpoint, grouped by the source lines of the launching and the capturing register. On `c253dfd` 1,038 to 1,330 endpoints fail on the four seeds, and nearly every failing path has two to four routes of 2 to 5 ns. Most of those routes are nets of 100 to 300 loads: decoded state enables of wide registers (the stack entries, the run item, the check and leaf operands), the count test that chose every register of the walk, the group's continuation, the extractor's issue decision, and the writer's accept into the byte enables of all 16 block RAMs.
+
+The changes, each kept only while the unit tests passed:
+
+- Packet buffer copies on `block_ram`, read from the DP16KD output register. The walker and the compare read one word a cycle, and each extractor copy orders its two banks after the output registers.
+- The writer writes the buffer and pushes items a cycle after the beat, registers the compare before the slot table (bytes count as available three cycles after their beat, one more than before), and takes the room for a packet and for an item from registers.
+- Both queues offer their head from a register.
+- The extractor makes the tests of an entry (available, past the message, repeated, last entry, last beat, ordinal below the forwarded count) for the entry in hand and the next one a cycle ahead, and picks the field words of a beat in the issue stage.
+- The walker keeps the count test of the current header in a register, made in the cycle before from zero flags per window byte, and after a leaf run from the product's low five bits made in the fabric. Every register of the walk that depends on it is loaded from one of two next values, chosen by one of six copies of the flag. The continuation of a group is a register, each candidate for the next header is added to the header end on its own, and the stack entries take enables that are registers of their own.
+- The byte window holds four words in place of eight, so every pick is a 32-to-1 multiplexer. During the lookup the fetch runs ahead from the end of the root block, which keeps the message costs of the second pass.
+- The message checks compare the header with bounds made in MESSAGE, and the first nested header's picks are made in the step.
+
+| Run | Seed 1 (MHz) | Seed 2 (MHz) | Worst path after the run |
+|---|---|---|---|
+| `c253dfd`, tools of run 6 | 79.6 | 77.1 | writer accept into the RAM enables, walker step into the position |
+| block RAM read without read-first logic | 83.2 | 83.0 | writer accept into the RAM enables, walker step |
+| copies on `block_ram`, writer and extractor registers, queue heads | 70.9 | 64.6 | walker state into the queue item (4.9 ns route) |
+| count test chosen last through six copies | 75.1 | 75.7 | count pick into the entry registers |
+| four-word window, continuation register, candidates added apart | 78.2 | 80.2 | extractor entry compares, walker continuation |
+| extractor tests registered a cycle ahead, message bounds in MESSAGE | 81.7 | 79.3 | writer slot test into in_ready, walker |
+| count test from a register | 79.3 | 83.0 | stack entry enables of 158 loads each |
+| stack enables registered, writer slot room exact | 76.0 | 80.2 | first nested header's picks through two adders |
+| first nested picks made in the step | 82.8 | 81.3 | walker next state |
+| step operands and run item on every cycle | 76.3 | 89.9 | a continuation bit of 231 loads |
+| continuation and header position copies | 82.8 | 85.4 | walker next state |
+| fetch ahead during the lookup, made in MESSAGE_CHECK (final) | 82.8 | 79.9 | walker state and level into its next state |
+
+On seeds 3 and 4 the final netlist reaches 81.3 and 74.0 MHz, against 81.4 and 80.3 MHz for `c253dfd`. The worst path of every seed is now inside the walker's next-state logic, and it is still mostly routing:
+
+```
+Info:   clk-to-q  0.46  0.46 Source walker.state_TRELLIS_FF_Q_1.Q
+Info: 3.39 ns logic, 8.69 ns routing
+Info: Max frequency for clock 'clock': 82.80 MHz (FAIL at 100.00 MHz)
+```
+
+| Netlist | Failing endpoints, seeds 1 to 4 | Total negative slack, seeds 1 to 4 (ns) |
+|---|---|---|
+| `c253dfd` | 1,330, 1,038, 1,182, 1,040 | 927, 943, 797, 705 |
+| final | 182, 396, 246, 318 | 109, 388, 171, 382 |
+
+The failing endpoints fell by a factor of three to seven and the total negative slack by two to eight, and the writer, the queues and the extractor no longer appear among them, but the worst path of a seed did not move beyond the spread between seeds.
+
+### Placement regions out of context
+
+Two trials constrained the whole unit to a region of its own size in the same out-of-context runs. A band across the left half at 75% of its logic cells gave 72.9 and 69.4 MHz on an early netlist that reached 83.2 and 83.0 MHz without it, and a square at the die centre at 60% gave 78.8 and 84.2 MHz where the same netlist gave 79.3 and 83.0 MHz. The static placer spreads the cells without regard to regions and moves them into their region only when it legalises, which raised the wire length by 24% for the band (`HPWL after legalise: 58074 (delta: 11217)`) and by 17% for the square. Without a region the middle 80% of the unit's cells lie within 36 to 60 columns and 31 to 38 rows, and within 39 by 36 in the square.
+
+### Placement region in the whole design
+
+`syn/floorplan.py` now gives each flattener a rectangle of its own inside its channel's half (see the specification's Placement section). We synthesized the whole design from the working tree after commit `c57d9de` (`make synth` in our own build folder) and placed it without routing on seed 1, three times: with the half-die regions alone, with a first version of the flattener regions sized at 75% of their logic cells, and with the committed version, which also asks for twice the flattener's DP16KD and so takes in a second row of block RAMs.
+
+```
+floorplan: 16820 cells constrained to channel0
+floorplan: 16505 cells constrained to channel0_flattener, x 9 to 55, y 24 to 70
+floorplan:   TRELLIS_COMB 10707 of 16168
+floorplan:   DP16KD 16 of 42
+floorplan:   MULT18X18D 1 of 42
+floorplan: 16822 cells constrained to channel1
+floorplan: 16636 cells constrained to channel1_flattener, x 71 to 117, y 24 to 70
+floorplan:   TRELLIS_COMB 10838 of 16168
+floorplan:   DP16KD 16 of 42
+floorplan:   MULT18X18D 1 of 40
+```
+
+| Floorplan | Flattener rectangle, channel 0 | Logic cells filled | Core clock after placement (MHz) | Channel 0 flattener cells, middle 80% |
+|---|---|---|---|---|
+| half-die regions | none | | 75.2 | x 5 to 46, y 40 to 78 |
+| flattener at 75% | x 10 to 54, y 26 to 68 | 74% | 78.0 | x 14 to 50, y 30 to 65 |
+| flattener at 75% and twice its DP16KD (committed) | x 9 to 55, y 24 to 70 | 66% | 79.8 | x 12 to 49, y 28 to 66 |
+
+The static placer legalised every version without a failure (`HPWL after legalise: 407963 (delta: 74373)` for the committed one). All but 4 of the 16,505 cells of channel 0's flattener lie inside its rectangle. The figures are nextpnr's estimates after placement on one seed and say nothing of routing, so the whole-design runs with routing on four seeds remain to be made.
+
+### Synthesis figures
+
+Yosys `synth_ecp5 -abc9` of the unit alone, flat:
+
+| Netlist | LUT4 | CCU2C | LUT equivalents | TRELLIS_DPR16X4 | FF | DP16KD | MULT18X18D |
+|---|---|---|---|---|---|---|---|
+| `c253dfd` | 10,164 | 737 | 11,638 | 110 | 6,067 | 16 | 1 |
+| final | 8,281 | 858 | 9,997 | 112 | 5,792 | 16 | 1 |
+
+With the hierarchy kept, the four packet buffer copies took 1,208 LUTs and 1,080 flip-flops beside their 16 DP16KD. Yosys mapped each bank with logic that gives read-first data when a read meets a write of the same word, which no reader needs (162 LUTs and 141 flip-flops a copy, synthesized alone), and the walker and the compare read a second word that they never use. On `block_ram` the copies take 280 LUTs and 4 flip-flops, all of it the word order of the two extractor copies. The four-word window and the continuation register together took 1,515 LUT4 and 340 flip-flops off the unit, and the writer is 430 LUTs smaller. The queue heads and the registered tests add about 360 flip-flops. In a whole-design synthesis (`make synth` in our own build folder) the final flattener takes 10,372 and 10,503 LUT equivalents and 5,854 flip-flops per instance, against 12,372 and 12,068 and 6,759 for the flattener of `c253dfd`. The DP16KD stay at 16. Fewer would need a reader to give up its own port, and the walker and the compare read in the same cycles while a kept copy arrives.
+
+### Message cost
+
+Measured in the unit testbench as in the second pass, with 20 and 40 messages a packet and four packets:
+
+| Message | `c253dfd` (cycles) | Final (cycles) |
+|---|---|---|
+| root only, 14 bytes | 6 | 6 |
+| root only, 26 bytes | 6 | 6 |
+| one leaf group of one entry, 22 bytes | 11 | 11 |
+| one leaf group of one entry, 38 bytes | 11 | 11.75 |
+
+The 38-byte message waits for the next message header when it lies past the four fetched words. Below 26 bytes nothing changed, so the line-rate bounds of 13.3 and 21.7 bytes hold.
+
+### What is open
+
+- 100 MHz is not met. The final netlist reaches 82.8, 79.9, 81.3 and 74.0 MHz on seeds 1 to 4. The worst paths run through the walker's next-state logic, where the state, the level and the continuation each drive a few hundred loads, and the seeds of one netlist differ by up to 14 MHz.
+- Regions for the unit alone made it slower on the static placer (above). The flattener regions of the whole design were placed on one seed without routing.
+- `extractor_window_enable`, the extractor's stage enable, drives 1,306 loads with routes of 6 to 8 ns. It comes from `out_ready`, a port, so these runs do not time it. In the whole design it is the packer's registered ready.
