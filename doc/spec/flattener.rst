@@ -401,7 +401,7 @@ Counters
 Placement
 ~~~~~~~~~
 
-In the whole design each flattener is placed in a rectangle of its own inside its channel's half of the die. ``syn/floorplan.py`` centres the rectangle in the channel's region and grows it a column and a row at a time until the flattener's logic cells fill at most 75% of the logic cells inside and it holds twice the DP16KD that the flattener needs. The rest of the channel stays in the channel's region, which still covers the rectangle.
+In the whole design each flattener is placed with the rest of its channel in the channel's half of the die (``syn/floorplan.py``), with no region of its own. A rectangle of its own, centred in the channel and filled to 75%, was tried in run 7 and made the core clock slower on both seeds routed, and it pushed the feed lines' receive logic away from their pins (runs/full).
 
 Limits
 ~~~~~~
