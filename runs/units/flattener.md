@@ -215,7 +215,7 @@ Two trials constrained the whole unit to a region of its own size in the same ou
 
 ### Placement region in the whole design
 
-`syn/floorplan.py` now gives each flattener a rectangle of its own inside its channel's half (see the specification's Placement section). We synthesized the whole design from the working tree after commit `c57d9de` (`make synth` in our own build folder) and placed it without routing on seed 1, three times: with the half-die regions alone, with a first version of the flattener regions sized at 75% of their logic cells, and with the committed version, which also asks for twice the flattener's DP16KD and so takes in a second row of block RAMs.
+Commit `63332bb` gave each flattener a rectangle of its own inside its channel's half. Routed in the whole design (run 7 in runs/full) the rectangle was slower than the half-die regions alone on both seeds, so commit `3fcac27` took it out again; the placement-only figures below are what led to trying it. We synthesized the whole design from the working tree after commit `c57d9de` (`make synth` in our own build folder) and placed it without routing on seed 1, three times: with the half-die regions alone, with a first version of the flattener regions sized at 75% of their logic cells, and with the committed version, which also asks for twice the flattener's DP16KD and so takes in a second row of block RAMs.
 
 ```
 floorplan: 16820 cells constrained to channel0
