@@ -199,3 +199,37 @@ PASS: worst hold slack 128 ps, so the design tolerates 228 ps of clock skew
 
 What follows: the flattener's own out-of-context work and its placement region inside the channel, then all four seeds.
 
+## Run 7: commit c57d9de, the retimed flattener, every clock met on four seeds
+
+This netlist adds the retimed and smaller flattener to run 6's (52,797 LUT equivalents in synthesis, 108 DP16KD, 18 MULT18X18D). It was synthesized from a clean export of commit `c57d9de` and placed and routed with the half-die floorplan on seeds 1 to 4. A second placement of seeds 1 and 2 added a rectangle for each flattener, centred in its channel and filled to 75% (the floorplan of commit `63332bb`).
+
+```
+TRELLIS_COMB     57890 /   83640   69.2%
+TRELLIS_FF       36306 /   83640   43.4%
+DP16KD             108 /     208   51.9%
+```
+
+| Clock | Target (MHz) | Run 6, seed 1 | Run 7, seed 1 | Run 7, seed 2 | Run 7, seed 3 | Run 7, seed 4 | Flattener rectangle, seed 1 | Flattener rectangle, seed 2 |
+|---|---|---|---|---|---|---|---|---|
+| core | 75 | 71.6 | 79.5 | 76.2 | 78.5 | 79.4 | 73.5 | 74.3 |
+| ctrl | 50 | 57.6 | 58.4 | 59.6 | 58.6 | 55.4 | 54.6 | 56.3 |
+| tx | 125 | 168.1 | 145.6 | 151.9 | 158.4 | 175.4 | 121.7 | 131.5 |
+| rx0 | 125 | 171.7 | 152.3 | 157.4 | 153.8 | 165.9 | 96.2 | 89.4 |
+| rx1 | 125 | 141.3 | 141.1 | 165.9 | 165.8 | 191.3 | 116.0 | 97.9 |
+| rx2 | 125 | 148.2 | 155.4 | 142.2 | 143.8 | 183.0 | 110.4 | 103.1 |
+| rx3 | 125 | 155.1 | 180.3 | 152.8 | 185.2 | 151.5 | 166.4 | 184.5 |
+| rx4 | 125 | 187.3 | 162.9 | 180.0 | 192.8 | 158.0 | 131.6 | 136.2 |
+| link0 | 120 | 163.0 | 161.5 | 150.8 | 161.5 | 162.1 | 148.9 | 158.0 |
+| link1 | 120 | 145.9 | 154.5 | 155.6 | 133.5 | 131.2 | 140.7 | 148.7 |
+
+Every clock meets on all four seeds with the half-die floorplan. The router took 241 to 366 seconds per seed. The core clock keeps 1.2 to 4.5 MHz of margin, and its worst paths are in the walker on three seeds (12.6 to 13.1 ns, 9.5 to 11.3 ns of routing) and on seed 3 from the packer's registered ready into the extractor's entry index (12.75 ns, 11.25 ns of routing).
+
+```
+seed 1  channels[1].flattening.walker.walk_case[0].continuation_next -> walk_case[1].stack_next_last_next   12.59 ns, 9.59 ns routing
+seed 3  channels[0].packer.advance -> channels[0].flattening.extractor.entry_indexes                           12.75 ns, 11.25 ns routing
+```
+
+The flattener rectangle made things worse. It took the middle of each channel (x 9 to 55 and 71 to 117, y 24 to 70), so the feed lines' receive logic and their reset synchronizers were pushed to the channel's edges. Three feed receive clocks missed on both seeds, with the receive reset reaching the filter through 9.6 ns of routing, and the core clock fell to 73.5 and 74.3 MHz. Commit `3fcac27` took the rectangle out again, and the flattener's own region is not used.
+
+This netlist's walker does not compile in Icarus (whole unpacked arrays copied in one assignment), and a unit case lists a walker fault at a group header past the packet's end, so the release needs another run on the fixed RTL.
+
