@@ -132,7 +132,7 @@ Results
    * - flattener
      - ``test_walker_edges`` (13 cases)
      - message headers cut at the packet end with 1 to 9 bytes left, root blocks past their message with and without groups, next parent entries past the message inside and past the packet, leaf entries past the message and the packet, a leaf run past its message with a sibling group still to walk, sibling groups at levels 2 and 3, a promised kept copy that never arrives
-     - pass, except the next parent entry whose header lies past the packet end (finding 13)
+     - pass
    * - egress link
      - ``test_egress`` (7 cases)
      - decoded at the pins after the ODDRX2F models, with the receiver aligned from training: 256 training words, start word, link sequence from 0, CRC and the twelve words of every event, idle words. 600 events pushed at full rate leave back to back through the burst buffer. 1,500 events fill the buffer without loss, with the high-water mark at 2,048 words and 342 events, each refused word counted once as an overflow attempt, and the mark cleared by a write. A lone event reaches the pins within 250 ns. A core reset in mid-traffic with a word offered and taken in the first cycle after it, a link reset with training again and the sequence restarted, training on a register command between events with the events-sent and trainings counters, read after a control reset. Data pins change only on forwarded clock edges
@@ -171,7 +171,7 @@ Each finding gives the failing case. None of them is fixed in a testbench.
 10. The filter and the committed arbiter read the feed FIFO verdict word differently. The receive MAC section gives it as bits (bit 0 set for a good frame), the formats say a cut frame ends "with bit 0 clear", and ``udp_filter`` writes 1 for a good frame, which the MAC and filter tests confirm. ``arbiter_line`` as committed takes a frame as good only when the verdict is 0, following the Feed FIFO word table read as values, so it takes every word and sends no beat in any arbiter case. The arbitration section now says bit 0 set and bits 1 to 3 clear, the Feed FIFO word table gives the verdict as bits, and the arbiter follows them and passes the ten cases.
 11. A start-up with line B up but silent loses line A's first packet. The arbitration section says the start then takes one gap timeout and line A's packet is accepted with bit 64 set. An earlier arbiter in the working tree sent the sequence reset with bit 64 set but to the second number, and never forwarded the first. Case: ``test_start_with_a_silent_partner`` (reset to 9,501, packet 9,500 lost). The committed arbiter passes it.
 12. The decoder window offsets (swap request at 0x000, status at 0x004, swap count at 0x008, flattener counters from 0x020) were not in the specification, so the decoder tests took them from the RTL. The decoder section now gives them.
-13. ``flattener_walker`` drops the code 6 error of a group header that lies past the packet end, and the rest of the packet with it, because the error waits for the bytes up to the header position, which never arrive. Case: ``test_next_parent_entry_past_its_message[past_the_packet_end]``, listed in ``tests/known_failures.txt``.
+13. ``flattener_walker`` drops the code 6 error of a group header that lies past the packet end, and the rest of the packet with it, because the error waits for the bytes up to the header position, which never arrive. Case: ``test_next_parent_entry_past_its_message[past_the_packet_end]``. Fixed: the error of a header past the message waits for the bytes up to the message end at most, and the case passes.
 14. ``mgmt_engine`` left the reply bytes past the reply length as they were, so echo replies shorter than 60 bytes took bytes 42 to 49 from the previous frame's header fields and the last data word from the request's padding. Cases: ``test_short_echo_reply_is_padded_with_zeros`` for total lengths 28, 29 and 30. Fixed: the engine clears those bytes, and the cases pass.
 
 What is not covered

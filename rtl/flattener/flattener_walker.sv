@@ -536,6 +536,7 @@ module flattener_walker
   logic        exact_ready;
   logic        exact_past;
   logic        exact_lost;
+  logic        exact_beyond;                       // position past the message end
   logic        settled;                            // exact tests are for this position and group
 
   // The fast limit lags the view by two more cycles, which is safe because it only grows during a
@@ -558,12 +559,17 @@ module flattener_walker
       exact_ready <= 1'b0;
       exact_past <= 1'b0;
       exact_lost <= 1'b0;
+      exact_beyond <= 1'b0;
       fast_limit <= '0;
       fast_limit_valid <= 1'b0;
     end else begin
       exact_ready <= view_ready && header_end <= 13'(seen.available) && header_end <= {fill_word, 3'b000};
       exact_past <= header_end > message_end;
       exact_lost <= view_ready && seen.closed && header_end > 13'(seen.available);
+
+      // A header past the message waits for no byte beyond the message end, because past the packet
+      // end its own bytes never arrive.
+      exact_beyond <= position > message_end;
 
       // The fast limit is the least of three limits, each less 8, taken a cycle after they are made.
       available_limit <= 13'(seen.available) - 13'd8;
@@ -1502,7 +1508,7 @@ module flattener_walker
               state_next = ERROR;
             end else if (past_message) begin
               error_code_next = CODE_PAST_MESSAGE;
-              error_depends_next = position;
+              error_depends_next = exact_beyond ? message_end : position;
               state_next = ERROR;
             end else if (bytes_lost)
               state_next = PACKET_END;
