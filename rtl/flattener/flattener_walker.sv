@@ -144,16 +144,16 @@ module flattener_walker
 
   // PARENT STACK
   // Levels 1 and 2 only, because a group at level 3 is always a leaf.
-  logic [3:0]  stack_child [1:2];
-  logic [3:0]  stack_sibling [1:2];
-  logic        stack_has_sibling [1:2];
-  logic [9:0]  stack_count [1:2];
-  logic        stack_last [1:2];                   // current entry is the last
-  logic [9:0]  stack_next_index [1:2];             // index + 1, kept to avoid an adder
-  logic        stack_next_last [1:2];              // the entry after the current one is the last
-  logic [9:0]  stack_index [1:2];
+  logic [2:1][3:0]  stack_child;
+  logic [2:1][3:0]  stack_sibling;
+  logic [2:1]       stack_has_sibling;
+  logic [2:1][9:0]  stack_count;
+  logic [2:1]       stack_last;                     // current entry is the last
+  logic [2:1][9:0]  stack_next_index;               // index + 1, kept to avoid an adder
+  logic [2:1]       stack_next_last;                // the entry after the current one is the last
+  logic [2:1][9:0]  stack_index;
   position_t   stack_start [1:2];
-  logic [10:0] stack_length [1:2];
+  logic [2:1][10:0] stack_length;
   logic [63:0] stack_child_entry [1:2];            // group entries of the first child and the sibling,
   logic [63:0] stack_sibling_entry [1:2];          // kept so that a step reads no descriptor RAM
   logic [11:0] root_start;
@@ -205,7 +205,7 @@ module flattener_walker
   logic [9:0]  fill_word;                          // words below this one are in the ring
   logic        ring_generation;
   logic [1:0]  fetch_valid;
-  logic [9:0]  fetch_index [2];
+  logic [1:0][9:0]  fetch_index;
   logic [1:0]  fetch_generation;
   logic        fetch_now;
   logic [9:0]  position_word;
@@ -472,13 +472,14 @@ module flattener_walker
                                               continuation.entry3 ? stack_next_last[2] : stack_last[2],
                                               stack_has_sibling[1], stack_has_sibling[2]);
 
-  always_ff @(posedge clock)
-    for (int l = 1; l <= 2; l++) begin
+  for (genvar l = 1; l <= 2; l++) begin : entry_level
+    always_ff @(posedge clock) begin
       entry_picks[l] <= picks_at(stack_length[l][RING_BITS-1:0], stack_child_entry[l][17:15], stack_child_entry[l][21:19]);
       entry_end[l] <= POSITION_BITS'(stack_length[l]) + POSITION_BITS'(header_length(stack_child_entry[l][14:12]));
       entry_limit[l] <= fast_limit - POSITION_BITS'(stack_length[l]);
       entry_limit_valid[l] <= fast_limit_valid && POSITION_BITS'(stack_length[l]) <= fast_limit;
     end
+  end
 
   // the header that follows an empty group or a leaf run
   // Each candidate is moved to the header end on its own, and the continuation only picks one of the
@@ -1123,15 +1124,15 @@ module flattener_walker
     (* keep *) logic [3:0] sibling_read_next;
     (* keep *) logic [8:0] sibling_layout_next;
     (* keep *) continuation_t continuation_next;
-    logic [3:0] stack_child_next [1:2];
-    logic [3:0] stack_sibling_next [1:2];
-    logic stack_has_sibling_next [1:2];
-    logic [9:0] stack_count_next [1:2];
-    (* keep *) logic stack_last_next [1:2];
-    (* keep *) logic stack_next_last_next [1:2];
-    (* keep *) logic [9:0] stack_next_index_next [1:2];
-    (* keep *) logic [9:0] stack_index_next [1:2];
-    logic [10:0] stack_length_next [1:2];
+    logic [2:1][3:0] stack_child_next;
+    logic [2:1][3:0] stack_sibling_next;
+    logic [2:1] stack_has_sibling_next;
+    logic [2:1][9:0] stack_count_next;
+    (* keep *) logic [2:1] stack_last_next;
+    (* keep *) logic [2:1] stack_next_last_next;
+    (* keep *) logic [2:1][9:0] stack_next_index_next;
+    (* keep *) logic [2:1][9:0] stack_index_next;
+    logic [2:1][10:0] stack_length_next;
     logic [11:0] root_start_next;
     logic [4:0] loaded_next;
     logic [3:0] load_index_next;
@@ -1144,7 +1145,7 @@ module flattener_walker
     logic ring_generation_next;
     logic [1:0] fetch_valid_next;
     logic [1:0] fetch_generation_next;
-    logic [9:0] fetch_index_next [2];
+    logic [1:0][9:0] fetch_index_next;
     logic check_valid_next;
     (* keep *) logic step_finished_next;
     logic [15:0] check_block_length_next;
@@ -1744,7 +1745,7 @@ module flattener_walker
       count_unknown_template <= 1'b0;
       count_replacement <= 1'b0;
     end else begin
-      state <= empty_pick[3] ? walk_case[1].state_next : walk_case[0].state_next;
+      state <= state_t'(empty_pick[3] ? walk_case[1].state_next : walk_case[0].state_next);
       message_start <= walk_case[0].message_start_next;
       message_end <= walk_case[0].message_end_next;
       message_index <= empty_pick[3] ? walk_case[1].message_index_next : walk_case[0].message_index_next;
