@@ -59,4 +59,5 @@ Each channel has the same units, and channel 0 is the mirror image of channel 1.
 .. include:: spec/crossings.rst
 .. include:: spec/signoff.rst
 .. include:: spec/pins.rst
+.. include:: spec/floorplan.rst
 .. include:: spec/budgets.rst

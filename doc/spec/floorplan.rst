@@ -1,0 +1,26 @@
+Floorplan
+---------
+
+We place the whole design with nextpnr's static placer and router2 (``syn/pnr.sh``), and ``syn/floorplan.py`` runs before placement. It gives each channel one rectangular region, channel 0 the left half of the die and channel 1 the right half, so that each channel's arbiter, decoder, flattener, packer and egress link lie beside the bank of its link (bank 6 for link 0, bank 3 for link 1). Every cell whose name starts with ``channels[0].`` or ``channels[1].`` is constrained to its region, except I/O cells, their I/O logic and the clock buffers, which the pin constraints place.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Columns
+     - Rows
+     - Cells
+   * - channel0
+     - 2 to 62
+     - 2 to 93
+     - ``channels[0].*``
+   * - channel1
+     - 64 to 124
+     - 2 to 93
+     - ``channels[1].*``
+
+The feed lines, the management port, the control block and the clock and reset cells have no region, so the placer is free to keep them near their pins (the feed ports in banks 0 and 1 on the top edge, the management port in bank 7 on the left edge).
+
+The floorplan was chosen from routed runs of the whole design (runs/full). Narrower channel regions (run 3) made routing diverge, and a region of its own for each flattener, centred in its channel (run 7), slowed the core clock and pushed the feed lines' receive logic away from its pins. With the half-die regions every clock met on four seeds in run 7. The placement picture of the last run is ``runs/full/placement.png``, drawn by ``tools/draw_placement.py`` from the routed netlist.
+
+The release flow runs ``make pnr-seeds``, which places and routes seeds 1 to 4 side by side. Seed 1 is the committed seed (``SEED`` in the Makefile) and gives the bitstream. No run uses an allow-fail or allow-unconstrained option, and every clock is constrained from the LPF.
