@@ -247,3 +247,55 @@ The RTL run is optimistic where the gate form is not, because Icarus takes an un
 - Without the reset of the LED register, every LED bit is ORed with a status bit that is 1 in this run, so the pins are known.
 
 At the end of the run we dumped every signal of the design and found 525 of 20,224 unknown. All of them are data words, addresses, RAM contents, unused multiplier inputs or registers loaded before their first use, such as the decoder's bank selects of a read. None is a state register, valid flag or handshake. Only idle inputs were run.
+
+## Walker equivalence after the Icarus rewrite
+
+Commit `435c4e1` changed `flattener_walker.sv` only in form, so that Icarus 13 compiles it. The parent stack and fetch index arrays became packed arrays, the entry tests per level moved from a loop to a generate block, and the state choice gained a cast. We proved with Yosys 0.69 that the walker of `435c4e1` is sequentially equivalent to the walker of its parent `4733f75`.
+
+Both commits were exported with `git archive` into a build folder. Each walker was elaborated on its own, with the ECP5 black boxes that `syn/synth.tcl` uses, and its memories were mapped to flip-flops so that every cache word has a name:
+
+```
+read_slang -D SYNTHESIS -v $(yosys-config --datdir)/ecp5/cells_bb.v -v dp16kd.v --empty-blackboxes \
+    rtl/flattener/flattener_pkg.sv rtl/common/block_ram.sv rtl/flattener/flattener_walker.sv --top flattener_walker
+proc; flatten; memory; opt_clean; rename flattener_walker old; write_rtlil old.il
+```
+
+The check then ran on the two netlists (`new` for `435c4e1`):
+
+```
+read_rtlil old.il
+(halves of the two-level arrays exchanged in old, see below)
+read_rtlil new.il
+expose -evert old/leaf_multiplier new/leaf_multiplier
+async2sync
+equiv_make old new equiv
+hierarchy -top equiv
+equiv_simple -seq 2
+equiv_induct
+equiv_status -assert
+```
+
+Two steps are needed beyond the usual flow:
+
+- `read_slang` flattens an unpacked `[1:2]` or `[2]` array with its first element in the upper bits, and a packed `[2:1]` or `[1:0]` array with it in the lower bits. The names match but the levels are crossed. In the older netlist we therefore renamed each of the 25 affected wires (the ten stack and fetch registers and the `_next` values of `walk_case[0]` and `walk_case[1]`) to `<name>_unpacked` and drove a new `<name>` from its two halves exchanged, using `rename`, `add -wire` and two `connect -set`.
+- The `MULT18X18D` has no SAT model. `expose -evert` removes it from both netlists, so its inputs are compared as outputs and its product pins become inputs shared by both. The instance and its parameters did not change between the commits.
+
+`async2sync` models the asynchronous resets as synchronous in both netlists alike.
+
+| Gold (`4733f75`) | Gate | `$equiv` cells | Proven by `equiv_simple` | Unproven at the end | Result | Wall time |
+|---|---|---|---|---|---|---|
+| as elaborated | `435c4e1` | 7,209 | 6,265 | 218 | not proven | 6 min 30 s |
+| halves exchanged | `435c4e1` | 7,209 | 7,209 | 0 | equivalent | 45 s |
+| halves exchanged | `435c4e1` with a planted fault | 7,209 | 7,205 | 4 | not proven | 1 min 38 s |
+
+```
+Found 7209 $equiv cells in equiv:
+  Of those cells 7209 are proven and 0 are unproven.
+  Equivalence successfully proven!
+```
+
+Without the exchange, the 218 unproven cells were the `_next` values of the stack and fetch arrays and the signals read from them (`stack_group`, `continuation_after`, `run_item`). This is the crossing of the levels that the exchange removes. With it, `equiv_simple -seq 2` proved every cell and `equiv_induct` had none left.
+
+To see that the check can fail, we ran it against a copy of `435c4e1` in which DESCEND sets the last-entry flag from `stack_count[level - 2'd1] != 10'd1` instead of `== 10'd1`. It ended with the four bits of `walk_case[0].stack_last_next` and `walk_case[1].stack_last_next` unproven and `equiv_status -assert` failing.
+
+Note that `equiv_make` joins the two netlists at every wire of the same name, so each cell is proven from the other matched wires in the same and the previous cycle. The result holds from equal register contents, such as after reset. The multiplier itself and the timing of the asynchronous reset release lie outside the proof. The runs shared the machine with other work, so the wall times are only a guide.
