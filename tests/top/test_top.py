@@ -32,7 +32,7 @@ def test_full(name):
 # message that rule's check gives.
 PLANTED = [
     ("core_reset", "no_core_loss", "unexpected event"),
-    ("link_reset", "no_link_loss", "link 0: CRC"),
+    ("link_reset", "no_link_loss", "link 0: CRC|channel 0: missing event"),
     ("resets", "no_line_loss", "event mismatch"),
     ("management_reset", "reply_to_cut", "no reply"),
     ("core_reset", "early_window", "outside every window the case assumed"),
@@ -46,5 +46,6 @@ def test_full_planted_expectation_fails(name, plant, message):
     code, output = run(["--case", name, "--size", "short", "--plant", plant,
                         "--out", str(REPO / "build" / "top" / "planted")])
     assert code != 0 and "1 failed" in output.splitlines()[-1], output[-6000:]
-    assert message in output, output[-6000:]
+    # A link reset cuts an event on the pins or lands between events, depending on where the traffic is.
+    assert any(part in output for part in message.split("|")), output[-6000:]
 
