@@ -19,7 +19,7 @@ We place the whole design with nextpnr's static placer and router2 (``syn/pnr.sh
      - 2 to 93
      - ``channels[1].*``
 
-The feed lines, the management port, the control block and the clock and reset cells have no region, so the placer is free to keep them near their pins (the feed ports in banks 0 and 1 on the top edge, the management port in bank 7 on the left edge).
+The feed lines, the management port, the control block and the clock and reset cells have no region. In run 8 the placer put the feed lines along the top edge beside banks 0 and 1 and the control block at the top centre, with the management port's receive logic on the left edge beside bank 7.
 
 The floorplan was chosen from routed runs of the whole design (runs/full). Narrower channel regions (run 3) made routing diverge, and a region of its own for each flattener, centred in its channel (run 7), slowed the core clock and pushed the feed lines' receive logic away from its pins. With the half-die regions every clock met on four seeds in run 7. The placement picture of the last run is ``runs/full/placement.png``, drawn by ``tools/draw_placement.py`` from the routed netlist.
 
