@@ -233,3 +233,44 @@ The flattener rectangle made things worse. It took the middle of each channel (x
 
 This netlist's walker does not compile in Icarus (whole unpacked arrays copied in one assignment), and a unit case lists a walker fault at a group header past the packet's end, so the release needs another run on the fixed RTL.
 
+## Run 8: commit 435c4e1, the release netlist
+
+This netlist adds to run 7's the walker's fix for a group header past the packet's end and the walker's packed stack arrays, which Icarus compiles (52,805 LUT equivalents in synthesis). It was synthesized from a clean export of commit `435c4e1` and placed and routed with the half-die floorplan on seeds 1 to 4 side by side, then checked by `tools/crossings.py` and `tools/hold_check.py` on every seed.
+
+```
+TRELLIS_COMB     57898 /   83640   69.2%
+TRELLIS_FF       36308 /   83640   43.4%
+DP16KD             108 /     208   51.9%
+MULT18X18D          18 /     156   11.5%
+```
+
+| Clock | Target (MHz) | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| core | 75 | 79.7 | 77.4 | 81.1 | 77.5 |
+| ctrl | 50 | 62.4 | 57.4 | 58.1 | 59.0 |
+| tx | 125 | 173.7 | 156.6 | 147.7 | 146.0 |
+| rx0 | 125 | 135.3 | 159.1 | 152.0 | 162.9 |
+| rx1 | 125 | 165.3 | 187.9 | 176.9 | 169.3 |
+| rx2 | 125 | 167.8 | 145.7 | 132.3 | 167.0 |
+| rx3 | 125 | 174.7 | 147.9 | 153.3 | 179.4 |
+| rx4 | 125 | **120.1** | 164.4 | 152.7 | 166.6 |
+| link0 | 120 | 149.1 | 124.5 | 146.5 | 150.2 |
+| link1 | 120 | 154.2 | 134.6 | 157.8 | 141.2 |
+| hold, worst slack (ps) | 0 with 100 ps uncertainty | 128 | 294 | 294 | 128 |
+| crossing paths, unsanctioned or over bound | 0 | 0 of 3,211 | 0 of 3,211 | 0 of 3,211 | 0 of 3,211 |
+
+Seeds 2, 3 and 4 meet every clock. Seed 1 misses the management receive clock by 4.9 MHz. Its worst path runs from the rx4 reset synchronizer, which the placer put at (68, 21) beside the control block, to the management port's counter tallies at (6, 33) on the left edge: 8.33 ns, of which 7.07 ns is one route. The feed lines and the links already take local copies of their resets, and the management port's receive side does not. Because seed 1 was the committed seed and its bitstream would not meet timing, the committed seed is now seed 2 (commit `6497e6f`), whose bitstream packs in 3.7 seconds. A local reset copy for the management receive domain is the fix, and it has not been run.
+
+```
+clk-to-q 0.46  resets.receive[4].domain_sync.reset_out           (68, 21)
+routing  7.07  -> management.counters.increment_LUT4_C_5         (6, 33)
+setup    0.00  management.counters.counter[2].source_gray        8.33 ns in all
+```
+
+The core clock's worst paths are all in the walker, 12.34 to 12.91 ns with 9.66 to 10.66 ns of routing. The router took 230 to 251 seconds per seed. The hold check's worst slack of 128 ps is a flop output into a DP16KD data input in the same tile row, and every crossing path goes through a sanctioned cell within its bound on every seed.
+
+```
+PASS: 3211 crossing paths, all sanctioned, all within their bounds
+PASS: worst hold slack 294 ps, so the design tolerates 394 ps of clock skew
+```
+
