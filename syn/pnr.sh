@@ -6,6 +6,9 @@ seed=$3
 out=$4
 mkdir -p "$out"
 
+# A report left by an earlier run must not stand for this one.
+rm -f "$out/report.json" "$out/summary.txt"
+
 # PLACE AND ROUTE
 nextpnr-ecp5 --85k --package CABGA554 --speed 7 \
     --json "$netlist" --lpf "$constraints" --seed "$seed" \
