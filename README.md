@@ -29,7 +29,7 @@ Every output goes to `build/`, which is never committed. A stage is run again wh
 
 ## Status
 
-The figures below come from the release runs of commit `435c4e1` (runs/release) unless a line names another run. Commits after it change only documents, run records, a test's accepted failure message and the committed seed. `runs/` holds the record of each run.
+The figures below come from the release runs of commit `435c4e1` (runs/release) unless a line names another run. Commits after it change no RTL, constraint or floorplan: they change documents and run records, the committed seed, one planted test's accepted failure message, and the release flow so that `make pnr-seeds` judges the four seeds together. `runs/` holds the record of each run.
 
 ### Release 1.0
 
