@@ -33,7 +33,7 @@ The figures below come from the release runs of commit `435c4e1` (runs/release) 
 
 ### Release 1.0
 
-Tag `v1.0` marks the release. The hand-off documents are sections of `doc/specification.rst`: Pins and banks (the pin and bank plan, with `constraints/vihren_fh.lpf`), Clocks and resets with Resets (the clock and reset plan) and Floorplan (with `syn/floorplan.py` and the placement picture `runs/full/placement.png`). `make full` reruns every release target from a clean checkout.
+Tag `v1.0` marks the release. The hand-off documents are sections of `doc/specification.rst`: Pins and banks (the pin and bank plan, with `constraints/vihren_fh.lpf`), Clocks and resets, and Resets (the clock and reset plan) and Floorplan (with `syn/floorplan.py` and the placement picture `runs/full/placement.png`). `make full` reruns every release target from a clean checkout.
 
 ### Met
 
@@ -54,7 +54,7 @@ Tag `v1.0` marks the release. The hand-off documents are sections of `doc/specif
 - All 16 top-level cases pass at full length in Verilator, each reset domain alone in mid-traffic among them (rx0, rx3, rx4, tx, core, ctrl, link0 and link1), each followed by an access in the first cycle after its reset. Both line-rate cases deliver 27,000 entries of 16 bytes once and in order at 7.346 M events/s, the rate the lines offer, with a worst latency of 1,064.1 ns. Every entry outside a hold is held to 2 us (1,205.6 ns at most, smoke case), and every held entry to the residual that the budgets derive for its case (runs/release).
 - The top-level testbench covers 94.7% of the RTL's lines (4,018 of 4,245) over the 16 full-length cases (runs/release).
 - The smoke case passes on the synthesized netlist of `435c4e1` (268 checks), with the project's own DP16KD model and a tristate model; the Verilator build of the netlist takes 31 minutes (runs/release).
-- The four-state run in Icarus passes on the RTL itself: all 65 output bits are known from 2.763 us after power-up, over 20,000 samples (runs/release).
+- The four-state run in Icarus passes on the RTL itself: all 65 output bits are known from 2.763 us into the run, 0.763 us after the board reset is released, over 20,000 samples (runs/release).
 - The pinout and the clock structure were placed and routed with every clock and I/O cell before the pinout was frozen (runs/skeleton), and the pin check fails on ten kinds of bad constraint file.
 - The A/B arbitration was model-checked in Murphi before its RTL was written, and both models pass with the block RAM output registers in the arbiter's pipeline (the pipeline model in 268 s on commit `2b762b1`, runs/model).
 - `.ci/run` passes on a clean clone of commit `6497e6f` with an empty HOME in 9 minutes: lint, documents, pins, 469 unit tests, the short top-level cases (a core reset case among them), synthesis, packing, and the planted faults of `tests/mutants.tsv` (six caught, three listed as shown equivalent with the reason). Each unit testbench has a planted bad expectation that is seen to fail.
