@@ -26,7 +26,7 @@ While a domain is in reset, every port into it refuses transfers. An asynchronou
 Local reset copies
 ~~~~~~~~~~~~~~~~~~
 
-A domain reset reaches each large unit through a ``reset_sync`` copy of its own, placed beside the flops that it resets, so that no reset net crosses the die inside one clock period. In the core domain every feed line's core side and each unit of a channel (arbiter, decoder, flattener, packer and egress link) has a copy. In each link domain the egress link takes three copies of the link reset, one for the burst buffer's read side, one for the framer, and one for the activity counter and the link side of the registers. Before, one link reset net from ``reset_control`` reached all of them, and in the whole design it ran across the die into the burst buffer's block RAM enables. A copy releases two cycles after the domain reset, and two copies of one reset may release a cycle apart, so a unit must not rely on another unit's copy releasing in the same cycle. The egress link's Link reset copies section shows this for its three copies.
+A domain reset reaches each large unit through a ``reset_sync`` copy of its own, placed beside the flops that it resets, so that no reset net crosses the die inside one clock period. In the core domain every feed line's core side and each unit of a channel (arbiter, decoder, flattener, packer and egress link) has a copy. In the rx4 domain the management port's receive side takes one copy, because in run 8 the reset controller's rx4 synchronizer was placed at the top centre on one seed and its net reached the port's counter tallies on the left edge through one 7.07 ns route. In each link domain the egress link takes three copies of the link reset, one for the burst buffer's read side, one for the framer, and one for the activity counter and the link side of the registers. Before, one link reset net from ``reset_control`` reached all of them, and in the whole design it ran across the die into the burst buffer's block RAM enables. A copy releases two cycles after the domain reset, and two copies of one reset may release a cycle apart, so a unit must not rely on another unit's copy releasing in the same cycle. The egress link's Link reset copies section shows this for its three copies.
 
 Line loss and rejoin
 ~~~~~~~~~~~~~~~~~~~~

@@ -441,9 +441,20 @@ module vihren_fh_top
   logic        transmit_last;
   logic [1:0]  transmit_bytes;
 
+  // The management receiver takes the rx4 reset through a copy of its own, as the core units take
+  // theirs, so that the reset net from the synchronizer in the reset controller does not have to
+  // reach the port's counter tallies and frame FIFO within one receive clock period.
+  logic management_rx_reset;
+
+  reset_sync management_rx_reset_copy (
+    .clock     (mgmt_rxc),
+    .reset_in  (rx_reset[4]),
+    .reset_out (management_rx_reset)
+  );
+
   mgmt_port #(.RX_DELAY_VALUE(43)) management (
     .rx_clock       (mgmt_rxc),
-    .rx_reset       (rx_reset[4]),
+    .rx_reset       (management_rx_reset),
     .rgmii_rxd      (mgmt_rxd),
     .rgmii_rx_ctl   (mgmt_rx_ctl),
     .tx_clock       (tx_clock),
