@@ -78,8 +78,9 @@ pnr: $(BUILD)/synth/$(TOP).json $(LPF)
 		bash syn/pnr.sh $< $(LPF) $(SEED) $(BUILD)/pnr/seed$(SEED)
 
 # A seed that misses a clock still leaves its report, so the verdict over the four seeds is
-# check_report's: the committed seed and at least one other must meet every clock.
-pnr-seeds:
+# check_report's: the committed seed and at least one other must meet every clock. The netlist is
+# made first, because the seeds' own makes would otherwise each start the synthesis at once.
+pnr-seeds: $(BUILD)/synth/$(TOP).json
 	-$(MAKE) -k -j4 $(foreach seed,$(SEEDS),pnr-seed-$(seed))
 	$(PYTHON) tools/check_report.py --seeds $(foreach seed,$(SEEDS),$(BUILD)/pnr/seed$(seed)/report.json) \
 		--committed-seed $(SEED)
