@@ -278,10 +278,11 @@ class Channel:
         self.core_accept = accept
         return plan
 
-    def _line_resets(self):
+    def line_resets(self):
         """A reset of a feed line's receive domain fails the copy on its pins, as a stopped clock does.
-        A copy that starts or ends while the reset may be asserted could go either way, and the model
-        refuses it."""
+        A copy that starts while the domain may be in reset, or ends while the assertion may still be to
+        come, could go either way, and the model refuses it. A copy that ends after the latest assertion
+        is cut, also when it ends before the release."""
         for reset in self.case.resets:
             if not reset.domain.startswith("rx") or int(reset.domain[2:]) // 2 != self.index:
                 continue
@@ -290,7 +291,7 @@ class Channel:
                 copy = packet.copies.get(side)
                 if copy is None or copy.after_reset or copy.end < reset.earliest or copy.start > reset.release:
                     continue
-                if copy.start >= reset.earliest or copy.end <= reset.release:
+                if copy.start >= reset.earliest or copy.end <= reset.latest:
                     raise ValueError(f"copy of packet {packet.sequence} on side {side} starts or ends during the "
                                      f"{reset.domain} reset")
                 copy.good = False
@@ -300,7 +301,7 @@ class Channel:
         items = []
         lost = []
         self.timings = []
-        self._line_resets()
+        self.line_resets()
 
         def flush_gap():
             if lost:

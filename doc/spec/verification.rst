@@ -47,7 +47,7 @@ Testbench
    * - ``tb_top``
      - 25 MHz oscillator, board reset, PHY sideband, run control and the final report. It follows the outputs of ``reset_control`` (not in the gate-level run), so that a stimulus can start in the first cycle after a reset, and it checks every pulsed reset against the window that the case states
 
-The checker takes events in the order the model gives them. An event that matches neither the next expected event nor a floating one is reported as missing (it matches one of the next sixteen), duplicate (it repeats the last matched event), a mismatch (same type and packet as the next one) or an extra event. Line-down and line-up events, whose place among the others depends on timing, are floating. A line-down and a line-up event per line and a sequence-reset event are accepted once at start-up without being required, and the line-down and line-up events of a line reset may come or not. A packet whose forwarded copy fails is checked as a whole. The data events left after its void events must equal the good copy's events, and its last end-of-packet event must carry the good copy's counts. Each failed copy may end with an end-of-packet event of its own with bit 0 clear. Message errors from a failed copy are counted but allowed. The losses that a reset may cause are accepted only where the reset rules below place them.
+The checker takes events in the order the model gives them. An event that matches neither the next expected event nor a floating one is reported as missing (it matches one of the next sixteen), duplicate (it repeats the last matched event), a mismatch (same type and packet as the next one) or an extra event. Line-down and line-up events, whose place among the others depends on timing, are floating. A line-down and a line-up event per line and a sequence-reset event are accepted once at start-up without being required. A reset of a feed line's receive domain must give exactly one line-down event, with the clock-stopped bit clear, and one line-up event. A packet whose forwarded copy fails is checked as a whole. The data events left after its void events must equal the good copy's events, and its last end-of-packet event must carry the good copy's counts. Each failed copy may end with an end-of-packet event of its own with bit 0 clear. Message errors from a failed copy are counted but allowed. The losses that a reset may cause are accepted only where the reset rules below place them.
 
 Every case opens each channel with a one-entry packet on both lines and starts its own traffic once that packet has been delivered. The first packet, like a restart, is accepted only when every live line has delivered it, so it leaves as a burst, and a full packet there would delay the traffic under test.
 
@@ -63,7 +63,7 @@ Each packet carries its own bound. It is 2 us, except for a packet that a ring o
 Cases
 ~~~~~
 
-``run_top.py --short`` runs the CI cases (smoke, malformed, ab_clock_stop and core_reset, which bring errors, a stopped clock and a reset that loses packets) at their short size. ``--full`` runs every case at full size, and ``--case`` runs one. The line-rate cases send frames back to back with the 12-byte gap on both lines, B 3 us behind A.
+``run_top.py --short`` runs the CI cases (smoke, malformed, ab_clock_stop and core_reset, which bring errors, a stopped clock and a reset that loses packets) at their short size. ``--full`` runs every case at full size, and ``--case`` runs one. The pytest wrappers in ``tests/top`` write their runs under ``build/top``, or under the folder that the environment variable ``TOP_OUT`` names. The line-rate cases send frames back to back with the 12-byte gap on both lines, B 3 us behind A.
 
 .. list-table::
    :header-rows: 1
@@ -106,15 +106,15 @@ Cases
      - R5, S2
    * - ab_clock_stop
      - the leading line's clock stops for 40 us in mid-frame (channel 0) and for 25 us between frames (channel 1), then runs again
-     - takeover by the kept copy, line-down and line-up events, rejoin without a register access, latency
+     - takeover by the kept copy, line-down events with the clock-stopped bit set and line-up events, rejoin without a register access, latency
      - R3, R5, R9
    * - swap
      - channel 0 loads a second image while idle between two bursts (book_refresh gains a root field, template 30 is new) and swaps
      - swap event with bank 0 and count 2 between the bursts, bank bit and fields of every later event, swap count register
      - none
    * - resets
-     - line 0 (channel 0 A, 3 us ahead) reset through the domain reset register in mid-traffic, then line 3 (channel 1 B, 3 us ahead) between two packets with its next frame in the first cycle after the reset, then the ctrl and tx domains, each followed by a read that starts at the pins in the first cycle after the pulse ends
-     - line 0's copy on the pins fails over to line B with every entry within 2 us, line 3's first frame delivered by either line, no loss or duplicate, scratch and line 1 counter kept, both reads answered
+     - each feed line reset alone through the domain reset register in mid-traffic. Line 0 (channel 0 A, 3 us ahead) is reset inside a packet. Line 3 (channel 1 B, 3 us ahead) is reset between two packets and starts the next one in the first cycle after the reset. Line 1 (channel 0 B) leads a short packet with line A 3 us behind, is reset while the packet is forwarded, and starts the following packet in the first cycle after the reset. Line 2 (channel 1 A, 3 us behind) is reset between two packets and then leads a short packet from the first cycle after the reset. Then the ctrl and tx domains, each followed by a read that starts at the pins in the first cycle after the pulse ends
+     - the copies cut on lines 0 and 1 fail over to the partner line, line 1's next packet waits in its ring until the partner has delivered the cut one, the first frames after the resets of lines 1, 2 and 3 delivered by either line, one line-down event with the clock-stopped bit clear and one line-up event per line reset, no other loss or duplicate, scratch and the good-frame counters of all four lines kept, both reads answered
      - R4, R9, S4
    * - core_reset
      - the core domain reset while channel 0 forwards a packet whose copies are on both lines, channel 1 idle with its next frame starting in the first cycle after the reset
@@ -136,7 +136,9 @@ Cases
 Resets
 ~~~~~~
 
-A case pulses a domain's reset through the domain reset register and states a window for its assertion. The assertion has come 1.09 us after the request was sent in every run, so the window runs from 0.6 to 1.8 us after it, and 81.92 us later for tx and ctrl, whose pulses are delayed by 4,096 control cycles. The testbench fails the run when an assertion falls outside its window or a window sees none. The domain and every crossing into it count as open again 2 us after the assertion, and the model refuses a case in which a copy starts or ends inside that time, because the reset could take it either way.
+A case pulses a domain's reset through the domain reset register and states a window for its assertion. The assertion has come 1.09 to 1.13 us after the request was sent in every run, so the window runs from 0.6 to 1.8 us after it, and 81.92 us later for tx and ctrl, whose pulses are delayed by 4,096 control cycles. The testbench fails the run when an assertion falls outside its window or a window sees none. The domain and every crossing into it count as open again 2 us after the assertion. The model refuses a case in which a copy starts inside that time or ends inside the window, because the reset could take it either way. A copy that ends after the window is cut, even when it ends before the domain is open again.
+
+In every run so far a receive domain has left reset 1.95 us after the request. Line 1's reset in the resets case states a window of 0.6 to 1.4 us, so that the short frame it cuts can end after the window and before the domain leaves reset, and the next frame can start in the first cycle after it.
 
 The model turns the reset table into these rules:
 
@@ -146,7 +148,7 @@ The model turns the reset table into these rules:
    * - Reset
      - What the checker accepts
    * - rx0 to rx3
-     - the copy on the line's pins during the reset fails and its packet fails over as for a stopped clock. A frame that starts in the first cycle after the reset may be refused, because the filter takes no frame until its entries are loaded again, so its packet may come from either line and its bound adds the partner copy's lag. The line-down and line-up events may come or not. Every other event is exact
+     - the copy on the line's pins during the reset fails and its packet fails over as for a stopped clock. A frame that starts in the first cycle after the reset may be refused, because the filter takes no frame until its entries are loaded again, so its packet may come from either line and its bound adds the partner copy's lag. One line-down event with the clock-stopped bit clear and one line-up event must come. Every other event is exact
    * - rx4
      - no event changes. A request frame on the pins during the reset gets no reply, and a reply to it fails the run
    * - tx, ctrl
@@ -165,7 +167,7 @@ Each reset is followed by an access in the first cycle after it ends. The testbe
      - Access
      - Check
    * - rx0 to rx3
-     - a frame whose first byte is at the line's pins at the first RXC edge after the receive domain leaves reset (line 3)
+     - a frame whose first byte is at the line's pins at the first RXC edge after the receive domain leaves reset (lines 1, 2 and 3)
      - first byte within one receive cycle, the packet delivered once
    * - rx4
      - a read request whose first byte is at the management pins at the first RXC edge after the receive domain leaves reset
@@ -220,6 +222,22 @@ Planted expectations
      - link_reset
      - link 0 reset while its channel is idle, a bad stimulus rather than a bad model
      - no event offered in the first cycle
+   * - no_rx1_loss
+     - resets
+     - line 1's copy during its reset taken as good
+     - unexpected event (the void of the cut packet)
+   * - stopped_reason
+     - resets
+     - the line resets' line-down events with the clock-stopped bit set
+     - unexpected event (line 0's line-down with the bit clear)
+   * - late_rx2_access
+     - resets
+     - line 2's first frame after its reset started 1 us late, a bad stimulus
+     - first byte later than the first cycle
+   * - reset_reason
+     - ab_clock_stop
+     - the clock stops' line-down events with the clock-stopped bit clear
+     - unexpected event (line 0's line-down with the bit set)
 
 Checker self-tests
 ~~~~~~~~~~~~~~~~~~
@@ -324,7 +342,9 @@ The model takes the points below where the formats leave a choice. Each is check
 What is not covered
 ~~~~~~~~~~~~~~~~~~~
 
-- Lines 1 and 2 are never reset, by register or by a stopped clock. They have the same logic as lines 0 and 3, which are.
+- Lines 1 and 2 never lose their clock at the top level. They are reset by register, and their clock monitors are the same as those of lines 0 and 3, whose clocks are stopped.
+- Line 0's reset is not followed by a frame in its first cycle, because the frame that it cuts is still on the pins when the reset ends.
+- The clock-stopped bit of the line-down events at start-up and after a core reset is not checked.
 - The model refuses a core reset in a case with a swap or with a fault on a packet that the reset cuts, so no case combines them.
 - How many events a link reset loses is bounded and placed, not predicted.
 - The event testbench needs Verilator. The four-state run in Icarus uses a small bench of its own (``tb_four_state``) that drives idle inputs and checks only that the 65 output bits (every output pin and both MDIO pins) are known in every nanosecond from 100 to 120 us after the board reset is released. ``tests/top/test_four_state.py`` also runs it on two copies of the design that leave an output unknown, and each must fail.

@@ -21,6 +21,10 @@ PLANTS = {
     "early_window": "core_reset: the model states a reset window that ends before the assertion",
     "plain_bounds": "ab_loss: the model holds every entry to 2 us",
     "idle_link_reset": "link_reset: link 0 is reset while its channel is idle, so no event waits for the first cycle",
+    "no_rx1_loss": "resets: the model takes line 1's copy during its reset as good",
+    "stopped_reason": "resets: the model expects the line resets' line-down events to give a stopped clock",
+    "reset_reason": "ab_clock_stop: the model expects the clock stops' line-down events to give a reset",
+    "late_rx2_access": "resets: line 2's first frame after its reset starts 1 us late",
 }
 PLANT = None
 
@@ -345,6 +349,11 @@ def ab_clock_stop(size):
             if index == 1 and k == 5:
                 channel.stop(lead, 25 * US)
             channel.send(item, lag, at=time + 30 * US)
+    if PLANT == "reset_reason":
+        for channel in case.channels:
+            channel.floating = [(ev.line_down(event.channel, event.line, False), required)
+                                if event.type == ev.LINE_DOWN else (event, required)
+                                for event, required in channel.floating]
     return finish(case)
 
 
@@ -398,8 +407,8 @@ def ab_restart(size):
 
 
 # DOMAIN RESETS ALONE
-# A reset pulsed through the register has asserted 1.09 us after the request was sent in every run so
-# far, and the window leaves room on both sides. The domain with every crossing into it is open again
+# A reset pulsed through the register has asserted 1.09 to 1.13 us after the request was sent in every
+# run so far, and the window leaves room on both sides. The domain with every crossing into it is open again
 # within RESET_LENGTH of the assertion.
 RESET_WINDOW = (600_000, 1_800_000)
 RESET_LENGTH = 2 * US
@@ -407,56 +416,108 @@ DELAYED_PULSE = 4096 * 20_000    # tx and ctrl pulses start 4,096 control cycles
 
 
 def frames_sent(case):
-    """Good frames each feed line sent, for the counters that no domain reset may clear."""
+    """Good frames each feed line sent, for the counters that no domain reset may clear. A copy that a
+    reset of its own line cuts is not counted."""
     counts = [0, 0, 0, 0]
     for channel in case.channels:
+        channel.line_resets()
         for item in channel.data_packets():
             for side, copy in item.copies.items():
                 counts[2 * channel.index + side] += copy.good
     return [(rg.line(line, rg.FRAMES_GOOD), [count], None) for line, count in enumerate(counts)]
 
 
+# Line 1's reset cuts a short frame that ends after the latest assertion and before the domain leaves
+# reset, so that its next frame can start in the first cycle after the reset. The release has come
+# 1.95 us after the request, so this reset states a narrower window than RESET_WINDOW.
+CUT_WINDOW = (600_000, 1_400_000)
+CUT_END = 1_600_000              # the cut frame ends this long after the request
+
+
 def resets(size):
-    # Line 0 (channel 0 A, leading by 3 us) is reset in mid-traffic, then line 3, the control and the
-    # transmit domains. Data must flow through all of it, the scratch register and line 1's counter
-    # must keep their values, and a request that starts at the pins in the first receive cycle after
-    # each management reset ends must be answered.
+    # Each feed line is reset once in mid-traffic, then the control and transmit domains. Data must flow
+    # through all of it, the scratch register and the frame counters must keep their values, every line
+    # reset must give a line-down event for a reset (reason 0) and a line-up event, and a request that
+    # starts at the pins in the first receive cycle after each management reset ends must be answered.
     case = new_case("resets", 111)
     schema = market()
     rng = random.Random(111)
-    count = 24 if size == "short" else 60
+    count = 28 if size == "short" else 60
     spacing = 12 * US
     skews = (3 * US, -3 * US)
+    names = ["book_refresh", "incremental"]
     start = max(warm_up(channel, 6999, skew) for channel, skew in zip(case.channels, skews))
 
     # The copy on line 0's pins during its reset fails, and its packet fails over to line B. Line 3
     # (channel 1 B, leading) is reset between packets 6 and 7 and starts 7 in its first cycle after the
-    # reset, which the filter refuses because its entries are not loaded again yet.
-    line_reset = case.reset("rx0", start + 60 * US, RESET_WINDOW, RESET_LENGTH)
+    # reset, which the filter may refuse because its entries are not loaded again yet.
+    line_resets = [case.reset("rx0", start + 60 * US, RESET_WINDOW, RESET_LENGTH),
+                   case.reset("rx3", start + spacing * 6 + 9_500_000, RESET_WINDOW, RESET_LENGTH)]
     if PLANT == "no_line_loss":
-        case.resets.remove(line_reset)
-    refusing = case.reset("rx3", start + spacing * 6 + 9_500_000, RESET_WINDOW, RESET_LENGTH)
-    for index, skew in zip((0, 1), skews):
-        channel = case.channels[index]
-        for k in range(count):
-            item = channel.add(mixed_packet(rng, schema, 7000 + k, ["book_refresh", "incremental"], limit=1100))
-            if index == 1 and k == 7:
-                channel.send(item, 1, after_reset=refusing)
-                channel.send(item, 0, at=start + spacing * k + 3 * US)
+        case.resets.remove(line_resets[0])
+
+    # LINE 1
+    # Packet 8 leads on line B with a short frame that the reset cuts while it is forwarded, so the
+    # packet must be taken from line A, 3 us behind. Line B starts packet 9 in its first cycle after
+    # the reset, two numbers ahead of the partner, and it must wait for packet 8 from line A.
+    channel = case.channels[0]
+    book = FixedBuilder(schema.template("book_refresh"), rng, [8])
+    for k in range(count):
+        at = start + spacing * k
+        if k == 8:
+            item = channel.add(packet(7000 + k, [book.message()]))
+            channel.send(item, 1, at=at)
+            cut = case.reset("rx1", item.copies[1].end - CUT_END, CUT_WINDOW, RESET_LENGTH)
+            line_resets.append(cut)
+            if PLANT == "no_rx1_loss":
+                case.resets.remove(cut)
+            channel.send(item, 0, at=at + 3 * US)
+            continue
+        item = channel.add(mixed_packet(rng, schema, 7000 + k, names, limit=1100))
+        if k == 9:
+            channel.send(item, 1, after_reset=cut)
+            channel.send(item, 0, at=at)
+        else:
+            send_both(channel, item, at, skews[0])
+
+    # LINE 2
+    # Line A (channel 1, lagging) is reset between packets 9 and 10 and then leads packet 10, which
+    # starts in its first cycle after the reset. The packet is short, so line B's copy 3 us later does
+    # not push back line B's next frame.
+    channel = case.channels[1]
+    for k in range(count):
+        at = start + spacing * k
+        if k == 7:
+            item = channel.add(mixed_packet(rng, schema, 7000 + k, names, limit=1100))
+            channel.send(item, 1, after_reset=line_resets[1])
+            channel.send(item, 0, at=at + 3 * US)
+        elif k == 10:
+            idle = case.reset("rx2", case.lines[2].time + 200_000, RESET_WINDOW, RESET_LENGTH)
+            line_resets.append(idle)
+            item = channel.add(mixed_packet(rng, schema, 7000 + k, names, limit=400))
+            if PLANT == "late_rx2_access":
+                case.lines[2].await_reset("rx2", idle.release)
+                case.lines[2].idle(125)
+                channel.send(item, 0)
             else:
-                send_both(channel, item, start + spacing * k, skew)
-    for channel, side in ((0, 0), (1, 1)):
-        down = ev.line_down(channel, side, False)
-        down.mask[4] = 0
-        case.channels[channel].floating += [(down, 2), (ev.line_up(channel, side), 2)]
+                channel.send(item, 0, after_reset=idle)
+            channel.send(item, 1, at=item.copies[0].start + 3 * US)
+        else:
+            item = channel.add(mixed_packet(rng, schema, 7000 + k, names, limit=1100))
+            send_both(channel, item, at, skews[1])
+
+    # A line reset reports the line down for a reset of its domain, not a stopped clock.
+    for reset in line_resets:
+        line = int(reset.domain[2:])
+        down = ev.line_down(line // 2, line % 2, clock_stopped=PLANT == "stopped_reason")
+        case.channels[line // 2].floating += [(down, 1), (ev.line_up(line // 2, line % 2), 1)]
 
     mgmt = case.management
-    for domain, time in (("ctrl", start + 100 * US), ("tx", start + 200 * US)):
+    for domain, time in (("ctrl", start + 130 * US), ("tx", start + 230 * US)):
         case.reset(domain, time, (RESET_WINDOW[0] + DELAYED_PULSE, RESET_WINDOW[1] + DELAYED_PULSE), RESET_LENGTH)
         mgmt.await_reset(domain)
         mgmt.read(rg.SCRATCH, [0x5A5AA5A5])
-    frames = count + 1
-    return finish(case, [(rg.line(1, rg.FRAMES_GOOD), [frames], None), (rg.SCRATCH, [0x5A5AA5A5], None)])
+    return finish(case, frames_sent(case) + [(rg.SCRATCH, [0x5A5AA5A5], None)])
 
 
 def core_reset(size):

@@ -1,3 +1,4 @@
+import os
 import subprocess
 import sys
 from pathlib import Path
@@ -10,6 +11,8 @@ sys.path.insert(0, str(REPO / "tests" / "cases"))
 
 import top_cases  # noqa: E402
 
+OUT = Path(os.environ.get("TOP_OUT", REPO / "build" / "top"))
+
 
 def run(arguments):
     process = subprocess.run([sys.executable, str(HERE / "run_top.py")] + arguments, capture_output=True, text=True)
@@ -18,13 +21,13 @@ def run(arguments):
 
 
 def test_short():
-    code, output = run(["--short", "--out", str(REPO / "build" / "top" / "short")])
+    code, output = run(["--short", "--out", str(OUT / "short")])
     assert code == 0 and "0 failed" in output.splitlines()[-1], output[-6000:]
 
 
 @pytest.mark.parametrize("name", list(top_cases.CASES))
 def test_full(name):
-    code, output = run(["--case", name, "--size", "full", "--out", str(REPO / "build" / "top" / "full")])
+    code, output = run(["--case", name, "--size", "full", "--out", str(OUT / "full")])
     assert code == 0 and "0 failed" in output.splitlines()[-1], output[-6000:]
 
 
@@ -38,13 +41,17 @@ PLANTED = [
     ("core_reset", "early_window", "outside every window the case assumed"),
     ("ab_loss", "plain_bounds", "over the bound of 2000.0 ns"),
     ("link_reset", "idle_link_reset", "no event offered in the first cycle"),
+    ("resets", "no_rx1_loss", "unexpected event 00000003 00001b60"),
+    ("resets", "stopped_reason", "unexpected event 00000008 00000000 00000000 00000000 00000000"),
+    ("resets", "late_rx2_access", "line 2: first byte"),
+    ("ab_clock_stop", "reset_reason", "unexpected event 00000008 00000000 00000000 00000000 00000001"),
 ]
 
 
 @pytest.mark.parametrize("name, plant, message", PLANTED)
 def test_full_planted_expectation_fails(name, plant, message):
     code, output = run(["--case", name, "--size", "short", "--plant", plant,
-                        "--out", str(REPO / "build" / "top" / "planted")])
+                        "--out", str(OUT / "planted")])
     assert code != 0 and "1 failed" in output.splitlines()[-1], output[-6000:]
     # A link reset cuts an event on the pins or lands between events, depending on where the traffic is.
     assert any(part in output for part in message.split("|")), output[-6000:]
