@@ -127,13 +127,13 @@ Back-pressure
 - While ``out_ready`` is low the offered word is held.
 - The pipeline stalls only when a finished event in the assembly register cannot be handed over, because the pending register is full or the previous event's CRC is not yet final. ``in_ready`` is then low. Beats keep moving into the assembly register until a finished event waits there.
 - The stage enable drives about 1,500 flip-flops, so it is a register of its own, loaded a cycle ahead from the next values of the stage 4 valid and last bits, of the pending register and of the CRC's word count.
-- ``in_ready`` depends on registers and ``reset`` only, never on ``in_valid`` or ``out_ready``.
+- ``in_ready`` is a register, never a function of ``in_valid`` or ``out_ready``.
 - With the burst buffer full, the packer holds one event in the output, one in the pending register, one in the assembly register and the beats in stages 1 to 3.
 
 Resets
 ~~~~~~
 
-- While ``reset`` is asserted, ``in_ready`` and ``out_valid`` are low, so no beat is accepted and no word is offered. A beat offered in the first cycle after the reset is accepted.
+- While ``reset`` is asserted, ``in_ready`` and ``out_valid`` are low, so no beat is accepted and no word is offered. ``in_ready`` is a register of its own with the stage enable's next value, so it is still low in the first cycle after the reset, and a beat offered in the second cycle is accepted. The register drives only the flattener's stall, so the placer can put it beside the flattener.
 - The reset empties every stage, the assembly register, the pending register and the output. An event that was part way through the packer is lost, also one whose words were part way into the burst buffer, and the burst buffer drops such a partial event (see the egress link's Burst buffer section). The flattener is reset by the same core reset, so the first beat after the reset starts an event.
 - The data registers of the pipeline have no reset, because the valid bit of their stage already marks them empty.
 - The counters and the register slave are in the control domain, and the top level resets them only with the board reset and loss of lock. A core reset stops increments while it is asserted but never clears a counter.

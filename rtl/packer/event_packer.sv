@@ -122,10 +122,11 @@ module event_packer (
   // from the next values of the registers it depends on, because it fans out
   // to some 2,000 flip-flops. out_ready reaches only its input.
   logic advance;
+  logic ready;
   logic accept;
 
-  assign in_ready = advance && !reset;
-  assign accept   = in_valid && in_ready;
+  assign in_ready = ready;
+  assign accept   = in_valid && ready;
 
   // STAGE 1: VALUE ORDER, NULL TEST, EXTENSION
   beat_t       beat_1;
@@ -523,12 +524,23 @@ module event_packer (
   assign out_word  = {tag, word_data};
 
   // STAGE ENABLE
+  // in_ready is a second register with the enable's next value, cleared in reset. It drives only the
+  // extractor's stall, so the placer can put it beside the extractor, and the stall no longer starts
+  // at the enable and the reset copy on the far side of the packer. A beat is therefore refused in
+  // the first cycle after the reset as well.
+  logic next_advance;
+
+  assign next_advance = !((advance ? valid_3 && beat_3.last : valid_4 && beat_4.last)
+                          && (handover || (pending_valid && !(push && word == 3'd0)) || crc_word < 3'd5));
+
   always_ff @(posedge clock or posedge reset)
-    if (reset)
+    if (reset) begin
       advance <= 1'b1;
-    else
-      advance <= !((advance ? valid_3 && beat_3.last : valid_4 && beat_4.last)
-                   && (handover || (pending_valid && !(push && word == 3'd0)) || crc_word < 3'd5));
+      ready   <= 1'b0;
+    end else begin
+      advance <= next_advance;
+      ready   <= next_advance;
+    end
 
   // COUNTERS
   localparam int COUNTS = 6;
