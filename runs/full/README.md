@@ -274,3 +274,36 @@ PASS: 3211 crossing paths, all sanctioned, all within their bounds
 PASS: worst hold slack 294 ps, so the design tolerates 394 ps of clock skew
 ```
 
+
+## Run 9: commit e62b1ae, a local reset copy for the management receiver
+
+Run 8's seed 1 missed rx4 through the reach of the reset controller's rx4 synchronizer, so the management port's receive side now takes the rx4 reset through a `reset_sync` copy of its own (commit `57306ed`). The netlist gains two flip-flops and nothing else. We synthesized it from a clean export, placed and routed seeds 1 to 4 side by side with `make pnr-seeds`, and ran `make signoff` on every seed.
+
+| Clock | Target (MHz) | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| core | 75 | **72.8** (79.7) | **74.3** (77.4) | 76.6 (81.1) | 78.3 (77.5) |
+| ctrl | 50 | 59.0 (62.4) | 58.1 (57.4) | 60.8 (58.1) | 61.1 (59.0) |
+| tx | 125 | 177.2 (173.7) | 133.6 (156.6) | 150.1 (147.7) | 165.0 (146.0) |
+| rx0 | 125 | 148.4 | 170.1 | 155.6 | 145.4 |
+| rx1 | 125 | 159.8 | 141.2 | 158.6 | 181.1 |
+| rx2 | 125 | 140.8 | 146.9 | 161.6 | 158.0 |
+| rx3 | 125 | 133.7 | 168.7 | 158.4 | 162.8 |
+| rx4 | 125 | 175.9 (**120.1**) | 149.3 (164.4) | 150.0 (152.7) | 153.3 (166.6) |
+| link0 | 120 | 166.8 | 126.8 | 144.3 | 141.7 |
+| link1 | 120 | 142.2 | 147.3 | 155.9 | 151.5 |
+| hold, worst slack (ps) | 0 with 100 ps uncertainty | 128 | 128 | 128 | 128 |
+| crossing paths, unsanctioned or over bound | 0 | 0 of 3,211 | 0 of 3,211 | 0 of 3,211 | 0 of 3,211 |
+
+Run 8's figures are in parentheses where they bear on the change. The local copy cured rx4 on every seed, the worst rx4 figure rising from 120.1 to 149.3 MHz. The core clock, however, missed on seeds 1 and 2, which it had met on all four seeds of run 8. Two flip-flops moved the whole placement, and the core margin of run 8 (2.4 to 6.1 MHz) was smaller than the spread between seeds.
+
+On seeds 3 and 4 the worst core path is still in the walker (13.05 and 12.78 ns, 9.5 and 9.7 ns of it routing). On seeds 1 and 2 a different path leads. The packer's stall flows from its stage enable, and from its reset copy, through `in_ready` into the extractor's stall and on to the clock enables of the extractor's output registers, four routes that cross from the packer to the extractor and back:
+
+```
+clk-to-q 0.46  channels[1].packer.advance                         (78, 90)
+routing  3.13  -> channels[1].packer.in_ready                       (78, 77)
+routing  1.52  -> channels[1].flattening.extractor.advance          (92, 76)
+routing  7.17  -> channels[1].flattening.extractor.item CE          (98, 67)
+1.08 ns logic, 12.65 ns routing, 13.74 ns in all (seed 1)
+```
+
+The fix is to start the stall at one flop that the placer can put beside the extractor. The packer's `in_ready` is now a register of its own, loaded with the stage enable's next value and cleared in reset (commit `65243f5`), which removes the first two routes. Run 10 places that netlist. The seed 2 bitstream of this run packs, but this run does not meet timing on the committed seed, so it is not a release candidate.
