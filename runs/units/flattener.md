@@ -267,3 +267,134 @@ The 38-byte message waits for the next message header when it lies past the four
 - 100 MHz is not met. The final netlist reaches 82.8, 79.9, 81.3 and 74.0 MHz on seeds 1 to 4. The worst paths run through the walker's next-state logic, where the state, the level and the continuation each drive a few hundred loads, and the seeds of one netlist differ by up to 14 MHz.
 - Regions for the unit alone made it slower on the static placer (above). The flattener regions of the whole design were placed on one seed without routing.
 - `extractor_window_enable`, the extractor's stage enable, drives 1,306 loads with routes of 6 to 8 ns. It comes from `out_ready`, a port, so these runs do not time it. In the whole design it is the packer's registered ready.
+
+## Fourth pass: fan-out of the walker's state
+
+We started from commit `57306ed`, whose walker also holds the two changes made after the third pass (the code 6 wait of `4733f75` and the Icarus form of `435c4e1`), and timed the unit out of context on seeds 1 to 4, with nextpnr's default placer (heap) and with the static placer that the whole design uses. `dp16kd.v` is the DP16KD black box cut from the Yosys cell library, as the synthesis script of the whole design cuts it. Every run wrote its SDF, so `--timing-allow-fail` was given. It only sets the exit status.
+
+```
+yosys -p "read_slang -D SYNTHESIS -v $(yosys-config --datdir)/ecp5/cells_bb.v -v dp16kd.v --empty-blackboxes \
+    rtl/flattener/flattener_pkg.sv rtl/common/block_ram.sv rtl/flattener/flattener.sv \
+    rtl/flattener/flattener_extractor.sv rtl/flattener/flattener_fifo.sv rtl/flattener/flattener_walker.sv \
+    rtl/flattener/flattener_window_ram.sv rtl/flattener/flattener_writer.sv --top flattener;
+    synth_ecp5 -top flattener -abc9 -json flattener.json"
+nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --json flattener.json --freq 100 --seed N \
+    --placer heap|static --timing-allow-fail --sdf flattener.sdf --report report.json
+```
+
+With the tools installed now, `c57d9de` (the final netlist of the third pass) synthesizes to exactly the figures of the third pass (8,281 LUT4, 5,792 flip-flops), but it reaches 93.0 MHz on seed 1 with heap, where the third pass has 82.8 MHz. We placed it on that one seed only and did not find out what changed. `57306ed` reaches 86.8 to 96.3 MHz with heap and 94.6 to 98.7 MHz with static. It has 1 to 27 failing endpoints a run and 0.1 to 17.9 ns of total negative slack, against 182 to 396 endpoints and 109 to 388 ns in the third pass. The pass therefore started much closer to 100 MHz than the third pass's figures suggest.
+
+### Failing endpoints of the starting netlist
+
+We took the setup slack of every endpoint from the SDF as in the third pass. A script of our own, not committed, propagates the latest arrival from every clock pin through the cell and interconnect arcs, with no clock skew, and its worst slack gives nextpnr's Fmax on every run of this pass to 0.01 MHz. abc9 renames many flip-flops after nets (the flip-flop that selects the fetch base on heap seed 1 appears as `walker.walk_case[0].check_valid_next_LUT4_D_Z_TRELLIS_FF_DI_Q_TRELLIS_FF_Q_1`), so the groups below come from reading the paths.
+
+Yosys recodes the walker's 14 states one-hot. The bits of STEP, ROOT, LEAF and MESSAGE_CHECK drive 191, 180, 130 and 103 loads, a decode of the level 124, and `leaf_take` 146. Of the 98 endpoints that fail on the eight runs:
+
+- 43 are the fetch pointer `fetch_word`, launched from the flip-flop that selects the fetch base (the ROOT bit of 180 loads with static, a flip-flop of 83 loads with heap). Its route to the choice of the fetch base is 1.0 to 2.6 ns, and the base then goes through the add of the ring size and the compare into the fetch test.
+- 18 start at a pick register of 128 to 149 loads. The block length picked by it feeds the multiplier's A input and the fabric on one net, and on heap seed 3 that net runs 3.1 ns across the die from its multiplexer to the picks of the first nested header.
+- The rest run from the position, the next header candidates and the product into the registers of the walk.
+
+```
+Info:   clk-to-q  0.46  0.46 Source walker.state_TRELLIS_FF_Q_1.Q
+Info:    routing  1.05  1.51 Net lookup_known_LUT4_A_D_LUT4_Z_1_D_LUT4_Z_1_D_LUT4_Z_1_A_LUT4_C_Z_LUT4_D_Z[0] (36,32) -> (39,33)
+Info:    routing  0.88  10.03 Net walker.fetch_now (36,52) -> (39,53)
+Info: 3.15 ns logic, 7.42 ns routing
+Warning: Max frequency for clock 'clock': 94.62 MHz (FAIL at 100.00 MHz)
+
+Info:    routing  3.06  8.65 Net walker.a_operand[0] (67,21) -> (16,23)
+Info: 2.85 ns logic, 8.67 ns routing
+Warning: Max frequency for clock 'clock': 86.76 MHz (FAIL at 100.00 MHz)
+```
+
+### Copies of the state and the level
+
+We first cut the fan-out as the third pass proposed. Decoded flags were loaded from the next state beside the state register: one for the fetch base, three copies of STEP (the multiplier's enable, the step decision, the position and picks), two of LEAF, and one flag per level for the stack data of the step and the entry starts. The multiplier took pick registers of its own.
+
+`(* keep *)` does not keep copies apart. In a small test, Yosys 0.69 merged four flip-flops with one next value into one `TRELLIS_FF`, two of them marked keep. A copy survives only if its next value differs in form, so each copy was chosen by a different copy of the count test, as the existing copies are. The netlist had 28 more flip-flops than the starting one, exactly the copies.
+
+The flags made seven of the eight runs slower, 85.4 to 92.6 MHz with 19 to 43 failing endpoints. The decode of the next state adds a gate and more loads to the next-state logic, which already carries the step loop, and the new worst paths run from the root and bound checks through the next state into the flags and the stack enables (`walker.stack_write` at -1.71 ns on static seed 3).
+
+### Fetch tests for both bases and operand picks
+
+We then aimed at the failing paths themselves.
+
+- Every test of a fetch pointer against the base (room in the ring, fetch and fill below the base, landing at or after it) is made against both bases, the position and the prefetch word, and the state picks one result. The state's long route now meets only the last gate.
+- The multiplier's operands are picked from the ring through 20 pick registers of their own, loaded through the sixth copy of the count test, so that the nets into the multiplier are not shared with the fabric's header fields. The netlist has exactly 20 more flip-flops than the starting one, so the copy survives synthesis.
+
+We took this netlist as the candidate. We also placed it with the level flags added, and with the level flags and the state flags added, to see each on its own.
+
+| Netlist | heap 1 | heap 2 | heap 3 | heap 4 | static 1 | static 2 | static 3 | static 4 |
+|---|---|---|---|---|---|---|---|---|
+| `57306ed` | 94.6 | 96.3 | 86.8 | 92.6 | 94.6 | 97.7 | 95.4 | 98.7 |
+| state and level flags, operand picks | 92.6 | 90.6 | 89.6 | 87.2 | 90.5 | 90.7 | 85.4 | 91.2 |
+| fetch tests, operand picks (candidate) | 98.6 | 98.3 | 89.9 | 93.7 | 94.5 | 95.6 | 98.2 | 93.7 |
+| candidate, and level flags | 98.0 | 95.0 | 94.7 | 98.4 | 95.9 | 92.5 | 96.7 | 89.7 |
+| candidate, and level and state flags | 94.2 | 96.3 | 86.6 | 90.9 | | | | |
+
+Fmax is in MHz. The last row was placed with heap only.
+
+| Netlist | Failing endpoints, heap 1 to 4 | static 1 to 4 | Total negative slack, heap (ns) | static (ns) |
+|---|---|---|---|---|
+| `57306ed` | 12, 12, 19, 27 | 12, 5, 10, 1 | 2.7, 1.9, 17.9, 12.6 | 3.5, 0.5, 2.7, 0.1 |
+| state and level flags, operand picks | 38, 29, 32, 28 | 27, 19, 43, 31 | 13.7, 15.3, 17.0, 18.0 | 12.4, 7.1, 27.5, 11.6 |
+| fetch tests, operand picks (candidate) | 4, 3, 23, 25 | 12, 2, 4, 4 | 0.3, 0.5, 9.0, 8.0 | 3.7, 0.6, 0.5, 0.8 |
+| candidate, and level flags | 4, 10, 11, 8 | 11, 10, 3, 31 | 0.7, 2.8, 3.6, 0.8 | 2.2, 2.0, 0.4, 13.4 |
+
+| Netlist | LUT4 | CCU2C | FF | DP16KD | MULT18X18D |
+|---|---|---|---|---|---|
+| `57306ed` | 8,320 | 863 | 5,793 | 16 | 1 |
+| state and level flags, operand picks | 9,074 | 863 | 5,821 | 16 | 1 |
+| fetch tests, operand picks (candidate) | 8,992 | 880 | 5,813 | 16 | 1 |
+| candidate, and level flags | 9,070 | 877 | 5,815 | 16 | 1 |
+
+On the candidate netlist no failing endpoint is the fetch pointer, and 6 of the 77 have a pick register of 148 loads as the widest net of their path. The fetch tests cost 318 LUT4 and the operand picks 354. Its worst paths now run from the product across the die into the picks, and from the bound compares through the error into the walk registers:
+
+```
+Info:   clk-to-q  3.45  3.45 Source walker.leaf_multiplier.P1
+Info:    routing  4.07  7.52 Net walker.leaf_product[1] (58,10) -> (11,26)
+Info: 4.59 ns logic, 6.53 ns routing
+Warning: Max frequency for clock 'clock': 89.86 MHz (FAIL at 100.00 MHz)
+
+Info:   clk-to-q  0.46  0.46 Source lookup_root_field_count_TRELLIS_FF_DI_Q_LUT4_B_Z_LUT4_Z_37_D_LUT4_D_Z_LUT4_D_Z_TRELLIS_FF_Q_1.Q
+Info: 3.08 ns logic, 7.59 ns routing
+Warning: Max frequency for clock 'clock': 93.72 MHz (FAIL at 100.00 MHz)
+```
+
+### Checks
+
+The flattener unit tests passed on the state flags, the candidate netlist and the candidate netlist with level flags (46 passed each, `python3 -m pytest -q -n N tests/unit/flattener` with N from 3 to 8). A copy of the candidate walker whose fetch test from the position takes `<=` for `<` fails 3 of them. `make lint` passes with the candidate walker. Its first text failed it on the unused bits of the operand picks, so their declarations now sit inside a lint waiver. The candidate walker was synthesized again after that and after its comments were reworded, and its cells and connections are identical to the placed netlist. Heap seed 1 of the reworded netlist gave 98.62 MHz again.
+
+We proved each walker sequentially equivalent to the walker of `57306ed` with Yosys 0.69, by the method of Release verification runs, section Walker equivalence after the Icarus rewrite (memories mapped to flip-flops, the multiplier removed with `expose -evert`, `async2sync`, `equiv_make`, `equiv_simple -seq 2`, `equiv_induct`, `equiv_status -assert`). `equiv_make` pairs signals by name, so every new register needs a partner in the old netlist, and the induction needs every pair of copies that one design mixes:
+
+- In the old walker, for the proof only, each new flag is a wire of the same name that decodes the state or the level, and `operand_picks` is a wire equal to `picks`.
+- In both walkers two wires of six bits hold the copies of the count test and of the count width (`empty_pick`, `wide_copy`). In the old one each bit is copy 0, and in the new one each bit is its own copy. The proof then also shows that all six copies stay equal.
+
+The induction assumes that the matched signals agree at the start, so the reset values of the new registers were checked by reading. Each flag resets to what the state or level it copies decodes to, and the operand picks reset to zero with the picks.
+
+| Gate | `$equiv` cells | Proven by `equiv_simple` | By `equiv_induct` | Unproven | Result | Wall time |
+|---|---|---|---|---|---|---|
+| state and level flags, operand picks | 7,249 | 7,210 | 39 | 0 | equivalent | 1 min 13 s |
+| the same, level flags from the case of a non-empty count alone | 7,249 | 7,210 | 37 | 2 | not proven | 1 min 52 s |
+| fetch tests, operand picks (candidate, final text) | 7,241 | 7,211 | 30 | 0 | equivalent | 56 s |
+| the same, fetch test from the position with `<=` | 7,241 | 7,208 | 30 | 3 | not proven | 1 min 44 s |
+| candidate, and level flags | 7,243 | 7,211 | 32 | 0 | equivalent | 1 min 18 s |
+
+```
+Found 7241 $equiv cells in equiv:
+  Of those cells 7241 are proven and 0 are unproven.
+  Equivalence successfully proven!
+```
+
+### What is open
+
+- 100 MHz is still not met on any run. The candidate netlist reaches 98.6, 98.3, 89.9 and 93.7 MHz with heap and 94.5, 95.6, 98.2 and 93.7 MHz with static.
+- Its gain lies within the spread between seeds. On average over four seeds it gains 2.6 MHz with heap and loses 1.1 MHz with static, which is the placer of the whole design. Its failing endpoints fell from 98 to 77 and the total negative slack from 41.9 to 23.4 ns over the eight runs, most of it on heap.
+- Copies of the state and the level, the cause that the third pass named, made the unit slower on seven of eight runs alone and on all four runs on top of the candidate netlist. Only the level flags on the candidate netlist were close, 96.5 against 95.1 MHz on average with heap and 93.7 against 95.5 MHz with static.
+- The candidate netlist costs 672 LUT4, 17 CCU2C and 20 flip-flops.
+- The state flags on top of the candidate netlist were placed with heap only, and were neither tested nor proved. The whole design was not synthesized or placed with any of these walkers, and the out-of-context runs used nextpnr's default router, where the whole design uses router2.
+- `c57d9de` was placed again on one seed only, so the change of about 10 MHz against the third pass's figures is measured on that seed alone.
+- The equivalence covers the walker alone. The other flattener files did not change.
+
+### Outcome
+
+None of these walkers went into the design. The candidate's gain lies within the spread between seeds, it is a loss on average with the static placer that the whole design uses, and it costs 672 LUT4. The walker of `57306ed` stays, and the figures of this pass on it (86.8 to 96.3 MHz with heap, 94.6 to 98.7 MHz with static) are its out-of-context figures from now on.
