@@ -33,7 +33,7 @@ Fixes that followed:
 - A floorplan (`syn/floorplan.py`, run before placement) keeps channel 0 in the left half and channel 1 in the right half, beside their links.
 - Each unit is to be timed alone out of context at a third above its clock before the next full run.
 
-The placement picture `placement.png` is drawn by `tools/draw_placement.py` from the routed netlist, one colour per unit (channel 0 in strong colours, channel 1 in light ones, feed lines green, management and control teal).
+The placement picture `placement.png` is drawn by `tools/draw_placement.py` from the routed netlist, one colour per unit (channel 0 in strong colours, channel 1 in light ones, feed lines green, management and control teal). It now shows run 10, seed 2.
 
 What was not checked: hold (nextpnr reports none), and the routed delays of the crossings.
 
@@ -307,3 +307,56 @@ routing  7.17  -> channels[1].flattening.extractor.item CE          (98, 67)
 ```
 
 The fix is to start the stall at one flop that the placer can put beside the extractor. The packer's `in_ready` is now a register of its own, loaded with the stage enable's next value and cleared in reset (commit `65243f5`), which removes the first two routes. Run 10 places that netlist. The seed 2 bitstream of this run packs, but this run does not meet timing on the committed seed, so it is not a release candidate.
+
+## Run 10: commit 65243f5, the packer's in_ready as a register of its own
+
+This netlist differs from run 9's only in the packer, whose `in_ready` is now a flop loaded with the stage enable's next value and cleared in reset (two flip-flops more, 52,751 LUT equivalents and 36,783 flip-flops in synthesis). We synthesized it from a clean export, placed and routed seeds 1 to 4 side by side with `make pnr-seeds`, and ran `make signoff` on every seed.
+
+```
+TRELLIS_COMB     57844 /   83640   69.2%
+TRELLIS_FF       36312 /   83640   43.4%
+DP16KD             108 /     208   51.9%
+MULT18X18D          18 /     156   11.5%
+```
+
+| Clock | Target (MHz) | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| core | 75 | 82.7 (72.8) | 82.1 (74.3) | **74.1** (76.6) | 77.3 (78.3) |
+| ctrl | 50 | 55.7 | 56.2 | 54.8 | 54.5 |
+| tx | 125 | 147.2 | 130.9 | 148.0 | 164.7 |
+| rx0 | 125 | 142.1 | 146.2 | 168.4 | 191.5 |
+| rx1 | 125 | 146.0 | 163.7 | 153.1 | 152.0 |
+| rx2 | 125 | 164.3 | 167.1 | 160.5 | 164.9 |
+| rx3 | 125 | 168.0 | 176.7 | 166.1 | 148.3 |
+| rx4 | 125 | 148.9 | 162.2 | 133.5 | 145.2 |
+| link0 | 120 | 136.0 | 136.2 | 132.2 | 125.6 |
+| link1 | 120 | 140.5 | 132.1 | 140.2 | 144.1 |
+| hold, worst slack (ps) | 0 with 100 ps uncertainty | 263 | 128 | 263 | 263 |
+| crossing paths, unsanctioned or over bound | 0 | 0 of 3,211 | 0 of 3,211 | 0 of 3,211 | 0 of 3,211 |
+
+Run 9's core figures are in parentheses. Seeds 1, 2 and 4 meet every clock, and `check_report.py` passes the run because the committed seed (2) and two others meet. Seed 3 misses the core clock by 0.9 MHz.
+
+The packer's stall path no longer leads on any seed, and the worst core path of every seed is in a walker again. On seeds 1 and 2 it runs through the walker's picks and step logic (12.09 and 12.18 ns, 10.0 and 9.2 ns of it routing). On seeds 3 and 4 it runs from a decoded state flip-flop of channel 1's walker, through the choice of the fetch base, into the fetch pointer:
+
+```
+clk-to-q 0.46  channels[1].flattening.walker.walk_case[0].loaded_next ... TRELLIS_FF_Q   (97, 35)
+routing  2.98  -> channels[1].flattening.walker.malformed_other ...                   (110, 47)
+               -> channels[1].flattening.walker.fetch_word_TRELLIS_FF_Q_9.DI
+3.45 ns logic, 10.05 ns routing, 13.50 ns in all (seed 3)
+```
+
+This is the same path that led most of the failing endpoints of the walker out of context (runs/units/flattener.md, Fourth pass), where its fix, the fetch tests made against both bases, gained within the seed spread alone. Run 11 places that walker in the whole design. The worst hold slack, 128 ps on seed 2, is a flop into a DP16KD data input in the same tile row, as in run 8.
+
+## Run 11: run 10's netlist with the fourth pass's candidate walker
+
+The fourth out-of-context pass on the walker (runs/units/flattener.md) made every test of a fetch pointer against both possible bases and gave the multiplier pick registers of its own, which removed the fetch-pointer endpoints alone and was proved equivalent to the walker of `57306ed`. Its gain out of context lay within the seed spread, but the fetch pointer led run 10's seeds 3 and 4, so we placed run 10's sources with that walker patched in (not committed) on the same four seeds. Synthesis gave 54,157 LUT equivalents (11,122 per flattener against 10,443) and placement 59,290 logic cells (70.9%).
+
+| Clock | Target (MHz) | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| core | 75 | 76.2 (82.7) | 78.7 (82.1) | 76.6 (**74.1**) | 75.4 (77.3) |
+| tx | 125 | 144.5 | 190.5 | **118.7** | 128.9 |
+| every other clock | | met | met | met | met |
+
+Run 10's figures are in parentheses. The fetch pointer no longer leads any seed, and seed 3's core clock now meets, but the core clock lost 6.5, 3.4 and 1.9 MHz on the other three seeds, where the worst paths moved to the extractor's entry and item registers (11.6 ns of routing) and to the walker's picks. Seed 3 also missed the tx clock through the management transmitter, whose frame-ready test was placed 39 columns from its FIFO (4.87 ns on one route). Over the four seeds the core clock averaged 76.7 MHz against run 10's 79.0, for 1,400 LUT equivalents more.
+
+We kept run 10's walker. The run agrees with the out-of-context pass: once the leading path of a seed is removed, another routing-bound path of the flattener leads, so we read the flattener's spread over its half of the die, not one net, as what limits the core clock. The hold and crossing checks passed on all four seeds (worst hold slack 263, 128, 294 and 294 ps, 3,211 crossing paths each).
