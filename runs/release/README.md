@@ -1,19 +1,19 @@
 # Release 1.0 runs
 
-We ran the release targets of `make full` on commit `435c4e1`, exported with `git archive` into a folder of its own with an empty build folder, so no uncommitted edit and no earlier result took part. The four seeds were placed and routed side by side with `make pnr SEED=n`, the same stage `make pnr-seeds` runs, and the other targets were called one by one beside them. Tools were Yosys 0.69, nextpnr-ecp5 and ecppack of this machine, Verilator 5.046 and Icarus Verilog 13.0.
+We ran the release targets of `make full` on commit `65243f5`, exported with `git archive` into a folder of its own with an empty build folder, so no uncommitted edit and no earlier result took part. `make pnr-seeds` synthesized the design and placed and routed the four seeds side by side, `make signoff` checked hold and crossings on each, and the other targets ran side by side after it. Tools were Yosys 0.69, nextpnr-ecp5 0.11.1 and ecppack of this machine, Verilator 5.046 and Icarus Verilog 13.0.
 
 | Target | Result | Wall time |
 |---|---|---|
-| `make synth` | 52,805 LUT equivalents, 36,779 flip-flops, 108 DP16KD, 18 MULT18X18D | about 10 min |
-| `make pnr SEED=1` to `SEED=4` | seeds 2, 3 and 4 meet every clock; seed 1 misses rx4 (120.1 against 125 MHz) | 23 to 24 min each, side by side |
-| `make signoff` | hold passes on every seed (worst 128, 294, 294 and 128 ps); 3,211 crossing paths on every seed, all sanctioned and within their bounds | about 6 min per seed |
-| `make top-full` | 16 of 16 cases pass at full length; 6 of 7 planted expectations failed with their message, and the seventh (`link_reset`, `no_link_loss`) failed as planted but with its missing events rather than a cut event's CRC (see below) | 24 min |
-| `make coverage` | 16 of 16 cases pass with coverage on; 4,018 of 4,245 RTL lines, 94.7%, against the 90% target | 30 min |
-| `make gate-smoke` | the smoke case passes on the synthesized netlist, 268 checks, 0 errors, with the project's DP16KD model and its inversion selects | 31 min to build, 45 s to run |
-| `make four-state` | pass: 65 output bits, the last unknown at 2.763 us, board reset released at 2.000 us, 20,000 samples | about 2 min |
-| `make bitstream` (seed 2) | packs, 1,455,633 bytes | 3.7 s |
+| `make synth` | 52,751 LUT equivalents, 36,783 flip-flops, 108 DP16KD, 18 MULT18X18D | about 11 min |
+| `make pnr-seeds` | seeds 1, 2 and 4 meet every clock, seed 3 misses core (74.1 against 75 MHz), and `check_report.py` passes the run because the committed seed and two others meet | about 12 min, seeds side by side |
+| `make signoff` | hold passes on every seed (worst 263, 128, 263 and 263 ps), 3,211 crossing paths on every seed, all sanctioned and within their bounds | about 6 min for four seeds |
+| `make top-full` | 16 of 16 cases pass at full length, and all 11 planted expectations fail with their message | 21 min |
+| `make coverage` | 16 of 16 cases pass with coverage on, 4,021 of 4,248 RTL lines, 94.7%, against the 90% target | 23 min |
+| `make gate-smoke` | the smoke case passes on the synthesized netlist, 268 checks, 0 errors | 20 min to build, 42 s to run |
+| `make four-state` | pass: 65 output bits, the last unknown at 2.763 us, board reset released at 2.000 us, 20,000 samples | about 1 min |
+| `make bitstream` (seed 2) | packs, 1,454,429 bytes | 2.0 s |
 
-Run 8 in runs/full gives the clock table per seed and the limiting paths. The committed seed was 1 when these runs started; seed 1 missed rx4, so commit `6497e6f` made seed 2 the committed seed, and the bitstream above is seed 2's.
+Run 10 in runs/full gives the clock table per seed and the limiting paths. Commits after `65243f5` change run records, the README and the specification's floorplan notes only. The RTL, the constraints, the floorplan, the testbench and the flow are those of the release commit.
 
 ## Full-length cases
 
@@ -30,29 +30,27 @@ Run 8 in runs/full gives the clock table per seed and the limiting paths. The co
 | ab_fcs | 2,506 | 1,102.1, 1,084.4 | 9,931.4 of 15,758.3, 5,885.7 of 9,605.0 |
 | ab_clock_stop | 2,903 | 1,052.0, 1,041.3 | first packet only |
 | ab_restart | 3,290 | 948.6, 952.2 | 114,717.7 of 118,950.0, 3,304.6 of 6,225.0 |
-| resets | 5,312 | 1,045.3, 1,045.5 | 1,314.6 of 6,900.0 on link 1 |
+| resets | 5,267 | 1,044.3, 1,044.2 | 2,250.4 of 17,689.7, 1,314.6 of 8,200.0 |
 | core_reset | 3,553 | 1,042.3, 1,042.5 | 5,742.5 of 6,766.7, 5,645.7 of 6,658.3 |
 | link_reset | 5,546 | 1,064.3, 1,057.6 | 3,046.7 of 5,753.3, 3,048.6 of 5,753.3 |
 | management_reset | 3,588 | 1,046.9, 1,046.7 | first packet only |
 | swap | 473 | 1,075.4 | first packet only |
 
-The first packet of each channel is held to its derived bound of 2,216.7 ns, and it came in at 1,310.8 to 1,325.5 ns. The smallest room left under any derived bound was 890.9 ns.
+The first packet of each channel is held to its derived bound of 2,216.7 ns, and it came in at 1,310.8 to 1,325.8 ns. The smallest room left under any derived bound was 890.9 ns.
+
+The resets case now resets each feed line alone. Line 1's reset cuts the leading copy of a packet, and the next packet, which line 1 starts in its first cycle after the reset, waits in its ring until line A has delivered the cut one 3 us later. Its entries came in at up to 2,250.4 ns, within the derived bound of 17,689.7 ns, which also allows for the filter refusing the first frame after a reset.
 
 The two line-rate cases carry 27,000 entries of 16 bytes each, from 185.8 to 3,861.3 us on link 0 and to 3,861.8 us on link 1, which is 7.346 and 7.345 M events/s against the 7.343 M entries/s that the lines offer.
 
-The planted expectation `no_link_loss` made the short `link_reset` case fail with 111 errors, all missing events and latency over 2 us, because in this netlist the link resets fell between events and cut none on the pins. The test asked for the cut event's CRC message only. Commit `e535a5f` lets it accept either failure, and the two planted `link_reset` runs then passed their test (40 s).
-
 ## Gate level and coverage
 
-The gate-level smoke case first failed to build on run 7's netlist, because `block_ram` instantiates DP16KD by hand and Yosys writes every inversion select of the cell (`ADA0MUX` and the like) into the netlist, which the project's model did not declare. The model now takes them and stops on any inverted one (commit `9824f84`, with a test that sees it stop), and the netlist of `435c4e1` built and passed.
-
 ```
-built /var/cache/vihren-fh/run8/build/gate/build/obj/Vtb_top in 1861 s
-smoke: PASS (checks=268 errors=0, 45 s wall)
-RTL line coverage 4018/4245 = 94.7% (target 90%)
+built /var/cache/vihren-fh/run10/build/gate/build/obj/Vtb_top in 1201 s
+smoke: PASS (checks=268 errors=0, 42 s wall)
+RTL line coverage 4021/4248 = 94.7% (target 90%)
 KNOWN 65 output bits, last unknown at 2.763 us, board reset released at 2.000 us
 ```
 
-## CI
+## Earlier candidate
 
-`.ci/run` passed on a clean clone of commit `6497e6f` with an empty HOME in 9 min 6 s: lint, document rendering, the pin check, 469 unit tests, the short top-level cases, synthesis, packing, and the planted faults (six caught, three listed as shown equivalent).
+The same targets ran on commit `435c4e1` (run 8), with all 16 cases passing (its resets case reset lines 0 and 3 alone, not lines 1 and 2), 94.7% coverage (4,018 of 4,245 lines) and a passing gate-level smoke case. Its seed 1 missed the rx4 clock (120.1 MHz), and the first netlist with the fix, run 9, missed the core clock on seeds 1 and 2, so the release moved to `65243f5`. On run 7's netlist the gate-level smoke case first failed to build, because `block_ram` instantiates DP16KD by hand and Yosys writes every inversion select of the cell (`ADA0MUX` and the like) into the netlist, which the project's model did not declare. The model now takes them and stops on any inverted one (commit `9824f84`, with a test that sees it stop). On that candidate the planted expectation `no_link_loss` failed with missing events rather than a cut event's CRC, because the link resets fell between events, and commit `e535a5f` lets the test accept either failure.
