@@ -55,8 +55,27 @@ The line 0 reset of resets had 39 entries over 2 us, up to 3,873.6 ns, in the re
 - The link check of the first cycle failed once on a bad stimulus, link 0 reset while its channel was idle (idle_link_reset on 1fc65db): `link 0: no event offered in the first cycle the burst buffer took words after the reset`.
 - The ten new checker self-tests in `tests/unit/checker` pass on the clean inputs and fail on the planted ones.
 
+## Each feed line alone, and the line-down reason
+
+The resets case later gained a reset of line 1 and one of line 2 (commit `edb5cd3`), so every feed line is reset alone in mid-traffic. Line 1 leads a short packet of 8 entries with line A 3 us behind, and its reset cuts that copy while it is forwarded. Line 1 then starts the next packet in its first receive cycle after the reset. Line 2, the lagging line of channel 1, is reset between two packets and then leads a short packet from its first cycle after the reset. The line-down event of every line reset must now carry the reset reason (bit clear), where the case had masked that word, and the clock stops of ab_clock_stop must carry the stopped-clock reason. The frame counters of all four lines are read at the end, less the frames that a line's own reset cut.
+
+The line 1 reset asserted 1.12 to 1.13 us after its request and the receive domain left reset about 1.95 us after it, so that reset states a narrower window (0.6 to 1.4 us) and its cut frame ends 1.6 us after the request, between the assertion and the release. The model counts a copy that ends after the window as cut, where it had refused such a case before.
+
+| Run | Result |
+|---|---|
+| resets, short, before the change (24 packets) | pass, 2,201 checks, 39 s |
+| resets, short and full | pass, 2,509 and 5,267 checks, 34 and 76 s |
+| ab_clock_stop, short and full | pass, 1,028 and 2,903 checks |
+| core_reset full, management_reset short | pass, 3,553 and 1,147 checks |
+| the release runs of `65243f5` | all 16 cases and 11 planted expectations as expected (runs/release) |
+
+On the RTL, line 1's cut packet was voided after two events and delivered from line A, and the packet that line 1 started in its first cycle after the reset waited in its ring until then, which took its entries to 2,250.4 ns against the derived bound of 17,689.7 ns. Line 2's first frame after its reset was taken, and its packet left from line A. Every line reset gave one line-down event with the reason bit clear and one line-up event, and the clock stops of ab_clock_stop gave the bit set.
+
+Each new planted expectation failed with its own message: no_rx1_loss (`unexpected event 00000003 00001b60`, the void of the cut packet), stopped_reason (an unexpected line-down with the bit clear), late_rx2_access (`line 2: first byte 1008.0 ns after the reset ended, later than the first cycle`) and reset_reason in ab_clock_stop (an unexpected line-down with the bit set).
+
 ## Not run or not checked
 
-- Lines 1 and 2 were never reset, and no board reset falls in mid-traffic.
+- Lines 1 and 2 never lose their clock at the top level, and line 0's reset is not followed by a frame in its first cycle, because the frame it cuts is still on the pins when the reset ends. No board reset falls in mid-traffic.
+- The reason bit of the line-down events at start-up and after a core reset is not checked.
 - A core reset during a failover or next to a swap is refused by the model and was not run.
 - The coverage, gate-level and four-state runs were not repeated, and the cases that this round did not touch were not run on 1fc65db.
