@@ -58,6 +58,10 @@ Results
      - five banks (11 counters of 6 bits, 16 of 7 bits, 6 read in pairs, 9 on mixed receive, core and link clocks, 3 of 4 bits at 80 MHz) with random traffic, increments in every source cycle, 60 source resets and 30 control resets. Reads sweep the bank, dwell on one word and thin out. Every increment is stamped with its control edge, and a read must hold every increment older than ``COUNTERS`` + 4 edges plus the read cycles in between. Counts never fall or run ahead and end exact, no visit difference reaches 2^TALLY_BITS - 1, and a read in the first cycle after a control reset returns zero
      - pass. Every increment is held to the bound (138,598 in the 11-counter traffic case), and the latest read that missed an increment came 2 edges before its bound. A copy of the bank that pauses two cycles in every round of its scanner fails the latency check. One that pauses a single cycle passes, because the bound keeps an edge for a late synchronizer capture
    * - counter_bank
+     - ``test_counter_bank[wrap-*]`` (5 cases)
+     - one word of the bank's LUT RAM written from the testbench to 2^32 - 20 while its source is quiet, then six bursts of 8 increments across the wrap. Reads during each burst only climb modulo 2^32, and each read after the latency bound equals the preset word plus the increments made (0xFFFFFFF4 and 0xFFFFFFFC before the wrap, 0x00000004 to 0x0000001C after it). The other counters keep their traffic checks, and the preset counter's final count is exact
+     - pass
+   * - counter_bank
      - ``test_tally_difference_past_the_bound_is_caught`` (2 cases), ``test_bank_outside_its_bound_stops_elaboration`` (3 cases), ``test_bank_inside_its_bound_elaborates`` (3 cases)
      - a 4-bit bank driven by faster sources or by longer read runs than its parameters state trips the visit check. Banks of 12 counters of 6 bits, 25 of 7 bits and 2 counters stop elaboration, and banks of 11 of 6 bits, 16 of 7 bits and 3 counters do not
      - pass
@@ -137,6 +141,14 @@ Results
      - ``test_egress`` (7 cases)
      - decoded at the pins after the ODDRX2F models, with the receiver aligned from training: 256 training words, start word, link sequence from 0, CRC and the twelve words of every event, idle words. 600 events pushed at full rate leave back to back through the burst buffer. 1,500 events fill the buffer without loss, with the high-water mark at 2,048 words and 342 events, each refused word counted once as an overflow attempt, and the mark cleared by a write. A lone event reaches the pins within 250 ns. A core reset in mid-traffic with a word offered and taken in the first cycle after it, a link reset with training again and the sequence restarted, training on a register command between events with the events-sent and trainings counters, read after a control reset. Data pins change only on forwarded clock edges
      - pass
+   * - egress link
+     - ``test_high_water_mark_with_the_core_stalled`` (2 cases)
+     - the high-water mark read, written and read again while the core domain is held in reset, while its clock is stopped alone, and while it is stopped with the reset asserted as a lost lock does. Each read returns 0xFFFFFFFF and each access is acknowledged 130 control cycles after its request, within the 128-cycle wait and four edges for the slave's registers. A read in the first control cycle after each stall is answered in 9 to 12 cycles, with the mark as it was after a clock stop alone and cleared after a reset. Reads with the core running before and after 300 events check the rounding of events against words
+     - pass
+   * - egress link
+     - ``test_stall_across_a_high_water_handshake`` (2 cases)
+     - a core reset or a clock stop beginning 0 to 23 control cycles after a high-water read's request, each followed by a read in the first control cycle after the stall
+     - fail, finding 15
    * - template decoder
      - ``test_decoder`` (4 scenarios)
      - a descriptor image written through the shadow window and read back, lookups of 66 template and schema pairs (known, no directory entry, foreign schema, IDs 255 to 65,535) against the directory and template header words, both read ports over all 1,024 pairs at once, two swaps in a row with the bank bit and swap count, a swap requested while the core domain is in reset and one left pending across a core reset, shadow writes while a swap is pending kept out of the bank that becomes active, and a configuration reset that keeps the active bank and the shadow contents and clears the counters
@@ -173,6 +185,7 @@ Each finding gives the failing case. None of them is fixed in a testbench.
 12. The decoder window offsets (swap request at 0x000, status at 0x004, swap count at 0x008, flattener counters from 0x020) were not in the specification, so the decoder tests took them from the RTL. The decoder section now gives them.
 13. ``flattener_walker`` drops the code 6 error of a group header that lies past the packet end, and the rest of the packet with it, because the error waits for the bytes up to the header position, which never arrive. Case: ``test_next_parent_entry_past_its_message[past_the_packet_end]``. Fixed: the error of a header past the message waits for the bytes up to the message end at most, and the case passes.
 14. ``mgmt_engine`` left the reply bytes past the reply length as they were, so echo replies shorter than 60 bytes took bytes 42 to 49 from the previous frame's header fields and the last data word from the request's padding. Cases: ``test_short_echo_reply_is_padded_with_zeros`` for total lengths 28, 29 and 30. Fixed: the engine clears those bytes, and the cases pass.
+15. ``egress_registers`` keeps the high-water snapshot's done flag in the control domain across a core reset or a stopped core clock. When the stall begins while the flag is set, the flag stays set after the core runs again, and a read in the first control cycle after the stall is answered at once with 0xFFFFFFFF. The egress section allows that value only when the core domain does not answer within 128 control cycles. Cases: ``test_stall_across_a_high_water_handshake[core_reset]`` (resets beginning 10 to 16 cycles after the request) and ``[clock_stop]`` (stops at 7 of 24 offsets). The egress section does not say whether a core domain held in reset with its clock running answers a read. The tests take the resets section's rule that no port accepts a transfer while the logic behind it is in reset, so they expect 0xFFFFFFFF, which the RTL returns.
 
 What is not covered
 ~~~~~~~~~~~~~~~~~~~
@@ -181,4 +194,6 @@ What is not covered
 - The flattener registers are not tested, because their offsets are not specified yet. The arbiter's enable and gap timeout registers are not written by the tests, only its counters are read.
 - The flattener is tested with a descriptor store modelled in its testbench (lookup answered two cycles after the request, read data two cycles after the address), so the real decoder and flattener meet only in the top-level testbench.
 - The feed line is tested with ``DELAY_VALUE`` 0 and data centred on the clock edges, so the input delay setting is not exercised.
-- The only clock stop tested at unit level is the FIFO's write clock. The arbiter's line-down case drops ``line_up`` and flushes the line in the testbench, as the clock monitor would.
+- A write of the high-water mark during a core reset cannot be told from the reset's own clear, so its lack of effect is shown only with the clock stopped alone. The stalled accesses start with the register slave idle. One made straight after another high-water access waits for that access's release and took 137 cycles in a first run, which the egress section does not bound below the bus master's 256. Its "about ten control cycles" for an answered access is not checked either, and 9 to 12 were seen.
+- Reads that a clock stop cut 3 to 6 cycles after their request were followed by reads answered in 3 or 4 cycles, faster than a handshake, probably from the snapshot taken before the stop. The mark had not changed, so the value was right and the test cannot tell.
+- The only clock stops tested at unit level are the FIFO's write clock and the egress link's core clock. The arbiter's line-down case drops ``line_up`` and flushes the line in the testbench, as the clock monitor would.

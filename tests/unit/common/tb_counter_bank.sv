@@ -166,7 +166,7 @@ module tb_counter_bank;
     edges_in_reset = control_reset ? edges_in_reset + 1 : 0;
 
     k = int'(read_index);
-    if (read_enable) begin
+    if (read_enable && k != wrapped) begin
       if (control_reset) begin
         if (edges_in_reset >= 2)
           tb_check_equal(read_count, 32'd0, $sformatf("counter %0d read during a control reset", k));
@@ -288,6 +288,85 @@ module tb_counter_bank;
     wait (source_resets_done == done + 1);
   endtask
 
+  // WRAP AT 2^32
+  // One word of the bank's LUT RAM is written from the testbench to just below 2^32, while its source is quiet
+  // and no visit of it is under way. Writing the RAM this way is only fit for a test of the wrap. That counter
+  // then steps across the wrap in bursts, its reads are checked against the preset word plus the increments
+  // made since, and it leaves the traffic checks. Plant 7 expects the word to stop at 2^32 - 1, plant 8 allows
+  // a read one increment fewer than made, and plant 9 expects a preset word one higher.
+  localparam logic [31:0] WRAP_START = 32'hFFFF_FFEC;   // 2^32 - 20
+  int wrapped = -1;
+  logic [31:0] wrap_offset = '0;   // word less the increments counted
+
+  task automatic read_word(input int k, output logic [31:0] value);
+    @(posedge control_clock) #0.1;
+    read_enable = 1'b1;
+    read_index = INDEX_BITS'(k);
+    @(posedge control_clock) value = read_count;
+    #0.1 read_enable = 1'b0;
+  endtask
+
+  task automatic increment_burst(input int k, input int count);
+    @(posedge source_clock[k]) #0.1 increment[k] = 1'b1;
+    repeat (count) @(posedge source_clock[k]);
+    #0.1 increment[k] = 1'b0;
+  endtask
+
+  function automatic logic [31:0] expected_word(int k);
+    longint sum;
+    sum = longint'(WRAP_START) + longint'(total[k] - (WRAP_START - wrap_offset));
+    if (plant == 7 && sum > 32'hFFFF_FFFF) return 32'hFFFF_FFFF;
+    return 32'(sum);
+  endfunction
+
+  task automatic wrap_counter(input int k);
+    logic [31:0] value, progress, last_progress;
+    string side;
+
+    source_hold[k] = 1'b1;
+    @(posedge source_clock[k]) #0.1 increment[k] = 1'b0;
+    repeat (2 * COUNTERS + 8) @(posedge control_clock);
+    #0.1 hold_index = 1'b1;
+    read_enable = 1'b0;
+
+    do @(posedge control_clock) #0.1;
+    while (int'(dut.scan_index) == k || (dut.visit_valid && int'(dut.visit_index) == k));
+    dut.words[k] = WRAP_START;
+    wrap_offset = WRAP_START - total[k];
+    wrapped = k;
+
+    repeat (2 * COUNTERS) @(posedge control_clock);
+    read_word(k, value);
+    tb_check_equal(value, WRAP_START + (plant == 9 ? 1 : 0), $sformatf("counter %0d: preset word", k));
+
+    // Reads every other cycle during each burst must only climb, modulo 2^32, and once the latency bound has
+    // passed the word must hold every increment.
+    last_progress = '0;
+    for (int step = 0; step < 6; step++) begin
+      fork
+        increment_burst(k, 8);
+        repeat (COUNTERS + 6) begin
+          read_word(k, value);
+          progress = value - WRAP_START;
+          tb_check(progress >= last_progress
+                   && progress <= total[k] + wrap_offset - WRAP_START - (plant == 8 ? 1 : 0),
+                   $sformatf("counter %0d: read %h during a burst, %0d counted before, %0d made", k, value,
+                             last_progress, total[k] + wrap_offset - WRAP_START));
+          last_progress = progress;
+        end
+      join
+      repeat (COUNTERS + 6) @(posedge control_clock);
+      read_word(k, value);
+      side = total[k] + wrap_offset < WRAP_START ? "after" : "before";
+      tb_check_equal(value, expected_word(k), $sformatf("counter %0d %s the wrap", k, side));
+      $display("INFO counter %0d word %h after %0d increments from the preset", k, value,
+               total[k] + wrap_offset - WRAP_START);
+    end
+
+    source_hold[k] = 1'b0;
+    hold_index = 1'b0;
+  endtask
+
   string scenario = "traffic";
 
   initial begin
@@ -318,6 +397,11 @@ module tb_counter_bank;
           source_reset_pulse($urandom_range(COUNTERS - 1), $urandom_range(1, 70));
         end
       end
+      "wrap": begin
+        #(50us);
+        wrap_counter(1);
+        #(50us);
+      end
       "control_reset": begin
         busy_percent = 100;
         repeat (30) begin
@@ -342,6 +426,7 @@ module tb_counter_bank;
       read_index = INDEX_BITS'(k);
       @(posedge control_clock) count = read_count;
       #0.1 read_enable = 1'b0;
+      if (k == wrapped) count -= wrap_offset;
       tb_check(count >= total[k] - lost_ceiling[k] && count <= total[k] - lost_floor[k],
                $sformatf("counter %0d: final count %0d, increments %0d, %0d to %0d of them before a control reset",
                          k, count, total[k], lost_floor[k], lost_ceiling[k]));

@@ -30,7 +30,7 @@ def binary(bank):
 
 
 @pytest.mark.parametrize("bank", CHECKED)
-@pytest.mark.parametrize("scenario", ["traffic", "full_rate", "source_reset", "control_reset"])
+@pytest.mark.parametrize("scenario", ["traffic", "full_rate", "source_reset", "control_reset", "wrap"])
 def test_counter_bank(bank, scenario):
     result = sim.run(binary(bank), [f"scenario={scenario}"], log_name=scenario)
     assert result.passed, str(result)
@@ -71,7 +71,9 @@ def test_bank_inside_its_bound_elaborates(counters, tally_bits):
 
 
 # Plant 5 shortens the latency bound by two edges. The bank meets the bound less one edge in simulation, because
-# the edge kept for a late synchronizer capture is never used there. Plant 6 drops every thirtieth stamp.
+# the edge kept for a late synchronizer capture is never used there. Plant 6 drops every thirtieth stamp, and
+# plant 7 expects a count to stop at 2^32 - 1. Plant 8 allows a read during a burst one increment fewer than
+# made, and plant 9 expects the preset word one higher.
 PLANTS = [
     (1, "traffic", "increments older than"),
     (2, "full_rate", "tally difference"),
@@ -79,6 +81,9 @@ PLANTS = [
     (4, "traffic", "final count"),
     (5, "traffic", "increments older than"),
     (6, "traffic", "passed the latency bound"),
+    (7, "wrap", "after the wrap"),
+    (8, "wrap", "during a burst"),
+    (9, "wrap", "preset word"),
 ]
 
 

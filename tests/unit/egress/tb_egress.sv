@@ -10,7 +10,8 @@ module tb_egress;
   // CLOCKS
   // The link clock is the edge clock divided by two, rising with it, as CLKDIVF makes it.
   logic core_clock, ctrl_clock;
-  tb_clock #(.PERIOD_NS(13.333), .PHASE_NS(1.1)) core_clock_gen (.enable(1'b1), .clock(core_clock));
+  logic core_clock_enable = 1'b1;
+  tb_clock #(.PERIOD_NS(13.333), .PHASE_NS(1.1)) core_clock_gen (.enable(core_clock_enable), .clock(core_clock));
   tb_clock #(.PERIOD_NS(20.0), .PHASE_NS(3.7)) ctrl_clock_gen (.enable(1'b1), .clock(ctrl_clock));
   logic link_edge_clock = 1'b0, link_clock = 1'b0;
   always #(BIT_NS) link_edge_clock = !link_edge_clock;
@@ -42,6 +43,7 @@ module tb_egress;
   int times = 0;
   int refused_words = 0;
   int last_refused = -1;
+  int input_limit = MAX_WORDS;   // words that may be offered, for traffic in batches
 
   // An event's last word is logged with the time of the edge that takes it.
   always @(posedge core_clock) begin
@@ -62,7 +64,7 @@ module tb_egress;
     end
     #0.2;
     if (core_reset) tb_check(!event_ready, "event_ready during core reset");
-    event_valid = next_word < word_count && !resetting && gap_left == 0
+    event_valid = next_word < word_count && next_word < input_limit && !resetting && gap_left == 0
                   && (event_valid || $urandom_range(99) >= input_busy);
     event_word = event_valid ? words[next_word] : '0;
   end
@@ -115,22 +117,28 @@ module tb_egress;
   end
 
   // REGISTERS
-  task automatic bus_access(input logic write, input logic [15:0] address, input logic [31:0] data,
-                            output logic [31:0] result);
-    int waited;
+  // The latency counts control edges after the one that takes the request, up to the one that raises reg_ack.
+  task automatic timed_access(input logic write, input logic [15:0] address, input logic [31:0] data,
+                              output logic [31:0] result, output int latency);
     @(posedge ctrl_clock) #0.2;
     reg_request = 1'b1;
     reg_write = write;
     reg_address = address;
     reg_write_data = data;
     @(posedge ctrl_clock) #0.2 reg_request = 1'b0;
-    waited = 0;
-    while (!reg_ack && waited < 256) begin
+    latency = 1;
+    while (!reg_ack && latency < 256) begin
       @(posedge ctrl_clock) #0.2;
-      waited++;
+      latency++;
     end
     tb_check(reg_ack, $sformatf("no acknowledge at %h", address));
     result = reg_read_data;
+  endtask
+
+  task automatic bus_access(input logic write, input logic [15:0] address, input logic [31:0] data,
+                            output logic [31:0] result);
+    int latency;
+    timed_access(write, address, data, result, latency);
   endtask
 
   // RESETS IN TRAFFIC
@@ -159,6 +167,153 @@ module tb_egress;
       #0.1 link_reset = 1'b0;
     end
 
+  // HIGH-WATER MARK WITH THE CORE STALLED
+  // The mark is read and written while the core domain is held in reset or its clock is stopped. An access
+  // with no answer may take the 128-cycle wait and four more edges for the slave's request and acknowledge
+  // registers, counted from an idle slave. Plants 1 to 10 each corrupt one expectation.
+  localparam int ANSWER_WAIT = 128;
+  localparam int NO_ANSWER_LIMIT = ANSWER_WAIT + 4;
+  localparam logic [31:0] NO_ANSWER = 32'hFFFF_FFFF;
+  localparam int STALL_CYCLES = 150;   // control cycles, longer than any access it meets
+  localparam int STALL_OFFSETS = 24;
+  localparam int STORE_WORDS = 2048;
+
+  string high_water_case = "";
+  int plant = 0;
+  int first_batch = 60;   // events
+
+  task automatic check_mark(input logic [31:0] value, input string what);
+    tb_check(value != NO_ANSWER, {what, ": no answer from a running core"});
+    if (value == NO_ANSWER) return;
+    tb_check_equal(value & (plant == 9 ? '1 : ~32'h0FFF_01FF), 32'd0, {what, ": bits outside the two fields"});
+    tb_check(value[27:16] <= (plant == 8 ? 16 : STORE_WORDS), $sformatf("%s: %0d words, more than the store holds", what, value[27:16]));
+    tb_check_equal(value[8:0], (value[27:16] + 5) / 6 + (plant == 7 ? 1 : 0),
+                   {what, ": events against words, rounded up"});
+  endtask
+
+  task automatic answered_read(output logic [31:0] value, input string what);
+    int latency;
+    timed_access(1'b0, 16'h000C, '0, value, latency);
+    $display("INFO %s %0d", what, latency);
+    tb_check(latency < (plant == 6 ? 8 : ANSWER_WAIT),
+             $sformatf("%s: acknowledged %0d control cycles after the request with the core running", what, latency));
+    check_mark(value, what);
+  endtask
+
+  task automatic stalled_access(input logic write, input string what, output logic [31:0] value);
+    int latency;
+    timed_access(write, 16'h000C, write ? 32'h5A5A_A5A5 : 32'd0, value, latency);
+    $display("INFO %s %0d", what, latency);
+    tb_check(latency <= NO_ANSWER_LIMIT - (plant == 2 ? 8 : 0),
+             $sformatf("%s: acknowledged %0d control cycles after the request, over %0d", what, latency,
+                       NO_ANSWER_LIMIT - (plant == 2 ? 8 : 0)));
+  endtask
+
+  task automatic stalled_read(input string what);
+    logic [31:0] value;
+    stalled_access(1'b0, what, value);
+    tb_check_equal(value, plant == 1 ? 32'd0 : NO_ANSWER, {what, ": high-water mark"});
+  endtask
+
+  task automatic offer_words(input int limit);
+    input_limit = limit;
+    wait (next_word >= limit);
+    repeat (1500) @(posedge core_clock);
+  endtask
+
+  // Stalls begin at a random point between edges. A reset ends just after a core edge, as reset_sync
+  // releases it, and a stopped clock starts again with a whole phase.
+  task automatic stall_core(input bit stop_clock, input bit hold_reset);
+    #($urandom_range(1900) / 100.0);
+    if (stop_clock) begin
+      @(posedge core_clock) #($urandom_range(500) / 100.0);
+      core_clock_enable = 1'b0;
+    end
+    if (hold_reset) core_reset = 1'b1;
+  endtask
+
+  task automatic release_core(input bit stop_clock, input bit hold_reset);
+    core_clock_enable = 1'b1;
+    if (hold_reset) begin
+      repeat (stop_clock ? 4 : 1) @(posedge core_clock);
+      #0.1 core_reset = 1'b0;
+    end else begin
+      @(posedge core_clock);
+    end
+  endtask
+
+  // One stall held across a read, a write and a read, then a read in the first control cycle after its end.
+  // The write must leave no trace, so after a clock stop alone the mark is the one read before it.
+  task automatic stall_with_accesses(input bit stop_clock, input bit hold_reset, input string name,
+                                     inout logic [31:0] mark);
+    logic [31:0] value;
+    repeat (32) @(posedge ctrl_clock);
+    stall_core(stop_clock, hold_reset);
+    repeat (4) @(posedge ctrl_clock);
+    stalled_read({name, "_read"});
+    stalled_access(1'b1, {name, "_write"}, value);
+    stalled_read({name, "_read_after_write"});
+    release_core(stop_clock, hold_reset);
+    if (hold_reset) mark = '0;
+    answered_read(value, {name, "_first_read_after"});
+    tb_check_equal(value, plant == 3 ? 32'h1 : mark, {name, ": high-water mark after the stall"});
+  endtask
+
+  // A stall that begins 0 to 23 control cycles after a read's request, across the whole handshake. That read
+  // may end either way, and the read in the first cycle after the stall must be answered.
+  task automatic stall_sweep(input bit stop_clock, input bit hold_reset, input string name,
+                             inout logic [31:0] mark);
+    logic [31:0] value;
+    for (int offset = 0; offset < STALL_OFFSETS; offset++) begin
+      repeat (32) @(posedge ctrl_clock);
+      fork
+        begin
+          stalled_access(1'b0, $sformatf("%s_%0d_read", name, offset), value);
+          tb_check(value == NO_ANSWER && plant != 5 || value == mark,
+                   $sformatf("%s_%0d: read cut by the stall returned %h", name, offset, value));
+        end
+        begin
+          repeat (offset + 1) @(posedge ctrl_clock);
+          stall_core(stop_clock, hold_reset);
+          repeat (STALL_CYCLES) @(posedge ctrl_clock);
+        end
+      join
+      release_core(stop_clock, hold_reset);
+      if (hold_reset) mark = '0;
+      answered_read(value, $sformatf("%s_%0d_first_read_after", name, offset));
+      tb_check_equal(value, mark, $sformatf("%s_%0d: high-water mark after the stall", name, offset));
+    end
+  endtask
+
+  task automatic high_water_stalls();
+    logic [31:0] mark;
+    int floor;
+
+    offer_words(6 * first_batch);
+    answered_read(mark, "read_before");
+    tb_check(mark[27:16] > (plant == 10 ? STORE_WORDS : 0), "no word held before the stall");
+
+    case (high_water_case)
+      "core_reset": stall_with_accesses(1'b0, 1'b1, "core_reset", mark);
+      "clock_stop": begin
+        stall_with_accesses(1'b1, 1'b0, "clock_stop", mark);
+        // A lost lock stops the clock and asserts the reset together.
+        stall_with_accesses(1'b1, 1'b1, "lock_loss", mark);
+      end
+      "core_reset_sweep": stall_sweep(1'b0, 1'b1, "core_reset_sweep", mark);
+      "clock_stop_sweep": stall_sweep(1'b1, 1'b0, "clock_stop_sweep", mark);
+      default: tb_check(0, {"unknown high-water case ", high_water_case});
+    endcase
+
+    // The store gains at least 1 - 80 / 108.3 of an event for every event offered at the full core rate,
+    // less the 18 words that can be on their way to the framer and one event on the link.
+    offer_words(word_count);
+    answered_read(mark, "read_after_traffic");
+    floor = (word_count / 6 - first_batch) * 26 / 100 - 4 + (plant == 4 ? 400 : 0);
+    tb_check(int'(mark[8:0]) >= floor,
+             $sformatf("read_after_traffic: mark of %0d events, at least %0d expected", mark[8:0], floor));
+  endtask
+
   // TRAINING COMMAND
   int train_at_word = -1;
   always @(posedge core_clock)
@@ -185,6 +340,9 @@ module tb_egress;
     dump = $fopen(dump_file, "w");
     void'($value$plusargs("event_gap=%d", event_gap));
     if ($value$plusargs("times=%s", times_file)) times = $fopen(times_file, "w");
+    void'($value$plusargs("high_water_case=%s", high_water_case));
+    void'($value$plusargs("plant=%d", plant));
+    void'($value$plusargs("first_batch=%d", first_batch));
     fork tb_watchdog(20ms); join_none
 
     #1 core_reset = 1'b1;
@@ -198,6 +356,7 @@ module tb_egress;
     @(posedge link_clock) #0.1 link_reset = 1'b0;
     @(posedge core_clock) #0.1 core_reset = 1'b0;
 
+    if (high_water_case != "") high_water_stalls();
     wait (next_word >= word_count);
     repeat (tail_cycles) @(posedge core_clock);
     if ($test$plusargs("control_reset_before_read")) begin

@@ -234,3 +234,80 @@ def test_planted_bad_expectation_is_caught():
     seen, _ = parse_link(decode(lines))
     with pytest.raises(AssertionError):
         assert [payload for _, payload in seen] == events[:-1] + [bytes(48)]
+
+
+def access_latencies(result):
+    """Control cycles from request to acknowledge of each high-water access, split into those the core answers
+    and those made during a stall."""
+    answered, stalled = [], []
+    for line in result.log.splitlines():
+        fields = line.split()
+        if line.startswith("INFO ") and len(fields) == 3 and ("read" in fields[1] or "write" in fields[1]):
+            name, latency = fields[1], int(fields[2])
+            if name.startswith("read_") or name.endswith("first_read_after"):
+                answered.append(latency)
+            else:
+                stalled.append(latency)
+    return answered, stalled
+
+
+@pytest.mark.parametrize("case", ["core_reset", "clock_stop"])
+def test_high_water_mark_with_the_core_stalled(case):
+    """The high-water mark read and written while the core domain is held in reset, or its clock is stopped
+    alone and together with the reset as a lost lock does. A read gets 0xFFFFFFFF and a write is acknowledged
+    within 132 control cycles, a write leaves the mark as it was, a core reset clears it, and the first read
+    after each stall is answered. Traffic is offered before and after the stalls, and every event reaches the
+    pins."""
+    rng = random.Random(69)
+    events = random_events(rng, 300)
+    result, lines = run(f"high_water_{case}", events, "input_busy=0", f"high_water_case={case}")
+    assert result.passed, str(result)
+    seen, _ = parse_link(decode(lines))
+    assert [payload for _, payload in seen] == events
+    answered, stalled = access_latencies(result)
+    assert answered and stalled
+    print(f"answered reads {min(answered)} to {max(answered)} cycles, stalled accesses up to {max(stalled)} cycles")
+
+
+@pytest.mark.parametrize("case", ["core_reset", "clock_stop"])
+def test_stall_across_a_high_water_handshake(case):
+    """A core reset or a clock stop that begins 0 to 23 control cycles after a read's request. The cut read may
+    get the mark or 0xFFFFFFFF, and a read in the first control cycle after the stall must be answered by the
+    running core with the mark, which a core reset has cleared."""
+    rng = random.Random(70)
+    events = random_events(rng, 300)
+    result, lines = run(f"high_water_{case}_sweep", events, "input_busy=0", f"high_water_case={case}_sweep")
+    assert result.passed, str(result)
+    seen, _ = parse_link(decode(lines))
+    assert [payload for _, payload in seen] == events
+
+
+# Plant 1 expects zero from a read in a stall, 2 shortens the acknowledge bound to 124 cycles, 3 expects the
+# mark after a stall to be 1, 4 expects 400 more events after the traffic than the store can hold, 5 takes
+# 0xFFFFFFFF from a read cut by a stall as wrong, 6 wants an answer within 8 cycles, 7 adds an event to the
+# rounding, 8 caps the store at 16 words, 9 takes every bit as reserved and 10 wants more words held before the
+# stall than the store has.
+HIGH_WATER_PLANTS = [
+    (1, "core_reset", "core_reset_read: high-water mark"),
+    (1, "clock_stop", "clock_stop_read: high-water mark"),
+    (2, "core_reset", "over 124"),
+    (3, "core_reset", "core_reset: high-water mark after the stall"),
+    (3, "clock_stop", "clock_stop: high-water mark after the stall"),
+    (4, "clock_stop", "read_after_traffic: mark of"),
+    (5, "core_reset_sweep", "read cut by the stall returned"),
+    (6, "core_reset", "with the core running"),
+    (7, "clock_stop", "events against words"),
+    (8, "core_reset", "more than the store holds"),
+    (9, "core_reset", "bits outside the two fields"),
+    (10, "clock_stop", "no word held before the stall"),
+]
+
+
+@pytest.mark.parametrize("plant, case, message", HIGH_WATER_PLANTS)
+def test_high_water_planted_fault_is_caught(plant, case, message):
+    rng = random.Random(69)
+    events = random_events(rng, 300)
+    result, _ = run(f"high_water_plant{plant}_{case}", events, "input_busy=0", f"high_water_case={case}",
+                    f"plant={plant}")
+    assert not result.passed and result.errors > 0, str(result)
+    assert any(message in line for line in result.failures), f"no failure on '{message}': {result.failures[:5]}"
