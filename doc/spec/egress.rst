@@ -124,7 +124,7 @@ Offsets are within the link's window. Counters are 32 bits, count up and wrap, a
      - R
      - training sequences started, after link resets and on command
 
-The high-water mark lives in the core domain and is also cleared by a core reset. A read or write of it is a four-phase handshake with the core domain that takes about ten control cycles. If the core domain does not answer within 128 control cycles (its clock stopped), a read returns 0xFFFFFFFF and a write is acknowledged without effect.
+The high-water mark lives in the core domain and is also cleared by a core reset. A read or write of it is a four-phase handshake with the core domain that takes about ten control cycles. If the core domain does not answer within 128 control cycles (its clock stopped), a read returns 0xFFFFFFFF and a write is acknowledged without effect. An access that finds the done flag of a handshake cut by a core reset or a stopped core clock still set waits for the flag to clear before it asks, and that wait counts toward the same 128 cycles.
 
 Crossings
 ~~~~~~~~~

@@ -148,7 +148,7 @@ Results
    * - egress link
      - ``test_stall_across_a_high_water_handshake`` (2 cases)
      - a core reset or a clock stop beginning 0 to 23 control cycles after a high-water read's request, each followed by a read in the first control cycle after the stall
-     - fail, finding 15
+     - pass, after the fix of finding 15
    * - template decoder
      - ``test_decoder`` (4 scenarios)
      - a descriptor image written through the shadow window and read back, lookups of 66 template and schema pairs (known, no directory entry, foreign schema, IDs 255 to 65,535) against the directory and template header words, both read ports over all 1,024 pairs at once, two swaps in a row with the bank bit and swap count, a swap requested while the core domain is in reset and one left pending across a core reset, shadow writes while a swap is pending kept out of the bank that becomes active, and a configuration reset that keeps the active bank and the shadow contents and clears the counters
@@ -185,7 +185,7 @@ Each finding gives the failing case. None of them is fixed in a testbench.
 12. The decoder window offsets (swap request at 0x000, status at 0x004, swap count at 0x008, flattener counters from 0x020) were not in the specification, so the decoder tests took them from the RTL. The decoder section now gives them.
 13. ``flattener_walker`` drops the code 6 error of a group header that lies past the packet end, and the rest of the packet with it, because the error waits for the bytes up to the header position, which never arrive. Case: ``test_next_parent_entry_past_its_message[past_the_packet_end]``. Fixed: the error of a header past the message waits for the bytes up to the message end at most, and the case passes.
 14. ``mgmt_engine`` left the reply bytes past the reply length as they were, so echo replies shorter than 60 bytes took bytes 42 to 49 from the previous frame's header fields and the last data word from the request's padding. Cases: ``test_short_echo_reply_is_padded_with_zeros`` for total lengths 28, 29 and 30. Fixed: the engine clears those bytes, and the cases pass.
-15. ``egress_registers`` keeps the high-water snapshot's done flag in the control domain across a core reset or a stopped core clock. When the stall begins while the flag is set, the flag stays set after the core runs again, and a read in the first control cycle after the stall is answered at once with 0xFFFFFFFF. The egress section allows that value only when the core domain does not answer within 128 control cycles. Cases: ``test_stall_across_a_high_water_handshake[core_reset]`` (resets beginning 10 to 16 cycles after the request) and ``[clock_stop]`` (stops at 7 of 24 offsets). The egress section does not say whether a core domain held in reset with its clock running answers a read. The tests take the resets section's rule that no port accepts a transfer while the logic behind it is in reset, so they expect 0xFFFFFFFF, which the RTL returns.
+15. ``egress_registers`` keeps the high-water snapshot's done flag in the control domain across a core reset or a stopped core clock. When the stall begins while the flag is set, the flag stays set after the core runs again, and a read in the first control cycle after the stall is answered at once with 0xFFFFFFFF. The egress section allows that value only when the core domain does not answer within 128 control cycles. Cases: ``test_stall_across_a_high_water_handshake[core_reset]`` (resets beginning 10 to 16 cycles after the request) and ``[clock_stop]`` (stops at 7 of 24 offsets). The egress section does not say whether a core domain held in reset with its clock running answers a read. The tests take the resets section's rule that no port accepts a transfer while the logic behind it is in reset, so they expect 0xFFFFFFFF, which the RTL returns. Fixed: an access that finds the flag still set waits for it to clear before it asks, within the same 128 cycles, and both cases pass.
 
 What is not covered
 ~~~~~~~~~~~~~~~~~~~

@@ -228,18 +228,23 @@ module egress_registers (
             endcase
         end
 
-        // A done flag still set here is left from a release that timed out,
-        // so the core clock has stopped and the access is answered at once.
-        ASK_CORE:
+        // A done flag still set here is left from a handshake that a core reset or a stopped core
+        // clock cut, so the request waits for it to clear. The wait counts toward the same time-out,
+        // and an access that times out here is answered without a request, so nothing is released.
+        ASK_CORE: begin
+          wait_cycles <= wait_cycles + 8'd1;
           if (!done_seen) begin
             snapshot_request <= 1'b1;
             step <= HOLD_CORE;
-          end else begin
+          end else if (wait_cycles == 8'(SNAPSHOT_TIMEOUT - 1)) begin
             reg_ack <= 1'b1;
             access_pending <= 1'b0;
             reg_read_data <= pending_write ? 32'd0 : 32'hFFFF_FFFF;
-            step <= RELEASE_CORE;
+            snapshot_clear <= 1'b0;
+            wait_cycles <= '0;
+            step <= WAITING;
           end
+        end
 
         HOLD_CORE: begin
           wait_cycles <= wait_cycles + 8'd1;
