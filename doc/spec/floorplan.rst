@@ -19,8 +19,8 @@ We place the whole design with nextpnr's static placer and router2 (``syn/pnr.sh
      - 2 to 93
      - ``channels[1].*``
 
-The feed lines, the management port, the control block and the clock and reset cells have no region. In runs 8 and 10 the placer put the feed lines along the top edge beside banks 0 and 1 and the control block at the top centre, with the management port's receive logic on the left edge beside bank 7.
+The feed lines, the management port, the control block and the clock and reset cells have no region. In runs 8, 10 and 12 the placer put the feed lines along the top edge beside banks 0 and 1 and the control block at the top centre, with the management port's receive logic on the left edge beside bank 7.
 
 The floorplan was chosen from routed runs of the whole design (runs/full). Narrower channel regions (run 3) made routing diverge, and a region of its own for each flattener, centred in its channel (run 7), slowed the core clock and pushed the feed lines' receive logic away from its pins. With the half-die regions every clock met on four seeds in run 7. The placement picture of the last run is ``runs/full/placement.png``, drawn by ``tools/draw_placement.py`` from the routed netlist.
 
-The release flow runs ``make pnr-seeds``, which places and routes seeds 1 to 4 side by side. Seed 2 is the committed seed (``SEED`` in the Makefile) and gives the bitstream. It was seed 1 until run 8, where seed 1 missed the management receive clock by 5 MHz through the reach of that domain's reset synchronizer, while seeds 2 to 4 met every clock. The management port now takes a local copy of that reset. In run 10, the release run, seeds 1, 2 and 4 met every clock and seed 3 missed the core clock by 0.9 MHz in a walker. No run uses an allow-fail or allow-unconstrained option, and every clock is constrained from the LPF.
+The release flow runs ``make pnr-seeds``, which places and routes seeds 1 to 4 side by side. Seed 2 is the committed seed (``SEED`` in the Makefile) and gives the bitstream. It was seed 1 until run 8, where seed 1 missed the management receive clock by 5 MHz through the reach of that domain's reset synchronizer, while seeds 2 to 4 met every clock. The management port now takes a local copy of that reset. In run 10 seeds 1, 2 and 4 met every clock and seed 3 missed the core clock by 0.9 MHz in a walker. In run 12, the release run, seeds 2, 3 and 4 met every clock and seed 1 missed the core clock by 0.2 MHz in a walker. No run uses an allow-fail or allow-unconstrained option, and every clock is constrained from the LPF.

@@ -33,7 +33,7 @@ Fixes that followed:
 - A floorplan (`syn/floorplan.py`, run before placement) keeps channel 0 in the left half and channel 1 in the right half, beside their links.
 - Each unit is to be timed alone out of context at a third above its clock before the next full run.
 
-The placement picture `placement.png` is drawn by `tools/draw_placement.py` from the routed netlist, one colour per unit (channel 0 in strong colours, channel 1 in light ones, feed lines green, management and control teal). It now shows run 10, seed 2.
+The placement picture `placement.png` is drawn by `tools/draw_placement.py` from the routed netlist, one colour per unit (channel 0 in strong colours, channel 1 in light ones, feed lines green, management and control teal). It now shows run 12, seed 2.
 
 What was not checked: hold (nextpnr reports none), and the routed delays of the crossings.
 
@@ -360,3 +360,33 @@ The fourth out-of-context pass on the walker (runs/units/flattener.md) made ever
 Run 10's figures are in parentheses. The fetch pointer no longer leads any seed, and seed 3's core clock now meets, but the core clock lost 6.5, 3.4 and 1.9 MHz on the other three seeds, where the worst paths moved to the extractor's entry and item registers (11.6 ns of routing) and to the walker's picks. Seed 3 also missed the tx clock through the management transmitter, whose frame-ready test was placed 39 columns from its FIFO (4.87 ns on one route). Over the four seeds the core clock averaged 76.7 MHz against run 10's 79.0, for 1,400 LUT equivalents more.
 
 We kept run 10's walker. The run agrees with the out-of-context pass: once the leading path of a seed is removed, another routing-bound path of the flattener leads, so we read the flattener's spread over its half of the die, not one net, as what limits the core clock. The hold and crossing checks passed on all four seeds (worst hold slack 263, 128, 294 and 294 ps, 3,211 crossing paths each).
+
+## Run 12: commit dc212ad, the release netlist
+
+A unit case written after run 10 found that the egress link's high-water register answered 0xFFFFFFFF at once to a read made just after a core reset or a core clock stop that had cut a read's handshake, where the specification allows that value only after 128 control cycles without an answer. The fix (commit `dc212ad`) makes such an access wait for the stale done flag to clear within the same time-out. It changes control-domain logic of the two egress links only (1,547 LUT equivalents per link against 1,497, 52,921 in the whole design). We synthesized it from a clean export and placed and routed seeds 1 to 4 side by side with `make pnr-seeds`, then ran `make signoff`.
+
+```
+TRELLIS_COMB     58014 /   83640   69.4%
+TRELLIS_FF       36312 /   83640   43.4%
+DP16KD             108 /     208   51.9%
+MULT18X18D          18 /     156   11.5%
+```
+
+| Clock | Target (MHz) | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| core | 75 | **74.8** (82.7) | 78.9 (82.1) | 82.3 (**74.1**) | 80.8 (77.3) |
+| ctrl | 50 | 53.4 | 56.6 | 55.1 | 55.6 |
+| tx | 125 | 125.0 | 161.1 | 136.7 | 137.7 |
+| rx0 | 125 | 161.9 | 149.9 | 170.0 | 132.8 |
+| rx1 | 125 | 138.5 | 170.9 | 163.2 | 184.2 |
+| rx2 | 125 | 139.6 | 145.9 | 170.3 | 159.2 |
+| rx3 | 125 | 167.7 | 178.1 | 191.5 | 160.9 |
+| rx4 | 125 | 181.4 | 183.6 | 157.8 | 140.9 |
+| link0 | 120 | 144.3 | 128.5 | 159.9 | 149.5 |
+| link1 | 120 | 153.9 | 152.7 | 130.8 | 144.5 |
+| hold, worst slack (ps) | 0 with 100 ps uncertainty | 263 | 128 | 128 | 128 |
+| crossing paths, unsanctioned or over bound | 0 | 0 of 3,211 | 0 of 3,211 | 0 of 3,211 | 0 of 3,211 |
+
+Run 10's core figures are in parentheses. Seeds 2, 3 and 4 meet every clock, so the committed seed and two others meet and `check_report.py` passes the run. Seed 1 misses the core clock by 0.2 MHz in channel 1's walker, from a pick register through the entry logic into the stack start (13.37 ns, 11.30 ns of it routing), and meets tx with 0.02 MHz to spare through the management transmitter's data choice (8.00 ns, 6.90 ns of routing). A change in two units of the control domain moved the core clock by 8 MHz on seeds 1 and 3, in opposite directions, which is the seed spread that the known issues describe. The worst core paths of seeds 2 and 4 are in the walkers and that of seed 3 in a packer's first stage.
+
+This is the release netlist (runs/release). The placement picture is redrawn from its seed 2.

@@ -63,6 +63,15 @@ We planted faults in copies of the final models to see each check fail. The mess
 
 The pipeline plants ran on the final model. Two of them first got through and led to fixes of the model. The class register plant passed while the model computed the class after the expected number had changed in the same cycle, and the model now classifies against the values from before the edge, as the RTL does. The end beat plant passed while the model let two beats into the output buffer in one cycle, which the RTL's single write port cannot do, and the model now allows one. Two are still not caught at the committed size. The kept-copy plant needs both copies to fail, which one fault cannot give. The start stall plant is not caught because the next packet's first word is always written after the entry can be read, so the stall is a margin, as the specification says.
 
+## Run on a new machine
+
+`make model` ran again on a clean export of commit `76014f7`, whose models are those of `2b762b1`, with rumur from Debian's packages (`apt-get install rumur`). Both models passed with the state counts of the earlier runs, in 5 min 27 s for the target.
+
+```
+line_messages:     No error found.  13023284 states, 47016581 rules fired in 153s.
+arbiter_pipeline:  No error found.  5679855 states, 31909583 rules fired in 168s.
+```
+
 ## Not checked
 
 - Liveness. A `liveness` property on the pipeline model took over seven minutes to prove on 1.6 million states, so both models use stuttering deadlock detection instead. A livelock that cycles through two or more states would not be reported.

@@ -1,19 +1,19 @@
 # Release 1.0 runs
 
-We ran the release targets of `make full` on commit `65243f5`, exported with `git archive` into a folder of its own with an empty build folder, so no uncommitted edit and no earlier result took part. `make pnr-seeds` synthesized the design and placed and routed the four seeds side by side, `make signoff` checked hold and crossings on each, and the other targets ran side by side after it. Tools were Yosys 0.69, nextpnr-ecp5 0.11.1 and ecppack of this machine, Verilator 5.046 and Icarus Verilog 13.0.
+We ran the release targets of `make full` on commit `dc212ad`, exported with `git archive` into a folder of its own with an empty build folder, so no uncommitted edit and no earlier result took part. `make pnr-seeds` synthesized the design and placed and routed the four seeds side by side, `make signoff` checked hold and crossings on each, and the other targets ran side by side after it. Tools were Yosys 0.69, nextpnr-ecp5 0.11.1 and ecppack of this machine, Verilator 5.046 and Icarus Verilog 13.0.
 
 | Target | Result | Wall time |
 |---|---|---|
-| `make synth` | 52,751 LUT equivalents, 36,783 flip-flops, 108 DP16KD, 18 MULT18X18D | about 11 min |
-| `make pnr-seeds` | seeds 1, 2 and 4 meet every clock, seed 3 misses core (74.1 against 75 MHz), and `check_report.py` passes the run because the committed seed and two others meet | about 12 min, seeds side by side |
-| `make signoff` | hold passes on every seed (worst 263, 128, 263 and 263 ps), 3,211 crossing paths on every seed, all sanctioned and within their bounds | about 6 min for four seeds |
-| `make top-full` | 16 of 16 cases pass at full length, and all 11 planted expectations fail with their message | 21 min |
-| `make coverage` | 16 of 16 cases pass with coverage on, 4,021 of 4,248 RTL lines, 94.7%, against the 90% target | 23 min |
-| `make gate-smoke` | the smoke case passes on the synthesized netlist, 268 checks, 0 errors | 20 min to build, 42 s to run |
+| `make synth` | 52,921 LUT equivalents, 36,783 flip-flops, 108 DP16KD, 18 MULT18X18D | about 4 min |
+| `make pnr-seeds` | seeds 2, 3 and 4 meet every clock, seed 1 misses core (74.8 against 75 MHz), and `check_report.py` passes the run because the committed seed and two others meet | about 11 min, seeds side by side |
+| `make signoff` | hold passes on every seed (worst 263, 128, 128 and 128 ps), 3,211 crossing paths on every seed, all sanctioned and within their bounds | about 6 min for four seeds |
+| `make top-full` | 16 of 16 cases pass at full length, and all 11 planted expectations fail with their message | 22 min |
+| `make coverage` | 16 of 16 cases pass with coverage on, 4,022 of 4,251 RTL lines, 94.6%, against the 90% target | 24 min |
+| `make gate-smoke` | the smoke case passes on the synthesized netlist, 268 checks, 0 errors | 20 min to build, 43 s to run |
 | `make four-state` | pass: 65 output bits, the last unknown at 2.763 us, board reset released at 2.000 us, 20,000 samples | about 1 min |
-| `make bitstream` (seed 2) | packs, 1,454,429 bytes | 2.0 s |
+| `make bitstream` (seed 2) | packs, 1,455,014 bytes | 2.3 s |
 
-Run 10 in runs/full gives the clock table per seed and the limiting paths. Commits after `65243f5` change run records, the README and the specification's floorplan notes only. The RTL, the constraints, the floorplan, the testbench and the flow are those of the release commit.
+Run 12 in runs/full gives the clock table per seed and the limiting paths. Commits after `dc212ad` change run records, the README and the specification's floorplan notes only. The RTL, the constraints, the floorplan, the testbench and the flow are those of the release commit.
 
 ## Full-length cases
 
@@ -45,12 +45,14 @@ The two line-rate cases carry 27,000 entries of 16 bytes each, from 185.8 to 3,8
 ## Gate level and coverage
 
 ```
-built /var/cache/vihren-fh/run10/build/gate/build/obj/Vtb_top in 1201 s
-smoke: PASS (checks=268 errors=0, 42 s wall)
-RTL line coverage 4021/4248 = 94.7% (target 90%)
+built /var/cache/vihren-fh/run12/build/gate/build/obj/Vtb_top in 1205 s
+smoke: PASS (checks=268 errors=0, 43 s wall)
+RTL line coverage 4022/4251 = 94.6% (target 90%)
 KNOWN 65 output bits, last unknown at 2.763 us, board reset released at 2.000 us
 ```
 
-## Earlier candidate
+## Earlier candidates
+
+The same targets ran on commit `65243f5` (run 10), with the same figures for every full-length case, 94.7% coverage (4,021 of 4,248 lines), a passing gate-level smoke case and four-state run, and seeds 1, 2 and 4 meeting every clock. A unit case written after it found the egress link's high-water register answering 0xFFFFFFFF at once after a stall that had cut a read's handshake, and the fix of `dc212ad` moved the release there.
 
 The same targets ran on commit `435c4e1` (run 8), with all 16 cases passing (its resets case reset lines 0 and 3 alone, not lines 1 and 2), 94.7% coverage (4,018 of 4,245 lines) and a passing gate-level smoke case. Its seed 1 missed the rx4 clock (120.1 MHz), and the first netlist with the fix, run 9, missed the core clock on seeds 1 and 2, so the release moved to `65243f5`. On run 7's netlist the gate-level smoke case first failed to build, because `block_ram` instantiates DP16KD by hand and Yosys writes every inversion select of the cell (`ADA0MUX` and the like) into the netlist, which the project's model did not declare. The model now takes them and stops on any inverted one (commit `9824f84`, with a test that sees it stop). On that candidate the planted expectation `no_link_loss` failed with missing events rather than a cut event's CRC, because the link resets fell between events, and commit `e535a5f` lets the test accept either failure.
