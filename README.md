@@ -57,7 +57,7 @@ Tag `v1.0` marks the release. The hand-off documents are sections of `doc/specif
 - The four-state run in Icarus passes on the RTL itself: all 65 output bits are known from 2.763 us into the run, 0.763 us after the board reset is released, over 20,000 samples (runs/release).
 - The pinout and the clock structure were placed and routed with every clock and I/O cell before the pinout was frozen (runs/skeleton), and the pin check fails on ten kinds of bad constraint file.
 - The A/B arbitration was model-checked in Murphi before its RTL was written, and both models pass with the block RAM output registers in the arbiter's pipeline (the pipeline model in 268 s on commit `2b762b1`, runs/model).
-- `.ci/run` passes on a clean clone of commit `a9ec7a0` with an empty HOME in 10 minutes: lint, documents, pins, 469 unit tests, the short top-level cases (a core reset case among them), synthesis, packing, and the planted faults of `tests/mutants.tsv` (six caught, three listed as shown equivalent with the reason). Each unit testbench has a planted bad expectation that is seen to fail.
+- `.ci/run` passes on a clean clone of commit `d056cbb` with an empty HOME in 6 minutes: lint, documents, pins, 493 unit tests, the short top-level cases (a core reset case among them), synthesis, packing, and the planted faults of `tests/mutants.tsv` (six caught, three listed as shown equivalent with the reason). Each unit testbench has a planted bad expectation that is seen to fail.
 - The counter bank plan had one review reading before its RTL, and its six findings are rows C1 to C6 of the review table. The cases of the second review of the plan (S1 to S4) are covered by directed arbiter cases and the configuration crossing's control-reset case.
 - The walker's rewrite for Icarus was proved sequentially equivalent to the walker before it with Yosys (7,209 equivalence cells, runs/verification).
 

@@ -56,3 +56,7 @@ KNOWN 65 output bits, last unknown at 2.763 us, board reset released at 2.000 us
 The same targets ran on commit `65243f5` (run 10), with the same figures for every full-length case, 94.7% coverage (4,021 of 4,248 lines), a passing gate-level smoke case and four-state run, and seeds 1, 2 and 4 meeting every clock. A unit case written after it found the egress link's high-water register answering 0xFFFFFFFF at once after a stall that had cut a read's handshake, and the fix of `dc212ad` moved the release there.
 
 The same targets ran on commit `435c4e1` (run 8), with all 16 cases passing (its resets case reset lines 0 and 3 alone, not lines 1 and 2), 94.7% coverage (4,018 of 4,245 lines) and a passing gate-level smoke case. Its seed 1 missed the rx4 clock (120.1 MHz), and the first netlist with the fix, run 9, missed the core clock on seeds 1 and 2, so the release moved to `65243f5`. On run 7's netlist the gate-level smoke case first failed to build, because `block_ram` instantiates DP16KD by hand and Yosys writes every inversion select of the cell (`ADA0MUX` and the like) into the netlist, which the project's model did not declare. The model now takes them and stops on any inverted one (commit `9824f84`, with a test that sees it stop). On that candidate the planted expectation `no_link_loss` failed with missing events rather than a cut event's CRC, because the link resets fell between events, and commit `e535a5f` lets the test accept either failure.
+
+## CI
+
+`.ci/run` passed on a clean clone of commit `d056cbb`, whose RTL is that of `dc212ad`, with an empty HOME in 6 min 9 s: lint, document rendering, the pin check, 493 unit tests, the short top-level cases, synthesis, packing, and the planted faults (six caught, three listed as shown equivalent).

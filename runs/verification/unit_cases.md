@@ -100,9 +100,21 @@ The lines the unit suites still miss are `default` arms of state cases, the walk
 | walker codes 6 and 8, a message header cut at the packet end, sibling groups below level 1, a kept copy that never arrives | `test_walker_edges.py`, `test_short_payload_and_cut_size_field` |
 | underrun and drain in the transmit MAC, frames cut by either reset | `test_mgmt_port.py` |
 
+## High-water mark with the core stalled, and the counter wrap
+
+Two checks had no case: the burst buffer's high-water register read while the core domain is held in reset, and a counter's wrap at 2^32. The egress bench gained a core clock that can be stopped and a timed register access, and the counter bank bench a scenario that presets one word of the bank's LUT RAM to 2^32 - 20 from the testbench while its source is quiet, then counts six bursts of 8 across the wrap.
+
+| Case | Result on `9e2967e` | Result on `dc212ad` |
+|---|---|---|
+| `test_counter_bank[wrap-*]`, five banks | pass: 0xFFFFFFF4 and 0xFFFFFFFC before the wrap, 0x4 to 0x1C after it | pass |
+| `test_high_water_mark_with_the_core_stalled`, core reset, clock stop, and both as a lost lock does | pass: each access acknowledged 130 control cycles after its request, reads 0xFFFFFFFF, a read in the first cycle after the stall answered in 9 to 12 cycles | pass |
+| `test_stall_across_a_high_water_handshake`, a stall 0 to 23 cycles into a read | fail, listed: a read in the first cycle after the stall answered 0xFFFFFFFF within 2 cycles (resets at offsets 10 to 16, clock stops at 7 of 24 offsets) | pass |
+
+The control side kept the snapshot's done flag of the cut handshake and took it for a release that had timed out, so it answered at once. Commit `dc212ad` makes an access that finds the flag still set wait for it to clear within the same 128-cycle time-out, and `python3 -m pytest -q -n 8 tests/unit/egress tests/unit/common` then gave 119 passed in 40 s. Every new check has a planted expectation that fails with its own message, ten in the egress bench and three in the counter bank bench.
+
 ## Not run or not covered
 
 - No top-level case was added, so the 93.6% does not move with these cases.
 - The arbiter, decoder, packer and egress unit benches were not built with coverage.
-- A high-water read while the core domain is held in reset (the 128-cycle time-out that returns 0xFFFFFFFF) has no case. The egress benches were being changed by another piece of work at the time.
+- A high-water read while the core domain is held in reset had no case until the section above. The egress link's three counters are separate counter-crossing cells, and their wrap is not tested.
 - Each unit case ran at one seed of random initial values (1).
