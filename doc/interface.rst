@@ -274,7 +274,7 @@ The management engine carries out one request at a time and one access at a time
      - A second request while the first is pending is ignored and counted at decoder 0x014, so the banks change once. Status bit 1 reads set for two or three control cycles after the core has swapped, and a request in those cycles is ignored too. A request made after bit 1 reads clear swaps back to the bank that was active before the first swap, with whatever was written into it since. Each swap adds one to 0x008 and sends one schema swap event.
      - Decoder windows above
    * - counter read and its increment
-     - A unit's counters are held in a counter bank of N counters (9 in a feed line, 7 in the management port, 11 in the arbiter, 7 in the decoder, 6 in the packer). An increment shows in its count within N + 4 control edges, plus one edge for every cycle in which a register read of the same bank held its scanner, so within 2N + 4 edges with reads at their fastest and 3N + 4 (22) in the packer. The egress link's counters show an increment four or five control edges after it. An event within that time of a read may or may not be counted. Two counters of one request are read at least two control cycles apart and need not agree during traffic, and the packer's 0x000 equals 0x004 + 0x008 only once no event has been written for 22 control cycles. The packer's 0x010 adds a pair of values that its bank held in the same cycle. The arbiter's packets missing rises by one a core cycle after each gap. Engine counters count a frame four cycles after its last word.
+     - A unit's counters are held in a counter bank of N counters (9 in a feed line, 7 in the management port, 11 in the arbiter, 7 in the decoder, 7 in the packer). An increment shows in its count within N + 4 control edges, plus one edge for every cycle in which a register read of the same bank held its scanner, so within 2N + 4 edges with reads at their fastest and 3N + 4 (25) in the packer. The egress link's counters show an increment four or five control edges after it. An event within that time of a read may or may not be counted. Two counters of one request are read at least two control cycles apart and need not agree during traffic, and the packer's 0x000 equals 0x004 + 0x008 only once no event has been written for 25 control cycles. The packer's 0x010 adds a pair of values that its bank held in the same cycle. The arbiter's packets missing rises by one a core cycle after each gap. Engine counters count a frame four cycles after its last word.
      - "Counter bank", "Counter crossing", "Engine counters", ``line_arbiter.sv``
    * - counter read across a domain reset
      - No domain reset clears a counter. A reset of the counting domain loses only the events that fall while it is asserted, and the arbiter's packets missing also loses the part of a gap not yet counted. Counters are cleared only by the board reset and loss of lock. The egress high-water mark is not a counter and is cleared by a core reset.

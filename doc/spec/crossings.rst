@@ -292,9 +292,9 @@ The synchronizer adds up to one control period of uncertainty to the tally that 
    * - decoder, 7 counters
      - 14
      - 15 x 2.5005 + 2 = 39.5
-   * - packer, 6 counters, pair reads
-     - 18
-     - 19 x 2.5005 + 2 = 49.5
+   * - packer, 7 counters, pair reads
+     - 21
+     - 22 x 2.5005 + 2 = 57.0
 
 With 6-bit tallies and single reads the largest bank that fits has 11 counters, since 12 give 25 x 2.5005 + 2 = 64.5. A bank of 16 counters fits with 7-bit tallies (33 x 2.5005 + 2 = 84.5 against 126). Sixteen words fill one TRELLIS_DPR16X4 depth, and a seventeenth would double the RAM and add a read multiplexer, so 16 is the practical cap of a bank. The bank checks the rule at elaboration from its four parameters with ``$fatal``, which stops synthesis and lint when the rule fails or when ``COUNTERS`` is below 3. A Verilator build with ``-Wno-fatal`` prints the message as a warning and goes on. The check trusts ``SOURCE_RATIO`` and ``READ_CYCLES``. A testbench can therefore run a bank past its bound, for instance with 4-bit tallies whose limit is 14, by driving faster sources or longer reads than the parameters state.
 

@@ -257,7 +257,7 @@ An event is twelve 32-bit words, word 0 first. Bytes are numbered 0 to 47 with b
      - line whose copy carried the packet (0 A, 1 B)
    * - 0
      - 10
-     - first event of the packet
+     - first event of the packet (with the subscription filter on, the first event of the packet that is sent)
    * - 0
      - 11
      - active schema bank
@@ -278,7 +278,7 @@ An event is twelve 32-bit words, word 0 first. Bytes are numbered 0 to 47 with b
      - null flags, bit i for field i of the field list
    * - 2
      - 31:20
-     - zero
+     - ordinal of the data event in its packet, low 12 bits, while the channel's subscription filter is on, otherwise zero
    * - 3
      - 9:0
      - level-1 entry index
@@ -297,7 +297,7 @@ An event is twelve 32-bit words, word 0 first. Bytes are numbered 0 to 47 with b
 
 In a data event each field is written at its place, at its output width, little-endian. Bytes that no field covers are zero. Normalization of a field is done in this order: the source bytes are put into value order (reversed if big-endian), compared with the null value, extended to 64 bits (signed or unsigned), multiplied by 10^e keeping the low 64 bits, and truncated to the output width. A null field is written as zero with its null flag set.
 
-Control events use the same header. Fields that do not apply are zero.
+Control events use the same header. Fields that do not apply are zero. With the subscription filter on, data events of unsubscribed instruments are not sent, the void's ordinal and the end-of-packet count still count every data event of the packet, and each sent data event carries its ordinal (the packer's Subscription filter section).
 
 .. list-table::
    :header-rows: 1
@@ -342,6 +342,10 @@ Control events use the same header. Fields that do not apply are zero.
      - line up
      - line bit
      -
+   * - 0x0A
+     - subscription swap
+     -
+     - word 4: bits 7:0 change count, bit 8 active filter bank, bit 9 filter on
 
 Egress link framing
 ~~~~~~~~~~~~~~~~~~~

@@ -27,9 +27,12 @@ Ports
    * - ``control_clock``, ``control_reset``
      - in
      - control clock, and the reset of the register slave and the counters (the top level connects ``ctrl_config_reset``)
-   * - ``reg_request``, ``reg_write``, ``reg_address[15:0]``, ``reg_write_data[31:0]``, ``reg_ack``, ``reg_read_data[31:0]``
+   * - ``reg_request``, ``reg_write``, ``reg_address[15:0]``, ``reg_write_data[31:0]``, ``reg_ack``, ``reg_error``, ``reg_read_data[31:0]``
      - in, out
-     - register bus slave, ``reg_ack`` one control cycle after ``reg_request``, two for a read of 0x010
+     - register bus slave, ``reg_ack`` one control cycle after ``reg_request``, two for a read of 0x010. ``reg_error`` is set with ``reg_ack`` for a refused write.
+   * - ``CHANNEL``
+     - parameter
+     - channel number, written into the subscription swap event
 
 Pipeline
 ~~~~~~~~
@@ -138,20 +141,132 @@ Resets
 - The data registers of the pipeline have no reset, because the valid bit of their stage already marks them empty.
 - The counters and the register slave are in the control domain, and the top level resets them only with the board reset and loss of lock. A core reset stops increments while it is asserted but never clears a counter.
 
-Second release
-~~~~~~~~~~~~~~
+Subscription filter
+~~~~~~~~~~~~~~~~~~~
 
-The subscription filter of the second release keys on the field whose field entry has bit 31 set. The packer already receives that bit with every field and does not use it. The filter may grow the packer by a tenth in LUTs, RAMs and multipliers, measured per unit in synthesis against the figures of the packer's out-of-context run record.
+Each packer has a subscription filter. The host loads a set of instrument IDs for the channel and turns the filter on. With the filter on, a data event is sent only if its instrument ID is in the channel's active set, and with it off, which is the state after configuration, the packer's output is that of the first release word for word.
 
-- LUTs. A tenth is about 350 LUTs, for the lookup address, the decision and its hold over the beats of an event.
-- Multipliers. A lookup needs none.
-- Block RAM. The packer as built has none, because its staging is in flip-flops and its powers of ten are a small table in LUTs. A table of one bit for each of 16,384 instruments is one DP16KD in its 16K x 1 form, with one port on the control clock for table writes and one on the core clock for lookups. It must come from the device's spare blocks, and one block is neither a tenth of none nor within a tenth of the plan's six blocks (0.6). The RAM limit is therefore not met as the design stands, and the review table keeps the arithmetic.
-- Pipeline. The instrument field's value is known in stage 4. A table read started there with the block's output register returns two cycles later, before the hand-over if the field is not in the last beat, and a field in the last beat delays the hand-over by one cycle. The decision can be held with the null flags and the event dropped instead of entering the pending register, so the filter needs no new stage.
+Function
+^^^^^^^^
+
+- The instrument ID is the field whose field entry has bit 31 set. Its key is the field's value as the packer normalizes it, truncated to its output width and zero-extended to 32 bits. A field of output width 8 is matched on its low 32 bits, so the schema should mark a field of at most 4 bytes. Where a template marks more than one field, the first marked field to reach stage 4 is the key.
+- A data event passes when its key equals an ID of the active set. The match is exact, so an unsubscribed instrument never passes and a subscribed one is never dropped.
+- A data event whose template marks no field passes. A data event whose marked field is null or absent names no instrument and is dropped.
+- Control events always pass (end of packet, void, gap, sequence reset, schema swap, message error, line down, line up and the subscription swap below).
+- A dropped event is counted at 0x014 and takes no place in the burst buffer.
+- While the filter is on, the packer writes into every data event it sends the event's ordinal in its packet (low 12 bits) at word 2 bits 31:20, counted over every data event of the packet before the filter. The ordinal of a void event (word 4) counts the same way, so a consumer drops every data event of the packet whose ordinal is at or above it. End-of-packet word 5 keeps the flattener's count of data events before the filter. A payload of at most 2,048 bytes holds fewer than 4,096 entries, so 12 bits never wrap inside a packet.
+
+First event of a packet
+^^^^^^^^^^^^^^^^^^^^^^^
+
+With the filter on, the packer owns header bit 10 (first event of the packet). It clears the flattener's flag and sets it on the first event of the packet that it sends, which is the end-of-packet event when no data event of the packet passes. When a void arrives whose ordinal is at or below the ordinal of the flagged event, the flag is owed again and goes on the next data event of the packet that passes, or on the end of packet. A void above the flagged ordinal, or one in a packet with no flagged event yet, changes nothing. Only data events and the end of packet take the flag. A packet here is every event from the first one after an end of packet up to and including the next end of packet.
+
+Set and search
+^^^^^^^^^^^^^^
+
+Each packer holds two banks of 16 IDs in LUT RAM, one active and one shadow, each with a count of 0 to 16. The host writes a bank's IDs in ascending order with its count, and entries at or past the count are never compared, so a short set over a long one leaves no stale tail and an empty set passes no data event. Equal IDs next to each other are allowed and do no harm. The filter does not check the order, and a member of a set written out of order may be missed.
+
+A search is a binary search with a three-way compare over the slots [lo, hi), which start as [0, count). A probe reads slot m = (lo + hi) / 2 rounded down, and ends the search on a match, or goes on with [lo, m) when the key is below the slot and [m + 1, hi) when it is above. A slot at or past the count is never probed. Over n slots a search needs at most ceil(log2(n + 1)) probes, which is 5 for 16 slots. The RTL gives every search 5 cycles whatever the key, so the decision is known in the cycle after the fifth. For a full set a key above every ID probes slots 8, 12, 14 and 15, and a key below every ID probes slots 8, 4, 2, 1 and 0.
+
+Capacity
+^^^^^^^^
+
+The budget is a tenth of the first release's packer in synthesis of dc212ad, counted in LUT4 sites with two per CCU2C and six per TRELLIS_DPR16X4: 3,417 + 8 x 6 = 3,465 sites, so 346 sites. Flip-flops stay within 282 (a tenth of 2,822), and a tenth of no block RAM and of eight multipliers is none, so the set is held in LUT RAM.
+
+.. list-table:: Filter estimate in LUT4 sites
+   :header-rows: 1
+
+   * - Part
+     - 2 x 16 IDs
+     - 2 x 32 IDs
+   * - ID RAM (TRELLIS_DPR16X4, 64 bits each)
+     - 96
+     - 192
+   * - read choice by bank and slot
+     - 32
+     - 64
+   * - three-way compare (carry chain and zero test)
+     - 43
+     - 43
+   * - key choice between the two field slots at its width
+     - 32
+     - 32
+   * - search state, count test and decision
+     - 20
+     - 22
+   * - ordinal counter, ordinal word and flag rule
+     - 50
+     - 50
+   * - swap event, change handshake and register slave
+     - 40
+     - 42
+   * - sum
+     - 313
+     - 445
+
+A capacity of 32 needs 445 sites against the 346 allowed, and 24 IDs (three RAM depths with the same read choice as 32) need about 393, so the capacity is 16. This is below the 32 that the plan aims at. The figures are estimates, and the packer's synthesis before and after gives the measured growth (Measured figures below).
+
+Updates
+^^^^^^^
+
+The wanted enable and the wanted bank are held in the control domain, and the applied enable and the applied bank in the core domain. A change is requested by a write to 0x020 that sets bit 1 (swap the banks) or changes bit 0 (enable). The control side then flips a request toggle, whose value crosses to the core through a two-flop synchronizer while the wanted values stay fixed. The core applies a change only between packets and answers with a toggle of its own, and the change counts as pending from the control cycle after the request until the core's toggle has come back through its synchronizer.
+
+- Between packets means that the last beat of an end of packet has entered the pipeline and no beat of a data, void or message error event has entered since. Gap, sequence reset, schema swap and line events are between packets.
+- The core applies a change in a cycle in which the pipeline advances, no beat is offered and it is between packets. It puts a subscription swap event (type 0x0A) into stage 1 in place of the missing beat. The applied enable and bank change in the cycle in which that event is handed over, so every event after it in the stream is filtered by the new set and every event before it by the old one, and one packet is always filtered by one set.
+- The event is sent when the filter is on before or after the change. A swap with the filter off and staying off is applied without an event, so the output with the filter off stays that of the first release.
+- A change requested during a re-send after a failover waits for the end of packet that closes the packet, which comes after every re-sent event.
+- The flattener leaves idle cycles between packets, because each packet start costs the walker several cycles, so a change waits at most for the end of the packet in flight.
+
+A write to the shadow bank (IDs or count) and a write to 0x020 are refused while a change is pending and while the core domain is in reset. A refused write changes nothing and its access returns an error flag, so the management reply carries status 4. A shadow ID written at or past slot 16 is refused, and so is a count above 16.
+
+The shadow bank is written in the control domain straight into the LUT RAM, whose write port is on the control clock. The core reads only the active bank, and a bank becomes active only through the change handshake, whose request leaves the control domain after the last accepted write to that bank. The count of each bank is a control-domain register read by the core in the same way. The crossing check sanctions both as static data under a handshake.
+
+Subscription swap event
+^^^^^^^^^^^^^^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word
+     - Bits
+     - Contents
+   * - 0
+     - 7:0
+     - 0x0A
+   * - 0
+     - 8
+     - channel
+   * - 4
+     - 7:0
+     - change count, modulo 256, counting every change the core has applied
+   * - 4
+     - 8
+     - active bank after the change
+   * - 4
+     - 9
+     - filter on after the change
+
+Every other bit of the event is zero.
+
+Pipeline and latency
+^^^^^^^^^^^^^^^^^^^^
+
+The marked field's key is taken from stage 4, where the value has been scaled and placed, and the search starts in the next cycle. A finished event waits in the assembly register until its search is done, so a data event whose marked field is in its last beat is handed over 5 cycles later than without the filter (67 ns). A field in an earlier beat is searched while the later beats arrive. A dropped event leaves the assembly register as at a hand-over, without entering the pending register.
+
+The search takes 5 cycles and the packer hands over at most one event every 6 cycles, so the search never sets the rate, and the densest traffic (one event every 9.6 core cycles) keeps its room. The 67 ns adds to the packer's 0.15 us in the latency budget, and the worst entry measured outside a hold in the release runs of dc212ad (1,205.6 ns) stays below 2 us with it.
+
+Resets
+^^^^^^
+
+- The wanted and applied enables, the wanted and applied banks, both toggles and the change count have no reset. They start at zero with the configuration, like the descriptor store's bank select, so no core or control reset alone changes the active set or drops a pending change.
+- Core reset alone during an update. The swap event in the pipeline is lost if it has not been handed over, and the change stays pending and is applied with a new event at the first boundary after the reset, which is at once, because the flattener starts from idle. If the event was handed over before the reset, the change stands and the event may be lost with the rest of the pipeline. Shadow writes are refused while the core domain is in reset and for two control cycles after. The first access after the reset is served normally.
+- Control reset alone during an update. The wanted values, the request toggle and the shadow bank are kept, so the change goes ahead. The register slave restarts and the counters are kept, because the top level connects ``ctrl_config_reset``, as for the decoder.
+- The IDs and counts have no reset.
 
 Registers
 ~~~~~~~~~
 
-Offsets are within the packer's window (0x004000 + 0x800 x channel). Counters are 32 bits, count up, wrap, and are cleared only by the board reset and loss of lock. An event is counted when the burst buffer takes its last word. Writes are ignored at every offset, and unused offsets read zero.
+Offsets are within the packer's window (0x004000 + 0x800 x channel). Counters are 32 bits, count up, wrap, and are cleared only by the board reset and loss of lock. An event is counted when the burst buffer takes its last word, and a dropped event when it leaves the assembly register. Writes to the counters, to 0x024 and to unused offsets are ignored and acknowledged with no error, and unused offsets read zero.
 
 .. list-table::
    :header-rows: 1
@@ -174,8 +289,37 @@ Offsets are within the packer's window (0x004000 + 0x800 x channel). Counters ar
    * - 0x010
      - read
      - null fields of data events, absent fields included, counted as their beat enters the assembly
+   * - 0x014
+     - read
+     - data events dropped by the subscription filter
+   * - 0x020
+     - read, write
+     - filter control. Bit 0 wanted filter enable. A write with bit 1 set requests a swap of the active and shadow banks, and a write that changes bit 0 requests the new enable. Both go through one change. Bit 1 reads as zero. Refused while a change is pending or the core domain is in reset.
+   * - 0x024
+     - read
+     - filter status. Bit 0 active bank, bit 1 change pending, bit 2 filter on as applied by the core, bit 3 core domain in reset, bits 15:8 change count. Bits 0, 2 and 15:8 follow the core two or three control cycles late.
+   * - 0x028
+     - read, write
+     - shadow bank count, 0 to 16 in bits 4:0. Refused above 16, while a change is pending and while the core domain is in reset.
+   * - 0x100 + 4i
+     - write
+     - shadow bank ID i (i = 0 to 15), read as zero. Refused while a change is pending and while the core domain is in reset. Offsets 0x140 to 0x1FC are refused as IDs past the capacity.
 
 0x010 is the sum of two counters, one per field slot. The counter bank gives them in successive control cycles, and the read is acknowledged two cycles after its request. At most one word of the bank changes at each edge, so the two values are a pair that the bank held in the same cycle.
+
+The counter bank has seven counters with pair reads, so two visits of one counter are at most 7 x 3 = 21 control cycles apart, and a tally grows by at most 22 x 2.5005 + 2 = 57.0 counts between visits, within the 62 that its 6-bit tallies allow (Crossings, Service rate).
+
+The IDs are write-only, because the LUT RAM's one read port serves the core's search. The host keeps its own copy of the set and reads 0x024 and 0x028 to see where a load stands.
+
+Loading a set
+^^^^^^^^^^^^^
+
+1. Read 0x024 and wait until bit 1 (change pending) and bit 3 (core in reset) are clear.
+2. Write the IDs in ascending order to 0x100 onwards and the count to 0x028, in one request or several.
+3. Write 0x020 with bit 1 set and bit 0 the wanted enable.
+4. Read 0x024 until bit 1 is clear and bits 15:8 have moved on by one. The subscription swap event in the event stream marks the first packet filtered by the new set.
+
+A reply with status 4 means that a write of the request was refused, and the words after it were not written. The host waits as in step 1 and writes the request again.
 
 Measured figures
 ~~~~~~~~~~~~~~~~

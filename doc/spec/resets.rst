@@ -17,9 +17,9 @@ While a domain is in reset, every port into it refuses transfers. An asynchronou
    * - tx
      - Every transmit MAC restarts. A frame in progress on the pins is cut short (the link partner sees a bad FCS). Queued management replies are discarded by the FIFO reset handshake. A tx reset requested by register starts 4,096 control cycles after the write, so the reply to that write leaves first.
    * - core
-     - The arbiters, flatteners and packers restart, and every packet in progress is lost. The feed FIFOs refuse words from the receive side until the handshake completes, and frames arriving meanwhile are counted as overflow. The active descriptor bank is not changed, and a pending swap stays pending. The burst buffers' write sides refuse words, and events already in a burst buffer are discarded by its reset handshake. After the reset, the arbiter waits for the next start word on each line.
+     - The arbiters, flatteners and packers restart, and every packet in progress is lost. The feed FIFOs refuse words from the receive side until the handshake completes, and frames arriving meanwhile are counted as overflow. The active descriptor bank is not changed, and a pending swap stays pending. The subscription filter keeps its active set, its enable and a pending change. A change whose swap event had not been handed over is made again with a new event at the first boundary after the reset, and shadow writes are refused until two control cycles after the reset ends (packer, Subscription filter). The burst buffers' write sides refuse words, and events already in a burst buffer are discarded by its reset handshake. After the reset, the arbiter waits for the next start word on each line.
    * - ctrl
-     - The management engine, the register bus master and the MDIO masters restart. Configuration registers, counters and the shadow descriptor banks keep their contents, because they are reset only by the board reset and by loss of lock. The bus master waits 256 control cycles after its reset before its first access, so a slave that was in the middle of an access finishes it before a new one starts.
+     - The management engine, the register bus master and the MDIO masters restart. Configuration registers, counters and the shadow descriptor banks keep their contents, because they are reset only by the board reset and by loss of lock. The bus master waits 256 control cycles after its reset before its first access, so a slave that was in the middle of an access finishes it before a new one starts. A filter change requested before the reset goes ahead, because the wanted enable and bank, the request toggle and the shadow IDs and counts are kept (packer, Subscription filter).
    * - link0, link1
      - The framer restarts and sends training. Events in the burst buffer are discarded by its reset handshake, and the packer is held off until the handshake completes. The event on the pins when the reset is asserted is cut short, and the receiver drops it because its CRC fails. A core reset never cuts an event on the link, because the framer copies a whole event before it sends its start word. The link sequence restarts at 0.
 
