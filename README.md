@@ -33,7 +33,7 @@ The figures below come from the release runs of commit `dc212ad` (runs/release, 
 
 ### Release 1.0
 
-Tag `v1.0` marks the release. The hand-off documents are sections of `doc/specification.rst`: Pins and banks (the pin and bank plan, with `constraints/vihren_fh.lpf`), Clocks and resets, and Resets (the clock and reset plan) and Floorplan (with `syn/floorplan.py` and the placement picture `runs/full/placement.png`, from run 12 seed 2). `make full` reruns every release target from a clean checkout.
+Release 1.0 is the RTL of commit `dc212ad`, built and measured by the release runs recorded in runs/release and as run 12 in runs/full. The repository carries no tags, so a release is named by its version, its commit and its run record. The hand-off documents are sections of `doc/specification.rst`: Pins and banks (the pin and bank plan, with `constraints/vihren_fh.lpf`), Clocks and resets, and Resets (the clock and reset plan) and Floorplan (with `syn/floorplan.py` and the placement picture `runs/full/placement.png`, from run 12 seed 2). `make full` reruns every release target from a clean checkout.
 
 ### Met
 
