@@ -11,10 +11,13 @@ SCHEMA_SWAP = 0x06
 MESSAGE_ERROR = 0x07
 LINE_DOWN = 0x08
 LINE_UP = 0x09
+SUBSCRIPTION_SWAP = 0x0A
 
 MASK64 = (1 << 64) - 1
 ALL_WORDS = [0xFFFFFFFF] * 12
 LINE_BIT = 1 << 9
+FIRST_BIT = 1 << 10
+ORDINAL_BITS = 0xFFF << 20
 
 
 @dataclass
@@ -35,11 +38,14 @@ class Event:
     area: bytes = bytes(32)
     mask: list = field(default_factory=lambda: list(ALL_WORDS))
     end_offset: int = -1          # payload offset of the entry's last byte (data events)
+    ordinal: int = 0              # written by the subscription filter while it is on
+    marked: bool = False          # the template marks an instrument ID field
+    key: int = None               # that field's key, None when it is null or absent
 
     def words(self):
         word0 = (self.type | self.channel << 8 | self.line << 9 | self.first << 10 | self.bank << 11
                  | self.leaf << 12 | self.template << 16)
-        word2 = (self.message & 0xFF) | self.nulls << 8
+        word2 = (self.message & 0xFF) | self.nulls << 8 | (self.ordinal & 0xFFF) << 20
         word3 = self.index1 | self.index2 << 10 | self.index3 << 20
         head = [word0, self.sequence & 0xFFFFFFFF, word2, word3]
         return head + list(struct.unpack("<8I", self.area))
@@ -92,11 +98,15 @@ def line_up(channel, line):
     return control_event(LINE_UP, channel, line=line)
 
 
+def subscription_swap(channel, count, bank, enabled):
+    return control_event(SUBSCRIPTION_SWAP, channel, (count & 0xFF) | bank << 8 | int(enabled) << 9)
+
+
 def decode(words):
     """Event from twelve received words, for reports."""
     word0, sequence, word2, word3 = words[:4]
     return Event(type=word0 & 0xFF, channel=word0 >> 8 & 1, line=word0 >> 9 & 1, first=word0 >> 10 & 1,
                  bank=word0 >> 11 & 1, leaf=word0 >> 12 & 0xF, template=word0 >> 16, sequence=sequence,
-                 message=word2 & 0xFF, nulls=word2 >> 8 & 0xFFF, index1=word3 & 0x3FF,
+                 message=word2 & 0xFF, nulls=word2 >> 8 & 0xFFF, ordinal=word2 >> 20, index1=word3 & 0x3FF,
                  index2=word3 >> 10 & 0x3FF, index3=word3 >> 20 & 0x3FF,
                  area=struct.pack("<8I", *words[4:12]))

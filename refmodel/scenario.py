@@ -6,6 +6,7 @@ from . import events as ev
 from . import latency
 from . import management as mg
 from . import registers as rg
+from . import subscription as sub
 from .frames import PAYLOAD_OFFSET, FeedLine, flip_bit, ip_bytes
 from .schema import encode_bank, used_words
 from .stimulus import BYTE_PS, LINE_DOWN_PS, LineStimulus
@@ -80,6 +81,8 @@ class Channel:
         self.hold_bounds = True       # packets held by a ring, a restart or an outage get derived bounds
         self.relaxed = []
         self.swaps = 0
+        self.subscription = sub.Subscription(index)
+        self.filter_changes = []
 
     # PACKETS
     def swap(self, templates):
@@ -301,6 +304,7 @@ class Channel:
         items = []
         lost = []
         self.timings = []
+        self.spans = []           # each packet's items, for the subscription filter
         self.line_resets()
 
         def flush_gap():
@@ -324,6 +328,7 @@ class Channel:
             if role == "cut":
                 # events already sent of a packet that the core reset cut, a prefix that may be empty
                 result = packet.result
+                first = len(items)
                 for event in result.events:
                     if event.type == ev.DATA:
                         event.mask[0] &= ~ev.LINE_BIT
@@ -331,6 +336,7 @@ class Channel:
                 eop = ev.end_of_packet(self.index, packet.sequence, result.data_events, result.messages)
                 eop.mask[4] &= ~2
                 items.append(("Y", eop))
+                self.spans.append(sub.Span(first, len(items), packet.copies))
                 continue
             copies = chosen if chosen is not None else packet.copies
             number += 1
@@ -377,6 +383,7 @@ class Channel:
                 items.append(("Z",))
                 lost.append(packet.sequence)
                 self.timings.append(latency.Timing(first, copy.start, copy.end, 2))
+                self.spans.append(sub.Span(first, len(items), copies))
                 done = copy.end
                 continue
             # a gap or sequence reset event just before the packet leaves with it
@@ -445,6 +452,7 @@ class Channel:
                 self.timings.append(timing)
                 done = max(done, copy.end) if held else copy.end
                 available = max(available, min(c.end for c in good))
+            self.spans.append(sub.Span(first, len(items), copies, self.timings[-1].release))
         flush_gap()
         if len(placed) != len(links):
             raise ValueError("a link reset comes after the last packet")
@@ -489,18 +497,46 @@ class Channel:
     def bounds(self):
         return latency.derive(self.timings)
 
-    def write_expectation(self, path):
+    def filtered_expectation(self):
+        """Items with the derived bounds and the subscription filter applied."""
         items = self.expectation()
         for index, bound in self.bounds().items():
             if bound != LATENCY_BOUND_PS and self.hold_bounds:
                 items[index] = items[index][:3] + (bound,)
-        write_items(path, items, self.startup + self.floating, self.enforce_latency)
+        if self.filter_changes and any(r.domain == f"link{self.index}" for r in self.case.resets):
+            raise ValueError("the model takes no filter change with a link reset")
+        return sub.apply(items, self.spans, self.filter_changes)
+
+    def write_expectation(self, path):
+        write_items(path, self.filtered_expectation(), self.startup + self.floating, self.enforce_latency)
 
     def data_packets(self):
         return [p for p in self.packets if isinstance(p, Packet)]
 
     def data_event_count(self):
-        return sum(1 for item in self.expectation() if item[0] == "D")
+        """Data events on the link, counting a change window's packets under the new state."""
+        count = 0
+        old = False
+        for item in self.filtered_expectation():
+            if item[0] == "P":
+                old = not item[4]
+            elif item[0] == "N":
+                old = False
+            elif item[0] == "D" and not old:
+                count += 1
+        return count
+
+    def change_filter(self, swap=True, enable=None, at=None):
+        """The host's write to the filter control register, sent at the given nominal time or before the
+        traffic. Returns the change, or None when the write changes nothing."""
+        change = self.subscription.request(swap, enable)
+        if change is None:
+            return None
+        if at is not None:
+            change.earliest = at + sub.ACCESS_EARLIEST
+            change.latest = at + sub.ACCESS_LATEST
+        self.filter_changes.append(change)
+        return change
 
 
 def _words(event):
@@ -512,7 +548,10 @@ def write_items(path, items, floating=(), enforce=True, bound=LATENCY_BOUND_PS):
     """Expectation file of one link: floating events with their kind (1 required, 0 optional before the
     first data event, 2 optional), then the ordered items. A K item may carry its packet's latency
     bound (0 takes the file's), Y items are events of a packet cut by a core reset of which only a
-    prefix may arrive, and an R item opens the place where a link reset may drop one run of events."""
+    prefix may arrive, and an R item opens the place where a link reset may drop one run of events. A B
+    item opens a failed-copy window, flagged when the subscription filter is on. P items are the packet
+    boundaries at which a subscription swap event may come, and N items open the packets that follow
+    it (subscription.apply)."""
     lines = [f"L {bound} {int(enforce)}"]
     for event, required in floating:
         lines.append(f"O {_words(event)} {int(required)}")
@@ -527,7 +566,11 @@ def write_items(path, items, floating=(), enforce=True, bound=LATENCY_BOUND_PS):
         elif kind == "C":
             lines.append(f"C {_words(item[1])} {item[2]}")
         elif kind == "B":
-            lines.append(f"B {item[1]:08x} {item[2]}")
+            lines.append(f"B {item[1]:08x} {item[2]} {item[3] if len(item) > 3 else 0}")
+        elif kind == "P":
+            lines.append(f"P {_words(item[1])} {item[2]} {item[3]} {item[4]}")
+        elif kind == "N":
+            lines.append(f"N {item[1]} {item[2]}")
         elif kind == "Y":
             lines.append(f"Y {_words(item[1])} 0")
         elif kind == "R":
@@ -643,6 +686,7 @@ class Case:
         self.limit = limit
         self.plusargs = {}
         self.resets = []
+        self.started = False
 
     def reset(self, domain, at, window, length):
         """Pulse one domain's reset through the register, the request sent at the given time. The case
@@ -699,8 +743,37 @@ class Case:
             before_go(self)
         mgmt.delay(5_000_000)
         mgmt.go()
+        self.started = True
         for line in self.lines:
             line.go()
+
+    # SUBSCRIPTION FILTER
+    def load_set(self, channel, ids, at=None, first=0, count=None):
+        """Write IDs into a channel's shadow bank from the given slot on, then its count unless it is
+        left out (count False). The model's bank follows the card's unless a plant edits it after."""
+        mgmt = self.management
+        if at is not None:
+            mgmt.wait(at)
+        if ids:
+            mgmt.write(rg.packer(channel.index, sub.SHADOW_IDS + 4 * first), list(ids))
+            channel.subscription.write_ids(ids, first)
+        if count is not False:
+            count = first + len(ids) if count is None else count
+            mgmt.write(rg.packer(channel.index, sub.SHADOW_COUNT), [count])
+            channel.subscription.write_count(count)
+
+    def request_filter(self, channel, enable=True, swap=True, at=None):
+        """Write the filter control register: bit 0 the wanted enable, bit 1 a swap of the banks."""
+        mgmt = self.management
+        if at is None and self.started:
+            raise ValueError("a filter change in the traffic needs the time of its write")
+        if at is not None:
+            mgmt.wait(at)
+        mgmt.write(rg.packer(channel.index, sub.CONTROL), [int(enable) | int(swap) << 1])
+        return channel.change_filter(swap, enable, at)
+
+    def read_filter_status(self, channel):
+        self.management.read(rg.packer(channel.index, sub.STATUS), [channel.subscription.status()])
 
     def write(self, folder):
         folder = Path(folder)

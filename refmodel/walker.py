@@ -55,6 +55,10 @@ def fill_fields(event, blocks, bank, list_address, count):
         value, null = normalize(spec_word, raw, absent)
         if null:
             nulls |= 1 << k
+        # The first marked field in list order gives the subscription key, at its output width.
+        if spec.instrument and not event.marked:
+            event.marked = True
+            event.key = None if null else value & 0xFFFFFFFF
         area[spec.place:spec.place + spec.output] = value.to_bytes(spec.output, "little")
     event.nulls = nulls
     event.area = bytes(area[:32])

@@ -17,13 +17,15 @@ module tb_link_monitor #(
   localparam bit [7:0] END_OF_PACKET = 8'h02;
   localparam bit [7:0] VOID = 8'h03;
   localparam bit [7:0] MESSAGE_ERROR = 8'h07;
+  localparam int       FIRST_BIT = 10;
 
   typedef struct packed {
     bit [7:0]    kind;
     bit [383:0]  words;
     bit [383:0]  mask;
-    int unsigned first;             // D: mark on line A, K: end mark on line A, C: gap flag, O: kind
-    int unsigned second;            // D: mark on line B, K: end mark on line B, B: spurious errors allowed
+    int unsigned first;             // D: mark on line A, K: end mark on line A, C: gap flag, O: kind, P and N: window
+    int unsigned second;            // D: mark on line B, K: end mark on line B, B: spurious errors allowed, P and N: boundary
+    int unsigned flag;              // B: subscription filter on, P: last boundary of its window
     bit [31:0]   packet_sequence;   // B: packet sequence
     int unsigned restart_a;         // K: end mark on line A of a restart
     int unsigned restart_b;
@@ -72,6 +74,9 @@ module tb_link_monitor #(
   int        reset_link_errors = 0;
   int        reset_lost = 0;
   int        cut_lost = 0;            // events of packets cut by a core reset that never came
+
+  // SUBSCRIPTION SWAP WINDOWS
+  int        swaps_taken = 0;
 
   // COUNTS
   int        received_events = 0;
@@ -146,7 +151,18 @@ module tb_link_monitor #(
           items.push_back(item);
         end
         "B": begin
-          void'($fscanf(file, "%h %d", item.packet_sequence, item.second));
+          void'($fscanf(file, "%h %d %d", item.packet_sequence, item.second, item.flag));
+          items.push_back(item);
+        end
+        "P": begin
+          bit [31:0] word;
+          for (int i = 0; i < 12; i++) begin void'($fscanf(file, "%h", word)); item.words[32*i +: 32] = word; end
+          for (int i = 0; i < 12; i++) begin void'($fscanf(file, "%h", word)); item.mask[32*i +: 32] = word; end
+          void'($fscanf(file, "%d %d %d", item.first, item.second, item.flag));
+          items.push_back(item);
+        end
+        "N": begin
+          void'($fscanf(file, "%d %d", item.first, item.second));
           items.push_back(item);
         end
         "Z": items.push_back(item);
@@ -182,6 +198,7 @@ module tb_link_monitor #(
   // A restart is accepted only when every live line has delivered its number, so the packet is not in
   // sequence before the last of those copies has ended.
   function automatic void take_marks(item_t item, real arrival);
+    if (item.kind == "N") return;
     if (item.kind == "R") begin
       reset_armed = 1;
       reset_hole_limit = item.first;
@@ -203,7 +220,7 @@ module tb_link_monitor #(
   endfunction
 
   function automatic bit is_mark(int index);
-    return items[index].kind == "K" || items[index].kind == "R";
+    return items[index].kind == "K" || items[index].kind == "R" || items[index].kind == "N";
   endfunction
 
   function automatic void skip_marks(real arrival);
@@ -304,6 +321,39 @@ module tb_link_monitor #(
     skip_marks(arrival);
   endfunction
 
+  // SUBSCRIPTION SWAP
+  // A P item is a packet boundary at which its window's subscription swap event may come, and the
+  // packets that follow it are filtered by the old set. The last P item of a window requires the event.
+  // Once it has come, the checker goes on from the N item of the same boundary, where the same packets
+  // follow as the new set filters them.
+  function automatic void take_swap(bit [383:0] words, real arrival);
+    int target = -1;
+    int last = position;
+    for (int i = position + 1; i < items.size() && target < 0; i++) begin
+      if (items[i].kind == "P" && items[i].first == items[position].first) last = i;
+      if (items[i].kind == "N" && items[i].first == items[position].first && items[i].second == items[position].second)
+        target = i;
+    end
+    if (!item_matches(items[position], words))
+      tb_pkg::fail($sformatf("channel %0d: subscription swap mismatch\n  got      %s\n  expected %s", CHANNEL, show(words),
+                             show(items[position].words)));
+    else begin
+      matched++;
+      tb_pkg::check(1, "");
+    end
+    if (target < 0) begin
+      tb_pkg::fail($sformatf("channel %0d: swap window %0d has no boundary %0d", CHANNEL, items[position].first,
+                             items[position].second));
+      return;
+    end
+    $display("SWAP channel %0d: window %0d, event at boundary %0d of 0 to %0d, %0.3f us", CHANNEL,
+             items[position].first, items[position].second, items[last].second, arrival / 1.0e6);
+    swaps_taken++;
+    last_matched = words;
+    have_last = 1;
+    position = target + 1;
+  endfunction
+
   // After the training that follows a link reset, the first event may skip one run of expected events:
   // those that were in the burst buffer, on the pins or half written by the packer. Each of them must
   // have had its entry at the pins before the training began.
@@ -372,6 +422,9 @@ module tb_link_monitor #(
     int        found;
     bit [31:0] packet_number = items[position].packet_sequence;
     int        allowed = items[position].second;
+    bit        filtered = items[position].flag;
+    bit        owed = 1;
+    int        flagged = -1;
 
     last = position + 1;
     while (last < items.size() && items[last].kind != "Z") begin
@@ -385,7 +438,12 @@ module tb_link_monitor #(
         DATA: net.push_back(window[i]);
         VOID: begin
           int ordinal = int'(word_of(window[i].words, 4) & 32'hFFFF);
-          if (ordinal > net.size())
+          // With the subscription filter on, the events sent carry their ordinals and the void drops
+          // those at or above its own.
+          if (filtered)
+            while (net.size() != 0 && int'(word_of(net[net.size() - 1].words, 2) >> 20) >= ordinal)
+              void'(net.pop_back());
+          else if (ordinal > net.size())
             tb_pkg::fail($sformatf("channel %0d: void from data event %0d of packet %0d, only %0d sent",
                                    CHANNEL, ordinal, packet_number, net.size()));
           else
@@ -395,6 +453,38 @@ module tb_link_monitor #(
         default: errors_seen.push_back(window[i]);
       endcase
     end
+
+    // FIRST-EVENT FLAG WITH THE FILTER ON
+    // The first data event sent carries the flag. A void at or below the flagged ordinal owes it again,
+    // and the end of packet takes a flag that is owed.
+    if (filtered)
+      foreach (window[i]) begin
+        bit [31:0] head = word_of(window[i].words, 0);
+        int        ordinal = int'(word_of(window[i].words, 2) >> 20);
+        case (head[7:0])
+          DATA: begin
+            tb_pkg::check(head[FIRST_BIT] == owed, $sformatf("channel %0d: packet %0d data event %0d has first-event flag %0d, owed %0d",
+                                                             CHANNEL, packet_number, ordinal, head[FIRST_BIT], owed));
+            if (owed) flagged = ordinal;
+            owed = 0;
+          end
+          VOID: begin
+            ordinal = int'(word_of(window[i].words, 4) & 32'hFFFF);
+            if (flagged >= 0 && ordinal <= flagged) begin
+              owed = 1;
+              flagged = -1;
+            end
+          end
+          END_OF_PACKET: begin
+            tb_pkg::check(head[FIRST_BIT] == owed, $sformatf("channel %0d: packet %0d end of packet has first-event flag %0d, owed %0d",
+                                                             CHANNEL, packet_number, head[FIRST_BIT], owed));
+            owed = 1;
+            flagged = -1;
+          end
+          default: tb_pkg::check(!head[FIRST_BIT], $sformatf("channel %0d: packet %0d message error has the first-event flag",
+                                                            CHANNEL, packet_number));
+        endcase
+      end
 
     if (net.size() != wanted_data.size())
       tb_pkg::fail($sformatf("channel %0d: packet %0d kept %0d data events after voids, expected %0d", CHANNEL,
@@ -479,6 +569,17 @@ module tb_link_monitor #(
       skip_marks(arrival);
     end
 
+    if (position < items.size() && items[position].kind == "P") begin
+      if (words[7:0] == items[position].words[7:0]) begin
+        take_swap(words, arrival);
+        return;
+      end
+      if (!items[position].flag) begin
+        position++;
+        skip_marks(arrival);
+      end
+    end
+
     if (position < items.size() && items[position].kind == "B") begin
       if (in_window(words, items[position].packet_sequence)) begin
         window_open = 1;
@@ -511,15 +612,18 @@ module tb_link_monitor #(
     end
     // An event that matches a later item means the ones between were lost. One of the same type and
     // packet as the next item is a corrupted copy of it, and anything else is an extra event.
-    following = next_ordered(position + 1);
-    for (int looked = 0; looked < 16 && following < items.size() && items[following].kind != "B"; looked++) begin
-      if (item_matches(items[following], words)) begin
+    // The look stops at a window's last swap boundary, because the packets after it are the same ones
+    // again under the new set.
+    following = items[position].kind == "P" && items[position].flag ? items.size() : next_ordered(position + 1);
+    for (int looked = 0; looked < 16 && following < items.size() && items[following].kind != "B"
+         && !(items[following].kind == "P" && items[following].flag); looked++) begin
+      if (items[following].kind != "P" && item_matches(items[following], words)) begin
         for (int i = position; i < following; i++)
           if (is_mark(i))
             take_marks(items[i], arrival);
           else if (items[i].kind == "Y")
             cut_lost++;
-          else
+          else if (items[i].kind != "P")
             tb_pkg::fail($sformatf("channel %0d: missing event %s", CHANNEL, show(items[i].words)));
         consume(following, words, arrival);
         position = following + 1;
@@ -549,17 +653,26 @@ module tb_link_monitor #(
     return 1;
   endfunction
 
+  // A swap event that never came is one missing event, and the packets after it are not counted twice.
+  function automatic int after_missing(int index);
+    if (items[index].kind == "P" && items[index].flag)
+      for (int i = index + 1; i < items.size(); i++)
+        if (items[i].kind == "N" && items[i].first == items[index].first && items[i].second == items[index].second)
+          return i + 1;
+    return index + 1;
+  endfunction
+
   function automatic void finish();
     int missing = 0;
     if (window_open) close_window();
     skip_marks($realtime);
-    for (int i = position; i < items.size(); i++)
-      if (items[i].kind == "D" || items[i].kind == "C") missing++;
+    for (int i = position; i < items.size(); i = after_missing(i))
+      if (items[i].kind == "D" || items[i].kind == "C" || items[i].kind == "P" && items[i].flag) missing++;
     if (missing != 0) begin
       int shown = 0;
       tb_pkg::fail($sformatf("channel %0d: %0d expected events never arrived", CHANNEL, missing));
-      for (int i = position; i < items.size() && shown < 5; i++)
-        if (items[i].kind == "D" || items[i].kind == "C") begin
+      for (int i = position; i < items.size() && shown < 5; i = after_missing(i))
+        if (items[i].kind == "D" || items[i].kind == "C" || items[i].kind == "P" && items[i].flag) begin
           $display("  missing %s", show(items[i].words));
           shown++;
         end
@@ -576,6 +689,8 @@ module tb_link_monitor #(
                CHANNEL, reset_training_time / 1.0e6, reset_lost, reset_link_errors);
     if (cut_lost != 0)
       $display("LINK %0d: %0d events of packets cut by a core reset never sent", CHANNEL, cut_lost);
+    if (swaps_taken != 0)
+      $display("LINK %0d: %0d subscription swap events taken at window boundaries", CHANNEL, swaps_taken);
     if (latency_count != 0)
       $display("LATENCY %0d: %0d data events, max %0.1f ns, mean %0.1f ns, %0d over their bounds%s", CHANNEL,
                latency_count, latency_max / 1000.0, latency_sum / latency_count / 1000.0, latency_over,
