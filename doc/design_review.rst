@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by readers who had only the requirements and the plan. Each reading worked concrete cases through the plan and recomputed its budgets. A second reading added the cases S1 to S4, and a reading of the counter bank plan (specification, clock domain crossings, Counter bank) before its RTL added C1 to C6. Every row below held for the plan as reviewed, and the fix is now part of the specification. The last column names the test or run that must show the fix, and its status is kept in the README's known issues until that test passes.
+The plan was reviewed before design work by readers who had only the requirements and the plan. Each reading worked concrete cases through the plan and recomputed its budgets. A second reading added the cases S1 to S4, and a reading of the counter bank plan (specification, clock domain crossings, Counter bank) before its RTL added C1 to C6. For the second release, a reading of the architecture's subscription filter plan gave F1 to F5, and a reading of the specification's Subscription filter section before its RTL gave G1 to G14. Every row below held for the plan as reviewed, and the fix is now part of the specification. The last column names the test or run that must show the fix, and its status is kept in the README's known issues until that test passes.
 
 .. list-table::
    :header-rows: 1
@@ -50,8 +50,8 @@ The plan was reviewed before design work by readers who had only the requirement
    * - R8
      - A tenth of a packer (260 LUTs, 0.6 block RAM) cannot hold a subscription table for thousands of instruments.
      - major
-     - Done in part. The field entry marks the instrument ID field (bit 31) from the first release, and the packer takes the mark with every field and leaves the field unchanged. We kept this half because the descriptor format had the bit to spare. The RAM half is open. The packer was built without block RAM (staging in flip-flops, powers of ten in a small table), and a block kept in it now would hold nothing. A table of one bit for each of 16,384 instruments is one DP16KD in its 16K x 1 form per packer, two in all, taken from the 100 blocks that the design leaves free (108 of 208 used in run 4), so the design would use 110. One block is more than a tenth of the plan's six blocks (0.6) and of the packer's none, so the second release's RAM limit is not met.
-     - flattener unit cases, which compare every field entry at the packer port with the mark set on a leaf field, packer case ``test_instrument_mark_passes_fields_unchanged``, per-unit synthesis figures in runs/units/packer.md
+     - Closed by the second release. The field entry marks the instrument ID field (bit 31), and the subscription filter keeps a sorted set of IDs per channel in LUT RAM with a binary search in place of a bit per instrument in block RAM, so no block RAM is added and the packer grows by less than a tenth. A set covers as many instruments as its capacity (packer, Subscription filter, Capacity), not thousands, and a capacity below 32 stands in the known issues.
+     - flattener unit cases, which compare every field entry at the packer port with the mark set on a leaf field, packer case ``test_instrument_mark_passes_fields_unchanged``, the filter's packer cases in ``test_packer_filter.py``, per-unit synthesis figures before and after the filter in runs/units/packer.md
    * - R9
      - Line counters kept in the receive domain clear when a stopped clock holds that domain in reset.
      - minor
@@ -117,3 +117,98 @@ The plan was reviewed before design work by readers who had only the requirement
      - minor
      - The 20 ns control period covers it, and the scanner's pipeline is shallower than the smallest bank.
      - routed timing of the control clock in runs/full
+   * - F1
+     - Bank 1 is active and 10 of 32 IDs of the next set are written when the core is reset alone. The bank select comes back as 0 with the enable on, so a half-written set filters the next packet. A control reset alone clears the enable mid-packet.
+     - critical
+     - Enable, active bank and pending change are cleared only by the board reset and loss of lock, with the request in the control domain and the applied values in the core, and shadow writes are refused while either domain is in reset.
+     - packer cases ``test_core_reset_during_update``, ``test_control_reset_during_update``, ``test_shadow_write_refused_for_two_cycles_after_core_reset``, top-level case ``filter_resets``
+   * - F2
+     - No 32-bit value can mark a slot empty, so a set of 20 over a set of 32 leaves 12 stale IDs that pass.
+     - major
+     - Each bank has a count written with its IDs in ascending order, and no slot at or past the count is probed. A count of zero passes no marked data event.
+     - packer cases ``test_short_set_over_long_set``, ``test_empty_set_passes_no_data_event``, ``test_ids_zero_and_all_ones``
+   * - F3
+     - Five three-way probes reach 31 slots, so the ID in slot 31 of a full set of 32 is dropped on every event.
+     - major
+     - A search over n slots takes ceil(log2(n + 1)) probes, and the specification derives capacity and probe count together.
+     - packer cases ``test_full_set_first_and_last_slots``, ``test_every_set_size``
+   * - F4
+     - Two banks of 32 IDs with their read choice, compare and control exceed the tenth of a packer.
+     - major
+     - The capacity is set by the budget in LUT4 sites, confirmed by synthesis of the packer with the filter before its RTL was committed, with the block RAM reservation withdrawn.
+     - packer synthesis before and after in runs/units/packer.md
+   * - F5
+     - The first-of-packet flag is carried only by a packet's first event, so filtering that event leaves the packet with no start marker.
+     - major
+     - The flag goes on the first event of the packet that is sent, the end of packet when none passes, and again after a void that covers the flagged event.
+     - packer cases ``test_packet_opening_with_unsubscribed_entry``, ``test_fully_filtered_packet``, ``test_void_and_first_event_flag``, top-level case ``filter_failover``
+   * - G1
+     - With the key in the last of six beats, the finished event waits 5 cycles for its search while the next event cannot enter, so an event takes 11 cycles, below the rate the lines offer.
+     - critical
+     - The key is field 0 of the field list, in slot 0 of the first beat, so its search runs while the later beats arrive. A mark on any other field drops the event.
+     - packer cases ``test_rate_with_filter_on``, ``test_search_latency``, top-level line-rate cases with the filter on
+   * - G2
+     - Synthesis of the search alone puts two banks of 16 at 344 LUT4 sites against 346, not at the estimate of 313.
+     - major
+     - The key comes from slot 0 only, and the capacity is set by the packer's synthesis with the whole filter (16 if it fits, else 8 in one RAM depth). The capacity below 32 stands in the known issues.
+     - packer synthesis before and after in runs/units/packer.md
+   * - G3
+     - The core reads the shadow LUT RAM and registers written on the control clock through no crossing cell, and the crossing check fails 186 paths.
+     - major
+     - The RAM, counts, wanted values and request toggle are one cell, ``subscription_store``, sanctioned by the crossing check only with its own synchronized request. The applied state returns through a ``config_crossing``.
+     - ``make signoff`` crossing report of each seed, crossing check cases in tests/unit/signoff
+   * - G4
+     - After a core reset that loses the swap event, a consumer cannot tell whether data events carry ordinals, and applies a void to the wrong events.
+     - major
+     - Every data event sent with the filter on has word 3 bit 31 set, and only changes that send an event add to the change count.
+     - packer cases ``test_ordinals_with_filter_on``, ``test_core_reset_during_update``
+   * - G5
+     - The kept copy's entries before the first difference are not sent again, so a packer that counts received events numbers the re-sent ones wrongly.
+     - minor
+     - The packer takes its count up again from each void's ordinal.
+     - packer case ``test_void_and_first_event_flag``, top-level case ``filter_failover``
+   * - G6
+     - Read literally, "every data event from that ordinal on is void" also drops the re-sent events after the void.
+     - minor
+     - The consumer rule covers only the events received before the void.
+     - reference model cases in tests/unit/refmodel
+   * - G7
+     - Leaf groups of block length zero give up to 1,023 events in 3 bytes, so a 12-bit ordinal wraps inside a packet.
+     - minor
+     - The limit is stated, and a packet of more than 4,095 data events stands in the known issues.
+     - none, listed
+   * - G8
+     - The probe loop through the midpoint adder, the LUT RAM, the bank choice and the compare reached 78.8 and 89.2 MHz alone.
+     - minor
+     - Both next probe addresses are formed ahead of the compare.
+     - out-of-context timing of the packer in runs/units/packer.md
+   * - G9
+     - The injection condition holds in every idle cycle until the first swap event is handed over, so one change could send several events.
+     - minor
+     - One change in flight, with a flag cleared at the hand-over or the core reset, and the core answers by copying the request.
+     - packer cases ``test_filter_turned_on_and_off``, ``test_core_reset_during_update``
+   * - G10
+     - With the burst buffer holding the packer back, the flattener offers a beat in every cycle the packer can take one, so a change that waits for a cycle with no beat can wait for the whole backlog.
+     - minor
+     - At a boundary the packer holds ``in_ready`` low for one advancing cycle and injects the swap event then.
+     - packer case ``test_swap_requested_inside_packet`` with the burst buffer throttled
+   * - G11
+     - A core reset at the swap event's hand-over can load the answer but not the applied bank, so the host sees the change done while the old bank stays active.
+     - minor
+     - The applied values, answer and count load from one apply strobe, a flop with no reset set a cycle ahead.
+     - RTL reading, recorded in runs/units/packer.md. A simulation cannot show this hazard.
+   * - G12
+     - The ID order is not stated as unsigned, a marked 8-byte field matches on its low 32 bits, and two marked fields in one beat have no winner.
+     - minor
+     - Ascending unsigned order. A marked field of 8 bytes, or a mark on any field but field 0, drops the event.
+     - packer cases ``test_key_width_rules``, ``test_first_marked_field_is_the_key``, ``test_ids_zero_and_all_ones``
+   * - G13
+     - The plan leaves the filter on across a board reset, where the architecture turns it off.
+     - minor
+     - The board reset and loss of lock clear the filter's state in both domains.
+     - top-level case ``filter_resets``
+   * - G14
+     - The crossing table listed six packer counters, the control reset row named a slave reset that the packer does not take, and the core reset row gave two outcomes for the first access.
+     - minor
+     - The documents were brought into line.
+     - document rendering in CI

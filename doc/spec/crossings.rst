@@ -1,7 +1,7 @@
 Clock crossings
 ---------------
 
-Every signal that passes between two clock domains goes through one of the cells below, which live in ``rtl/common``. No other logic samples a signal from another domain.
+Every signal that passes between two clock domains goes through one of the cells below. They live in ``rtl/common``, except the packer's ``subscription_store`` in ``rtl/packer``. No other logic samples a signal from another domain.
 
 .. list-table::
    :header-rows: 1
@@ -30,6 +30,9 @@ Every signal that passes between two clock domains goes through one of the cells
    * - ``pulse_crossing``
      - rare single-cycle events
      - commands and alarms
+   * - ``subscription_store``
+     - a LUT RAM and registers written on the control clock and read by the core only after a request toggle that the cell synchronizes
+     - the subscription filter's shadow IDs, counts and wanted state (packer, Subscription filter)
 
 A cell that has a reset on each side treats the two resets in the same way. Its own side's reset acts on that side directly, and the far side's reset is brought over by a ``reset_sync`` with the default release of two cycles. Each side's state is therefore cleared asynchronously the moment either reset is asserted, and it stays cleared until two of its own cycles after the far reset ends. A port opens in the first cycle after its own reset ends, provided that the far reset ended at least two of the port's cycles earlier.
 
@@ -263,7 +266,7 @@ The banks of the design are listed below. The egress link's three counters (two 
      - 1
    * - packer
      - 2
-     - 6
+     - 7
      - core
      - 2
 

@@ -144,17 +144,20 @@ Resets
 Subscription filter
 ~~~~~~~~~~~~~~~~~~~
 
-Each packer has a subscription filter. The host loads a set of instrument IDs for the channel and turns the filter on. With the filter on, a data event is sent only if its instrument ID is in the channel's active set, and with it off, which is the state after configuration, the packer's output is that of the first release word for word.
+Each packer has a subscription filter. The host loads a set of instrument IDs for the channel and turns the filter on. With the filter on, a data event is sent only if its instrument ID is in the channel's active set, and with it off, which is the state after the board reset, the packer's output is that of the first release word for word.
 
 Function
 ^^^^^^^^
 
-- The instrument ID is the field whose field entry has bit 31 set. Its key is the field's value as the packer normalizes it, truncated to its output width and zero-extended to 32 bits. A field of output width 8 is matched on its low 32 bits, so the schema should mark a field of at most 4 bytes. Where a template marks more than one field, the first marked field to reach stage 4 is the key.
+- The instrument ID is field 0 of the event's field list when its field entry has bit 31 set. Its key is the field's value as the packer normalizes it, truncated to its output width of 1, 2 or 4 bytes and zero-extended to 32 bits. Field 0 is in slot 0 of an event's first beat, so the key is known as soon as that beat has passed stage 4.
 - A data event passes when its key equals an ID of the active set. The match is exact, so an unsubscribed instrument never passes and a subscribed one is never dropped.
-- A data event whose template marks no field passes. A data event whose marked field is null or absent names no instrument and is dropped.
+- A data event that has no marked field passes.
+- A data event is dropped when its marked field 0 is null or absent, or has an output width of 8 bytes, because it names no instrument. It is also dropped when any field other than field 0 is marked, because its descriptor breaks the rule above.
 - Control events always pass (end of packet, void, gap, sequence reset, schema swap, message error, line down, line up and the subscription swap below).
 - A dropped event is counted at 0x014 and takes no place in the burst buffer.
-- While the filter is on, the packer writes into every data event it sends the event's ordinal in its packet (low 12 bits) at word 2 bits 31:20, counted over every data event of the packet before the filter. The ordinal of a void event (word 4) counts the same way, so a consumer drops every data event of the packet whose ordinal is at or above it. End-of-packet word 5 keeps the flattener's count of data events before the filter. A payload of at most 2,048 bytes holds fewer than 4,096 entries, so 12 bits never wrap inside a packet.
+- While the filter is on, every data event that is sent carries its ordinal in the packet in word 2 bits 31:20 and has word 3 bit 31 set, which tells a consumer that the ordinal is there. The packer counts the data events of a packet, before the filter, from 0 after each end of packet, and takes the count up again from a void's ordinal, because the kept copy's events from that ordinal on follow the void. A void's word 4 and the end of packet's word 5 are left as the flattener made them, so they also count every data event of the packet.
+- A consumer that receives a void drops every data event of the packet received before the void whose ordinal is at or above the void's, and keeps the events that follow the void.
+- The ordinal is 12 bits and wraps in a packet of more than 4,095 data events. Such a packet needs leaf groups with a block length of zero, which the formats allow, and in it the void and first-event rules are not exact.
 
 First event of a packet
 ^^^^^^^^^^^^^^^^^^^^^^^
@@ -164,9 +167,9 @@ With the filter on, the packer owns header bit 10 (first event of the packet). I
 Set and search
 ^^^^^^^^^^^^^^
 
-Each packer holds two banks of 16 IDs in LUT RAM, one active and one shadow, each with a count of 0 to 16. The host writes a bank's IDs in ascending order with its count, and entries at or past the count are never compared, so a short set over a long one leaves no stale tail and an empty set passes no data event. Equal IDs next to each other are allowed and do no harm. The filter does not check the order, and a member of a set written out of order may be missed.
+Each packer holds two banks of IDs in LUT RAM, one active and one shadow, each with a count. The host writes a bank's IDs in ascending unsigned 32-bit order with its count, and entries at or past the count are never compared, so a short set over a long one leaves no stale tail, and an empty set passes no data event that has a marked field. Equal IDs next to each other are allowed and do no harm. The filter does not check the order, and a member of a set written out of order may be missed.
 
-A search is a binary search with a three-way compare over the slots [lo, hi), which start as [0, count). A probe reads slot m = (lo + hi) / 2 rounded down, and ends the search on a match, or goes on with [lo, m) when the key is below the slot and [m + 1, hi) when it is above. A slot at or past the count is never probed. Over n slots a search needs at most ceil(log2(n + 1)) probes, which is 5 for 16 slots. The RTL gives every search 5 cycles whatever the key, so the decision is known in the cycle after the fifth. For a full set a key above every ID probes slots 8, 12, 14 and 15, and a key below every ID probes slots 8, 4, 2, 1 and 0.
+A search is a binary search with a three-way unsigned compare over the slots [lo, hi), which start as [0, count). A probe reads slot m = (lo + hi) / 2 rounded down, and ends the search on a match, or goes on with [lo, m) when the key is below the slot and [m + 1, hi) when it is above. A slot at or past the count is never probed. Over n slots a search needs at most ceil(log2(n + 1)) probes, which is 5 for 16 slots. The RTL gives every search 5 cycles whatever the key, so the decision is known in the cycle after the fifth. For a full set of 16 a key above every ID probes slots 8, 12, 14 and 15, and a key below every ID probes slots 8, 4, 2, 1 and 0. Both possible next probe addresses are formed while a slot is read, so that the compare only chooses between them and the probe loop holds its clock with the margin that the out-of-context rule asks for.
 
 Capacity
 ^^^^^^^^
@@ -179,47 +182,38 @@ The budget is a tenth of the first release's packer in synthesis of dc212ad, cou
    * - Part
      - 2 x 16 IDs
      - 2 x 32 IDs
-   * - ID RAM (TRELLIS_DPR16X4, 64 bits each)
-     - 96
-     - 192
-   * - read choice by bank and slot
-     - 32
-     - 64
-   * - three-way compare (carry chain and zero test)
-     - 43
-     - 43
-   * - key choice between the two field slots at its width
-     - 32
-     - 32
-   * - search state, count test and decision
-     - 20
-     - 22
-   * - ordinal counter, ordinal word and flag rule
+   * - search datapath (ID RAM, bank and slot choice, compare, probe loop, key from slot 0)
+     - 254
+     - 430
+   * - ordinal counter, label, flag rule and field checks
      - 50
      - 50
    * - swap event, change handshake and register slave
      - 40
      - 42
    * - sum
-     - 313
-     - 445
+     - 344
+     - 522
 
-A capacity of 32 needs 445 sites against the 346 allowed, and 24 IDs (three RAM depths with the same read choice as 32) need about 393, so the capacity is 16. This is below the 32 that the plan aims at. The figures are estimates, and the packer's synthesis before and after gives the measured growth (Measured figures below).
+The search datapath figures come from synthesis of a sketch of the search alone with the project's settings, and the rest are estimates. Two banks of 24 IDs need three RAM depths and come to about 430 sites, so 16 is the largest capacity that can fit, and with 344 sites against 346 it has no margin. Two banks of 8 IDs in one RAM depth, with the bank as address bit 3, need no bank choice and come to about 240 sites. The capacity is therefore set by the packer's synthesis with the whole filter (Measured figures): 16 if that fits the tenth, otherwise 8. Either is below the 32 that the plan aims at.
 
 Updates
 ^^^^^^^
 
-The wanted enable and the wanted bank are held in the control domain, and the applied enable and the applied bank in the core domain. A change is requested by a write to 0x020 that sets bit 1 (swap the banks) or changes bit 0 (enable). The control side then flips a request toggle, whose value crosses to the core through a two-flop synchronizer while the wanted values stay fixed. The core applies a change only between packets and answers with a toggle of its own, and the change counts as pending from the control cycle after the request until the core's toggle has come back through its synchronizer.
+The wanted enable and the wanted bank are held in the control domain, and the applied enable and the applied bank in the core domain. A change is requested by a write to 0x020 that sets bit 1 (swap the banks) or changes bit 0 (enable). The control side then flips a request toggle, whose value crosses to the core through a two-flop synchronizer while the wanted values stay fixed. The core applies the change between packets and then copies the synchronized request into its answer, and the change counts as pending from the control cycle after the request until the answer has come back through its synchronizer and equals the request.
 
-- Between packets means that the last beat of an end of packet has entered the pipeline and no beat of a data, void or message error event has entered since. Gap, sequence reset, schema swap and line events are between packets.
-- The core applies a change in a cycle in which the pipeline advances, no beat is offered and it is between packets. It puts a subscription swap event (type 0x0A) into stage 1 in place of the missing beat. The applied enable and bank change in the cycle in which that event is handed over, so every event after it in the stream is filtered by the new set and every event before it by the old one, and one packet is always filtered by one set.
-- The event is sent when the filter is on before or after the change. A swap with the filter off and staying off is applied without an event, so the output with the filter off stays that of the first release.
-- A change requested during a re-send after a failover waits for the end of packet that closes the packet, which comes after every re-sent event.
-- The flattener leaves idle cycles between packets, because each packet start costs the walker several cycles, so a change waits at most for the end of the packet in flight.
+- Between packets means that the last beat of an end of packet has been accepted and no beat of a data, void or message error event has been accepted since. Gap, sequence reset, schema swap and line events are between packets.
+- When a change waits and the stream is between packets, the packer holds ``in_ready`` low for one cycle in which its stages advance, and in that cycle it puts a subscription swap event (type 0x0A) into stage 1. So the change is made after the first end of packet that follows the request, or at once on an idle channel, also while the burst buffer holds the packer back. One change is in flight at a time. A flag set with the injection and cleared at the event's hand-over or by the core reset keeps a second event from being made for the same change.
+- The applied enable, the applied bank, the answer and the change count are loaded together in the cycle in which the swap event is handed over, from one apply strobe. The strobe is a flop with no reset, set a cycle ahead like the stage enable, so a core reset asserted at the hand-over cannot load some of them and not others. Every event after the swap event in the stream is filtered by the new set and every event before it by the old one, so one packet is always filtered by one set.
+- The event is sent when the filter is on before or after the change, and only such changes add to the change count, so a step of more than one in the count shows a swap event lost to a reset. A swap with the filter off and staying off is applied without an event, so the output with the filter off stays that of the first release.
+- A change requested during a re-send after a failover waits for the end of packet that closes the packet, which comes after every re-sent event, because the flattener sends no end of packet between a forwarded copy and its kept copy.
 
-A write to the shadow bank (IDs or count) and a write to 0x020 are refused while a change is pending and while the core domain is in reset. A refused write changes nothing and its access returns an error flag, so the management reply carries status 4. A shadow ID written at or past slot 16 is refused, and so is a count above 16.
+A write to the shadow bank (IDs or count) and a write to 0x020 are refused while a change is pending and while the core domain is in reset. A refused write changes nothing, and its access returns the error flag, so the management reply carries status 4. A shadow ID written at or past the capacity is refused, and so is a count above it.
 
-The shadow bank is written in the control domain straight into the LUT RAM, whose write port is on the control clock. The core reads only the active bank, and a bank becomes active only through the change handshake, whose request leaves the control domain after the last accepted write to that bank. The count of each bank is a control-domain register read by the core in the same way. The crossing check sanctions both as static data under a handshake.
+Crossings
+^^^^^^^^^
+
+The shadow bank is written in the control domain straight into the LUT RAM, whose write port is on the control clock. The core reads only the active bank, and a bank becomes active only through the change handshake, whose request leaves the control domain at least two control cycles after the last accepted write to that bank and after the write to the count. The ID RAM, the counts, the wanted values and the request toggle are in one module, ``subscription_store``, which also brings the request toggle into the core domain through its synchronizer, and the crossing check sanctions reads of its RAM and registers from the core only in that module, with a bound of two core periods. The applied bank, the applied enable and the change count go back to the control domain for 0x024 through a ``config_crossing``, as the decoder's swap count does.
 
 Subscription swap event
 ^^^^^^^^^^^^^^^^^^^^^^^
@@ -238,7 +232,7 @@ Subscription swap event
      - channel
    * - 4
      - 7:0
-     - change count, modulo 256, counting every change the core has applied
+     - change count, modulo 256, counting every change that sent an event
    * - 4
      - 8
      - active bank after the change
@@ -251,17 +245,16 @@ Every other bit of the event is zero.
 Pipeline and latency
 ^^^^^^^^^^^^^^^^^^^^
 
-The marked field's key is taken from stage 4, where the value has been scaled and placed, and the search starts in the next cycle. A finished event waits in the assembly register until its search is done, so a data event whose marked field is in its last beat is handed over 5 cycles later than without the filter (67 ns). A field in an earlier beat is searched while the later beats arrive. A dropped event leaves the assembly register as at a hand-over, without entering the pending register.
+The key is taken from stage 4 as the event's first beat passes it, and the search starts in the next cycle. A finished event waits in the assembly register until its search is done. The search ends 6 cycles after the first beat left stage 4, so an event of one beat is handed over up to 5 cycles later than without the filter (67 ns), and an event of six beats, whose last beat leaves stage 4 five cycles after its first, is not delayed. A dropped event leaves the assembly register as at a hand-over, without entering the pending register.
 
-The search takes 5 cycles and the packer hands over at most one event every 6 cycles, so the search never sets the rate, and the densest traffic (one event every 9.6 core cycles) keeps its room. The 67 ns adds to the packer's 0.15 us in the latency budget, and the worst entry measured outside a hold in the release runs of dc212ad (1,205.6 ns) stays below 2 us with it.
+The hand-overs therefore stay at least 6 cycles apart and never further apart than without the filter plus 5 cycles for an event of one beat, which still leaves the packer taking an event every 6 cycles, and the densest traffic (one event every 9.6 core cycles) keeps its room. The 67 ns adds to the packer's 0.15 us in the latency budget, and the worst entry measured outside a hold in the release runs of dc212ad (1,205.6 ns) stays below 2 us with it.
 
 Resets
 ^^^^^^
 
-- The wanted and applied enables, the wanted and applied banks, both toggles and the change count have no reset. They start at zero with the configuration, like the descriptor store's bank select, so no core or control reset alone changes the active set or drops a pending change.
-- Core reset alone during an update. The swap event in the pipeline is lost if it has not been handed over, and the change stays pending and is applied with a new event at the first boundary after the reset, which is at once, because the flattener starts from idle. If the event was handed over before the reset, the change stands and the event may be lost with the rest of the pipeline. Shadow writes are refused while the core domain is in reset and for two control cycles after. The first access after the reset is served normally.
-- Control reset alone during an update. The wanted values, the request toggle and the shadow bank are kept, so the change goes ahead. The register slave restarts and the counters are kept, because the top level connects ``ctrl_config_reset``, as for the decoder.
-- The IDs and counts have no reset.
+- The wanted enable and bank, the request toggle and the shadow counts are cleared by ``ctrl_config_reset`` (board reset and loss of lock), and the applied enable and bank, the answer, the in-flight flag and the change count by a core-side copy of the same reset. No core or control domain reset alone changes the active set or drops a pending change. The IDs have no reset.
+- Core reset alone during an update. A swap event that has not been handed over is lost with the pipeline, the in-flight flag clears, and the change is made again with a new event after the reset, at once, because the flattener starts from idle. A change whose event was handed over stands, and its event may be lost with the rest of the pipeline, which the change count shows. The core domain counts as in reset until two control cycles after its reset ends, so a shadow write or a write to 0x020 in the first control cycle after the reset is refused with the error flag, and a read is served normally.
+- Control reset alone. The packer's register slave and its counters are reset by ``ctrl_config_reset``, so a software reset of the control domain alone does not reach them, and the wanted values, the request toggle, the shadow bank and a pending change are kept. The first access after the reset comes after the bus master's hold-off of 256 control cycles and is served normally.
 
 Registers
 ~~~~~~~~~
@@ -297,13 +290,13 @@ Offsets are within the packer's window (0x004000 + 0x800 x channel). Counters ar
      - filter control. Bit 0 wanted filter enable. A write with bit 1 set requests a swap of the active and shadow banks, and a write that changes bit 0 requests the new enable. Both go through one change. Bit 1 reads as zero. Refused while a change is pending or the core domain is in reset.
    * - 0x024
      - read
-     - filter status. Bit 0 active bank, bit 1 change pending, bit 2 filter on as applied by the core, bit 3 core domain in reset, bits 15:8 change count. Bits 0, 2 and 15:8 follow the core two or three control cycles late.
+     - filter status. Bit 0 active bank, bit 1 change pending, bit 2 filter on as applied by the core, bit 3 core domain in reset, bits 15:8 change count, bits 23:16 capacity. Bits 0, 2 and 15:8 follow the core through a configuration crossing a few control cycles late.
    * - 0x028
      - read, write
-     - shadow bank count, 0 to 16 in bits 4:0. Refused above 16, while a change is pending and while the core domain is in reset.
+     - shadow bank count, 0 to the capacity, in bits 5:0. Refused above the capacity, while a change is pending and while the core domain is in reset.
    * - 0x100 + 4i
      - write
-     - shadow bank ID i (i = 0 to 15), read as zero. Refused while a change is pending and while the core domain is in reset. Offsets 0x140 to 0x1FC are refused as IDs past the capacity.
+     - shadow bank ID i (i from 0 to the capacity less one), read as zero. Refused while a change is pending and while the core domain is in reset. Offsets from 0x100 + 4 x capacity to 0x1FC are refused as IDs past the capacity.
 
 0x010 is the sum of two counters, one per field slot. The counter bank gives them in successive control cycles, and the read is acknowledged two cycles after its request. At most one word of the bank changes at each edge, so the two values are a pair that the bank held in the same cycle.
 
