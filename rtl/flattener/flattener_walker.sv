@@ -888,6 +888,10 @@ module flattener_walker
       STEP:
         if (step_go && !entry_leaf)
           malformed_other = malformed_at(entry_child, level + 2'd1, child_entry, group_count);
+      // An entry that runs past its message is code 6 ahead of its nested group's descriptor, so the
+      // descriptor error is dropped here and the header test past the message reports the entry.
+      DESCEND:
+        malformed_other = malformed && 13'(leaf_length) <= leaf_room;
       LEAF:
         malformed_other = malformed_at(continue_group, continue_level, next_entry, group_count);
       default: ;
