@@ -29,6 +29,7 @@ module control_block
   output logic [SLAVES-1:1][15:0] slave_address,
   output logic [31:0]             slave_write_data,
   input  logic [SLAVES-1:1]       slave_ack,
+  input  logic [SLAVES-1:1]       slave_error,
   input  logic [SLAVES-1:1][31:0] slave_read_data,
 
   output logic [DOMAINS-1:0] reset_request,
@@ -56,11 +57,13 @@ module control_block
   logic [31:0] bus_write_data;
   logic        bus_done;
   logic        bus_timeout;
+  logic        bus_error;
   logic [31:0] bus_read_data;
 
   logic [SLAVES-1:0]       request_all;
   logic [SLAVES-1:0][15:0] address_all;
   logic [SLAVES-1:0]       ack_all;
+  logic [SLAVES-1:0]       error_all;
   logic [SLAVES-1:0][31:0] read_data_all;
 
   mgmt_engine engine (
@@ -68,7 +71,7 @@ module control_block
     .receive_valid, .receive_ready, .receive_data, .receive_last, .receive_bytes, .receive_error,
     .transmit_valid, .transmit_ready, .transmit_data, .transmit_last, .transmit_bytes,
     .bus_ready, .bus_request, .bus_write, .bus_address, .bus_write_data,
-    .bus_done, .bus_timeout, .bus_read_data,
+    .bus_done, .bus_timeout, .bus_error, .bus_read_data,
     .count_event
   );
 
@@ -81,18 +84,21 @@ module control_block
     .master_write_data (bus_write_data),
     .master_done       (bus_done),
     .master_timeout    (bus_timeout),
+    .master_error      (bus_error),
     .master_read_data  (bus_read_data),
     .slave_request     (request_all),
     .slave_write,
     .slave_address     (address_all),
     .slave_write_data,
     .slave_ack         (ack_all),
+    .slave_error       (error_all),
     .slave_read_data   (read_data_all)
   );
 
   assign slave_request = request_all[SLAVES-1:1];
   assign slave_address = address_all[SLAVES-1:1];
   assign ack_all[SLAVES-1:1]       = slave_ack;
+  assign error_all[SLAVES-1:1]     = slave_error;
   assign read_data_all[SLAVES-1:1] = slave_read_data;
 
   // GLOBAL BLOCK AND MDIO
@@ -112,6 +118,7 @@ module control_block
     .reg_address    (address_all[SLAVE_GLOBAL]),
     .reg_write_data (slave_write_data),
     .reg_ack        (ack_all[SLAVE_GLOBAL]),
+    .reg_error      (error_all[SLAVE_GLOBAL]),
     .reg_read_data  (read_data_all[SLAVE_GLOBAL]),
     .card_mac, .card_ip, .reset_request, .line_up, .pll_locked, .phy_interrupt,
     .phy_reset, .led, .count_event,

@@ -49,6 +49,7 @@ package control_pkg;
   localparam logic [7:0] STATUS_BAD_OPERATION = 8'd1;
   localparam logic [7:0] STATUS_BAD_LENGTH    = 8'd2;
   localparam logic [7:0] STATUS_BUS_TIMEOUT   = 8'd3;
+  localparam logic [7:0] STATUS_REFUSED       = 8'd4;
 
   localparam logic [15:0] REGISTER_PORT = 16'd22088;
   localparam int MAX_WORDS = 64;

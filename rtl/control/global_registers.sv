@@ -15,6 +15,7 @@ module global_registers
   input  logic [15:0] reg_address,
   input  logic [31:0] reg_write_data,
   output logic        reg_ack,
+  output logic        reg_error,
   output logic [31:0] reg_read_data,
 
   output logic [47:0] card_mac,
@@ -131,6 +132,13 @@ module global_registers
   // WRITABLE REGISTERS
   logic [31:0]      scratch;
   logic [31:0]      mdio_command [2];
+  logic [1:0]       mdio_refused;
+
+  // A start still on its way to the master counts as busy.
+  for (genvar m = 0; m < 2; m++) begin : mdio_refusal
+    assign mdio_refused[m] = writing && reg_address == REG_MDIO_COMMAND + 16'(8 * m)
+                             && (mdio_busy[m] || mdio_start[m]);
+  end
 
   always_ff @(posedge clock or posedge board_reset) begin
     if (board_reset) begin
@@ -155,9 +163,9 @@ module global_registers
           default: ;
         endcase
 
-        // a command written while its master is busy is ignored
+        // a command written while its master is busy is refused
         for (int m = 0; m < 2; m++)
-          if (reg_address == REG_MDIO_COMMAND + 16'(8 * m) && !mdio_busy[m]) begin
+          if (reg_address == REG_MDIO_COMMAND + 16'(8 * m) && !mdio_refused[m]) begin
             mdio_command[m] <= reg_write_data;
             mdio_start[m]   <= 1'b1;
           end
@@ -211,9 +219,11 @@ module global_registers
   always_ff @(posedge clock or posedge board_reset) begin
     if (board_reset) begin
       reg_ack       <= 1'b0;
+      reg_error     <= 1'b0;
       reg_read_data <= '0;
     end else begin
       reg_ack       <= reg_request;
+      reg_error     <= |mdio_refused;
       reg_read_data <= reading ? read_value : '0;
     end
   end

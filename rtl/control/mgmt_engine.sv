@@ -33,6 +33,7 @@ module mgmt_engine
   output logic [31:0] bus_write_data,
   input  logic        bus_done,
   input  logic        bus_timeout,
+  input  logic        bus_error,
   input  logic [31:0] bus_read_data,
 
   output logic [ENGINE_COUNTERS-1:0] count_event
@@ -92,7 +93,7 @@ module mgmt_engine
 
   execute_entry_t execute_queue [SLOTS];
   reply_entry_t   reply_queue   [SLOTS];
-  logic [1:0]     status_queue  [SLOTS];
+  logic [2:0]     status_queue  [SLOTS];
 
   logic [31:0] request_buffer [SLOTS*64];
   logic [31:0] reply_buffer   [SLOTS*64];
@@ -437,7 +438,8 @@ module mgmt_engine
 
   wire execute_pending = executed != tail;
   wire needs_bus       = execute_entry.register_request && execute_entry.status == STATUS_DONE[1:0];
-  wire access_more     = execute_state == EXECUTE_ACCESS && bus_done && !bus_timeout && remaining != '0;
+  wire access_more     = execute_state == EXECUTE_ACCESS && bus_done && !bus_timeout && !bus_error &&
+                         remaining != '0;
 
   // The request buffer is read one word ahead, so its output already holds
   // the write data when the next request is made.
@@ -450,7 +452,7 @@ module mgmt_engine
   logic [BUFFER_BITS-1:0] reply_write_address;
   logic [31:0]            reply_write_data;
   logic                   status_write;
-  logic [1:0]             status_value;
+  logic [2:0]             status_value;
 
   always_ff @(posedge clock or posedge reset) begin
     if (reset) begin
@@ -480,7 +482,7 @@ module mgmt_engine
               execute_state <= EXECUTE_COPY;
             end else if (!needs_bus) begin
               status_write <= 1'b1;
-              status_value <= execute_entry.status;
+              status_value <= {1'b0, execute_entry.status};
               executed     <= executed + 1'b1;
             end else if (bus_ready) begin
               bus_request   <= 1'b1;
@@ -494,18 +496,24 @@ module mgmt_engine
 
         EXECUTE_ACCESS:
           if (bus_done) begin
-            reply_write         <= !bus_write && !bus_timeout;
+            reply_write         <= !bus_write && !bus_timeout && !bus_error;
             reply_write_address <= {execute_slot, access_index};
             reply_write_data    <= bus_read_data;
 
+            // a refused access ends the request as a timeout does
             if (bus_timeout) begin
               status_write  <= 1'b1;
-              status_value  <= STATUS_BUS_TIMEOUT[1:0];
+              status_value  <= STATUS_BUS_TIMEOUT[2:0];
+              executed      <= executed + 1'b1;
+              execute_state <= EXECUTE_IDLE;
+            end else if (bus_error) begin
+              status_write  <= 1'b1;
+              status_value  <= STATUS_REFUSED[2:0];
               executed      <= executed + 1'b1;
               execute_state <= EXECUTE_IDLE;
             end else if (remaining == '0) begin
               status_write  <= 1'b1;
-              status_value  <= STATUS_DONE[1:0];
+              status_value  <= STATUS_DONE[2:0];
               executed      <= executed + 1'b1;
               execute_state <= EXECUTE_IDLE;
             end else begin
@@ -525,7 +533,7 @@ module mgmt_engine
           remaining           <= remaining - 6'd1;
           if (remaining == '0) begin
             status_write  <= 1'b1;
-            status_value  <= STATUS_DONE[1:0];
+            status_value  <= STATUS_DONE[2:0];
             executed      <= executed + 1'b1;
             execute_state <= EXECUTE_IDLE;
           end
@@ -553,7 +561,7 @@ module mgmt_engine
 
   transmit_state_t transmit_state;
   reply_entry_t    reply;
-  logic [1:0]      reply_status;
+  logic [2:0]      reply_status;
   logic [6:0]      word_number;
   logic [15:0]     data_hold;
   logic [31:0]     reply_word;
@@ -563,7 +571,7 @@ module mgmt_engine
   wire [SLOT_BITS-1:0] transmit_slot = head[SLOT_BITS-1:0];
 
   wire [6:0] reply_words = reply.echo ? reply.count :
-                           reply.register_request && reply_status == STATUS_DONE[1:0] && !reply.write ?
+                           reply.register_request && reply_status == STATUS_DONE[2:0] && !reply.write ?
                            reply.count : 7'd0;
   wire [6:0] data_index  = word_number - 7'd12;
 
@@ -595,7 +603,7 @@ module mgmt_engine
 
   assign register_header = {ethernet_header, ip_fixed, ip_addresses,
                             REGISTER_PORT, reply.peer_port, udp_total, 16'h0000,
-                            reply.tag, reply.operation | 8'h80, 6'd0, reply_status,
+                            reply.tag, reply.operation | 8'h80, 5'd0, reply_status,
                             reply.address[7:0], reply.address[15:8]};
 
   assign echo_header     = {ethernet_header, ip_fixed, ip_addresses,

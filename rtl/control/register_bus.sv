@@ -15,6 +15,7 @@ module register_bus
   input  logic [31:0] master_write_data,
   output logic        master_done,
   output logic        master_timeout,
+  output logic        master_error,     // the slave refused the access
   output logic [31:0] master_read_data,
 
   // SLAVE PORTS
@@ -23,6 +24,7 @@ module register_bus
   output logic [SLAVES-1:0][15:0] slave_address,
   output logic [31:0]             slave_write_data,
   input  logic [SLAVES-1:0]       slave_ack,
+  input  logic [SLAVES-1:0]       slave_error,   // valid with slave_ack
   input  logic [SLAVES-1:0][31:0] slave_read_data
 );
 
@@ -57,6 +59,7 @@ module register_bus
   assign master_ready = holdoff[8] && !busy;
 
   wire acknowledged = busy && (|(slave_ack & selected & PRESENT) || local_ack);
+  wire refused      = busy && |(slave_ack & slave_error & selected & PRESENT);
   wire expired      = busy && !acknowledged && elapsed == 8'(BUS_TIMEOUT - 1);
 
   always_ff @(posedge clock or posedge reset) begin
@@ -94,5 +97,6 @@ module register_bus
 
   assign master_done    = acknowledged || expired;
   assign master_timeout = expired;
+  assign master_error   = refused;
 
 endmodule

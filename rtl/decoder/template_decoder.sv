@@ -19,6 +19,7 @@ module template_decoder #(
   input  logic [31:0] reg_write_data,
   /* verilator lint_on UNUSEDSIGNAL */
   output logic        reg_ack,
+  output logic        reg_error,
   output logic [31:0] reg_read_data,
 
   // SHADOW BANK WINDOW
@@ -30,6 +31,7 @@ module template_decoder #(
   /* verilator lint_on UNUSEDSIGNAL */
   input  logic [31:0] bank_reg_write_data,
   output logic        bank_reg_ack,
+  output logic        bank_reg_error,
   output logic [31:0] bank_reg_read_data,
 
   // LOOKUP
@@ -117,9 +119,9 @@ module template_decoder #(
   assign swap_count = swap_total;
 
   // SHADOW COMMANDS
-  // Shadow accesses are posted to the core through a FIFO, so a write is
-  // acknowledged on the control clock and written when the core takes it.
-  // Read words come back through a second FIFO.
+  // Shadow accesses reach the core through a FIFO, and every command is
+  // answered through a second FIFO once the core has carried it out, so a
+  // write is acknowledged only after it is in the bank.
   localparam int COMMAND_DEPTH_LOG2 = 4;
 
   typedef struct packed {
@@ -158,14 +160,15 @@ module template_decoder #(
 
   // SHADOW ACCESS, CORE SIDE
   // Every command is carried out in the cycle it is taken, on the bank that
-  // is the shadow in that cycle. A read word is registered and then queued.
-  logic        shadow_read;
+  // is the shadow in that cycle. The answer follows two cycles later, with
+  // the word for a read.
+  logic        shadow_taken;
   logic        shadow_bank;
   logic        shadow_upper;
   logic        response_valid;
   logic [31:0] response_word;
-  // Only one read is outstanding, so the response FIFO always has room. A
-  // word offered while a reset holds it closed is dropped, which is wanted.
+  // Only one access is outstanding, so the response FIFO always has room. An
+  // answer offered while a reset holds it closed is dropped, which is wanted.
   /* verilator lint_off UNUSEDSIGNAL */
   logic        response_ready;
   logic [4:0]  response_level;
@@ -175,11 +178,11 @@ module template_decoder #(
 
   always_ff @(posedge clock or posedge reset)
     if (reset) begin
-      shadow_read    <= 1'b0;
+      shadow_taken   <= 1'b0;
       response_valid <= 1'b0;
     end else begin
-      shadow_read    <= command_valid && !command.write;
-      response_valid <= shadow_read;
+      shadow_taken   <= command_valid;
+      response_valid <= shadow_taken;
     end
 
   always_ff @(posedge clock) begin
@@ -187,7 +190,7 @@ module template_decoder #(
       shadow_bank  <= !active_bank;
       shadow_upper <= command.word[0];
     end
-    if (shadow_read)
+    if (shadow_taken)
       response_word <= shadow_upper ? port_a_data[shadow_bank][63:32] : port_a_data[shadow_bank][31:0];
   end
 
@@ -439,14 +442,14 @@ module template_decoder #(
     end
 
   // SHADOW ACCESS, CONTROL SIDE
-  // A write is acknowledged in the cycle after its request once it is in the
-  // command FIFO. A read waits for its word. The FIFO is never full at the
-  // bus rate, because the core takes a command in every cycle, but a request
-  // that finds it full or still closed is held until it has room.
+  // An access is acknowledged when the core's answer comes back, 8 or 9
+  // cycles after the request. A write that the channel's state does not
+  // allow is refused at once with bank_reg_error. A request that finds the
+  // command FIFO still closed after a reset is held until it opens.
   typedef enum logic [1:0] {
     BANK_IDLE,
     BANK_HOLD,
-    BANK_READ
+    BANK_WAIT
   } bank_state_t;
 
   bank_state_t bank_state;
@@ -456,6 +459,8 @@ module template_decoder #(
   logic        fresh_push;
   logic        active_seen;
   logic        pending_seen;
+  logic        swap_write;
+  logic        shadow_closed;
   logic        core_held;
   logic        refused_pulse;
   logic        dropped_pulse;
@@ -474,27 +479,33 @@ module template_decoder #(
     .reset_out (core_held)
   );
 
+  // A swap request closes the shadow bank to writes in its own cycle, so a
+  // write strobed beside it is refused too.
+  assign swap_write      = reg_request && reg_write && reg_address == 16'h000 && reg_write_data[0];
   assign pending_seen    = requested_bank != active_seen || swap_waiting;
+  assign shadow_closed   = pending_seen || swap_write;
   assign in_window       = bank_reg_address[15:13] == '0;
   assign request_command = {bank_reg_write, bank_reg_address[12:2], bank_reg_write_data};
   assign fresh_push      = bank_state == BANK_IDLE && bank_reg_request && in_window
-                           && !(bank_reg_write && pending_seen);
+                           && !(bank_reg_write && shadow_closed);
   assign command_push    = !core_held && command_ready && (fresh_push || bank_state == BANK_HOLD);
   assign command_in      = bank_state == BANK_IDLE ? request_command : held_command;
-  assign answer_ready    = bank_state == BANK_READ;
+  assign answer_ready    = bank_state == BANK_WAIT;
 
   always_ff @(posedge control_clock or posedge control_reset)
     if (control_reset) begin
       bank_state         <= BANK_IDLE;
       held_command       <= '0;
       bank_reg_ack       <= 1'b0;
+      bank_reg_error     <= 1'b0;
       bank_reg_read_data <= '0;
       refused_pulse      <= 1'b0;
       dropped_pulse      <= 1'b0;
     end else begin
-      bank_reg_ack  <= 1'b0;
-      refused_pulse <= 1'b0;
-      dropped_pulse <= 1'b0;
+      bank_reg_ack   <= 1'b0;
+      bank_reg_error <= 1'b0;
+      refused_pulse  <= 1'b0;
+      dropped_pulse  <= 1'b0;
 
       case (bank_state)
         BANK_IDLE:
@@ -504,75 +515,56 @@ module template_decoder #(
             if (!in_window)
               bank_reg_ack <= 1'b1;
             else if (core_held) begin
-              bank_reg_ack  <= 1'b1;
-              refused_pulse <= bank_reg_write;
-            end else if (bank_reg_write && pending_seen) begin
-              bank_reg_ack  <= 1'b1;
-              dropped_pulse <= 1'b1;
+              bank_reg_ack   <= 1'b1;
+              bank_reg_error <= bank_reg_write;
+              refused_pulse  <= bank_reg_write;
+            end else if (bank_reg_write && shadow_closed) begin
+              bank_reg_ack   <= 1'b1;
+              bank_reg_error <= 1'b1;
+              dropped_pulse  <= 1'b1;
             end else if (!command_ready)
               bank_state <= BANK_HOLD;
-            else if (bank_reg_write)
-              bank_reg_ack <= 1'b1;
             else
-              bank_state <= BANK_READ;
+              bank_state <= BANK_WAIT;
           end
+
         BANK_HOLD:
           if (core_held) begin
-            bank_reg_ack  <= 1'b1;
-            refused_pulse <= held_command.write;
-            bank_state    <= BANK_IDLE;
-          end else if (command_ready && held_command.write) begin
-            bank_reg_ack <= 1'b1;
-            bank_state   <= BANK_IDLE;
+            bank_reg_ack   <= 1'b1;
+            bank_reg_error <= held_command.write;
+            refused_pulse  <= held_command.write;
+            bank_state     <= BANK_IDLE;
           end else if (command_ready)
-            bank_state <= BANK_READ;
-        BANK_READ:
+            bank_state <= BANK_WAIT;
+
+        // A core reset that cuts a write may come after the word reached the
+        // bank, so the write is refused although it may have landed.
+        BANK_WAIT:
           if (core_held) begin
-            bank_reg_ack <= 1'b1;
-            bank_state   <= BANK_IDLE;
+            bank_reg_ack   <= 1'b1;
+            bank_reg_error <= held_command.write;
+            refused_pulse  <= held_command.write;
+            bank_state     <= BANK_IDLE;
           end else if (answer_valid) begin
             bank_reg_ack       <= 1'b1;
-            bank_reg_read_data <= answer_word;
+            bank_reg_read_data <= held_command.write ? '0 : answer_word;
             bank_state         <= BANK_IDLE;
           end
+
         default:
           bank_state <= BANK_IDLE;
       endcase
     end
 
-  // WRITES LOST TO A CORE RESET
-  // A core reset empties the command FIFO. The writes that may still have
-  // been queued are counted as refused, taken from the writer's level, which
-  // is never below the true count. A read waiting for its word is the last
-  // entry and is left out.
-  logic [COMMAND_DEPTH_LOG2:0] queued_writes;
-  logic [COMMAND_DEPTH_LOG2:0] lost_writes;
-  logic                        core_held_before;
-
-  always_ff @(posedge control_clock or posedge control_reset)
-    if (control_reset) begin
-      queued_writes    <= '0;
-      core_held_before <= 1'b0;
-    end else begin
-      core_held_before <= core_held;
-      if (!core_held)
-        queued_writes <= command_level + (COMMAND_DEPTH_LOG2+1)'(command_push && command_in.write)
-                         - (COMMAND_DEPTH_LOG2+1)'(bank_state == BANK_READ && command_level != '0);
-    end
-
-  assign lost_writes = core_held && !core_held_before ? queued_writes : '0;
-
   // SWAP REQUEST
   // The wanted bank changes only when every write accepted before the request
   // has left the command FIFO, and the core writes a command in the cycle it
   // takes it, so the bank is complete before swap_pending can rise. Writes
-  // that arrive in the meantime are dropped as pending.
-  logic swap_write;
+  // that arrive in the meantime are refused as pending.
   logic repeated_pulse;
 
   initial swap_waiting = 1'b0;
 
-  assign swap_write     = reg_request && reg_write && reg_address == 16'h000 && reg_write_data[0];
   assign repeated_pulse = swap_write && pending_seen;
 
   always_ff @(posedge control_clock)
@@ -597,7 +589,8 @@ module template_decoder #(
     end else begin
       if (dropped_pulse)
         dropped_writes <= dropped_writes + 1'b1;
-      refused_writes <= refused_writes + 32'(refused_pulse) + 32'(lost_writes);
+      if (refused_pulse)
+        refused_writes <= refused_writes + 1'b1;
       if (repeated_pulse)
         repeated_requests <= repeated_requests + 1'b1;
 
@@ -672,9 +665,11 @@ module template_decoder #(
   always_ff @(posedge control_clock or posedge control_reset)
     if (control_reset) begin
       reg_ack       <= 1'b0;
+      reg_error     <= 1'b0;
       reg_read_data <= '0;
     end else begin
       reg_ack       <= reg_request;
+      reg_error     <= repeated_pulse;
       reg_read_data <= '0;
       if (reg_request && !reg_write && reg_address[15:6] == '0)
         reg_read_data <= readable[reg_address[5:2]];

@@ -104,11 +104,18 @@ module vihren_fh_top
   logic [SLAVES-1:1][15:0] slave_address;
   logic [31:0]             slave_write_data;
   logic [SLAVES-1:1]       slave_ack;
+  logic [SLAVES-1:1]       slave_error;
   logic [SLAVES-1:1][31:0] slave_read_data;
 
   // The flattener windows hold no registers, because the decoder counts the flattener's events.
   assign slave_ack[SLAVE_FLATTENER +: 2] = '0;
   assign slave_read_data[SLAVE_FLATTENER +: 2] = '0;
+
+  // These slaves refuse no write, so their error flags stay low.
+  assign slave_error[SLAVE_LINE +: 5]      = '0;
+  assign slave_error[SLAVE_ARBITER +: 2]   = '0;
+  assign slave_error[SLAVE_FLATTENER +: 2] = '0;
+  assign slave_error[SLAVE_EGRESS +: 2]    = '0;
 
   // FEED LINES
   logic [3:0]        feed_valid;
@@ -269,12 +276,14 @@ module vihren_fh_top
       .reg_address               (slave_address[SLAVE_DECODER + channel]),
       .reg_write_data            (slave_write_data),
       .reg_ack                   (slave_ack[SLAVE_DECODER + channel]),
+      .reg_error                 (slave_error[SLAVE_DECODER + channel]),
       .reg_read_data             (slave_read_data[SLAVE_DECODER + channel]),
       .bank_reg_request          (slave_request[SLAVE_BANK + channel]),
       .bank_reg_write            (slave_write),
       .bank_reg_address          (slave_address[SLAVE_BANK + channel]),
       .bank_reg_write_data       (slave_write_data),
       .bank_reg_ack              (slave_ack[SLAVE_BANK + channel]),
+      .bank_reg_error            (slave_error[SLAVE_BANK + channel]),
       .bank_reg_read_data        (slave_read_data[SLAVE_BANK + channel]),
       .lookup_request            (lookup_request),
       .lookup_template           (lookup_template),
@@ -397,6 +406,10 @@ module vihren_fh_top
       .reg_read_data    (slave_read_data[SLAVE_PACKER + channel])
     );
 
+    // The packer refuses no write yet. Its reg_error output drives this bit once the subscription
+    // filter can refuse a shadow write.
+    assign slave_error[SLAVE_PACKER + channel] = 1'b0;
+
     // EGRESS LINK
     egress_link link (
       .core_clock           (core_clock),
@@ -515,6 +528,7 @@ module vihren_fh_top
     .slave_address      (slave_address),
     .slave_write_data   (slave_write_data),
     .slave_ack          (slave_ack),
+    .slave_error        (slave_error),
     .slave_read_data    (slave_read_data),
     .reset_request      (software_reset),
     .line_up            (line_up),

@@ -29,6 +29,7 @@ module tb_control;
   logic [SLAVES-1:1][15:0] slave_address;
   logic [31:0]             slave_write_data;
   logic [SLAVES-1:1]       slave_ack = '0;
+  logic [SLAVES-1:1]       slave_error = '0;
   logic [SLAVES-1:1][31:0] slave_read_data = '0;
 
   logic [DOMAINS-1:0] reset_request;
@@ -40,12 +41,13 @@ module tb_control;
     .clock, .reset, .board_reset,
     .receive_valid, .receive_ready, .receive_data, .receive_last, .receive_bytes, .receive_error,
     .transmit_valid, .transmit_ready, .transmit_data, .transmit_last, .transmit_bytes,
-    .slave_request, .slave_write, .slave_address, .slave_write_data, .slave_ack, .slave_read_data,
+    .slave_request, .slave_write, .slave_address, .slave_write_data, .slave_ack, .slave_error, .slave_read_data,
     .reset_request, .line_up(5'b10101), .pll_locked(3'b111), .phy_interrupt(5'b0), .phy_reset, .led,
     .mdc, .mdio_out, .mdio_output_enable, .mdio_in(2'b11)
   );
 
-  // Every slave but one is a small register file that acknowledges after a delay of its own.
+  // Every slave but one is a small register file that acknowledges after a delay of its own. Each refuses
+  // writes at offsets 0x200 to 0x2FF and reads at 0x280 to 0x2FF, and acknowledges them with its error flag.
   logic [31:0] slave_memory [SLAVES][64];
   int accesses;
   always @(posedge clock) begin
@@ -59,13 +61,17 @@ module tb_control;
             automatic logic write = slave_write;
             automatic logic [15:0] address = slave_address[s];
             automatic logic [31:0] data = slave_write_data;
+            automatic logic refuse = address[10:8] == 3'd2 && (write || address[7]);
             begin
               repeat (1 + slave % 3) @(posedge clock);
               #0.2;
-              if (write) slave_memory[slave][address[7:2]] = data;
-              slave_read_data[slave] = write ? 32'hDEAD_BEEF : slave_memory[slave][address[7:2]];
+              if (write && !refuse) slave_memory[slave][address[7:2]] = data;
+              slave_read_data[slave] = write || refuse ? 32'hDEAD_BEEF : slave_memory[slave][address[7:2]];
               slave_ack[slave] = 1'b1;
-              @(posedge clock) #0.2 slave_ack[slave] = 1'b0;
+              slave_error[slave] = refuse;
+              @(posedge clock) #0.2;
+              slave_ack[slave] = 1'b0;
+              slave_error[slave] = 1'b0;
             end
           join_none
         end

@@ -39,7 +39,7 @@ module tb_mdio;
     .clock, .reset, .board_reset,
     .receive_valid, .receive_ready, .receive_data, .receive_last, .receive_bytes, .receive_error,
     .transmit_valid, .transmit_ready, .transmit_data, .transmit_last, .transmit_bytes,
-    .slave_request, .slave_write, .slave_address, .slave_write_data, .slave_ack('0), .slave_read_data('0),
+    .slave_request, .slave_write, .slave_address, .slave_write_data, .slave_ack('0), .slave_error('0), .slave_read_data('0),
     .reset_request, .line_up(5'b11111), .pll_locked(3'b111), .phy_interrupt(5'b0), .phy_reset, .led,
     .mdc, .mdio_out, .mdio_output_enable, .mdio_in
   );

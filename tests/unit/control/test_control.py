@@ -8,7 +8,7 @@ from util import sim
 
 HERE = Path(__file__).resolve().parent
 READ, WRITE = 1, 2
-DONE, BAD_OPERATION, BAD_LENGTH, BUS_TIMEOUT = range(4)
+DONE, BAD_OPERATION, BAD_LENGTH, BUS_TIMEOUT, REFUSED = range(5)
 GAP = 0xFFFFFFFFF
 
 
@@ -203,6 +203,49 @@ def test_unanswered_and_unmapped_requests():
     fields = [reply_fields(f) for f in replies]
     assert [(f[0], f[2]) for f in fields] == [(71, BUS_TIMEOUT), (72, BUS_TIMEOUT)], f"{[(f[0], f[2]) for f in fields]}"
     assert [(s, a) for s, w, a, _ in accesses] == [(14, 0x7F8), (14, 0x7FC), (15, 0)], f"accesses {accesses}"
+
+
+def refusal_frames():
+    """A write and a read each refused at their third access, a single refused write, a request after them,
+    and the engine counters. The testbench's slaves refuse writes at offsets 0x200 to 0x2FF and reads at 0x280
+    to 0x2FF of their window."""
+    return [m.udp_frame(m.request(110, WRITE, 0x0041F8, 4, [0xA1, 0xA2, 0xA3, 0xA4])),
+            m.udp_frame(m.request(111, READ, 0x0041F8, 2)),
+            m.udp_frame(m.request(112, READ, 0x004278, 4)),
+            m.udp_frame(m.request(113, WRITE, 0x004A10, 1, [0xB1])),
+            m.udp_frame(m.request(114, WRITE, 0x00480C, 1, [0xC1])),
+            m.udp_frame(m.request(115, READ, 0x00480C, 1)),
+            m.udp_frame(m.request(116, READ, 0x000080, 11))]
+
+
+def check_refusals(replies, accesses, status=REFUSED):
+    fields = {f[0]: f for f in (reply_fields(frame) for frame in replies)}
+    assert sorted(fields) == list(range(110, 117)), f"replies {sorted(fields)}"
+    assert [fields[tag][2] for tag in range(110, 117)] == [status, DONE, status, status, DONE, DONE, DONE], \
+        f"status {[fields[tag][2] for tag in range(110, 117)]}"
+    assert fields[110][4] == [] and fields[112][4] == [] and fields[113][4] == [], "a refused request carries data"
+    assert fields[111][4] == [0xA1, 0xA2], f"words written before the refusal {fields[111][4]}"
+    assert fields[115][4] == [0xC1]
+    made = [(s, w, a) for s, w, a, _ in accesses]
+    assert made[:3] == [(12, 1, 0x1F8), (12, 1, 0x1FC), (12, 1, 0x200)], f"write accesses {made[:3]}"
+    assert made[5:8] == [(12, 0, 0x278), (12, 0, 0x27C), (12, 0, 0x280)], f"read accesses {made[5:8]}"
+    assert made[8] == (13, 1, 0x210), f"accesses after the refused read {made[8:]}"
+    counters = fields[116][4]
+    assert counters[7] == 7 and counters[9] == 0, f"counters {counters}"
+
+
+def test_refused_access_ends_the_request():
+    """An access acknowledged with the slave's error flag ends its request with status 4. The writes before it
+    stay done, the later words are not accessed, the reply carries no data, and the bus timeout count is
+    unchanged."""
+    replies, accesses = run("refused", refusal_frames())
+    check_refusals(replies, accesses)
+
+
+def test_planted_refusal_expectation_is_caught():
+    replies, accesses = run("refused_plant", refusal_frames())
+    with pytest.raises(AssertionError, match="status"):
+        check_refusals(replies, accesses, status=DONE)
 
 
 def test_domain_reset_pulses():

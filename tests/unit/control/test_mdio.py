@@ -111,12 +111,18 @@ def outcome(result, folder):
     return Outcome(replies, sent, answered, frames, cuts, result.log.splitlines())
 
 
-def simulate(name, script, *extra, present=PRESENT):
+REFUSED = 4
+
+
+def simulate(name, script, *extra, present=PRESENT, refused=()):
+    """Run a script whose requests must all end with status 0, except those named in refused with status 4."""
     result, folder = run(name, script, *extra, present=present)
     assert result.passed, str(result)
     seen = outcome(result, folder)
     assert sorted(seen.replies) == list(range(script.count)), f"replies {sorted(seen.replies)}"
-    assert all(status == 0 for _, status, _, _ in seen.replies.values()), "a request did not end with status 0"
+    statuses = {tag: reply[1] for tag, reply in seen.replies.items()}
+    expected = {tag: REFUSED if tag in refused else 0 for tag in statuses}
+    assert statuses == expected, f"status {statuses}, expected {expected}"
     return seen
 
 
@@ -273,10 +279,10 @@ def test_masters_are_independent():
     assert [w & COMMAND_BITS for w in (last[0], last[2])] == [command(4, 9, write=False), command(1, 8, 0x0808)]
 
 
-def test_command_while_busy_is_ignored():
-    """Command writes made while the master is busy are acknowledged with status 0 and ignored. No frame is
-    sent, the command register keeps the running command, and the status keeps the data of the last read.
-    The next command after the transaction runs."""
+def test_command_while_busy_is_refused():
+    """Command writes made while the master is busy are refused with status 4. No frame is sent, the command
+    register keeps the running command, and the status keeps the data of the last read. The next command after
+    the transaction runs."""
     script = Script()
     script.transaction(FEED, 3, 1, write=False)
     script.transaction(FEED, 1, 1, 0x1111, pause=0)
@@ -285,7 +291,7 @@ def test_command_while_busy_is_ignored():
     script.read(COMMAND[FEED], 2, pause=FRAME_CYCLES)
     script.transaction(FEED, 3, 3, 0x3333)
     script.read(COMMAND[FEED], 2)
-    seen = simulate("while_busy", script)
+    seen = simulate("while_busy", script, refused={2, 3})
     assert transactions(seen, FEED) == [("R", 3, 1, initial_value(FEED, 3, 1)), ("W", 1, 1, 0x1111),
                                         ("W", 3, 3, 0x3333)], f"feed PHYs saw {transactions(seen, FEED)}"
     assert seen.replies[4][3][0] & COMMAND_BITS == command(1, 1, 0x1111), "command register changed while busy"
@@ -361,3 +367,14 @@ def test_planted_bad_expectations_are_caught():
     seen = simulate("bad_status", read_script())
     with pytest.raises(AssertionError):
         expect_status(seen, 1, initial_value(FEED, 3, 3))
+
+
+def test_planted_busy_refusal_expectation_is_caught():
+    """The script of the busy case, expected with the second refused command taken as done."""
+    script = Script()
+    script.transaction(FEED, 3, 1, write=False)
+    script.transaction(FEED, 1, 1, 0x1111, pause=0)
+    script.transaction(FEED, 2, 2, 0x2222, pause=0)
+    script.transaction(FEED, 4, 4, write=False, pause=0)
+    with pytest.raises(AssertionError, match="status"):
+        simulate("bad_busy", script, refused={2})

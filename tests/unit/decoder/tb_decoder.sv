@@ -12,10 +12,10 @@ module tb_decoder;
   tb_clock #(.PERIOD_NS(20.0), .PHASE_NS(4.1)) control_clock_gen (.enable(1'b1), .clock(control_clock));
   logic reset = 1'b0, control_reset = 1'b0;
 
-  logic        reg_request = 1'b0, reg_write = 1'b0, reg_ack;
+  logic        reg_request = 1'b0, reg_write = 1'b0, reg_ack, reg_error;
   logic [15:0] reg_address = '0;
   logic [31:0] reg_write_data = '0, reg_read_data;
-  logic        bank_reg_request = 1'b0, bank_reg_write = 1'b0, bank_reg_ack;
+  logic        bank_reg_request = 1'b0, bank_reg_write = 1'b0, bank_reg_ack, bank_reg_error;
   logic [15:0] bank_reg_address = '0;
   logic [31:0] bank_reg_write_data = '0, bank_reg_read_data;
   logic        lookup_request = 1'b0, lookup_done, lookup_known, lookup_bank;
@@ -33,6 +33,10 @@ module tb_decoder;
   template_decoder #(.DESCRIPTOR_READ_LATENCY(LATENCY)) dut (.*);
 
   // CONTROL SIDE ACCESSES
+  // Each access leaves its error flag and the control cycles from request to acknowledge.
+  logic last_error;
+  int   last_cycles;
+
   task automatic access(input bit bank, input logic write, input logic [15:0] address, input logic [31:0] data,
                         output logic [31:0] result);
     int waited;
@@ -58,6 +62,35 @@ module tb_decoder;
     end
     tb_check(waited < 256, $sformatf("no acknowledge at %h", address));
     result = bank ? bank_reg_read_data : reg_read_data;
+    last_error = bank ? bank_reg_error : reg_error;
+    last_cycles = waited + 1;
+  endtask
+
+  // A swap request and a shadow write strobed in the same control cycle. Both are answered at once.
+  task automatic swap_beside_write(input logic [15:0] address, input logic [31:0] data, output logic swap_error,
+                                   output logic write_error);
+    @(posedge control_clock) #0.2;
+    reg_request = 1'b1;
+    reg_write = 1'b1;
+    reg_address = 16'h000;
+    reg_write_data = 32'h1;
+    bank_reg_request = 1'b1;
+    bank_reg_write = 1'b1;
+    bank_reg_address = address;
+    bank_reg_write_data = data;
+    @(posedge control_clock) #0.2;
+    reg_request = 1'b0;
+    bank_reg_request = 1'b0;
+    tb_check(reg_ack && bank_reg_ack, "swap request and shadow write not both acknowledged in the next cycle");
+    swap_error = reg_error;
+    write_error = bank_reg_error;
+  endtask
+
+  task automatic read_register(input logic [15:0] address, input logic [31:0] expected, input string what);
+    logic [31:0] value;
+    access(1'b0, 1'b0, address, '0, value);
+    tb_check_equal(value, expected, what);
+    tb_check(!last_error, {what, ": read refused"});
   endtask
 
   logic [31:0] ignored;
@@ -65,17 +98,35 @@ module tb_decoder;
   // Images are written through the shadow window and read back through it.
   logic [31:0] image0 [2048], image1 [2048];
 
+  // A shadow write is acknowledged once the core has written it, and a read once its word is back.
+  localparam int FASTEST_ACK = 7;
+  localparam int SLOWEST_ACK = 10;
+
   task automatic load_shadow(input int image);
-    for (int word = 0; word < 2048; word++)
+    int fastest = 256, slowest = 0;
+    for (int word = 0; word < 2048; word++) begin
       access(1'b1, 1'b1, 16'(4 * word), image ? image1[word] : image0[word], ignored);
+      tb_check(!last_error, $sformatf("shadow write %0d refused", word));
+      fastest = last_cycles < fastest ? last_cycles : fastest;
+      slowest = last_cycles > slowest ? last_cycles : slowest;
+    end
+    $display("INFO shadow writes acknowledged %0d to %0d control cycles after the request", fastest, slowest);
+    tb_check(fastest >= FASTEST_ACK && slowest <= SLOWEST_ACK,
+             $sformatf("shadow writes acknowledged %0d to %0d cycles after the request", fastest, slowest));
   endtask
 
   task automatic check_shadow(input int image, input string when);
     logic [31:0] value;
+    int fastest = 256, slowest = 0;
     for (int word = 0; word < 2048; word += 37) begin
       access(1'b1, 1'b0, 16'(4 * word), '0, value);
       tb_check_equal(value, image ? image1[word] : image0[word], $sformatf("%s: shadow word %0d", when, word));
+      fastest = last_cycles < fastest ? last_cycles : fastest;
+      slowest = last_cycles > slowest ? last_cycles : slowest;
     end
+    $display("INFO shadow reads acknowledged %0d to %0d control cycles after the request", fastest, slowest);
+    tb_check(fastest >= FASTEST_ACK && slowest <= SLOWEST_ACK,
+             $sformatf("%s: shadow reads acknowledged %0d to %0d cycles after the request", when, fastest, slowest));
   endtask
 
   // CORE SIDE
@@ -134,6 +185,7 @@ module tb_decoder;
 
   task automatic swap(input logic new_bank, input int count, input string when);
     int waited;
+    logic [31:0] status;
     waited = 0;
     while (!swap_pending && waited < 100) begin
       @(posedge clock) #0.2;
@@ -154,6 +206,13 @@ module tb_decoder;
     tb_check_equal(swap_bank, new_bank, $sformatf("%s: bank after the swap", when));
     tb_check_equal(swap_count, count, $sformatf("%s: swap count", when));
     @(posedge clock) #0.2 tb_check(!swap_pending, $sformatf("%s: still pending", when));
+    // Shadow writes are refused until status bit 1 reads clear, so the host polls it.
+    waited = 0;
+    do begin
+      access(1'b0, 1'b0, 16'h004, '0, status);
+      waited++;
+    end while (status[1] && waited < 10);
+    tb_check(!status[1], $sformatf("%s: status bit 1 still set", when));
   endtask
 
   string scenario = "swaps";
@@ -223,8 +282,10 @@ module tb_decoder;
       "write_while_pending": begin
         access(1'b0, 1'b1, 16'h000, 32'h1, ignored);
         repeat (10) @(posedge control_clock);
-        for (int word = 0; word < 2048; word += 101)
+        for (int word = 0; word < 2048; word += 101) begin
           access(1'b1, 1'b1, 16'(4 * word), ~image0[word], ignored);
+          tb_check(last_error, $sformatf("shadow write %0d while pending not refused", word));
+        end
         swap(1'b1, 1, "swap after writes while pending");
         check_read_ports(0, "active bank after writes while pending");
         check_lookups(0, 1'b1, "first image");
@@ -254,6 +315,78 @@ module tb_decoder;
         tb_check_equal(value, 32'd1, "swap count register after a control reset");
         access(1'b0, 1'b0, 16'h020, '0, value);
         tb_check_equal(value, 32'd0, "message counter after a configuration reset");
+      end
+      // A shadow write strobed in the cycle of the swap request, one while the swap is pending and a
+      // second swap request are refused. Neither word reaches the bank that becomes active.
+      "refusals": begin
+        logic swap_error, write_error;
+        swap_beside_write(16'(4 * 10), ~image0[10], swap_error, write_error);
+        tb_check(!swap_error, "swap request refused");
+        tb_check_equal(write_error, plant == 2 ? 1'b0 : 1'b1, "shadow write beside the swap request");
+        access(1'b1, 1'b1, 16'(4 * 20), ~image0[20], ignored);
+        tb_check(last_error, "shadow write while the swap is pending not refused");
+        access(1'b0, 1'b1, 16'h000, 32'h1, ignored);
+        tb_check(last_error, "swap request while one is pending not refused");
+        access(1'b0, 1'b1, 16'h000, 32'h0, ignored);
+        tb_check(!last_error, "write of 0 to the swap register refused");
+        access(1'b1, 1'b0, 16'(4 * 20), '0, value);
+        tb_check(!last_error, "shadow read while the swap is pending refused");
+        tb_check_equal(value, image0[20], "shadow word after a refused write");
+        read_register(16'h004, 32'h6, "status with a swap pending and writes dropped");
+        read_register(16'h00C, 32'd2, "writes dropped while pending");
+        read_register(16'h014, 32'd1, "swap requests refused while pending");
+        swap(1'b1, 1, "swap after refused writes");
+        check_read_ports(0, "active bank after refused writes");
+        check_lookups(0, 1'b1, "first image");
+        access(1'b1, 1'b1, 16'(4 * 10), image1[10], ignored);
+        tb_check(!last_error, "shadow write after the swap refused");
+        access(1'b1, 1'b0, 16'(4 * 10), '0, value);
+        tb_check_equal(value, image1[10], "shadow write after the swap");
+      end
+      // A shadow write while the core domain is in reset is refused. A write that a core reset meets is
+      // either acknowledged without error and in the bank after the reset, or refused.
+      "core_reset_refusals": begin
+        int accepted = 0, refused = 0;
+        #3.3 reset = 1'b1;
+        repeat (5) @(posedge control_clock);
+        access(1'b1, 1'b1, 16'(4 * 30), ~image0[30], ignored);
+        tb_check(last_error, "shadow write in a core reset not refused");
+        access(1'b1, 1'b0, 16'(4 * 30), '0, value);
+        tb_check(!last_error && value == '0, "shadow read in a core reset");
+        read_register(16'h004, 32'h8, "status in a core reset");
+        @(posedge clock) #0.1 reset = 1'b0;
+        repeat (10) @(posedge control_clock);
+        access(1'b1, 1'b0, 16'(4 * 30), '0, value);
+        tb_check_equal(value, plant == 3 ? ~image0[30] : image0[30], "shadow word after a write refused in a core reset");
+        for (int offset = 0; offset < 16; offset++) begin
+          logic [31:0] word_value;
+          logic        error;
+          word_value = $urandom;
+          fork
+            begin
+              repeat (offset + 1) @(posedge control_clock);
+              #3.3 reset = 1'b1;
+            end
+          join_none
+          access(1'b1, 1'b1, 16'(4 * (100 + offset)), word_value, ignored);
+          error = last_error;
+          wait (reset);
+          repeat (20) @(posedge clock);
+          @(posedge clock) #0.1 reset = 1'b0;
+          repeat (10) @(posedge control_clock);
+          access(1'b1, 1'b0, 16'(4 * (100 + offset)), '0, value);
+          $display("INFO core reset %0d cycles after the write request: %s, word %s", offset,
+                   error ? "refused" : "acknowledged", value == word_value ? "written" : "not written");
+          if (error)
+            refused++;
+          else begin
+            accepted++;
+            tb_check_equal(value, word_value, $sformatf("acknowledged write lost to a core reset %0d cycles later", offset));
+          end
+        end
+        tb_check(accepted > 0 && refused > 0, $sformatf("%0d writes acknowledged and %0d refused", accepted, refused));
+        read_register(16'h010, 32'(1 + refused), "writes refused in a core reset");
+        read_register(16'h00C, 32'd0, "writes dropped while pending");
       end
       default: tb_check(0, {"unknown scenario ", scenario});
     endcase

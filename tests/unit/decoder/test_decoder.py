@@ -52,7 +52,7 @@ def run(name, scenario, *extra):
 
 
 @pytest.mark.parametrize("scenario", ["swaps", "core_reset", "write_while_pending",
-                                      "control_reset"])
+                                      "control_reset", "refusals", "core_reset_refusals"])
 def test_decoder(scenario):
     result = run(scenario, scenario)
     assert result.passed, str(result)
@@ -61,3 +61,13 @@ def test_decoder(scenario):
 def test_planted_bad_expectation_is_caught():
     result = run("plant", "swaps", "plant=1")
     assert not result.passed and result.errors > 0, str(result)
+
+
+# Each plant expects a refused write to have been taken, and the named check must fail.
+@pytest.mark.parametrize("scenario, plant, message", [
+    ("refusals", 2, "shadow write beside the swap request"),
+    ("core_reset_refusals", 3, "shadow word after a write refused in a core reset"),
+])
+def test_planted_refusal_expectation_is_caught(scenario, plant, message):
+    result = run(f"plant{plant}", scenario, f"plant={plant}")
+    assert not result.passed and any(message in line for line in result.failures), str(result)
