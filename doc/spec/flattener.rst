@@ -255,7 +255,7 @@ Each check of the specification's "Message checks" table is made at one place. A
      - ROOT, root block length above the template's bound
    * - 6
      - walker
-     - ROOT when the root block runs past the message, a step when a group header does
+     - ROOT when the root block runs past the message, a step when a group header or the parent entry before it does
    * - 7
      - walker
      - a step, see below
@@ -269,7 +269,31 @@ Each check of the specification's "Message checks" table is made at one place. A
      - extractor
      - at the first entry of a run, when its field list is bad
 
-The walker's descriptor check (code 7) fails when the group index is not below the group count, the level differs from the nesting depth, a non-leaf group is at level 3, the header length is below 3, or the block length or count field reaches past the header length. A header length field of 0 stands for 8 bytes. The extractor's check fails when the field count is 0 or above 12, the field list runs past word 2047, or a field's source level is above the run's level. These follow the reference model's rules and order, so a message error event is sent where the model sends it. The one addition is the test of the block length and count fields against the header length, because the walker waits only for the header's own bytes. The model reads such a field from the bytes after the header.
+The walker's descriptor check (code 7) fails when the group index is not below the group count, the level differs from the nesting depth, a non-leaf group is at level 3, the header length is below 3, or the block length or count field reaches past the header length. A header length field of 0 stands for 8 bytes. The extractor's check fails when the field count is 0 or above 12, the field list runs past word 2047, or a field's source level is above the run's level. These follow the reference model's rules, and the checks are made in the order that the formats' Message checks give, so a message error event is sent where the model sends it. The one addition is the test of the block length and count fields against the header length, because the walker waits only for the header's own bytes. The model reads such a field from the bytes after the header.
+
+The walker has no test of its own for a parent entry against the message end. An entry that runs past the message puts its first nested header past the message end, so the header test of that step reports it as code 6. The descriptor check of the nested group is made in the step before and would come first, so DESCEND drops it when the parent's block length is above the message bytes left after the parent's header. At the first nested header of a later entry the check cannot fail, because it was made for the same group at the first entry, and a failure there ends the message.
+
+An error is queued once the bytes that its check depends on are available. These never lie past the message end, and check 2 keeps the message inside the packet, so an error never waits for bytes past the packet's end.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Code
+     - Waits for the bytes up to
+   * - 8
+     - nothing
+   * - 1, 2
+     - the message header's end, or the packet end if that comes first
+   * - 3, and 6 at ROOT
+     - the message header's end
+   * - 7 at a step
+     - the header's start, which lies at or before the message end, because the walk reaches a header past the message only through a header, an entry or a leaf run that runs past it, and that is reported first
+   * - 6 at a step
+     - the header's start, or the message end when the header starts past it
+   * - 4, 5
+     - the header's end
+
+If the packet closes without them (a copy cut short), the walk of the packet ends there.
 
 A packet-level error (1, 2, 8) ends the packet. Any other error ends the message, and the walker goes on at the next message. The extractor ends a message in its own way. It drops every later run and error of the same message that the walker has already queued.
 

@@ -96,6 +96,8 @@ Each check below is made by the decoder or the walker. A failed check sends one 
      - packet
      - payload shorter than the packet header
 
+The checks are made in walk order, and a message gives only the first that fails. The message header is checked first (codes 1 and 2), then the root block (3, then 6). At a group header the descriptor check (7) comes first, then the header against the message end (6), the block length (4) and the count (5). Each entry is checked against the message end (6) before the groups nested in it, and a leaf entry before its field list (7). A parent entry that runs past its message therefore gives code 6 even when the descriptor of its nested group is malformed, whereas an entry that ends exactly at the message end lets the walk reach that group, and its malformed descriptor gives code 7.
+
 A template ID with no valid directory entry, or whose descriptor names another schema ID, is an unknown template. Its message is skipped by its size and counted, and no event is sent.
 
 A field whose bytes lie past the end of its block (an older version with a shorter block) is not an error. The field is written as zero and its null flag is set.
