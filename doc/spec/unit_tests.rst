@@ -137,6 +137,10 @@ Results
      - ``test_walker_edges`` (13 cases)
      - message headers cut at the packet end with 1 to 9 bytes left, root blocks past their message with and without groups, next parent entries past the message inside and past the packet, leaf entries past the message and the packet, a leaf run past its message with a sibling group still to walk, sibling groups at levels 2 and 3, a promised kept copy that never arrives
      - pass
+   * - flattener
+     - ``test_walker_precedence`` (33 cases)
+     - a parent entry past its message whose nested group's descriptor is good or malformed (child index out of range, level off its depth), with the nested header inside the packet, at its end, one byte past and far past it: code 6 at the message offset, the two messages after it, the next packet and the end of packet's counts, within a cycle bound from the walker's and extractor's cost tables. An entry that ends at the message end gives code 7 with a malformed nested group. The reference model gives the same codes, and a wrong code, offset, message count and bound each fail
+     - pass, after the fix of findings 16 and 17
    * - egress link
      - ``test_egress`` (7 cases)
      - decoded at the pins after the ODDRX2F models, with the receiver aligned from training: 256 training words, start word, link sequence from 0, CRC and the twelve words of every event, idle words. 600 events pushed at full rate leave back to back through the burst buffer. 1,500 events fill the buffer without loss, with the high-water mark at 2,048 words and 342 events, each refused word counted once as an overflow attempt, and the mark cleared by a write. A lone event reaches the pins within 250 ns. A core reset in mid-traffic with a word offered and taken in the first cycle after it, a link reset with training again and the sequence restarted, training on a register command between events with the events-sent and trainings counters, read after a control reset. Data pins change only on forwarded clock edges
@@ -186,6 +190,8 @@ Each finding gives the failing case. None of them is fixed in a testbench.
 13. ``flattener_walker`` drops the code 6 error of a group header that lies past the packet end, and the rest of the packet with it, because the error waits for the bytes up to the header position, which never arrive. Case: ``test_next_parent_entry_past_its_message[past_the_packet_end]``. Fixed: the error of a header past the message waits for the bytes up to the message end at most, and the case passes.
 14. ``mgmt_engine`` left the reply bytes past the reply length as they were, so echo replies shorter than 60 bytes took bytes 42 to 49 from the previous frame's header fields and the last data word from the request's padding. Cases: ``test_short_echo_reply_is_padded_with_zeros`` for total lengths 28, 29 and 30. Fixed: the engine clears those bytes, and the cases pass.
 15. ``egress_registers`` keeps the high-water snapshot's done flag in the control domain across a core reset or a stopped core clock. When the stall begins while the flag is set, the flag stays set after the core runs again, and a read in the first control cycle after the stall is answered at once with 0xFFFFFFFF. The egress section allows that value only when the core domain does not answer within 128 control cycles. Cases: ``test_stall_across_a_high_water_handshake[core_reset]`` (resets beginning 10 to 16 cycles after the request) and ``[clock_stop]`` (stops at 7 of 24 offsets). The egress section does not say whether a core domain held in reset with its clock running answers a read. The tests take the resets section's rule that no port accepts a transfer while the logic behind it is in reset, so they expect 0xFFFFFFFF, which the RTL returns. Fixed: an access that finds the flag still set waits for it to clear before it asks, within the same 128 cycles, and both cases pass.
+16. ``flattener_walker`` reported code 7 for a parent entry that runs past its message when its nested group's descriptor is malformed, because the walker checks the entry through the header test of the first nested header, and the descriptor check of that header came first. The reference model gives the entry's code 6 first. The formats did not give the order of the checks, and the flattener section deferred to the model, so the Message checks section now gives it. Cases: ``test_parent_entry_past_its_message[header_inside_the_packet-child_index]``, ``[header_inside_the_packet-level]``, ``[header_at_the_packet_end-child_index]`` and ``[header_at_the_packet_end-level]``. Fixed in commit ``fec233f``: DESCEND drops the descriptor error when the parent's entry runs past the message, and the four cases pass.
+17. With the same fault and the nested header past the packet end, ``flattener_walker`` lost the code 7 error and the two messages after it, and the end of packet counted 2 messages of 4, because the error waited for the bytes up to the header position and the walker went to the packet end when the packet closed. Cases: ``test_parent_entry_past_its_message[header_one_byte_past_the_packet_end-child_index]``, ``[header_one_byte_past_the_packet_end-level]``, ``[header_far_past_the_packet_end-child_index]`` and ``[header_far_past_the_packet_end-level]``. Fixed in commit ``fec233f`` by the change of finding 16: the error is now the entry's code 6, which waits for the bytes up to the message end at most, as in finding 13, and the four cases pass.
 
 What is not covered
 ~~~~~~~~~~~~~~~~~~~
