@@ -24,6 +24,7 @@ DONE = 0
 BAD_OPERATION = 1
 BAD_COUNT = 2
 BUS_TIMEOUT = 3
+REFUSED = 4         # a slave refused an access, as a timeout the request ends there
 
 
 def arp_request(target_ip=CARD_IP, host_mac=HOST_MAC, host_ip=HOST_IP):
@@ -55,6 +56,8 @@ def request(tag, operation, address, count, words=(), card_mac=CARD_MAC, card_ip
 
 def reply(tag, operation, address, status=DONE, words=(), word_mask=None, card_mac=CARD_MAC, card_ip=CARD_IP):
     """Expected reply frame without FCS and its mask, which frees only the words the caller marks."""
+    if status != DONE and words:
+        raise ValueError("a reply with a non-zero status carries no data words")
     payload = struct.pack(ORDER + "HBBI", tag, operation | 0x80, status, address)
     payload += b"".join(struct.pack(ORDER + "I", w) for w in words)
     frame = udp_frame(mac_bytes(HOST_MAC), mac_bytes(card_mac), ip_bytes(card_ip), ip_bytes(HOST_IP),

@@ -27,6 +27,9 @@ REPLIES_SENT = GLOBAL + 0x0A8
 
 MDIO_FEED_COMMAND = GLOBAL + 0x040
 MDIO_FEED_STATUS = GLOBAL + 0x044
+MDIO_MANAGEMENT_COMMAND = GLOBAL + 0x048
+MDIO_MANAGEMENT_STATUS = GLOBAL + 0x04C
+MDIO_BUSY = 1 << 31
 CLOCKS_RUNNING = 0x0000071F      # every line up, upper and both link PLLs locked
 VERSION_VALUE = 0x00010000
 
@@ -52,6 +55,15 @@ FIFO_OVERFLOWS = 0x60
 SWAP_REQUEST = 0x000
 BANK_STATUS = 0x004
 SWAP_COUNT = 0x008
+WRITES_DROPPED = 0x00C       # shadow writes refused while a swap was pending
+WRITES_REFUSED = 0x010       # shadow writes refused while the core domain was in reset
+SWAPS_REFUSED = 0x014        # swap requests refused while a swap was pending
+
+# BANK_STATUS bits
+ACTIVE_BANK = 1 << 0
+SWAP_PENDING = 1 << 1
+WRITE_DROPPED = 1 << 2
+CORE_IN_RESET = 1 << 3
 MESSAGES = 0x020
 UNKNOWN_TEMPLATES = 0x024
 MESSAGE_ERRORS = 0x028
@@ -86,6 +98,15 @@ def decoder(channel, offset):
 
 def shadow(channel, word):
     return SHADOW_BANK + SHADOW_STRIDE * channel + 4 * word
+
+
+# REFUSED WRITES
+# A write that a slave cannot carry out in its present state is refused, and the reply gives status 4.
+# Writes to read-only registers and unused offsets are no refusal: they are ignored with status 0.
+def shadow_write_refused(swap_pending, swap_requested, core_in_reset):
+    """A shadow bank write is refused while a swap is pending, in the control cycle of a swap request,
+    and while the core domain is in reset."""
+    return swap_pending or swap_requested or core_in_reset
 
 
 # EGRESS LINK

@@ -2,9 +2,10 @@ import random
 from pathlib import Path
 
 from refmodel import events as ev
+from refmodel import management as mg
 from refmodel import registers as rg
 from refmodel.scenario import Reset
-from refmodel.schema import load_schema
+from refmodel.schema import encode_bank, load_schema, used_words
 from refmodel.wire import FixedBuilder, MessageBuilder, fill, group_header, packet, raw_message
 
 SCHEMAS = Path(__file__).resolve().parent / "schemas"
@@ -25,6 +26,7 @@ PLANTS = {
     "stopped_reason": "resets: the model expects the line resets' line-down events to give a stopped clock",
     "reset_reason": "ab_clock_stop: the model expects the clock stops' line-down events to give a reset",
     "late_rx2_access": "resets: line 2's first frame after its reset starts 1 us late",
+    "refused_done": "refused_writes: the model expects status 0 for the shadow write behind the swap request",
 }
 PLANT = None
 
@@ -679,6 +681,70 @@ def swap(size):
     return finish(case)
 
 
+# REFUSED SHADOW WRITES
+def write_frames(mgmt, address, words, status):
+    """Request frame and expected reply of a write whose reply gives the status."""
+    tag = mgmt._next()
+    request = mg.request(tag, mg.WRITE, address, len(words), words, identification=mgmt.identification)
+    expected, mask = mg.reply(tag, mg.WRITE, address, status)
+    return request, expected, mask
+
+
+def refused_writes(size):
+    # Channel 0's shadow bank is loaded before the traffic, and the swap is requested 3 us into a long
+    # packet, so it stays pending until that packet ends. The shadow write queued right behind the swap
+    # request reaches the bus two control cycles after it, and a second one follows a frame later. Each
+    # clears the directory word of a template that the packets after the swap use, so a write that
+    # landed would turn their messages into unknown templates. Both must be refused with status 4, and
+    # the packets after the swap must follow the loaded image from bank 0.
+    schema = market()
+    chosen = templates()
+    image = encode_bank(chosen)
+    names = ["book_refresh", "trade_summary"]
+
+    def load(case):
+        mgmt = case.management
+        # the setup's swap has been made, so the shadow window addresses bank 0
+        mgmt.read(rg.decoder(0, rg.BANK_STATUS), [rg.ACTIVE_BANK])
+        for first, count in used_words(image):
+            mgmt.write(rg.shadow(0, first), image[first:first + count])
+
+    case = new_case("refused_writes", 161, before_go=load)
+    rng = random.Random(161)
+    count = 4 if size == "short" else 12
+    spacing = 20 * US
+    held = count // 2
+    channel = case.channels[0]
+    start = warm_up(channel, 19_999, 3 * US)
+    for k in range(count):
+        if k == held + 1:
+            channel.swap(chosen)
+        item = channel.add(mixed_packet(rng, schema, 20_000 + k, names, limit=1400))
+        send_both(channel, item, start + spacing * k, 3 * US)
+
+    mgmt = case.management
+    at = start + spacing * held + 3 * US
+    mgmt.wait(at)
+    frames = [write_frames(mgmt, rg.decoder(0, rg.SWAP_REQUEST), [1], mg.DONE)]
+    for number, name in enumerate(names):
+        refused = rg.shadow_write_refused(swap_pending=True, swap_requested=False, core_in_reset=False)
+        if PLANT == "refused_done" and number == 0:
+            refused = False
+        frames.append(write_frames(mgmt, rg.shadow(0, schema.template(name).id), [0],
+                                   mg.REFUSED if refused else mg.DONE))
+    for request, _, _ in frames:
+        mgmt.send_only(request)
+    for _, expected, mask in frames:
+        mgmt.expect_reply(expected, mask)
+
+    # the held packet has left the pins 12 us after it started
+    mgmt.wait(at + 14 * US)
+    mgmt.read(rg.decoder(0, rg.SWAP_COUNT), [2])
+    mgmt.read(rg.decoder(0, rg.BANK_STATUS), [rg.WRITE_DROPPED])
+    mgmt.read(rg.decoder(0, rg.WRITES_DROPPED), [2, 0, 0])
+    return finish(case)
+
+
 CASES = {
     "smoke": smoke,
     "malformed": malformed,
@@ -696,6 +762,7 @@ CASES = {
     "link_reset": link_reset,
     "management_reset": management_reset,
     "swap": swap,
+    "refused_writes": refused_writes,
 }
 
-SHORT = ["smoke", "malformed", "ab_clock_stop", "core_reset"]
+SHORT = ["smoke", "malformed", "ab_clock_stop", "core_reset", "refused_writes"]

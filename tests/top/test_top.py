@@ -45,6 +45,7 @@ PLANTED = [
     ("resets", "stopped_reason", "unexpected event 00000008 00000000 00000000 00000000 00000000"),
     ("resets", "late_rx2_access", "line 2: first byte"),
     ("ab_clock_stop", "reset_reason", "unexpected event 00000008 00000000 00000000 00000000 00000001"),
+    ("refused_writes", "refused_done", "reply differs at byte 45"),
 ]
 
 
