@@ -48,7 +48,7 @@ At the IDDRX1F the clock lags the data by the insertion delay D, which is the de
    * - Insertion delay D
      - 1.04 to 1.26
      - derived below from the DEL_MODE presets, **assumed**
-   * - Insertion delay D as nextpnr models it
+   * - Insertion delay D as nextpnr models it on a dedicated route
      - 0.10
      - routed SDF (0.25 pad to DCCA, less 0.15 pad to IDDRX1F)
    * - Board skew s, data against RXC
@@ -70,7 +70,7 @@ The data sheet's figures for this interface (GDDRX1_RX.SCLK.Centered) would give
      - 0.47
      - 0.25
    * - 43 steps (equal margins over the range of D, as set)
-     - 0.36
+     - 0.35
      - 0.34
    * - 0 steps, with nextpnr's D of 0.10
      - 0.65
@@ -85,7 +85,27 @@ A PHY with its delay off puts the data edges within 0.5 ns of the RXC edges. The
 Line 3
 ~~~~~~
 
-feed_rxc[3] enters on E13 (PCLKT1_1). In the routed runs of seeds 1 and 2 of one netlist it reaches its DCCA through general routing of 1.30 to 1.61 ns, against 0.25 for the other receive clocks, and in two earlier routed runs of the whole design it took 0.56 to 0.61. The extra 0.31 to 1.36 ns adds to D for line 3 alone.
+feed_rxc[3] enters on E13 (PCLKT1_1), and its clock cannot take the dedicated path in our flow. In the chip database that nextpnr uses, the JPADDI wire of the pad's clock input (X69/Y0), which feeds JINCK and the PCLK wire G_JPCLKT11, has no driver. The TMID_1 tile of the Trellis database lists no connection from the E13 pad into it, while the three other PCLK pins of banks 0 and 1 each have theirs. The only other source of that JINCK is the output of the pad's DLLDELD, and nextpnr 0.11 does not accept a DLLDELD cell. With no short route from the pad to any DCC, nextpnr places the DCC at the first free top site (TDCC0) and the router reaches it through the fabric: JDIA, JQ0 and row 1 wires into a PCLKCIB input of the clock tree. The route changed with the seed. In the release runs of commit ``dc212ad`` it was 10 wires and 0.750 to 0.855 ns on seeds 2 and 3, and 11 wires and 0.881 to 1.007 ns on seeds 1 and 4. The pad drives its DCCA and nothing else, so no clock monitor, DELAYG or IDDRX1F on the pad caused the detour. We did not check whether the silicon has the connection that the database lacks.
+
+We therefore fix the route. The floorplan script moves line 3's DCC to TDCC8 and locks the shortest fabric route to it before placement, so every seed routes it the same way.
+
+.. list-table:: Fixed clock route of line 3
+   :header-rows: 1
+
+   * - Wire
+     - Kind
+   * - X69/Y0/JPADDIA_PIO
+     - pad
+   * - X69/Y0/JDIA, X69/Y1/JQ0
+     - pad output into the fabric
+   * - X69/Y1/H01W0100, X65/Y1/H06W0303, X62/Y1/H01W0100
+     - row 1 wires, westward
+   * - X61/Y1/JD7
+     - CIB input
+   * - G_JTLQPCLKCIB0, G_TDCC8CLKI, G_CLKI_TDCC8
+     - PCLKCIB input, DCC choice and DCC input
+
+nextpnr gives this route 0.557 to 0.605 ns, against 0.25 for a dedicated one. The delay of fabric wires in the silicon is nextpnr's model and not a data sheet figure, so it is **assumed**. The extra delay moves the clock of line 3 alone. For every line, the insertion delay is D shifted by the routed clock delay (pad to DCCA, through the DCCA and the global net) less the routed data delay (pad to IDDRX1F), less the 0.10 that nextpnr gives a dedicated route. The shift uses the smallest clock and largest data delay for set-up, and the largest clock and smallest data delay for hold. For line 3 this gives D from 1.044 + 0.557 - 0.15 - 0.10 = 1.35 to 1.26 + 0.605 - 0.15 - 0.10 = 1.62. The margins are equal at 56.6 steps, so line 3 takes 56 steps, through the RX_DELAY_VALUE parameter of its feed_line.
 
 .. list-table:: Receive margins, line 3, PHY delay on
    :header-rows: 1
@@ -94,24 +114,28 @@ feed_rxc[3] enters on E13 (PCLKT1_1). In the routed runs of seeds 1 and 2 of one
      - DELAYG setting
      - Set-up margin
      - Hold margin
-   * - 1.30 to 1.61
-     - 43 steps
-     - 1.41
-     - **-1.02**
-   * - 1.30 to 1.61
-     - 92 steps (equal margins)
-     - 0.00
-     - 0.02
-   * - 0.56 to 0.61
+   * - fixed route, 0.557 to 0.605
+     - 56 steps (as set)
+     - 0.29
+     - 0.26
+   * - fixed route, 0.557 to 0.605
      - 43 steps
      - 0.66
      - **-0.02**
-   * - 0.56 to 0.61
-     - 56 steps (equal margins)
-     - 0.29
-     - 0.26
+   * - router's choice in ``dc212ad``, 0.750 to 0.855
+     - 43 steps
+     - 0.85
+     - **-0.27**
+   * - router's choice in ``dc212ad``, 0.881 to 1.007
+     - 43 steps
+     - 0.99
+     - **-0.42**
+   * - router's choice in ``dc212ad``, 0.881 to 1.007
+     - 56 steps
+     - 0.61
+     - **-0.14**
 
-A DELAYG value fitted to one run misses the other (92 steps on the shorter route leaves a set-up margin of -0.75). Line 3 can only meet its budget if its clock reaches the DCCA through the dedicated path, as the other four receive clocks do, and then it takes the value of the other lines. We have not found why E13 takes general routing in some runs and not in others, and this must be settled before the release runs.
+Line 3 meets its budget with 0.26 ns less hold margin than the other lines. A route left to the router would miss it at either setting, because no value fits both routes that the seeds produced. If the database and nextpnr gain the pad's connection into JPADDI, line 3 can take the dedicated path and the 43 steps of the other lines.
 
 RGMII transmit
 ~~~~~~~~~~~~~~
@@ -308,6 +332,6 @@ What is left open
 
 * Every RGMII receive figure rests on the insertion delay D, which we derived from the DELAYG presets. The data sheet's set-up and hold for GDDRX1_RX.SCLK.Centered at the pin would replace the derivation and must be checked before the DELAYG value is fixed.
 * The 43 steps rest on the derived clock delay D, not on the data sheet's pin-level figures, which must replace the derivation before the board is brought up.
-* Line 3 fails its budget at every DELAYG value until its clock takes the dedicated route.
+* Line 3's margins rest on nextpnr's delay for its fixed fabric route, which no data sheet figure confirms.
 * The PHYs must be strapped or programmed with the receive delay on and the transmit delay off. Nothing in the design sets this today.
 * No figure here was measured on a board, and nextpnr checks none of them.

@@ -136,8 +136,10 @@ module vihren_fh_top
     );
 
     // The data pins are delayed by 43 steps of DELAYG, which centres the capture window on the eye
-    // of a PHY that delays RXC itself (the RGMII receive budget in the specification).
-    feed_line #(.RX_DELAY_VALUE(43)) receive (
+    // of a PHY that delays RXC itself (the RGMII receive budget in the specification). Line 3 takes
+    // 56 steps, because its clock reaches its DCC through a fixed fabric route that is 0.31 to
+    // 0.36 ns longer than the dedicated route of the other lines.
+    feed_line #(.RX_DELAY_VALUE(line == 3 ? 56 : 43)) receive (
       .rx_clock       (feed_rxc[line]),
       .rx_reset       (rx_reset[line]),
       .rgmii_rxd      (feed_rxd[4*line +: 4]),
