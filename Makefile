@@ -93,7 +93,9 @@ signoff: $(BUILD)/synth/$(TOP).json
 		--sdf $(BUILD)/pnr/seed$(seed)/$(TOP).sdf --routed $(BUILD)/pnr/seed$(seed)/routed.json \
 		> $(BUILD)/pnr/seed$(seed)/crossings.txt && \
 	$(PYTHON) tools/hold_check.py $(BUILD)/pnr/seed$(seed)/$(TOP).sdf $(BUILD)/pnr/seed$(seed)/routed.json \
-		--lpf $(LPF) > $(BUILD)/pnr/seed$(seed)/hold.txt && ) true
+		--lpf $(LPF) > $(BUILD)/pnr/seed$(seed)/hold.txt && \
+	$(PYTHON) tools/rx_clock_check.py $< --routed $(BUILD)/pnr/seed$(seed)/routed.json \
+		--sdf $(BUILD)/pnr/seed$(seed)/$(TOP).sdf > $(BUILD)/pnr/seed$(seed)/rx_clock.txt && ) true
 
 top-full:
 	$(PYTHON) -m pytest -q tests/top -k full

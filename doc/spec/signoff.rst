@@ -14,6 +14,8 @@ The synthesized netlist comes from ``syn/synth.tcl``, and the SDF and routed JSO
        --sdf build/pnr/seed1/vihren_fh_top.sdf --routed build/pnr/seed1/routed.json
    python3 tools/hold_check.py build/pnr/seed1/vihren_fh_top.sdf build/pnr/seed1/routed.json \
        --lpf constraints/vihren_fh.lpf
+   python3 tools/rx_clock_check.py build/synth/vihren_fh_top.json \
+       --routed build/pnr/seed1/routed.json --sdf build/pnr/seed1/vihren_fh_top.sdf
 
 ``--alias NET=NAME`` gives a clock a short name in the tables (``--alias clock_generation.upper_pll.CLKOS2=core``), ``--rst FILE`` writes the crossing table as a list-table and ``--json FILE`` writes every crossing path. Without ``--sdf`` the crossing tool checks the structure only and says that the routed delays were not checked.
 
@@ -145,6 +147,47 @@ slack = data arrival + common clock credit + half-cycle offset - (capture clock 
 - The pad side of an input register (DI, PADDI) is interface timing and is not checked.
 
 The report gives the worst slack and its path for each clock, and again for the paths that start or end at an I/O register (IDDRX1F and ODDRX1F or ODDRX2F in IOLOGIC and SIOLOGIC), then the worst paths overall. The check fails on a negative slack, on a register whose clock cannot be traced and when no path was checked.
+
+Receive clock check
+~~~~~~~~~~~~~~~~~~~
+
+``tools/rx_clock_check.py`` checks the clock route and the pad-side margins of each RGMII receive port on one seed, and ``make signoff`` runs it on every seed after the crossing and hold checks (``rx_clock.txt`` beside their reports). For each receive clock (``feed_rxc[0]`` to ``feed_rxc[3]`` and ``mgmt_rxc``) it follows the routed net of the pad to its DCCA. The pad must drive that DCCA alone. The route must be the dedicated path (pad, JPADDI, JINCK, PCLK wire, DCC input choice, DCC input), except for a clock that the floorplan script lists in ``fixed_clock_routes``, whose route must be exactly the pips listed there into the DCC site given. The tool then works the set-up and hold margins of every data pin of the port by the rule of the RGMII receive budget (Interface timing budgets, Line 3), with the pad-to-DCCA and pad-to-IDDRX1F delays from the seed's SDF and the DEL_VALUE of each pin's DELAYG from the synthesized netlist. That value must equal the one packed into the pin's I/O logic. The budget figures sit in one table at the top of the tool, and a unit test compares them with the specification. The check fails on a route off its path, a negative margin, a missing cell, arc or setting, or an SDF line that it cannot read, and exits with status 2 when an input file cannot be read.
+
+``tests/unit/signoff/test_rx_clock.py`` synthesizes ``tests/cases/signoff/rx_clock_case.sv`` (five ``rgmii_rx`` ports on the card's receive pins, with the pin lines of the project's LPF) and routes it twice, with the project's floorplan script and without it. The suite takes about ten seconds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Input
+     - Expected
+   * - fixed and dedicated routes
+     - the case routed with the floorplan script
+     - pass, lines 0 to 2 and management dedicated with 0.35 and 0.34 ns, line 3 on its fixed route at 56 steps with 0.29 and 0.26 ns
+   * - route left to the router
+     - the case routed without the floorplan script
+     - fail, line 3 off its fixed route and DCC site
+   * - dedicated path required
+     - a floorplan without fixed routes
+     - fail, line 3's general routing wires named
+   * - slow clock, slow data pin
+     - one pad-to-DCCA arc made 1.0 ns, one pad-to-IOLOGIC arc 0.75 ns, in a copy of the SDF
+     - fail, hold margin -0.41 ns, set-up margin -0.35 ns
+   * - DELAYG at 0, setting mismatch
+     - line 0 at DEL_VALUE 0 in netlist and routed design, one pin changed in the netlist only
+     - fail, hold margin -0.58 ns, the two values named
+   * - second load on a clock pad
+     - a routed design whose E11 pad net also feeds a flip-flop
+     - fail, the extra load named
+   * - missing and unread items
+     - a clock arc removed, a triple cut short, the timescale removed, a clock left out of the list, a clock that is not one, absent files
+     - fail, or error with status 2 for the timescale and absent files
+   * - broken fixed route
+     - the floorplan script with one pip of the route removed
+     - nextpnr stops in the floorplan script
+   * - budget figures
+     - the specification, and a copy with two figures changed
+     - the same figures, then two mismatches
 
 Crossing list
 ~~~~~~~~~~~~~
