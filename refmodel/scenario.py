@@ -526,6 +526,11 @@ class Channel:
                 count += 1
         return count
 
+    def filter_counters(self):
+        """Data events the packer writes and drops, when every filter change falls between packets."""
+        items = self.expectation()
+        return sub.counters(items, self.spans, self.filter_changes)
+
     def change_filter(self, swap=True, enable=None, at=None):
         """The host's write to the filter control register, sent at the given nominal time or before the
         traffic. Returns the change, or None when the write changes nothing."""

@@ -272,3 +272,27 @@ def apply(items, spans, changes):
         state = change.new
     result += plain(cursor, len(items), state)
     return result
+
+
+def counters(items, spans, changes):
+    """Data events that the packer writes and drops over a case whose changes all fall between two
+    packets. A failed or cut copy is refused, because how many of its events reached the filter
+    depends on timing."""
+    written = dropped = 0
+    state = FilterState()
+    pending = [(window(change, spans), change) for change in changes]
+    for index, span in enumerate(spans):
+        while pending and pending[0][0][0] <= index:
+            (low, high), change = pending.pop(0)
+            if high >= low:
+                raise ValueError("a filter change may fall on either side of a packet")
+            state = change.new
+        chunk = items[span.start:span.end]
+        if any(item[0] in "BY" for item in chunk):
+            raise ValueError("a failed or cut copy makes the filter counters uncertain")
+        events = [item[1] for item in chunk if item[0] in "DC"]
+        arrived = sum(event.type == ev.DATA for event in events)
+        sent = sum(event.type == ev.DATA for _, event in filter_stream(events, state))
+        written += sent
+        dropped += arrived - sent
+    return written, dropped

@@ -107,3 +107,61 @@ def fill(sequence, make_message, limit=MAX_PAYLOAD, most=None, sending_time=0):
         messages.append(message)
         used += len(message)
     return packet(sequence, messages, sending_time)
+
+
+class InstrumentBuilder(MessageBuilder):
+    """Random messages whose marked fields carry an instrument number drawn from a pool, written at the
+    field's width and byte order, so the field normalizes to the number. None in the pool writes the
+    field's null value. Every marked field of one block carries the same number."""
+
+    def __init__(self, template, rng, pool, counts=None, null_rate=0.0):
+        super().__init__(template, rng, null_rate)
+        self.pool = list(pool)
+        self.counts = counts
+        self.drawn = []
+
+    def count(self, group, depth):
+        return super().count(group, depth) if self.counts is None else self.counts[depth - 1]
+
+    def marked(self, groups, depth):
+        """Marked fields of every leaf below these groups that lie in a block at this depth."""
+        found = []
+        for group in groups:
+            found += [item for item in group.fields if item.instrument and item.source == depth]
+            found += self.marked(group.groups, depth)
+        return found
+
+    def stamp(self, block, fields):
+        number = self.rng.choice(self.pool)
+        self.drawn.append(number)
+        for item in fields:
+            if item.offset + item.width > len(block):
+                continue
+            if number is None:
+                value = null_pattern(item) if item.null else bytes([0xFF] * item.width)
+            else:
+                value = (number & ((1 << 8 * item.width) - 1)).to_bytes(item.width, "big" if item.big_endian else "little")
+            block[item.offset:item.offset + item.width] = value
+        return bytes(block)
+
+    def groups(self, groups, depth):
+        body = bytearray()
+        for group in groups:
+            count = self.count(group, depth)
+            length = self.block_length(group, depth)
+            fields = self.marked([group], depth)
+            body += group_header(group, length, count)
+            for _ in range(count):
+                block = bytearray(random_block(self.rng, length, self.sources.get(depth, []), self.null_rate))
+                body += self.stamp(block, fields) if fields else bytes(block)
+                body += self.groups(group.groups, depth + 1)
+        return body
+
+    def message(self, root_length=None):
+        template = self.template
+        root_length = template.root_length if root_length is None else root_length
+        root = bytearray(random_block(self.rng, root_length, self.sources.get(0, []), self.null_rate))
+        fields = [item for item in template.root_fields if item.instrument] + self.marked(template.groups, 0)
+        body = (self.stamp(root, fields) if fields else bytes(root)) + self.groups(template.groups, 1)
+        header = struct.pack("<HHHHH", MESSAGE_HEADER + len(body), root_length, template.id, template.schema, 0)
+        return header + body

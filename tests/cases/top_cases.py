@@ -766,3 +766,10 @@ CASES = {
 }
 
 SHORT = ["smoke", "malformed", "ab_clock_stop", "core_reset", "refused_writes"]
+
+# SUBSCRIPTION FILTER
+# The filter's cases are kept in filter_cases, which takes its helpers from this module.
+from filter_cases import CASES as FILTER_CASES, PLANTS as FILTER_PLANTS  # noqa: E402
+
+CASES.update(FILTER_CASES)
+PLANTS.update(FILTER_PLANTS)

@@ -132,6 +132,7 @@ def run_case(binary, name, size, out, timeout, seed=7):
     passed = code == 0 and result is not None and result.group(1) == "PASS" and int(result.group(2)) > 0
     summary = [line for line in log.splitlines() if line.startswith(("LATENCY", "LINK", "FAIL"))][:16]
     summary += [line for line in log.splitlines() if line.startswith(("RESET", "ACCESS"))][:24]
+    summary += [line for line in log.splitlines() if line.startswith("SWAP")][:12]
     summary += counter_lines(folder / "management.log")
     verdict = "PASS" if passed else "FAIL"
     checks = f"checks={result.group(2)} errors={result.group(3)}" if result else "no result line"

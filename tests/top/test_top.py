@@ -48,6 +48,18 @@ PLANTED = [
     ("refused_writes", "refused_done", "reply differs at byte 45"),
 ]
 
+# Each planted expectation of the subscription filter is wrong about one rule of the filter or of its
+# changes.
+PLANTED += [
+    ("filter_line_rate0", "subscribed_dropped", "event mismatch|unexpected event"),
+    ("filter_line_rate1", "ordinals_after_filter", "event mismatch"),
+    ("filter_full_set", "last_slot", "event mismatch|unexpected event"),
+    ("filter_swap", "window_before_write", "unexpected event"),
+    ("filter_fcs", "flag_not_owed", "packet 60003 data event 0"),
+    ("filter_core_reset", "core_shadow_lost", "event mismatch|unexpected event"),
+    ("filter_ctrl_reset", "ctrl_shadow_lost", "event mismatch|unexpected event"),
+]
+
 
 @pytest.mark.parametrize("name, plant, message", PLANTED)
 def test_full_planted_expectation_fails(name, plant, message):
