@@ -291,15 +291,18 @@ An event is twelve 32-bit words, word 0 first. Bytes are numbered 0 to 47 with b
      - 29:20
      - level-3 entry index
    * - 3
-     - 31:30
+     - 30
      - zero
+   * - 3
+     - 31
+     - set on a data event sent while the channel's subscription filter is on, which tells that word 2 bits 31:20 hold its ordinal
    * - 4 to 11
      -
      - field area, 32 bytes
 
 In a data event each field is written at its place, at its output width, little-endian. Bytes that no field covers are zero. Normalization of a field is done in this order: the source bytes are put into value order (reversed if big-endian), compared with the null value, extended to 64 bits (signed or unsigned), multiplied by 10^e keeping the low 64 bits, and truncated to the output width. A null field is written as zero with its null flag set.
 
-Control events use the same header. Fields that do not apply are zero. With the subscription filter on, data events of unsubscribed instruments are not sent, the void's ordinal and the end-of-packet count still count every data event of the packet, and each sent data event carries its ordinal (the packer's Subscription filter section).
+Control events use the same header. Fields that do not apply are zero. With the subscription filter on, data events of unsubscribed instruments are not sent, the void's ordinal and the end-of-packet count still count every data event of the packet, and each sent data event carries its ordinal with word 3 bit 31 set (packer, Subscription filter).
 
 .. list-table::
    :header-rows: 1
@@ -315,11 +318,11 @@ Control events use the same header. Fields that do not apply are zero. With the 
    * - 0x02
      - end of packet
      - sequence
-     - word 4: bit 0 FCS good, bit 1 kept copy took over, bit 2 no good copy. Word 5: bits 15:0 data events sent for the packet, bits 23:16 messages
+     - word 4: bit 0 FCS good, bit 1 kept copy took over, bit 2 no good copy. Word 5: bits 15:0 data events of the packet before the subscription filter, bits 23:16 messages
    * - 0x03
      - void
      - sequence, and the message and entry indexes of the first voided event
-     - word 4: bits 15:0 ordinal of the first voided data event in the packet. Every data event of the packet from that ordinal on is void
+     - word 4: bits 15:0 ordinal of the first voided data event in the packet. Every data event of the packet sent before the void from that ordinal on is void, and the events after the void replace them
    * - 0x04
      - gap
      - sequence of the first missing packet
