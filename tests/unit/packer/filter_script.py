@@ -1,3 +1,4 @@
+import re
 import struct
 import sys
 from dataclasses import replace
@@ -5,7 +6,7 @@ from pathlib import Path
 
 from packer import vectors
 from util import sim
-from util.spec import (DATA, END_OF_PACKET, VOID, MESSAGE_ERROR, Event, Field, burst_words, control_event,
+from util.spec import (DATA, END_OF_PACKET, MESSAGE_ERROR, VOID, Event, Field, burst_words, control_event,
                        pack_data_event)
 
 if str(sim.REPO) not in sys.path:
@@ -15,7 +16,6 @@ from refmodel.walker import normalize  # noqa: E402
 HERE = Path(__file__).resolve().parent
 
 SUBSCRIPTION_SWAP = 0x0A
-CAPACITY = 16
 
 # REGISTERS
 EVENTS = 0x000
@@ -27,13 +27,13 @@ FILTER_CONTROL = 0x020
 FILTER_STATUS = 0x024
 SHADOW_COUNT = 0x028
 SHADOW_IDS = 0x100
-STATUS_MASK = 0xFF0F
+STATUS_MASK = 0xFFFF0F
 CONTROL_MASK = 0x3
-COUNT_MASK = 0x1F
+COUNT_MASK = 0x3F
 
 # SCRIPT COMMANDS
 END, RELEASE, WAIT_IN, WAIT_OUT, WRITE, READ, POLL, IDLE_CONTROL, IDLE_CORE = range(9)
-CORE_RESET_ON, CORE_RESET_OFF, CONTROL_RESET, RATE, LATENCY, BUSY, READ_STALLS = range(9, 16)
+CORE_RESET_ON, CORE_RESET_OFF, CONTROL_RESET, RATE, LATENCY, BUSY, READ_STALLS, SHOW, BOARD_RESET = range(9, 18)
 
 NO_BEAT = 0xFFFFFFFF
 SETTLE_CYCLES = 60   # control cycles for every increment to show, 3 x 7 + 4 with room
@@ -59,16 +59,19 @@ def instrument_field(key, big_endian=False, signed=False, null=0):
     return item, raw
 
 
-def key_of(event, beats):
-    """The filter's view of a data event: (marked, key), key None for a null or absent marked field."""
-    for beat in beats:
-        marked = [index for _, index in sorted(beat.items()) if event.fields[index][2] >> 31]
-        assert len(marked) <= 1, "two marked fields in one beat"
-        if marked:
-            raw, absent, spec_word = event.fields[marked[0]]
-            value, null = normalize(spec_word, raw, absent)
-            return True, None if null else value & 0xFFFFFFFF
-    return False, None
+def verdict(event):
+    """The filter's view of a data event: (marked, key). The key is None when the event names no instrument,
+    because field 0 is null, absent or 8 bytes wide, or because a field other than field 0 is marked."""
+    marks = [index for index, (_, _, spec_word) in event.fields.items() if spec_word >> 31]
+    if not marks:
+        return False, None
+    if marks != [0]:
+        return True, None
+    raw, absent, spec_word = event.fields[0]
+    if spec_word >> 16 & 3 == 3:
+        return True, None
+    value, null = normalize(spec_word, raw, absent)
+    return True, None if null else value
 
 
 def other_fields(rng, count, room):
@@ -96,57 +99,52 @@ def other_fields(rng, count, room):
     return fields
 
 
-def arrange(rng, count, marked, marked_beat, sparse=False):
-    """Beats for fields 0 to count - 1 with field `marked` in beat `marked_beat` (-1 for the last beat)."""
-    others = [k for k in range(count) if k != marked]
-    rng.shuffle(others)
-    if sparse:
-        slots = [[rng.randint(0, 1)] for _ in range(count)]
-    else:
-        slots = [[0, 1] for _ in range(count // 2)] + ([[rng.randint(0, 1)]] if count % 2 else [])
-    if marked is not None:
-        position = marked_beat % len(slots)
-        chosen = rng.choice(slots[position])
+def arrange(rng, count, sparse=False, lead=True):
+    """Beats for fields 0 to count - 1 in random order, field 0 in slot 0 of the first beat when `lead` is set,
+    two fields a beat or, when sparse, one in a random slot."""
+    order = list(range(count))
+    rng.shuffle(order)
+    if lead:
+        order.remove(0)
+        order.insert(0, 0)
     beats = []
-    for b, beat_slots in enumerate(slots):
-        beat = {}
-        for slot in beat_slots:
-            if marked is not None and b == position and slot == chosen:
-                beat[slot] = marked
-            else:
-                beat[slot] = others.pop()
-        beats.append(beat)
-    assert not others
+    while order:
+        if sparse or len(order) == 1:
+            slot = 0 if lead and not beats else rng.randint(0, 1)
+            beats.append({slot: order.pop(0)})
+        else:
+            beats.append({0: order.pop(0), 1: order.pop(0)})
     return beats
 
 
-def data_event(rng, key=None, fields=3, marked_beat=-1, marked_field=None, raw=None, absent=False, sparse=False,
-               first=0, **header):
-    """A data event whose marked field carries `key`, or a given marked field and raw value, or no marked field."""
+def data_event(rng, key=None, fields=3, marked_field=None, raw=None, absent=False, sparse=False, first=0,
+               **header):
+    """A data event whose field 0 is marked and carries `key`, or is a given marked field with a given raw value,
+    or a data event with no mark at all."""
     head = vectors.random_header(rng, DATA)
     head.update(first=first)
     head.update(header)
     event = Event(**head)
     if key is not None:
         marked_field, raw = instrument_field(key, big_endian=rng.random() < 0.5, signed=rng.random() < 0.5)
-    if marked_field is None:
-        room = set(range(32))
-        for k, item in enumerate(other_fields(rng, fields, room)):
-            event.fields[k] = (vectors.random_raw(rng, item), False, item.word())
-        return event, arrange(rng, fields, None, 0, sparse)
-    size = 1 << marked_field.output
-    place = rng.choice(range(0, 32, size))
-    marked_field = replace(marked_field, place=place)
-    room = set(range(32)) - set(range(place, place + size))
-    marked = rng.randrange(fields)
-    others = other_fields(rng, fields - 1, room)
-    for k in range(fields):
-        if k == marked:
-            event.fields[k] = (0 if absent else raw, absent, marked_field.word())
-        else:
-            item = others.pop()
-            event.fields[k] = (vectors.random_raw(rng, item), rng.random() < 0.1, item.word())
-    return event, arrange(rng, fields, marked, marked_beat, sparse)
+    room = set(range(32))
+    if marked_field is not None:
+        size = 1 << marked_field.output
+        place = rng.choice(range(0, 32, size))
+        event.fields[0] = (0 if absent else raw, absent, replace(marked_field, place=place).word())
+        room -= set(range(place, place + size))
+    others = other_fields(rng, fields - len(event.fields), room)
+    for item in others:
+        event.fields[len(event.fields)] = (vectors.random_raw(rng, item), rng.random() < 0.1, item.word())
+    return event, arrange(rng, fields, sparse)
+
+
+def mark(event, *indexes):
+    """Set the instrument mark on more fields of an event."""
+    for index in indexes:
+        raw, absent, spec_word = event.fields[index]
+        event.fields[index] = (raw, absent, spec_word | 1 << 31)
+    return event
 
 
 def control(rng, kind, word4=None, word5=None, **header):
@@ -172,10 +170,14 @@ def swap_event(channel, count, bank, enable):
     return control_event(SUBSCRIPTION_SWAP, count | bank << 8 | enable << 9, 0, channel=channel)
 
 
-def with_filter_marks(event_bytes, first, ordinal):
+def with_filter_marks(event_bytes, first, ordinal=None):
+    """Header of an event sent with the filter on: its first-event flag, and for a data event its ordinal with
+    the ordinal's valid bit (word 3 bit 31)."""
     words = list(struct.unpack("<12I", event_bytes))
     words[0] = words[0] & ~(1 << 10) | first << 10
-    words[2] = words[2] & 0x000FFFFF | (ordinal & 0xFFF) << 20
+    if ordinal is not None:
+        words[2] = words[2] & 0x000FFFFF | (ordinal & 0xFFF) << 20
+        words[3] |= 1 << 31
     return struct.pack("<12I", *words)
 
 
@@ -186,26 +188,33 @@ class Script:
     Each test states what it expects of a write (refused or not) and of a data event (passed or dropped), and the
     script checks that its own model of the specification agrees before it writes the expectation."""
 
-    def __init__(self, channel=1):
+    def __init__(self, capacity, channel=1):
+        assert capacity in (8, 16)
+        self.capacity = capacity
         self.channel = channel
         self.beats, self.words, self.last_beats, self.commands = [], [], [], []
         self.released = 0
+        self.ids = [[None] * capacity, [None] * capacity]
+        self.clear_filter()
+        self.core_in_reset = False
+        self.unsettled = False
+        self.new_packet()
+        self.clear_counters()
+        self.output = []   # (event type, bytes) of every expected event
+
+    def clear_filter(self):
         self.wanted_enable = 0
         self.enable = 0
         self.bank = 0
-        self.ids = [[None] * CAPACITY, [None] * CAPACITY]
-        self.counts = [None, None]
+        self.counts = [0, 0]
         self.changes = 0
         self.pending = None
-        self.core_in_reset = False
-        self.in_packet = False
-        self.ordinal = 0
-        self.flagged = None
-        self.owed = True
+
+    def clear_counters(self):
         self.total = dict(events=0, data=0, control=0, nulls=0, dropped=0)
-        self.counts_known = True
-        self.output = []   # (event type, bytes) of every expected event
-        self.passed = []   # per data event sent: its output index or None
+
+    def command(self, op, a=0, b=0, c=0):
+        self.commands.append(op << 96 | (a & 0xFFFFFFFF) << 64 | (b & 0xFFFFFFFF) << 32 | (c & 0xFFFFFFFF))
 
     # Registers
     @property
@@ -213,33 +222,34 @@ class Script:
         return 1 - self.bank
 
     def active_set(self):
-        count = self.counts[self.bank]
-        assert count is not None, "the active bank's count was never written"
-        ids = self.ids[self.bank][:count]
+        ids = self.ids[self.bank][:self.counts[self.bank]]
         assert None not in ids, "the active set has a slot that was never written"
         return ids
 
-    def command(self, op, a=0, b=0, c=0):
-        self.commands.append(op << 96 | (a & 0xFFFFFFFF) << 64 | (b & 0xFFFFFFFF) << 32 | (c & 0xFFFFFFFF))
-
     def write(self, address, data, refused=False):
+        self.settle()
         self.command(WRITE, address, data, int(refused))
 
     def read(self, address, value, mask=0xFFFFFFFF):
+        self.settle()
         self.command(READ, address, value, mask)
+
+    def show(self, address):
+        self.settle()
+        self.command(SHOW, address)
 
     def shadow_writes_refused(self):
         return self.pending is not None or self.core_in_reset
 
     def write_id(self, slot, value, refused=False):
-        model = self.shadow_writes_refused() or slot >= CAPACITY
+        model = self.shadow_writes_refused() or slot >= self.capacity
         assert refused == model, f"model says refused={model} for ID slot {slot}"
         self.write(SHADOW_IDS + 4 * slot, value, refused)
         if not refused:
             self.ids[self.shadow][slot] = value
 
     def write_count(self, count, refused=False):
-        model = self.shadow_writes_refused() or count > CAPACITY
+        model = self.shadow_writes_refused() or count > self.capacity
         assert refused == model, f"model says refused={model} for count {count}"
         self.write(SHADOW_COUNT, count, refused)
         if not refused:
@@ -251,18 +261,24 @@ class Script:
             self.write_id(slot, value)
         self.write_count(len(ids))
 
+    def status(self, pending=False):
+        return (self.bank | int(pending) << 1 | self.enable << 2 | int(self.core_in_reset) << 3 | self.changes << 8
+                | self.capacity << 16)
+
     def read_status(self, pending=None):
         pending = self.pending is not None if pending is None else pending
         self.read(FILTER_STATUS, self.status(pending), STATUS_MASK)
 
-    def status(self, pending=False):
-        return self.bank | int(pending) << 1 | self.enable << 2 | int(self.core_in_reset) << 3 | self.changes << 8
+    def settle(self):
+        """After a change, wait for its events to leave and for 0x024 to show it done, as the host does."""
+        if self.unsettled:
+            self.unsettled = False
+            self.drain()
+            self.command(POLL, FILTER_STATUS, self.status(), STATUS_MASK)
 
-    def poll_status(self):
-        self.command(POLL, FILTER_STATUS, self.status(), STATUS_MASK)
-
-    def request(self, enable, swap=False, refused=False):
-        """Write 0x020. A change is applied at once between packets, else at the end of the packet."""
+    def request(self, enable, swap=False, refused=False, lost=False):
+        """Write 0x020. A change waits for the end of the packet in flight, and on an idle channel it is made at
+        once. With `lost` the burst buffer holds the swap event until a core reset drops it."""
         model = self.pending is not None or self.core_in_reset
         assert refused == model, f"model says refused={model} for a change"
         self.flush()
@@ -271,24 +287,35 @@ class Script:
             return
         change = swap or int(enable) != self.wanted_enable
         self.wanted_enable = int(enable)
-        if change:
-            self.pending = (int(enable), swap)
-            if not self.in_packet and not self.core_in_reset:
-                self.apply()
+        if not change:
+            return
+        self.pending = (int(enable), swap)
+        if lost:
+            assert not self.in_packet and not self.core_in_reset
+            self.apply(lost=True)
+        elif not self.in_packet and not self.core_in_reset:
+            self.apply()
+            self.settle()
+        else:
+            # let the core see the request before more beats arrive, so it cannot count as made before them
+            self.command(IDLE_CONTROL, 4)
 
-    def apply(self):
+    def apply(self, lost=False):
         enable, swap = self.pending
         before = self.enable
         self.pending = None
-        self.changes = (self.changes + 1) % 256
         self.bank ^= int(swap)
         self.enable = enable
         if before or enable:
-            self.emit(SUBSCRIPTION_SWAP, swap_event(self.channel, self.changes, self.bank, enable).bytes(), None)
-            self.total["events"] += 1
-            self.total["control"] += 1
-        self.drain()
-        self.poll_status()
+            self.changes = (self.changes + 1) % 256
+            if not lost:
+                self.emit(SUBSCRIPTION_SWAP, swap_event(self.channel, self.changes, self.bank, enable).bytes(), None)
+                self.total["events"] += 1
+                self.total["control"] += 1
+        if lost:
+            self.command(POLL, FILTER_STATUS, self.status(), STATUS_MASK)
+        else:
+            self.unsettled = True
 
     # Traffic
     def emit(self, kind, event_bytes, last_beat):
@@ -305,23 +332,22 @@ class Script:
             self.beats.append(vectors.encode_beat(event, beat, int(k == len(beats) - 1)))
         last = len(self.beats) - 1
         if event.type == DATA:
-            return self.send_data(event, beats, last, passes)
+            return self.send_data(event, last, passes)
         return self.send_control(event, last)
 
-    def send_data(self, event, beats, last, passes):
+    def send_data(self, event, last, passes):
         self.in_packet = True
         pack_data_event(event)
         self.total["nulls"] += bin(event.nulls).count("1")
         model = True
         if self.enable:
-            marked, key = key_of(event, beats)
-            model = not marked or (key is not None and key in self.active_set())
+            marked, key = verdict(event)
+            model = not marked or key in self.active_set()
         assert passes is None or passes == model, f"model says passes={model}"
         ordinal = self.ordinal
         self.ordinal += 1
         if not model:
             self.total["dropped"] += 1
-            self.passed.append(None)
             return None
         event_bytes = event.bytes()
         if self.enable:
@@ -332,9 +358,7 @@ class Script:
             event_bytes = with_filter_marks(event_bytes, first, ordinal)
         self.total["events"] += 1
         self.total["data"] += 1
-        index = self.emit(DATA, event_bytes, last)
-        self.passed.append(index)
-        return index
+        return self.emit(DATA, event_bytes, last)
 
     def send_control(self, event, last):
         event_bytes = event.bytes()
@@ -349,14 +373,13 @@ class Script:
                     self.owed = True
                     self.flagged = None
             if event.type == END_OF_PACKET:
-                event_bytes = with_filter_marks(event_bytes, int(self.owed), 0)
+                event_bytes = with_filter_marks(event_bytes, int(self.owed))
         self.total["events"] += 1
         self.total["control"] += 1
         index = self.emit(event.type, event_bytes, last)
         if event.type == END_OF_PACKET:
             self.new_packet()
             if self.pending is not None and not self.core_in_reset:
-                self.flush()
                 self.apply()
         return index
 
@@ -379,6 +402,7 @@ class Script:
 
     def isolated(self, event, beats, passes=None):
         """Send an event into an empty packer and wait for it to leave."""
+        self.settle()
         self.drain()
         index = self.send(event, beats, passes)
         self.drain()
@@ -386,6 +410,7 @@ class Script:
 
     # Resets
     def core_reset_on(self):
+        self.settle()
         self.drain()
         self.command(CORE_RESET_ON)
         self.core_in_reset = True
@@ -395,7 +420,7 @@ class Script:
     def core_reset_off(self, edge=1):
         """Release the core reset so that the next access is sampled at control edge `edge` after the release.
 
-        Shadow writes stay refused for two control cycles after the release, so an access at edge 1 or 2 is
+        The core counts as in reset until two control cycles after its reset ends, so a write at edge 1 or 2 is
         refused and one from edge 5 on is not. Edges 3 and 4 are left open."""
         assert edge in (1, 2) or edge >= 5
         self.command(CORE_RESET_OFF, edge)
@@ -404,19 +429,26 @@ class Script:
             self.core_in_reset = False
 
     def core_running(self):
-        """Let the control side see the core out of reset, then apply a change that waited through the reset."""
+        """Let the control side see the core out of reset, then make a change that waited through the reset."""
         self.command(IDLE_CONTROL, 4)
         self.core_in_reset = False
         if self.pending is not None:
             self.apply()
+            self.settle()
 
-    def control_reset(self, cycles):
-        self.command(CONTROL_RESET, cycles)
-        self.counts_known = False
+    def board_reset(self, cycles):
+        """Both resets at once, as the board reset and loss of lock assert them. The IDs have no reset."""
+        self.settle()
+        self.drain()
+        self.command(BOARD_RESET, cycles)
+        self.clear_filter()
+        self.clear_counters()
+        self.new_packet()
+        self.command(IDLE_CONTROL, 10)
 
     # Counters
     def read_counters(self):
-        assert self.counts_known, "the counters are not modelled across a control reset"
+        self.settle()
         self.drain()
         self.command(IDLE_CONTROL, SETTLE_CYCLES)
         self.read(EVENTS, self.total["events"])
@@ -438,6 +470,7 @@ class Script:
 
     # Run
     def run(self, name, *extra, seed=1, timeout=600):
+        self.settle()
         self.drain()
         self.command(END)
         folder = sim.case_folder("packer_filter", name)
@@ -450,3 +483,13 @@ class Script:
             f"event_count={len(self.last_beats)}", f"command_count={len(self.commands)}",
         ]
         return sim.run(binary(self.channel), plusargs + list(extra), log_name=name, seed=seed, timeout=timeout)
+
+
+def capacity_of_packer():
+    """The capacity the packer reports in 0x024 bits 23:16, from a run of its own."""
+    script = Script(16)
+    script.show(FILTER_STATUS)
+    result = script.run("capacity")
+    values = re.findall(r"^INFO read 0x024 ([0-9a-f]{8})$", result.log, re.M)
+    assert result.passed and len(values) == 1, str(result)
+    return int(values[0], 16) >> 16 & 0xFF

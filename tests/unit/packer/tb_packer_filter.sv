@@ -247,13 +247,14 @@ module tb_packer_filter;
   endtask
 
   // WAITS
-  // A wait fails when the count it watches stops moving for WAIT_LIMIT core cycles.
+  // A wait fails when the count it watches stops moving for WAIT_LIMIT core cycles. A wait that takes no time
+  // leaves the register master aligned, so an access after a reset release keeps its control edge.
   task automatic wait_input();
     int idle = 0;
     int seen = next_beat;
-    aligned = 1'b0;
     while (next_beat < beat_limit && idle < WAIT_LIMIT) begin
       @(posedge clock);
+      aligned = 1'b0;
       idle = next_beat == seen ? idle + 1 : 0;
       seen = next_beat;
     end
@@ -263,9 +264,9 @@ module tb_packer_filter;
   task automatic wait_output(input int words);
     int idle = 0;
     int seen = next_word;
-    aligned = 1'b0;
     while (next_word < words && idle < WAIT_LIMIT) begin
       @(posedge clock);
+      aligned = 1'b0;
       idle = next_word == seen ? idle + 1 : 0;
       seen = next_word;
     end
@@ -288,6 +289,20 @@ module tb_packer_filter;
     #0.1 reset = 1'b0;
     repeat (edge_after - 1) align();
     aligned = 1'b1;
+  endtask
+
+  // The board reset asserts both domain resets together, and each is released on its own clock.
+  task automatic board_reset_pulse(input int cycles);
+    align();
+    #($urandom_range(999) / 100.0);
+    reset = 1'b1;
+    control_reset = 1'b1;
+    stall_cycles = 0;
+    repeat (cycles) @(posedge control_clock);
+    #0.1 control_reset = 1'b0;
+    @(posedge clock);
+    #0.1 reset = 1'b0;
+    aligned = 1'b0;
   endtask
 
   task automatic control_reset_pulse(input int cycles);
@@ -320,6 +335,14 @@ module tb_packer_filter;
              latency[measured]);
   endtask
 
+  task automatic show(input logic [15:0] address);
+    logic [31:0] value;
+    logic error;
+    access(1'b0, address, 32'h0, value, error);
+    tb_check(error === 1'b0, $sformatf("error flag: read of 0x%03h acknowledged with reg_error %b", address, error));
+    $display("INFO read 0x%03h %h", address, value);
+  endtask
+
   task automatic read_stalls();
     logic [31:0] value;
     logic error;
@@ -331,7 +354,7 @@ module tb_packer_filter;
   // SCRIPT
   localparam int END = 0, RELEASE = 1, WAIT_IN = 2, WAIT_OUT = 3, WRITE = 4, READ = 5, POLL = 6, IDLE_CONTROL = 7,
                  IDLE_CORE = 8, CORE_RESET_ON = 9, CORE_RESET_OFF = 10, CONTROL_RESET = 11, RATE = 12, LATENCY = 13,
-                 BUSY = 14, READ_STALLS = 15;
+                 BUSY = 14, READ_STALLS = 15, SHOW = 16, BOARD_RESET = 17;
 
   initial begin
     string beat_file, word_file, event_file, command_file;
@@ -399,6 +422,8 @@ module tb_packer_filter;
           output_busy = b;
         end
         READ_STALLS: read_stalls();
+        SHOW: show(16'(a));
+        BOARD_RESET: board_reset_pulse(a);
         default: $fatal(1, "unknown command %0d at %0d", op, k);
       endcase
     end
