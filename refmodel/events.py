@@ -39,6 +39,7 @@ class Event:
     mask: list = field(default_factory=lambda: list(ALL_WORDS))
     end_offset: int = -1          # payload offset of the entry's last byte (data events)
     ordinal: int = 0              # written by the subscription filter while it is on
+    labelled: bool = False        # word 3 bit 31, set with the ordinal
     marked: bool = False          # the template marks an instrument ID field
     key: int = None               # that field's key, None when it is null or absent
 
@@ -46,7 +47,7 @@ class Event:
         word0 = (self.type | self.channel << 8 | self.line << 9 | self.first << 10 | self.bank << 11
                  | self.leaf << 12 | self.template << 16)
         word2 = (self.message & 0xFF) | self.nulls << 8 | (self.ordinal & 0xFFF) << 20
-        word3 = self.index1 | self.index2 << 10 | self.index3 << 20
+        word3 = self.index1 | self.index2 << 10 | self.index3 << 20 | int(self.labelled) << 31
         head = [word0, self.sequence & 0xFFFFFFFF, word2, word3]
         return head + list(struct.unpack("<8I", self.area))
 
@@ -108,5 +109,5 @@ def decode(words):
     return Event(type=word0 & 0xFF, channel=word0 >> 8 & 1, line=word0 >> 9 & 1, first=word0 >> 10 & 1,
                  bank=word0 >> 11 & 1, leaf=word0 >> 12 & 0xF, template=word0 >> 16, sequence=sequence,
                  message=word2 & 0xFF, nulls=word2 >> 8 & 0xFFF, ordinal=word2 >> 20, index1=word3 & 0x3FF,
-                 index2=word3 >> 10 & 0x3FF, index3=word3 >> 20 & 0x3FF,
+                 index2=word3 >> 10 & 0x3FF, index3=word3 >> 20 & 0x3FF, labelled=bool(word3 >> 31),
                  area=struct.pack("<8I", *words[4:12]))

@@ -1,5 +1,5 @@
 import copy
-from dataclasses import dataclass, field
+from dataclasses import dataclass
 
 from . import events as ev
 
@@ -103,15 +103,16 @@ class Subscription:
         was_on = self.enabled
         self.bank ^= int(swap)
         self.enabled = enable
-        self.changes += 1
+        # only changes that send an event are counted
         event = None
         if was_on or self.enabled:
+            self.changes += 1
             event = ev.subscription_swap(self.channel, self.changes, self.bank, self.enabled)
         return Change(old, self.state(), event)
 
     def status(self):
         """Status register with no change pending and the core out of reset."""
-        return self.bank | int(self.enabled) << 2 | (self.changes & 0xFF) << 8
+        return self.bank | int(self.enabled) << 2 | (self.changes & 0xFF) << 8 | CAPACITY << 16
 
 
 # PACKET FILTER
@@ -136,6 +137,7 @@ def filter_stream(events, state):
         event = copy.deepcopy(event)
         if event.type == ev.DATA:
             event.ordinal = ordinal
+            event.labelled = True
             ordinal += 1
             if not state.passes(event):
                 continue

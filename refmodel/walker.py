@@ -46,6 +46,7 @@ def normalize(spec_word, raw, absent):
 def fill_fields(event, blocks, bank, list_address, count):
     area = bytearray(32)
     nulls = 0
+    marks = []
     for k in range(count):
         spec_word = bank[list_address + k]
         spec = field_from_word(spec_word)
@@ -55,13 +56,16 @@ def fill_fields(event, blocks, bank, list_address, count):
         value, null = normalize(spec_word, raw, absent)
         if null:
             nulls |= 1 << k
-        # The first marked field in list order gives the subscription key, at its output width.
-        if spec.instrument and not event.marked:
-            event.marked = True
-            event.key = None if null else value & 0xFFFFFFFF
+        if spec.instrument:
+            marks.append((k, spec.output, None if null else value))
         area[spec.place:spec.place + spec.output] = value.to_bytes(spec.output, "little")
     event.nulls = nulls
     event.area = bytes(area[:32])
+    # Only field 0 can be the instrument ID, at an output width of at most 4 bytes. Any other mark
+    # leaves the event with no key.
+    event.marked = bool(marks)
+    if len(marks) == 1 and marks[0][0] == 0 and marks[0][1] <= 4:
+        event.key = marks[0][2]
 
 
 @dataclass

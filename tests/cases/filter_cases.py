@@ -1,4 +1,3 @@
-import copy
 import random
 
 import top_cases as tc
@@ -6,7 +5,7 @@ from refmodel import events as ev
 from refmodel import registers as rg
 from refmodel import subscription as sub
 from refmodel.scenario import Reset
-from refmodel.wire import FixedBuilder, InstrumentBuilder, fill, packet
+from refmodel.wire import InstrumentBuilder, fill, packet
 
 US = tc.US
 
@@ -16,9 +15,9 @@ PLANTS = {
     "ordinals_after_filter": "filter_line_rate1: the model counts ordinals over the events that pass",
     "last_slot": "filter_full_set: the model searches 15 slots of the full set",
     "window_before_write": "filter_swap: the model places channel 0's first swap window 150 us before its write",
-    "flag_not_owed": "filter_fcs: the model keeps no flag after the void that covers the flagged event",
-    "core_shadow_lost": "filter_core_reset: the model takes the IDs written before the core reset as lost",
-    "ctrl_shadow_lost": "filter_ctrl_reset: the model takes the IDs written before the control reset as lost",
+    "flag_not_owed": "filter_failover: the model keeps no flag after the void that covers the flagged event",
+    "core_shadow_lost": "filter_resets: the model takes the IDs written before the core reset as lost",
+    "ctrl_shadow_lost": "filter_resets: the model takes the IDs written before the control reset as lost",
 }
 
 
@@ -109,7 +108,7 @@ def renumber(channel):
 # FULL SET, SHORT SET OVER A LONG ONE, EMPTY SET, FILTER OFF
 # Channel 0 goes through five sets, each change made while the lines are idle, so that it falls
 # between two known packets. Its first set fills all 16 slots from 0 to 0xFFFFFFFF. The second fills
-# them again without the extremes and holds the keys of a scaled, a truncated and a wide field. The
+# them again without the extremes and holds the keys of two scaled fields and a truncated one. The
 # third has 3 IDs written over the 16 of the first, the fourth is empty, and then the filter goes off.
 FULL_SET = [0x0000_0000, 0x0000_0101, 0x0000_0202, 0x0001_0000, 0x0010_0007, 0x0100_0000, 0x0A0A_0A0A,
             0x1000_0000, 0x2000_0001, 0x3FFF_FFFF, 0x4000_0000, 0x7FFF_FFFF, 0x8000_0000, 0xC000_0000,
@@ -117,13 +116,13 @@ FULL_SET = [0x0000_0000, 0x0000_0101, 0x0000_0202, 0x0001_0000, 0x0010_0007, 0x0
 NEIGHBOURS = [0x0000_0001, 0x0000_0100, 0x0000_0102, 0x0000_FFFF, 0x0001_0001, 0x7FFF_FFFE, 0x8000_0001,
               0xFFFF_FFFD]
 SECOND = [0x0005_0000 + 0x1111 * k for k in range(13)]
-SCALED, TRUNCATED, WIDE = 0x0005_4321, 0x0AB5_1234, 0x0005_2468
-SECOND_KEYS = sorted(SECOND + [SCALED * 10 ** 9 & 0xFFFFFFFF, TRUNCATED & 0xFFFF, WIDE * 10 & 0xFFFFFFFF])
-SECOND_POOL = SECOND + [SCALED, TRUNCATED, WIDE, 0x10, 0x0004_FFFF, 0x0005_0001, 0x0005_8888, 0x0006_0000,
+ORDERS, TRUNCATED, THOUSANDS = 0x0005_4321, 0x0AB5_1234, 0x0005_2468
+SECOND_KEYS = sorted(SECOND + [ORDERS * 10 ** 9 & 0xFFFFFFFF, TRUNCATED & 0xFFFF, THOUSANDS * 1000 & 0xFFFFFFFF])
+SECOND_POOL = SECOND + [ORDERS, TRUNCATED, THOUSANDS, 0x10, 0x0004_FFFF, 0x0005_0001, 0x0005_8888, 0x0006_0000,
                         0xFFFF_0000]
 SHORT_SET = [0x0000_0150, 0x3000_0000, 0x9000_0000]
 EVERY_TEMPLATE = ["book_refresh", "trade_summary", "incremental", "instrument_quotes", "option_chain",
-                  "settlement", "short_instrument", "wide_instrument"]
+                  "settlement", "short_instrument", "wide_instrument", "scaled_instrument", "misplaced_mark"]
 
 
 def full_set(size):
@@ -258,7 +257,7 @@ def message_offsets(payload):
     return offsets
 
 
-def fcs(size):
+def failover(size):
     rng = random.Random(281)
     pool = sorted(rng.sample(range(0x0500_0000, 0x0600_0000), 12))
     subscribed = sorted(rng.sample(pool, 6))
@@ -269,7 +268,7 @@ def fcs(size):
         for channel in case.channels:
             turn_on(case, channel, subscribed)
 
-    case = tc.new_case("filter_fcs", 281, before_go=setup)
+    case = tc.new_case("filter_failover", 281, before_go=setup)
     count = 14 if size == "short" else 30
     names = ["book_refresh", "instrument_quotes"]
     planted_packets = []
@@ -336,33 +335,40 @@ def clear_flags(case, chosen):
 
 
 # RESETS DURING AN UPDATE
-def core_reset(size):
-    # As in the core_reset case, the core domain is reset while channel 0 forwards a packet, and channel
-    # 1's line A starts a frame in the first cycle after the reset. Bank 1 is active on both channels
-    # with the filter on. Channel 0 has five IDs of its next set written into bank 0 when the reset
-    # comes, and the rest of them are written by a request that starts at the management pins in the
-    # first cycle after it. The new set then takes over in mid-traffic.
+# Both channels start with the filter on and bank 1 active, and channel 0 loads two more sets. Five IDs
+# of the second are written into bank 0 when the control domain is reset, and the other three by a
+# request that starts at the management pins in the first receive cycle after the reset. Five IDs of
+# the third are written into bank 1 when the core domain is reset, as in the core_reset case, and the
+# other three by a request that starts in the first cycle after that reset. Each new set then takes
+# over in mid-traffic. Before the filter is turned on, its registers must read as the board reset
+# leaves them.
+def resets(size):
     rng = random.Random(291)
     pool = sorted(rng.sample(range(0x0700_0000, 0x0800_0000), 16))
     first = sorted(pool[:8])
     second = sorted(pool[5:13])
+    third = sorted(pool[8:16])
 
     def setup(case):
+        mgmt = case.management
         for channel in case.channels:
+            case.read_filter_status(channel)
+            mgmt.read(rg.packer(channel.index, sub.CONTROL), [0])
+            mgmt.read(rg.packer(channel.index, sub.SHADOW_COUNT), [0])
             turn_on(case, channel, first)
 
-    case = tc.new_case("filter_core_reset", 291, before_go=setup)
-    count = 10 if size == "short" else 40
+    case = tc.new_case("filter_resets", 291, before_go=setup)
+    count = 32 if size == "short" else 60
     spacing = 12 * US
     names = ["book_refresh", "incremental"]
-    cut = count // 2
+    cut = 22
+    mgmt = case.management
 
     channel = case.channels[0]
     chosen = builders(rng, pool, names)
     start = tc.warm_up(channel, 69_999, 3 * US)
     at = start + spacing * cut + 5 * US - (tc.RESET_WINDOW[0] + tc.RESET_WINDOW[1]) // 2
     reset = Reset("core", at + tc.RESET_WINDOW[0], at + tc.RESET_WINDOW[1], tc.RESET_LENGTH)
-    case.resets.append(reset)
     for k in range(count):
         item = channel.add(mixed(rng, 70_000 + k, chosen, limit=1100))
         tc.send_both(channel, item, start + spacing * k, 3 * US)
@@ -380,24 +386,39 @@ def core_reset(size):
         else:
             tc.send_both(other, item, reset.release + 10 * US + spacing * (k - first_after), 3 * US)
 
-    mgmt = case.management
-    case.load_set(channel, second[:5], at=at - 40 * US, count=False)
+    # CONTROL RESET
+    case.load_set(channel, second[:5], at=start + 20 * US, count=False)
+    if planted("ctrl_shadow_lost"):
+        channel.subscription.write_ids([0] * 5)
+    delayed = (tc.RESET_WINDOW[0] + tc.DELAYED_PULSE, tc.RESET_WINDOW[1] + tc.DELAYED_PULSE)
+    case.reset("ctrl", start + 40 * US, delayed, tc.RESET_LENGTH)
+    mgmt.await_reset("ctrl")
+    case.load_set(channel, second[5:], first=5)
+    case.read_filter_status(channel)
+    mgmt.read(rg.packer(0, sub.CONTROL), [1])
+    case.request_filter(channel, enable=True, swap=True, at=start + spacing * 15 + spacing // 3)
+    mgmt.wait(start + spacing * 18)
+    case.read_filter_status(channel)
+
+    # CORE RESET
+    case.load_set(channel, third[:5], at=at - 40 * US, count=False)
     if planted("core_shadow_lost"):
         channel.subscription.write_ids([0] * 5)
+    case.resets.append(reset)
     mgmt.wait(at)
     request, written, written_mask = mgmt.write_frames(rg.DOMAIN_RESET, [1 << rg.RESET_BITS["core"]])
     mgmt.send_only(request)
-    late, late_answer, late_mask = mgmt.write_frames(rg.packer(0, sub.SHADOW_IDS + 4 * 5), second[5:])
+    late, late_answer, late_mask = mgmt.write_frames(rg.packer(0, sub.SHADOW_IDS + 4 * 5), third[5:])
     mgmt.await_reset("core")
     mgmt.send_only(late)
     mgmt.expect_reply(written, written_mask)
     mgmt.expect_reply(late_answer, late_mask)
-    channel.subscription.write_ids(second[5:], first=5)
-    case.load_set(channel, [], at=reset.release + 20 * US, count=len(second))
+    channel.subscription.write_ids(third[5:], first=5)
+    case.load_set(channel, [], at=reset.release + 20 * US, count=len(third))
     case.read_filter_status(channel)
-    restart = reset.release + 10 * US + spacing * 3
-    case.request_filter(channel, enable=True, swap=True, at=restart + 6 * US)
+    case.request_filter(channel, enable=True, swap=True, at=start + spacing * (cut + 4) + spacing // 2)
 
+    # the core reset restarts both arbiters, and each line may report itself down and up again
     for each in case.channels:
         for side in (0, 1):
             down = ev.line_down(each.index, side)
@@ -413,56 +434,11 @@ def core_reset(size):
     return tc.finish(case, tc.frames_sent(case) + overflows + statuses)
 
 
-def ctrl_reset(size):
-    # Channel 0 has five IDs of its next set written into bank 0, bank 1 active, when the control domain
-    # is reset. The rest of the set is written by a request that starts at the management pins in the
-    # first receive cycle after the reset, and the new set then takes over in mid-traffic. The wanted
-    # enable and the active bank must read as before the reset.
-    rng = random.Random(301)
-    pool = sorted(rng.sample(range(0x0900_0000, 0x0A00_0000), 16))
-    first = sorted(pool[:8])
-    second = sorted(pool[6:14])
-
-    def setup(case):
-        for channel in case.channels:
-            turn_on(case, channel, first)
-
-    case = tc.new_case("filter_ctrl_reset", 301, before_go=setup)
-    count = 24 if size == "short" else 48
-    spacing = 12 * US
-    names = ["book_refresh", "incremental", "instrument_quotes"]
-    starts = []
-    for index, skew in ((0, 3 * US), (1, -3 * US)):
-        channel = case.channels[index]
-        chosen = builders(rng, pool, names)
-        start = tc.warm_up(channel, 89_999 + 10_000 * index, skew)
-        starts.append(start)
-        for k in range(count):
-            item = channel.add(mixed(rng, 90_000 + 10_000 * index + k, chosen, limit=1100))
-            tc.send_both(channel, item, start + spacing * k, skew)
-
-    channel = case.channels[0]
-    mgmt = case.management
-    case.load_set(channel, second[:5], at=starts[0] + 20 * US, count=False)
-    if planted("ctrl_shadow_lost"):
-        channel.subscription.write_ids([0] * 5)
-    delayed = (tc.RESET_WINDOW[0] + tc.DELAYED_PULSE, tc.RESET_WINDOW[1] + tc.DELAYED_PULSE)
-    case.reset("ctrl", starts[0] + 40 * US, delayed, tc.RESET_LENGTH)
-    mgmt.await_reset("ctrl")
-    case.load_set(channel, second[5:], first=5)
-    case.read_filter_status(channel)
-    mgmt.read(rg.packer(0, sub.CONTROL), [1])
-    change = starts[0] + 40 * US + tc.DELAYED_PULSE + 60 * US
-    case.request_filter(channel, enable=True, swap=True, at=change + spacing // 3)
-    return tc.finish(case, [(rg.packer(c.index, sub.STATUS), [c.subscription.status()], None) for c in case.channels])
-
-
 CASES = {
     "filter_line_rate0": lambda size: line_rate(0, size),
     "filter_line_rate1": lambda size: line_rate(1, size),
     "filter_full_set": full_set,
     "filter_swap": swap,
-    "filter_fcs": fcs,
-    "filter_core_reset": core_reset,
-    "filter_ctrl_reset": ctrl_reset,
+    "filter_failover": failover,
+    "filter_resets": resets,
 }

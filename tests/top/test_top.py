@@ -55,9 +55,9 @@ PLANTED += [
     ("filter_line_rate1", "ordinals_after_filter", "event mismatch"),
     ("filter_full_set", "last_slot", "event mismatch|unexpected event"),
     ("filter_swap", "window_before_write", "unexpected event"),
-    ("filter_fcs", "flag_not_owed", "packet 60003 data event 0"),
-    ("filter_core_reset", "core_shadow_lost", "event mismatch|unexpected event"),
-    ("filter_ctrl_reset", "ctrl_shadow_lost", "event mismatch|unexpected event"),
+    ("filter_failover", "flag_not_owed", "packet 60003 data event 0"),
+    ("filter_resets", "ctrl_shadow_lost", "event mismatch|unexpected event"),
+    ("filter_resets", "core_shadow_lost", "event mismatch|unexpected event"),
 ]
 
 

@@ -104,10 +104,14 @@ def test_filter_off_is_the_first_release():
     assert [e.words() for _, e in sent] == [e.words() for e in events]
 
 
-def test_ordinal_is_written_at_bits_31_to_20():
+def test_ordinal_is_written_at_bits_31_to_20_with_its_label():
     event = data(SUBSCRIBED)
     event.ordinal = 0x1ABC
     assert event.words()[2] >> 20 == 0xABC and ev.decode(event.words()).ordinal == 0xABC
+    assert event.words()[3] >> 31 == 0
+    sent = dict(sub.filter_stream([event, end(1)], ON))
+    assert sent[0].words()[3] >> 31 == 1 and sent[1].words()[3] >> 31 == 0
+    assert all(e.words()[3] >> 31 == 0 for _, e in sub.filter_stream([event], sub.FilterState(False, ON.ids)))
 
 
 # KEYS FROM THE WALKER
@@ -130,8 +134,10 @@ def test_key_is_truncated_to_its_output_width_and_zero_extended():
     assert key_of(fields, bytes([0xFE, 0xFF]) + bytes(14)) == (True, 0xFFFE)
 
 
-def test_key_of_an_eight_byte_field_is_its_low_32_bits():
+def test_marked_field_of_eight_bytes_has_no_key():
     fields = [Field(offset=0, width=8, output=8, instrument=True)]
+    assert key_of(fields, (0x1122334455667788).to_bytes(8, "little") + bytes(8)) == (True, None)
+    fields = [Field(offset=0, width=8, output=4, instrument=True)]
     assert key_of(fields, (0x1122334455667788).to_bytes(8, "little") + bytes(8)) == (True, 0x55667788)
 
 
@@ -147,11 +153,15 @@ def test_null_and_absent_marked_fields_have_no_key():
     assert key_of(fields, bytes(16), root_length=10) == (True, None)
 
 
-def test_first_marked_field_in_list_order_gives_the_key():
-    fields = [Field(offset=0, width=2, output=2, place=0), Field(offset=2, width=2, output=2, place=2, instrument=True),
-              Field(offset=4, width=2, output=2, place=4, instrument=True)]
-    assert key_of(fields, bytes([1, 0, 2, 0, 3, 0]) + bytes(10)) == (True, 2)
-    assert key_of(fields[:1], bytes(16)) == (False, None)
+def test_only_field_0_can_be_the_key():
+    root = bytes([1, 0, 2, 0, 3, 0]) + bytes(10)
+    plain = [Field(offset=0, width=2, output=2, place=0), Field(offset=2, width=2, output=2, place=2),
+             Field(offset=4, width=2, output=2, place=4)]
+    marked = lambda *indexes: [Field(**{**f.__dict__, "instrument": k in indexes}) for k, f in enumerate(plain)]
+    assert key_of(marked(0), root) == (True, 1)
+    assert key_of(marked(1), root) == (True, None)
+    assert key_of(marked(0, 2), root) == (True, None)
+    assert key_of(plain, root) == (False, None)
 
 
 # SEARCH
@@ -190,7 +200,7 @@ def test_changes_and_their_events():
     change = filters.request(swap=True, enable=True)
     assert change.old == sub.FilterState() and change.new == sub.FilterState(True, (3, 4, 9))
     assert change.event.words()[0] == 0x0A | 1 << 8 and change.event.words()[4] == 1 | 1 << 8 | 1 << 9
-    assert filters.status() == 1 | 1 << 2 | 1 << 8
+    assert filters.status() == 1 | 1 << 2 | 1 << 8 | sub.CAPACITY << 16
     # the shadow is bank 0 now, and a short count leaves its old slots unread
     filters.write_ids([7])
     filters.write_count(1)
@@ -198,9 +208,9 @@ def test_changes_and_their_events():
     assert change.new.ids == (7,) and change.event.words()[4] == 2 | 1 << 9
     change = filters.request(swap=False, enable=False)
     assert change.new == sub.FilterState(False, (7,)) and change.event.words()[4] == 3
-    # off and staying off: applied and counted without an event
+    # off and staying off: applied without an event and not counted
     change = filters.request(swap=True, enable=False)
-    assert change.event is None and change.new.ids == (3, 4, 9) and filters.status() == 1 | 4 << 8
+    assert change.event is None and change.new.ids == (3, 4, 9) and filters.status() == 1 | 3 << 8 | sub.CAPACITY << 16
     assert filters.request(swap=False, enable=False) is None
     with pytest.raises(ValueError):
         filters.write_count(17)
