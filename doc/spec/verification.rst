@@ -27,8 +27,10 @@ The model is the package ``refmodel``.
      - egress framing (start word, CRC-16/CCITT-FALSE, idle, training), word and bit decoder
    * - ``scenario``, ``stimulus``
      - line schedules with skew, loss, corruption and clock stops, the A/B arbitration outcome, expectation files
+   * - ``subscription``
+     - the packers' subscription filter: search, ordinals and first-event flag per packet, register writes, and the packet boundaries at which each change may fall
 
-The test schemas are in ``tests/cases/schemas``. They have templates without groups, with one, two and three levels, two leaf groups under one parent, sibling groups at level 1, header layouts of 3 to 8 bytes with one- and two-byte counts and block lengths, big-endian, signed, scaled and nullable fields, fields that lie past the end of their block, and a malformed four-level descriptor. The model's own tests (``tests/unit/refmodel``) check the CRCs against the standard check values for "123456789" (0xCBF43926 and 0x29B1) and against values worked by hand, and check descriptor words, normalization and error codes computed by hand.
+The test schemas are in ``tests/cases/schemas``. They have templates without groups, with one, two and three levels, two leaf groups under one parent, sibling groups at level 1, header layouts of 3 to 8 bytes with one- and two-byte counts and block lengths, big-endian, signed, scaled and nullable fields, fields that lie past the end of their block, and a malformed four-level descriptor. Every market template that produces events marks its instrument field as field 0 of its field lists. The filter's cases add a schema whose templates mark a field truncated to two bytes, a scaled field, a field of 8 output bytes, a field other than field 0, or none. Their message builder writes instrument numbers from a pool into the marked fields. The model's own tests (``tests/unit/refmodel``) check the CRCs against the standard check values for "123456789" (0xCBF43926 and 0x29B1) and against values worked by hand, and check descriptor words, normalization, error codes, and the filter's keys, probes, ordinals and first-event flags computed by hand. They also run the link monitor on streams with a swap event at each boundary of its window, inside a packet, missing or with a wrong count, and with the first-event flag right and wrong across a void.
 
 Testbench
 ~~~~~~~~~
@@ -47,7 +49,7 @@ Testbench
    * - ``tb_top``
      - 25 MHz oscillator, board reset, PHY sideband, run control and the final report. It follows the outputs of ``reset_control`` (not in the gate-level run), so that a stimulus can start in the first cycle after a reset, and it checks every pulsed reset against the window that the case states
 
-The checker takes events in the order the model gives them. An event that matches neither the next expected event nor a floating one is reported as missing (it matches one of the next sixteen), duplicate (it repeats the last matched event), a mismatch (same type and packet as the next one) or an extra event. Line-down and line-up events, whose place among the others depends on timing, are floating. A line-down and a line-up event per line and a sequence-reset event are accepted once at start-up without being required. A reset of a feed line's receive domain must give exactly one line-down event, with the clock-stopped bit clear, and one line-up event. A packet whose forwarded copy fails is checked as a whole. The data events left after its void events must equal the good copy's events, and its last end-of-packet event must carry the good copy's counts. Each failed copy may end with an end-of-packet event of its own with bit 0 clear. Message errors from a failed copy are counted but allowed. The losses that a reset may cause are accepted only where the reset rules below place them.
+The checker takes events in the order the model gives them. An event that matches neither the next expected event nor a floating one is reported as missing (it matches one of the next sixteen), duplicate (it repeats the last matched event), a mismatch (same type and packet as the next one) or an extra event. Line-down and line-up events, whose place among the others depends on timing, are floating. A line-down and a line-up event per line and a sequence-reset event are accepted once at start-up without being required. A reset of a feed line's receive domain must give exactly one line-down event, with the clock-stopped bit clear, and one line-up event. A packet whose forwarded copy fails is checked as a whole. The data events left after its void events must equal the good copy's events, and its last end-of-packet event must carry the good copy's counts. Each failed copy may end with an end-of-packet event of its own with bit 0 clear. Message errors from a failed copy are counted but allowed. With the subscription filter on, the data events of such a packet carry their ordinals and a void drops those at or above its own. The first-event flag is then checked over everything the packet sent: the first data event sent carries it, a void at or below the flagged ordinal owes it again, and the end of packet takes it when it is owed. The losses that a reset may cause are accepted only where the reset rules below place them.
 
 Every case opens each channel with a one-entry packet on both lines and starts its own traffic once that packet has been delivered. The first packet, like a restart, is accepted only when every live line has delivered it, so it leaves as a burst, and a full packet there would delay the traffic under test.
 
@@ -132,6 +134,26 @@ Cases
      - channel 0 restarts from 8,000,001 to 1 on both lines, then at 900,000 on line A while line B is clocked but silent. Channel 1 wraps through 2^32-1 on both lines, restarts at 500,000 while line B is stopped, and then starts a new session three numbers back with later sending times
      - one sequence-reset event per restart with the previous expected number and the one-line flag, none at the wrap, the silent-partner restart taken after the gap timeout, the packets held behind each restart against their derived bounds
      - R1, S1, S3
+   * - filter_line_rate0, filter_line_rate1
+     - line_rate0 and line_rate1 with the filter on, each entry's instrument drawn from 16, 8 of them subscribed
+     - every subscribed entry once and in order with its ordinal and label, no other entry, the first-event flag on the first entry sent or on the end of packet, latency, the packer's written and dropped counts, filter status
+     - G1, budgets
+   * - filter_full_set
+     - channel 0 through five states, each change made between bursts: a full set of 16 from 0 to 0xFFFFFFFF with a packet that opens with unsubscribed entries, one in which nothing passes and one with null and absent instrument fields, then 16 IDs that hold the keys of two scaled fields and a truncated one with keys above and below the set, 3 IDs over the 16 of the first set, an empty set, and the filter off. Templates with an 8-byte mark, a mark off field 0 and no mark run throughout. Channel 1 keeps the filter off
+     - every event, the end of packet flagged when nothing passes, no match past a short count, only unmarked templates through the empty set, no event with a misplaced or 8-byte mark, no ordinal and the flattener's flag with the filter off, each swap event's count, bank and enable, written and dropped counts, status after each change
+     - F2, F3, G12
+   * - filter_swap
+     - both channels with packets of about 1,400 bytes back to back. Channel 0 loads a second set in mid-traffic, swaps to it, swaps back and swaps to a third. Channel 1 turns the filter on with a swap, off, and on again without one. Each change is written while a packet is in flight
+     - one swap event per change at a boundary of its window, every packet before it under the old state and every one after it under the new state, latency, final status
+     - G9
+   * - filter_failover
+     - ab_fcs with the filter on and 6 of 12 instruments subscribed: bit errors in the entry of the flagged event, in a later entry that passes and in the instrument field, a frame cut after the flagged entry, a packet in which nothing passes with a bit error, one that opens with unsubscribed entries with RX_ER on its last entry, and a packet bad on both lines
+     - data events left after the voids with their ordinals and flags, the first-event rule over everything each failed packet sent, the end of packet flagged when nothing passes, latency against the derived bounds
+     - F5, G5, G6
+   * - filter_resets
+     - the filter registers read before the filter is turned on, then bank 1 active on both channels. Channel 0 has five IDs of its second set written when the control domain is reset, and five of its third when the core domain is reset while a packet is forwarded, as in core_reset. The other three IDs of each set are written by a request that starts at the management pins in the first cycle after the reset, and each set takes over in mid-traffic
+     - registers cleared as the board reset leaves them, status and wanted enable read as before the control reset, set, enable and bank kept through both resets, the late writes answered with status 0 and their IDs in the new sets, the swap events in their windows, and the checks of core_reset
+     - F1, G13, R4
 
 Resets
 ~~~~~~
@@ -181,6 +203,29 @@ Each reset is followed by an access in the first cycle after it ends. The testbe
    * - link0, link1
      - the event that the packer has waiting when the burst buffer opens again
      - an event offered in the first core cycle in which the buffer takes words
+
+Subscription filter
+~~~~~~~~~~~~~~~~~~~
+
+A change of the filter's set or enable takes effect at the first packet boundary after its control write reaches the packer, and which boundary that is depends on the traffic. The model gives each change a window of packets. A packet comes before the window when its end of packet has reached the packer before the earliest time the write can arrive, and after it when its first beat cannot reach the packer before the latest time the change can be applied. The checker accepts the subscription swap event at any boundary of the window, holds every packet before the event to the old state and every packet after it to the new one, and fails on a swap event anywhere else and on a window that passes without one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - control write at the packer, after its request leaves the host
+     - 0.6 to 1.8 us, the window of the domain reset writes
+   * - request toggle into the core and the change applied at an idle boundary
+     - 0.2 us
+   * - a packet's end of packet at the packer, after its copy's last byte at the pins
+     - 1.5 us at most (the budgets give 0.52 us to the packer)
+   * - margin of nominal times against the drifting clocks
+     - 0.5 us plus 200 ppm of the time
+
+A change made between two bursts falls on one boundary, and one written while a packet is in flight gives a window of one or two packets. The model refuses a change whose window lies next to a gap, sequence-reset or schema-swap event, and a change in a case with a link reset. The packer's counts of data events written and dropped are checked only where every change falls between bursts and no copy fails, because elsewhere they depend on timing.
+
+In filter_resets the management request that starts in the first cycle after the control reset writes three shadow IDs, and so does the one in the first cycle after the core reset. Both must be answered with status 0 and their IDs must take part in the next set. The core domain counts as in reset for two control cycles after its reset ends, and the request reaches the bus about a microsecond after its first byte, so it is not refused. The registers read before the filter is turned on show the state after the board reset at the start of the run, not a board reset of a loaded filter, which the testbench cannot apply twice.
 
 Planted expectations
 ~~~~~~~~~~~~~~~~~~~~
@@ -238,6 +283,34 @@ Planted expectations
      - ab_clock_stop
      - the clock stops' line-down events with the clock-stopped bit clear
      - unexpected event (line 0's line-down with the bit set)
+   * - subscribed_dropped
+     - filter_line_rate0
+     - the largest subscribed ID left out of the set
+     - event mismatch or unexpected event (an event of that instrument)
+   * - ordinals_after_filter
+     - filter_line_rate1
+     - ordinals counted over the events that pass
+     - event mismatch
+   * - last_slot
+     - filter_full_set
+     - the full set searched over 15 slots
+     - event mismatch or unexpected event (an event of the ID in slot 15)
+   * - window_before_write
+     - filter_swap
+     - channel 0's first swap window placed 150 us before its write
+     - unexpected event
+   * - flag_not_owed
+     - filter_failover
+     - no first-event flag again after the void that covers the flagged event
+     - data event mismatch in the failed packet
+   * - ctrl_shadow_lost
+     - filter_resets
+     - the IDs written before the control reset taken as lost
+     - event mismatch or unexpected event
+   * - core_shadow_lost
+     - filter_resets
+     - the IDs written before the core reset taken as lost
+     - event mismatch or unexpected event
 
 Checker self-tests
 ~~~~~~~~~~~~~~~~~~
@@ -337,7 +410,8 @@ The model takes the points below where the formats leave a choice. Each is check
 - A frame that the feed FIFO refuses while the core is in reset counts once as an overflow, also when it began before the reset.
 - A restart is accepted once every live line has delivered a whole copy with the new number.
 - Whether the partner copy counts as kept (end-of-packet bit 1) depends on whether it had arrived when the forwarded copy failed, so that bit is checked only for packets without a failed copy.
-- An event sent again after a void from ordinal 0 may or may not carry the first-event bit, so that bit is checked only for packets without a failed copy.
+- An event sent again after a void from ordinal 0 may or may not carry the first-event bit, so that bit is checked only for packets without a failed copy. With the subscription filter on, the packer owns the bit, and the first event left after the voids carries it in every case, so it is checked there too.
+- The derived latency bounds of held packets count their events before the filter, so they are looser with the filter on.
 
 What is not covered
 ~~~~~~~~~~~~~~~~~~~
@@ -347,5 +421,6 @@ What is not covered
 - The clock-stopped bit of the line-down events at start-up and after a core reset is not checked.
 - The model refuses a core reset in a case with a swap or with a fault on a packet that the reset cuts, so no case combines them.
 - How many events a link reset loses is bounded and placed, not predicted.
+- No top-level case refuses a filter write, because whether a write meets a pending change or a core reset cannot be placed from the pins to the cycle. No case requests a filter change during a re-send, combines one with a link reset or a schema swap, or reads the filter status while a change is pending or the core is in reset. The packer's unit cases cover these.
 - The event testbench needs Verilator. The four-state run in Icarus uses a small bench of its own (``tb_four_state``) that drives idle inputs and checks only that the 65 output bits (every output pin and both MDIO pins) are known in every nanosecond from 100 to 120 us after the board reset is released. ``tests/top/test_four_state.py`` also runs it on two copies of the design that leave an output unknown, and each must fail.
 - Icarus takes an unknown ``if`` condition in the RTL as false. An unknown flop that only steers branches therefore does not reach the pins in the four-state run, and only unknowns carried as data are found.
