@@ -116,6 +116,32 @@ The host reaches the registers through the management protocol, whose request an
    :end-before: Schema loading
                 ~~~~~~~~~~~~~~
 
+Refused writes
+~~~~~~~~~~~~~~
+
+A slave refuses a write that it cannot carry out in its present state. It acknowledges the access with its error flag, and the request ends there with status 4. The writes before it in the request stay done, the later words are not accessed, and the reply carries no data words. The table lists every write that the card refuses.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Refused while
+     - Counted
+   * - shadow bank word (0x010000 + 0x2000 x channel + 4w)
+     - a swap of the channel is pending (decoder status bit 1), including the control cycle of the swap request
+     - decoder 0x00C, status bit 2
+   * - shadow bank word
+     - the channel's core domain is in reset (decoder status bit 3) and for two control cycles after, or a core reset begins while the write waits for the core
+     - decoder 0x010
+   * - decoder swap request (0x000 with bit 0 set)
+     - a swap is pending
+     - decoder 0x014
+   * - MDIO command (global 0x040, 0x048)
+     - the master is busy (bit 31 of its status register)
+     -
+
+A write to a read-only register or to an unused offset is not a refusal. It is acknowledged with status 0 and ignored, and so is a write of 0 to the swap request. A refused write is never carried out. The one exception is a shadow write that a core reset cuts while it waits for the core, which may already be in the bank.
+
 Global window
 ~~~~~~~~~~~~~
 
@@ -172,35 +198,13 @@ Arbiter windows
 Decoder windows
 ~~~~~~~~~~~~~~~
 
-The specification has no decoder section yet, so this table was read from the register slave of ``rtl/decoder/template_decoder.sv``. Offsets are within the decoder's window (0x003000 + 0x800 x channel). The top level resets this slave and its counters only with the board reset and loss of lock. Bits 0 and 1 of the status register reach the control domain through two-flop synchronizers, so they follow the core domain two control cycles late. Unused offsets read zero, and writes other than those listed are ignored.
+The decoder's window is at 0x003000 + 0x800 x channel. The top level resets this slave and its counters only with the board reset and loss of lock.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Offset
-     - Access
-     - Register
-   * - 0x000
-     - write
-     - bit 0 set requests a swap of the active and shadow banks. A request while a swap is pending is ignored and counted at 0x014. Reads as zero.
-   * - 0x004
-     - read, write
-     - status. Bit 0 active bank, bit 1 swap pending, bit 2 a shadow write was dropped since the last clear, bit 3 core domain in reset. A write with bit 2 set clears bit 2.
-   * - 0x008
-     - read
-     - swaps made, as carried by the schema swap event
-   * - 0x00C
-     - read
-     - shadow writes dropped because a swap was pending
-   * - 0x010
-     - read
-     - shadow writes refused because the core domain was in reset
-   * - 0x014
-     - read
-     - swap requests ignored because a swap was pending
-   * - 0x020 to 0x038
-     - read
-     - the flattener's counters in the order of its Counters table: messages, unknown templates, message errors, data events, control events, voids, kept copies walked
+.. include:: spec/decoder.rst
+   :start-after: Registers
+                 ~~~~~~~~~
+   :end-before: Measured figures
+                ~~~~~~~~~~~~~~~~
 
 Flattener windows
 ~~~~~~~~~~~~~~~~~
@@ -228,7 +232,7 @@ Egress link windows
 Shadow bank windows
 ~~~~~~~~~~~~~~~~~~~
 
-Each channel's shadow descriptor bank is a window of 8 KB at 0x010000 + 0x2000 x channel, read from the same RTL file. Word w of the bank (0 to 2047) is at offset 4w, and its contents are those of the "Descriptor image" section. Every access goes to the bank that is not active at the moment the core domain carries it out, and it is acknowledged only after that, through a handshake with the core domain of several control cycles.
+Each channel's shadow descriptor bank is a window of 8 KB at 0x010000 + 0x2000 x channel. Word w of the bank (0 to 2047) is at offset 4w, and its contents are those of the "Descriptor image" section. Every access goes to the bank that is not active at the moment the core domain carries it out. It is acknowledged only after that, 8 or 9 control cycles after its request, so a write answered with status 0 is in the bank.
 
 .. list-table::
    :header-rows: 1
@@ -237,14 +241,28 @@ Each channel's shadow descriptor bank is a window of 8 KB at 0x010000 + 0x2000 x
      - Write
      - Read
    * - none
-     - word written, acknowledged
+     - word written, then acknowledged
      - word returned
-   * - swap pending
-     - acknowledged and dropped, counted at decoder 0x00C, status bit 2 set
+   * - swap pending, or requested in the same control cycle
+     - refused (status 4), counted at decoder 0x00C, status bit 2 set
      - word returned
    * - core domain in reset
-     - acknowledged and dropped, counted at decoder 0x010
+     - refused (status 4), counted at decoder 0x010
      - zero returned
+   * - core reset while the access waits for the core
+     - refused (status 4), counted at decoder 0x010, the word may or may not be in the bank
+     - zero returned
+
+Loading descriptors
+~~~~~~~~~~~~~~~~~~~
+
+1. Read decoder 0x004 of the channel and wait until bit 1 (swap pending) and bit 3 (core domain in reset) are clear. Note the swap count at 0x008.
+2. Write the image into the shadow window in write requests of up to 64 words. The shadow bank holds the image that was active before the last swap, so every word that the new image needs is written, not only the words that changed.
+3. If wanted, read the image back.
+4. Write 1 to decoder 0x000. Status 0 means that the swap is pending.
+5. Read 0x004 until bit 1 is clear and 0x008 has moved on by one. The schema swap event in the event stream marks the first packet walked with the new image.
+
+A reply with status 4 to a shadow write request means that one of its writes was refused, that the words before it are in the bank, and that the refused word and the words after it were not written (the refused word may have been written when a core reset cut it). The host reads 0x004 and 0x008 and waits as in step 1. If the swap count has not moved, it writes the same request again, which is harmless for the words already written. If a swap was made in the meantime, the shadow window now addresses the other bank, and the load starts again at step 2. A reply with status 4 to the swap request means that a swap was already pending. The banks then change once, and the host goes on with step 5 for that swap.
 
 Requests that meet
 ------------------
@@ -262,16 +280,19 @@ The management engine carries out one request at a time and one access at a time
      - Requests are carried out in arrival order, each completely before the next starts, and replies leave in request order. A request that finds all eight queue slots taken is dropped without a reply and counted at 0x0A0.
      - "Management protocol", "Reply queue"
    * - shadow write and swap request
-     - They are ordered by the request and word order. Shadow writes are posted into a command FIFO to the core domain, and a swap request waits until every queued write has left that FIFO and reached the bank, so every write acknowledged before the swap request is in the bank that becomes active (specification, decoder section).
-     - Shadow bank windows above, ``template_decoder.sv``
+     - They are ordered by the request and word order. A shadow write is acknowledged only after the core has written it, so every write acknowledged before the swap request is in the bank that becomes active. A write strobed on the bus in the control cycle of the swap request is refused, which only a slave-level testbench can make happen, because the bus carries one access at a time.
+     - Shadow bank windows above, "Template decoder and descriptor store"
    * - shadow write while a swap is pending
-     - The write is acknowledged and dropped, and the reply gives status 0. Only decoder 0x00C and status bit 2 show the loss. After the swap the shadow bank is the bank that was active before it, with its old contents.
-     - Shadow bank windows above, "Unit tests" finding 9
+     - The write is refused with status 4, counted at decoder 0x00C, and status bit 2 is set. The word is not written. After the swap the shadow bank is the bank that was active before it, with its old contents.
+     - Shadow bank windows above, "Swap"
+   * - shadow write and core reset
+     - A write that is waiting for the core when a core reset begins is refused with status 4 and counted at decoder 0x010, and its word may or may not be in the bank. A write answered with status 0 is in the bank, whatever reset follows.
+     - "Shadow bank window"
    * - swap request during a core reset
-     - The request is kept in the control domain. The core reset changes neither the active bank nor a pending swap, and the swap is made when the flattener first grants it after the reset, with its schema swap event. Shadow writes in the meantime are dropped as in the table above.
-     - "Resets" (core), "Descriptor swap"
+     - The request is kept in the control domain. The core reset changes neither the active bank nor a pending swap, and the swap is made when the flattener first grants it after the reset, with its schema swap event. Shadow writes in the meantime are refused as in the table above.
+     - "Resets" (core), "Swap"
    * - two swaps in a row
-     - A second request while the first is pending is ignored and counted at decoder 0x014, so the banks change once. Status bit 1 reads set for two or three control cycles after the core has swapped, and a request in those cycles is ignored too. A request made after bit 1 reads clear swaps back to the bank that was active before the first swap, with whatever was written into it since. Each swap adds one to 0x008 and sends one schema swap event.
+     - A second request while the first is pending is refused with status 4 and counted at decoder 0x014, so the banks change once. Status bit 1 reads set for two or three control cycles after the core has swapped, and a request in those cycles is refused too. A request made after bit 1 reads clear swaps back to the bank that was active before the first swap, with whatever was written into it since. Each swap adds one to 0x008 and sends one schema swap event.
      - Decoder windows above
    * - counter read and its increment
      - A unit's counters are held in a counter bank of N counters (9 in a feed line, 7 in the management port, 11 in the arbiter, 7 in the decoder, 7 in the packer). An increment shows in its count within N + 4 control edges, plus one edge for every cycle in which a register read of the same bank held its scanner, so within 2N + 4 edges with reads at their fastest and 3N + 4 (25) in the packer. The egress link's counters show an increment four or five control edges after it. An event within that time of a read may or may not be counted. Two counters of one request are read at least two control cycles apart and need not agree during traffic, and the packer's 0x000 equals 0x004 + 0x008 only once no event has been written for 25 control cycles. The packer's 0x010 adds a pair of values that its bank held in the same cycle. The arbiter's packets missing rises by one a core cycle after each gap. Engine counters count a frame four cycles after its last word.
@@ -304,7 +325,7 @@ The management engine carries out one request at a time and one access at a time
      - The reply comes from the address the request was sent to. The new address applies to every frame whose first word arrives after the write is acknowledged, and requests already queued are carried out. The MAC is written in two registers, so a frame that arrives between the two writes is checked against a mixed address.
      - "Replies", "Frame checks"
    * - MDIO command while the master is busy
-     - The write is acknowledged with status 0 and ignored, and the command register keeps the running command. The host polls bit 31 of the status register before it writes. A control domain reset cuts a running transaction.
+     - The write is refused with status 4, and the command register keeps the running command. The host polls bit 31 of the status register before it writes. A control domain reset cuts a running transaction.
      - "Global registers", "Resets" (ctrl)
    * - clock loss cleared while a clock falls
      - A loss that is seen in the same cycle as the write 1 to clear stays set.
@@ -312,8 +333,8 @@ The management engine carries out one request at a time and one access at a time
    * - time high read
      - 0x034 returns the half latched by the most recent read of 0x030, from any request. A two-word read from 0x030 gives a consistent pair.
      - "Global registers"
-   * - access to an unused offset
-     - A read returns zero and a write is ignored. Both are acknowledged, so the reply gives status 0. The flattener windows behave the same way.
+   * - access to an unused offset, or a write to a read-only register
+     - A read of an unused offset returns zero and the write is ignored. Both are acknowledged without error, so the reply gives status 0. The flattener windows behave the same way.
      - "Register bus", "Register bus timing"
    * - access outside every window
      - The access times out after 256 control cycles and the request ends there with status 3. Writes before it in the same request stay done, later words are not accessed, and the reply carries no data.
@@ -324,7 +345,9 @@ Not settled
 
 These meetings have no outcome in the specification, and some are settled only by the RTL.
 
-- A dropped or refused shadow write returns status 0. Whether the reply should carry an error is not decided.
+- The egress links' slaves have no error flag. A write to the high-water mark that the core domain does not answer within 128 control cycles (its clock stopped) is acknowledged with status 0 and has no effect, and a training command that reaches the link domain while it is in reset may be lost with status 0, although the link reset sends training itself.
+- The packers' registers for the subscription filter give their refusals in the packer section, but the top level ties the packers' error flags low until the packer drives them, so a refused packer write still returns status 0.
+- With the core clock stopped and the core domain not in reset, a shadow bank access gets no answer and times out with status 3, and its answer could complete a later access. The clock plan gives no such case, because the core and control clocks come from one PLL and its loss of lock resets both domains.
 - Which accesses of a request were carried out when a ctrl reset cuts it, since the request gets no reply.
 - Which replies to requests that arrive after a tx or ctrl reset request are lost, because that depends on when each reply reaches the transmit FIFO.
 - The gap timeout and clock loss rows above are read from the RTL only.

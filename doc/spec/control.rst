@@ -27,7 +27,7 @@ A request payload starts with an 8-byte header.
      - 4
      - byte address of the first register, a multiple of 4
 
-A write carries its words after the header. Accesses go to consecutive addresses, first word first. The reply is sent to the source MAC, IP and UDP port of the request. It repeats the header with bit 7 of the operation set and the word count replaced by a status byte (0 done, 1 bad operation, 2 bad count or length, 3 bus timeout). A read reply carries the words read. A request is carried out completely before its reply is sent, and requests are carried out in arrival order. A request that arrives while the reply queue is full is dropped and counted.
+A write carries its words after the header. Accesses go to consecutive addresses, first word first. The reply is sent to the source MAC, IP and UDP port of the request. It repeats the header with bit 7 of the operation set and the word count replaced by a status byte (0 done, 1 bad operation, 2 bad count or length, 3 bus timeout, 4 access refused). A read reply carries the words read. A request is carried out completely before its reply is sent, and requests are carried out in arrival order. A request that arrives while the reply queue is full is dropped and counted.
 
 Register bus
 ~~~~~~~~~~~~
@@ -55,11 +55,14 @@ Every unit with registers has one slave on the register bus in the control domai
    * - reg_ack
      - out
      - one-cycle strobe that ends the access, at least one cycle after the request
+   * - reg_error
+     - out
+     - set with reg_ack when the slave refuses the access
    * - reg_read_data
      - out, 32 bits
      - read data, valid with reg_ack
 
-The bus master times out after 256 control cycles without an acknowledge, and the access returns status 3. A read of an unused offset returns zero, and a write to it is ignored. Both are acknowledged.
+The bus master times out after 256 control cycles without an acknowledge, and the access returns status 3. A slave refuses a write that its present state does not allow (a swap pending, a domain in reset, a busy master) by raising reg_error with reg_ack. The access returns status 4, and the write is not carried out, except that a shadow bank write cut by a core reset may already be in the bank (Template decoder, Shadow bank window). A write to a read-only register or to an unused offset is not a refusal. It is acknowledged without reg_error and ignored, and a read of an unused offset returns zero.
 
 .. list-table::
    :header-rows: 1

@@ -21,14 +21,14 @@ Ports
      - in
      - ctrl
      - control clock, and the reset of the register slaves and counters. The top level connects ``ctrl_config_reset`` (board reset and loss of lock only), see Resets below.
-   * - ``reg_request``, ``reg_write``, ``reg_address[15:0]``, ``reg_write_data[31:0]``, ``reg_ack``, ``reg_read_data[31:0]``
-     - in, in, in, in, out, out
+   * - ``reg_request``, ``reg_write``, ``reg_address[15:0]``, ``reg_write_data[31:0]``, ``reg_ack``, ``reg_error``, ``reg_read_data[31:0]``
+     - in, in, in, in, out, out, out
      - ctrl
-     - register slave of the decoder window (0x003000 + 0x800 x channel), ``reg_ack`` one cycle after ``reg_request``
-   * - ``bank_reg_request``, ``bank_reg_write``, ``bank_reg_address[15:0]``, ``bank_reg_write_data[31:0]``, ``bank_reg_ack``, ``bank_reg_read_data[31:0]``
-     - in, in, in, in, out, out
+     - register slave of the decoder window (0x003000 + 0x800 x channel), ``reg_ack`` one cycle after ``reg_request``, and ``reg_error`` with it for a refused swap request
+   * - ``bank_reg_request``, ``bank_reg_write``, ``bank_reg_address[15:0]``, ``bank_reg_write_data[31:0]``, ``bank_reg_ack``, ``bank_reg_error``, ``bank_reg_read_data[31:0]``
+     - in, in, in, in, out, out, out
      - ctrl
-     - register slave of the shadow bank window (0x010000 + 0x2000 x channel)
+     - register slave of the shadow bank window (0x010000 + 0x2000 x channel), ``bank_reg_error`` with ``bank_reg_ack`` for a refused write
    * - ``lookup_request``, ``lookup_template[15:0]``, ``lookup_schema[15:0]``
      - in
      - core
@@ -115,8 +115,8 @@ Swap
 
 The swap request is held in the control domain as the number of the bank that software wants to be active, together with a flag for a request that still waits for queued shadow writes. The active bank is held in the core domain. A swap is pending while the flag is set or the wanted and the active bank differ. None of these registers has a reset, they start at bank 0 and clear with the configuration, and no domain reset changes them, so a core reset never changes the active bank and never drops a pending swap.
 
-1. A write of 1 to bit 0 of the swap register (0x000) asks for the shadow bank. From the next control cycle on the swap counts as pending (status bit 1) and shadow writes are dropped.
-2. The wanted bank changes once every shadow write accepted before the request has been written into the bank, which is the second control edge after the request when no write is queued. It crosses to the core through a two-flop synchronizer.
+1. A write of 1 to bit 0 of the swap register (0x000) asks for the shadow bank. From the next control cycle on the swap counts as pending (status bit 1). Shadow writes are refused from the cycle of the request itself, so a write strobed beside it is refused too.
+2. The wanted bank changes once the command FIFO is empty and no access waits to enter it, which is the second control edge after the request, because a shadow write is acknowledged only after the core has written it. It crosses to the core through a two-flop synchronizer.
 3. ``swap_pending`` rises two or three core cycles after the wanted bank changes and stays high until the swap.
 4. The flattener pulses ``swap_grant`` at a packet boundary with the walker and the extractor idle. An idle channel is at a boundary.
 5. The active bank changes at the end of the grant cycle. ``swap_done`` is high for the next cycle, with ``swap_bank`` giving the new active bank and ``swap_count`` the number of swaps made so far, which the flattener puts into the schema swap event.
@@ -134,26 +134,27 @@ The cases that the swap must settle:
    * - request during traffic
      - The swap is made at the flattener's next grant, so every packet is walked with one bank. Reads issued before the grant return the old bank.
    * - request right after a burst of shadow writes
-     - The wanted bank waits until the writes have left the command FIFO, so the new active bank holds every write acknowledged before the request.
+     - Every write acknowledged before the request is already in the bank, so the new active bank holds all of them.
    * - request while the core domain is in reset
      - The request is taken and counts as pending. The swap is made at the first grant after the core leaves reset.
    * - core reset while a swap is pending
      - The swap stays pending and is made after the reset. The active bank is not changed by the reset.
    * - second request while one is pending
-     - Ignored and counted at 0x014. This includes a request in the two or three control cycles after the core has swapped, before status bit 1 clears.
-   * - shadow write while a swap is pending
-     - Acknowledged, dropped and counted at 0x00C, and status bit 2 is set. A read of the shadow window still returns what was written before the request, which is the image about to become active.
+     - Refused with ``reg_error`` and counted at 0x014, and the banks change once. This includes a request in the two or three control cycles after the core has swapped, before status bit 1 clears.
+   * - shadow write while a swap is pending, or strobed in the cycle of the request
+     - Refused with ``bank_reg_error``, counted at 0x00C, and status bit 2 is set. The word is not written. A read of the shadow window still returns what was written before the request, which is the image about to become active.
    * - shadow read racing the swap
-     - The core reads the bank that is the shadow in the cycle it takes the read. A read that meets a swap returns either image, and status bit 1 read afterwards tells which. No write can meet a swap, because every accepted write is in the bank before ``swap_pending`` rises and later writes are dropped.
+     - The core reads the bank that is the shadow in the cycle it takes the read. A read that meets a swap returns either image, and status bit 1 read afterwards tells which. No write can meet a swap, because every acknowledged write is in the bank before its acknowledge and later writes are refused.
 
 Shadow bank window
 ~~~~~~~~~~~~~~~~~~
 
-Word w of the shadow bank (0 to 2047) is at offset 4w of the window. The control side posts every access as a command (direction, word and data) into an ``async_fifo`` of 16 entries that the core reads. The core takes a command in every cycle in which one is waiting and carries it out in that cycle on port A of the bank that is then the shadow. A read word is registered and sent back through a second ``async_fifo``.
+Word w of the shadow bank (0 to 2047) is at offset 4w of the window. The control side sends every access as a command (direction, word and data) through an ``async_fifo`` of 16 entries to the core. The core takes a command in every cycle in which one is waiting and carries it out in that cycle on port A of the bank that is then the shadow. Two core cycles later it answers through a second ``async_fifo``, with the word for a read, and the control side acknowledges the access when the answer arrives.
 
-- A write is acknowledged in the cycle after its request, as soon as it is in the command FIFO. The management engine's 64-word write request therefore takes 128 control cycles (2.56 us), and a full bank 32 such requests. The core drains the FIFO faster than the bus can fill it, so it holds one or two commands in normal operation.
-- A read goes through the same FIFO behind the writes before it, so it always returns the last word written. It is acknowledged 8 or 9 control cycles after its request with the core at 75 MHz, and only one read is outstanding at a time.
-- A request that finds the command FIFO full or not yet open after a reset is held until it has room, and a write is then acknowledged late.
+- A write is acknowledged only after the core has written its word. A write acknowledged without ``bank_reg_error`` is therefore in the bank, and no later reset of either domain takes it out.
+- A read takes the same path, so it returns the last word written.
+- Both are acknowledged 8 or 9 control cycles after the request with the core at 75 MHz. The decoder's unit testbench measured 8 or 9 cycles for every shadow access of its cases (commit ``72b7121``).
+- Only one access is outstanding, so the command FIFO never holds more than one command. A request that finds it still closed after a reset is held until it opens.
 
 .. list-table::
    :header-rows: 1
@@ -162,27 +163,25 @@ Word w of the shadow bank (0 to 2047) is at offset 4w of the window. The control
      - Write
      - Read
    * - none
-     - acknowledged next cycle, written when the core takes it
+     - written, then acknowledged
      - word returned
-   * - swap pending (status bit 1)
-     - acknowledged next cycle and dropped, counted at 0x00C, status bit 2 set
+   * - swap pending (status bit 1), or a swap request in the same control cycle
+     - refused in the next cycle, counted at 0x00C, status bit 2 set
      - word returned
    * - core domain in reset
-     - acknowledged next cycle and refused, counted at 0x010
-     - acknowledged next cycle with zero
-   * - offset above 0x1FFC
-     - acknowledged next cycle and ignored
+     - refused in the next cycle, counted at 0x010
+     - acknowledged in the next cycle with zero
+   * - offset above 0x1FFC, which the bus never sends because it masks the offset to the window
+     - acknowledged in the next cycle and ignored
      - zero
 
-The core domain is taken as in reset from the moment its reset is asserted until two control cycles after it is released. A core reset empties both FIFOs. Writes still queued at that moment are lost, so when the reset begins the decoder adds the number of writes that may still have been queued to the refused count at 0x010. That number is the command FIFO's level as the control side sees it, which is never below the true count and lags it by at most five control edges. At the bus rate the count can therefore exceed the writes actually lost by up to three, and a read of a word tells whether it landed. A write acknowledged five control cycles or more before the reset has reached the bank. A read that is waiting for its word when the reset begins is acknowledged at once with zero.
-
-The management reply reports a dropped or refused write as done. Only the counters and status bit 2 show the loss.
+A refused write is acknowledged with ``bank_reg_error``, so the management request ends at it with status 4. The core domain is taken as in reset from the moment its reset is asserted until two control cycles after it is released. A core reset that begins while an access waits for its answer empties both FIFOs and ends the access at once. A read is then acknowledged with zero, and a write is refused and counted at 0x010. That write may already be in the bank, because the reset can cut the answer after the core wrote the word, so the host writes it again. A write refused for any other reason never reaches the bank.
 
 Resets
 ~~~~~~
 
-- Core reset. The lookup, the read port pipelines and the core side of the shadow access restart, and both shadow FIFOs are emptied (see Shadow bank window). Reads in flight are lost, and a lookup request made during the reset is ignored. The active bank, the swap count and a pending swap are kept, and ``swap_done`` stays low during the reset. A lookup or read in the first cycle after the reset is served normally.
-- Control reset. ``control_reset`` clears the counters at 0x00C to 0x038, status bit 2 and the control side of the shadow access, and empties both shadow FIFOs, so writes still queued are lost. It does not change the wanted bank, a swap request waiting for queued writes or the banks' contents. The top level drives it from ``ctrl_config_reset``, so a software reset of the control domain alone does not reach the decoder. The bus master's hold-off of 256 control cycles after its own reset lets an access in flight finish first.
+- Core reset. The lookup, the read port pipelines and the core side of the shadow access restart, and both shadow FIFOs are emptied. A shadow access waiting for the core is ended at once (see Shadow bank window). Reads in flight on the read ports are lost, and a lookup request made during the reset is ignored. The active bank, the swap count and a pending swap are kept, and ``swap_done`` stays low during the reset. A lookup or read in the first cycle after the reset is served normally.
+- Control reset. ``control_reset`` clears the counters at 0x00C to 0x038, status bit 2 and the control side of the shadow access, and empties both shadow FIFOs. No acknowledged write is lost, because none is ever queued, and the access that the reset cuts gets no reply, because ``ctrl_config_reset`` also resets the bus master. It does not change the wanted bank, a swap request waiting for the FIFO or the banks' contents. The top level drives it from ``ctrl_config_reset``, so a software reset of the control domain alone does not reach the decoder. The bus master's hold-off of 256 control cycles after its own reset lets an access in flight finish first.
 - The swap count is the core's own count and is cleared by no reset. The copy read at 0x008 is zero after ``control_reset`` until it is reloaded, within 14 control cycles of the release.
 
 Crossings
@@ -203,7 +202,7 @@ Crossings
    * - shadow commands (direction, word, data)
      - ctrl to core
      - ``async_fifo``, 44 bits, 16 entries (``command_fifo``)
-   * - shadow read words
+   * - shadow answers, with the word of a read
      - core to ctrl
      - ``async_fifo``, 32 bits, 16 entries (``response_fifo``)
    * - core reset
@@ -221,7 +220,7 @@ The ``config_crossing`` carries the count from the core to the control domain, s
 Registers
 ~~~~~~~~~
 
-Offsets are within the decoder window. Counters are 32 bits, count up and wrap. Unused offsets read zero, and writes other than those listed are ignored.
+Offsets are within the decoder window. Counters are 32 bits, count up and wrap. Unused offsets read zero. Writes to the read-only registers and to unused offsets are ignored and acknowledged without ``reg_error``, and only the swap request of 0x000 can be refused.
 
 .. list-table::
    :header-rows: 1
@@ -231,22 +230,22 @@ Offsets are within the decoder window. Counters are 32 bits, count up and wrap. 
      - Register
    * - 0x000
      - write
-     - swap request, bit 0. Reads zero.
+     - swap request, bit 0. A request while a swap is pending is refused. A write with bit 0 clear does nothing. Reads zero.
    * - 0x004
      - read, write
-     - status. Bit 0 active bank, bit 1 swap pending, bit 2 a shadow write was dropped since the last clear, bit 3 core domain in reset. A write with bit 2 set clears bit 2. Bit 1 sets in the cycle after the swap request. Bit 0, and the clearing of bit 1, follow the core two or three control cycles late.
+     - status. Bit 0 active bank, bit 1 swap pending, bit 2 set by a shadow write refused because a swap was pending and held until cleared, bit 3 core domain in reset. A write with bit 2 set clears bit 2. Bit 1 sets in the cycle after the swap request. Bit 0, and the clearing of bit 1, follow the core two or three control cycles late.
    * - 0x008
      - read
      - swaps made, the same number as the schema swap events carry. It follows the core within 14 control cycles.
    * - 0x00C
      - read
-     - shadow writes dropped because a swap was pending
+     - shadow writes refused because a swap was pending or requested in the same cycle
    * - 0x010
      - read
-     - shadow writes refused because the core domain was in reset, and writes that a core reset may have lost from the command FIFO
+     - shadow writes refused because the core domain was in reset, or ended by a core reset while they waited for the core
    * - 0x014
      - read
-     - swap requests ignored because a swap was pending
+     - swap requests refused because a swap was pending
    * - 0x020
      - read
      - messages (``count_message``)

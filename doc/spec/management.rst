@@ -80,10 +80,12 @@ A queued request gets its status from the first rule that applies:
      - UDP payload not exactly 8 bytes (read) or 8 plus 4 times the word count (write)
    * - 3
      - an access timed out on the bus
+   * - 4
+     - an access was refused, that is, acknowledged with the slave's error flag
    * - 0
-     - every access was acknowledged
+     - every access was acknowledged without error
 
-A request with status 1 or 2 makes no access. A timeout ends the request at the access that timed out, so the writes before it stay done and the later words are not accessed. A reply whose status is not 0 carries no data words, so a read reply carries words only with status 0.
+A request with status 1 or 2 makes no access. A timeout or a refusal ends the request at that access, so the writes before it stay done and the later words are not accessed. A reply whose status is not 0 carries no data words, so a read reply carries words only with status 0. The writes that a slave refuses are listed in "Feed-handler card interface", section Refused writes. A write to a read-only register or to an unused offset is not refused.
 
 Each access is decoded on its own, so a request may run from one window into the next. An access to an address outside every window times out, which gives the host a way to see status 3.
 
@@ -130,10 +132,11 @@ The master drives one access at a time. The request strobe passes through the de
 
 - An acknowledge from 1 to 256 cycles after the request completes the access. Without one, the access ends 256 cycles after the request with status 3.
 - A slave must never acknowledge later than that, because a late acknowledge could complete a later access to the same slave.
+- A slave refuses an access by raising its error flag in the cycle of its acknowledge, and the request then ends with status 4. The decoder takes the flag of the selected slave only, as it does the acknowledge. Every slave sets the flag from a register beside its acknowledge, so the flag adds no logic level to the bus's return path.
 - After the control domain reset the master waits 256 cycles before its first access.
 - A window whose bit in the ``PRESENT`` parameter is clear gets no request. The decoder acknowledges the access itself in the next cycle, with read data zero, exactly as for an unused offset. The integrator clears the bit for a unit without registers.
 
-The slave list is fixed in ``control_pkg``. Each slave gets its own request strobe and its offset (the address masked to the window size), and shares ``slave_write`` and ``slave_write_data``.
+The slave list is fixed in ``control_pkg``. Each slave gets its own request strobe and its offset (the address masked to the window size), and shares ``slave_write`` and ``slave_write_data``. The top level ties the error flag low for the feed lines, the management port, the arbiters, the flattener windows, the packers and the egress links, whose slaves have no error flag.
 
 .. list-table::
    :header-rows: 1
@@ -169,20 +172,21 @@ The slave list is fixed in ``control_pkg``. Each slave gets its own request stro
 Schema loading
 ~~~~~~~~~~~~~~
 
-A shadow bank is loaded with write requests of 64 words into the bank window. The bank slave posts each write and acknowledges it in the cycle after its request, which the figures below rest on.
+A shadow bank is loaded with write requests of 64 words into the bank window. The bank slave acknowledges a write once the core has written it, 8 or 9 control cycles after its request, and the engine makes the next access in the cycle after each acknowledge. The figures below rest on that.
 
 - An 8 KB bank is 2,048 words, which is 32 requests of 64 words.
 - A request frame is 14 + 20 + 8 + 8 + 256 = 306 bytes. With the FCS, the preamble and the interframe gap it takes 330 bytes, or 2.64 us at 1 Gb/s, so the 32 frames take 84.5 us on the wire.
-- The engine writes the 64 words in 128 control cycles and starts the next request one cycle later, so it needs 129 cycles (2.58 us) per request and 82.6 us for the bank. It keeps up with frames sent back to back at line rate, and a load sent at line rate ends about 3 us after its last frame, close to 88 us in all.
-- Each write reply is 60 bytes (84 bytes on the wire, 0.67 us), so the replies use a quarter of the return direction.
-- A host that waits for each reply before it sends the next request needs about 5.9 us per request (request, execution and reply) plus its own turnaround, at least 190 us for the bank. A host that keeps up to eight requests outstanding reaches the line-rate figure, and a ninth request in flight is dropped.
+- The engine writes the 64 words in 64 x 9 to 64 x 10 = 576 to 640 control cycles (11.5 to 12.8 us) and starts the next request one cycle later. Execution, not the wire, sets the rate, so a bank loaded with up to eight requests in flight takes at most 32 x 641 cycles, 410 us.
+- Each write reply is 60 bytes (84 bytes on the wire, 0.67 us).
+- A host that waits for each reply before it sends the next request spends the request's time on the wire, its execution and the reply on each request, about 18 us plus its own turnaround, so at least 580 us for the bank. The top-level testbench's host works this way, and its 64-word loads were answered 18.08 us apart (commit ``72b7121``).
+- A host that keeps requests in flight must keep no more than eight, because a ninth is dropped (Reply queue).
 
 Reads of 64 words produce 306-byte replies, so read requests sent back to back at line rate fill the queue, and the host must keep no more than eight in flight. A shadow bank read is acknowledged 8 or 9 control cycles after its request, so a 64-word read of the bank window takes about 576 control cycles (11.5 us).
 
 Global registers
 ~~~~~~~~~~~~~~~~
 
-Every global register, including the counters and the domain reset timer, is reset only by ``board_reset`` (the board reset and loss of lock), so a reset of the control domain changes none of them. Offsets not listed read zero and ignore writes.
+Every global register, including the counters and the domain reset timer, is reset only by ``board_reset`` (the board reset and loss of lock), so a reset of the control domain changes none of them. Offsets not listed read zero and ignore writes. Only an MDIO command can be refused, and every other write to a read-only register or an unused offset is ignored without error.
 
 .. list-table::
    :header-rows: 1
@@ -246,7 +250,7 @@ Every global register, including the counters and the domain reset timer, is res
    * - 0x040, 0x048
      - MDIO command, feed PHYs and management PHY
      - read, write
-     - bits 15:0 write data, 20:16 register, 25:21 PHY address, 26 write (1) or read (0). A write starts a transaction and is ignored while the master is busy
+     - bits 15:0 write data, 20:16 register, 25:21 PHY address, 26 write (1) or read (0). A write starts a transaction. A write while the master is busy is refused and leaves the register and the running transaction as they are
    * - 0x044, 0x04C
      - MDIO status
      - read
@@ -285,7 +289,7 @@ The counters are 32 bits and wrap. Each frame is counted under "frames received"
    * - 0x0A0
      - requests dropped, queue full
    * - 0x0A4
-     - requests ended by a bus timeout
+     - requests ended by a bus timeout (a refused access is not counted here)
    * - 0x0A8
      - replies sent
    * - 0x0AC
@@ -331,9 +335,9 @@ Ports of the control block
    * - ``slave_write``, ``slave_write_data[31:0]``
      - out
      - shared by all slaves
-   * - ``slave_ack[17:1]``, ``slave_read_data[17:1][31:0]``
+   * - ``slave_ack[17:1]``, ``slave_error[17:1]``, ``slave_read_data[17:1][31:0]``
      - in
-     - per-slave acknowledge and read data
+     - per-slave acknowledge, error flag (set with the acknowledge of a refused access) and read data
    * - ``reset_request[9:0]``
      - out
      - domain reset pulses to ``reset_control`` (``software_reset``)
