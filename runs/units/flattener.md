@@ -398,3 +398,48 @@ Found 7241 $equiv cells in equiv:
 ### Outcome
 
 None of these walkers went into the design. The candidate's gain lies within the spread between seeds, it is a loss on average with the static placer that the whole design uses, and it costs 672 LUT4. The walker of `57306ed` stays, and the figures of this pass on it (86.8 to 96.3 MHz with heap, 94.6 to 98.7 MHz with static) are its out-of-context figures from now on.
+
+## Parent entry past its message ahead of the nested descriptor
+
+Commit `fec233f` gives a parent entry that runs past its message code 6 ahead of a malformed descriptor of its nested group, as the formats' Message checks now order them. DESCEND clears the descriptor error of the first nested header when the parent's block length is above the message bytes left after the parent's header. Both operands (`leaf_length` and `leaf_room`) are registers that every step loads already, so the compare feeds only the input of `malformed` in the DESCEND arm of its state choice, away from the step decision.
+
+We synthesized and placed the flattener out of context as in the fourth pass, with the static placer on seeds 1 to 4, for `25bcff5` (whose flattener RTL is that of `57306ed`) and for `fec233f`. The runs of `25bcff5` repeat the fourth pass's figures to 0.05 MHz.
+
+| Netlist | static 1 | static 2 | static 3 | static 4 | Mean |
+|---|---|---|---|---|---|
+| `25bcff5` | 94.62 | 97.71 | 95.35 | 98.66 | 96.59 |
+| `fec233f` | 94.66 | 96.04 | 98.45 | 96.60 | 96.44 |
+
+Fmax is in MHz. The change of the mean (-0.15 MHz) lies well within the spread between seeds (-2.1 to +3.1 MHz per seed).
+
+| Netlist | LUT4 | CCU2C | PFUMX | L6MUX21 | FF | DP16KD | MULT18X18D |
+|---|---|---|---|---|---|---|---|
+| `25bcff5` | 8,320 | 863 | 1,363 | 111 | 5,793 | 16 | 1 |
+| `fec233f` | 8,193 | 859 | 1,260 | 50 | 5,793 | 16 | 1 |
+
+abc9 maps the walker's next-state logic differently after the change, so the LUT4 count falls by 127 rather than growing by the few cells of the compare. `make synth` of the whole design, counted as in the README (LUT4 plus two per CCU2C), gives the same picture.
+
+| Whole design | Flattener 0 LUTs | Flattener 1 LUTs | Flattener CCU2C | Flattener FF | Whole design LUTs |
+|---|---|---|---|---|---|
+| `25bcff5` | 10,443 | 10,422 | 853 | 5,855 | 52,921 |
+| `fec233f` | 10,353 | 10,368 | 859 | 5,855 | 52,777 |
+
+With a script of our own, not committed, we counted logic levels from every flip-flop, block RAM, multiplier and port to every flip-flop input in the netlists (LUT4, PFUMX, L6MUX21, a CCU2C entered through its operands, and a LUT RAM read each count one, and a carry in one eighth). The deepest input had 14 levels before and 13 after. In the netlist of `fec233f` the only new flip-flop input that reads `leaf_room` is 10 levels deep, 7 of them from `leaf_room`. To find `malformed` itself, whose name abc9 loses, we synthesized both walkers once more with a keep on that wire, for this count only. Its input has 11 levels in both, the new path from `leaf_room` takes 9 of them, and the deepest input is 13 levels in both netlists.
+
+The worst path of every `25bcff5` run ends at the fetch pointer, as in the fourth pass. On `fec233f` it runs from the position or a pick register through the choice of the next header into the position (seeds 1 and 2), the entry (seed 3) and the stack's entry index (seed 4), and no worst path passes through `malformed` or `leaf_room`.
+
+```
+25bcff5 static 3
+Info:                          Sink walker.fetch_word_TRELLIS_FF_Q_3.M
+Info: 3.05 ns logic, 7.43 ns routing
+Warning: Max frequency for clock 'clock': 95.35 MHz (FAIL at 100.00 MHz)
+
+fec233f static 2
+Info:    routing  1.93  10.41 Net walker.position_empty_LUT4_Z_6_C_LUT4_A_Z_PFUMX_BLUT_Z[3] (47,63) -> (56,47)
+Info: 2.83 ns logic, 7.59 ns routing
+Warning: Max frequency for clock 'clock': 96.04 MHz (FAIL at 100.00 MHz)
+```
+
+On `fec233f` the 79 flattener unit tests and the short top-level cases pass, and `make lint` is clean. The walker with `<` in place of `<=` in the new compare fails the four cases of an entry that ends at the message end.
+
+The heap placer was not run, the whole design was synthesized but not placed with this walker, and no endpoint slack was taken from the SDF, so the failing endpoints and the total negative slack of the fourth pass were not counted again. The equivalence proof of the fourth pass does not apply, because the change is meant to alter the walker's behaviour.
