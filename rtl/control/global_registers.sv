@@ -134,10 +134,8 @@ module global_registers
   logic [31:0]      mdio_command [2];
   logic [1:0]       mdio_refused;
 
-  // A start still on its way to the master counts as busy.
   for (genvar m = 0; m < 2; m++) begin : mdio_refusal
-    assign mdio_refused[m] = writing && reg_address == REG_MDIO_COMMAND + 16'(8 * m)
-                             && (mdio_busy[m] || mdio_start[m]);
+    assign mdio_refused[m] = writing && reg_address == REG_MDIO_COMMAND + 16'(8 * m) && mdio_busy[m];
   end
 
   always_ff @(posedge clock or posedge board_reset) begin
@@ -165,7 +163,7 @@ module global_registers
 
         // a command written while its master is busy is refused
         for (int m = 0; m < 2; m++)
-          if (reg_address == REG_MDIO_COMMAND + 16'(8 * m) && !mdio_refused[m]) begin
+          if (reg_address == REG_MDIO_COMMAND + 16'(8 * m) && !mdio_busy[m]) begin
             mdio_command[m] <= reg_write_data;
             mdio_start[m]   <= 1'b1;
           end
