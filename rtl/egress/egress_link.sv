@@ -22,6 +22,7 @@ module egress_link (
   input  logic [15:0] reg_address,
   input  logic [31:0] reg_write_data,
   output logic        reg_ack,
+  output logic        reg_error,
   output logic [31:0] reg_read_data
 );
 
@@ -116,6 +117,7 @@ module egress_link (
     .reg_address       (reg_address),
     .reg_write_data    (reg_write_data),
     .reg_ack           (reg_ack),
+    .reg_error         (reg_error),
     .reg_read_data     (reg_read_data),
     .core_clock        (core_clock),
     .core_reset        (core_reset),

@@ -12,6 +12,7 @@ module egress_registers (
   input  logic [31:0] reg_write_data,
   /* verilator lint_on UNUSEDSIGNAL */
   output logic        reg_ack,
+  output logic        reg_error,          // with reg_ack, the write was refused
   output logic [31:0] reg_read_data,
 
   input  logic        core_clock,
@@ -174,6 +175,7 @@ module egress_registers (
   logic [15:0] pending_address;
   logic [7:0]  wait_cycles;
   logic        access_pending;
+  logic        train_refused;
 
   always_ff @(posedge ctrl_clock or posedge ctrl_reset)
     if (ctrl_reset) begin
@@ -185,10 +187,13 @@ module egress_registers (
       snapshot_request <= 1'b0;
       snapshot_clear <= 1'b0;
       train_pulse <= 1'b0;
+      train_refused <= 1'b0;
       reg_ack <= 1'b0;
+      reg_error <= 1'b0;
       reg_read_data <= '0;
     end else begin
       reg_ack <= 1'b0;
+      reg_error <= 1'b0;
       train_pulse <= 1'b0;
 
       // A request is held until the slave is free, because a release of the
@@ -197,8 +202,13 @@ module egress_registers (
         access_pending <= 1'b1;
         pending_write <= reg_write;
         pending_address <= reg_address;
-        if (reg_write && reg_address == CONTROL)
-          train_pulse <= reg_write_data[0];
+        train_refused <= 1'b0;
+        // A training command is refused while the link domain is seen in reset, because the pulse
+        // would be absorbed there. One that meets a later reset is covered by the reset's own training.
+        if (reg_write && reg_address == CONTROL) begin
+          train_pulse <= reg_write_data[0] && link_running;
+          train_refused <= reg_write_data[0] && !link_running;
+        end
       end
 
       case (step)
@@ -215,6 +225,7 @@ module egress_registers (
 
         ANSWER: begin
           reg_ack <= 1'b1;
+          reg_error <= train_refused;
           access_pending <= 1'b0;
           step <= WAITING;
           reg_read_data <= '0;
@@ -238,6 +249,7 @@ module egress_registers (
             step <= HOLD_CORE;
           end else if (wait_cycles == 8'(SNAPSHOT_TIMEOUT - 1)) begin
             reg_ack <= 1'b1;
+            reg_error <= pending_write;
             access_pending <= 1'b0;
             reg_read_data <= pending_write ? 32'd0 : 32'hFFFF_FFFF;
             snapshot_clear <= 1'b0;
@@ -250,6 +262,7 @@ module egress_registers (
           wait_cycles <= wait_cycles + 8'd1;
           if (done_seen || wait_cycles == 8'(SNAPSHOT_TIMEOUT - 1)) begin
             reg_ack <= 1'b1;
+            reg_error <= pending_write && !done_seen;
             access_pending <= 1'b0;
             reg_read_data <= done_seen && !pending_write
                              ? {4'd0, snapshot_seen[20:9], 7'd0, snapshot_seen[8:0]}

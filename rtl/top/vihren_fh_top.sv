@@ -115,7 +115,6 @@ module vihren_fh_top
   assign slave_error[SLAVE_LINE +: 5]      = '0;
   assign slave_error[SLAVE_ARBITER +: 2]   = '0;
   assign slave_error[SLAVE_FLATTENER +: 2] = '0;
-  assign slave_error[SLAVE_EGRESS +: 2]    = '0;
 
   // FEED LINES
   logic [3:0]        feed_valid;
@@ -434,6 +433,7 @@ module vihren_fh_top
       .reg_address          (slave_address[SLAVE_EGRESS + channel]),
       .reg_write_data       (slave_write_data),
       .reg_ack              (slave_ack[SLAVE_EGRESS + channel]),
+      .reg_error            (slave_error[SLAVE_EGRESS + channel]),
       .reg_read_data        (slave_read_data[SLAVE_EGRESS + channel])
     );
   end
