@@ -23,7 +23,7 @@ module tb_egress;
   logic [71:0] event_word = '0;
   logic [7:0]  link_data;
   logic        link_forwarded_clock, sending;
-  logic        reg_request = 1'b0, reg_write = 1'b0, reg_ack;
+  logic        reg_request = 1'b0, reg_write = 1'b0, reg_ack, reg_error;
   logic [15:0] reg_address = '0;
   logic [31:0] reg_write_data = '0, reg_read_data;
 
@@ -117,6 +117,13 @@ module tb_egress;
   end
 
   // REGISTERS
+  logic access_error;   // error flag of the last access
+
+  always @(posedge ctrl_clock) begin
+    #0.1;
+    if (reg_error) tb_check(reg_ack, "reg_error without reg_ack");
+  end
+
   // The latency counts control edges after the one that takes the request, up to the one that raises reg_ack.
   task automatic timed_access(input logic write, input logic [15:0] address, input logic [31:0] data,
                               output logic [31:0] result, output int latency);
@@ -133,12 +140,14 @@ module tb_egress;
     end
     tb_check(reg_ack, $sformatf("no acknowledge at %h", address));
     result = reg_read_data;
+    access_error = reg_error;
   endtask
 
   task automatic bus_access(input logic write, input logic [15:0] address, input logic [31:0] data,
                             output logic [31:0] result);
     int latency;
     timed_access(write, address, data, result, latency);
+    tb_check(!access_error, $sformatf("%s at %h refused", write ? "write" : "read", address));
   endtask
 
   // RESETS IN TRAFFIC
@@ -170,7 +179,8 @@ module tb_egress;
   // HIGH-WATER MARK WITH THE CORE STALLED
   // The mark is read and written while the core domain is held in reset or its clock is stopped. An access
   // with no answer may take the 128-cycle wait and four more edges for the slave's request and acknowledge
-  // registers, counted from an idle slave. Plants 1 to 10 each corrupt one expectation.
+  // registers, counted from an idle slave. Such a write is refused and such a read is not. Plants 1 to 11
+  // each corrupt one expectation.
   localparam int ANSWER_WAIT = 128;
   localparam int NO_ANSWER_LIMIT = ANSWER_WAIT + 4;
   localparam logic [31:0] NO_ANSWER = 32'hFFFF_FFFF;
@@ -207,6 +217,8 @@ module tb_egress;
     tb_check(latency <= NO_ANSWER_LIMIT - (plant == 2 ? 8 : 0),
              $sformatf("%s: acknowledged %0d control cycles after the request, over %0d", what, latency,
                        NO_ANSWER_LIMIT - (plant == 2 ? 8 : 0)));
+    tb_check(access_error == (write && plant != 11),
+             $sformatf("%s: error flag %0b with the core stalled", what, access_error));
   endtask
 
   task automatic stalled_read(input string what);
@@ -314,6 +326,87 @@ module tb_egress;
              $sformatf("read_after_traffic: mark of %0d events, at least %0d expected", mark[8:0], floor));
   endtask
 
+  // REFUSED WRITES
+  // Normal writes, no-op writes, a high-water write with the core clock stopped and training commands around a
+  // link reset, with no traffic in flight. Plants 12 and 13 each corrupt one expectation.
+  localparam int TRAINING_WAIT = 300;   // control cycles, past the end of a 256-word training
+
+  string register_case = "";
+
+  task automatic checked_write(input logic [15:0] address, input logic [31:0] data, input bit refused,
+                               input string what);
+    logic [31:0] ignored;
+    int latency;
+    timed_access(1'b1, address, data, ignored, latency);
+    $display("INFO %s_latency %0d", what, latency);
+    tb_check(access_error == refused, $sformatf("%s: error flag %0b, expected %0b", what, access_error, refused));
+  endtask
+
+  task automatic checked_read(input logic [15:0] address, output logic [31:0] value, input string what);
+    int latency;
+    timed_access(1'b0, address, '0, value, latency);
+    tb_check(!access_error, {what, ": read refused"});
+  endtask
+
+  task automatic check_trainings(input logic [31:0] expected, input string what);
+    logic [31:0] value;
+    repeat (TRAINING_WAIT) @(posedge ctrl_clock);
+    checked_read(16'h0014, value, what);
+    tb_check_equal(value, expected, {what, ": trainings"});
+  endtask
+
+  task automatic refused_writes();
+    logic [31:0] mark, value, trainings;
+
+    offer_words(6 * first_batch);
+    answered_read(mark, "read_before");
+    tb_check(mark[27:16] > 0, "no word held before the stall");
+
+    // accepted and no-op writes
+    checked_read(16'h0004, value, "status");
+    tb_check_equal(value[0], 1'b1, "status: link domain out of reset");
+    checked_write(16'h0004, 32'hFFFF_FFFF, 1'b0, "status_write");
+    checked_write(16'h0008, 32'hFFFF_FFFF, 1'b0, "events_sent_write");
+    checked_write(16'h0020, 32'hFFFF_FFFF, 1'b0, "unused_write");
+    checked_write(16'h0000, 32'h0, 1'b0, "control_write_zero");
+
+    // high-water write with the core clock stopped
+    repeat (32) @(posedge ctrl_clock);
+    stall_core(1'b1, 1'b0);
+    repeat (4) @(posedge ctrl_clock);
+    stalled_access(1'b1, "stopped_write", value);
+    release_core(1'b1, 1'b0);
+    answered_read(value, "stopped_first_read_after");
+    tb_check_equal(value, mark, "stopped: high-water mark after the refused write");
+
+    // high-water write with the core running
+    checked_write(16'h000C, 32'h0, plant == 13, "high_water_write");
+    answered_read(value, "read_after_clear");
+    tb_check_equal(value, 32'd0, "high-water mark after an accepted write");
+
+    // training command with the link running
+    checked_read(16'h0014, trainings, "trainings_before");
+    checked_write(16'h0000, 32'h1, 1'b0, "train_command");
+    check_trainings(trainings + 1, "train_command");
+
+    // training command during a link reset
+    #($urandom_range(1900) / 100.0) link_reset = 1'b1;
+    repeat (8) @(posedge ctrl_clock);
+    checked_read(16'h0004, value, "status_in_link_reset");
+    tb_check_equal(value[0], 1'b0, "status in link reset: link domain out of reset");
+    checked_write(16'h0000, 32'h1, plant != 12, "train_in_link_reset");
+    checked_write(16'h0000, 32'h0, 1'b0, "zero_in_link_reset");
+    checked_write(16'h0000, 32'h1, plant != 12, "train_again_in_link_reset");
+    @(posedge link_clock) #0.1 link_reset = 1'b0;
+    check_trainings(trainings + 2, "after_link_reset");
+    checked_read(16'h0004, value, "status_after_link_reset");
+    tb_check_equal(value[0], 1'b1, "status after link reset: link domain out of reset");
+    checked_write(16'h0000, 32'h1, 1'b0, "train_after_link_reset");
+    check_trainings(trainings + 3, "train_after_link_reset");
+
+    offer_words(word_count);
+  endtask
+
   // TRAINING COMMAND
   int train_at_word = -1;
   always @(posedge core_clock)
@@ -343,6 +436,7 @@ module tb_egress;
     void'($value$plusargs("high_water_case=%s", high_water_case));
     void'($value$plusargs("plant=%d", plant));
     void'($value$plusargs("first_batch=%d", first_batch));
+    void'($value$plusargs("register_case=%s", register_case));
     fork tb_watchdog(20ms); join_none
 
     #1 core_reset = 1'b1;
@@ -357,6 +451,8 @@ module tb_egress;
     @(posedge core_clock) #0.1 core_reset = 1'b0;
 
     if (high_water_case != "") high_water_stalls();
+    if (register_case == "refused_writes") refused_writes();
+    else if (register_case != "") tb_check(0, {"unknown register case ", register_case});
     wait (next_word >= word_count);
     repeat (tail_cycles) @(posedge core_clock);
     if ($test$plusargs("control_reset_before_read")) begin

@@ -285,8 +285,8 @@ def test_stall_across_a_high_water_handshake(case):
 # Plant 1 expects zero from a read in a stall, 2 shortens the acknowledge bound to 124 cycles, 3 expects the
 # mark after a stall to be 1, 4 expects 400 more events after the traffic than the store can hold, 5 takes
 # 0xFFFFFFFF from a read cut by a stall as wrong, 6 wants an answer within 8 cycles, 7 adds an event to the
-# rounding, 8 caps the store at 16 words, 9 takes every bit as reserved and 10 wants more words held before the
-# stall than the store has.
+# rounding, 8 caps the store at 16 words, 9 takes every bit as reserved, 10 wants more words held before the
+# stall than the store has and 11 expects a write in a stall to be accepted.
 HIGH_WATER_PLANTS = [
     (1, "core_reset", "core_reset_read: high-water mark"),
     (1, "clock_stop", "clock_stop_read: high-water mark"),
@@ -300,6 +300,8 @@ HIGH_WATER_PLANTS = [
     (8, "core_reset", "more than the store holds"),
     (9, "core_reset", "bits outside the two fields"),
     (10, "clock_stop", "no word held before the stall"),
+    (11, "core_reset", "core_reset_write: error flag 1 with the core stalled"),
+    (11, "clock_stop", "clock_stop_write: error flag 1 with the core stalled"),
 ]
 
 
@@ -308,6 +310,41 @@ def test_high_water_planted_fault_is_caught(plant, case, message):
     rng = random.Random(69)
     events = random_events(rng, 300)
     result, _ = run(f"high_water_plant{plant}_{case}", events, "input_busy=0", f"high_water_case={case}",
+                    f"plant={plant}")
+    assert not result.passed and result.errors > 0, str(result)
+    assert any(message in line for line in result.failures), f"no failure on '{message}': {result.failures[:5]}"
+
+
+def test_refused_writes():
+    """A high-water write with the core clock stopped and training commands while the link domain is in reset
+    are acknowledged with the error flag. The refused write leaves the mark as it was and the refused commands
+    send no training. Accepted writes, writes to read-only and unused offsets, a write of 0 to the control
+    register and every read get no error, and every event reaches the pins."""
+    rng = random.Random(71)
+    events = random_events(rng, 200)
+    result, lines = run("refused_writes", events, "input_busy=0", "register_case=refused_writes")
+    assert result.passed, str(result)
+    seen, cut = parse_link(decode(lines), trainings=4)
+    assert not cut
+    assert [payload for _, payload in seen] == events
+    values = counters(result)
+    assert values["events_sent"] == len(events) and values["trainings"] == 4, f"counters {values}"
+
+
+# Plant 11 expects the write with the core clock stopped to be accepted, 12 expects a training command during a
+# link reset to be accepted and 13 expects a high-water write with the core running to be refused.
+REFUSAL_PLANTS = [
+    (11, "stopped_write: error flag 1 with the core stalled"),
+    (12, "train_in_link_reset: error flag 1, expected 0"),
+    (13, "high_water_write: error flag 0, expected 1"),
+]
+
+
+@pytest.mark.parametrize("plant, message", REFUSAL_PLANTS)
+def test_refusal_planted_fault_is_caught(plant, message):
+    rng = random.Random(71)
+    events = random_events(rng, 200)
+    result, _ = run(f"refused_writes_plant{plant}", events, "input_busy=0", "register_case=refused_writes",
                     f"plant={plant}")
     assert not result.passed and result.errors > 0, str(result)
     assert any(message in line for line in result.failures), f"no failure on '{message}': {result.failures[:5]}"
