@@ -139,8 +139,14 @@ A slave refuses a write that it cannot carry out in its present state. It acknow
    * - MDIO command (global 0x040, 0x048)
      - the master is busy (bit 31 of its status register)
      -
+   * - egress control (0x000 with bit 0 set, window 0x005000 + 0x800 x link)
+     - the link domain is seen in reset (egress status bit 0 clear)
+     -
+   * - egress high-water mark (0x00C in the link's window)
+     - the core domain does not answer within 128 control cycles (core clock stopped or core domain in reset)
+     -
 
-A write to a read-only register or to an unused offset is not a refusal. It is acknowledged with status 0 and ignored, and so is a write of 0 to the swap request. A refused write is never carried out. The one exception is a shadow write that a core reset cuts while it waits for the core, which may already be in the bank.
+A write to a read-only register or to an unused offset is not a refusal. It is acknowledged with status 0 and ignored, and so is a write of 0 to the swap request or to the egress control register. A refused write is never carried out, with two exceptions. A shadow write that a core reset cuts while it waits for the core may already be in the bank, and a high-water write whose core clock stops after the core has taken it may already have cleared the mark.
 
 Global window
 ~~~~~~~~~~~~~
@@ -310,7 +316,7 @@ The management engine carries out one request at a time and one access at a time
      - The enable is loaded only while the arbiter is idle, so the packet being forwarded ends normally first.
      - "Enable and resets"
    * - training command while an event is on the link
-     - Training waits for the end of the event, so no event is cut. A command during training starts another training after it. A command that reaches the link domain while it is in reset may be lost, but the reset itself sends training.
+     - Training waits for the end of the event, so no event is cut. A command during training starts another training after it. A command written while the egress status bit 0 reads 0 (link domain in reset) is refused with status 4. One accepted just before a link reset begins is lost in the reset, and the training that the reset sends stands in for it.
      - egress "Framer", "Pulse crossing"
    * - domain reset request for ctrl
      - The pulse starts 4,096 control cycles (81.9 us) after the write, so the write's reply and the replies queued before it leave first. The pulse runs to its end, the engine, the bus master and the MDIO masters restart, and configuration, counters and the shadow banks are kept. Requests still in the queue when the pulse starts get no reply. A reply on the wire when the reset starts is ended with TX_ER. The bus master makes no access for 256 cycles after the reset.
@@ -345,7 +351,6 @@ Not settled
 
 These meetings have no outcome in the specification, and some are settled only by the RTL.
 
-- The egress links' slaves have no error flag. A write to the high-water mark that the core domain does not answer within 128 control cycles (its clock stopped) is acknowledged with status 0 and has no effect, and a training command that reaches the link domain while it is in reset may be lost with status 0, although the link reset sends training itself.
 - The packers' registers for the subscription filter give their refusals in the packer section, but the top level ties the packers' error flags low until the packer drives them, so a refused packer write still returns status 0.
 - With the core clock stopped and the core domain not in reset, a shadow bank access gets no answer and times out with status 3, and its answer could complete a later access. The clock plan gives no such case, because the core and control clocks come from one PLL and its loss of lock resets both domains.
 - Which accesses of a request were carried out when a ctrl reset cuts it, since the request gets no reply.

@@ -37,10 +37,10 @@ Ports
      - in
      - ctrl
      - register slave clock, its reset, and the reset that counters follow
-   * - reg_request, reg_write, reg_address, reg_write_data, reg_ack, reg_read_data
-     - in, in, in, in, out, out
+   * - reg_request, reg_write, reg_address, reg_write_data, reg_ack, reg_error, reg_read_data
+     - in, in, in, in, out, out, out
      - ctrl
-     - register bus slave, window 0x005000 + 0x800 x link
+     - register bus slave, window 0x005000 + 0x800 x link, with reg_error set beside reg_ack for a refused write
 
 Burst buffer
 ~~~~~~~~~~~~
@@ -102,7 +102,7 @@ Offsets are within the link's window. Counters are 32 bits, count up and wrap, a
    * - 0x000
      - control
      - W
-     - bit 0: 1 sends training at the next event boundary. Reads as 0.
+     - bit 0: 1 sends training at the next event boundary. A write of 1 is refused while status bit 0 reads 0. Reads as 0.
    * - 0x004
      - status
      - R
@@ -114,7 +114,7 @@ Offsets are within the link's window. Counters are 32 bits, count up and wrap, a
    * - 0x00C
      - high-water mark
      - R, W
-     - bits 8:0: most events the store has held since the last clear, rounded up (0 to 342). Bits 27:16: the same in words (0 to 2,048). Up to 18 more words can be on their way from the store to the framer and are not counted. A write of any value clears the mark.
+     - bits 8:0: most events the store has held since the last clear, rounded up (0 to 342). Bits 27:16: the same in words (0 to 2,048). Up to 18 more words can be on their way from the store to the framer and are not counted. A write of any value clears the mark. A write that the core domain does not answer is refused.
    * - 0x010
      - overflow attempts
      - R
@@ -124,7 +124,11 @@ Offsets are within the link's window. Counters are 32 bits, count up and wrap, a
      - R
      - training sequences started, after link resets and on command
 
-The high-water mark lives in the core domain and is also cleared by a core reset. A read or write of it is a four-phase handshake with the core domain that takes about ten control cycles. If the core domain does not answer within 128 control cycles (its clock stopped), a read returns 0xFFFFFFFF and a write is acknowledged without effect. An access that finds the done flag of a handshake cut by a core reset or a stopped core clock still set waits for the flag to clear before it asks, and that wait counts toward the same 128 cycles.
+The slave refuses a training command while the link domain is in reset and a high-water write that the core domain does not answer. It acknowledges a refused write with reg_error set, so the request ends with status 4. Every other write, including one to a read-only register or an unused offset, gets status 0, and so does every read.
+
+The high-water mark lives in the core domain and is also cleared by a core reset. A read or write of it is a four-phase handshake with the core domain that takes about ten control cycles. If the core domain does not answer within 128 control cycles (its clock stopped or the domain held in reset), a read returns 0xFFFFFFFF with status 0 and a write is refused. An access that finds the done flag of a handshake cut by a core reset or a stopped core clock still set waits for the flag to clear before it asks, and that wait counts toward the same 128 cycles. A refused write has normally not cleared the mark. The exception is a core clock that stops after the core has taken the request and before its answer has crossed back, in which case the mark may already be clear.
+
+A training command is refused while the control domain sees the link domain in reset (status bit 0 clear), because the link domain would absorb the command's pulse. Bit 0 follows the link reset through a two-flop synchronizer, so it changes up to three control cycles late. A command accepted in the cycles after a link reset begins is lost in the reset, and the training that the link sends after every reset stands in for it. A command that arrives in the first cycles after the release is refused although the link could have carried it out, and the host writes it again once bit 0 reads 1. A write of 0 to the control register asks for nothing and is never refused.
 
 Crossings
 ~~~~~~~~~
