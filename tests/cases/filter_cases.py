@@ -8,6 +8,7 @@ from refmodel.scenario import Reset
 from refmodel.wire import InstrumentBuilder, fill, packet
 
 US = tc.US
+DATA_EVENTS = 0x004            # packer window, data events written
 
 # PLANTED EXPECTATIONS
 PLANTS = {
@@ -48,7 +49,7 @@ def turn_on(case, channel, ids):
 
 def counter_reads(channel):
     written, dropped = channel.filter_counters()
-    return [(rg.packer(channel.index, 0x004), [written], None),
+    return [(rg.packer(channel.index, DATA_EVENTS), [written], None),
             (rg.packer(channel.index, sub.DROPPED), [dropped], None),
             (rg.packer(channel.index, sub.STATUS), [channel.subscription.status()], None)]
 
@@ -167,9 +168,10 @@ def full_set(size):
     burst(phase_packets(FULL_SET + NEIGHBOURS, per_phase))
 
     mgmt = case.management
-    phases = [(SECOND_KEYS, None, SECOND_POOL), (SHORT_SET, None, FULL_SET + SHORT_SET),
-              ([], None, FULL_SET + SECOND_POOL), (None, False, FULL_SET + SECOND_POOL)]
-    for ids, enable, pool in phases:
+    # None turns the filter off
+    phases = [(SECOND_KEYS, SECOND_POOL), (SHORT_SET, FULL_SET + SHORT_SET), ([], FULL_SET + SECOND_POOL),
+              (None, FULL_SET + SECOND_POOL)]
+    for ids, pool in phases:
         quiet = tc.traffic_end(case) + 20 * US
         if ids is not None:
             case.load_set(channel, ids, at=quiet)
