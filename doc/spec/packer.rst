@@ -15,6 +15,9 @@ Ports
    * - ``clock``, ``reset``
      - in
      - core clock and the core domain reset
+   * - ``config_reset``
+     - in
+     - core-side copy of the board reset and loss of lock, for the subscription filter's applied state (``core_config_reset`` of the reset controller)
    * - ``in_valid``, ``in_ready``
      - in, out
      - raw event beat handshake
@@ -33,6 +36,9 @@ Ports
    * - ``CHANNEL``
      - parameter
      - channel number, written into the subscription swap event
+   * - ``CAPACITY``
+     - parameter
+     - IDs in each subscription bank, a power of two, 8 in the design (Capacity)
 
 Pipeline
 ~~~~~~~~
@@ -128,8 +134,8 @@ Back-pressure
 ~~~~~~~~~~~~~
 
 - While ``out_ready`` is low the offered word is held.
-- The pipeline stalls only when a finished event in the assembly register cannot be handed over, because the pending register is full or the previous event's CRC is not yet final. ``in_ready`` is then low. Beats keep moving into the assembly register until a finished event waits there.
-- The stage enable drives about 1,500 flip-flops, so it is a register of its own, loaded a cycle ahead from the next values of the stage 4 valid and last bits, of the pending register and of the CRC's word count.
+- The pipeline stalls only when a finished event in the assembly register cannot be handed over, because the pending register is full, the previous event's CRC is not yet final or, with the subscription filter on, its search is not done. ``in_ready`` is then low. Beats keep moving into the assembly register until a finished event waits there.
+- The stage enable drives about 1,500 flip-flops, so it is a register of its own, loaded a cycle ahead from the next values of the stage 4 valid and last bits, of the pending register, of the CRC's word count and of the search's probe count.
 - ``in_ready`` is a register, never a function of ``in_valid`` or ``out_ready``.
 - With the burst buffer full, the packer holds one event in the output, one in the pending register, one in the assembly register and the beats in stages 1 to 3.
 
@@ -169,7 +175,7 @@ Set and search
 
 Each packer holds two banks of IDs in LUT RAM, one active and one shadow, each with a count. The host writes a bank's IDs in ascending unsigned 32-bit order with its count, and entries at or past the count are never compared, so a short set over a long one leaves no stale tail, and an empty set passes no data event that has a marked field. Equal IDs next to each other are allowed and do no harm. The filter does not check the order, and a member of a set written out of order may be missed.
 
-A search is a binary search with a three-way unsigned compare over the slots [lo, hi), which start as [0, count). A probe reads slot m = (lo + hi) / 2 rounded down, and ends the search on a match, or goes on with [lo, m) when the key is below the slot and [m + 1, hi) when it is above. A slot at or past the count is never probed. Over n slots a search needs at most ceil(log2(n + 1)) probes, which is 5 for 16 slots. The RTL gives every search 5 cycles whatever the key, so the decision is known in the cycle after the fifth. For a full set of 16 a key above every ID probes slots 8, 12, 14 and 15, and a key below every ID probes slots 8, 4, 2, 1 and 0. Both possible next probe addresses are formed while a slot is read, so that the compare only chooses between them and the probe loop holds its clock with the margin that the out-of-context rule asks for.
+A search finds how many IDs of the active bank lie below the key, one bit of that number per probe from the top, and then compares the key with the ID in the slot that number points to. For a capacity of 2^k the number p starts at 0, and the first k probes use the strides 2^(k-1) down to 1. A probe with stride s reads slot p + s - 1 and adds s to p when that slot is below the bank's count and its ID is below the key in unsigned order. The last probe reads slot p, and the key is found when that slot is below the count and its ID equals the key. A slot at or past the count is never taken as below the key nor as equal to it. Every search takes k + 1 probes, which is ceil(log2(n + 1)) for n = 2^k slots and 4 for the capacity of 8, and the decision is known in the cycle after the last probe. For a full set of 8 a key above every ID reads slots 3, 5, 6 and 7, and a key below every ID reads slots 3, 1, 0 and 0. Because p has no bits below s, slot p + s - 1 is p with the bits below s set, so both possible next probe slots are formed without an adder while a slot is read, and the compare only chooses between them. The probe loop then holds its clock with the margin that the out-of-context rule asks for.
 
 Capacity
 ^^^^^^^^
@@ -195,7 +201,9 @@ The budget is a tenth of the first release's packer in synthesis of dc212ad, cou
      - 344
      - 522
 
-The search datapath figures come from synthesis of a sketch of the search alone with the project's settings, and the rest are estimates. Two banks of 24 IDs need three RAM depths and come to about 430 sites, so 16 is the largest capacity that can fit, and with 344 sites against 346 it has no margin. Two banks of 8 IDs in one RAM depth, with the bank as address bit 3, need no bank choice and come to about 240 sites. The capacity is therefore set by the packer's synthesis with the whole filter (Measured figures): 16 if that fits the tenth, otherwise 8. Either is below the 32 that the plan aims at.
+The search datapath figures come from synthesis of a sketch of the search alone with the project's settings, and the rest were estimates. The packer's synthesis with the whole filter (Measured figures) put two banks of 16 at 469 sites over the first release and two banks of 32 at 637, so 16 does not fit. The estimate left out the counter bank's seventh counter (about 50 sites) and the packer's own changes for the key, the labels, the swap event and the read data (45 to 115 sites, as abc9 maps the packer's datapath). Folding the bank choice into the compare's carry chain saves about 38 sites at 16, which is not enough.
+
+The capacity is therefore 8, with both banks in one RAM depth and the bank as address bit 3. The packer grows by 340 sites and 191 flip-flops out of context and by 317 and 327 sites in the two packers of the whole design, with no block RAM or multiplier added. The margin is inside the spread that equivalent codings of the same logic give, so the whole design's figure is the one that decides. The capacity is below the 32 that the plan aims at.
 
 Updates
 ^^^^^^^
@@ -205,7 +213,7 @@ The wanted enable and the wanted bank are held in the control domain, and the ap
 - Between packets means that the last beat of an end of packet has been accepted and no beat of a data, void or message error event has been accepted since. Gap, sequence reset, schema swap and line events are between packets.
 - When a change waits and the stream is between packets, the packer holds ``in_ready`` low for one cycle in which its stages advance, and in that cycle it puts a subscription swap event (type 0x0A) into stage 1. So the change is made after the first end of packet that follows the request, or at once on an idle channel, also while the burst buffer holds the packer back. One change is in flight at a time. A flag set with the injection and cleared at the event's hand-over or by the core reset keeps a second event from being made for the same change.
 - The applied enable, the applied bank, the answer and the change count are loaded together in the cycle in which the swap event is handed over, from one apply strobe. The strobe is a flop with no reset, set a cycle ahead like the stage enable, so a core reset asserted at the hand-over cannot load some of them and not others. Every event after the swap event in the stream is filtered by the new set and every event before it by the old one, so one packet is always filtered by one set.
-- The event is sent when the filter is on before or after the change, and only such changes add to the change count, so a step of more than one in the count shows a swap event lost to a reset. A swap with the filter off and staying off is applied without an event, so the output with the filter off stays that of the first release.
+- The event is sent when the filter is on before or after the change, and only such changes add to the change count, so a step of more than one in the count shows a swap event lost to a reset. A swap with the filter off and staying off is applied without an event, so the output with the filter off stays that of the first release. Such a change is applied as soon as the core sees the request, not at a boundary, because nothing in the output depends on it.
 - A change requested during a re-send after a failover waits for the end of packet that closes the packet, which comes after every re-sent event, because the flattener sends no end of packet between a forwarded copy and its kept copy.
 
 A write to the shadow bank (IDs or count) and a write to 0x020 are refused while a change is pending and while the core domain is in reset. A refused write changes nothing, and its access returns the error flag, so the management reply carries status 4. A shadow ID written at or past the capacity is refused, and so is a count above it.
@@ -213,7 +221,7 @@ A write to the shadow bank (IDs or count) and a write to 0x020 are refused while
 Crossings
 ^^^^^^^^^
 
-The shadow bank is written in the control domain straight into the LUT RAM, whose write port is on the control clock. The core reads only the active bank, and a bank becomes active only through the change handshake, whose request leaves the control domain at least two control cycles after the last accepted write to that bank and after the write to the count. The ID RAM, the counts, the wanted values and the request toggle are in one module, ``subscription_store``, which also brings the request toggle into the core domain through its synchronizer, and the crossing check sanctions reads of its RAM and registers from the core only in that module, with a bound of two core periods. The applied bank, the applied enable and the change count go back to the control domain for 0x024 through a ``config_crossing``, as the decoder's swap count does.
+The shadow bank is written in the control domain straight into the LUT RAM, whose write port is on the control clock. The core reads only the active bank, and a bank becomes active only through the change handshake, whose request leaves the control domain at least two control cycles after the last accepted write to that bank and after the write to the count. The ID RAM, the counts, the wanted values and the request toggle are in one module, ``subscription_store``, which also brings the request toggle into the core domain and the answer into the control domain through its synchronizers. The crossing check sanctions a read of the store's RAM or registers from another domain only when the store brings its own request toggle into that domain, and never a read of the toggle itself. Such a path is bounded at two periods of the reading clock, with the LUT RAM's write allowance on a RAM read. The applied bank, the applied enable and the change count go back to the control domain for 0x024 through a ``config_crossing``, as the decoder's swap count does.
 
 Subscription swap event
 ^^^^^^^^^^^^^^^^^^^^^^^
@@ -245,9 +253,9 @@ Every other bit of the event is zero.
 Pipeline and latency
 ^^^^^^^^^^^^^^^^^^^^
 
-The key is taken from stage 4 as the event's first beat passes it, and the search starts in the next cycle. A finished event waits in the assembly register until its search is done. The search ends 6 cycles after the first beat left stage 4, so an event of one beat is handed over up to 5 cycles later than without the filter (67 ns), and an event of six beats, whose last beat leaves stage 4 five cycles after its first, is not delayed. A dropped event leaves the assembly register as at a hand-over, without entering the pending register.
+The key is taken from stage 4 as the event's first beat passes it, and the search starts in the next cycle. A finished event waits in the assembly register until its search is done. With 4 probes the search ends 5 cycles after the first beat left stage 4, so an event of one beat is handed over up to 4 cycles later than without the filter (53 ns), and an event of five or six beats is not delayed. A dropped event leaves the assembly register as at a hand-over, under the same conditions, without entering the pending register. It therefore also waits while the pending register is full or the CRC is busy.
 
-The hand-overs therefore stay at least 6 cycles apart and never further apart than without the filter plus 5 cycles for an event of one beat, which still leaves the packer taking an event every 6 cycles, and the densest traffic (one event every 9.6 core cycles) keeps its room. The 67 ns adds to the packer's 0.15 us in the latency budget, and the worst entry measured outside a hold in the release runs of dc212ad (1,205.6 ns) stays below 2 us with it.
+The hand-overs therefore stay at least 6 cycles apart and never further apart than without the filter plus 4 cycles for an event of one beat, which still leaves the packer taking an event every 6 cycles, and the densest traffic (one event every 9.6 core cycles) keeps its room. The 53 ns adds to the packer's 0.15 us in the latency budget, and the worst entry measured outside a hold in the release runs of dc212ad (1,205.6 ns) stays below 2 us with it.
 
 Resets
 ^^^^^^
@@ -293,7 +301,7 @@ Offsets are within the packer's window (0x004000 + 0x800 x channel). Counters ar
      - filter status. Bit 0 active bank, bit 1 change pending, bit 2 filter on as applied by the core, bit 3 core domain in reset, bits 15:8 change count, bits 23:16 capacity. Bits 0, 2 and 15:8 follow the core through a configuration crossing a few control cycles late.
    * - 0x028
      - read, write
-     - shadow bank count, 0 to the capacity, in bits 5:0. Refused above the capacity, while a change is pending and while the core domain is in reset.
+     - shadow bank count, 0 to the capacity, in bits 5:0. Refused above the capacity, while a change is pending and while the core domain is in reset. A read gives the count of the bank that is not active, which during a pending swap is still the bank that the swap makes active.
    * - 0x100 + 4i
      - write
      - shadow bank ID i (i from 0 to the capacity less one), read as zero. Refused while a change is pending and while the core domain is in reset. Offsets from 0x100 + 4 x capacity to 0x1FC are refused as IDs past the capacity.

@@ -117,3 +117,97 @@ On the same stimulus in the unit testbench, c253dfd and 8d931f2 write the same w
 For the RTL of round 10 the unit tests passed 11 of 11, and three faults planted in copies of it (no sign extension, a wrong 5^8, the CRC bytes swapped in word 4) each failed 7 or 8 of them. A testbench outside the unit tests checked what they leave out, the registers, the latency and the rate. It passed 1,929 checks: every word start tag, 20 isolated events with the last word taken 11 core cycles after the last beat, 100 twelve-field events back to back in 611 cycles (one every 6 cycles plus the latency), and 300 data and control events with 40% output stalls whose counts of events, data events, control events, stall cycles and null fields match the registers. Two planted faults in the registers (one null slot left out of 0x010, every offered word counted as a stall) each failed it. That testbench was not run on 8d931f2.
 
 Not checked: the packer on the routed netlist of the whole design.
+
+## Subscription filter
+
+We synthesized the packer with the whole subscription filter out of context before its RTL was committed, to set the capacity against the tenth. The RTL is that of the commit after this record's first version (measured on a working copy of `439ed36` with it), and the flow is that of syn/synth.tcl for one unit:
+
+```
+yosys -p "read_slang -D SYNTHESIS --keep-hierarchy rtl/common/counter_bank.sv rtl/common/config_crossing.sv \
+  rtl/common/reset_sync.sv rtl/common/sync_bit.sv rtl/packer/*.sv --top event_packer -G CAPACITY=8; \
+  synth_ecp5 -top event_packer -noflatten -abc9; flatten; opt_clean -purge; stat"
+```
+
+LUT4 sites count LUT4, two per CCU2C and six per TRELLIS_DPR16X4, in the base and in the growth. The same flow on the packer of `dc212ad` gives 3,118 LUT4, 133 CCU2C and 8 TRELLIS_DPR16X4 (3,432 sites) and 2,822 flip-flops. The whole-design synthesis of `dc212ad` (`make synth`, run again here) gives the release's 3,417 and 3,399 LUTs for the two packers with the same flip-flops, RAMs and multipliers, so the packer alone maps 33 LUTs smaller than in the whole design. We compared out of context with out of context.
+
+| Resource | `dc212ad` | Filter, 2 x 8 | Growth | A tenth |
+|---|---|---|---|---|
+| LUT4 | 3,118 | 3,344 | 226 | |
+| CCU2C | 133 | 166 | 33 | |
+| TRELLIS_DPR16X4 | 8 | 16 | 8 | |
+| LUT4 sites | 3,432 | 3,772 | 340 | 346 |
+| TRELLIS_FF | 2,822 | 3,013 | 191 | 282 |
+| DP16KD | 0 | 0 | 0 | 0 |
+| MULT18X18D | 8 | 8 | 0 | 0 |
+
+The capacity is a parameter, and the same RTL was synthesized at each size.
+
+| Capacity | LUT4 sites | Growth | TRELLIS_FF | Growth |
+|---|---|---|---|---|
+| 2 x 8, one RAM depth | 3,772 | 340 | 3,013 | 191 |
+| 2 x 16 | 3,901 | 469 | 3,019 | 197 |
+| 2 x 32 | 4,069 | 637 | 3,025 | 203 |
+
+16 misses the tenth by 123 sites, so the capacity is 8. We did not try 24. The search takes the capacity as a power of two, and 16 already fails. At 8 the growth splits as follows, from the synthesis hierarchy:
+
+- the filter module with its store, 197 LUTs and 8 LUT RAMs (245 sites), of which the compare's carry chain and the equality test take about 50, the ordinal and first-event rule about 46, and the register slave's decode and read value about 30,
+- the counter bank's seventh counter, 50 LUTs (307 against 257),
+- the packer's own changes, 45 LUTs (3,172 against 3,127).
+
+The plan's estimate had neither the seventh counter nor most of the packer's own changes.
+
+Before we lowered the capacity we cut what we could at 16:
+
+| Change at 2 x 16 | Filter module LUTs | Packer LUT4 sites |
+|---|---|---|
+| first version, midpoint search with low and high registers | 271 | 3,906 |
+| search that counts the IDs below the key a bit at a time, no midpoint adders | 239 | 3,882 |
+| register slave decode on shared address terms | 234 | 3,926 |
+| the same with the bank choice folded into the compare's CCU2C cells | 196 | 3,886 |
+| read value registered in the filter, without the fold (the RTL as committed) | 238 | 3,901 |
+
+The fold instantiates the 16 CCU2C cells of the compare by hand, with bank 0's bit, bank 1's bit, the key bit and the bank on the four LUT inputs. The key must sit on input C, because the carry's generate comes from the same LUT with C and D low. It saves 38 LUTs, which still leaves 16 at about 430 sites, so we did not adopt it. It would also put an ECP5 cell with a simulation copy of its own into the packer.
+
+The packer's own LUTs move with the coding. Six codings of the same hooks (the filter's read value muxed into the counter read in two ways, registered apart at 32, 24 and 16 bits, and the ordinal laid into the header with an OR) gave the packer module between 3,172 and 3,242 LUTs, so the 2 x 8 growth measured between 340 and 408 sites for the same function. We kept the smallest coding, the 24-bit one. A 6-site margin is inside that spread, and the whole design decides.
+
+### Whole design
+
+`make synth` of the same working copy, per packer instance from tools/utilization.py, against `dc212ad` run again:
+
+| Packer | `dc212ad` LUTs | Filter LUTs | `dc212ad` sites | Filter sites | Growth | TRELLIS_FF | DP16KD | MULT18X18D |
+|---|---|---|---|---|---|---|---|---|
+| channel 0 | 3,417 | 3,686 | 3,465 | 3,782 | 317 | 2,822 to 3,014 | 0 | 8 |
+| channel 1 | 3,399 | 3,678 | 3,447 | 3,774 | 327 | 2,822 to 3,014 | 0 | 8 |
+
+Each filter module takes 198 LUTs and 8 LUT RAMs, and each counter bank 302 LUTs against 274 and 278. An earlier working copy at 2 x 16, with the filter's read value still muxed into the counter read, gave 3,757 and 3,717 LUTs with 24 LUT RAMs, 436 and 414 sites over the release.
+
+### Timing out of context
+
+The flow of the first section (100 MHz core, 67 MHz control, static placer, router2), on `dc212ad` and on the 2 x 8 filter:
+
+| Seed | `dc212ad` clock | Filter clock | `dc212ad` control_clock | Filter control_clock |
+|---|---|---|---|---|
+| 1 | 124.5 MHz | 113.2 MHz | 106.3 MHz | 93.4 MHz |
+| 2 | 118.5 MHz | 102.3 MHz | 84.6 MHz | 102.2 MHz |
+| 3 | 121.7 MHz | 108.7 MHz | 101.3 MHz | 102.5 MHz |
+| 4 | 112.8 MHz | 117.2 MHz | 103.0 MHz | 112.0 MHz |
+
+Every seed meets 100 MHz. On seed 1 the limit is the probe loop, from the probe slot through the LUT RAM and the compare's carry chain to the equality flop. Seeds 2 to 4 end in the packer's own stage 2 multiplier and stage 4 assembly, as the base does.
+
+```
+filter seed 1
+Info:   clk-to-q  0.46  0.46 Source filter.slot_TRELLIS_FF_Q.Q
+Info: 2.25 ns logic, 6.58 ns routing
+```
+
+### Crossings and the apply strobe
+
+tools/crossings.py on the netlist (core at 75 MHz, control at 50 MHz) finds no clock-to-clock path outside a sanctioned cell once the checker knows the store. The store's paths from the control clock are 56 LUT RAM reads and 73 register reads, all into the core. With the routed SDF of seeds 1 and 2 the worst RAM read is 8.74 and 8.08 ns (with the 2 ns write allowance) and the worst register read 5.65 and 5.33 ns, against a bound of 26.67 ns.
+
+A script of our own, not committed, followed the D and CE inputs of the eleven flops of the applied state (enable, bank, answer and change count) back to the flops that drive them in the netlist. They are the apply strobe, the wanted enable and bank, the synchronized request and the applied state itself, and none is cleared by the core reset. A copy whose applied state also loads on the swap event's injection showed the injection flop, which the core reset clears, in the CE cone. A simulation cannot show the hazard of review row G11, and this reading is the check for it.
+
+### Simulation
+
+With the filter's RTL, the 13 packer cases pass. Of the 18 register bench cases, 5 fail, because the bench treats 0x014 and 0x020 as unused offsets that read zero and writes random words to random offsets, 0x020, 0x028 and the IDs among them. Such a write can turn the filter on, so the stream and the counts change. The 51 filter cases pass on a copy of their bench that drives the packer's `config_reset` from its board reset. The committed bench leaves that input open, and 49 of them fail. In the latency case an event of one beat leaves 10 cycles after its last beat with the filter on, against 6 with it off, and 200 events of one field and of twelve fields leave in 1,200 cycles.
+
+Not checked in this section: the whole design's placement with the filter, and the filter at 16 or 32 in simulation.
