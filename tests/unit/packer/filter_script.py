@@ -35,6 +35,7 @@ COUNT_MASK = 0x3F
 END, RELEASE, WAIT_IN, WAIT_OUT, WRITE, READ, POLL, IDLE_CONTROL, IDLE_CORE = range(9)
 CORE_RESET_ON, CORE_RESET_OFF, CONTROL_RESET, RATE, LATENCY, BUSY, READ_STALLS, SHOW, BOARD_RESET = range(9, 18)
 
+DESIGN_CAPACITY = 8   # the CAPACITY parameter the top level gives the packer
 NO_BEAT = 0xFFFFFFFF
 SETTLE_CYCLES = 60   # control cycles for every increment to show, 3 x 7 + 4 with room
 
@@ -42,7 +43,7 @@ SETTLE_CYCLES = 60   # control cycles for every increment to show, 3 x 7 + 4 wit
 def binary(channel=1):
     name = "packer_filter" if channel == 1 else f"packer_filter_channel{channel}"
     return sim.build(name, "tb_packer_filter", HERE / "tb_packer_filter.sv", rtl_folders=["rtl/common", "rtl/packer"],
-                     modules=["event_packer"], defines={"CHANNEL": channel},
+                     modules=["event_packer"], defines={"CHANNEL": channel, "CAPACITY": DESIGN_CAPACITY},
                      extra_sources=[sim.UTIL / "tb_clock.sv"])
 
 
@@ -189,8 +190,9 @@ class Script:
     script checks that its own model of the specification agrees before it writes the expectation."""
 
     def __init__(self, capacity, channel=1):
-        assert capacity in (8, 16)
+        assert capacity in (8, 16, 32)
         self.capacity = capacity
+        self.probes = capacity.bit_length()
         self.channel = channel
         self.beats, self.words, self.last_beats, self.commands = [], [], [], []
         self.released = 0
@@ -278,7 +280,8 @@ class Script:
 
     def request(self, enable, swap=False, refused=False, lost=False):
         """Write 0x020. A change waits for the end of the packet in flight, and on an idle channel it is made at
-        once. With `lost` the burst buffer holds the swap event until a core reset drops it."""
+        once, and so is a change with the filter off before and after it. With `lost` the burst buffer holds the
+        swap event until a core reset drops it."""
         model = self.pending is not None or self.core_in_reset
         assert refused == model, f"model says refused={model} for a change"
         self.flush()
@@ -290,10 +293,11 @@ class Script:
         if not change:
             return
         self.pending = (int(enable), swap)
+        silent = not (self.enable or enable)
         if lost:
             assert not self.in_packet and not self.core_in_reset
             self.apply(lost=True)
-        elif not self.in_packet and not self.core_in_reset:
+        elif (silent or not self.in_packet) and not self.core_in_reset:
             self.apply()
             self.settle()
         else:
@@ -487,7 +491,7 @@ class Script:
 
 def capacity_of_packer():
     """The capacity the packer reports in 0x024 bits 23:16, from a run of its own."""
-    script = Script(16)
+    script = Script(DESIGN_CAPACITY)
     script.show(FILTER_STATUS)
     result = script.run("capacity")
     values = re.findall(r"^INFO read 0x024 ([0-9a-f]{8})$", result.log, re.M)

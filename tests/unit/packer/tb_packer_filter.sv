@@ -3,6 +3,9 @@
 `ifndef CHANNEL
 `define CHANNEL 1
 `endif
+`ifndef CAPACITY
+`define CAPACITY 8
+`endif
 module tb_packer_filter;
 
   `include "tb_check.svh"
@@ -21,6 +24,7 @@ module tb_packer_filter;
   tb_clock #(.PERIOD_NS(20.0), .PHASE_NS(2.2)) control_clock_gen (.enable(1'b1), .clock(control_clock));
   logic reset = 1'b0;
   logic control_reset = 1'b0;
+  logic config_reset = 1'b0;   // core-side copy of the board reset
 
   // RAW EVENT BEATS
   logic         raw_valid = 1'b0;
@@ -52,8 +56,8 @@ module tb_packer_filter;
   logic        reg_error;
   logic [31:0] reg_read_data;
 
-  event_packer #(.CHANNEL(`CHANNEL)) dut (
-    .clock, .reset,
+  event_packer #(.CHANNEL(`CHANNEL), .CAPACITY(`CAPACITY)) dut (
+    .clock, .reset, .config_reset,
     .in_valid(raw_valid), .in_ready(raw_ready), .in_last(raw_last), .in_header(raw_header),
     .in_field_valid(raw_field_valid), .in_field_index(raw_field_index), .in_field_raw(raw_field_raw),
     .in_field_absent(raw_field_absent), .in_field_spec(raw_field_spec), .in_control(raw_control),
@@ -297,11 +301,13 @@ module tb_packer_filter;
     #($urandom_range(999) / 100.0);
     reset = 1'b1;
     control_reset = 1'b1;
+    config_reset = 1'b1;
     stall_cycles = 0;
     repeat (cycles) @(posedge control_clock);
     #0.1 control_reset = 1'b0;
     @(posedge clock);
     #0.1 reset = 1'b0;
+    config_reset = 1'b0;
     aligned = 1'b0;
   endtask
 
@@ -378,13 +384,15 @@ module tb_packer_filter;
     $readmemh(command_file, commands, 0, command_count - 1);
     fork tb_watchdog(40ms); join_none
 
-    // Both domains start in reset, as after configuration.
+    // Both domains start in the board reset.
     #1 reset = 1'b1;
     control_reset = 1'b1;
+    config_reset = 1'b1;
     fork
       begin
         repeat (10) @(posedge clock);
         #0.1 reset = 1'b0;
+        config_reset = 1'b0;
       end
       begin
         repeat (10) @(posedge control_clock);

@@ -4,8 +4,8 @@ import struct
 import pytest
 
 from packer import vectors
-from packer.filter_script import (CONTROL_MASK, COUNT_MASK, DROPPED, FILTER_CONTROL, FILTER_STATUS, IDLE_CONTROL,
-                                  SHADOW_COUNT, SHADOW_IDS, STATUS_MASK, SUBSCRIPTION_SWAP, Script,
+from packer.filter_script import (CONTROL_MASK, COUNT_MASK, DESIGN_CAPACITY, DROPPED, FILTER_CONTROL, FILTER_STATUS,
+                                  IDLE_CONTROL, SHADOW_COUNT, SHADOW_IDS, STATUS_MASK, SUBSCRIPTION_SWAP, Script,
                                   capacity_of_packer, control, data_event, end_of_packet, instrument_field, mark,
                                   verdict, void)
 from util.spec import (DATA, END_OF_PACKET, GAP, LINE_DOWN, LINE_UP, MESSAGE_ERROR, SCHEMA_SWAP, SEQUENCE_RESET,
@@ -19,7 +19,7 @@ FULL = [0x00000005, 0x00000100, 0x0000FFFF, 0x00010000, 0x12345678, 0x7FFFFFFE, 
 
 @pytest.fixture(scope="module")
 def capacity():
-    """The capacity is 16 or 8 as the packer's synthesis decides, and the packer gives it in 0x024."""
+    """The capacity as the packer gives it in 0x024 bits 23:16. Every case sizes its sets and limits by it."""
     return capacity_of_packer()
 
 
@@ -63,7 +63,7 @@ def run(script, name, *extra, seed=1):
 
 # SETS AND SEARCH
 def test_capacity_in_status(capacity):
-    assert capacity in (8, 16)
+    assert capacity == DESIGN_CAPACITY
 
 
 def test_ids_zero_and_all_ones(capacity):
@@ -709,11 +709,12 @@ def test_board_reset_clears_the_filter(capacity):
 
 # TIMING
 def test_search_latency(capacity):
-    """Events sent alone into an empty packer, each with its key in field 0 of its first beat. The search ends 6
-    cycles after that beat leaves stage 4, so with the filter on an event of n beats is handed over at most
-    6 - n cycles later than the same event with the filter off, and one of six beats no later at all."""
+    """Events sent alone into an empty packer, each with its key in field 0 of its first beat. A search of p
+    probes ends p + 1 cycles after that beat leaves stage 4, so with the filter on an event of n beats is handed
+    over at most p + 1 - n cycles later than the same event with the filter off, and no later from p + 1 beats
+    on (4 cycles for one beat and none for five or six with the 4 probes of a capacity of 8)."""
     rng = random.Random(127)
-    events = [data_event(rng, 7, fields=fields) for fields in (1, 2, 3, 4, 8, 11, 12)]
+    events = [data_event(rng, 7, fields=fields) for fields in (1, 2, 3, 4, 6, 8, 9, 10, 11, 12)]
     script = Script(capacity)
     script.load([7])
     off = [script.isolated(*event, passes=True) for event in events]
@@ -722,7 +723,7 @@ def test_search_latency(capacity):
     on = [script.isolated(*event, passes=True) for event in events]
     script.send(end_of_packet(rng, len(events)))
     for (_, beats), reference, measured in zip(events, off, on):
-        script.latency(reference, measured, max(0, 6 - len(beats)))
+        script.latency(reference, measured, max(0, script.probes + 1 - len(beats)))
     result = run(script, "latency")
     assert result.log.count("INFO latency") == len(events), result.log[-2000:]
 
@@ -880,7 +881,7 @@ def planted_script(capacity):
     script.request(True, swap=True)
     on = script.isolated(*data_event(rng, 5, fields=2, first=1), passes=True)
     script.write_id(capacity, 1, refused=True)
-    script.latency(off, on, 5)
+    script.latency(off, on, script.probes)
     script.busy(0, 0)
     script.drain()
     first = script.send(*data_event(rng, 5), passes=True)
