@@ -3,8 +3,8 @@ from dataclasses import dataclass
 
 from . import events as ev
 
-CAPACITY = 16
-PROBES = 5
+# The packer's synthesis sets the capacity to 16 or 8 IDs a bank, and the RTL has 8.
+CAPACITY = 8
 
 # PACKER WINDOW
 DROPPED = 0x014

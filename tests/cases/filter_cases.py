@@ -14,7 +14,7 @@ DATA_EVENTS = 0x004            # packer window, data events written
 PLANTS = {
     "subscribed_dropped": "filter_line_rate0: the model leaves the largest subscribed ID out of the set",
     "ordinals_after_filter": "filter_line_rate1: the model counts ordinals over the events that pass",
-    "last_slot": "filter_full_set: the model searches 15 slots of the full set",
+    "last_slot": "filter_full_set: the model searches one slot less than the full set",
     "window_before_write": "filter_swap: the model places channel 0's first swap window 150 us before its write",
     "flag_not_owed": "filter_failover: the model keeps no flag after the void that covers the flagged event",
     "core_shadow_lost": "filter_resets: the model takes the IDs written before the core reset as lost",
@@ -108,15 +108,16 @@ def renumber(channel):
 
 # FULL SET, SHORT SET OVER A LONG ONE, EMPTY SET, FILTER OFF
 # Channel 0 goes through five sets, each change made while the lines are idle, so that it falls
-# between two known packets. Its first set fills all 16 slots from 0 to 0xFFFFFFFF. The second fills
+# between two known packets. Its first set fills every slot, from 0 to 0xFFFFFFFF. The second fills
 # them again without the extremes and holds the keys of two scaled fields and a truncated one. The
-# third has 3 IDs written over the 16 of the first, the fourth is empty, and then the filter goes off.
-FULL_SET = [0x0000_0000, 0x0000_0101, 0x0000_0202, 0x0001_0000, 0x0010_0007, 0x0100_0000, 0x0A0A_0A0A,
-            0x1000_0000, 0x2000_0001, 0x3FFF_FFFF, 0x4000_0000, 0x7FFF_FFFF, 0x8000_0000, 0xC000_0000,
-            0xFFFF_FFFE, 0xFFFF_FFFF]
+# third has 3 IDs written over the first, the fourth is empty, and then the filter goes off.
+SPREAD = [0x0000_0000, 0x0000_0101, 0x0000_0202, 0x0001_0000, 0x0010_0007, 0x0100_0000, 0x0A0A_0A0A,
+          0x1000_0000, 0x2000_0001, 0x3FFF_FFFF, 0x4000_0000, 0x7FFF_FFFF, 0x8000_0000, 0xC000_0000,
+          0xFFFF_FFFE, 0xFFFF_FFFF]
+FULL_SET = [SPREAD[round(k * 15 / (sub.CAPACITY - 1))] for k in range(sub.CAPACITY)]
 NEIGHBOURS = [0x0000_0001, 0x0000_0100, 0x0000_0102, 0x0000_FFFF, 0x0001_0001, 0x7FFF_FFFE, 0x8000_0001,
-              0xFFFF_FFFD]
-SECOND = [0x0005_0000 + 0x1111 * k for k in range(13)]
+              0xFFFF_FFFD] + [n for n in SPREAD if n not in FULL_SET]
+SECOND = [0x0005_0000 + 0x1111 * k for k in range(sub.CAPACITY - 3)]
 ORDERS, TRUNCATED, THOUSANDS = 0x0005_4321, 0x0AB5_1234, 0x0005_2468
 SECOND_KEYS = sorted(SECOND + [ORDERS * 10 ** 9 & 0xFFFFFFFF, TRUNCATED & 0xFFFF, THOUSANDS * 1000 & 0xFFFFFFFF])
 SECOND_POOL = SECOND + [ORDERS, TRUNCATED, THOUSANDS, 0x10, 0x0004_FFFF, 0x0005_0001, 0x0005_8888, 0x0006_0000,
@@ -128,7 +129,7 @@ EVERY_TEMPLATE = ["book_refresh", "trade_summary", "incremental", "instrument_qu
 
 def full_set(size):
     rng = random.Random(261)
-    model_count = 15 if planted("last_slot") else 16
+    model_count = len(FULL_SET) - 1 if planted("last_slot") else len(FULL_SET)
 
     def setup(case):
         channel = case.channels[0]

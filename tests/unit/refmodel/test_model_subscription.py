@@ -175,13 +175,19 @@ def test_probes_of_a_full_set():
     assert sub.search(FULL, 16, FULL[0]) == (True, [8, 4, 2, 1, 0])
 
 
+def test_probes_of_a_full_set_of_eight():
+    assert sub.search(FULL[:8], 8, 1000) == (False, [4, 6, 7])
+    assert sub.search(FULL[:8], 8, 0) == (False, [4, 2, 1, 0])
+
+
 def test_search_finds_exactly_the_members_of_an_ascending_set():
     rng = random.Random(5)
     for count in range(17):
         ids = sorted(rng.sample(range(0, 200), count))
         for key in range(0, 202):
             found, probes = sub.search(ids + [0] * (16 - count), count, key)
-            assert found == (key in ids) and len(probes) <= sub.PROBES
+            # ceil(log2(count + 1)) probes at most
+            assert found == (key in ids) and len(probes) <= count.bit_length()
 
 
 def test_extreme_ids_and_the_count():
