@@ -26,21 +26,21 @@ DRIFT_FLOOR = 500_000
 DRIFT_RATE = 200e-6
 
 
-def search(ids, count, key):
-    """Three-way binary search over slots [0, count). Returns whether the key was found and the slots
-    probed, in order."""
-    low, high = 0, count
+def search(ids, count, key, capacity=CAPACITY):
+    """Count the IDs below the key a bit at a time from the top, then compare the key with the slot that
+    the count points to. A slot at or past the count is never below the key nor equal to it. Returns
+    whether the key was found and the slots probed, in order."""
+    below = 0
     probes = []
-    while low < high:
-        middle = (low + high) // 2
-        probes.append(middle)
-        if key == ids[middle]:
-            return True, probes
-        if key < ids[middle]:
-            high = middle
-        else:
-            low = middle + 1
-    return False, probes
+    stride = capacity // 2
+    while stride:
+        slot = below + stride - 1
+        probes.append(slot)
+        if slot < count and ids[slot] < key:
+            below += stride
+        stride //= 2
+    probes.append(below)
+    return below < count and ids[below] == key, probes
 
 
 @dataclass(frozen=True)

@@ -139,7 +139,7 @@ Cases
      - every subscribed entry once and in order with its ordinal and label, no other entry, the first-event flag on the first entry sent or on the end of packet, latency, the packer's written and dropped counts, filter status
      - G1, budgets
    * - filter_full_set
-     - channel 0 through five states, each change made between bursts: a full set of 16 from 0 to 0xFFFFFFFF with a packet that opens with unsubscribed entries, one in which nothing passes and one with null and absent instrument fields, then 16 IDs that hold the keys of two scaled fields and a truncated one with keys above and below the set, 3 IDs over the 16 of the first set, an empty set, and the filter off. Templates with an 8-byte mark, a mark off field 0 and no mark run throughout. Channel 1 keeps the filter off
+     - channel 0 through five states, each change made between bursts: a full set from 0 to 0xFFFFFFFF with a packet that opens with unsubscribed entries, one in which nothing passes and one with null and absent instrument fields, then a full set that holds the keys of two scaled fields and a truncated one with keys above and below the set, 3 IDs over the first set, an empty set, and the filter off. Templates with an 8-byte mark, a mark off field 0 and no mark run throughout. Channel 1 keeps the filter off
      - every event, the end of packet flagged when nothing passes, no match past a short count, only unmarked templates through the empty set, no event with a misplaced or 8-byte mark, no ordinal and the flattener's flag with the filter off, each swap event's count, bank and enable, written and dropped counts, status after each change
      - F2, F3, G12
    * - filter_swap
@@ -223,7 +223,7 @@ A change of the filter's set or enable takes effect at the first packet boundary
    * - margin of nominal times against the drifting clocks
      - 0.5 us plus 200 ppm of the time
 
-A change made between two bursts falls on one boundary, and one written while a packet is in flight gives a window of one or two packets. The model refuses a change whose window lies next to a gap, sequence-reset or schema-swap event, and a change in a case with a link reset. The packer's counts of data events written and dropped are checked only where every change falls between bursts and no copy fails, because elsewhere they depend on timing.
+A change made between two bursts falls on one boundary, and one written while a packet is in flight gives a window of one or two packets. The model refuses a change whose window lies next to a gap, sequence-reset or schema-swap event, and a change in a case with a link reset. The packer's counts of data events written and dropped are checked only where every change falls between bursts and no copy fails, because elsewhere they depend on timing. The model takes the packer's capacity of 8 IDs a bank, which the status register also gives, so a full set is 8 IDs.
 
 In filter_resets the management request that starts in the first cycle after the control reset writes three shadow IDs, and so does the one in the first cycle after the core reset. Both must be answered with status 0 and their IDs must take part in the next set. The core domain counts as in reset for two control cycles after its reset ends, and the request reaches the bus about a microsecond after its first byte, so it is not refused. The registers read before the filter is turned on show the state after the board reset at the start of the run, not a board reset of a loaded filter, which the testbench cannot apply twice.
 

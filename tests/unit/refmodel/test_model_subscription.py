@@ -168,31 +168,32 @@ def test_only_field_0_can_be_the_key():
 FULL = [5 * k + 10 for k in range(16)]
 
 
-def test_probes_of_a_full_set():
-    assert sub.search(FULL, 16, 1000) == (False, [8, 12, 14, 15])
-    assert sub.search(FULL, 16, 0) == (False, [8, 4, 2, 1, 0])
-    assert sub.search(FULL, 16, FULL[15]) == (True, [8, 12, 14, 15])
-    assert sub.search(FULL, 16, FULL[0]) == (True, [8, 4, 2, 1, 0])
-
-
 def test_probes_of_a_full_set_of_eight():
-    assert sub.search(FULL[:8], 8, 1000) == (False, [4, 6, 7])
-    assert sub.search(FULL[:8], 8, 0) == (False, [4, 2, 1, 0])
+    assert sub.search(FULL[:8], 8, 1000) == (False, [3, 5, 6, 7])
+    assert sub.search(FULL[:8], 8, 0) == (False, [3, 1, 0, 0])
+    assert sub.search(FULL[:8], 8, FULL[7]) == (True, [3, 5, 6, 7])
+    assert sub.search(FULL[:8], 8, FULL[0]) == (True, [3, 1, 0, 0])
+
+
+def test_probes_of_a_full_set_of_sixteen():
+    assert sub.search(FULL, 16, 1000, capacity=16) == (False, [7, 11, 13, 14, 15])
+    assert sub.search(FULL, 16, 0, capacity=16) == (False, [7, 3, 1, 0, 0])
 
 
 def test_search_finds_exactly_the_members_of_an_ascending_set():
     rng = random.Random(5)
-    for count in range(17):
-        ids = sorted(rng.sample(range(0, 200), count))
-        for key in range(0, 202):
-            found, probes = sub.search(ids + [0] * (16 - count), count, key)
-            # ceil(log2(count + 1)) probes at most
-            assert found == (key in ids) and len(probes) <= count.bit_length()
+    for capacity in (8, 16):
+        for count in range(capacity + 1):
+            ids = sorted(rng.choices(range(0, 200), k=count))
+            for key in range(0, 202):
+                found, probes = sub.search(ids + [0] * (capacity - count), count, key, capacity)
+                # ceil(log2(capacity + 1)) probes, whatever the key
+                assert found == (key in ids) and len(probes) == capacity.bit_length()
 
 
 def test_extreme_ids_and_the_count():
-    ids = [0] + FULL[1:15] + [0xFFFFFFFF]
-    assert sub.search(ids, 16, 0)[0] and sub.search(ids, 16, 0xFFFFFFFF)[0]
+    ids = [0] + FULL[1:7] + [0xFFFFFFFF]
+    assert sub.search(ids, 8, 0)[0] and sub.search(ids, 8, 0xFFFFFFFF)[0]
     # entries at or past the count are never compared
     assert not sub.search(FULL, 3, FULL[5])[0] and sub.search(FULL, 3, FULL[2])[0]
     assert not sub.search(FULL, 0, FULL[0])[0]
