@@ -64,8 +64,12 @@ KNOWN_COMBINATIONAL = {"LUT4", "LUT2", "CCU2C", "PFUMX", "L6MUX21", "TRELLIS_COM
 
 # SANCTIONED CELLS
 SANCTIONED = ["sync_bit", "reset_sync", "async_fifo", "async_frame_fifo",
-              "config_crossing", "pulse_crossing", "count_crossing", "counter_bank"]
+              "config_crossing", "pulse_crossing", "count_crossing", "counter_bank", "subscription_store"]
 FIFOS = {"async_fifo", "async_frame_fifo"}
+# A cell whose RAM and registers are read from the other domain only while a
+# change handshake holds them still, with its own synchronized request.
+STATIC_STORES = {"subscription_store"}
+LUT_RAMS = ("TRELLIS_DPR16X4", "DPR16X4C", "TRELLIS_COMB")
 GRAY_CELLS = FIFOS | {"count_crossing", "counter_bank"}
 CLOCK_MODULE = "clocks"
 
@@ -76,6 +80,7 @@ ROLE_BOUNDS = {
     "toggle": ("destination", 1.0),
     "reset": ("destination", 1.0),
     "held data": ("destination", 2.0),
+    "static data": ("destination", 2.0),
     "memory": ("destination", 2.0),
     "start-up": ("source", 16.0),
 }
@@ -820,6 +825,10 @@ def classify(design, source, source_bit, sink, port, depth):
         return result(outer[1], outer[0], role, True)
     if inner[1] == "config_crossing" and any(instance == inner for instance in source_chain):
         return result(outer[1], outer[0], "held data", True)
+    store = [instance for instance in source_chain if instance[1] in STATIC_STORES]
+    if store and not synchronizer:
+        role = "memory" if source.cell.type in LUT_RAMS else "static data"
+        return result(store[-1][1], store[-1][0], role, True)
     if source.cell is not None and source.cell.type in ("TRELLIS_DPR16X4", "DPR16X4C", "TRELLIS_COMB"):
         fifo = [instance for instance in sink_chain if instance[1] in FIFOS]
         if fifo and fifo[-1] in source_chain:
@@ -893,10 +902,29 @@ def find_crossings(design):
     pointer_into = {(crossing.instance, crossing.sink.domain.key) for crossing in crossings
                     if crossing.role == "gray" and crossing.sanctioned}
     for crossing in crossings:
-        if crossing.role == "memory" and crossing.sanctioned:
+        if crossing.role == "memory" and crossing.sanctioned and crossing.kind not in STATIC_STORES:
             if (crossing.instance, crossing.sink.domain.key) not in pointer_into:
                 crossing.sanctioned = False
                 crossing.reason = "FIFO memory read without a synchronized pointer into the reading domain"
+
+    # A store's data is still only in a domain into which the same store
+    # synchronizes a request launched inside it, and a launch point that
+    # feeds a synchronizer is a toggle, which no other logic may read.
+    request_into = {(crossing.instance, crossing.sink.domain.key) for crossing in crossings
+                    if crossing.kind in STATIC_STORES and crossing.role == "bit" and crossing.sanctioned
+                    and crossing.source.cell is not None
+                    and any(instance[0] == crossing.instance
+                            for instance in netlist.sanctioned_instances(crossing.source.cell.scope))}
+    toggles = {crossing.source_name for crossing in crossings
+               if crossing.role in ("bit", "toggle", "gray") and crossing.sanctioned}
+    for crossing in crossings:
+        if crossing.kind in STATIC_STORES and crossing.role in ("memory", "static data") and crossing.sanctioned:
+            if crossing.source_name in toggles:
+                crossing.sanctioned = False
+                crossing.reason = "store toggle read without its synchronizer"
+            elif (crossing.instance, crossing.sink.domain.key) not in request_into:
+                crossing.sanctioned = False
+                crossing.reason = "store read without a synchronized request into the reading domain"
     return crossings
 
 
