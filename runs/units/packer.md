@@ -120,7 +120,7 @@ Not checked: the packer on the routed netlist of the whole design.
 
 ## Subscription filter
 
-We synthesized the packer with the whole subscription filter out of context before its RTL was committed, to set the capacity against the tenth. The RTL is that of the commit after this record's first version (measured on a working copy of `439ed36` with it), and the flow is that of syn/synth.tcl for one unit:
+We synthesized the packer with the whole subscription filter out of context before its RTL was committed, to set the capacity against the tenth. The RTL is that of `9cb6c8a`, measured first on a working copy of `439ed36` before it was committed and again on `9cb6c8a` with the same figures, and the flow is that of syn/synth.tcl for one unit:
 
 ```
 yosys -p "read_slang -D SYNTHESIS --keep-hierarchy rtl/common/counter_bank.sv rtl/common/config_crossing.sv \
@@ -172,7 +172,7 @@ The packer's own LUTs move with the coding. Six codings of the same hooks (the f
 
 ### Whole design
 
-`make synth` of the same working copy, per packer instance from tools/utilization.py, against `dc212ad` run again:
+`make synth` of `439ed36` with the filter RTL of `9cb6c8a` (which differed from it only in comments), per packer instance from tools/utilization.py, against `dc212ad` run again:
 
 | Packer | `dc212ad` LUTs | Filter LUTs | `dc212ad` sites | Filter sites | Growth | TRELLIS_FF | DP16KD | MULT18X18D |
 |---|---|---|---|---|---|---|---|---|
@@ -208,6 +208,29 @@ A script of our own, not committed, followed the D and CE inputs of the eleven f
 
 ### Simulation
 
-With the filter's RTL, the 13 packer cases pass. Of the 18 register bench cases, 5 fail, because the bench treats 0x014 and 0x020 as unused offsets that read zero and writes random words to random offsets, 0x020, 0x028 and the IDs among them. Such a write can turn the filter on, so the stream and the counts change. The 51 filter cases pass on a copy of their bench that drives the packer's `config_reset` from its board reset. The committed bench leaves that input open, and 49 of them fail. In the latency case an event of one beat leaves 10 cycles after its last beat with the filter on, against 6 with it off, and 200 events of one field and of twelve fields leave in 1,200 cycles.
+With the filter's RTL, the 13 packer cases pass. Of the 18 register bench cases, 5 fail and are listed as known failures, because the bench treats 0x014 and 0x020 as unused offsets that read zero and writes random words to random offsets, 0x020, 0x028 and the IDs among them. Such a write can turn the filter on, so the stream and the counts change. The 51 filter cases pass, first on a copy of their bench that drove the packer's `config_reset` from its board reset and then on the bench of `5a1cbd5`, which does so itself. On a working copy with the RTL of `9cb6c8a` the whole unit suite has 730 passing cases and only those 5 failing, and the short top-level case passes. In the latency case an event of one beat leaves 10 cycles after its last beat with the filter on, against 6 with it off, and 200 events of one field and of twelve fields leave in 1,200 cycles.
 
-Not checked in this section: the whole design's placement with the filter, and the filter at 16 or 32 in simulation.
+### Placement of the whole design
+
+`make pnr-seeds` and `make signoff` on the netlist of the whole design above, against run 12 of `dc212ad` (runs/full):
+
+| Clock | Target (MHz) | Seed 1 | Seed 2 (committed) | Seed 3 | Seed 4 | Run 12, seeds 1 to 4 |
+|---|---|---|---|---|---|---|
+| core | 75 | 78.54 | 81.06 | 80.90 | 74.90 (missed) | 74.8, 78.9, 82.3, 80.8 |
+| ctrl | 50 | 53.72 | 51.68 | 61.52 | 54.76 | 53.4, 56.6, 55.1, 55.6 |
+| tx | 125 | 155.59 | 152.09 | 190.11 | 148.28 | 125.0, 161.1, 136.7, 137.7 |
+| rx0, rx1, rx2, rx3 | 125 | 150.9, 145.8, 159.7, 162.8 | 158.8, 172.4, 161.0, 167.8 | 172.2, 137.0, 155.6, 156.0 | 187.5, 106.2 (missed), 176.9, 157.7 | |
+| rx4 | 125 | 171.29 | 141.04 | 171.03 | 182.12 | 181.4, 183.6, 157.8, 140.9 |
+| link0, link1 | 120 | 129.6, 150.8 | 132.3, 162.1 | 163.2, 134.2 | 115.5 (missed), 147.3 | |
+
+check_report finds seeds 1, 2 and 3 meeting every clock, which passes its rule (the committed seed and one other). Seed 4 misses the core clock by 0.1 MHz in a walker and misses rx1 (feed line 1's UDP filter, 7.59 ns of routing) and link0 (the framer's read into the burst buffer's crossing, 7.57 ns of routing). Neither of those two domains holds filter logic. The worst core path of seeds 1, 3 and 4 lies in a walker and that of seed 2 in the packer's stage 2 multiplier, and none passes through the filter. The worst control path of every seed runs from the register bus master through the decoder into the packer's counter read and pair sum, as in run 12, and leaves 1.7 to 11.5 MHz.
+
+The sign-off passes on all four seeds: 3,525 crossing paths, all sanctioned and within their bounds (3,211 in run 12), hold slack at least 128 ps, and the five receive clocks on their routes. The store's RAM reads take 7.83 to 9.14 ns and its register reads 5.22 to 7.85 ns, against 26.67 ns.
+
+```
+seed 2, channel 0
+clock_generation.upper_pll.CLKOS3  clock_generation.upper_pll.CLKOS2  subscription_store  channels[0].packer.filter.store  memory       56  8.82  26.67  ok
+clock_generation.upper_pll.CLKOS3  clock_generation.upper_pll.CLKOS2  subscription_store  channels[0].packer.filter.store  static data  73  5.48  26.67  ok
+```
+
+Not checked: the full-length top-level cases, coverage, the gate-level smoke run and the four-state run, the whole design with the filter on in simulation, and the filter at 16 or 32 in simulation.
