@@ -70,15 +70,6 @@ package tb_pkg;
     endcase
   endfunction
 
-  function automatic realtime domain_period(int index);
-    case (index)
-      6: return 1.0e6 / 75.0;
-      7: return 1.0e6 / 50.0;
-      8, 9: return 1.0e6 / 120.0;
-      default: return 8000.0;
-    endcase
-  endfunction
-
   // CRC
   function automatic logic [15:0] crc16_word(logic [15:0] crc, logic [31:0] word);
     for (int b = 0; b < 4; b++) begin

@@ -23,7 +23,9 @@ module tb_rgmii_source #(
   endfunction
 
   // FIRST ACCESS AFTER A RESET
-  // The first frame byte after an awaited reset must reach the pins in the first cycle of that domain.
+  // The first frame byte after an awaited reset must reach the pins at the first edge of this line's
+  // clock that comes a quarter period or more after the release, because the data is set up a quarter
+  // period ahead of its edge. For a reset of this line's own domain that is the next edge.
   int  awaited = -1;
   real awaited_release = 0.0;
 
@@ -42,7 +44,8 @@ module tb_rgmii_source #(
 
   function automatic void first_edge();
     real delay = $realtime - awaited_release;
-    tb_pkg::check(delay <= tb_pkg::domain_period(awaited) + 100.0,
+    real own = 8000.0 * (1.0 + ppm * 1.0e-6);
+    tb_pkg::check(delay <= 1.25 * own + 100.0,
                   $sformatf("line %0d: first byte %0.1f ns after the reset ended, later than the first cycle", LINE,
                             delay / 1000.0));
     $display("ACCESS line %0d: first byte at the pins %0.1f ns after the reset of domain %0d ended", LINE,
