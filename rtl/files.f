@@ -39,6 +39,8 @@ rtl/mac/mgmt_port.sv
 rtl/mac/rgmii_rx.sv
 rtl/mac/rgmii_tx.sv
 rtl/packer/event_packer.sv
+rtl/packer/subscription_filter.sv
+rtl/packer/subscription_store.sv
 rtl/top/clock_monitor.sv
 rtl/top/clocks.sv
 rtl/top/reset_control.sv

@@ -1,10 +1,14 @@
 // Field normalizer and event packer of one channel.
-module event_packer (
+module event_packer #(
+  parameter bit CHANNEL  = 1'b0,
+  parameter int CAPACITY = 8      // IDs in each subscription bank
+) (
   input  logic         clock,
   // The counter bank uses the core reset as a synchronous hold on its tallies.
   /* verilator lint_off SYNCASYNCNET */
   input  logic         reset,
   /* verilator lint_on SYNCASYNCNET */
+  input  logic         config_reset,     // core-side copy of the board reset and loss of lock
 
   // RAW EVENT BEATS
   input  logic         in_valid,
@@ -32,11 +36,9 @@ module event_packer (
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [15:0]  reg_address,
   /* verilator lint_on UNUSEDSIGNAL */
-  // The window has no writable register.
-  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [31:0]  reg_write_data,
-  /* verilator lint_on UNUSEDSIGNAL */
   output logic         reg_ack,
+  output logic         reg_error,
   output logic [31:0]  reg_read_data
 );
 
@@ -45,6 +47,7 @@ module event_packer (
   typedef struct packed {
     logic       valid;
     logic [3:0] index;
+    logic       mark;       // instrument ID field
     logic       null_flag;
     logic [1:0] shift;      // 0 none, 1 six bits, 2 eight bits
     logic [1:0] width;      // output width code, 1 << width bytes
@@ -54,6 +57,9 @@ module event_packer (
   typedef struct packed {
     logic         last;
     logic         data;       // event type 0x01
+    logic         closing;    // end of packet
+    logic         voiding;    // void
+    logic         swap;       // subscription swap
     logic [127:0] header;
     logic [63:0]  control;
   } beat_t;
@@ -118,12 +124,14 @@ module event_packer (
 
   // PIPELINE CONTROL
   // All stages move together. They stop only when a finished event finds the
-  // pending register full or the CRC busy. The enable is a register, worked out a cycle ahead
-  // from the next values of the registers it depends on, because it fans out
-  // to some 2,000 flip-flops. out_ready reaches only its input.
+  // pending register full, the CRC busy or its search not done. The enable is
+  // a register, worked out a cycle ahead from the next values of the registers
+  // it depends on, because it fans out to some 2,000 flip-flops. out_ready
+  // reaches only its input.
   logic advance;
   logic ready;
   logic accept;
+  logic inject;
 
   assign in_ready = ready;
   assign accept   = in_valid && ready;
@@ -136,8 +144,7 @@ module event_packer (
   scale_t [SLOTS-1:0] scale_1;
 
   for (genvar s = 0; s < SLOTS; s++) begin : front
-    // Source block and offset (bits 12:0) and the instrument mark (bit 31)
-    // are of no use here.
+    // Source block and offset (bits 12:0) are of no use here.
     /* verilator lint_off UNUSEDSIGNAL */
     logic [31:0] spec;
     /* verilator lint_on UNUSEDSIGNAL */
@@ -197,6 +204,7 @@ module event_packer (
       else if (advance) begin
         slot_1[s].valid     <= accept && in_field_valid[s];
         slot_1[s].index     <= in_field_index[4*s +: 4];
+        slot_1[s].mark      <= spec[31];
         slot_1[s].null_flag <= in_field_absent[s] || matches_null;
         slot_1[s].shift     <= factor.shift;
         slot_1[s].width     <= spec[17:16];
@@ -210,18 +218,33 @@ module event_packer (
       end
   end
 
+  // A subscription swap event takes stage 1 in a cycle in which no beat is
+  // accepted.
+  logic [9:0] change_word;
+
   always_ff @(posedge clock or posedge reset)
     if (reset)
       valid_1 <= 1'b0;
     else if (advance)
-      valid_1 <= accept;
+      valid_1 <= accept || inject;
 
   always_ff @(posedge clock)
     if (advance) begin
-      beat_1.last    <= in_last;
-      beat_1.data    <= in_header[7:0] == 8'h01;
-      beat_1.header  <= in_header;
-      beat_1.control <= in_control;
+      if (inject) begin
+        beat_1         <= '0;
+        beat_1.last    <= 1'b1;
+        beat_1.swap    <= 1'b1;
+        beat_1.header  <= 128'({CHANNEL, 8'h0A});
+        beat_1.control <= 64'(change_word);
+      end else begin
+        beat_1.last    <= in_last;
+        beat_1.data    <= in_header[7:0] == 8'h01;
+        beat_1.closing <= in_header[7:0] == 8'h02;
+        beat_1.voiding <= in_header[7:0] == 8'h03;
+        beat_1.swap    <= 1'b0;
+        beat_1.header  <= in_header;
+        beat_1.control <= in_control;
+      end
     end
 
   // STAGE 2: PARTIAL PRODUCTS
@@ -327,9 +350,9 @@ module event_packer (
   logic [63:0] repeated [SLOTS];
   logic [31:0] enable   [SLOTS];
   logic [11:0] null_bit [SLOTS];
+  logic [63:0] scaled   [SLOTS];
 
   for (genvar s = 0; s < SLOTS; s++) begin : placement
-    logic [63:0] scaled;
     logic        write;
     logic [3:0]  lane_hit;
     logic [7:0]  byte_hit;
@@ -338,13 +361,13 @@ module event_packer (
 
     always_comb
       case (slot_3[s].shift)
-        2'd1:    scaled = value_3[s] << 6;
-        2'd2:    scaled = value_3[s] << 8;
-        default: scaled = value_3[s];
+        2'd1:    scaled[s] = value_3[s] << 6;
+        2'd2:    scaled[s] = value_3[s] << 8;
+        default: scaled[s] = value_3[s];
       endcase
 
     for (genvar k = 0; k < 8; k++) begin : replicate
-      assign repeated[s][8*k +: 8] = scaled[8*(k % (1 << slot_3[s].width)) +: 8];
+      assign repeated[s][8*k +: 8] = scaled[s][8*(k % (1 << slot_3[s].width)) +: 8];
       assign byte_hit[k]           = (3'(k) >> slot_3[s].width) == (slot_3[s].place[2:0] >> slot_3[s].width);
     end
 
@@ -361,8 +384,9 @@ module event_packer (
 
   // Slot 1 wins where two fields of one beat overlap, and a later beat wins
   // over an earlier one. The area holds an event up to its latest beat. A
-  // finished event is handed over in the cycle that the next beat is written,
-  // and the bytes which that beat leaves alone are cleared then.
+  // finished event leaves it in the cycle that the next beat is written, and
+  // the bytes which that beat leaves alone are cleared then. It leaves either
+  // to the pending register or, when the filter drops it, nowhere.
   beat_t        beat_4;
   logic         valid_4;
   logic [1:0]   null_count_4;
@@ -370,16 +394,19 @@ module event_packer (
   logic [11:0]  nulls;
   logic [383:0] event_next;
   logic [127:0] header_next;
+  logic         leave;
+  logic         drop;
   logic         handover;
   logic         pending_valid;
 
-  assign handover = valid_4 && beat_4.last && advance;
+  assign leave    = valid_4 && beat_4.last && advance;
+  assign handover = leave && !drop;
 
   for (genvar j = 0; j < 32; j++) begin : assembly
     always_ff @(posedge clock or posedge reset)
       if (reset)
         area[8*j +: 8] <= '0;
-      else if (advance && (handover || enable[0][j] || enable[1][j]))
+      else if (advance && (leave || enable[0][j] || enable[1][j]))
         area[8*j +: 8] <= enable[1][j] ? repeated[1][8*(j % 8) +: 8]
                         : enable[0][j] ? repeated[0][8*(j % 8) +: 8] : '0;
   end
@@ -394,17 +421,89 @@ module event_packer (
       null_count_4 <= valid_3 ? 2'(slot_3[0].valid && slot_3[0].null_flag && beat_3.data)
                               + 2'(slot_3[1].valid && slot_3[1].null_flag && beat_3.data)
                               : '0;
-      nulls        <= (handover ? '0 : nulls) | null_bit[0] | null_bit[1];
+      nulls        <= (leave ? '0 : nulls) | null_bit[0] | null_bit[1];
     end
 
   always_ff @(posedge clock)
     if (advance)
       beat_4 <= beat_3;
 
+  // SUBSCRIPTION FILTER
+  logic        event_open;      // a beat of an unfinished event is in the assembly
+  logic        filter_on;
+  logic [11:0] ordinal;
+  logic        first_owed;
+  logic        search_wait_next;
+  logic        swap_leave_next;
+  logic        change_waiting;
+  logic        filter_refused;
+  logic [23:0] filter_value;
+  logic        next_advance;
+
+  always_ff @(posedge clock or posedge reset)
+    if (reset)
+      event_open <= 1'b0;
+    else if (advance && valid_3)
+      event_open <= !beat_3.last;
+
+  assign swap_leave_next = next_advance && (advance ? valid_3 && beat_3.swap : valid_4 && beat_4.swap);
+
+  subscription_filter #(
+    .CAPACITY (CAPACITY)
+  ) filter (
+    .clock,
+    .reset,
+    .config_reset,
+    .enter            (advance && valid_3),
+    .enter_first      (!event_open),
+    .enter_data       (beat_3.data),
+    .enter_mark       ({slot_3[1].valid && slot_3[1].mark, slot_3[0].valid && slot_3[0].mark}),
+    .enter_key        (slot_3[0].index == 4'd0),
+    .enter_null       (slot_3[0].null_flag),
+    .enter_width      (slot_3[0].width),
+    .enter_value      (scaled[0][31:0]),
+    .search_wait_next,
+    .leave,
+    .leave_data       (beat_4.data),
+    .leave_end        (beat_4.closing),
+    .leave_void       (beat_4.voiding),
+    .void_ordinal     (beat_4.control[11:0]),
+    .drop,
+    .filter_on,
+    .ordinal,
+    .first_owed,
+    .swap_leave_next,
+    .inject,
+    .change_waiting,
+    .change_word,
+    .control_clock,
+    .control_reset,
+    .reg_request,
+    .reg_write,
+    .reg_address,
+    .reg_write_data,
+    .reg_refused      (filter_refused),
+    .reg_value        (filter_value)
+  );
+
+  // With the filter on, the packer owns the first-event flag, and a data
+  // event carries its ordinal and the bit that marks it.
+  always_comb begin
+    header_next = beat_4.header;
+    if (beat_4.data)
+      header_next[83:72] = nulls;
+    if (filter_on) begin
+      header_next[10] = first_owed && (beat_4.data || beat_4.closing);
+      if (beat_4.data) begin
+        header_next[95:84] = ordinal;
+        header_next[127]   = 1'b1;
+      end
+    end
+  end
+
   // A control event writes no field, so its area is zero when its control
   // words are laid over bytes 0 to 7.
-  assign header_next = beat_4.data ? {beat_4.header[127:84], nulls, beat_4.header[71:0]} : beat_4.header;
-  assign event_next  = {area[255:64], area[63:0] | (beat_4.data ? 64'd0 : beat_4.control), header_next};
+  assign event_next = {area[255:64], area[63:0] | (beat_4.data ? 64'd0 : beat_4.control), header_next};
 
   // PENDING EVENT AND OUTPUT
   // Word 0 of an event is sent straight from the pending register while the
@@ -429,8 +528,10 @@ module event_packer (
     else if (push && word == 3'd0)
       pending_valid <= 1'b0;
 
+  // A dropped event is loaded too but never marked valid, so the wide load
+  // enable does not wait for the filter's decision.
   always_ff @(posedge clock)
-    if (handover) begin
+    if (leave) begin
       pending      <= event_next;
       pending_data <= beat_4.data;
     end
@@ -473,12 +574,14 @@ module event_packer (
 
   always_ff @(posedge clock) begin
     if (handover || crc_busy)
-      crc <= crc_busy ? crc_step(crc, crc_input) : crc_step('1, beat_4.header[63:0]);
+      crc <= crc_busy ? crc_step(crc, crc_input) : crc_step('1, header_next[63:0]);
 
-    if (handover) begin
-      crc_held  <= crc;
+    if (handover)
+      crc_held <= crc;
+
+    if (leave)
       crc_input <= event_next[127:64];
-    end else
+    else
       case (crc_word)
         3'd1:    crc_input <= pending[191:128];
         3'd2:    crc_input <= pending[255:192];
@@ -527,29 +630,46 @@ module event_packer (
   // in_ready is a second register with the enable's next value, cleared in reset. It drives only the
   // extractor's stall, so the placer can put it beside the extractor, and the stall no longer starts
   // at the enable and the reset copy on the far side of the packer. A beat is therefore refused in
-  // the first cycle after the reset as well.
-  logic next_advance;
-
+  // the first cycle after the reset as well. A finished data event also waits for its search while
+  // the filter is on.
   assign next_advance = !((advance ? valid_3 && beat_3.last : valid_4 && beat_4.last)
-                          && (handover || (pending_valid && !(push && word == 3'd0)) || crc_word < 3'd5));
+                          && (leave || (pending_valid && !(push && word == 3'd0)) || crc_word < 3'd5
+                              || search_wait_next));
+
+  // SWAP EVENT INJECTION
+  // A waiting change takes the first advancing cycle between packets, with in_ready held low in it.
+  // A beat accepted in the current cycle counts, so the event never lands inside a packet.
+  logic between;          // no data, void or message error beat since the last end of packet
+  logic between_next;
+  logic opens;
+  logic next_inject;
+
+  assign opens        = in_header[7:0] == 8'h01 || in_header[7:0] == 8'h03 || in_header[7:0] == 8'h07;
+  assign between_next = accept ? !opens && (between || in_last && in_header[7:0] == 8'h02) : between;
+  assign next_inject  = next_advance && change_waiting && between_next && !inject;
 
   always_ff @(posedge clock or posedge reset)
     if (reset) begin
       advance <= 1'b1;
       ready   <= 1'b0;
+      inject  <= 1'b0;
+      between <= 1'b1;
     end else begin
       advance <= next_advance;
-      ready   <= next_advance;
+      ready   <= next_advance && !next_inject;
+      inject  <= next_inject;
+      between <= between_next;
     end
 
   // COUNTERS
-  localparam int COUNTS = 6;
+  localparam int COUNTS = 7;
 
   logic [COUNTS-1:0] increment;
   logic              sent;
 
   assign sent      = push && word == 3'd5;
-  assign increment = {valid_4 && advance && null_count_4 == 2'd2,
+  assign increment = {leave && drop,
+                      valid_4 && advance && null_count_4 == 2'd2,
                       valid_4 && advance && null_count_4 != 2'd0,
                       out_valid && !out_ready,
                       sent && !buffered_data,
@@ -558,7 +678,12 @@ module event_packer (
 
   // PACKER REGISTERS
   // 0x010 adds two counters, which the single read port gives in successive
-  // cycles, so its read is acknowledged a cycle later than the others.
+  // cycles, so its read is acknowledged a cycle later than the others. The
+  // filter registers its own read value, which is zero unless it was read.
+  logic [31:0] count_data;
+
+  assign reg_read_data = count_data | 32'(filter_value);
+
   logic        count_read;
   logic        pair_read;
   logic        pair_second;
@@ -566,9 +691,9 @@ module event_packer (
   logic [31:0] count_value;
   logic [31:0] pair_first;
 
-  assign count_read  = reg_request && !reg_write && reg_address[15:4] == '0;
+  assign count_read  = reg_request && !reg_write && (reg_address[15:4] == '0 || reg_address == 16'h014);
   assign pair_read   = reg_request && !reg_write && reg_address == 16'h010;
-  assign count_index = pair_second ? 3'd5 : pair_read ? 3'd4 : {1'b0, reg_address[3:2]};
+  assign count_index = pair_second ? 3'd5 : pair_read ? 3'd4 : reg_address[4] ? 3'd6 : {1'b0, reg_address[3:2]};
 
   counter_bank #(
     .COUNTERS    (COUNTS),
@@ -587,19 +712,21 @@ module event_packer (
   always_ff @(posedge control_clock or posedge control_reset)
     if (control_reset) begin
       reg_ack       <= 1'b0;
-      reg_read_data <= '0;
+      reg_error     <= 1'b0;
+      count_data    <= '0;
       pair_second   <= 1'b0;
       pair_first    <= '0;
     end else begin
       pair_second   <= pair_read;
       reg_ack       <= reg_request && !pair_read || pair_second;
-      reg_read_data <= '0;
+      reg_error     <= filter_refused;
+      count_data    <= '0;
       if (count_read)
-        reg_read_data <= count_value;
+        count_data <= count_value;
       if (pair_read)
         pair_first <= count_value;
       if (pair_second)
-        reg_read_data <= pair_first + count_value;
+        count_data <= pair_first + count_value;
     end
 
 endmodule

@@ -19,6 +19,7 @@ module reset_control (
   output logic       ctrl_reset,
   output logic [1:0] link_reset,
   output logic       ctrl_config_reset,  // board reset and lock loss only
+  output logic       core_config_reset,  // the same in the core domain
 
   output logic [4:0] rx_clock_stopped,   // core domain
   output logic [4:0] line_up             // core domain
@@ -80,6 +81,12 @@ module reset_control (
     .clock     (ctrl_clock),
     .reset_in  (upper_lost),
     .reset_out (ctrl_config_reset)
+  );
+
+  reset_sync core_config_sync (
+    .clock     (core_clock),
+    .reset_in  (upper_lost),
+    .reset_out (core_config_reset)
   );
 
   // The ctrl request comes from a register under ctrl_config_reset, so it

@@ -70,6 +70,7 @@ module vihren_fh_top
   logic               ctrl_reset;
   logic [1:0]         link_reset;
   logic               ctrl_config_reset;
+  logic               core_config_reset;
   logic [4:0]         line_up;
   /* verilator lint_off UNUSEDSIGNAL */
   logic [4:0]         rx_clock_stopped;   // bit 4, the management line, is not reported
@@ -94,6 +95,7 @@ module vihren_fh_top
     .ctrl_reset        (ctrl_reset),
     .link_reset        (link_reset),
     .ctrl_config_reset (ctrl_config_reset),
+    .core_config_reset (core_config_reset),
     .rx_clock_stopped  (rx_clock_stopped),
     .line_up           (line_up)
   );
@@ -381,9 +383,10 @@ module vihren_fh_top
     logic        event_ready;
     logic [71:0] event_word;
 
-    event_packer packer (
+    event_packer #(.CHANNEL(channel[0])) packer (
       .clock            (core_clock),
       .reset            (unit_reset[3]),
+      .config_reset     (core_config_reset),
       .in_valid         (raw_valid),
       .in_ready         (raw_ready),
       .in_last          (raw_last),
@@ -404,12 +407,9 @@ module vihren_fh_top
       .reg_address      (slave_address[SLAVE_PACKER + channel]),
       .reg_write_data   (slave_write_data),
       .reg_ack          (slave_ack[SLAVE_PACKER + channel]),
+      .reg_error        (slave_error[SLAVE_PACKER + channel]),
       .reg_read_data    (slave_read_data[SLAVE_PACKER + channel])
     );
-
-    // The packer refuses no write yet. Its reg_error output drives this bit once the subscription
-    // filter can refuse a shadow write.
-    assign slave_error[SLAVE_PACKER + channel] = 1'b0;
 
     // EGRESS LINK
     egress_link link (
