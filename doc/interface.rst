@@ -145,6 +145,12 @@ A slave refuses a write that it cannot carry out in its present state. It acknow
    * - egress high-water mark (0x00C in the link's window)
      - the core domain does not answer within 128 control cycles (core clock stopped or core domain in reset)
      -
+   * - packer filter control (0x020, window 0x004000 + 0x800 x channel), shadow count (0x028) and shadow IDs (0x100 onwards)
+     - a filter change is pending (packer status bit 1) or the core domain is in reset and for two control cycles after (packer status bit 3)
+     -
+   * - packer shadow count above the capacity, shadow ID at or past the capacity
+     - always
+     -
 
 A write to a read-only register or to an unused offset is not a refusal. It is acknowledged with status 0 and ignored, and so is a write of 0 to the swap request or to the egress control register. A refused write is never carried out, with two exceptions. A shadow write that a core reset cuts while it waits for the core may already be in the bank, and a high-water write whose core clock stops after the core has taken it may already have cleared the mark.
 
@@ -351,7 +357,6 @@ Not settled
 
 These meetings have no outcome in the specification, and some are settled only by the RTL.
 
-- The packers' registers for the subscription filter give their refusals in the packer section, but the top level ties the packers' error flags low until the packer drives them, so a refused packer write still returns status 0.
 - With the core clock stopped and the core domain not in reset, a shadow bank access gets no answer and times out with status 3, and its answer could complete a later access. The clock plan gives no such case, because the core and control clocks come from one PLL and its loss of lock resets both domains.
 - Which accesses of a request were carried out when a ctrl reset cuts it, since the request gets no reply.
 - Which replies to requests that arrive after a tx or ctrl reset request are lost, because that depends on when each reply reaches the transmit FIFO.

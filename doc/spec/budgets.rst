@@ -39,7 +39,7 @@ The bound is 2 us from an entry's last byte at the RGMII pins of the first line 
    * - packer
      - 0.15
    * - subscription filter search, filter on
-     - 0.07
+     - 0.05
    * - burst buffer
      - 0.07
    * - framing and serialization
@@ -47,9 +47,9 @@ The bound is 2 us from an entry's last byte at the RGMII pins of the first line 
    * - one queued event ahead
      - 0.11
    * - total
-     - 1.05
+     - 1.03
 
-That leaves 0.95 us for queueing behind control events and for the I/O delays. The external 2 us bound is kept as the target. It holds for an entry that finds the link queue empty, and the cases below, where packets wait in a ring or behind a link outage, miss it by a residual that stands in the known issues.
+That leaves 0.97 us for queueing behind control events and for the I/O delays. The external 2 us bound is kept as the target. It holds for an entry that finds the link queue empty, and the cases below, where packets wait in a ring or behind a link outage, miss it by a residual that stands in the known issues.
 
 Residuals of held packets
 ~~~~~~~~~~~~~~~~~~~~~~~~~

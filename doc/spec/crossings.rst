@@ -39,7 +39,7 @@ A cell that has a reset on each side treats the two resets in the same way. Its 
 Timing of the crossing paths
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Every crossing path starts at a flop and ends at a flop that carries the ``async_reg`` attribute (``*_meta``, ``*_sync``, ``stages``) or at the asynchronous reset of a flop. A multi-bit value that crosses as a gray code (the FIFO pointers and the counter tallies) must arrive with a skew under one period of its source clock between its bits, which is 8 ns for a 125 MHz source. The value carried by ``config_crossing`` is held for several reader cycles before it is used, so it only needs a delay below two reader periods. The routed delays of these paths are checked against these bounds, not against the clock constraints.
+Every crossing path starts at a flop and ends at a flop that carries the ``async_reg`` attribute (``*_meta``, ``*_sync``, ``stages``) or at the asynchronous reset of a flop. A multi-bit value that crosses as a gray code (the FIFO pointers and the counter tallies) must arrive with a skew under one period of its source clock between its bits, which is 8 ns for a 125 MHz source. The value carried by ``config_crossing`` is held for several reader cycles before it is used, so it only needs a delay below two reader periods. The same bound holds for the core's reads of a ``subscription_store``, whose LUT RAM words and registers stop changing at least two control cycles before the request toggle that makes them active leaves the control domain, and a LUT RAM read also carries a 2 ns allowance for the write port. The routed delays of these paths are checked against these bounds, not against the clock constraints.
 
 Synchronizer and reset synchronizer
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

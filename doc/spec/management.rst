@@ -136,7 +136,7 @@ The master drives one access at a time. The request strobe passes through the de
 - After the control domain reset the master waits 256 cycles before its first access.
 - A window whose bit in the ``PRESENT`` parameter is clear gets no request. The decoder acknowledges the access itself in the next cycle, with read data zero, exactly as for an unused offset. The integrator clears the bit for a unit without registers.
 
-The slave list is fixed in ``control_pkg``. Each slave gets its own request strobe and its offset (the address masked to the window size), and shares ``slave_write`` and ``slave_write_data``. The top level ties the error flag low for the feed lines, the management port, the arbiters, the flattener windows and the packers, whose slaves have no error flag.
+The slave list is fixed in ``control_pkg``. Each slave gets its own request strobe and its offset (the address masked to the window size), and shares ``slave_write`` and ``slave_write_data``. The top level ties the error flag low for the feed lines, the management port, the arbiters and the flattener windows, whose slaves have no error flag.
 
 .. list-table::
    :header-rows: 1
