@@ -5,7 +5,7 @@ import pytest
 
 from packer import vectors
 from util import sim
-from util.spec import DATA, normalize
+from util.spec import DATA, END_OF_PACKET, normalize
 
 HERE = Path(__file__).resolve().parent
 
@@ -41,6 +41,11 @@ def in_slot(rng, count, slot):
     return events
 
 
+def closed(rng, segment):
+    """A segment that ends between packets, so a filter change is made as soon as it is requested."""
+    return segment + [(vectors.control(rng, END_OF_PACKET), None)]
+
+
 def run_case(name, segments, *extra, seed=1):
     """Run the testbench over segments of (event, beats), between which the traffic stops and settles."""
     events = [item for segment in segments for item in segment]
@@ -67,15 +72,18 @@ def run_case(name, segments, *extra, seed=1):
 
 def known_traffic(seed):
     rng = random.Random(seed)
-    return [mixed(rng, 60) for _ in range(4)]
+    return [closed(rng, mixed(rng, 60)) for _ in range(4)]
 
 
 @pytest.mark.parametrize("seed", [1, 2])
 def test_every_register_after_known_traffic(seed):
     """Each counter exact after segments of known traffic with stalls on both sides, 0x000 the sum of 0x004 and
-    0x008, unused offsets zero, writes ignored, and reads in flight between the latency bounds."""
-    result = run_case(f"known{seed}", known_traffic(seed), "scenario=known", "input_busy=30", "output_busy=30",
-                      seed=seed)
+    0x008, unused offsets zero, writes to them and to read-only registers ignored without the error flag, and
+    reads in flight between the latency bounds. The filter is on for the second segment with a set loaded
+    through 0x100, 0x104 and 0x028, so 0x014 counts the dropped data events, and 0x020, 0x024 and 0x028 read
+    as the changes leave them."""
+    result = run_case(f"known{seed}", known_traffic(seed), "scenario=known", "filter_cases", "input_busy=30",
+                      "output_busy=30", seed=seed)
     assert result.passed, str(result)
 
 
@@ -97,13 +105,13 @@ def test_back_to_back_reads():
 
 
 def test_read_in_first_cycle_after_control_reset():
-    """After each of eight control resets the first access comes in the first control cycle after the release:
+    """After each of nine control resets the first access comes in the first control cycle after the release:
     reads of every counter and of an unused offset, and writes to 0x010 and 0x000. Every count reads zero."""
     rng = random.Random(23)
-    result = run_case("control_reset", [mixed(rng, 25) for _ in range(9)], "scenario=control_reset",
+    result = run_case("control_reset", [mixed(rng, 25) for _ in range(10)], "scenario=control_reset",
                       "input_busy=30", "output_busy=30")
     assert result.passed, str(result)
-    assert "first-cycle reads 5 " in result.log, result.log[-2000:]
+    assert "first-cycle reads 6 " in result.log, result.log[-2000:]
 
 
 def test_reads_while_counters_increment_every_core_cycle():
@@ -123,6 +131,15 @@ def test_counts_kept_across_core_reset():
 
 PLANTS = [
     ("exact", "known", "exact: 0x010"),
+    ("dropped", "known", "exact: 0x014"),
+    ("no_drops", "known", "no drops:"),
+    ("error", "known", "error flag:"),
+    ("status", "known", "filter status 0x024"),
+    ("shadow", "known", "shadow count 0x028"),
+    ("ids", "known", "shadow ID 0x100"),
+    ("pending", "known", "change pending:"),
+    ("swaps", "known", "swap events:"),
+    ("stream", "known", "stream:"),
     ("unused", "known", "unused offset"),
     ("sum", "known", "sum:"),
     ("acknowledge", "known", "acknowledge:"),
@@ -143,8 +160,10 @@ def test_planted_bad_expectation_is_caught(plant, scenario, message):
         segments = [mixed(rng, 4, control_rate=0.0), [vectors.data_event(rng, count=12, absent_rate=1.0)
                                                       for _ in range(60)]]
     else:
-        segments = [mixed(rng, 20) for _ in range(3)]
-    busy = [] if scenario == "every_cycle" else ["input_busy=30", "output_busy=30"]
-    result = run_case(f"plant_{plant}", segments, f"scenario={scenario}", f"plant={plant}", *busy)
+        segments = [closed(rng, mixed(rng, 20)) for _ in range(3)]
+    extra = [] if scenario == "every_cycle" else ["input_busy=30", "output_busy=30"]
+    if scenario == "known":
+        extra.append("filter_cases")
+    result = run_case(f"plant_{plant}", segments, f"scenario={scenario}", f"plant={plant}", *extra)
     assert not result.passed and result.errors > 0, str(result)
     assert any(message in line for line in result.failures), f"no failure on '{message}': {result.failures[:5]}"
