@@ -484,7 +484,7 @@ class Script:
             f"events={sim.write_hex(folder / 'events.hex', self.last_beats or [0], 32)}",
             f"commands={sim.write_hex(folder / 'commands.hex', self.commands, 128)}",
             f"beat_count={len(self.beats)}", f"word_count={len(self.words)}",
-            f"event_count={len(self.last_beats)}", f"command_count={len(self.commands)}",
+            f"event_count={len(self.last_beats)}", f"command_count={len(self.commands)}", "drift=0.01",
         ]
         return sim.run(binary(self.channel), plusargs + list(extra), log_name=name, seed=seed, timeout=timeout)
 
