@@ -65,7 +65,7 @@ Each packet carries its own bound. It is 2 us, except for a packet that a ring o
 Cases
 ~~~~~
 
-``run_top.py --short`` runs the CI cases (smoke, malformed, ab_clock_stop and core_reset, which bring errors, a stopped clock and a reset that loses packets) at their short size. ``--full`` runs every case at full size, and ``--case`` runs one. The pytest wrappers in ``tests/top`` write their runs under ``build/top``, or under the folder that the environment variable ``TOP_OUT`` names. The line-rate cases send frames back to back with the 12-byte gap on both lines, B 3 us behind A.
+``run_top.py --short`` runs the CI cases (smoke, malformed, ab_clock_stop, core_reset, refused_writes, filter_failover and filter_resets, which bring errors, a stopped clock, a reset that loses packets, refused writes and the subscription filter's voids, swaps and resets) at their short size. ``--full`` runs every case at full size, and ``--case`` runs one. The pytest wrappers in ``tests/top`` write their runs under ``build/top``, or under the folder that the environment variable ``TOP_OUT`` names. The line-rate cases send frames back to back with the 12-byte gap on both lines, B 3 us behind A.
 
 .. list-table::
    :header-rows: 1

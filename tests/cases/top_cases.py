@@ -773,3 +773,4 @@ from filter_cases import CASES as FILTER_CASES, PLANTS as FILTER_PLANTS  # noqa:
 
 CASES.update(FILTER_CASES)
 PLANTS.update(FILTER_PLANTS)
+SHORT += ["filter_failover", "filter_resets"]
