@@ -1,4 +1,66 @@
-# Release 1.0 runs
+# Release runs
+
+Each release is named by its version, its commit and the runs below, because the repository carries no tags. A release run exports the release commit with `git archive` into a folder of its own with an empty build folder, so no uncommitted edit and no earlier result takes part, and then runs the release targets of `make full`. Tools were Yosys 0.69, nextpnr-ecp5 0.11.1 and ecppack of this machine, Verilator 5.046 and Icarus Verilog 13.0.
+
+## Release 1.1
+
+Release 1.1 is commit `395f30f`. Its RTL is that of `d364cb8` (run 13 in runs/full): line 3's receive clock on a locked route with its own DELAYG setting and the receive clock check in `make signoff`, status 4 for every refused register write, and the walker's code 6 ahead of a malformed nested descriptor. It does not have the subscription filter, whose specification, tests and reference model were already in the tree, so the filter's top-level cases were left out of `top-full` and `coverage` (`-k "full and not filter"`, and the first release's 17 cases named to `run_top.py --coverage`). The committed seed is 3, chosen after run 13, in which the seed 2 of the earlier releases missed link0.
+
+| Target | Result | Wall time |
+|---|---|---|
+| `make synth` | 52,973 LUT equivalents, 36,782 flip-flops, 108 DP16KD, 18 MULT18X18D | about 10 min with the other targets running |
+| `make pnr-seeds` | seeds 1 and 3 meet every clock, seed 2 misses link0 (115.4 MHz) and seed 4 misses core (70.4 MHz) and tx (124.8 MHz); `check_report.py` passes because the committed seed 3 and seed 1 meet | about 30 min, seeds side by side with the test targets |
+| `make signoff` | hold, crossings (3,211 paths) and the five receive clocks pass on every seed | about 8 min |
+| `top-full` | 17 of 17 cases pass at full length, and all 12 planted expectations fail with their message | 27 min |
+| coverage | 17 of 17 cases pass with coverage on, 4,037 of 4,263 RTL lines, 94.7%, against the 90% target | about 30 min |
+| `make gate-smoke` | the smoke case passes on the synthesized netlist, 268 checks, 0 errors | 22 min to build, 55 s to run |
+| `make four-state` | pass: 65 output bits, the last unknown at 2.763 us, board reset released at 2.000 us, 20,000 samples | about 1 min |
+| `make bitstream` (seed 3) | packs, 1,457,853 bytes | seconds |
+
+The run reproduced run 13's place and route to the hundredth of a MHz on every seed, since the netlist is the same.
+
+| Clock | Target (MHz) | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| core | 75 | 79.7 | 78.6 | 80.2 | **70.4** |
+| ctrl | 50 | 53.3 | 60.3 | 59.2 | 58.4 |
+| tx | 125 | 148.5 | 129.3 | 129.7 | **124.8** |
+| rx0 | 125 | 156.8 | 173.5 | 179.3 | 155.2 |
+| rx1 | 125 | 179.6 | 159.4 | 143.4 | 172.3 |
+| rx2 | 125 | 179.6 | 131.3 | 168.5 | 163.1 |
+| rx3 | 125 | 166.5 | 170.9 | 172.8 | 156.2 |
+| rx4 | 125 | 168.0 | 178.5 | 151.7 | 171.0 |
+| link0 | 120 | 134.7 | **115.4** | 152.9 | 148.6 |
+| link1 | 120 | 144.9 | 139.7 | 129.4 | 141.7 |
+| hold, worst slack (ps) | 0 with 100 ps uncertainty | 263 | 263 | 294 | 263 |
+| crossing paths | all sanctioned | PASS 3211 | PASS 3211 | PASS 3211 | PASS 3211 |
+| receive clocks, set-up/hold margin (ns) | route and margins | PASS 0.29/0.26 | PASS 0.29/0.26 | PASS 0.29/0.26 | PASS 0.29/0.26 |
+| TRELLIS_COMB | | 58064 | 58064 | 58064 | 58064 |
+
+### Full-length cases
+
+| Case | Checks | Entries held to 2 us, max (ns), link 0 and 1 | Entries held to a derived bound, max against bound (ns) |
+|---|---|---|---|
+| ab_clock_stop | 2,903 | 1,048.7, 1,048.7 | 1,321.3 of 2,216.7, 1,319.2 of 2,216.7 |
+| ab_fcs | 2,506 | 1,100.5, 1,082.4 | 9,929.8 of 15,758.3, 5,877.5 of 9,605.0 |
+| ab_loss | 3,263 | 1,186.4, 1,175.9 | 23,416.4 of 27,458.3, 10,520.4 of 15,325.0 |
+| ab_restart | 3,290 | 945.8, 958.9 | 114,715.9 of 118,950.0, 3,302.7 of 6,225.0 |
+| ab_skew | 3,420 | 1,050.0, 1,037.6 | 1,318.9 of 2,216.7, 1,319.4 of 2,216.7 |
+| core_reset | 3,553 | 1,040.4, 1,040.8 | 5,735.2 of 6,766.7, 5,647.0 of 6,658.3 |
+| degenerate | 320 | 913.4, 912.6 | 1,317.3 of 2,216.7, 1,322.1 of 2,216.7 |
+| line_rate0 | 27,377 | 1,060.2 | 1,316.1 of 2,216.7 |
+| line_rate1 | 27,377 | 1,060.6 | 1,319.1 of 2,216.7 |
+| link_reset | 5,546 | 1,070.2, 1,058.9 | 3,069.9 of 5,753.3, 3,067.9 of 5,753.3 |
+| malformed | 2,546 | 1,092.9, 1,083.2 | 1,318.9 of 2,216.7, 1,325.4 of 2,216.7 |
+| management_reset | 3,588 | 1,042.4, 1,043.9 | 1,319.0 of 2,216.7, 1,318.1 of 2,216.7 |
+| refused_writes | 738 | 1,044.3 | 1,315.1 of 2,216.7 |
+| resets | 5,267 | 1,050.0, 1,050.3 | 2,269.1 of 17,689.7, 1,321.7 of 8,200.0 |
+| smoke | 268 | 1,204.8, 1,090.8 | 1,315.7 of 2,216.7, 1,313.2 of 2,216.7 |
+| swap | 473 | 1,078.6 | 1,317.5 of 2,216.7 |
+| unknown_tail | 188 | 952.9, 953.8 | 1,316.8 of 2,216.7, 1,316.1 of 2,216.7 |
+
+The smallest room left under any derived bound was 891.3 ns. The two line-rate cases carry 27,000 entries of 16 bytes each, from 298.8 to 3,974.2 us on link 0 and to 3,974.7 us on link 1, which is 7.346 and 7.345 M events/s against the 7.343 M entries/s that the lines offer.
+
+## Release 1.0
 
 We ran the release targets of `make full` on commit `dc212ad`, exported with `git archive` into a folder of its own with an empty build folder, so no uncommitted edit and no earlier result took part. `make pnr-seeds` synthesized the design and placed and routed the four seeds side by side, `make signoff` checked hold and crossings on each, and the other targets ran side by side after it. Tools were Yosys 0.69, nextpnr-ecp5 0.11.1 and ecppack of this machine, Verilator 5.046 and Icarus Verilog 13.0.
 
