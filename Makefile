@@ -9,7 +9,7 @@ RTL := $(shell sed -e 's/\#.*//' rtl/files.f)
 SIM_MODELS := $(sort $(wildcard sim/ecp5/*.v sim/ecp5/*.sv))
 LPF := constraints/vihren_fh.lpf
 DEVICE := --85k --package CABGA554 --speed 7
-SEED ?= 3
+SEED ?= 2
 SEEDS ?= 1 2 3 4
 
 .PHONY: ci lint docs test test-unit test-top synth pack pins mutants model full pnr pnr-seeds signoff \
