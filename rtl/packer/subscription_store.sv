@@ -44,7 +44,8 @@ module subscription_store #(
       wanted_enable <= 1'b0;
       wanted_bank   <= 1'b0;
       request       <= 1'b0;
-      bank_count    <= '{default: '0};
+      bank_count[0] <= '0;
+      bank_count[1] <= '0;
     end else begin
       if (change_write) begin
         wanted_enable <= change_enable;
