@@ -355,9 +355,8 @@ def resets(size):
     def setup(case):
         mgmt = case.management
         for channel in case.channels:
-            case.read_filter_status(channel)
-            mgmt.read(rg.packer(channel.index, sub.CONTROL), [0])
-            mgmt.read(rg.packer(channel.index, sub.SHADOW_COUNT), [0])
+            # control, status, shadow count and the unused 0x02C
+            mgmt.read(rg.packer(channel.index, sub.CONTROL), [0, channel.subscription.status(), 0, 0])
             turn_on(case, channel, first)
 
     case = tc.new_case("filter_resets", 291, before_go=setup)
