@@ -23,78 +23,141 @@ make ci
 | `make model` | the Murphi models of the A/B arbitration (rumur from apt, outside CI) |
 | `make synth` | Yosys synthesis, with figures per unit in `build/synth/utilization.txt` |
 | `make pnr SEED=n` | place and route of the whole design on one seed |
-| `make full` | the release runs: four seeds, crossing and hold checks, full-length testbench, coverage, gate-level smoke test, four-state run, bitstream |
+| `make full` | the release runs: four seeds, crossing, hold and receive clock checks, full-length testbench, coverage, gate-level smoke test, four-state run, bitstream |
 
 Every output goes to `build/`, which is never committed. A stage is run again when the content of its inputs changes.
 
 ## Status
 
-The figures below come from the release runs of commit `dc212ad` (runs/release, run 12 in runs/full) unless a line names another run. Commits after it change run records, this README and the specification's floorplan notes, and no RTL, constraint, floorplan, testbench or flow file. `runs/` holds the record of each run.
+Three releases are named here by version, commit and run record, because a landed repository carries no tags. Release 2.0 is current. Each was built and measured from a clean export of its commit by the release targets of `make full` (runs/release), and its place and route is a run of runs/full. Commits after `094d2c0` change run records, this README, the placement picture and one top-level case (`5da3dbf` reads one more unused offset in filter_resets), and no RTL, constraint, floorplan or flow file.
+
+| Release | Commit | Run | Content |
+|---|---|---|---|
+| 2.0 | `094d2c0` | run 14's netlist, runs/release | the per-instrument subscription filter in both packers, on the pins, I/O standards and clocks of 1.0 |
+| 1.1 | `395f30f` | run 13, runs/release | line 3's receive clock on a fixed route with the receive clock check, status 4 for refused writes, the walker's error precedence fixed |
+| 1.0 | `dc212ad` | run 12, runs/release | the first release |
+
+The hand-off documents are sections of `doc/specification.rst`: Pins and banks (the pin and bank plan, with `constraints/vihren_fh.lpf`), Clocks and resets, and Resets (the clock and reset plan) and Floorplan (with `syn/floorplan.py` and the placement picture `runs/full/placement.png`, from release 2.0's seed 2). `make full` reruns every release target from a clean checkout.
+
+### Release 2.0
+
+Figures from the release runs of commit `094d2c0` unless a line names another run.
+
+- Every clock meets on the committed seed 2 and on seed 1. Seeds 3 and 4 miss the core clock in channel 1's walker (known issues). Seed 2 was committed after run 14, which gave the same figures on the same netlist.
+
+| Clock | Target (MHz) | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| core | 75 | 78.6 | 78.4 | **71.4** | **69.1** |
+| ctrl | 50 | 56.8 | 54.0 | 55.4 | 59.0 |
+| tx | 125 | 145.0 | 152.9 | 156.7 | 127.0 |
+| rx0 | 125 | 162.4 | 132.1 | 138.5 | 154.0 |
+| rx1 | 125 | 171.4 | 140.9 | 125.6 | 165.3 |
+| rx2 | 125 | 163.1 | 177.4 | 141.9 | 167.3 |
+| rx3 | 125 | 168.9 | 159.5 | 176.8 | 153.1 |
+| rx4 | 125 | 179.7 | 164.5 | 155.2 | 186.2 |
+| link0 | 120 | 138.5 | 151.7 | 143.8 | 150.2 |
+| link1 | 120 | 159.3 | 154.0 | 156.7 | 156.6 |
+| hold, worst slack (ps) | 0 with 100 ps uncertainty | 263 | 128 | 263 | 128 |
+| crossing paths | all sanctioned | PASS 3525 | PASS 3525 | PASS 3525 | PASS 3525 |
+| receive clocks, set-up/hold margin (ns) | route and margins | PASS 0.29/0.26 | PASS 0.29/0.26 | PASS 0.29/0.26 | PASS 0.29/0.26 |
+| TRELLIS_COMB | | 58778 | 58778 | 58778 | 58778 |
+
+- The pin and I/O lines of `constraints/vihren_fh.lpf`, the PLL settings and the clock constraints are those of release 1.0: `git diff dc212ad 094d2c0 -- constraints/ rtl/top/clocks.sv` is empty, and the pin check (`make pins`, in CI) passes on the synthesized ports.
+- The subscription filter holds two banks of 8 IDs per channel in LUT RAM, with a four-probe search, a change handshake through `subscription_store`, the swap event between packets, the first-event and ordinal rules, and the dropped-event counter (specification, packer, Subscription filter). Each packer grows by a tenth at most:
+
+| Packer, synthesis | `dc212ad` | 2.0 | Growth | A tenth |
+|---|---|---|---|---|
+| LUT4 sites (LUT4, two per CCU2C, six per TRELLIS_DPR16X4), channel 0 | 3,465 | 3,797 | 332 | 346 |
+| LUT4 sites, channel 1 | 3,447 | 3,774 | 327 | 346 |
+| flip-flops | 2,822 | 3,014 | 192 | 282 |
+| DP16KD | 0 | 0 | 0 | 0 |
+| MULT18X18D | 8 | 8 | 0 | 0 |
+
+  Out of context the packer with the filter grows by 340 sites and reaches 113.2, 102.3, 108.7 and 117.2 MHz on static seeds 1 to 4 against its 100 MHz rule (runs/units/packer.md).
+- 23 of 23 top-level cases pass at full length, and all 19 planted expectations fail with their message. The six filter cases run the line-rate cases with the filter on and 8 of 16 instruments subscribed at the rate the lines offer (13,677 and 13,405 subscribed events of 27,000 entries, once and in order, no unsubscribed event), a full set with its first and last slots, swaps in mid-traffic, an FCS failover with the void and first-event rules at the pins, and a control reset and a core reset during an update with bank 1 active, each followed by a request at the management pins in the first cycle after the reset. Every passed event outside a hold is held to 2 us (1,204.8 ns at most, smoke case; 1,169.8 ns in the filter cases), and every held entry to its derived residual (runs/release).
+- Line coverage is 94.9% (4,197 of 4,424 lines) over the 23 cases, the filter's lines included. The smoke case passes on the synthesized netlist (268 checks), and the four-state run in Icarus passes (65 output bits known from 2.763 us, 0.763 us after the board reset).
+- The committed seed's configuration packs into a bitstream with `ecppack --compress` (1,464,125 bytes).
+- The filter's plan had one review reading before its RTL, and its 14 findings are rows G1 to G14 of the review table beside F1 to F5, each with its test. Row R8 is closed by the LUT RAM set.
+- The filter's 51 unit cases were written from the specification by an engineer who did not write the RTL, with seven planted expectations that fail, and the register bench follows the new map (91 packer cases pass).
+
+### Release 1.1
+
+Figures from the release runs of commit `395f30f`, whose RTL is that of run 13's `d364cb8`.
+
+- Every clock meets on the committed seed 3 and on seed 1. Seed 2 misses link0 (115.4 MHz) and seed 4 misses core (70.4 MHz) and tx (124.8 MHz). Seed 3 was committed after run 13, which gave the same figures.
+
+| Clock | Target (MHz) | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| core | 75 | 79.7 | 78.6 | 80.2 | **70.4** |
+| ctrl | 50 | 53.3 | 60.3 | 59.2 | 58.4 |
+| tx | 125 | 148.5 | 129.3 | 129.7 | **124.8** |
+| rx0 | 125 | 156.8 | 173.5 | 179.3 | 155.2 |
+| rx1 | 125 | 179.6 | 159.4 | 143.4 | 172.3 |
+| rx2 | 125 | 179.6 | 131.3 | 168.5 | 163.1 |
+| rx3 | 125 | 166.5 | 170.9 | 172.8 | 156.2 |
+| rx4 | 125 | 168.0 | 178.5 | 151.7 | 171.0 |
+| link0 | 120 | 134.7 | **115.4** | 152.9 | 148.6 |
+| link1 | 120 | 144.9 | 139.7 | 129.4 | 141.7 |
+| hold, worst slack (ps) | 0 with 100 ps uncertainty | 263 | 263 | 294 | 263 |
+| crossing paths | all sanctioned | PASS 3211 | PASS 3211 | PASS 3211 | PASS 3211 |
+| receive clocks, set-up/hold margin (ns) | route and margins | PASS 0.29/0.26 | PASS 0.29/0.26 | PASS 0.29/0.26 | PASS 0.29/0.26 |
+| TRELLIS_COMB | | 58064 | 58064 | 58064 | 58064 |
+
+- Line 3's receive clock takes a locked route to TDCC8 on every seed (0.557 to 0.605 ns), its data pins take 56 DELAYG steps, and the receive clock check passes all five receive clocks on every seed with 0.29 ns of set-up and 0.26 ns of hold margin at the worst. On the routed designs of `dc212ad` the check fails line 3 on all four seeds (hold -0.27 to -0.42 ns at 43 steps, runs/signoff/rx_clock.md).
+- Every register write that a slave refuses or drops gets status 4 in its reply, and the request ends at it (interface, Refused writes). Decoder and control unit cases and the short top-level case refused_writes check a shadow write in the cycle of the swap request and one while the swap is pending.
+- The walker reports code 6 ahead of a malformed nested descriptor, and no error waits for bytes past the packet's end (flattener unit cases test_walker_precedence, findings 16 and 17 of the unit test record).
+- 17 of 17 top-level cases pass at full length, and all 12 planted expectations fail with their message. Both line-rate cases deliver 27,000 entries of 16 bytes once and in order at 7.346 and 7.345 M events/s, the rate the lines offer. Every entry outside a hold is held to 2 us (1,204.8 ns at most, smoke case), and every held entry to its derived residual.
+- Line coverage is 94.7% (4,037 of 4,263 lines) over the 17 cases. The smoke case passes on the synthesized netlist (268 checks), the four-state run passes (65 output bits known from 2.763 us), and the bitstream of seed 3 packs (1,457,853 bytes).
 
 ### Release 1.0
 
-Release 1.0 is the RTL of commit `dc212ad`, built and measured by the release runs recorded in runs/release and as run 12 in runs/full. The repository carries no tags, so a release is named by its version, its commit and its run record. The hand-off documents are sections of `doc/specification.rst`: Pins and banks (the pin and bank plan, with `constraints/vihren_fh.lpf`), Clocks and resets, and Resets (the clock and reset plan) and Floorplan (with `syn/floorplan.py` and the placement picture `runs/full/placement.png`, from run 12 seed 2). `make full` reruns every release target from a clean checkout.
+Commit `dc212ad`, run 12 (runs/release). Seeds 2, 3 and 4 met every clock and seed 1 missed core by 0.2 MHz. 16 of 16 full-length cases passed with 11 planted expectations failing, line coverage was 94.6%, and the gate-level smoke case and the four-state run passed.
 
-### Met
+### Verification and CI
 
-- Every clock meets in the whole design on the committed seed (seed 2) and on seeds 3 and 4, with the half-die floorplan and the static placer (run 12 in runs/full). Seed 1 misses the core clock by 0.2 MHz, reported below and in the known issues.
-
-| Clock | Target (MHz) | Seed 1 | Seed 2 (committed) | Seed 3 | Seed 4 |
-|---|---|---|---|---|---|
-| core | 75 | 74.8 (missed) | 78.9 | 82.3 | 80.8 |
-| ctrl | 50 | 53.4 | 56.6 | 55.1 | 55.6 |
-| tx | 125 | 125.0 | 161.1 | 136.7 | 137.7 |
-| rx0, rx1, rx2, rx3 | 125 | 161.9, 138.5, 139.6, 167.7 | 149.9, 170.9, 145.9, 178.1 | 170.0, 163.2, 170.3, 191.5 | 132.8, 184.2, 159.2, 160.9 |
-| rx4 | 125 | 181.4 | 183.6 | 157.8 | 140.9 |
-| link0, link1 | 120 | 144.3, 153.9 | 128.5, 152.7 | 159.9, 130.8 | 149.5, 144.5 |
-| hold, worst slack with 100 ps uncertainty | 0 ps | 263 ps | 128 ps | 128 ps | 128 ps |
-| crossing paths outside a sanctioned cell or over their bound | 0 | 0 of 3,211 | 0 of 3,211 | 0 of 3,211 | 0 of 3,211 |
-
-- The committed seed's configuration packs into a bitstream with `ecppack --compress` (2.3 s).
-- All 16 top-level cases pass at full length in Verilator, and every feed line, rx4, tx, core, ctrl, link0 and link1 is reset alone in mid-traffic among them, each followed by an access in the first cycle after its reset. Each line reset's line-down event is held to the reset reason, and each stopped clock's to the stopped-clock reason. Both line-rate cases deliver 27,000 entries of 16 bytes once and in order at 7.346 and 7.345 M events/s, the rate the lines offer, with a worst latency of 1,064.1 ns. Every entry outside a hold is held to 2 us (1,205.6 ns at most, smoke case), and every held entry to the residual that the budgets derive for its case. All 11 planted expectations fail with their message (runs/release).
-- The top-level testbench covers 94.6% of the RTL's lines (4,022 of 4,251) over the 16 full-length cases (runs/release).
-- The smoke case passes on the synthesized netlist of `dc212ad` (268 checks), with the project's own DP16KD model and a tristate model (runs/release).
-- The four-state run in Icarus passes on the RTL itself: all 65 output bits are known from 2.763 us into the run, 0.763 us after the board reset is released, over 20,000 samples (runs/release).
+- `.ci/run` passes on a clean clone of commit %%CICOMMIT%% with an empty HOME in %%CITIME%%: lint, documents, pins, %%UNIT%% unit tests, the seven short top-level cases (a core reset, refused writes, and the filter's failover and resets among them), synthesis, packing, and the planted faults of `tests/mutants.tsv` (eight caught, row 2 listed as shown equivalent). Each unit testbench has a planted bad expectation that is seen to fail.
+- The planted-fault draw skips declaration ranges, literal widths and casts, and rows 4 and 7 were drawn again with it (`7fc2ed9`, `63e4425`). A run stops on a stale row before any check.
 - The pinout and the clock structure were placed and routed with every clock and I/O cell before the pinout was frozen (runs/skeleton), and the pin check fails on ten kinds of bad constraint file.
-- The A/B arbitration was model-checked in Murphi before its RTL was written, and both models pass with the block RAM output registers in the arbiter's pipeline (the pipeline model in 268 s on commit `2b762b1`, runs/model).
-- `.ci/run` passes on a clean clone of commit `d056cbb` with an empty HOME in 6 minutes: lint, documents, pins, 493 unit tests, the short top-level cases (a core reset case among them), synthesis, packing, and the planted faults of `tests/mutants.tsv` (six caught, three listed as shown equivalent with the reason). Each unit testbench has a planted bad expectation that is seen to fail.
-- The counter bank plan had one review reading before its RTL, and its six findings are rows C1 to C6 of the review table. The cases of the second review of the plan (S1 to S4) are covered by directed arbiter cases and the configuration crossing's control-reset case.
-- The walker's rewrite for Icarus was proved sequentially equivalent to the walker before it with Yosys (7,209 equivalence cells, runs/verification).
+- The A/B arbitration was model-checked in Murphi before its RTL was written, and both models pass (the pipeline model in 268 s on commit `2b762b1`, runs/model). The arbiter has not changed since.
+- The counter bank plan had one review reading before its RTL (rows C1 to C6), and the second review's cases S1 to S4 are covered by directed arbiter cases and the configuration crossing's control-reset case.
 
 ### Resources
 
-Yosys synthesis of commit `dc212ad` (run 12), per instance, against run 4's `be5f400`. LUT counts LUT4 plus two per CCU2C carry cell, and LUT RAM (513 TRELLIS_DPR16X4 in all, 379 in run 4) is left out. The estimates are the requirements'.
+Yosys synthesis of release 2.0 (commit `094d2c0`), per instance, against run 4's `be5f400` and release 1.0's `dc212ad`. LUT counts LUT4 plus two per CCU2C carry cell, and LUT RAM (529 TRELLIS_DPR16X4 in all, 513 in release 1.0) is left out. The estimates are the requirements'.
 
-| Unit | Count | LUTs each, estimate | LUTs each, run 4 | LUTs each, run 12 | RAMs each, estimate | RAMs each, run 12 | Multipliers each, estimate | Multipliers each, run 12 |
-|---|---|---|---|---|---|---|---|---|
-| feed line: RGMII MAC, FIFO and counters with the UDP filter | 4 | 2,000 + 900 | 2,265 | 1,878 | 2 + 1 | 1 | 0 | 0 |
-| management port: RGMII MAC with its FIFOs | 1 | 2,000 | 1,985 | 1,205 | 2 | 2 | 0 | 0 |
-| A/B line arbiter | 2 | 2,400 | 3,787 | 2,979 | 16 | 18 | 0 | 0 |
-| template decoder and descriptor store | 2 | 3,200 | 1,604 | 1,337 | 8 | 8 | 2 | 0 |
-| nested group flattener | 2 | 8,500 | 11,940 | 10,443 | 14 | 16 | 32 | 1 |
-| field normalizer and event packer | 2 | 2,600 | 4,476 | 3,417 | 6 | 0 | 8 | 8 |
-| LVDS egress link | 2 | 1,600 | 1,388 | 1,547 | 8 | 8 | 0 | 0 |
-| register bus, counters, schema loader, management engine | 1 | 3,000 | 5,521 | 4,568 | 6 | 2 | 0 | 0 |
-| clocks and resets | 1 | | 226 | 226 | | 0 | | 0 |
-| whole design | | 53,200 | 63,199 | 52,921 | 124 | 108 | 84 | 18 |
+| Unit | Count | LUTs each, estimate | LUTs each, run 4 | LUTs each, 1.0 | LUTs each, 2.0 | RAMs each, estimate | RAMs each, 2.0 | Multipliers each, estimate | Multipliers each, 2.0 |
+|---|---|---|---|---|---|---|---|---|---|
+| feed line: RGMII MAC, FIFO and counters with the UDP filter | 4 | 2,000 + 900 | 2,265 | 1,878 | 1,879 | 2 + 1 | 1 | 0 | 0 |
+| management port: RGMII MAC with its FIFOs | 1 | 2,000 | 1,985 | 1,205 | 1,200 | 2 | 2 | 0 | 0 |
+| A/B line arbiter | 2 | 2,400 | 3,787 | 2,979 | 2,980 | 16 | 18 | 0 | 0 |
+| template decoder and descriptor store | 2 | 3,200 | 1,604 | 1,337 | 1,345 | 8 | 8 | 2 | 0 |
+| nested group flattener | 2 | 8,500 | 11,940 | 10,443 | 10,491 | 14 | 16 | 32 | 1 |
+| field normalizer and event packer, with the subscription filter in 2.0 | 2 | 2,600 | 4,476 | 3,417 | 3,701 | 6 | 0 | 8 | 8 |
+| LVDS egress link | 2 | 1,600 | 1,388 | 1,547 | 1,534 | 8 | 8 | 0 | 0 |
+| register bus, counters, schema loader, management engine | 1 | 3,000 | 5,521 | 4,568 | 4,601 | 6 | 2 | 0 | 0 |
+| clocks and resets | 1 | | 226 | 226 | 226 | | 0 | | 0 |
+| whole design | | 53,200 | 63,199 | 52,921 | 53,537 | 124 | 108 | 84 | 18 |
 
-Where two instances differ the larger is given. The whole design has 36,783 flip-flops (42,618 in run 4). After packing and placement nextpnr counts 58,014 TRELLIS_COMB cells (69% of 83,640, carry and LUT RAM cells included), 36,312 flip-flops (43%), 108 of 208 DP16KD (52%) and 18 of 156 MULT18X18D (12%). The 91 counters of the feed lines, management port, arbiters, decoders and packers sit in one counter bank per unit (one LUT RAM and one adder), and the block RAMs whose outputs feed logic use the DP16KD output register.
+Where two instances differ the larger is given. The whole design has 37,168 flip-flops (36,783 in 1.0, 42,618 in run 4). After packing and placement nextpnr counts 58,778 TRELLIS_COMB cells (70% of 83,640, carry and LUT RAM cells included), 108 of 208 DP16KD (52%) and 18 of 156 MULT18X18D (12%). Each packer's LUT RAM grows from 8 to 16 TRELLIS_DPR16X4 with the filter's ID banks.
 
 ### Known issues
 
-- **Seed 1 misses the core clock**: 74.8 MHz against 75 (run 12), and the core margin on the other seeds is 3.9 to 7.3 MHz. Most worst core paths are in a walker and are mostly routing (seed 1: 13.37 ns, 11.30 ns of it routing). A change to control-domain logic in the egress links moved the core clock by about 8 MHz on seeds 1 and 3, in opposite directions, between runs 10 and 12, and two flip-flops added in run 9 failed two seeds that had met, so the seed spread is larger than the margin. Three attempts at the walker's paths stand in runs/units/flattener.md, and a fourth, the fetch tests against both bases, removed the path that led run 10's seed 3 but cost 2.3 MHz on the core clock over four seeds in the whole design (run 11), so it was not adopted. Seed 1 also meets tx by only 0.02 MHz, through the management transmitter's data choice.
-- **The flattener alone misses its 100 MHz out-of-context target**: the walker of the release reaches 94.6, 97.7, 95.4 and 98.7 MHz alone with the static placer and 86.8 to 96.3 MHz with the heap placer (commit `57306ed`, runs/units/flattener.md, Fourth pass). The third pass had recorded 82.8 MHz on seed 1 for its final netlist (`c57d9de`), which places at 93.0 MHz on that seed with the tools of this machine, and we did not find out what changed. The worst paths run through the walker's next-state logic and are mostly routing, so the margin the out-of-context rule asks for is not there for this unit.
-- **The 2 us latency bound is missed behind a hold**, as the budgets derive: 23.4 us after a loss on the leading line with 50 us of skew (10.5 us with 20 us), 9.9 us after a failover with the kept copy 20 us behind, 114.7 us behind a restart whose partner is silent for a gap timeout, 5.7 us after a core reset, 3.0 us after a link reset, and 2.25 us for the packet that a line started in its first cycle after a line reset while the partner delivered the packet the reset had cut. Packets held in a ring leave as a burst that drains at the link's spare rate. The testbench holds each of these entries to its derived residual and fails on any excess, and every other entry to 2 us (runs/release).
-- **The design is at the estimate as a whole but not per unit**: the flattener (10,443 LUTs against 8,500), the arbiter (2,979 against 2,400), the packer (3,417 against 2,600) and the control block (4,568 against 3,000) are above their estimates. The packer's remaining LUTs are in its two byte-order and null-test fronts, the assembly stage and the CRC (runs/units/packer.md).
-- **No room is kept in the packer's RAM for the second release's subscription table.** The packer uses no block RAM. The descriptor marks the instrument field now (bit 31 of the field entry), and the table would take one DP16KD per packer from the 100 spare blocks, which is more than a tenth of the plan's six (review row R8).
-- **The four-state run in Icarus is optimistic.** Icarus takes an unknown `if` condition as false, so an unreset flop that only steers branches does not reach the pins. The training pulse without its initial value passes there, although a Yosys conversion of the RTL showed it as unknown link pins.
+- **The committed seed was chosen after the run in both new releases, and the core clock's margin is inside the seed spread.** In run 13 (release 1.1's RTL) seed 2 missed link0 at 115.4 MHz in the burst buffer's crossing FIFO, and seed 4 missed core at 70.4 MHz in a walker and tx at 124.8 MHz. In run 14 (the filter's netlist) seeds 3 and 4 missed core at 71.4 and 69.1 MHz in channel 1's walker. Release 1.1 therefore commits seed 3 and release 2.0 seed 2, each picked from the seeds that met. With one seed fixed ahead of both runs, one of the two releases would have missed. Seed 4 reached 80.8 MHz on the core clock in run 12, so small changes move the walkers' routing by 10 MHz. Three attempts at the walkers' paths and a fourth that was not adopted stand in runs/units/flattener.md.
+- **The subscription filter holds 8 IDs per channel, not the 32 that the plan aims at.** Synthesis of the packer with the whole filter gives a growth of 340 LUT4 sites at 2 x 8 IDs against the tenth's 346, 469 at 2 x 16 and 637 at 2 x 32 (runs/units/packer.md). The counter bank's seventh counter takes about 50 of the 340, the search with its compare and RAM about 150, and the ordinal and first-event rules about 46. Folding the bank choice into the compare's carry cells saves 38 sites at 16, which leaves it at about 430. In the whole design the two packers grow by 332 and 327 sites (run 14).
+- **The flattener alone misses its 100 MHz out-of-context target**: 94.7, 96.0, 98.5 and 96.6 MHz on static seeds 1 to 4 with the walker of `fec233f` (runs/units/flattener.md). The worst paths run through the walker's next-state logic and are mostly routing.
+- **The 2 us latency bound is missed behind a hold**, as the budgets derive: 23.4 us after a loss on the leading line with 50 us of skew (10.5 us with 20 us), 9.9 us after a failover with the kept copy 20 us behind, 114.7 us behind a restart whose partner is silent for a gap timeout, 5.7 us after a core reset, 3.1 us after a link reset, and 2.27 us for the packet that a line started in its first cycle after a line reset while the partner delivered the packet the reset had cut. The testbench holds each of these entries to its derived residual and fails on any excess, and every other entry to 2 us (runs/release).
+- **The design is at the estimate as a whole but not per unit**: the flattener (10,491 LUTs against 8,500), the arbiter (2,980 against 2,400), the packer (3,701 with the filter, 3,424 without, against 2,600) and the control block (4,601 against 3,000) are above their estimates.
+- **A data event's ordinal is 12 bits** and wraps in a packet of more than 4,095 data events, which only leaf groups of block length zero can give. In such a packet the void and first-event rules of the filter are not exact (review row G7). No case tests it.
+- **The filter's apply strobe was checked by reading the netlist, not by simulation** (review row G11): a script followed the inputs of the applied state's flops and found no flop that the core reset clears, and caught a planted copy. The script is not committed.
+- **A filter change's swap event can be lost to a core reset** that hits it after its hand-over. The change stands, and the change count in the next swap event steps by two. Two marked fields in one beat are dropped by the rule for marks off field 0, which no case tests.
+- **Line 3's receive clock is on a locked fabric route, not the dedicated one.** The chip database has no wire from the E13 pad into its PCLK input (runs/signoff/rx_clock.md), so the floorplan locks the shortest route to TDCC8 (0.557 to 0.605 ns on every seed) and line 3's data pins take 56 DELAYG steps, which leaves 0.29 ns of set-up and 0.26 ns of hold margin by nextpnr's delay model. The receive timing of every line rests on derived figures, because the data sheet's pin-level figures were not available. Whether the silicon has the missing wire was not checked. The PHYs must run with their receive clock delay on and their transmit delay off, which nothing in the design sets.
+- **A shadow descriptor write is acknowledged only after the core has written it**, so a 64-word write request takes 11.5 to 12.8 us and a full bank about 410 us, against 88 us before. A shadow write that a core reset cuts while it waits is refused and may still be in the bank, and a high-water write whose core clock stops after the core has taken it may already have cleared the mark. The host writes either again.
+- **The control clock's margin is small**: 53.3 to 60.3 MHz against 50 in run 13 and 54.0 to 59.0 in run 14, limited by the register bus into the packers' counter reads.
+- **The four-state run in Icarus is optimistic.** Icarus takes an unknown `if` condition as false, so an unreset flop that only steers branches does not reach the pins.
 - **Hold is checked by our own tool** (tools/hold_check.py) from nextpnr's SDF, with an assumed 100 ps clock uncertainty, because nextpnr gives zero delay on the global clock network and reports no hold analysis.
 - **Feed transmit ports only idle.** No IGMP membership report is sent, so the switch must join the groups statically.
-- **Walker cost per message**: about 8 core cycles for a template without groups and 13 with one leaf group with the decoder's 5-cycle lookup (derived, not measured at the top level), so messages that average under about 13 bytes (22 with a group) fall behind at line rate. A message of one leaf entry of 38 bytes costs 0.75 cycles more than before commit `c57d9de`, because the byte window holds four words. A non-leaf header costs two cycles, not one as the plan's budget states; the line-rate argument still holds for the densest traffic.
+- **Walker cost per message**: about 8 core cycles for a template without groups and 13 with one leaf group with the decoder's 5-cycle lookup (derived, not measured at the top level), so messages that average under about 13 bytes (22 with a group) fall behind at line rate.
 - **A new exchange session that reaches the old expected number within one skew is not handled.** The arbiter assumes a restart starts further back.
-- **A shadow write that is dropped while a swap is pending still gets status 0**; only a counter and a status bit show it.
-- **Two walker error cases disagree with the model by reading**, not by test: if a parent's entry runs past its message and its nested group's descriptor is also malformed, the walker reports code 7 where the model reports code 6, and if that header also lies past the packet's end the code 7 error waits for bytes that never arrive, as code 6 did before commit `4733f75`.
 - **The line-down reason bit is not checked at start-up or after a core reset** at the top level, where the checker accepts either reason.
-- **RGMII receive timing rests on derived figures.** The receive pins are delayed by 43 DELAYG steps, from a clock delay derived from nextpnr's DELAYG presets, because the data sheet's pin-level figures were not available. Line 3's receive clock (feed_rxc[3], E13) reaches its clock buffer through general routing (1.30 to 1.61 ns on run 2's seeds against 0.25 ns for the other receive clocks), and the cause was not found. The PHYs must run with their receive clock delay on and their transmit delay off, which nothing in the design sets (doc/specification.rst, interface timing budgets).
-- **Some checks remain untested at the top level**: the counters' wrap at 2^32 and the burst buffer's high-water register read while the core domain is held in reset or its clock is stopped (both are unit cases), a stopped clock on lines 1 and 2 (lines 0 and 3 stop, and all four are reset alone), and a frame in the first cycle after line 0's reset, whose cut frame is still on the pins when the reset ends.
-- **Planted fault 9 of `tests/mutants.tsv` was chosen, not drawn**, because it is the walker fault that had escaped the unit tests; its row says so.
+- **Some checks remain untested at the top level**: the counters' wrap at 2^32 and the burst buffer's high-water register read while the core domain is held in reset or its clock is stopped (both are unit cases), a stopped clock on lines 1 and 2, a frame in the first cycle after line 0's reset, a board reset of a loaded filter (a unit case), and the packers' refused writes other than those of filter_resets.
+- **Planted fault 9 of `tests/mutants.tsv` was chosen, not drawn**, because it is the walker fault that had escaped the unit tests, and row 2 is listed as equivalent with its reason.

@@ -2,6 +2,70 @@
 
 Each release is named by its version, its commit and the runs below, because the repository carries no tags. A release run exports the release commit with `git archive` into a folder of its own with an empty build folder, so no uncommitted edit and no earlier result takes part, and then runs the release targets of `make full`. Tools were Yosys 0.69, nextpnr-ecp5 0.11.1 and ecppack of this machine, Verilator 5.046 and Icarus Verilog 13.0.
 
+## Release 2.0
+
+Release 2.0 is commit `094d2c0`. It adds the subscription filter to both packers (runs/units/packer.md, run 14 in runs/full). Its pin and I/O lines, PLL settings and clock constraints are those of release 1.0, and its netlist is run 14's, whose place and route it reproduced to the hundredth of a MHz on every seed. The committed seed is 2, chosen after run 14. A first export of `9554466` was stopped when its four-state run found that Icarus 13 does not compile the subscription store's assignment pattern, and `094d2c0` writes that reset per bank.
+
+| Target | Result | Wall time |
+|---|---|---|
+| `make synth` | 53,537 LUT equivalents, 37,168 flip-flops, 108 DP16KD, 18 MULT18X18D; packers 3,701 and 3,678 LUTs with 16 TRELLIS_DPR16X4 each | about 4 min |
+| `make pnr-seeds` | seeds 1 and 2 meet every clock, seeds 3 and 4 miss core (71.4 and 69.1 MHz) in channel 1's walker; `check_report.py` passes because the committed seed 2 and seed 1 meet | about 20 min, seeds side by side with the test targets |
+| `make signoff` | hold (128 to 263 ps), crossings (3,525 paths, the store's among them) and the five receive clocks pass on every seed | about 8 min |
+| `make top-full` | 23 of 23 cases pass at full length, and all 19 planted expectations fail with their message | 43 min |
+| `make coverage` | 23 of 23 cases pass with coverage on, 4,197 of 4,424 RTL lines, 94.9%, against the 90% target | about 50 min |
+| `make gate-smoke` | the smoke case passes on the synthesized netlist, 268 checks, 0 errors | 22 min to build, 56 s to run |
+| `make four-state` | pass: 65 output bits, the last unknown at 2.763 us, board reset released at 2.000 us, 20,000 samples | about 1 min |
+| `make bitstream` (seed 2) | packs, 1,464,125 bytes | seconds |
+
+| Clock | Target (MHz) | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| core | 75 | 78.6 | 78.4 | **71.4** | **69.1** |
+| ctrl | 50 | 56.8 | 54.0 | 55.4 | 59.0 |
+| tx | 125 | 145.0 | 152.9 | 156.7 | 127.0 |
+| rx0 | 125 | 162.4 | 132.1 | 138.5 | 154.0 |
+| rx1 | 125 | 171.4 | 140.9 | 125.6 | 165.3 |
+| rx2 | 125 | 163.1 | 177.4 | 141.9 | 167.3 |
+| rx3 | 125 | 168.9 | 159.5 | 176.8 | 153.1 |
+| rx4 | 125 | 179.7 | 164.5 | 155.2 | 186.2 |
+| link0 | 120 | 138.5 | 151.7 | 143.8 | 150.2 |
+| link1 | 120 | 159.3 | 154.0 | 156.7 | 156.6 |
+| hold, worst slack (ps) | 0 with 100 ps uncertainty | 263 | 128 | 263 | 128 |
+| crossing paths | all sanctioned | PASS 3525 | PASS 3525 | PASS 3525 | PASS 3525 |
+| receive clocks, set-up/hold margin (ns) | route and margins | PASS 0.29/0.26 | PASS 0.29/0.26 | PASS 0.29/0.26 | PASS 0.29/0.26 |
+| TRELLIS_COMB | | 58778 | 58778 | 58778 | 58778 |
+
+### Full-length cases
+
+| Case | Checks | Entries held to 2 us, max (ns), link 0 and 1 | Entries held to a derived bound, max against bound (ns) |
+|---|---|---|---|
+| ab_clock_stop | 2,903 | 1,048.7, 1,048.7 | 1,321.3 of 2,216.7, 1,319.2 of 2,216.7 |
+| ab_fcs | 2,506 | 1,100.5, 1,082.4 | 9,929.8 of 15,758.3, 5,877.5 of 9,605.0 |
+| ab_loss | 3,263 | 1,186.4, 1,175.9 | 23,416.4 of 27,458.3, 10,520.4 of 15,325.0 |
+| ab_restart | 3,290 | 945.8, 958.9 | 114,715.9 of 118,950.0, 3,302.7 of 6,225.0 |
+| ab_skew | 3,420 | 1,050.0, 1,037.6 | 1,318.9 of 2,216.7, 1,319.4 of 2,216.7 |
+| core_reset | 3,553 | 1,040.4, 1,040.8 | 5,735.2 of 6,766.7, 5,647.0 of 6,658.3 |
+| degenerate | 320 | 913.4, 912.6 | 1,317.3 of 2,216.7, 1,322.1 of 2,216.7 |
+| filter_failover | 1,654 | 1,112.7, 1,111.3 | 6,628.7 of 10,558.3, 5,391.5 of 8,115.7 |
+| filter_full_set | 768 | 1,169.8, 1,155.2 | 1,323.7 of 2,216.7 |
+| filter_line_rate0 | 14,069 | 1,101.7 | none |
+| filter_line_rate1 | 13,797 | 1,046.6 | none |
+| filter_resets | 2,089 | 1,065.3, 1,056.0 | 4,446.4 of 6,441.7, 4,544.1 of 6,658.3 |
+| filter_swap | 4,782 | 1,112.5, 1,115.6 | 1,307.7 of 2,216.7 |
+| line_rate0 | 27,377 | 1,060.2 | 1,316.1 of 2,216.7 |
+| line_rate1 | 27,377 | 1,060.6 | 1,319.1 of 2,216.7 |
+| link_reset | 5,546 | 1,070.2, 1,058.9 | 3,069.9 of 5,753.3, 3,067.9 of 5,753.3 |
+| malformed | 2,546 | 1,092.9, 1,083.2 | 1,318.9 of 2,216.7, 1,325.4 of 2,216.7 |
+| management_reset | 3,588 | 1,042.4, 1,043.9 | 1,319.0 of 2,216.7, 1,318.1 of 2,216.7 |
+| refused_writes | 738 | 1,044.3 | 1,315.1 of 2,216.7 |
+| resets | 5,267 | 1,050.0, 1,050.3 | 2,269.1 of 17,689.7, 1,321.7 of 8,200.0 |
+| smoke | 268 | 1,204.8, 1,090.8 | 1,315.7 of 2,216.7, 1,313.2 of 2,216.7 |
+| swap | 473 | 1,078.6 | 1,317.5 of 2,216.7 |
+| unknown_tail | 188 | 952.9, 953.8 | 1,316.8 of 2,216.7, 1,316.1 of 2,216.7 |
+
+The smallest room left under any derived bound was 891.3 ns. The two line-rate cases carry 27,000 entries of 16 bytes at 7.346 and 7.345 M events/s as in release 1.1. With the filter on and 8 of 16 instruments subscribed, filter_line_rate0 and filter_line_rate1 offer the same 27,000 entries at the same rate and deliver 13,677 and 13,405 subscribed data events once and in order (3.721 and 3.647 M events/s between the first and the last), with no unsubscribed event, each with its ordinal and label, and at most 1,101.7 ns from an entry's last byte to its event's last word. Every passed event outside a hold is held to 2 us, the largest at 1,169.8 ns in filter_full_set.
+
+The test files changed once after the release commit: `5da3dbf` makes filter_resets read 0x02C as well, an unused offset, to reach one more line. It was not in this run.
+
 ## Release 1.1
 
 Release 1.1 is commit `395f30f`. Its RTL is that of `d364cb8` (run 13 in runs/full): line 3's receive clock on a locked route with its own DELAYG setting and the receive clock check in `make signoff`, status 4 for every refused register write, and the walker's code 6 ahead of a malformed nested descriptor. It does not have the subscription filter, whose specification, tests and reference model were already in the tree, so the filter's top-level cases were left out of `top-full` and `coverage` (`-k "full and not filter"`, and the first release's 17 cases named to `run_top.py --coverage`). The committed seed is 3, chosen after run 13, in which the seed 2 of the earlier releases missed link0.
