@@ -150,7 +150,7 @@ The plan was reviewed before design work by readers who had only the requirement
    * - G2
      - Synthesis of the search alone puts two banks of 16 at 344 LUT4 sites against 346, not at the estimate of 313.
      - major
-     - The key comes from slot 0 only, and the capacity is set by the packer's synthesis with the whole filter (16 if it fits, else 8 in one RAM depth). The capacity below 32 stands in the known issues.
+     - The key comes from slot 0 only, and the capacity is set by the packer's synthesis with the whole filter: 2 x 16 grew the packer by 469 sites, so the capacity is 8, both banks in one RAM depth, at 340. The capacity below 32 stands in the known issues.
      - packer synthesis before and after in runs/units/packer.md
    * - G3
      - The core reads the shadow LUT RAM and registers written on the control clock through no crossing cell, and the crossing check fails 186 paths.

@@ -3,6 +3,8 @@ Floorplan
 
 We place the whole design with nextpnr's static placer and router2 (``syn/pnr.sh``), and ``syn/floorplan.py`` runs before placement. It gives each channel one rectangular region, channel 0 the left half of the die and channel 1 the right half, so that each channel's arbiter, decoder, flattener, packer and egress link lie beside the bank of its link (bank 6 for link 0, bank 3 for link 1). Every cell whose name starts with ``channels[0].`` or ``channels[1].`` is constrained to its region, except I/O cells, their I/O logic and the clock buffers, which the pin constraints place.
 
+The same script binds line 3's receive clock buffer to TDCC8 and locks its route from the E13 pad, nine pips, before placement, because the chip database gives that pad no wire into its dedicated clock input. Every seed then has the same clock delay for line 3, and the receive budget's Line 3 section derives its DELAYG setting from it. The script stops the run if the site is taken or the route does not join up.
+
 .. list-table::
    :header-rows: 1
 

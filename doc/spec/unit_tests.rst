@@ -183,7 +183,7 @@ Each finding gives the failing case. None of them is fixed in a testbench.
 6. The formats leave three event fields open, and the tests follow the flattener section, which settles them as the RTL does: a message that fails a packet-level check (codes 1 and 2) counts in the end-of-packet message count, the first-event bit is set on the first data event sent for the packet, and a control event leaves the first-event, line and bank bits clear except where its row lists them. The tests check these bits exactly. The formats should say the same.
 7. A link reset inside an event cuts that event on the wire (its start word and a few words, then training). The resets section says an event is never sent in part. The receiver drops the cut event by its CRC, so nothing wrong is delivered. The egress section now describes the cut, and the sentence in the resets section should be limited to the framer's own underflow.
 8. ``template_decoder`` clears its seven flattener counters (its counter bank takes ``control_reset``) and its three write counters on a control domain reset. The management and resets sections say counters are cleared only by the board reset. Case: ``test_decoder[control_reset]``, 37 messages counted, 0 read after a control reset of five cycles. The decoder has no ``config_reset`` port to use instead. Resolved: the top level drives the decoder's ``control_reset`` from the configuration reset, which follows only the board reset and loss of lock, and the case now expects the clear.
-9. A shadow bank write made while the core domain is in reset, or while a swap is pending, is acknowledged and dropped, and the management reply reports it done. Only a counter shows the loss. The swap test confirms that the dropped writes never reach the bank that becomes active, which is the safe half, but a host that loads a schema during a core reset loses words without an error status.
+9. A shadow bank write made while the core domain is in reset, or while a swap is pending, is acknowledged and dropped, and the management reply reports it done. Only a counter shows the loss. The swap test confirms that the dropped writes never reach the bank that becomes active, which is the safe half, but a host that loads a schema during a core reset loses words without an error status. Fixed in 5dbf9c6: such a write is refused with the error flag, so the reply carries status 4, and a shadow write is acknowledged only once the core has written it (decoder cases for a write in the cycle of the swap request and while the swap is pending, top-level case refused_writes).
 10. The filter and the committed arbiter read the feed FIFO verdict word differently. The receive MAC section gives it as bits (bit 0 set for a good frame), the formats say a cut frame ends "with bit 0 clear", and ``udp_filter`` writes 1 for a good frame, which the MAC and filter tests confirm. ``arbiter_line`` as committed takes a frame as good only when the verdict is 0, following the Feed FIFO word table read as values, so it takes every word and sends no beat in any arbiter case. The arbitration section now says bit 0 set and bits 1 to 3 clear, the Feed FIFO word table gives the verdict as bits, and the arbiter follows them and passes the ten cases.
 11. A start-up with line B up but silent loses line A's first packet. The arbitration section says the start then takes one gap timeout and line A's packet is accepted with bit 64 set. An earlier arbiter in the working tree sent the sequence reset with bit 64 set but to the second number, and never forwarded the first. Case: ``test_start_with_a_silent_partner`` (reset to 9,501, packet 9,500 lost). The committed arbiter passes it.
 12. The decoder window offsets (swap request at 0x000, status at 0x004, swap count at 0x008, flattener counters from 0x020) were not in the specification, so the decoder tests took them from the RTL. The decoder section now gives them.
