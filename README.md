@@ -78,7 +78,7 @@ Figures from the release runs of commit `094d2c0` unless a line names another ru
 - Line coverage is 94.9% (4,197 of 4,424 lines) over the 23 cases, the filter's lines included. The smoke case passes on the synthesized netlist (268 checks), and the four-state run in Icarus passes (65 output bits known from 2.763 us, 0.763 us after the board reset).
 - The committed seed's configuration packs into a bitstream with `ecppack --compress` (1,464,125 bytes).
 - The filter's plan had one review reading before its RTL, and its 14 findings are rows G1 to G14 of the review table beside F1 to F5, each with its test. Row R8 is closed by the LUT RAM set.
-- The filter's 51 unit cases were written from the specification by an engineer who did not write the RTL, with seven planted expectations that fail, and the register bench follows the new map (91 packer cases pass).
+- The filter's 51 unit cases were written from the specification apart from the RTL, and their first version (`1008078`) was committed before the RTL (`9cb6c8a`). They cover every case of the filter's test list, with seven planted expectations that fail, and the register bench follows the new map (91 packer cases pass).
 
 ### Release 1.1
 
@@ -115,7 +115,7 @@ Commit `dc212ad`, run 12 (runs/release). Seeds 2, 3 and 4 met every clock and se
 
 ### Verification and CI
 
-- `.ci/run` passes on a clean clone of commit %%CICOMMIT%% with an empty HOME in %%CITIME%%: lint, documents, pins, %%UNIT%% unit tests, the seven short top-level cases (a core reset, refused writes, and the filter's failover and resets among them), synthesis, packing, and the planted faults of `tests/mutants.tsv` (eight caught, row 2 listed as shown equivalent). Each unit testbench has a planted bad expectation that is seen to fail.
+- `.ci/run` passes on a clean clone of commit `10c6582` (RTL of release 2.0) with an empty HOME in 9 min 49 s: lint, documents, pins, 744 unit tests, the seven short top-level cases (a core reset, refused writes, and the filter's failover and resets among them), synthesis, packing, and the planted faults of `tests/mutants.tsv` (eight caught, row 2 listed as shown equivalent). Each unit testbench has a planted bad expectation that is seen to fail.
 - The planted-fault draw skips declaration ranges, literal widths and casts, and rows 4 and 7 were drawn again with it (`7fc2ed9`, `63e4425`). A run stops on a stale row before any check.
 - The pinout and the clock structure were placed and routed with every clock and I/O cell before the pinout was frozen (runs/skeleton), and the pin check fails on ten kinds of bad constraint file.
 - The A/B arbitration was model-checked in Murphi before its RTL was written, and both models pass (the pipeline model in 268 s on commit `2b762b1`, runs/model). The arbiter has not changed since.
