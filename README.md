@@ -159,5 +159,5 @@ Where two instances differ the larger is given. The whole design has 37,168 flip
 - **Walker cost per message**: about 8 core cycles for a template without groups and 13 with one leaf group with the decoder's 5-cycle lookup (derived, not measured at the top level), so messages that average under about 13 bytes (22 with a group) fall behind at line rate.
 - **A new exchange session that reaches the old expected number within one skew is not handled.** The arbiter assumes a restart starts further back.
 - **The line-down reason bit is not checked at start-up or after a core reset** at the top level, where the checker accepts either reason.
-- **Some checks remain untested at the top level**: the counters' wrap at 2^32 and the burst buffer's high-water register read while the core domain is held in reset or its clock is stopped (both are unit cases), a stopped clock on lines 1 and 2, a frame in the first cycle after line 0's reset, and, for the subscription filter, a board reset of a loaded filter, refused packer writes, a change during a re-send and a change next to a link reset, which are unit cases only.
+- **Some checks remain untested at the top level**: the counters' wrap at 2^32 and the burst buffer's high-water register read while the core domain is held in reset or its clock is stopped (both are unit cases), a stopped clock on lines 1 and 2, a frame in the first cycle after line 0's reset, and, for the subscription filter, a board reset of a loaded filter, refused packer writes and a change during a re-send, which are unit cases only. A filter change next to a link reset is not tested at all.
 - **Planted fault 9 of `tests/mutants.tsv` was chosen, not drawn**, because it is the walker fault that had escaped the unit tests, and row 2 is listed as equivalent with its reason.
