@@ -2,8 +2,7 @@
 module control_block
   import control_pkg::*;
 #(
-  parameter logic [SLAVES-1:0] PRESENT = '1,
-  parameter logic [31:0]       VERSION = 32'h0001_0000
+  parameter logic [SLAVES-1:0] PRESENT = '1
 ) (
   input  logic        clock,
   input  logic        reset,         // control domain reset, software bit included
@@ -111,7 +110,7 @@ module control_block
   logic [1:0][15:0] mdio_read_data;
   logic [1:0]       mdio_no_response;
 
-  global_registers #(.VERSION(VERSION)) registers (
+  global_registers registers (
     .clock, .board_reset,
     .reg_request    (request_all[SLAVE_GLOBAL]),
     .reg_write      (slave_write),

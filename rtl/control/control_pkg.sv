@@ -80,6 +80,11 @@ package control_pkg;
   localparam int DOMAIN_LINK0 = 8;
   localparam int DOMAIN_LINK1 = 9;
 
+  // RELEASE
+  // Global register 0x004 reads these, and each release sets them.
+  localparam logic [15:0] RELEASE  = 16'd2;
+  localparam logic [15:0] REVISION = 16'd1;
+
   // GLOBAL REGISTER OFFSETS
   localparam logic [15:0] REG_IDENTITY      = 16'h000;
   localparam logic [15:0] REG_VERSION       = 16'h004;

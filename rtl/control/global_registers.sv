@@ -2,7 +2,6 @@
 module global_registers
   import control_pkg::*;
 #(
-  parameter logic [31:0] VERSION     = 32'h0001_0000,
   parameter int          RESET_WIDTH = 16,     // control cycles a reset request is asserted
   parameter int          RESET_DELAY = 4096    // control cycles before a tx or ctrl reset request
 ) (
@@ -185,7 +184,7 @@ module global_registers
     read_value = '0;
     case (reg_address)
       REG_IDENTITY:     read_value = IDENTITY;
-      REG_VERSION:      read_value = VERSION;
+      REG_VERSION:      read_value = {RELEASE, REVISION};
       REG_SCRATCH:      read_value = scratch;
       REG_LED:          read_value = {24'd0, led};
       REG_PHY:          read_value = {19'd0, status_sync[12:8], 3'd0, phy_reset};
