@@ -200,7 +200,7 @@ module arbiter_line
   assign header_complete   = open_bytes >= 4'd12;
   assign close_entry       = {open_length, close_good, ring_index_t'(write_pointer)};
   assign count_short = close && take && kind == WORD_VERDICT && verdict_good_word &&
-                       seen_last && !oversize && !header_complete;
+                       !oversize && !header_complete;
 
   // WRITER
   always_ff @(posedge clock or posedge reset)
