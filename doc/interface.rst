@@ -84,7 +84,7 @@ Line l (0 to 3) is channel l / 2, line A for an even l and line B for an odd l. 
    * - mgmt_phy_reset_n, mgmt_phy_interrupt_n
      - out, in
      - 7
-     - LVCMOS33
+     - LVCMOS33, pull-up on mgmt_phy_interrupt_n
      - management PHY reset and interrupt, active low
    * - link0_data[7:0], link0_clock
      - out

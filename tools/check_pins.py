@@ -18,6 +18,9 @@ VCCIO_OF = {
 }
 DIFFERENTIAL = {"LVDS", "LVDS25", "LVCMOS33D", "LVCMOS25D", "LVCMOS18D"}
 DIFFERENTIAL_BANKS = {2, 3, 6, 7}
+
+# Inputs that may float on the board, every bit pulled up
+PULL_UP_PORTS = ("board_reset_n", "feed_mdio", "mgmt_mdio", "feed_phy_interrupt_n", "mgmt_phy_interrupt_n")
 CONFIGURATION_BANK = 8
 
 
@@ -57,7 +60,7 @@ def load_ports(netlist_path, top):
 def parse_lpf(path):
     text = Path(path).read_text()
     text = re.sub(r"(#|//)[^\n]*", "", text)
-    locate, io_type, bank_vccio, frequency = {}, {}, {}, []
+    locate, io_type, pull_mode, bank_vccio, frequency = {}, {}, {}, {}, []
     errors = []
     for statement in (s.strip() for s in text.split(";")):
         if not statement:
@@ -80,6 +83,8 @@ def parse_lpf(path):
             settings = dict(item.split("=", 1) for item in match.group(2).split())
             if "IO_TYPE" in settings:
                 io_type[match.group(1)] = settings["IO_TYPE"]
+            if "PULLMODE" in settings:
+                pull_mode[match.group(1)] = settings["PULLMODE"].upper()
         elif keyword == "BANK":
             match = re.fullmatch(r"BANK\s+(\d+)\s+VCCIO\s+([\d.]+)\s*V", statement)
             if not match:
@@ -96,7 +101,7 @@ def parse_lpf(path):
                 frequency.append(match.group(2))
         else:
             errors.append(f"unknown statement: {statement}")
-    return locate, io_type, bank_vccio, frequency, errors
+    return locate, io_type, pull_mode, bank_vccio, frequency, errors
 
 
 # CHECKS
@@ -104,7 +109,7 @@ def parse_lpf(path):
 def check(lpf_path, netlist_path, top, iodb_path):
     pins = load_package(iodb_path)
     top, ports = load_ports(netlist_path, top)
-    locate, io_type, bank_vccio, frequency, errors = parse_lpf(lpf_path)
+    locate, io_type, pull_mode, bank_vccio, frequency, errors = parse_lpf(lpf_path)
 
     port_set = set(ports)
     for port in ports:
@@ -114,6 +119,14 @@ def check(lpf_path, netlist_path, top, iodb_path):
             errors.append(f"{port} has no IO_TYPE")
     for name in sorted((set(locate) | set(io_type) | set(frequency)) - port_set):
         errors.append(f"{name} is constrained but is not a port of {top}")
+
+    for base in PULL_UP_PORTS:
+        bits = [port for port in ports if port.split("[")[0] == base]
+        if not bits:
+            errors.append(f"{base} should be pulled up but is not a port of {top}")
+        for port in bits:
+            if pull_mode.get(port) != "UP":
+                errors.append(f"{port} has no PULLMODE=UP")
 
     owner = {}
     supplies = {}

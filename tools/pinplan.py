@@ -179,6 +179,11 @@ def build_plan(pins):
 # OUTPUT
 
 PULL_UP = ("mdio", "interrupt_n", "board_reset_n")
+
+
+def pulled_up(port):
+    """Ports that may float on the board, matched on the name without its bit index."""
+    return port.split("[")[0].endswith(PULL_UP)
 FREQUENCIES = [("osc_25m", 25)] + [(f"feed_rxc[{line}]", 125) for line in range(4)] + [("mgmt_rxc", 125)]
 
 SECTIONS = [
@@ -217,7 +222,7 @@ def write_lpf(plan, path):
         for port in ports:
             site = plan.sites[port]
             io_type = plan.io_types[port]
-            extra = " PULLMODE=UP" if port.endswith(PULL_UP) else ""
+            extra = " PULLMODE=UP" if pulled_up(port) else ""
             lines.append(f'LOCATE COMP "{port}" SITE "{site}";')
             lines.append(f'IOBUF PORT "{port}" IO_TYPE={io_type}{extra};')
     Path(path).write_text("\n".join(lines) + "\n")
@@ -225,7 +230,8 @@ def write_lpf(plan, path):
 
 def write_tables(plan, path):
     """One table per bank of the used pins, for the pin document."""
-    owners = {site: (port, plan.io_types[port]) for port, site in plan.sites.items()}
+    owners = {site: (port, plan.io_types[port] + (", pull-up" if pulled_up(port) else ""))
+              for port, site in plan.sites.items()}
     for port, site in plan.sites.items():
         if plan.io_types[port] == "LVDS":
             complement = partner(plan.pins, plan.pins[site])
