@@ -12,11 +12,11 @@ DEVICE := --85k --package CABGA554 --speed 7
 SEED ?= 2
 SEEDS ?= 1 2 3 4
 
-.PHONY: ci lint docs test test-unit test-top synth pack pins mutants model full pnr pnr-seeds signoff \
+.PHONY: ci lint docs test test-unit test-top synth pack pins release-check mutants model full pnr pnr-seeds signoff \
 	top-full coverage gate-smoke four-state bitstream clean
 
 # CI
-ci: lint docs pins test synth pack mutants
+ci: lint docs pins release-check test synth pack mutants
 
 # LINT
 lint:
@@ -59,6 +59,9 @@ pack: $(BUILD)/synth/$(TOP).json $(LPF)
 
 pins: $(BUILD)/synth/$(TOP).json
 	$(PYTHON) tools/check_pins.py $(LPF) $<
+
+release-check:
+	$(PYTHON) tools/check_release.py
 
 # PLANTED FAULTS
 mutants: $(BUILD)/synth/$(TOP).json

@@ -29,13 +29,14 @@ Every output goes to `build/`, which is never committed. A stage is run again wh
 
 ## Status
 
-Three releases are named here by version, commit and run record, because a landed repository carries no tags. Release 2.0 is current. Each was built and measured from a clean export of its commit by the release targets of `make full` (runs/release), and its place and route is a run of runs/full. Commits after `094d2c0` change run records, this README, the placement picture and one top-level case (`5da3dbf` reads one more unused offset in filter_resets), and no RTL, constraint, floorplan or flow file.
+Four releases are named here by version, commit and run record, because a landed repository carries no tags. Release 2.1 is current. Each was built and measured from a clean export of its commit by the release targets of `make full` (runs/release), and its place and route is a run of runs/full. Commits after `094d2c0` change run records, this README, the placement picture and one top-level case (`5da3dbf` reads one more unused offset in filter_resets), and no RTL, constraint, floorplan or flow file.
 
-| Release | Commit | Run | Content |
-|---|---|---|---|
-| 2.0 | `094d2c0` | run 14's netlist, runs/release | the per-instrument subscription filter in both packers, on the pins, I/O standards and clocks of 1.0 |
-| 1.1 | `395f30f` | run 13, runs/release | line 3's receive clock on a fixed route with the receive clock check, status 4 for refused writes, the walker's error precedence fixed |
-| 1.0 | `dc212ad` | run 12, runs/release | the first release |
+| Release | Commit | Run | Version register (0x004) | Content |
+|---|---|---|---|---|
+| 2.1 | release run under way | run 15, runs/release | 0x00020001 | the version register set from the release, an empty UDP payload counted as short, the pull-up on the four feed PHY interrupts |
+| 2.0 | `094d2c0` | run 14's netlist, runs/release | 0x00010000 | the per-instrument subscription filter in both packers, on the pins, I/O standards and clocks of 1.0 |
+| 1.1 | `395f30f` | run 13, runs/release | 0x00010000 | line 3's receive clock on a fixed route with the receive clock check, status 4 for refused writes, the walker's error precedence fixed |
+| 1.0 | `dc212ad` | run 12, runs/release | 0x00010000 | the first release |
 
 The hand-off documents are sections of `doc/specification.rst`: Pins and banks (the pin and bank plan, with `constraints/vihren_fh.lpf`), Clocks and resets, and Resets (the clock and reset plan) and Floorplan (with `syn/floorplan.py` and the placement picture `runs/full/placement.png`, from release 2.0's seed 2). `make full` reruns every release target from a clean checkout.
 
