@@ -159,7 +159,7 @@ Each line has its own gap timer, which counts core cycles while the arbiter wait
 Restarts
 ~~~~~~~~
 
-A candidate is a packet of a new session. It is accepted by the same rule as a gap, when every line is waiting with a good head, absent, or silent for a gap timeout, and no line has an ahead head. Among two candidates the older sending time wins, and for equal times the smaller number in serial order (line A for the same number). The arbiter sends a sequence reset beat with the new expected number in bits 31:0, the old E in bits 63:32 (0 before the first reset), and bit 64 set when the other line did not show a candidate. E and T are loaded from the accepted packet, which is forwarded next with bit 50 set in its start beat.
+A candidate is a packet of a new session. It is accepted by the same rule as a gap, when every line is waiting with a good head, absent, or silent for a gap timeout, and no line has an ahead head. Among two candidates the older sending time wins, and for equal times the smaller number in serial order (line A for the same number). The arbiter sends a sequence reset beat with the new expected number in bits 31:0, the old E in bits 63:32 (0 in the first reset after the board reset, a core reset or an enable), and bit 64 set when the other line did not show a candidate. E and T are loaded from the accepted packet, which is forwarded next with bit 50 set in its start beat.
 
 The first packet after a core reset or an enable is accepted in the same way, so the channel starts with a sequence reset. With one line silent, the start takes one gap timeout.
 

@@ -350,7 +350,7 @@ The void event's header carries the message and entry indexes of the first voide
 Events
 ~~~~~~
 
-The header of a data event carries every field of the specification's Event table except the null flags, which are zero for the packer to fill. The first-event flag is set on the first data event sent for the packet, also when it comes from a kept copy. A control event carries the type, the channel and only the header fields that its row of the control event table lists, so the first-event flag and the line and bank bits are zero on it except where listed.
+The header of a data event carries every field of the specification's Event table except the null flags, which are zero for the packer to fill. The first-event flag is set on the first data event sent for the packet, also when it comes from a kept copy. With the subscription filter off, only the first data event sent carries it, so an event sent again after a void does not. A control event carries the type, the channel and only the header fields that its row of the control event table lists, so the first-event flag and the line and bank bits are zero on it except where listed.
 
 .. list-table::
    :header-rows: 1
@@ -362,7 +362,7 @@ The header of a data event carries every field of the specification's Event tabl
    * - 0x02 end of packet
      - the packet's end, after all its other events
      - sequence
-     - bit 0 good, bit 1 kept copy took over, bit 2 no good copy. Data events that stand (0 with no good copy) and the messages of the last copy walked
+     - bit 0 good, bit 1 kept copy took over, bit 2 no good copy. Data events that stand (0 with no good copy) and the message headers reached in the last copy walked
    * - 0x03 void
      - see above
      - sequence, message and entry indexes
@@ -416,7 +416,7 @@ Counters
    * - count_data_event
      - data event accepted by the packer
    * - count_control_event
-     - event of any other type accepted by the packer, voids included
+     - event of any type other than data accepted by the packer, message errors and voids included
    * - count_void
      - void event accepted by the packer
    * - count_replacement

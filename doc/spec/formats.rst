@@ -76,7 +76,7 @@ Each check below is made by the decoder or the walker. A failed check sends one 
      - message size below 10
    * - 2
      - packet
-     - message runs past the end of the packet
+     - message runs past the end of the packet, or fewer than 2 bytes are left for its size
    * - 3
      - message
      - root block length above the descriptor's bound
@@ -256,7 +256,7 @@ An event is twelve 32-bit words, word 0 first. Bytes are numbered 0 to 47 with b
      - channel
    * - 0
      - 9
-     - line whose copy carried the packet (0 A, 1 B)
+     - line of the copy that the event was taken from (0 A, 1 B)
    * - 0
      - 10
      - first event of the packet (with the subscription filter on, the first event of the packet that is sent)
@@ -318,7 +318,7 @@ Control events use the same header. Fields that do not apply are zero. With the 
    * - 0x02
      - end of packet
      - sequence
-     - word 4: bit 0 FCS good, bit 1 kept copy took over, bit 2 no good copy. Word 5: bits 15:0 data events of the packet before the subscription filter, bits 23:16 messages
+     - word 4: bit 0 FCS good, bit 1 kept copy took over, bit 2 no good copy. A kept copy that fails sets bits 1 and 2. Word 5: bits 15:0 data events of the packet before the subscription filter, bits 23:16 message headers reached, one that fails check 1 or 2 included
    * - 0x03
      - void
      - sequence, and the message and entry indexes of the first voided event

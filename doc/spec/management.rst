@@ -226,7 +226,7 @@ Every global register, including the counters and the domain reset timer, is res
    * - 0x01C
      - PHY control
      - read, write
-     - bits 4:0 hold the feed PHYs 0 to 3 and the management PHY in reset (``phy_reset``, reset 0). Bits 12:8 read the PHY interrupt inputs
+     - bits 4:0 hold the feed PHYs 0 to 3 and the management PHY in reset (``phy_reset``, reset 0). Bits 12:8 read 1 while the PHY's interrupt pin is low (asserted)
    * - 0x020
      - card MAC, high
      - read, write

@@ -410,7 +410,7 @@ The model takes the points below where the formats leave a choice. Each is check
 - A frame that the feed FIFO refuses while the core is in reset counts once as an overflow, also when it began before the reset.
 - A restart is accepted once every live line has delivered a whole copy with the new number.
 - Whether the partner copy counts as kept (end-of-packet bit 1) depends on whether it had arrived when the forwarded copy failed, so that bit is checked only for packets without a failed copy.
-- An event sent again after a void from ordinal 0 may or may not carry the first-event bit, so that bit is checked only for packets without a failed copy. With the subscription filter on, the packer owns the bit, and the first event left after the voids carries it in every case, so it is checked there too.
+- With the subscription filter off, an event sent again after a void from ordinal 0 does not carry the first-event bit (flattener, Events), so the first data event left after the voids carries it only when no such void came. Whether one comes depends on how far the forwarded copy got before it failed, so that bit is checked only for packets without a failed copy. With the filter on, the packer owns the bit, and the first event left after the voids carries it in every case, so it is checked there too.
 - The derived latency bounds of held packets count their events before the filter, so they are looser with the filter on.
 
 What is not covered
