@@ -1,3 +1,6 @@
+import re
+from pathlib import Path
+
 GLOBAL = 0x000000
 MAC = 0x001000
 MAC_STRIDE = 0x100
@@ -31,7 +34,25 @@ MDIO_MANAGEMENT_COMMAND = GLOBAL + 0x048
 MDIO_MANAGEMENT_STATUS = GLOBAL + 0x04C
 MDIO_BUSY = 1 << 31
 CLOCKS_RUNNING = 0x0000071F      # every line up, upper and both link PLLs locked
-VERSION_VALUE = 0x00010000
+
+# RELEASE
+# The version register must give the release that the README names as current.
+README = Path(__file__).resolve().parents[1] / "README.md"
+
+
+def release_version(text):
+    """Version register value of the sentence "Release X.Y is current.": X in bits 31:16, Y in 15:0."""
+    found = set(re.findall(r"\bRelease\s+(\S+?)\s+is\s+current\.", text))
+    if len(found) != 1:
+        raise ValueError(f"the README must name one current release, found {sorted(found) or 'none'}")
+    release = found.pop()
+    match = re.fullmatch(r"(\d+)\.(\d+)", release)
+    if not match or int(match.group(1)) > 0xFFFF or int(match.group(2)) > 0xFFFF:
+        raise ValueError(f"unreadable current release in the README: {release}")
+    return int(match.group(1)) << 16 | int(match.group(2))
+
+
+VERSION_VALUE = release_version(README.read_text())
 
 RESET_BITS = {"rx0": 0, "rx1": 1, "rx2": 2, "rx3": 3, "rx4": 4, "tx": 5, "core": 6, "ctrl": 7,
               "link0": 8, "link1": 9}

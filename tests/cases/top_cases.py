@@ -4,7 +4,7 @@ from pathlib import Path
 from refmodel import events as ev
 from refmodel import management as mg
 from refmodel import registers as rg
-from refmodel.scenario import Reset
+from refmodel.scenario import Case, Reset
 from refmodel.schema import encode_bank, load_schema, used_words
 from refmodel.wire import FixedBuilder, MessageBuilder, fill, group_header, packet, raw_message
 
@@ -745,6 +745,22 @@ def refused_writes(size):
     return finish(case)
 
 
+# VERSION REGISTER
+def version(size):
+    # One read of the version register after the board reset, before any other request. The ARP
+    # exchange ahead of it only waits until the card answers.
+    case = Case("version", 171)
+    for index in (0, 1):
+        case.add_channel(index, templates(), swap=False)
+    mgmt = case.management
+    mgmt.arp()
+    mgmt.read(rg.VERSION, [rg.VERSION_VALUE])
+    mgmt.go()
+    for line in case.lines:
+        line.go()
+    return case
+
+
 CASES = {
     "smoke": smoke,
     "malformed": malformed,
@@ -763,9 +779,10 @@ CASES = {
     "management_reset": management_reset,
     "swap": swap,
     "refused_writes": refused_writes,
+    "version": version,
 }
 
-SHORT = ["smoke", "malformed", "ab_clock_stop", "core_reset", "refused_writes"]
+SHORT = ["smoke", "malformed", "ab_clock_stop", "core_reset", "refused_writes", "version"]
 
 # SUBSCRIPTION FILTER
 # The filter's cases are kept in filter_cases, which takes its helpers from this module.
