@@ -103,6 +103,7 @@ def filter_entry(index, entry):
 ARBITER_CONTROL = 0x00
 GAP_TIMEOUT = 0x04
 GAP_TIMEOUT_DEFAULT = 8625
+SHORT_PACKETS = 0x38         # good verdict, payload below the 12-byte packet header
 
 
 def arbiter(channel, offset):

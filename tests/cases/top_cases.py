@@ -4,6 +4,7 @@ from pathlib import Path
 from refmodel import events as ev
 from refmodel import management as mg
 from refmodel import registers as rg
+from refmodel.frames import PAYLOAD_OFFSET
 from refmodel.scenario import Case, Reset
 from refmodel.schema import encode_bank, load_schema, used_words
 from refmodel.wire import FixedBuilder, MessageBuilder, fill, group_header, packet, raw_message
@@ -761,6 +762,49 @@ def version(size):
     return case
 
 
+# PAYLOADS SHORTER THAN THE PACKET HEADER
+def empty_payload(size):
+    # Good frames whose payload is shorter than the 12-byte packet header go on channel 0, line A and
+    # 3 us later line B, between packets of ordinary traffic. The first pair has an empty payload (UDP
+    # length 8, padded to a 64-byte frame), and pairs of 11, 5 and 1 bytes follow at 10 us steps. Each
+    # short payload is the head of the next packet, so it carries the expected number where it can.
+    # Every frame is accepted by the filter, every short one is dropped and counted by the arbiter, and
+    # the traffic goes on.
+    case = new_case("empty_payload", 181)
+    schema = market()
+    rng = random.Random(181)
+    names = ["book_refresh", "incremental"]
+    count = 3 if size == "short" else 12
+    channel = case.channels[0]
+    start = warm_up(channel, 26_999, 3 * US)
+    send_both(channel, channel.add(mixed_packet(rng, schema, 27_000, names)), start, 3 * US)
+
+    lengths = [0, 11, 5, 1]
+    first = start + 20 * US
+    short = [0, 0]
+    for number, length in enumerate(lengths):
+        payload = packet(27_001, [])[:length]
+        for side in (0, 1):
+            frame = channel.feeds[side].frame(payload)
+            udp_length = int.from_bytes(frame[PAYLOAD_OFFSET - 4:PAYLOAD_OFFSET - 2], "big")
+            if udp_length != 8 + length or len(frame) != 8 + 64:
+                raise ValueError(f"a {length}-byte payload gives UDP length {udp_length} in {len(frame)} bytes")
+            line = channel.lines[side]
+            line.wait(first + 10 * US * number + 3 * US * side)
+            line.send(frame)
+            short[side] += 1
+
+    later = first + 10 * US * len(lengths) + 10 * US
+    for k in range(count):
+        send_both(channel, channel.add(mixed_packet(rng, schema, 27_001 + k, names)), later + 12 * US * k, 3 * US)
+
+    reads = [(rg.arbiter(0, rg.SHORT_PACKETS), [2 * len(lengths)], None)]
+    for side in (0, 1):
+        frames = short[side] + sum(side in item.copies for item in channel.data_packets())
+        reads += [(rg.line(side, rg.FRAMES_GOOD), [frames], None), (rg.line(side, rg.FRAMES_ACCEPTED), [frames], None)]
+    return finish(case, reads)
+
+
 CASES = {
     "smoke": smoke,
     "malformed": malformed,
@@ -780,9 +824,10 @@ CASES = {
     "swap": swap,
     "refused_writes": refused_writes,
     "version": version,
+    "empty_payload": empty_payload,
 }
 
-SHORT = ["smoke", "malformed", "ab_clock_stop", "core_reset", "refused_writes", "version"]
+SHORT = ["smoke", "malformed", "ab_clock_stop", "core_reset", "refused_writes", "version", "empty_payload"]
 
 # SUBSCRIPTION FILTER
 # The filter's cases are kept in filter_cases, which takes its helpers from this module.
