@@ -140,3 +140,59 @@ def test_lpf_is_generated_by_pinplan(tmp_path):
     subprocess.run([sys.executable, str(REPO / "tools" / "pinplan.py"), "--output", str(output)],
                    check=True, capture_output=True)
     assert output.read_text() == LPF.read_text(), "the committed LPF differs from the pin plan"
+
+
+# PULL-UPS
+# Inputs that the board may leave floating: the board reset, the MDIO lines and the PHY interrupts.
+PULLED_UP = ("board_reset_n", "feed_mdio", "mgmt_mdio", "feed_phy_interrupt_n", "mgmt_phy_interrupt_n")
+IOBUF = re.compile(r'IOBUF PORT "([^"]+)"((?:\s+\w+=[^\s;]+)*);')
+
+
+def pulled_up_bits(netlist):
+    ports = json.loads(Path(netlist).read_text())["modules"]["skeleton_top"]["ports"]
+    bits = []
+    for name in PULLED_UP:
+        port = ports[name]
+        if len(port["bits"]) == 1 and "offset" not in port:
+            bits.append(name)
+        else:
+            bits += [f"{name}[{port.get('offset', 0) + bit}]" for bit in range(len(port["bits"]))]
+    return bits
+
+
+def iobuf_settings(text):
+    return {match.group(1): dict(item.split("=", 1) for item in match.group(2).split())
+            for match in IOBUF.finditer(text)}
+
+
+def test_floating_inputs_have_pull_ups(netlist):
+    settings = iobuf_settings(LPF.read_text())
+    bits = pulled_up_bits(netlist)
+    assert len(bits) == 8, bits
+    missing = [bit for bit in bits if settings.get(bit, {}).get("PULLMODE") != "UP"]
+    assert not missing, f"no PULLMODE=UP in the committed LPF on {', '.join(missing)}"
+
+
+@pytest.mark.parametrize("port", ["feed_phy_interrupt_n[2]", "board_reset_n"])
+def test_missing_pull_up(netlist, tmp_path, port):
+    # Every other pulled-up input keeps or gains its pull-up, so the one port left without is the only fault.
+    bits = pulled_up_bits(netlist)
+
+    def edit(match):
+        name, settings = match.group(1), re.sub(r"\s+PULLMODE=\S+", "", match.group(2))
+        if name not in bits:
+            return match.group(0)
+        return f'IOBUF PORT "{name}"{settings}{"" if name == port else " PULLMODE=UP"};'
+
+    text = IOBUF.sub(edit, LPF.read_text())
+    settings = iobuf_settings(text)
+    assert "PULLMODE" not in settings[port]
+    assert all(settings[bit].get("PULLMODE") == "UP" for bit in bits if bit != port)
+    path = tmp_path / "missing_pull_up.lpf"
+    path.write_text(text)
+
+    status, log = run_check(path, netlist)
+    assert status == 1, log
+    assert any(port in line and "PULLMODE=UP" in line for line in log.splitlines()), log
+    errors = [line for line in log.splitlines() if line.startswith("check_pins:") and "FAIL" not in line]
+    assert all(port in line for line in errors), log
