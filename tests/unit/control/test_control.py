@@ -1,10 +1,14 @@
 import struct
+import sys
 from pathlib import Path
 
 import pytest
 
 from control import management as m
 from util import sim
+
+sys.path.insert(0, str(Path(__file__).resolve().parents[3]))
+from refmodel.registers import VERSION_VALUE  # noqa: E402
 
 HERE = Path(__file__).resolve().parent
 READ, WRITE = 1, 2
@@ -177,7 +181,7 @@ def test_global_registers_and_card_address_change():
             assert frame[26:30] == new_ip and frame[6:12] == new_mac, "reply 50 source addresses"
     assert tags == [40, 41, 42, 43, 44, 45, 47, 48, 50], f"replies {tags}"
     fields = {tag: reply_fields(f) for f, tag in zip(replies, tags) if tag < 47}
-    assert fields[40][4] == [0x56484631, 0x00010000, 0], f"identity, version, scratch {fields[40][4]}"
+    assert fields[40][4] == [0x56484631, VERSION_VALUE, 0], f"identity, version, scratch {fields[40][4]}"
     assert fields[42][4] == [0xCAFEF00D]
     assert fields[43][4] == [0x0256, 0x48000001, 0xC0A80A02], f"card addresses {fields[43][4]}"
     assert fields[44][4] == [0] and fields[44][2] == DONE
