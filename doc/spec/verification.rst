@@ -65,7 +65,7 @@ Each packet carries its own bound. It is 2 us, except for a packet that a ring o
 Cases
 ~~~~~
 
-``run_top.py --short`` runs the CI cases (smoke, malformed, ab_clock_stop, core_reset, refused_writes, filter_failover and filter_resets, which bring errors, a stopped clock, a reset that loses packets, refused writes and the subscription filter's voids, swaps and resets) at their short size. ``--full`` runs every case at full size, and ``--case`` runs one. The pytest wrappers in ``tests/top`` write their runs under ``build/top``, or under the folder that the environment variable ``TOP_OUT`` names. The line-rate cases send frames back to back with the 12-byte gap on both lines, B 3 us behind A.
+``run_top.py --short`` runs the CI cases (smoke, malformed, ab_clock_stop, core_reset, refused_writes, filter_failover, filter_resets, version and empty_payload, which bring errors, a stopped clock, a reset that loses packets, refused writes, the subscription filter's voids, swaps and resets, the version register and payloads shorter than the packet header) at their short size. ``--full`` runs every case at full size, and ``--case`` runs one. The pytest wrappers in ``tests/top`` write their runs under ``build/top``, or under the folder that the environment variable ``TOP_OUT`` names. The line-rate cases send frames back to back with the 12-byte gap on both lines, B 3 us behind A.
 
 .. list-table::
    :header-rows: 1
@@ -82,6 +82,14 @@ Cases
      - packets with a message size of 0 and of 5, a message past the packet, an entry past the message, block length, count and root length above their bounds, a four-level descriptor, zero counts, unknown template and schema, each followed by a good packet, back to back
      - error codes 1 to 7 with offsets, events before and after each error, end of every packet, decoder error counter
      - R2
+   * - version
+     - an ARP exchange after the board reset, then one read of one word at 0x004
+     - the release that the README names as current, release in bits 31:16 and revision in bits 15:0
+     - none
+   * - empty_payload
+     - channel 0 with good frames whose payloads are 0 (UDP length 8, padded to 64 bytes), 11, 5 and 1 bytes, each on line A and 3 us later on line B, 10 us apart, between packets of ordinary traffic
+     - arbiter 0x038 counts all eight short packets, both lines count every frame good and accepted, every event of the ordinary packets once and in order
+     - none
    * - unknown_tail
      - packets of one data message followed by thirty unknown templates
      - latency of every data event, including the last one before the tail
