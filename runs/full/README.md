@@ -449,3 +449,28 @@ Both growths are within the tenth of 346 sites and 282 flip-flops. The whole des
 Seeds 1 and 2 meet every clock. Seeds 3 and 4 miss the core clock in channel 1's walker, from the continuation logic through the sibling test and the stack index into the stack registers (seed 3: 14.00 ns, 11.92 ns of it routing, one net of 4.45 ns; seed 4: 14.48 ns, 10.96 ns routing, one net of 4.66 ns). No path through the filter limits any seed. `check_report.py` failed the run, because the committed seed 3 misses, so the committed seed went back to 2 for release 2.0 (commit `9554466`), again with the results in hand. Hold, the 3,525 crossing paths (314 more, the store's among them) and the receive clock check pass on all four seeds.
 
 Runs 13 and 14 show the core clock's seed spread again: seed 4 reached 80.8 MHz in run 12 and 70.4 and 69.1 MHz in runs 13 and 14, with changes outside the walkers or small ones inside them.
+
+## Run 15: commit bcab9c1, release 2.1
+
+The netlist takes three small mends: global register 0x004 reads {RELEASE, REVISION} from control_pkg, the arbiter counts a good packet with no data words as short, and the four feed PHY interrupt pins have PULLMODE=UP (the LPF changes only there, no pin moves). We ran `make synth` and `make pnr-seeds` from a clean export of `bcab9c1`, with seed 2 committed before the run. The release export of `1a439a2`, whose RTL, constraints and flow files are the same, found every stage up to date and ran signoff on it (runs/release).
+
+Synthesis gives 53,621 LUT equivalents (84 more than run 14, within the spread of abc's mapping for so small a change), 37,168 flip-flops, 108 DP16KD and 18 MULT18X18D. Placement counts 58,862 TRELLIS_COMB.
+
+| Clock | Target (MHz) | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| core | 75 | 79.6 | 75.6 | 83.9 | 79.0 |
+| ctrl | 50 | 53.2 | 55.7 | 57.9 | 58.5 |
+| tx | 125 | 141.4 | 187.6 | 165.5 | 166.8 |
+| rx0 | 125 | 178.3 | 157.5 | 178.9 | 154.2 |
+| rx1 | 125 | 157.9 | 157.8 | 171.3 | 158.6 |
+| rx2 | 125 | 163.4 | 161.8 | 170.8 | 175.7 |
+| rx3 | 125 | 150.8 | 158.5 | 172.1 | 158.9 |
+| rx4 | 125 | 157.0 | 175.2 | 161.4 | 202.1 |
+| link0 | 120 | 148.5 | 155.1 | 152.1 | 152.1 |
+| link1 | 120 | 164.4 | 145.4 | 140.6 | 175.1 |
+| hold, worst slack (ps) | 0 with 100 ps uncertainty | 294 | 128 | 263 | 128 |
+| crossing paths | all sanctioned | PASS 3525 | PASS 3525 | PASS 3525 | PASS 3525 |
+| receive clocks, set-up/hold margin (ns) | route and margins | PASS 0.29/0.26 | PASS 0.29/0.26 | PASS 0.29/0.26 | PASS 0.29/0.26 |
+| TRELLIS_COMB | | 58862 | 58862 | 58862 | 58862 |
+
+All four seeds meet every clock, and `check_report.py` passes the run with the committed seed 2. Seed 2 has the least core margin, 0.6 MHz: its worst path is again channel 1's walker (13.22 ns, 9.77 ns of it routing, from the sibling test's carry into the fetch word). Hold, the 3,525 crossing paths and the receive clock check pass on all four seeds. Seed 4, which missed core at 70.4 and 69.1 MHz in runs 13 and 14, reaches 79.0 MHz here, so the spread stays about 10 MHz between runs with small changes.
