@@ -2,6 +2,74 @@
 
 Each release is named by its version, its commit and the runs below, because the repository carries no tags. A release run exports the release commit with `git archive` into a folder of its own with an empty build folder, so no uncommitted edit and no earlier result takes part, and then runs the release targets of `make full`. Tools were Yosys 0.69, nextpnr-ecp5 0.11.1 and ecppack of this machine, Verilator 5.046 and Icarus Verilog 13.0.
 
+## Release 2.1
+
+Release 2.1 is commit `1a439a2`. Global register 0x004 reads 0x00020001, from RELEASE and REVISION in control_pkg, where releases 1.1 and 2.0 read the 0x00010000 of release 1.0. The arbiter counts a good packet with no data words as short, and the four feed PHY interrupt pins have their pull-up. Its netlist is run 15's (`bcab9c1`, the same RTL, constraints and flow files), and seed 2 was committed before the run. The export of `1a439a2` took run 15's synthesis and place and route as its own, because every input of those stages is the same file, so `make synth` and `make pnr-seeds` found them up to date. No ECO script or patch is in the tree.
+
+A first `top-full` ran its cases six at a time (`PYTEST_ADDOPTS=-n 6`), and eight of them failed to build, because each process compiled the one testbench in the same folder at once and the compiler was killed. The results below come from `make top-full` run alone, one case at a time, after that folder was removed.
+
+| Target | Result | Wall time |
+|---|---|---|
+| `make synth` | 53,621 LUT equivalents, 37,168 flip-flops, 108 DP16KD, 18 MULT18X18D | 280 s (run 15) |
+| `make pnr-seeds` | every seed meets every clock, and `check_report.py` passes with the committed seed 2 | 12 min (run 15), seeds side by side |
+| `make signoff` | hold (128 to 294 ps), crossings (3,525 paths) and the five receive clocks pass on every seed | 460 s |
+| `make top-full` | 25 of 25 cases pass at full length, and all 19 planted expectations fail with their message | 48 min |
+| `make coverage` | 25 of 25 cases pass with coverage on, 4,198 of 4,424 RTL lines, 94.9%, against the 90% target | 53 min |
+| `make gate-smoke` | the smoke case passes on the synthesized netlist, 268 checks, 0 errors, the version read among them | 24 min to build, 65 s to run |
+| `make four-state` | pass: 65 output bits, the last unknown at 2.763 us, board reset released at 2.000 us, 20,000 samples | 93 s |
+| `make bitstream` (seed 2) | packs, 1,470,468 bytes | seconds |
+
+| Clock | Target (MHz) | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| core | 75 | 79.6 | 75.6 | 83.9 | 79.0 |
+| ctrl | 50 | 53.2 | 55.7 | 57.9 | 58.5 |
+| tx | 125 | 141.4 | 187.6 | 165.5 | 166.8 |
+| rx0 | 125 | 178.3 | 157.5 | 178.9 | 154.2 |
+| rx1 | 125 | 157.9 | 157.8 | 171.3 | 158.6 |
+| rx2 | 125 | 163.4 | 161.8 | 170.8 | 175.7 |
+| rx3 | 125 | 150.8 | 158.5 | 172.1 | 158.9 |
+| rx4 | 125 | 157.0 | 175.2 | 161.4 | 202.1 |
+| link0 | 120 | 148.5 | 155.1 | 152.1 | 152.1 |
+| link1 | 120 | 164.4 | 145.4 | 140.6 | 175.1 |
+| hold, worst slack (ps) | 0 with 100 ps uncertainty | 294 | 128 | 263 | 128 |
+| crossing paths | all sanctioned | PASS 3525 | PASS: 3525 | PASS: 3525 | PASS: 3525 |
+| receive clocks, set-up/hold margin (ns) | route and margins | PASS 0.29/0.26 | PASS 0.29/0.26 | PASS 0.29/0.26 | PASS 0.29/0.26 |
+| TRELLIS_COMB | | 58862 | 58862 | 58862 | 58862 |
+
+Seed 2's core margin is 0.6 MHz, in channel 1's walker (runs/full, run 15).
+
+### Full-length cases
+
+| Case | Checks | Entries held to 2 us, max (ns), link 0 and 1 | Entries held to a derived bound, max against bound (ns) |
+|---|---|---|---|
+| ab_clock_stop | 2,903 | 1,048.7, 1,048.7 | 1,321.3 of 2,216.7, 1,319.2 of 2,216.7 |
+| ab_fcs | 2,506 | 1,100.5, 1,082.4 | 9,929.8 of 15,758.3, 5,877.5 of 9,605.0 |
+| ab_loss | 3,263 | 1,186.4, 1,175.9 | 23,416.4 of 27,458.3, 10,520.4 of 15,325.0 |
+| ab_restart | 3,290 | 945.8, 958.9 | 114,715.9 of 118,950.0, 3,302.7 of 6,225.0 |
+| ab_skew | 3,420 | 1,050.0, 1,037.6 | 1,318.9 of 2,216.7, 1,319.4 of 2,216.7 |
+| core_reset | 3,553 | 1,040.4, 1,040.8 | 5,735.2 of 6,766.7, 5,647.0 of 6,658.3 |
+| degenerate | 320 | 913.4, 912.6 | 1,317.3 of 2,216.7, 1,322.1 of 2,216.7 |
+| empty_payload | 380 | 1,037.2 | 1,317.9 of 2,216.7 |
+| filter_failover | 1,654 | 1,112.7, 1,111.3 | 6,628.7 of 10,558.3, 5,391.5 of 8,115.7 |
+| filter_full_set | 768 | 1,169.8, 1,155.2 | 1,323.7 of 2,216.7 |
+| filter_line_rate0 | 14,069 | 1,101.7 | none |
+| filter_line_rate1 | 13,797 | 1,046.6 | none |
+| filter_resets | 2,081 | 1,062.1, 1,052.6 | 4,443.7 of 6,441.7, 4,540.8 of 6,658.3 |
+| filter_swap | 4,782 | 1,112.5, 1,115.6 | 1,307.7 of 2,216.7 |
+| line_rate0 | 27,377 | 1,060.2 | 1,316.1 of 2,216.7 |
+| line_rate1 | 27,377 | 1,060.6 | 1,319.1 of 2,216.7 |
+| link_reset | 5,546 | 1,070.2, 1,058.9 | 3,069.9 of 5,753.3, 3,067.9 of 5,753.3 |
+| malformed | 2,546 | 1,092.9, 1,083.2 | 1,318.9 of 2,216.7, 1,325.4 of 2,216.7 |
+| management_reset | 3,588 | 1,042.4, 1,043.9 | 1,319.0 of 2,216.7, 1,318.1 of 2,216.7 |
+| refused_writes | 738 | 1,044.3 | 1,315.1 of 2,216.7 |
+| resets | 5,267 | 1,050.0, 1,050.3 | 2,269.1 of 17,689.7, 1,321.7 of 8,200.0 |
+| smoke | 268 | 1,204.8, 1,090.8 | 1,315.7 of 2,216.7, 1,313.2 of 2,216.7 |
+| swap | 473 | 1,078.6 | 1,317.5 of 2,216.7 |
+| unknown_tail | 188 | 952.9, 953.8 | 1,316.8 of 2,216.7, 1,316.1 of 2,216.7 |
+| version | 12 | none | none |
+
+The smallest room left under any derived bound was 891.3 ns. The line-rate cases carry 27,000 entries of 16 bytes at 7.346 and 7.345 M events/s, and with the filter on and 8 of 16 instruments subscribed they deliver 3.721 and 3.647 M events/s, as in release 2.0. The new case version reads 0x00020001 at 0x004 after the board reset, and empty_payload finds 8 short packets in channel 0's 0x038 for the pairs of 0, 11, 5 and 1 payload bytes, with every frame counted good and accepted on both lines. On release 2.0's RTL the first read 0x00010000 and the second 6.
+
 ## Release 2.0
 
 Release 2.0 is commit `094d2c0`. It adds the subscription filter to both packers (runs/units/packer.md, run 14 in runs/full). Its pin and I/O lines, PLL settings and clock constraints are those of release 1.0, and its netlist is run 14's, whose place and route it reproduced to the hundredth of a MHz on every seed. The committed seed is 2, chosen after run 14. A first export of `9554466` was stopped when its four-state run found that Icarus 13 does not compile the subscription store's assignment pattern, and `094d2c0` writes that reset per bank.
