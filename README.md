@@ -29,16 +29,46 @@ Every output goes to `build/`, which is never committed. A stage is run again wh
 
 ## Status
 
-Four releases are named here by version, commit and run record, because a landed repository carries no tags. Release 2.1 is current. Each was built and measured from a clean export of its commit by the release targets of `make full` (runs/release), and its place and route is a run of runs/full. Commits after `094d2c0` change run records, this README, the placement picture and one top-level case (`5da3dbf` reads one more unused offset in filter_resets), and no RTL, constraint, floorplan or flow file.
+Four releases are named here by version, commit and run record, because a landed repository carries no tags. Release 2.1 is current. Each was built and measured from a clean export of its commit by the release targets of `make full` (runs/release), and its place and route is a run of runs/full. Commits after `1a439a2` change the verification document's case list, run records, this README and the placement picture, and no RTL, constraint, floorplan, flow or test file.
 
 | Release | Commit | Run | Version register (0x004) | Content |
 |---|---|---|---|---|
-| 2.1 | release run under way | run 15, runs/release | 0x00020001 | the version register set from the release, an empty UDP payload counted as short, the pull-up on the four feed PHY interrupts |
+| 2.1 | `1a439a2` | run 15's netlist, runs/release | 0x00020001 | the version register set from the release, an empty UDP payload counted as short, the pull-up on the four feed PHY interrupts |
 | 2.0 | `094d2c0` | run 14's netlist, runs/release | 0x00010000 | the per-instrument subscription filter in both packers, on the pins, I/O standards and clocks of 1.0 |
 | 1.1 | `395f30f` | run 13, runs/release | 0x00010000 | line 3's receive clock on a fixed route with the receive clock check, status 4 for refused writes, the walker's error precedence fixed |
 | 1.0 | `dc212ad` | run 12, runs/release | 0x00010000 | the first release |
 
-The hand-off documents are sections of `doc/specification.rst`: Pins and banks (the pin and bank plan, with `constraints/vihren_fh.lpf`), Clocks and resets, and Resets (the clock and reset plan) and Floorplan (with `syn/floorplan.py` and the placement picture `runs/full/placement.png`, from release 2.0's seed 2). `make full` reruns every release target from a clean checkout.
+The hand-off documents are sections of `doc/specification.rst`: Pins and banks (the pin and bank plan, with `constraints/vihren_fh.lpf`), Clocks and resets, and Resets (the clock and reset plan) and Floorplan (with `syn/floorplan.py` and the placement picture `runs/full/placement.png`, from release 2.1's seed 2). `make full` reruns every release target from a clean checkout.
+
+### Release 2.1
+
+Figures from the release runs of commit `1a439a2` (runs/release), whose netlist and place and route are run 15's.
+
+- Every clock meets on all four seeds, with seed 2 committed before the run. The committed seed has the least core margin, 0.6 MHz, in channel 1's walker.
+
+| Clock | Target (MHz) | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| core | 75 | 79.6 | 75.6 | 83.9 | 79.0 |
+| ctrl | 50 | 53.2 | 55.7 | 57.9 | 58.5 |
+| tx | 125 | 141.4 | 187.6 | 165.5 | 166.8 |
+| rx0 | 125 | 178.3 | 157.5 | 178.9 | 154.2 |
+| rx1 | 125 | 157.9 | 157.8 | 171.3 | 158.6 |
+| rx2 | 125 | 163.4 | 161.8 | 170.8 | 175.7 |
+| rx3 | 125 | 150.8 | 158.5 | 172.1 | 158.9 |
+| rx4 | 125 | 157.0 | 175.2 | 161.4 | 202.1 |
+| link0 | 120 | 148.5 | 155.1 | 152.1 | 152.1 |
+| link1 | 120 | 164.4 | 145.4 | 140.6 | 175.1 |
+| hold, worst slack (ps) | 0 with 100 ps uncertainty | 294 | 128 | 263 | 128 |
+| crossing paths | all sanctioned | PASS 3525 | PASS: 3525 | PASS: 3525 | PASS: 3525 |
+| receive clocks, set-up/hold margin (ns) | route and margins | PASS 0.29/0.26 | PASS 0.29/0.26 | PASS 0.29/0.26 | PASS 0.29/0.26 |
+| TRELLIS_COMB | | 58862 | 58862 | 58862 | 58862 |
+
+- Global register 0x004 reads 0x00020001 (release 2, revision 1). The value is set once, by RELEASE and REVISION in `rtl/control/control_pkg.sv`, and `make release-check` (in CI) fails unless the README's current release, the first row of the release table and the newest release record name the same release. The top-level case version reads the register after the board reset and expects the release that this README names as current. Releases 1.1 and 2.0 read 0x00010000.
+- A good UDP frame with an empty payload is dropped and counted as short in the arbiter's 0x038, as payloads of 1 to 11 bytes already were. The top-level case empty_payload sends pairs of 0, 11, 5 and 1 payload bytes on both lines of channel 0 and reads 8 (release 2.0's RTL gives 6).
+- The four feed PHY interrupt inputs have PULLMODE=UP like the management PHY's interrupt, the MDIO lines and board_reset_n. No pin moves. The pin check fails on any bit of those ports without a pull-up, and did so on the previous constraint file (four bits).
+- 25 of 25 top-level cases pass at full length, and all 19 planted expectations fail with their message. Every passed event outside a hold is held to 2 us (1,204.8 ns at most, smoke case), and every held entry to its derived residual, the smallest room 891.3 ns. The line-rate cases run at 7.346 and 7.345 M events/s, the rate the lines offer.
+- Line coverage is 94.9% (4,198 of 4,424 lines) over the 25 cases. The smoke case passes on the synthesized netlist (268 checks), the four-state run passes (65 output bits known from 2.763 us), and the bitstream of seed 2 packs (1,470,468 bytes).
+- Synthesis gives 53,621 LUT equivalents and 37,168 flip-flops, 84 LUTs more than release 2.0, and placement 58,862 TRELLIS_COMB.
 
 ### Release 2.0
 
@@ -118,8 +148,8 @@ Commit `dc212ad`, run 12 (runs/release). Seeds 2, 3 and 4 met every clock and se
 
 - `.ci/run` passes on a clean clone of commit `10c6582` (RTL of release 2.0) with an empty HOME in 9 min 49 s: lint, documents, pins, 744 unit tests, the seven short top-level cases (a core reset, refused writes, and the filter's failover and resets among them), synthesis, packing, and the planted faults of `tests/mutants.tsv` (eight caught, row 2 listed as shown equivalent). Each unit testbench has a planted bad expectation that is seen to fail.
 - The planted-fault draw skips declaration ranges, literal widths and casts, and rows 4 and 7 were drawn again with it (`7fc2ed9`, `63e4425`). A run stops on a stale row before any check.
-- The pinout and the clock structure were placed and routed with every clock and I/O cell before the pinout was frozen (runs/skeleton), and the pin check fails on ten kinds of bad constraint file.
-- The A/B arbitration was model-checked in Murphi before its RTL was written, and both models pass (the pipeline model in 268 s on commit `2b762b1`, runs/model). The arbiter has not changed since.
+- The pinout and the clock structure were placed and routed with every clock and I/O cell before the pinout was frozen (runs/skeleton), and the pin check fails on eleven kinds of bad constraint file, a missing pull-up among them.
+- The A/B arbitration was model-checked in Murphi before its RTL was written, and both models pass (the pipeline model in 268 s on commit `2b762b1`, runs/model). Since then the arbiter has changed only in its short-packet count, which the models leave out.
 - The counter bank plan had one review reading before its RTL (rows C1 to C6), and the second review's cases S1 to S4 are covered by directed arbiter cases and the configuration crossing's control-reset case.
 
 ### Resources
@@ -143,7 +173,7 @@ Where two instances differ the larger is given. The whole design has 37,168 flip
 
 ### Known issues
 
-- **The committed seed was chosen after the run in both new releases, and the core clock's margin is inside the seed spread.** In run 13 (release 1.1's RTL) seed 2 missed link0 at 115.4 MHz in the burst buffer's crossing FIFO, and seed 4 missed core at 70.4 MHz in a walker and tx at 124.8 MHz. In run 14 (the filter's netlist) seeds 3 and 4 missed core at 71.4 and 69.1 MHz in channel 1's walker. Release 1.1 therefore commits seed 3 and release 2.0 seed 2, each picked from the seeds that met. With one seed fixed ahead of both runs, one of the two releases would have missed. Seed 4 reached 80.8 MHz on the core clock in run 12, so small changes move the walkers' routing by 10 MHz. Three attempts at the walkers' paths and a fourth that was not adopted stand in runs/units/flattener.md.
+- **The core clock's margin is inside the seed spread.** In run 15 (release 2.1) seed 2, committed before the run, meets core by 0.6 MHz, and the other seeds reach 79.0 to 83.9 MHz. Releases 1.1 and 2.0 committed a seed chosen after their runs. In run 13 (release 1.1's RTL) seed 2 missed link0 at 115.4 MHz in the burst buffer's crossing FIFO, and seed 4 missed core at 70.4 MHz in a walker and tx at 124.8 MHz. In run 14 (the filter's netlist) seeds 3 and 4 missed core at 71.4 and 69.1 MHz in channel 1's walker. Release 1.1 therefore commits seed 3 and release 2.0 seed 2, each picked from the seeds that met. With one seed fixed ahead of both runs, one of the two releases would have missed. Seed 4 reached 80.8 MHz on the core clock in run 12, so small changes move the walkers' routing by 10 MHz. Three attempts at the walkers' paths and a fourth that was not adopted stand in runs/units/flattener.md.
 - **The subscription filter holds 8 IDs per channel, not the 32 that the plan aims at.** Synthesis of the packer with the whole filter gives a growth of 340 LUT4 sites at 2 x 8 IDs against the tenth's 346, 469 at 2 x 16 and 637 at 2 x 32 (runs/units/packer.md). The counter bank's seventh counter takes about 50 of the 340, the search with its compare and RAM about 150, and the ordinal and first-event rules about 46. Folding the bank choice into the compare's carry cells saves 38 sites at 16, which leaves it at about 430. In the whole design the two packers grow by 332 and 327 sites (run 14).
 - **The flattener alone misses its 100 MHz out-of-context target**: 94.7, 96.0, 98.5 and 96.6 MHz on static seeds 1 to 4 with the walker of `fec233f` (runs/units/flattener.md). The worst paths run through the walker's next-state logic and are mostly routing.
 - **The 2 us latency bound is missed behind a hold**, as the budgets derive: 23.4 us after a loss on the leading line with 50 us of skew (10.5 us with 20 us), 9.9 us after a failover with the kept copy 20 us behind, 114.7 us behind a restart whose partner is silent for a gap timeout, 5.7 us after a core reset, 3.1 us after a link reset, and 2.27 us for the packet that a line started in its first cycle after a line reset while the partner delivered the packet the reset had cut. The testbench holds each of these entries to its derived residual and fails on any excess, and every other entry to 2 us (runs/release).
@@ -161,4 +191,5 @@ Where two instances differ the larger is given. The whole design has 37,168 flip
 - **A new exchange session that reaches the old expected number within one skew is not handled.** The arbiter assumes a restart starts further back.
 - **The line-down reason bit is not checked at start-up or after a core reset** at the top level, where the checker accepts either reason.
 - **Some checks remain untested at the top level**: the counters' wrap at 2^32 and the burst buffer's high-water register read while the core domain is held in reset or its clock is stopped (both are unit cases), a stopped clock on lines 1 and 2, a frame in the first cycle after line 0's reset, and, for the subscription filter, a board reset of a loaded filter, refused packer writes and a change during a re-send, which are unit cases only. A filter change next to a link reset is not tested at all.
+- **Three outcomes that the specification states are not checked by a test.** With the filter off, an event sent again after a void from ordinal 0 does not carry the first-event flag, but the reference model and the flattener unit case leave that bit free for packets with a failed copy. The previous expected number of 0 in the first sequence reset after an enable rests on the RTL alone, because the model has no enable case. Bit 1 of the end of packet when the kept copy fails too is left unchecked by the model.
 - **Planted fault 9 of `tests/mutants.tsv` was chosen, not drawn**, because it is the walker fault that had escaped the unit tests, and row 2 is listed as equivalent with its reason.
