@@ -12,7 +12,7 @@ DEVICE := --85k --package CABGA554 --speed 7
 SEED ?= 2
 SEEDS ?= 1 2 3 4
 
-.PHONY: ci lint docs test test-unit test-top synth pack pins release-check mutants model full pnr pnr-seeds signoff \
+.PHONY: ci lint docs test test-unit test-top synth pack pins release-check mutants model full pnr pnr-runs pnr-seeds signoff \
 	top-full coverage gate-smoke four-state bitstream clean
 
 # CI
@@ -74,25 +74,34 @@ model:
 # FULL-SIZE RUNS
 full: pnr-seeds signoff top-full coverage gate-smoke four-state bitstream
 
+PNR_OUTPUTS = $(foreach file,$(TOP).config $(TOP).sdf routed.json,$(BUILD)/pnr/seed$(1)/$(file))
+
 pnr: $(BUILD)/synth/$(TOP).json $(LPF)
 	mkdir -p $(BUILD)/pnr/seed$(SEED)
 	$(STAGE) $(BUILD)/pnr/seed$(SEED)/stamp --inputs $< $(LPF) syn/pnr.sh syn/floorplan.py \
-		--outputs $(BUILD)/pnr/seed$(SEED)/$(TOP).config -- \
+		--outputs $(call PNR_OUTPUTS,$(SEED)) -- \
 		bash syn/pnr.sh $< $(LPF) $(SEED) $(BUILD)/pnr/seed$(SEED)
 
-# A seed that misses a clock still leaves its report, so the verdict over the four seeds is
-# check_report's: the committed seed and at least one other must meet every clock. The netlist is
-# made first, because the seeds' own makes would otherwise each start the synthesis at once.
-pnr-seeds: $(BUILD)/synth/$(TOP).json
+# The seeds are placed and routed side by side, each by its own make. The netlist is made first,
+# because the seeds' makes would otherwise each start the synthesis at once. A seed that misses a
+# clock still leaves its report and its routed design, so the verdict over the four seeds is
+# check_report's: the committed seed and at least one other must meet every clock.
+pnr-runs: $(BUILD)/synth/$(TOP).json
 	-$(MAKE) -k -j4 $(foreach seed,$(SEEDS),pnr-seed-$(seed))
+
+pnr-seeds: pnr-runs
 	$(PYTHON) tools/check_report.py --seeds $(foreach seed,$(SEEDS),$(BUILD)/pnr/seed$(seed)/report.json) \
 		--committed-seed $(SEED)
 
 pnr-seed-%:
 	$(MAKE) pnr SEED=$*
 
-signoff: $(BUILD)/synth/$(TOP).json
-	$(foreach seed,$(SEEDS),$(PYTHON) tools/crossings.py $< --lpf $(LPF) \
+# Signoff places and routes any seed whose result is missing or out of date, and fails for a seed
+# whose place and route left no routed design.
+signoff: $(BUILD)/synth/$(TOP).json pnr-runs
+	$(foreach seed,$(SEEDS),for file in $(call PNR_OUTPUTS,$(seed)); do \
+		test -f $$file || { echo "signoff: seed $(seed) has no $$file"; exit 1; }; done && \
+	$(PYTHON) tools/crossings.py $< --lpf $(LPF) \
 		--sdf $(BUILD)/pnr/seed$(seed)/$(TOP).sdf --routed $(BUILD)/pnr/seed$(seed)/routed.json \
 		> $(BUILD)/pnr/seed$(seed)/crossings.txt && \
 	$(PYTHON) tools/hold_check.py $(BUILD)/pnr/seed$(seed)/$(TOP).sdf $(BUILD)/pnr/seed$(seed)/routed.json \
@@ -112,8 +121,8 @@ gate-smoke: $(BUILD)/synth/$(TOP).json
 four-state:
 	$(PYTHON) tests/top/run_top.py --icarus --out $(BUILD)/icarus
 
-bitstream: $(BUILD)/pnr/seed$(SEED)/$(TOP).config
-	ecppack --compress $< $(BUILD)/pnr/seed$(SEED)/$(TOP).bit
+bitstream: pnr
+	ecppack --compress $(BUILD)/pnr/seed$(SEED)/$(TOP).config $(BUILD)/pnr/seed$(SEED)/$(TOP).bit
 
 clean:
 	rm -rf $(BUILD)/*

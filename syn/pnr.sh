@@ -6,8 +6,9 @@ seed=$3
 out=$4
 mkdir -p "$out"
 
-# A report left by an earlier run must not stand for this one.
-rm -f "$out/report.json" "$out/summary.txt"
+# No report or routed design left by an earlier run may stand for this one.
+rm -f "$out/report.json" "$out/summary.txt" "$out/nextpnr.log" "$out/placed.svg" \
+    "$out/vihren_fh_top.config" "$out/vihren_fh_top.sdf" "$out/routed.json"
 
 # PLACE AND ROUTE
 nextpnr-ecp5 --85k --package CABGA554 --speed 7 \
