@@ -23,9 +23,12 @@ make ci
 | `make model` | the Murphi models of the A/B arbitration (rumur from apt, outside CI) |
 | `make synth` | Yosys synthesis, with figures per unit in `build/synth/utilization.txt` |
 | `make pnr SEED=n` | place and route of the whole design on one seed |
+| `make pnr-seeds` | place and route of seeds 1 to 4 side by side, and the verdict over them |
+| `make signoff` | crossing, hold and receive clock checks on every seed |
+| `make bitstream` | the bitstream of the committed seed |
 | `make full` | the release runs: four seeds, crossing, hold and receive clock checks, full-length testbench, coverage, gate-level smoke test, four-state run, bitstream |
 
-Every output goes to `build/`, which is never committed. A stage is run again when the content of its inputs changes.
+Every output goes to `build/`, which is never committed. A stage is run again when the content of its inputs changes or one of its outputs is missing. Each target of `make full` can be called alone on an empty build folder, and it first makes the netlist and the place and route it needs. `make signoff` fails for a seed whose place and route left no routed design.
 
 ## Status
 
