@@ -72,6 +72,9 @@ model:
 	$(MAKE) -f model/model.mk BUILD=$(BUILD)/model
 
 # FULL-SIZE RUNS
+# The release targets run one after another even under -j, because bitstream and pnr-runs would
+# otherwise place and route the committed seed twice at once in the same folder.
+.NOTPARALLEL: full
 full: pnr-seeds signoff top-full coverage gate-smoke four-state bitstream
 
 PNR_OUTPUTS = $(foreach file,$(TOP).config $(TOP).sdf routed.json,$(BUILD)/pnr/seed$(1)/$(file))

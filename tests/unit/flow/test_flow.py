@@ -64,6 +64,33 @@ def test_target_makes_what_it_needs(tmp_path, target):
         assert matches and matches[0] < start, f"make -n {target} has no {step} ahead of {command}"
 
 
+# FULL-SIZE RUNS UNDER -j
+RELEASE_ORDER = ["tools/check_report.py --seeds", "tools/crossings.py", "pytest -q tests/top -k full",
+                 "tests/top/run_top.py --coverage", "tests/top/run_top.py --gate",
+                 "tests/top/run_top.py --icarus", "ecppack"]
+
+
+def test_full_runs_in_order_under_jobs(tmp_path):
+    process = run(["make", "-n", "-j4", "full", f"BUILD={tmp_path}"])
+    assert process.returncode == 0, process.stderr
+
+    plan = process.stdout.splitlines()
+    starts = [next((index for index, line in enumerate(plan) if command in line), None) for command in RELEASE_ORDER]
+    missing = [command for command, start in zip(RELEASE_ORDER, starts) if start is None]
+    assert not missing, "make -n -j4 full never runs " + ", ".join(missing)
+    planned = [command for _, command in sorted(zip(starts, RELEASE_ORDER))]
+    assert planned == RELEASE_ORDER, "make -n -j4 full starts them as " + " | ".join(planned)
+
+    # The seeds' own makes place the committed seed ahead of the seeds' check. Any later placement of
+    # it must be the bitstream's own, after the four-state run, or it overlaps the seeds' runs.
+    pattern = PLACED.replace("{seed}", SEED).replace("{build}", re.escape(str(tmp_path)))
+    seeds_checked, four_state = starts[0], starts[RELEASE_ORDER.index("tests/top/run_top.py --icarus")]
+    late = [index for index, line in enumerate(plan) if index > seeds_checked and re.search(pattern, line)]
+    assert late, f"make -n -j4 full has no pnr.sh for seed {SEED} after the seeds' check"
+    early = [plan[index].strip() for index in late if index < four_state]
+    assert not early, f"make -n -j4 full places seed {SEED} ahead of the four-state run: " + " | ".join(early)
+
+
 # PLACE AND ROUTE SCRIPT
 def test_pnr_clears_earlier_run(tmp_path):
     out = tmp_path / "seed1"
