@@ -32,7 +32,7 @@ Every output goes to `build/`, which is never committed. A stage is run again wh
 
 ## Status
 
-Four releases are named here by version, commit and run record, because a landed repository carries no tags. Release 2.1 is current. Each was built and measured from a clean export of its commit by the release targets of `make full` (runs/release), and its place and route is a run of runs/full. Commits after `1a439a2` change the verification document's case list, run records, this README and the placement picture, and no RTL, constraint, floorplan, flow or test file.
+Four releases are named here by version, commit and run record, because a landed repository carries no tags. Release 2.1 is current. Each was built and measured from a clean export of its commit by the release targets of `make full` (runs/release), and its place and route is a run of runs/full. Commits after `1a439a2` change the verification document's case list, run records, this README, the placement picture, the Makefile, `syn/pnr.sh` and the flow unit tests, and no RTL, constraint or floorplan file. The flow changes let each release target run alone on an empty build folder and keep `make full` in order under `-j`, and leave the synthesis and nextpnr commands as they were. Called alone on clean exports of `1ce0e99`, `make signoff`, `make bitstream` and `make full` gave release 2.1's netlist, every seed's clock, hold, crossing and receive clock figures, its test and coverage results, and its bitstream byte for byte (runs/release).
 
 | Release | Commit | Run | Version register (0x004) | Content |
 |---|---|---|---|---|

@@ -70,6 +70,29 @@ Seed 2's core margin is 0.6 MHz, in channel 1's walker (runs/full, run 15).
 
 The smallest room left under any derived bound was 891.3 ns. The line-rate cases carry 27,000 entries of 16 bytes at 7.346 and 7.345 M events/s, and with the filter on and 8 of 16 instruments subscribed they deliver 3.721 and 3.647 M events/s, as in release 2.0. The new case version reads 0x00020001 at 0x004 after the board reset, and empty_payload finds 8 short packets in channel 0's 0x038 for the pairs of 0, 11, 5 and 1 payload bytes, with every frame counted good and accepted on both lines. On release 2.0's RTL the first read 0x00010000 and the second 6.
 
+### Targets called alone on an empty build folder
+
+On a clean checkout of `35bf5b0`, `make signoff` synthesized the design and then stopped with status 2, because signoff depended on the netlist alone and no seed had been placed and routed:
+
+```
+python3 tools/crossings.py build/synth/vihren_fh_top.json --lpf constraints/vihren_fh.lpf --sdf build/pnr/seed1/vihren_fh_top.sdf ...
+/bin/bash: line 1: build/pnr/seed1/crossings.txt: No such file or directory
+make: *** [Makefile:95: signoff] Error 1
+```
+
+`make bitstream` named a config that no rule made, and `make full` ran only because make took its targets in the written order. From `1ce0e99`, signoff and pnr-seeds both depend on pnr-runs, which places and routes the four seeds side by side, and signoff fails by name for a seed that has no config, SDF or routed design. bitstream depends on pnr for the committed seed, the pnr stage reruns a seed when its SDF or routed design is missing, and `syn/pnr.sh` deletes an earlier run's outputs before nextpnr starts. The synthesis and nextpnr commands did not change. We exported each commit with `git archive` into a folder of its own per target, with an empty build folder, and called the target alone.
+
+| Target | `35bf5b0` | `1ce0e99` | Wall time (`1ce0e99`) |
+|---|---|---|---|
+| `make signoff` | status 2 after synthesis, as above | synthesis, the four seeds and signoff pass, with every clock, hold, crossing and receive clock figure of the table above | 1,646 s |
+| `make bitstream` | no rule for `build/pnr/seed2/vihren_fh_top.config` (`make -n`) | synthesis, seed 2 and the bitstream, 1,470,468 bytes, byte for byte the bitstream that `make pnr SEED=2` and `make bitstream` give on an export of `1a439a2` | 1,137 s |
+| `make gate-smoke` | not run | synthesis, then the smoke case passes on the netlist, 268 checks, 0 errors | 1,891 s |
+| `make four-state` | not run | pass, 20,000 samples, 0 errors | 73 s |
+| `make model` | not run | both Murphi models pass (13,023,284 and 5,679,855 states), with rumur from apt | 353 s |
+| `make full` | not run | every target in order: the four seeds meet every clock, signoff passes on each, 44 of 44 full-length tests (25 cases and 19 planted expectations), 94.9% line coverage (4,198 of 4,424), the gate-level smoke case (268 checks), the four-state run, and the same bitstream byte for byte | 8,467 s |
+
+`tests/unit/flow/test_flow.py` (in `make ci`) reads the dry-run plans of `make -n` for signoff, pnr-seeds, bitstream and gate-smoke on an empty build folder and of `make -n -j4 full`, runs `syn/pnr.sh` over a stale earlier run with a stand-in nextpnr, and runs signoff on a seed whose stand-in place and route leaves no routed design. Five of its seven cases fail on `35bf5b0`. The `-j` case covers `.NOTPARALLEL: full` (from `97f1b9f`), which keeps the release targets in order under `make -j`, so that bitstream does not route the committed seed beside the seeds' own runs. The `make full` run above is of `1ce0e99`, before that line, and took its targets in order because it ran without `-j`.
+
 ## Release 2.0
 
 Release 2.0 is commit `094d2c0`. It adds the subscription filter to both packers (runs/units/packer.md, run 14 in runs/full). Its pin and I/O lines, PLL settings and clock constraints are those of release 1.0, and its netlist is run 14's, whose place and route it reproduced to the hundredth of a MHz on every seed. The committed seed is 2, chosen after run 14. A first export of `9554466` was stopped when its four-state run found that Icarus 13 does not compile the subscription store's assignment pattern, and `094d2c0` writes that reset per bank.
