@@ -149,7 +149,7 @@ Commit `dc212ad`, run 12 (runs/release). Seeds 2, 3 and 4 met every clock and se
 
 ### Verification and CI
 
-- `.ci/run` passes on a clean clone of commit `a354498` (release 2.1's RTL, tests and records) with an empty HOME in 8 min 5 s: lint, documents, pins, the release check, 762 unit tests, the nine short top-level cases (a core reset, refused writes, the filter's failover and resets, the version register and the empty payload among them), synthesis, packing, and the planted faults of `tests/mutants.tsv` (eight caught, row 2 listed as shown equivalent). Each unit testbench has a planted bad expectation that is seen to fail.
+- `.ci/run` passes on a clean clone of commit `8ca88b7` (release 2.1's RTL, the flow fixes and their tests) with an empty HOME in 9 min 8 s: lint, documents, pins, the release check, 769 unit tests (the seven flow cases among them), the nine short top-level cases (a core reset, refused writes, the filter's failover and resets, the version register and the empty payload among them), synthesis, packing, and the planted faults of `tests/mutants.tsv` (eight caught, row 2 listed as shown equivalent). Each unit testbench has a planted bad expectation that is seen to fail.
 - The planted-fault draw skips declaration ranges, literal widths and casts, and rows 4 and 7 were drawn again with it (`7fc2ed9`, `63e4425`). A run stops on a stale row before any check.
 - The pinout and the clock structure were placed and routed with every clock and I/O cell before the pinout was frozen (runs/skeleton), and the pin check fails on eleven kinds of bad constraint file, a missing pull-up among them.
 - The A/B arbitration was model-checked in Murphi before its RTL was written, and both models pass (the pipeline model in 268 s on commit `2b762b1`, runs/model). Since then the arbiter has changed only in its short-packet count, which the models leave out.
